@@ -1,0 +1,396 @@
+Kasai-EXA interface specification
+==================================
+
+Kasai-EXA takes one 256-bit descriptor per FCP frame from the link framers
+on four descriptor slots, tracks NVMe-over-FC exchanges of eight links in
+four lookup pipelines, and sends 128-bit event records to the capture
+writer, two per cycle. This document gives what is seen at the ports and in
+the registers, to the level needed to verify the block from outside. The
+plan document gives the implementation.
+
+The sizing parameter ``NUM_PIPES`` is 4. Where it is smaller, the
+statements below hold with pipelines ``0`` to ``NUM_PIPES-1``.
+
+Ports
+-----
+
+.. table:: Ports of ``kasai_exa``
+
+   ============== ===== ============ ===== ==========================================
+   port           dir   width        edge  function
+   ============== ===== ============ ===== ==========================================
+   core_clk       in    1            west  core clock, 1.1 GHz
+   ts_clk         in    1            west  time base clock, 250 MHz, asynchronous
+   core_rst_n     in    1            west  core domain reset, active low, asynchronous
+   ts_rst_n       in    1            west  time base reset, active low, asynchronous
+   scan_mode      in    1            west  test mode, 0 in function
+   scan_en        in    1            west  scan shift enable, 0 in function
+   scan_in        in    16           west  scan chain inputs
+   scan_out       out   16           west  scan chain outputs
+   desc_valid     in    4            south slot ``s`` presents a descriptor
+   desc_data      in    4 x 256      south descriptor of slot ``s`` at bits ``256s+255:256s``
+   desc_ready     out   4            south slot ``s`` accepts at this edge
+   ev_valid       out   2            south record 0 and record 1 valid
+   ev_data        out   2 x 128      south record ``r`` at bits ``128r+127:128r``
+   ev_ready       in    1            south the capture writer takes the pair
+   ============== ===== ============ ===== ==========================================
+
+Every port is registered next to its pin and no path runs from an input
+to an output. All descriptor and event ports belong to ``core_clk``.
+
+Descriptor bus
+~~~~~~~~~~~~~~
+
+A slot transfers a descriptor at a rising edge of ``core_clk`` where both
+``desc_valid[s]`` and ``desc_ready[s]`` are high. ``desc_ready`` is a
+register and does not depend on ``desc_valid`` in the same cycle. A framer
+may present or withdraw a descriptor in any cycle. Slot ``s`` carries links
+``2s`` and ``2s+1`` by the framer's wiring, but the block routes by the link
+field of each descriptor, not by the slot.
+
+Event bus
+~~~~~~~~~
+
+The two records of the bus are transferred together at a rising edge where
+``ev_ready`` and ``ev_valid[0]`` are high. ``ev_valid[1]`` is high only
+with ``ev_valid[0]``. While ``ev_ready`` is low the outputs hold their
+values. Each record is sent exactly once.
+
+Descriptor layout
+-----------------
+
+Bits are numbered within one slot's 256 bits.
+
+.. table:: Frame descriptor (kind 0)
+
+   ======== ========== ======================================================
+   bits     field      meaning
+   ======== ========== ======================================================
+   7:0      r_ctl      FC R_CTL
+   31:8     d_id       FC D_ID
+   55:32    s_id       FC S_ID
+   79:56    f_ctl      FC F_CTL (not used by the block)
+   95:80    ox_id      FC OX_ID
+   111:96   rx_id      FC RX_ID (not used by the block)
+   119:112  opcode     NVMe opcode (not used by the block)
+   135:120  sq_id      NVMe submission queue ID (command IU)
+   151:136  command_id NVMe command identifier (command IU)
+   167:152  status     NVMe status (not used by the block)
+   199:168  length     command IU: expected data length in bytes; data IU: payload bytes
+   202:200  link       link number, 0 to 7
+   203      direction  0: S_ID is the initiator, 1: S_ID is the target
+   205:204  kind       0: frame, 1: configuration packet, 2 and 3: ignored
+   255:206  reserved   ignored
+   ======== ========== ======================================================
+
+The block classifies a frame by its R_CTL.
+
+.. table:: Frame classes
+
+   ======= =========== =====================================================
+   R_CTL   class       effect on a paired exchange
+   ======= =========== =====================================================
+   0x06    command     opens an exchange (see below)
+   0x05    XFER_RDY    state becomes transfer ready
+   0x01    data        transferred bytes grow by ``length`` (modulo 2^32)
+   0x07    response    completion record, exchange and command closed
+   0x81    ABTS        aborted record, exchange and command closed
+   other   none        ignored, nothing counted
+   ======= =========== =====================================================
+
+The exchange key is {initiator ID, target ID, OX_ID}, 64 bits, where the
+initiator ID is S_ID if ``direction`` is 0 and D_ID if it is 1. The
+command key is {initiator ID, SQ ID, command identifier}, 56 bits.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor of kind 1 is a configuration packet. It uses bits 63:0 and
+ignores the rest.
+
+.. table:: Configuration packet (kind 1)
+
+   ======= ========== ====================================================
+   bits    field      meaning
+   ======= ========== ====================================================
+   7:0     opcode     0x01 read, 0x02 write, other values are errors
+   15:8    address    register address
+   47:16   write_data value to write
+   63:48   tag        returned in the answer
+   ======= ========== ====================================================
+
+Every packet is answered by exactly one configuration record. Packets are
+answered in the order in which they were accepted. Packets accepted in one
+cycle on several slots are answered in slot order, lowest first.
+
+Registers
+---------
+
+All registers are 32 bits and are reset by ``core_rst_n``.
+
+.. table:: Register map
+
+   ========= ============== ===== ==================================================
+   address   name           type  function
+   ========= ============== ===== ==================================================
+   0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version 1, others 0
+   0x01      LINK_MAP       RW    [2l+1:2l] pipeline of link ``l``
+   0x10-0x17 AGE_THRESHOLD  RW    age in time base ticks beyond which link ``l`` reports lost; 0 disables
+   0x20-0x27 MISS_COUNT     RC    IUs of link ``l`` that matched no exchange
+   0x28-0x2F STALE_COUNT    RC    IUs of link ``l`` whose exchange failed the pairing check
+   ========= ============== ===== ==================================================
+
+The reset value of LINK_MAP sends link ``l`` to pipeline ``(l/2) mod
+NUM_PIPES``, which is ``0x0000FA50`` with four pipelines; the other
+registers reset to 0. With fewer than four pipelines, a field written with
+a value of ``NUM_PIPES`` or more is stored as that value less
+``NUM_PIPES``. A counter (RC) wraps at 2^32, and a write clears it whatever
+the data. A read of an unused address, or an unknown opcode, answers with
+the error bit set and data 0, and changes nothing. A write answers with the
+register's value after the write.
+
+The per-link counters count only frames of classes XFER_RDY, data,
+response and ABTS. The link of a count is the link field of the frame.
+
+Event records
+-------------
+
+Every record is 128 bits. Bits 3:0 give its type and bits 6:4 its source:
+the pipeline number, or 7 for the configuration unit.
+
+.. table:: Record types
+
+   ==== =========== ======================================================
+   type name        sent when
+   ==== =========== ======================================================
+   1    completion  a response closes a paired exchange
+   2    lost        the aging scanner finds an open exchange older than its link's threshold
+   3    aborted     an ABTS closes a paired exchange
+   4    conflict    a command reuses a valid exchange key or command key
+   5    overflow    a command is not tracked because a table set is full
+   6    config      answer to a configuration packet
+   ==== =========== ======================================================
+
+.. table:: Completion, lost and aborted records
+
+   ======== ============ =====================================================
+   bits     field        meaning
+   ======== ============ =====================================================
+   3:0      type         1, 2 or 3
+   6:4      source       pipeline
+   9:7      link         the link of the command that opened the exchange
+   10       restart      the time base restarted while the exchange was open
+   11       zero         0
+   15:12    reserved     0
+   31:16    ox_id        OX_ID of the exchange
+   55:32    initiator    initiator ID of the exchange
+   95:56    elapsed      time base ticks since the command, modulo 2^40
+   127:96   transferred  data bytes counted, modulo 2^32
+   ======== ============ =====================================================
+
+``elapsed`` is the difference of the core time taken for the two
+descriptors (the command and the response, ABTS or, for a lost record,
+the time of the aging check), in time base ticks of 4 ns, modulo 2^40.
+
+.. table:: Conflict and overflow records
+
+   ======== ================ ================================================
+   bits     field            meaning
+   ======== ================ ================================================
+   3:0      type             4 or 5
+   6:4      source           pipeline
+   9:7      link             link of the command
+   10       table_exchange   conflict: exchange key reused; overflow: exchange set full
+   11       table_command    conflict: command key reused; overflow: command set full
+   14:12    reserved         0
+   15       reserved         0
+   31:16    ox_id            OX_ID of the command
+   55:32    initiator        initiator ID
+   71:56    command_id       command identifier
+   87:72    sq_id            SQ ID
+   111:88   target           target ID
+   127:112  reserved         0
+   ======== ================ ================================================
+
+.. table:: Configuration answer
+
+   ======== ========== =====================================================
+   bits     field      meaning
+   ======== ========== =====================================================
+   3:0      type       6
+   6:4      source     7
+   7        write      1 for a write packet
+   9:8      reserved   0
+   17:10    address    the packet's address
+   33:18    tag        the packet's tag
+   65:34    data       read value, or value after the write
+   66       error      unknown opcode or address
+   127:67   reserved   0
+   ======== ========== =====================================================
+
+Exchange tracking
+-----------------
+
+Each pipeline keeps an exchange table and a command table, each of 256
+sets of two ways, and processes its descriptors in the order in which
+they were accepted. The outcome of every descriptor is that of the
+sequential rules below applied in that order, one pipeline at a time.
+Descriptors of different pipelines have no effect on each other.
+
+A descriptor's set in the exchange table is the XOR of the eight bytes of
+its exchange key. Its set in the command table is the command identifier's
+low byte XOR the six bytes of {initiator ID, SQ ID, command identifier
+[15:8]}. The pipeline of a descriptor is LINK_MAP's field for its link at
+the time the descriptor passes the slot stage.
+
+Command
+~~~~~~~
+
+A command looks up its exchange key and its command key among the valid
+entries of their sets.
+
+#. If the exchange key does not match and both exchange ways are valid,
+   or the command key does not match and both command ways are valid, the
+   command is not tracked and one overflow record is sent with a bit for
+   each full table. Nothing else changes.
+#. Otherwise the command is tracked. If either key matched, one conflict
+   record is sent, with a bit for each table that matched. The matching
+   exchange entry is replaced by the new exchange. In the command table
+   the new entry takes a free way if there is one, and a matching entry is
+   then removed; with no free way it replaces the matching entry.
+#. The new exchange records the link, the time, the expected length, zero
+   transferred bytes and the command's entry, and the new command entry
+   points at the exchange.
+
+The way that an entry takes is not visible at the ports. A set never holds
+two valid entries with one key.
+
+A replaced exchange sends no record. Its old command entry is left valid
+(see the limitations below).
+
+XFER_RDY, data, response and ABTS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Such an IU looks up its exchange key. If no valid entry matches, the IU
+counts in MISS_COUNT of its link. If one matches, the IU takes effect only
+when the exchange's command entry is valid and still points at that
+exchange, as written by the command that opened it. Otherwise the pairing
+is broken (a later command reused the command key) and the IU counts in
+STALE_COUNT of its link. No record is sent for a miss or a broken pairing.
+
+A response or an ABTS of a paired exchange sends its record and removes
+both the exchange entry and its command entry.
+
+Aging
+~~~~~
+
+Each pipeline checks one exchange entry every 16 cycles, in a sweep over
+all 512 entries. An entry that is valid, whose link's AGE_THRESHOLD is not
+0 and whose age in time base ticks exceeds that threshold (unsigned, on 40
+bits) is reported as lost and removed, and its command entry is removed
+when the pairing holds. While the time base is in reset, no entry is
+reported. A full sweep takes 8,192 cycles, so an exchange is reported
+within 8,192 cycles plus the time its pipeline is stalled after it passes
+its threshold. The order of a lost record against the records of other
+descriptors of the same exchange in flight is free, but exactly one of the
+lost record and the closing record is sent.
+
+Limitations
+~~~~~~~~~~~
+
+When a command replaces an exchange whose key it reuses, the replaced
+exchange's command entry stays valid until its command key is reused or
+the core domain is reset. It counts as an occupied way for overflow.
+
+Ordering and throughput
+-----------------------
+
+Records of one source leave in the order of their causes. Records of
+different sources are interleaved in a round-robin order that is free.
+Within one transfer, record 0 is older than record 1 when both come from
+one source.
+
+A pipeline accepts one descriptor per cycle except in one cycle of every
+16, which it uses for aging: the first cycle of its window in which no
+descriptor waits for it, or the window's last cycle. A slot that carries
+links of several pipelines, or several slots that share a pipeline, are
+served round-robin. Descriptors of one exchange back to back are accepted
+without a stall. A pipeline also stops accepting while its record FIFO
+could not take every record that its descriptors in flight may send, and
+while it holds a command whose table set is full but may be freed by an
+older descriptor in flight.
+
+Latency from the accept edge of a descriptor to the edge at which its
+record is transferred is at most 13 cycles when ``ev_ready`` is high and no
+other record waits.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``ts_clk`` are asynchronous. The time base counts
+``ts_clk`` cycles on 64 bits and is carried to the core domain as a Gray
+code. The core time lags the time base by up to four core cycles plus one
+``ts_clk`` cycle.
+
+.. table:: Resets
+
+   =========== ================== ======================================================
+   reset       minimum length     effect
+   =========== ================== ======================================================
+   core_rst_n  16 core_clk cycles tables emptied, FIFOs emptied, registers to reset values, core time kept
+   ts_rst_n    4 ts_clk cycles    time base restarts at 0, core time holds then continues
+   =========== ================== ======================================================
+
+Both resets are asynchronous at the pins and are synchronized in their own
+domains, so they act two to three cycles of their clock after the pin
+falls and end two to three cycles after it rises.
+
+While the core domain is in reset, ``desc_ready`` and ``ev_valid`` are low,
+so no port accepts or offers a transfer. They may rise in the first cycle
+after the reset ends. Records waiting at the port when the reset starts are
+lost with it.
+
+A reset of the time base alone loses no exchange. The core time stops
+while the time base is in reset and continues from the value it held
+when the time base runs again, so open exchanges keep their ages, and no
+aging report is made while it is stopped. Each restart increments a
+restart count, and a record of an exchange opened before a restart has
+its restart bit set. The restart count has two bits, so four restarts
+during one exchange leave the bit clear.
+
+Scan
+----
+
+In mode ``shift`` (``scan_mode`` and ``scan_en`` high) the 16 chains shift
+from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz on both clocks. In
+function ``scan_out`` is undefined.
+
+South edge pin order
+--------------------
+
+The pin script reads this table. Pins are placed west to east in the
+order of the rows, and within a row from the first bit to the last.
+
+.. table:: South edge, west to east
+   :name: south-pin-order
+
+   ===== ============ ========= ========
+   group port         first bit last bit
+   ===== ============ ========= ========
+   0     desc_data    0         255
+   0     desc_valid   0         0
+   0     desc_ready   0         0
+   1     desc_data    256       511
+   1     desc_valid   1         1
+   1     desc_ready   1         1
+   2     desc_data    512       767
+   2     desc_valid   2         2
+   2     desc_ready   2         2
+   3     desc_data    768       1023
+   3     desc_valid   3         3
+   3     desc_ready   3         3
+   4     ev_data      0         127
+   5     ev_data      128       255
+   6     ev_valid     0         1
+   6     ev_ready     0         0
+   ===== ============ ========= ========
