@@ -195,9 +195,10 @@ The budgets below are at SS with the 5% derate included in the cell
 figures. The kit's slow-corner scan flop (``SDFHx1``, LVT) takes about
 85 ps from clock to output and about 25 ps of setup at the slews and
 loads of a pipeline register. The macros have one timing view for every
-corner, with 218 ps from clock to output and 50 ps of setup and hold. The
-plan takes 240 ps and 55 ps at SS to allow for the derate and the input
-slew. Every figure that rests on the macro view is an estimate.
+corner, with 218 ps from clock to output and 50 ps of setup and hold.
+Because the view is typical only, the constraints derate the macros by
+10%, which gives 240 ps and 55 ps at SS. Every figure that rests on the
+macro view is an estimate.
 
 .. table:: Single-cycle budgets at SS
 
