@@ -71,9 +71,10 @@ The core time registers have no reset of their own, because a core reset
 must keep the time. They are cleared only while the core domain is in
 reset and the time base is stopped. At power-up both resets must
 therefore be asserted together, with both clocks running, for at least 8
-``ts_clk`` cycles (32 ns), and ``core_rst_n`` must be released no later
-than ``ts_rst_n``. After power-up either reset may be asserted alone, with
-the effects that the interface specification gives in section Clocks and
+``ts_clk`` cycles (32 ns). The time base stops about 16 ns after
+``ts_rst_n`` falls, which leaves the two resets more than 16 ns of
+overlap. After power-up either reset may be asserted alone, with the
+effects that the interface specification gives in section Clocks and
 resets.
 
 Power
