@@ -1,0 +1,64 @@
+PROJECT_ROOT := $(abspath .)
+BUILD := $(PROJECT_ROOT)/build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_WORK := $(BUILD)/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PNR_THREADS ?= 8
+
+include tools/tools.mk
+
+NUM_PIPES ?= 4
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/exa_pkg.sv $(filter-out %/exa_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+SDC_FILES := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+
+# the platform's barred cells, and DFFHQx4, which has no scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
+
+.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-bad vt-mix clean-flow
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+
+# layout through the flow's own makefile, from the synthesized netlist
+RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/base
+FLOORPLAN_SIZE_MK := $(FLOW_WORK)/size.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOORPLAN_SIZE_MK=$(FLOORPLAN_SIZE_MK) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(FLOORPLAN_SIZE_MK): $(SYNTH_NETLIST) flow/size.tcl
+	mkdir -p $(FLOW_WORK)
+	SIZE_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L CORE_UTILIZATION_TARGET=0.62 CORE_MARGIN_UM=1.08 \
+	SIZE_NETLIST=$(SYNTH_NETLIST) SIZE_OUTPUT=$@ $(PNR_CMD) $(PROJECT_ROOT)/flow/size.tcl > $(FLOW_WORK)/size.log 2>&1 || (tail $(FLOW_WORK)/size.log; false)
+	cat $@
+
+# the flow reads the netlist and a constraint file that sources the project's own
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+	echo "source $(PROJECT_ROOT)/constraints/kasai_exa_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE_MK)
+	$(ORFS) floorplan
+	DEF_DATABASE=$(RESULTS)/2_floorplan.odb DEF_OUTPUT=$(RESULTS)/2_floorplan.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
+
+place: floorplan
+	$(ORFS) place
+	DEF_DATABASE=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
+
+cts route finish:
+	@echo "make $@: the $@ stage has no scripts yet"; false
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)
