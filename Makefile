@@ -17,7 +17,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-bad vt-mix clean-flow
+.PHONY: synth floorplan place cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
@@ -30,6 +30,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 # layout through the flow's own makefile, from the synthesized netlist
 RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/base
 FLOORPLAN_SIZE_MK := $(FLOW_WORK)/size.mk
+CORE_MARGIN_UM := 1.08
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOORPLAN_SIZE_MK=$(FLOORPLAN_SIZE_MK) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) \
@@ -39,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(FLOORPLAN_SIZE_MK): $(SYNTH_NETLIST) flow/size.tcl
 	mkdir -p $(FLOW_WORK)
 	SIZE_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
-	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L CORE_UTILIZATION_TARGET=0.62 CORE_MARGIN_UM=1.08 \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L CORE_UTILIZATION_TARGET=0.62 CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
 	SIZE_NETLIST=$(SYNTH_NETLIST) SIZE_OUTPUT=$@ $(PNR_CMD) $(PROJECT_ROOT)/flow/size.tcl > $(FLOW_WORK)/size.log 2>&1 || (tail $(FLOW_WORK)/size.log; false)
 	cat $@
 
@@ -56,6 +57,25 @@ floorplan: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE_MK)
 place: floorplan
 	$(ORFS) place
 	DEF_DATABASE=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
+
+# the project's own floorplan and scan checks
+CHECK = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) NUM_PIPES=$(NUM_PIPES) \
+  SCAN_CHAINS=16 MIN_CHANNEL_UM=7 CORE_MARGIN_UM=$(CORE_MARGIN_UM) openroad -exit -no_init -threads 4 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+check-floorplan:
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def $(CHECK)
+check-place:
+	CHECK_STAGE=place CHECK_DEF=$(RESULTS)/3_place.def $(CHECK)
+
+# the check must fail on a floorplan with known faults, naming each of them
+check-floorplan-bad:
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def \
+	  CHECK_EDIT=$(PROJECT_ROOT)/tests/cases/floorplan_faults.tcl $(CHECK) > $(FLOW_WORK)/check_bad.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)' $(FLOW_WORK)/check_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL macro_orientation' $(FLOW_WORK)/check_bad.log \
+	  && grep -q '^FAIL channels' $(FLOW_WORK)/check_bad.log && grep -q '^FAIL south_order' $(FLOW_WORK)/check_bad.log
+
+vt-mix:
+	$(PROJECT_ROOT)/scripts/vt_mix $(RESULTS)/3_place.def
 
 cts route finish:
 	@echo "make $@: the $@ stage has no scripts yet"; false

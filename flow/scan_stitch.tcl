@@ -3,6 +3,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
+source $::env(FLOW_DIR_PROJECT)/scan_util.tcl
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -18,52 +19,6 @@ proc port_net {name} {
   return $net
 }
 
-proc driver_of {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "INPUT"} {
-      return $port
-    }
-  }
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# the clock port of a flop, through clock gates and buffers
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match *BTerm* $driver]} {
-      return [$driver getName]
-    }
-    set gate [$driver getInst]
-    set input [$gate findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$gate findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # scan flops and their clocks
 set flops {}
 set domain {}
@@ -75,30 +30,6 @@ foreach inst [$block getInsts] {
     lappend flops $inst
     dict set domain $inst [clock_port $inst]
   }
-}
-
-# a synchronizer's first stage takes its data from an input port or from a flop of the other clock
-proc first_stage {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match *BTerm* $driver]} {
-      return 1
-    }
-    set source [$driver getInst]
-    if {[dict exists $domain $source]} {
-      return [expr {[dict get $domain $source] ne [dict get $domain $inst]}]
-    }
-    set inputs [lmap pin [$source getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return 0
 }
 
 set ts_flops {}
@@ -221,13 +152,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $members] flops"
 }
 
-# scan_en to every scan flop through a two-level tree by location
+# scan_en to every scan flop and clock gate through a two-level tree by location
 set enable [port_net scan_en]
+set sinks [lmap inst $flops { $inst findITerm SE }]
+foreach pin [$enable getITerms] {
+  if {[$pin isInputSignal]} {
+    $pin disconnect
+    lappend sinks $pin
+  }
+}
 set tile [expr {25 * $dbu}]
 set leaves {}
-foreach inst $flops {
-  lassign [center $inst] x y
-  dict lappend leaves "[expr {$x / $tile}] [expr {$y / $tile}]" [$inst findITerm SE]
+foreach pin $sinks {
+  lassign [center [$pin getInst]] x y
+  dict lappend leaves "[expr {$x / $tile}] [expr {$y / $tile}]" $pin
 }
 set groups {}
 set leaf_count 0
@@ -244,7 +182,7 @@ dict for {key pins} $leaves {
     foreach pin $share {
       $pin connect $net
     }
-    dict lappend groups "[expr {$x / (4 * $tile)}] [expr {$y / (4 * $tile)}]" $buffer
+    dict lappend groups "[expr {$x / (2 * $tile)}] [expr {$y / (2 * $tile)}]" $buffer
     incr leaf_count
   }
 }
