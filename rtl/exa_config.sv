@@ -143,6 +143,8 @@ module exa_config
     logic       stale_clear;
     logic [2:0] miss_increment;
     logic [2:0] stale_increment;
+    logic [2:0] miss_sum;
+    logic [2:0] stale_sum;
     logic [31:0] threshold_value;
     logic [31:0] miss_value;
     logic [31:0] stale_value;
@@ -152,13 +154,23 @@ module exa_config
     assign stale_clear = write_enable && at_stale && index == 3'(l);
 
     // several pipelines can report one link in a cycle after a link map change
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        miss_increment <= '0;
+        stale_increment <= '0;
+      end else begin
+        miss_increment <= miss_sum;
+        stale_increment <= stale_sum;
+      end
+    end
+
     always_comb begin
-      miss_increment = '0;
-      stale_increment = '0;
+      miss_sum = '0;
+      stale_sum = '0;
       for (int p = 0; p < NUM_PIPES; p++) begin
         if (statistic_held_valid[p] && statistic_held[p].link == 3'(l)) begin
-          miss_increment = miss_increment + 3'(statistic_held[p].miss);
-          stale_increment = stale_increment + 3'(statistic_held[p].stale);
+          miss_sum = miss_sum + 3'(statistic_held[p].miss);
+          stale_sum = stale_sum + 3'(statistic_held[p].stale);
         end
       end
     end

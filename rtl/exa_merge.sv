@@ -20,7 +20,6 @@ module exa_merge
 );
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
-  localparam int SOURCE_BITS = $clog2(SOURCES);
 
   typedef struct packed {
     logic [1:0]                   valid;
@@ -56,6 +55,7 @@ module exa_merge
     logic [POINTER_BITS-1:0] second_pointer;
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS:0]   fill;
+    logic [POINTER_BITS:0]   fill_next;
 
     for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
       logic                   gated_clk;
@@ -75,67 +75,81 @@ module exa_merge
       assign storage[i] = word;
     end
 
+    assign fill_next = fill + (POINTER_BITS+1)'(transport_valid[source]) - (POINTER_BITS+1)'(pops[source]);
+
+    // the fill flags are registers of their own to keep them off the selection path
     always_ff @(posedge clk) begin
       if (reset) begin
         read_pointer <= '0;
         write_pointer <= '0;
         fill <= '0;
+        has_one[source] <= 1'b0;
+        has_two[source] <= 1'b0;
       end else begin
         read_pointer <= read_pointer + POINTER_BITS'(pops[source]);
         write_pointer <= write_pointer + POINTER_BITS'(transport_valid[source]);
-        fill <= fill + (POINTER_BITS+1)'(transport_valid[source]) - (POINTER_BITS+1)'(pops[source]);
+        fill <= fill_next;
+        has_one[source] <= fill_next != '0;
+        has_two[source] <= fill_next > (POINTER_BITS+1)'(1);
       end
     end
 
     assign second_pointer = read_pointer + POINTER_BITS'(1);
-    assign has_one[source] = fill != '0;
-    assign has_two[source] = fill > (POINTER_BITS+1)'(1);
     assign first_record[source] = storage[read_pointer];
     assign second_record[source] = storage[second_pointer];
   end
 
-  // pair selection, round-robin over the sources
-  logic [SOURCE_BITS-1:0] next_source;
-  logic [SOURCE_BITS-1:0] first_source;
-  logic [SOURCE_BITS-1:0] second_source;
-  logic                   first_found;
-  logic                   second_found;
-  logic [1:0]             hold_count;
-  logic                   select;
-  pair_t                  pair;
+  // pair selection, round-robin over the sources with one-hot grants
+  logic [SOURCES-1:0] pointer;
+  logic [SOURCES-1:0] at_or_after;
+  logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] first;
+  logic [SOURCES-1:0] rest;
+  logic [SOURCES-1:0] masked_rest;
+  logic [SOURCES-1:0] second;
+  logic [SOURCES-1:0] last_served;
+  logic               first_found;
+  logic               second_found;
+  logic [1:0]         hold_count;
+  logic               select;
+  pair_t              pair;
+
+  function automatic logic [SOURCES-1:0] lowest(input logic [SOURCES-1:0] value);
+    return value & (~value + SOURCES'(1));
+  endfunction
 
   always_comb begin
-    logic [SOURCE_BITS:0] index;
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first_source = '0;
-    second_source = '0;
-    for (int step = 0; step < SOURCES; step++) begin
-      index = {1'b0, next_source} + (SOURCE_BITS+1)'(step);
-      if (index >= (SOURCE_BITS+1)'(SOURCES)) begin
-        index = index - (SOURCE_BITS+1)'(SOURCES);
-      end
-      if (has_one[index[SOURCE_BITS-1:0]]) begin
-        if (!first_found) begin
-          first_source = index[SOURCE_BITS-1:0];
-          first_found = 1'b1;
-        end else if (!second_found) begin
-          second_source = index[SOURCE_BITS-1:0];
-          second_found = 1'b1;
-        end
-      end
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      seen = seen || pointer[i];
+      at_or_after[i] = seen;
     end
   end
+
+  assign masked = has_one & at_or_after;
+  assign first = masked != '0 ? lowest(masked) : lowest(has_one);
+  assign rest = has_one & ~first;
+  assign masked_rest = rest & at_or_after;
+  assign second = masked_rest != '0 ? lowest(masked_rest) : lowest(rest);
+  assign first_found = has_one != '0;
+  assign second_found = rest != '0;
 
   // with one source waiting, its two oldest records form the pair
   always_comb begin
     pair.valid[0] = first_found;
-    pair.valid[1] = second_found || (first_found && has_two[first_source]);
-    pair.data[RECORD_BITS-1:0] = first_record[first_source];
-    if (second_found) begin
-      pair.data[2*RECORD_BITS-1:RECORD_BITS] = first_record[second_source];
-    end else begin
-      pair.data[2*RECORD_BITS-1:RECORD_BITS] = second_record[first_source];
+    pair.valid[1] = second_found || (first & has_two) != '0;
+    pair.data = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (first[source]) begin
+        pair.data[RECORD_BITS-1:0] = pair.data[RECORD_BITS-1:0] | first_record[source];
+      end
+      if (second[source]) begin
+        pair.data[2*RECORD_BITS-1:RECORD_BITS] = pair.data[2*RECORD_BITS-1:RECORD_BITS] | first_record[source];
+      end
+      if (first[source] && !second_found) begin
+        pair.data[2*RECORD_BITS-1:RECORD_BITS] = pair.data[2*RECORD_BITS-1:RECORD_BITS] | second_record[source];
+      end
     end
   end
 
@@ -144,26 +158,22 @@ module exa_merge
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       pops[source] = 2'd0;
-      if (select && first_source == SOURCE_BITS'(source)) begin
+      if (select && first[source]) begin
         pops[source] = (!second_found && has_two[source]) ? 2'd2 : 2'd1;
       end
-      if (select && second_found && second_source == SOURCE_BITS'(source)) begin
+      if (select && second[source]) begin
         pops[source] = 2'd1;
       end
     end
   end
 
-  logic [SOURCE_BITS-1:0] last_source;
-  logic [SOURCE_BITS-1:0] after_last;
-
-  assign last_source = second_found ? second_source : first_source;
-  assign after_last = last_source == SOURCE_BITS'(SOURCES - 1) ? '0 : last_source + SOURCE_BITS'(1);
+  assign last_served = second_found ? second : first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_source <= '0;
+      pointer <= SOURCES'(1);
     end else if (select) begin
-      next_source <= after_last;
+      pointer <= {last_served[SOURCES-2:0], last_served[SOURCES-1]};
     end
   end
 
