@@ -78,6 +78,8 @@ module tb_units;
   int unsigned  stamp_pending [$];
   config_packet_t packet_order [$];
   int unsigned  packet_slot [$];
+  longint       packet_cycle [$];
+  int           answer_latency_min = 1000;
   logic [15:0]  model_map;
   logic [31:0]  model_threshold [LINKS];
   longint unsigned model_miss [LINKS];
@@ -214,6 +216,7 @@ module tb_units;
     if (item.is_packet) begin
       packet_order.push_back(config_packet_t'(item.data[63:0]));
       packet_slot.push_back(slot);
+      packet_cycle.push_back(cycle);
       return;
     end
     if (frame.kind != KIND_FRAME || frame_class(frame.r_ctl) == IU_NONE) begin
@@ -326,6 +329,10 @@ module tb_units;
     end
     packet = packet_order.pop_front();
     void'(packet_slot.pop_front());
+    if (cycle - packet_cycle[0] < answer_latency_min) begin
+      answer_latency_min = int'(cycle - packet_cycle[0]);
+    end
+    void'(packet_cycle.pop_front());
     if (answer.tag != packet.tag) begin
       fail($sformatf("answer tag %0d, expected %0d (acceptance order)", answer.tag, packet.tag));
     end
@@ -379,6 +386,7 @@ module tb_units;
     end
     packet_order.delete();
     packet_slot.delete();
+    packet_cycle.delete();
     for (int i = 0; i < 8; i++) begin
       source_sequence[i] = 0;
     end
@@ -666,7 +674,8 @@ module tb_units;
     send_packet(0, CONFIG_WRITE, REG_LINK_MAP, 32'h0000FFFF, answer);
     send_packet(0, CONFIG_WRITE, REG_LINK_MAP, 32'(default_map()), answer);
     drain("registers");
-    $display("step registers: %0d answers, %0d errors", answers_taken, errors);
+    $display("step registers: %0d answers, accept to answer at least %0d cycles, %0d errors", answers_taken,
+             answer_latency_min, errors);
 
     // latency with ev_ready high and one descriptor at a time
     latency_exact = 1'b1;
