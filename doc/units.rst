@@ -248,7 +248,7 @@ and is not in a forced aging slot, and at E8 sends a record that carries
 the extracted fields, the stamp and its own record count, or a statistic
 instead when OX_ID bit 15 is set. ``run.sh`` elaborates the top with the
 pipeline's own port list in Yosys (no latches, no multiple drivers) and
-runs the bench at ``NUM_PIPES`` 4 and 2 for three seeds.
+runs the bench at ``NUM_PIPES`` 4, 3 and 2 for three seeds each.
 
 .. table:: Checks of the unit bench
 
@@ -277,6 +277,9 @@ runs the bench at ``NUM_PIPES`` 4 and 2 for three seeds.
    4             1      17,505  705     8         12 to 265
    4             2      17,538  730     8         12 to 210
    4             3      18,215  708     8         12 to 235
+   3             1      15,271  630     8         12 to 139
+   3             2      15,546  646     8         12 to 156
+   3             3      15,515  658     8         12 to 165
    2             1      14,762  653     8         12 to 152
    2             2      14,601  639     8         12 to 166
    2             3      14,527  615     8         12 to 165
@@ -288,8 +291,15 @@ the RTL (one more skid entry assumed, a third held pair, the offset not
 following the held time, packets ordered highest slot first), and each one
 failed it.
 
+A trial synthesis of the top with stand-in pipelines at SS met the 909 ps
+clock by the synthesis estimate of the layout, with 37 ps to spare. The
+latest paths are the statistics counter adds and the order queue of the
+crossbar.
+
 ``tb_power_up.sv`` is a four-state bench that starts with every register
 unknown, runs the power-up sequence and a core reset alone, and checks that
 ``desc_ready``, ``ev_valid``, the core time, the link map, the thresholds
 and the aging outputs are known after each reset. It needs a four-state
-simulator and is not run by ``run.sh``.
+simulator and is not run by ``run.sh``. Run by hand, it passes, with the
+core time known from core cycle 16, and it fails when the power-up clear is
+taken out of the time path.

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/units/sim
 seeds=${SEEDS:-"1 2 3"}
-pipes_list=${PIPES:-"4 2"}
+pipes_list=${PIPES:-"4 3 2"}
 mkdir -p "$build"
 cd "$root"
 
