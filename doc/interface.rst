@@ -147,7 +147,11 @@ a value of ``NUM_PIPES`` or more is stored as that value less
 ``NUM_PIPES``. A counter (RC) wraps at 2^32, and a write clears it whatever
 the data. A read of an unused address, or an unknown opcode, answers with
 the error bit set and data 0, and changes nothing. A write answers with the
-register's value after the write.
+register's value after the write. A write to BLOCK_INFO changes nothing
+and answers its value without the error bit. Increments that reach a
+counter in the cycle of its clear are kept, so the answer to the clear
+reads 0 and the next read may already be higher. Whether an IU still in a
+pipeline counts before or after a read or clear of its counter is free.
 
 The per-link counters count only frames of classes XFER_RDY, data,
 response and ABTS. The link of a count is the link field of the frame.
@@ -315,10 +319,17 @@ A pipeline accepts one descriptor per cycle except in one cycle of every
 descriptor waits for it, or the window's last cycle. A slot that carries
 links of several pipelines, or several slots that share a pipeline, are
 served round-robin. Descriptors of one exchange back to back are accepted
-without a stall. A pipeline also stops accepting while its record FIFO
-could not take every record that its descriptors in flight may send, and
-while it holds a command whose table set is full but may be freed by an
-older descriptor in flight.
+without a stall. A pipeline also stops accepting:
+
+* while its record FIFO could not take every record that its descriptors
+  in flight may send (eight credits, each out for about 11 cycles, so a
+  pipeline that sends a record for every descriptor runs at 8 in 11),
+* while its context cache has fewer free or clean words than the
+  descriptors in flight that may need one,
+* while its command write queue has no room for a takeover by every
+  command in flight,
+* while it holds a command whose table set is full but may be freed by an
+  older descriptor in flight.
 
 Latency from the accept edge of a descriptor to the edge at which its
 record is transferred is at most 13 cycles when ``ev_ready`` is high and no
@@ -344,6 +355,12 @@ code. The core time lags the time base by up to four core cycles plus one
 Both resets are asynchronous at the pins and are synchronized in their own
 domains, so they act two to three cycles of their clock after the pin
 falls and end two to three cycles after it rises.
+
+At power-up both resets must be asserted together, with both clocks
+running, for at least 8 ``ts_clk`` cycles. The core time has no reset of
+its own, because a core reset alone must keep it, and it is cleared only
+while the core domain is in reset and the time base is stopped. After
+power-up either reset may be asserted alone.
 
 While the core domain is in reset, ``desc_ready`` and ``ev_valid`` are low,
 so no port accepts or offers a transfer. They may rise in the first cycle
