@@ -1,0 +1,235 @@
+Physical design
+===============
+
+The block is laid out flat with OpenROAD-flow-scripts on ASAP7. The project
+gives the flow its constraints, its settings (``flow/config.mk``) and hooks
+for the outline, macro row, pins, power grid and scan. Each hook finds its
+objects by query on master names, ports and hierarchy, so a change of
+``NUM_PIPES`` or of an instance name inside a pipeline needs no edit. The
+tools that run each step are listed in ``tools/README.rst``.
+
+Constraints
+-----------
+
+The constraints are written in ps and fF, the units of the ASAP7 Liberty
+files, one file for each mode. Both files share the on-chip variation
+settings.
+
+.. table:: Clocks
+
+   ========= ============= ============= ======================================
+   clock     ``func``      ``shift``     relation
+   ========= ============= ============= ======================================
+   core_clk  909 ps        10,000 ps     port ``core_clk``
+   ts_clk    4,000 ps      10,000 ps     asynchronous in ``func``, in phase in
+                                         ``shift``
+   ========= ============= ============= ======================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks. Cell
+and net delays are derated by 5% early and late. The SRAM views are
+typical only, so their delays carry 10% instead (the 218 ps clock to
+output becomes 240 ps) and their setup and hold requirements are raised by
+10% (50 ps becomes 55 ps).
+
+In ``func`` the port budgets of the interface are counted from the mean
+clock arrival at the port registers, through the sign-off helper
+``at_mean_arrival``. Before the clock tree exists the helper gives the plain
+clock, so the same file serves synthesis, placement and sign-off.
+
+.. table:: Port budgets in ``func``
+
+   =========================== ========= ======== ==================================
+   ports                       direction budget   time left to the register
+   =========================== ========= ======== ==================================
+   ``desc_valid``, ``desc_data`` input   364 ps   909 - 364 - 27 = 518 ps
+   ``desc_ready``              output    364 ps   518 ps
+   ``ev_valid``, ``ev_data``   output    455 ps   909 - 455 - 27 = 427 ps
+   ``ev_ready``                input     455 ps   427 ps, into the hold enable
+   =========================== ========= ======== ==================================
+
+Every input budget has a ``-min`` of 0, so the port registers keep their
+hold checks.
+
+The exceptions are few, and each carries its reason in the file.
+
+- ``ts_clk`` to ``core_clk``: the only paths are the 64 Gray bits of the
+  time base and its run status, each into a two-flop synchronizer. They are
+  bounded by ``set_max_delay -ignore_clock_latency`` of one core period, which
+  also bounds the skew between the Gray bits far below the 4 ns of
+  ``ts_clk``, and have no hold check. No clock group or full false path is
+  used, so any new crossing shows as a timing failure.
+- ``core_rst_n`` and ``ts_rst_n`` are asynchronous at the pins. They are
+  bounded to one core period in ``func`` and one shift period in ``shift``,
+  where the scan bypass of the reset synchronizers carries them to every
+  register.
+- ``scan_in`` and ``scan_out`` are static in ``func`` and are bounded to one
+  core period.
+- In ``shift`` the specification gives no port budget, so every data pin is
+  bounded to half the shift period without a hold check.
+- ``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
+  ``shift`` by case analysis.
+
+The constraints set no driving cell and no load, because the specification
+gives neither. No multicycle path is used.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist by ``flow/size.tcl`` at
+62% utilization, counting standard cells, the growth of every flop into its
+scan twin, taps and macros over the core. The core is a 2:1 rectangle with
+its long side south, snapped to whole rows (0.27 um) and to the placement
+grid, with a 1.08 um margin for the pins.
+
+.. table:: Outline at the first synthesis
+
+   ======================== =====================================
+   item                     value
+   ======================== =====================================
+   standard cells           see the run record
+   scan growth              see the run record
+   taps                     see the run record
+   macros                   22,472 um2
+   core                     see the run record
+   ======================== =====================================
+
+The row area left after the macro row is far larger than the cells need at
+62% over the whole core, so well over the 8% of free row area is kept for
+the kit-update ECO. The floorplan check measures it.
+
+Macro placement
+---------------
+
+The 24 macros stand in one row along the north edge of the core, flush
+with it, 84 um tall. Each pipeline takes a group, and the groups run west to
+east in pipeline order. Within a group the columns are, from west to east:
+the two exchange key ways stacked (pins east), a channel, context way 0
+(pins west) and context way 1 (pins east) back to back, a channel, and the
+two command ways stacked (pins west). The fakeram pins lie on the west edge
+on M4, with the clock, enable and address pins at the top, so every macro is
+also mirrored top to bottom (``MX`` or ``R180``) to bring them nearer to the
+logic below. Neighbouring groups abut where no pins face each other.
+
+Sixteen columns of 16.72 um and eight channels of 7 um take 323.5 um. The
+width left over is placed as follows:
+
+- 28 um or more: the row is centred, so each end keeps rows of at least
+  14 um.
+- 14 to 28 um: the row is flush with the west edge.
+- Less than 14 um: the rest is shared out among the eight channels.
+- Less than the row: the command stacks of the first and last pipelines
+  leave the row and stand at the west and east edges of the core, below
+  the band, beside their own logic.
+
+The channels carry routing only. Each has a hard placement blockage over
+the band and its halo, and rows are cut 2 um around every macro, with any
+row piece under 14 um dropped, since such a piece would get no tap.
+
+Pins
+----
+
+``flow/pins.tcl`` reads the table "South edge pin order" of the interface
+specification and places its 1,291 pins west to east on M5, evenly spread
+over the south edge with 4 um kept free at each corner. The clocks, resets
+and the 34 scan pins are placed on M4 at 1 um spacing on the west edge,
+centred on the logic below the macro band, with ``ts_clk`` and its reset
+nearest the time base.
+
+Power grid
+----------
+
+.. table:: Power grid
+
+   ======== ============ ================ ========= ===========================
+   layer    direction    width            pitch     purpose
+   ======== ============ ================ ========= ===========================
+   M1, M2   horizontal   0.018 um         0.54 um   rails on every row
+   M5       vertical     0.12 um          2.16 um   straps, also over macros
+   M6       horizontal   0.288 um         4.32 um   straps
+   M7       vertical     0.544 um         17.28 um  ties from M6 to M8
+   M8       horizontal   1.6 um           8.64 um   mesh
+   M9       vertical     1.6 um           8.64 um   mesh and block pins
+   ======== ============ ================ ========= ===========================
+
+Over each macro, M5 straps cross its M4 supply pins and are tied into the
+M6 straps, which the M7 ties carry up to the M8 and M9 mesh. The via
+pitches between M6 and M7 and between M8 and M9 are widened to meet the
+cut spacing of the rule deck. Signals use M2 to M7 and clocks M4 to M7, so
+M8 and M9 carry supplies only.
+
+The block is fed from the chip's bump array. Bumps of each rail stand on a
+35 um grid over the whole block, the VSS grid offset by half a pitch from
+the VDD grid, and each bump is entered as points on the M9 straps of its
+net under its 16 um pad. ``flow/bumps.tcl`` writes these points to
+``power_sources.toml`` in the flow's results, where the sign-off
+configuration reads them as its power sources.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin under the same
+name and on the same nets (``DFFHQNx*`` by ``SDFHx*``). ``DFFHQx4``, which
+has no scan twin, is barred in synthesis. After global placement the
+flops are stitched by location into 16 chains whose lengths differ by at
+most one flop:
+
+- The ``ts_clk`` flops form the head of chain 0, followed by a lockup latch
+  (``DLLx1``) on ``ts_clk`` and then ``core_clk`` flops.
+- The ``core_clk`` flops are split into horizontal bands, one for each
+  chain, and each chain runs east through the lower half of its band and
+  back west through the upper half, so that it starts and ends near the
+  scan pins.
+- No chain ends on a synchronizer's first stage, recognised as a flop
+  whose data comes from a reset pin or from a flop of the other clock.
+- ``scan_en`` reaches every scan flop and clock gate through a two-level
+  buffer tree built by location, with at most 32 loads on each buffer.
+
+Since ``SDFH`` has only an inverted output, every chain inverts from flop
+to flop. The clock gates take ``scan_en`` on their test enable in the RTL.
+
+Vt policy
+---------
+
+Synthesis maps to LVT cells only. The layout flow also reads the SLVT
+libraries, and its timing repair swaps a cell to SLVT only on a path that
+fails with LVT. Taps, ties and fill are LVT. ``scripts/vt_mix`` counts the
+cells of a DEF or netlist by flavour, taps and fill aside, and fails if
+SLVT exceeds 25% of them.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's
+settings to the targets above, and ends with a count of passed and failed
+items.
+
+.. table:: Floorplan and scan check
+
+   ========================== ===============================================
+   item                       rule
+   ========================== ===============================================
+   outline                    die width over height within 1% of 2
+   utilization                62% +- 1.5 points at the floorplan
+   free_rows                  at least 8% of the row area free
+   macro_count                six macros for each pipeline
+   macro_orientation          every macro fixed, ``MX`` or ``R180``
+   macro_band                 all but the moved command stacks in the band
+   macro_pins_face_channels   at least 7 um of free space beside every pin edge
+   macro_pipeline_order       groups west to east by pipeline
+   channels                   7 um or more, hard blockage, no row and no cell
+   row_taps                   a tap in every row
+   pin_sides                  data pins south, the others west, on M1 to M7
+   south_order                the order of the interface table
+   routing_layers             ``MAX_ROUTING_LAYER`` M7, no signal wire above it
+   scan_flops                 no flop without scan
+   scan_chains                16 chains from ``scan_in`` to ``scan_out``,
+                              balanced within one flop, one lockup latch in
+                              chain 0, no end on a synchronizer's first stage
+   scan_enable                every scan enable on the buffered ``scan_en``
+                              tree, at most 64 loads a net
+   ========================== ===============================================
+
+The chain items are judged after placement only. ``make
+check-floorplan-bad`` applies ``tests/cases/floorplan_faults.tcl`` (a macro
+turned to ``R0``, a cell moved into a channel and two south pins swapped)
+and succeeds only if the check fails on all three.
