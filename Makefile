@@ -9,7 +9,7 @@ PNR_THREADS ?= 8
 include tools/tools.mk
 
 NUM_PIPES ?= 4
-RTL_FILES ?= $(PROJECT_ROOT)/rtl/exa_pkg.sv $(filter-out %/exa_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SDC_FILES := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # the platform's barred cells, and DFFHQx4, which has no scan twin
@@ -17,7 +17,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
+.PHONY: synth floorplan place place-timing congestion cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
@@ -57,6 +57,18 @@ floorplan: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE_MK)
 place: floorplan
 	$(ORFS) place
 	DEF_DATABASE=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
+
+# placed timing at the slow corner
+place-timing:
+	TIMING_DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
+	  TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt $(PNR_CMD) $(PROJECT_ROOT)/flow/place_timing.tcl > $(FLOW_WORK)/place_timing.log 2>&1
+	head -4 $(FLOW_WORK)/place_timing.rpt
+
+# trial global route of the placed design
+congestion:
+	CONGESTION_DATABASE=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(FLOW_WORK)/congestion.rpt \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(PNR_CMD) $(PROJECT_ROOT)/flow/congestion.tcl 2>&1 | tee $(FLOW_WORK)/congestion.log
 
 # the project's own floorplan and scan checks
 CHECK = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) NUM_PIPES=$(NUM_PIPES) \

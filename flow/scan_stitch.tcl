@@ -187,7 +187,9 @@ dict for {key pins} $leaves {
   }
 }
 set branch_count 0
-dict for {key buffers} $groups {
+dict for {key all} $groups {
+  for {set first 0} {$first < [llength $all]} {incr first 32} {
+  set buffers [lrange $all $first [expr {$first + 31}]]
   set xs [lmap inst $buffers { lindex [center $inst] 0 }]
   set ys [lmap inst $buffers { lindex [center $inst] 1 }]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -200,5 +202,6 @@ dict for {key buffers} $groups {
     [$buffer findITerm A] connect $net
   }
   incr branch_count
+  }
 }
 puts "scan enable: $leaf_count leaf and $branch_count branch buffers"
