@@ -1,0 +1,538 @@
+#include "Vtb_pipe.h"
+#include "verilated.h"
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <random>
+#include <string>
+#include <vector>
+
+typedef unsigned __int128 u128;
+
+static const uint64_t MASK40 = (1ull << 40) - 1;
+static const int PIPE_ID = 2;
+static const int FIFO_DEPTH = 8;
+
+enum { IU_NONE = 0, IU_CMND = 1, IU_XFER_RDY = 2, IU_DATA = 3, IU_RSP = 4, IU_ABTS = 5 };
+
+static uint8_t fold64(uint64_t v) {
+  uint8_t r = 0;
+  for (int i = 0; i < 8; i++) r ^= (v >> (8 * i)) & 0xff;
+  return r;
+}
+
+static uint8_t fold48(uint64_t v) {
+  uint8_t r = 0;
+  for (int i = 0; i < 6; i++) r ^= (v >> (8 * i)) & 0xff;
+  return r;
+}
+
+struct Desc {
+  int iu = IU_NONE;
+  int link = 0;
+  uint64_t key = 0;
+  uint8_t xi = 0;
+  uint64_t tag = 0;
+  uint8_t ci = 0;
+  uint32_t length = 0;
+  uint64_t stamp = 0;
+  int epoch = 0;
+};
+
+struct Item {
+  bool aging = false;
+  Desc d;
+  int way = 0;
+  uint64_t now = 0;
+  bool running = false;
+  int epoch = 0;
+};
+
+struct Expect {
+  bool record_valid = false;
+  u128 record = 0;
+  bool statistic_valid = false;
+  int statistic = 0;
+};
+
+// sequential rules of the interface specification, one descriptor at a time
+class Model {
+ public:
+  struct Ctx {
+    int link;
+    uint64_t start;
+    uint32_t expected;
+    uint32_t transferred;
+    int epoch;
+  };
+  struct Exchange {
+    bool valid;
+    uint64_t key;
+    Ctx ctx;
+    uint64_t command;
+    int command_set;
+  };
+  struct Command {
+    uint64_t tag;
+    uint64_t id;
+  };
+
+  Exchange x[256][2];
+  std::vector<Command> c[256];
+  uint64_t next_id = 1;
+  uint32_t threshold[8] = {};
+  std::string error;
+
+  void reset() {
+    memset(x, 0, sizeof(x));
+    for (auto& v : c) v.clear();
+  }
+
+  bool paired(const Exchange& e) const {
+    for (auto& k : c[e.command_set])
+      if (k.id == e.command) return true;
+    return false;
+  }
+
+  void remove_command(int set, uint64_t id) {
+    for (size_t i = 0; i < c[set].size(); i++)
+      if (c[set][i].id == id) {
+        c[set].erase(c[set].begin() + i);
+        return;
+      }
+  }
+
+  static u128 exchange_record(int kind, int link, bool restart, uint64_t key, uint64_t elapsed, uint32_t transferred) {
+    u128 r = 0;
+    r |= (u128)(kind & 0xf);
+    r |= (u128)PIPE_ID << 4;
+    r |= (u128)(link & 7) << 7;
+    r |= (u128)(restart ? 1 : 0) << 10;
+    r |= (u128)(key & 0xffff) << 16;
+    r |= (u128)((key >> 40) & 0xffffff) << 32;
+    r |= (u128)(elapsed & MASK40) << 56;
+    r |= (u128)transferred << 96;
+    return r;
+  }
+
+  static u128 command_record(int kind, int link, bool table_exchange, bool table_command, const Desc& d) {
+    uint64_t command_id = ((d.tag & 0xff) << 8) | (uint8_t)(d.ci ^ fold48(d.tag));
+    u128 r = 0;
+    r |= (u128)(kind & 0xf);
+    r |= (u128)PIPE_ID << 4;
+    r |= (u128)(link & 7) << 7;
+    r |= (u128)(table_exchange ? 1 : 0) << 10;
+    r |= (u128)(table_command ? 1 : 0) << 11;
+    r |= (u128)(d.key & 0xffff) << 16;
+    r |= (u128)((d.key >> 40) & 0xffffff) << 32;
+    r |= (u128)command_id << 56;
+    r |= (u128)((d.tag >> 8) & 0xffff) << 72;
+    r |= (u128)((d.key >> 16) & 0xffffff) << 88;
+    return r;
+  }
+
+  Expect step(const Item& it, int rtl_way, bool rtl_tracked, uint64_t rtl_key) {
+    Expect e;
+    if (it.aging) {
+      int index = it.d.xi;
+      Exchange& entry = x[index][it.way];
+      if (entry.valid) {
+        if (rtl_key != entry.key) error = "aging slot read a different key";
+        uint64_t age = (it.now - entry.ctx.start) & MASK40;
+        uint32_t limit = threshold[entry.ctx.link];
+        if (it.running && limit != 0 && age > limit) {
+          e.record_valid = true;
+          e.record = exchange_record(2, entry.ctx.link, entry.ctx.epoch != it.epoch, entry.key, age, entry.ctx.transferred);
+          if (paired(entry)) remove_command(entry.command_set, entry.command);
+          entry.valid = false;
+        }
+      }
+      return e;
+    }
+    const Desc& d = it.d;
+    if (d.iu == IU_CMND) {
+      int match = -1;
+      for (int w = 0; w < 2; w++)
+        if (x[d.xi][w].valid && x[d.xi][w].key == d.key) match = w;
+      int command_match = -1;
+      for (size_t i = 0; i < c[d.ci].size(); i++)
+        if (c[d.ci][i].tag == d.tag) command_match = (int)i;
+      bool exchange_full = match < 0 && x[d.xi][0].valid && x[d.xi][1].valid;
+      bool command_full = command_match < 0 && c[d.ci].size() == 2;
+      if (exchange_full || command_full) {
+        if (rtl_tracked) error = "command tracked although a set is full";
+        e.record_valid = true;
+        e.record = command_record(5, d.link, exchange_full, command_full, d);
+        return e;
+      }
+      if (!rtl_tracked) error = "command not tracked";
+      if (match >= 0 || command_match >= 0) {
+        e.record_valid = true;
+        e.record = command_record(4, d.link, match >= 0, command_match >= 0, d);
+      }
+      if (match >= 0) {
+        if (rtl_way != match && x[d.xi][rtl_way].valid) error = "reuse placed into a valid way";
+        if (rtl_way != match) x[d.xi][match].valid = false;
+      } else if (x[d.xi][rtl_way].valid) {
+        error = "new exchange placed into a valid way";
+      }
+      if (command_match >= 0) c[d.ci].erase(c[d.ci].begin() + command_match);
+      uint64_t id = next_id++;
+      c[d.ci].push_back({d.tag, id});
+      Exchange& n = x[d.xi][rtl_way];
+      n.valid = true;
+      n.key = d.key;
+      n.ctx = {d.link, d.stamp & MASK40, d.length, 0, d.epoch};
+      n.command = id;
+      n.command_set = d.ci;
+      return e;
+    }
+    if (d.iu == IU_NONE) return e;
+    int hit = -1;
+    for (int w = 0; w < 2; w++)
+      if (x[d.xi][w].valid && x[d.xi][w].key == d.key) hit = w;
+    if (hit < 0) {
+      e.statistic_valid = true;
+      e.statistic = (1 << 3) | d.link;
+      return e;
+    }
+    Exchange& entry = x[d.xi][hit];
+    if (!paired(entry)) {
+      e.statistic_valid = true;
+      e.statistic = (1 << 4) | d.link;
+      return e;
+    }
+    if (d.iu == IU_DATA) entry.ctx.transferred += d.length;
+    if (d.iu == IU_RSP || d.iu == IU_ABTS) {
+      e.record_valid = true;
+      uint64_t elapsed = (d.stamp - entry.ctx.start) & MASK40;
+      e.record = exchange_record(d.iu == IU_RSP ? 1 : 3, entry.ctx.link, entry.ctx.epoch != d.epoch, entry.key, elapsed, entry.ctx.transferred);
+      remove_command(entry.command_set, entry.command);
+      entry.valid = false;
+    }
+    return e;
+  }
+};
+
+struct Template {
+  uint64_t key;
+  uint8_t xi;
+  uint64_t tag;
+  uint8_t ci;
+};
+
+static std::mt19937_64 rng;
+
+static uint64_t pick(uint64_t n) { return rng() % n; }
+
+static Template make_template(const std::vector<uint8_t>& xsets, const std::vector<uint8_t>& csets, int spread) {
+  static const uint32_t initiators[] = {0x010203, 0x0a0b0c, 0x111111, 0x2a0001};
+  static const uint32_t targets[] = {0x202020, 0x303030, 0x404142};
+  Template t;
+  uint64_t initiator = initiators[pick(spread ? 4 : 2)];
+  uint64_t target = targets[pick(spread ? 3 : 2)];
+  uint64_t ox_high = spread ? pick(256) : pick(3);
+  uint8_t xi = xsets[pick(xsets.size())];
+  uint64_t partial = (initiator << 40) | (target << 16) | (ox_high << 8);
+  uint64_t ox_low = xi ^ fold64(partial);
+  t.key = partial | ox_low;
+  t.xi = xi;
+  uint64_t sq = 1 + pick(spread ? 4 : 2);
+  uint64_t command_high = spread ? pick(256) : pick(3);
+  t.tag = (initiator << 24) | (sq << 8) | command_high;
+  t.ci = csets[pick(csets.size())];
+  return t;
+}
+
+struct Bench {
+  Vtb_pipe* top;
+  Model model;
+  uint64_t cycle = 0;
+  uint64_t now = 1000;
+  bool running = true;
+  int epoch = 0;
+  std::deque<Desc> accepted;
+  std::deque<Item> admitted;
+  Expect expect;
+  int fifo = 0;
+  uint64_t records = 0;
+  uint64_t statistics = 0;
+  uint64_t accepts = 0;
+  uint64_t aging_slots = 0;
+  uint64_t holds = 0;
+  uint64_t errors = 0;
+  int window_phase = 5;
+  int position = 0;
+  int drain_mode = 0;
+  bool last_accept = false;
+  bool trace = getenv("TRACE") != nullptr;
+
+  void set_request(const Desc& d, bool valid) {
+    top->request_valid = valid;
+    top->request_iu = d.iu;
+    top->request_link = d.link;
+    top->request_key = d.key;
+    top->request_exchange_index = d.xi;
+    top->request_tag = d.tag;
+    top->request_command_index = d.ci;
+    top->request_length = d.length;
+    top->request_stamp = d.stamp & MASK40;
+  }
+
+  void report(const char* what) {
+    if (errors < 10) fprintf(stderr, "cycle %llu: %s\n", (unsigned long long)cycle, what);
+    errors++;
+  }
+
+  static u128 read_record(Vtb_pipe* t) {
+    u128 r = 0;
+    for (int i = 3; i >= 0; i--) r = (r << 32) | t->record[i];
+    return r;
+  }
+
+  void do_reset(int length) {
+    for (int i = 0; i < length; i++) {
+      top->reset = 1;
+      top->request_valid = pick(2);
+      top->credit_return = 0;
+      tick_raw();
+    }
+    top->reset = 0;
+    model.reset();
+    accepted.clear();
+    admitted.clear();
+    expect = Expect();
+    fifo = 0;
+  }
+
+  void tick_raw() {
+    top->age_window_start = window_phase == 0;
+    top->age_position = position;
+    top->now = now & MASK40;
+    top->time_running = running;
+    top->epoch = epoch;
+    top->clk = 0;
+    top->eval();
+    top->clk = 1;
+    top->eval();
+    advance_time();
+  }
+
+  void advance_time() {
+    cycle++;
+    if (cycle % 4 == 0 && running) now++;
+    if (window_phase == 0) position = (position + 1) & 511;
+    window_phase = (window_phase + 1) % 16;
+  }
+
+  // one cycle: inputs are already set on top
+  void tick(int credit) {
+    top->age_window_start = window_phase == 0;
+    top->age_position = position;
+    top->now = now & MASK40;
+    top->time_running = running;
+    top->epoch = epoch;
+    top->credit_return = credit;
+    top->clk = 0;
+    top->eval();
+
+    // outputs of the previous edge
+    bool record_valid = top->record_valid;
+    u128 record = read_record(top);
+    if (record_valid != expect.record_valid || (record_valid && record != expect.record)) {
+      char text[256];
+      snprintf(text, sizeof text, "record mismatch: got %d %016llx%016llx expected %d %016llx%016llx", record_valid,
+               (unsigned long long)(record >> 64), (unsigned long long)record, expect.record_valid,
+               (unsigned long long)(expect.record >> 64), (unsigned long long)expect.record);
+      report(text);
+    }
+    if (top->statistic_valid != expect.statistic_valid || (top->statistic_valid && top->statistic != expect.statistic)) {
+      char text[128];
+      snprintf(text, sizeof text, "statistic mismatch: got %d %02x expected %d %02x", top->statistic_valid, top->statistic,
+               expect.statistic_valid, expect.statistic);
+      report(text);
+    }
+    if (record_valid) {
+      records++;
+      fifo++;
+      if (fifo > FIFO_DEPTH) report("record FIFO overflow");
+    }
+    if (top->statistic_valid) statistics++;
+    fifo -= credit;
+    if (fifo < 0) report("bench returned more credits than records");
+
+    // retire in the model
+    expect = Expect();
+    if (top->probe_retire) {
+      if (admitted.empty()) {
+        report("retire without an admitted item");
+      } else {
+        Item it = admitted.front();
+        admitted.pop_front();
+        if (!it.aging && top->probe_retire_key != it.d.key) report("retire order differs");
+        model.error.clear();
+        expect = model.step(it, top->probe_retire_way, top->probe_retire_tracked, top->probe_retire_key);
+        if (trace)
+          fprintf(stderr, "%llu retire %s iu %d xi %02x key %016llx ci %02x way %d tracked %d -> rec %d stat %d %02x\n",
+                  (unsigned long long)cycle, it.aging ? "aging" : "desc", it.d.iu, it.d.xi, (unsigned long long)it.d.key, it.d.ci,
+                  top->probe_retire_way, top->probe_retire_tracked, expect.record_valid, expect.statistic_valid, expect.statistic);
+        if (!model.error.empty()) report(model.error.c_str());
+      }
+    }
+
+    // admission in the model's order
+    if (top->probe_hold) holds++;
+    if (top->probe_head_advance) {
+      if (accepted.empty()) {
+        report("head advanced with nothing accepted");
+      } else {
+        Desc d = accepted.front();
+        accepted.pop_front();
+        if (d.iu != IU_NONE) {
+          Item it;
+          it.d = d;
+          admitted.push_back(it);
+        }
+      }
+    }
+    if (top->probe_aging_inject) {
+      Item it;
+      it.aging = true;
+      it.d.xi = top->probe_aging_position & 255;
+      it.way = top->probe_aging_position >> 8;
+      it.now = now & MASK40;
+      it.running = running;
+      it.epoch = epoch;
+      admitted.push_back(it);
+      aging_slots++;
+    }
+    last_accept = top->request_valid && top->request_ready;
+    if (last_accept) {
+      Desc d;
+      d.iu = top->request_iu;
+      d.link = top->request_link;
+      d.key = top->request_key;
+      d.xi = top->request_exchange_index;
+      d.tag = top->request_tag;
+      d.ci = top->request_command_index;
+      d.length = top->request_length;
+      d.stamp = top->request_stamp;
+      d.epoch = epoch;
+      accepted.push_back(d);
+      accepts++;
+    }
+
+    top->clk = 1;
+    top->eval();
+    advance_time();
+  }
+
+  int credit_for_cycle() {
+    int want;
+    if (drain_mode == 0) {
+      want = 2;
+    } else if (drain_mode == 1) {
+      want = pick(3);
+    } else {
+      want = 0;
+    }
+    if (want > fifo) want = fifo;
+    return want;
+  }
+};
+
+static Desc make_desc(const Template& t, int iu, uint64_t stamp) {
+  Desc d;
+  d.iu = iu;
+  d.link = pick(8);
+  d.key = t.key;
+  d.xi = t.xi;
+  d.tag = t.tag;
+  d.ci = t.ci;
+  d.length = pick(10) == 0 ? (uint32_t)(0xffffff00u + pick(256)) : (uint32_t)(1 + pick(4096));
+  d.stamp = stamp;
+  return d;
+}
+
+static int random_iu() {
+  int r = pick(100);
+  if (r < 25) return IU_CMND;
+  if (r < 35) return IU_XFER_RDY;
+  if (r < 65) return IU_DATA;
+  if (r < 82) return IU_RSP;
+  if (r < 92) return IU_ABTS;
+  if (r < 95) return IU_NONE;
+  return IU_NONE;
+}
+
+// random traffic with heavy reuse on few keys and few sets
+static int run_random(Bench& b, uint64_t cycles, int spread) {
+  std::vector<uint8_t> xsets;
+  std::vector<uint8_t> csets;
+  bool dense = spread == 2;
+  if (dense) spread = 0;
+  int sets = spread ? 24 : (dense ? 1 + pick(2) : 2 + pick(2));
+  for (int i = 0; i < sets; i++) xsets.push_back(pick(256));
+  for (int i = 0; i < (spread ? 24 : (dense ? 1 : 2 + (int)pick(2))); i++) csets.push_back(pick(256));
+  std::vector<Template> templates;
+  int count = spread ? 48 : (dense ? 3 + pick(3) : 6 + pick(6));
+  for (int i = 0; i < count; i++) templates.push_back(make_template(xsets, csets, spread));
+  static const uint32_t limits[] = {0, 0, 40, 120, 400, 3000, 1, 0xffffffffu};
+  for (int l = 0; l < 8; l++) b.model.threshold[l] = limits[pick(8)];
+  for (int i = 0; i < 8; i++) b.top->age_threshold[i] = b.model.threshold[i];
+  if (pick(2)) b.now = MASK40 - 3000 - pick(3000);
+
+  b.do_reset(2);
+  Desc pending;
+  bool have = false;
+  int valid_rate = 50 + pick(51);
+  uint64_t phase_end = 0;
+  for (uint64_t i = 0; i < cycles && b.errors == 0; i++) {
+    if (i >= phase_end) {
+      b.drain_mode = pick(4) == 0 ? 2 : (int)pick(2);
+      valid_rate = (dense || pick(4) == 0) ? 100 : 40 + pick(61);
+      phase_end = i + 50 + pick(400);
+    }
+    if (pick(3000) == 0) {
+      b.do_reset(1 + pick(20));
+      have = false;
+      continue;
+    }
+    if (pick(500) == 0) b.running = !b.running;
+    if (pick(700) == 0) b.epoch = (b.epoch + 1) & 3;
+    if (pick(200) == 0) templates[pick(templates.size())] = make_template(xsets, csets, spread);
+    if (!have || pick(8) == 0) {
+      int iu = random_iu();
+      if (dense && pick(3) == 0) iu = pick(2) ? IU_CMND : IU_RSP;
+      pending = make_desc(templates[pick(templates.size())], iu, b.now - pick(8));
+      have = true;
+    }
+    bool valid = (int)pick(100) < valid_rate;
+    b.set_request(pending, valid);
+    b.tick(b.credit_for_cycle());
+    if (b.last_accept) have = false;
+  }
+  return b.errors ? 1 : 0;
+}
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::string mode = argc > 1 ? argv[1] : "random";
+  uint64_t seed = argc > 2 ? strtoull(argv[2], 0, 0) : 1;
+  uint64_t cycles = argc > 3 ? strtoull(argv[3], 0, 0) : 100000;
+  rng.seed(seed);
+  Bench b;
+  b.top = new Vtb_pipe;
+  int result = 1;
+  if (mode == "random") result = run_random(b, cycles, 0);
+  if (mode == "spread") result = run_random(b, cycles, 1);
+  if (mode == "dense") result = run_random(b, cycles, 2);
+  printf("%s seed %llu: cycles %llu accepts %llu aging %llu records %llu statistics %llu holds %llu errors %llu\n", mode.c_str(),
+         (unsigned long long)seed, (unsigned long long)b.cycle, (unsigned long long)b.accepts, (unsigned long long)b.aging_slots,
+         (unsigned long long)b.records, (unsigned long long)b.statistics, (unsigned long long)b.holds, (unsigned long long)b.errors);
+  delete b.top;
+  return result;
+}
