@@ -7,6 +7,9 @@
     "rtl/exa_clock_gate.sv",
     "rtl/exa_sync.sv",
     "rtl/exa_reset_sync.sv",
+    "rtl/exa_valid_map.sv",
+    "rtl/exa_ctx_cache.sv",
+    "rtl/exa_pipe_queue.sv",
     "rtl/exa_pipe.sv",
     "rtl/exa_slot_in.sv",
     "rtl/exa_steer.sv",
@@ -19,16 +22,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ts_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ts_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ts_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ts_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kasai_exa_tb",
-    "files": ["tb/exa_ref_model.sv", "tb/kasai_exa_tb.sv"],
+    "files": [
+      "tb/exa_ref_model.sv",
+      "tb/kasai_exa_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,12 +72,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/exa_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/kasai_exa_func.sdc"]
+    "sdc": [
+      "constraints/kasai_exa_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_desc_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_desc_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
