@@ -98,17 +98,20 @@ module exa_pipe
     return s.valid && s.aging;
   endfunction
 
-  // may clear a valid exchange way of its set before it retires
-  function automatic logic may_free(input slot_t s);
-    return is_command(s) || is_close(s) || (is_aging(s) && s.live);
+  // may free a way of its set before it retires; a close of the command's own key frees the way that already holds that key,
+  // and a command with a free way frees one only when it may reuse the other way or fail on the command side
+  function automatic logic blocks(input slot_t s, input logic [63:0] key, input logic key_known, input logic command_known,
+                                  input logic command_frees);
+    return (is_command(s) && (!command_known || command_frees)) || ((is_close(s) || (is_aging(s) && s.live)) && !(key_known && s.key == key));
   endfunction
 
   function automatic logic needs_word(input slot_t s);
     return is_command(s) || is_update(s);
   endfunction
 
+  // a command without a free way may still take the way of its own key, so it holds both until it retires
   function automatic logic reserves(input slot_t s, input logic [INDEX_BITS-1:0] index, input logic way);
-    return is_command(s) && s.has_free && s.exchange_index == index && s.free_way == way;
+    return is_command(s) && s.exchange_index == index && (!s.has_free || s.free_way == way);
   endfunction
 
   function automatic logic alters(input history_t h, input logic [INDEX_BITS-1:0] index, input logic way);
@@ -223,6 +226,14 @@ module exa_pipe
   logic                   late5;
   logic                   late6;
   logic [GEN_BITS-1:0]    generation;
+  logic                   allocation_toggle;
+  logic                   s4_release;
+  logic                   s5_release;
+  logic                   s6_release;
+  logic                   s7_release;
+  logic                   s5_late;
+  logic                   s6_late;
+  logic                   s7_late;
   logic [1:0]             exchange_lookup_valid;
   logic                   exchange_lookup_victim;
   logic                   exchange_check_victim;
@@ -252,11 +263,11 @@ module exa_pipe
     end
     occupied = head_map | reserved;
     set_may_free = 1'b0;
-    if (s3.exchange_index == front_index && may_free(s3)) set_may_free = 1'b1;
-    if (s4.exchange_index == front_index && may_free(s4)) set_may_free = 1'b1;
-    if (s5.exchange_index == front_index && may_free(s5)) set_may_free = 1'b1;
-    if (s6.exchange_index == front_index && may_free(s6)) set_may_free = 1'b1;
-    if (s7.exchange_index == front_index && may_free(s7)) set_may_free = 1'b1;
+    if (s3.exchange_index == front_index && blocks(s3, head_request.exchange_key, !s3.aging, 1'b0, 1'b1)) set_may_free = 1'b1;
+    if (s4.exchange_index == front_index && blocks(s4, head_request.exchange_key, 1'b1, 1'b0, 1'b1)) set_may_free = 1'b1;
+    if (s5.exchange_index == front_index && blocks(s5, head_request.exchange_key, 1'b1, 1'b1, !s5.has_free || s5_release || s5_late)) set_may_free = 1'b1;
+    if (s6.exchange_index == front_index && blocks(s6, head_request.exchange_key, 1'b1, 1'b1, !s6.has_free || s6_release || s6_late)) set_may_free = 1'b1;
+    if (s7.exchange_index == front_index && blocks(s7, head_request.exchange_key, 1'b1, 1'b1, !s7.has_free || s7_release || s7_late)) set_may_free = 1'b1;
   end
 
   assign hold = head_command && occupied == 2'b11 && set_may_free;
@@ -278,7 +289,7 @@ module exa_pipe
     head_slot.generation = generation;
     head_slot.has_free = head_command && occupied != 2'b11;
     if (occupied == 2'b00) begin
-      head_slot.free_way = head_victim;
+      head_slot.free_way = head_victim ^ allocation_toggle;
     end else begin
       head_slot.free_way = occupied[0];
     end
@@ -339,10 +350,14 @@ module exa_pipe
     if (reset) begin
       s3 <= '0;
       generation <= '0;
+      allocation_toggle <= 1'b0;
     end else begin
       s3 <= s3_next;
       if (head_advance && head_command) begin
         generation <= generation + 1'b1;
+      end
+      if (head_advance && head_command && occupied == 2'b00) begin
+        allocation_toggle <= !allocation_toggle;
       end
     end
     s3_key_read <= key_enable & ~key_write;
@@ -354,7 +369,6 @@ module exa_pipe
   logic [1:0]   s3_table_hits;
   logic         s3_table_valid;
   logic         s3_table_way;
-  logic [1:0]   s3_takeover;
   logic         s3_exchange_way;
   logic         s3_overflow;
   logic         s3_need_context;
@@ -391,13 +405,12 @@ module exa_pipe
     s3_table_hits = s3_match & s3_map;
     s3_table_valid = |s3_table_hits;
     s3_table_way = s3_table_hits[1];
-    s3_takeover = s3_match & s3_map;
     if (s3.has_free) begin
       s3_exchange_way = s3.free_way;
       s3_overflow = 1'b0;
     end else begin
-      s3_exchange_way = s3_takeover[1];
-      s3_overflow = s3_takeover == 2'b00;
+      s3_exchange_way = s3_match[1];
+      s3_overflow = s3_match == 2'b00;
     end
     s3_need_context = (is_update(s3) || is_close(s3) || is_aging(s3)) && s3_table_valid;
   end
@@ -439,6 +452,7 @@ module exa_pipe
     s4_table_way <= s3_table_way;
     s4_exchange_way <= s3_exchange_way;
     s4_overflow <= is_command(s3) && s3_overflow;
+    s4_release <= s3.has_free && s3_match[!s3.free_way];
     s4_cache_hit <= s3_need_context && cache_hit[s3_table_way];
     s4_cache_word <= cache_word;
     s4_context_read <= s3_context_read;
@@ -469,9 +483,6 @@ module exa_pipe
   logic [63:0]           drain_entry;
   logic [1:0]            drain_allowed;
 
-  logic                  s5_late;
-  logic                  s6_late;
-  logic                  s7_late;
   logic                  s7_tracked;
   logic                  s7_command_way;
   logic                  s5_has_cfree;
@@ -568,6 +579,7 @@ module exa_pipe
     s5_has_cfree <= s4_has_cfree;
     s5_cfree_way <= s4_cfree_way;
     s5_late <= s4_late;
+    s5_release <= s4_release;
     s5_command_read <= command_use & ~(command_write & command_use);
   end
 
@@ -650,6 +662,7 @@ module exa_pipe
     s6_has_cfree <= s5_has_cfree;
     s6_cfree_way <= s5_cfree_way;
     s6_late <= s5_late;
+    s6_release <= s5_release;
     s6_command_read <= s5_command_read;
     s6_tag_equal <= s5_tag_equal;
     s6_tag_equal_next <= s5_tag_equal_next;
@@ -764,7 +777,7 @@ module exa_pipe
       exchange_reuse = s6_match[!s6.free_way] && exchange_valid_now[!s6.free_way];
       exchange_full = 1'b0;
     end else begin
-      exchange_reuse = !s6_overflow;
+      exchange_reuse = !s6_overflow && exchange_valid_now[s6_exchange_way];
       exchange_full = s6_overflow;
     end
     command_full = 1'b0;
@@ -898,6 +911,7 @@ module exa_pipe
       s7_has_cfree <= s6_has_cfree;
     end
     s7_cfree_way <= s6_cfree_way;
+    s7_release <= s6_release;
     s7_command_way <= command_way;
     s7_record_kind <= s6_record_kind;
     s7_table_exchange <= s6_table_exchange;
