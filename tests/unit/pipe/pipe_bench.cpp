@@ -263,6 +263,9 @@ struct Bench {
   uint64_t accepts = 0;
   uint64_t aging_slots = 0;
   uint64_t holds = 0;
+  uint64_t stall_credit = 0;
+  uint64_t stall_cache = 0;
+  uint64_t stall_queue = 0;
   uint64_t errors = 0;
   int window_phase = 5;
   int position = 0;
@@ -384,7 +387,15 @@ struct Bench {
     }
 
     // admission in the model's order
-    if (top->probe_hold) holds++;
+    if (top->probe_stall & 8) {
+      if (top->probe_stall & 4) stall_credit++;
+      if (top->probe_stall & 2) stall_cache++;
+      if (top->probe_stall & 1) stall_queue++;
+    }
+    if (top->probe_hold) {
+      holds++;
+      if (trace) fprintf(stderr, "%llu hold\n", (unsigned long long)cycle);
+    }
     if (top->probe_head_advance) {
       if (accepted.empty()) {
         report("head advanced with nothing accepted");
@@ -518,6 +529,139 @@ static int run_random(Bench& b, uint64_t cycles, int spread) {
   return b.errors ? 1 : 0;
 }
 
+// sustained traffic: every cycle valid, credits returned at once, no aging reports
+struct Exchange {
+  Template t;
+  int remaining = 0;
+  bool started = false;
+  bool write = false;
+};
+
+static Template random_template() {
+  Template t;
+  uint64_t initiator = pick(1 << 24);
+  uint64_t target = pick(1 << 24);
+  uint64_t ox_id = pick(1 << 16);
+  t.key = (initiator << 40) | (target << 16) | ox_id;
+  t.xi = fold64(t.key);
+  uint64_t command_id = pick(1 << 16);
+  t.tag = (initiator << 24) | (pick(1 << 16) << 8) | (command_id >> 8);
+  t.ci = (command_id & 0xff) ^ fold48(t.tag);
+  return t;
+}
+
+static Desc next_frame(Exchange& e, uint64_t stamp, int link, int frames) {
+  int iu;
+  if (!e.started) {
+    e.started = true;
+    e.write = pick(2);
+    e.remaining = frames;
+    iu = IU_CMND;
+  } else if (e.write) {
+    e.write = false;
+    iu = IU_XFER_RDY;
+  } else if (e.remaining > 0) {
+    e.remaining--;
+    iu = IU_DATA;
+  } else {
+    Desc d = make_desc(e.t, IU_RSP, stamp);
+    d.link = link;
+    e.started = false;
+    Template old = e.t;
+    e.t = random_template();
+    if (pick(2)) {
+      e.t.key = old.key;
+      e.t.xi = old.xi;
+    }
+    return d;
+  }
+  Desc d = make_desc(e.t, iu, stamp);
+  d.link = link;
+  d.length = 2048;
+  return d;
+}
+
+// four link directions, each sending whole sequences of one of its exchanges, interleaved cycle by cycle
+struct Stream {
+  int current = 0;
+  int left = 0;
+};
+
+static int choose(std::vector<Stream>& streams, int exchanges) {
+  int per_stream = exchanges / (int)streams.size();
+  int k = pick(streams.size());
+  Stream& s = streams[k];
+  if (s.left == 0) {
+    s.current = k * per_stream + pick(per_stream);
+    s.left = 1 + pick(16);
+  }
+  s.left--;
+  return s.current;
+}
+
+static int run_sustained(Bench& b, uint64_t cycles, int exchanges, bool interleaved, bool streamed = false) {
+  for (int i = 0; i < 8; i++) b.top->age_threshold[i] = 0;
+  for (int l = 0; l < 8; l++) b.model.threshold[l] = 0;
+  b.do_reset(2);
+  b.drain_mode = 0;
+  std::vector<Exchange> active(exchanges);
+  for (auto& e : active) e.t = random_template();
+  Desc pending;
+  bool have = false;
+  int turn = 0;
+  int opened = 0;
+  std::vector<Stream> streams(4);
+  uint64_t warm = cycles / 4;
+  while (b.window_phase != 0) b.tick(b.credit_for_cycle());
+  uint64_t start_cycle = 0;
+  uint64_t start_accepts = 0;
+  uint64_t start_holds = 0;
+  for (uint64_t i = 0; b.errors == 0; i++) {
+    if (!have) {
+      int k;
+      if (interleaved) {
+        k = opened < exchanges ? opened++ : turn;
+        turn = (turn + 1) % exchanges;
+      } else if (streamed) {
+        k = choose(streams, exchanges);
+      } else {
+        k = pick(exchanges);
+      }
+      int frames = interleaved ? 1000000 : 2 + pick(63);
+      pending = next_frame(active[k], b.now, k % 2, frames);
+      have = true;
+    }
+    if (i == warm) {
+      while (b.window_phase != 0) {
+        b.set_request(pending, true);
+        b.tick(b.credit_for_cycle());
+        if (b.last_accept) have = false;
+        if (!have) {
+          int k = interleaved ? turn : (streamed ? choose(streams, exchanges) : (int)pick(exchanges));
+          if (interleaved) turn = (turn + 1) % exchanges;
+          pending = next_frame(active[k], b.now, k % 2, interleaved ? 1000000 : 2 + pick(63));
+          have = true;
+        }
+      }
+      start_cycle = b.cycle;
+      start_accepts = b.accepts;
+      start_holds = b.holds;
+    }
+    if (i > warm && b.window_phase == 0 && b.cycle - start_cycle >= cycles - warm) break;
+    b.set_request(pending, true);
+    b.tick(b.credit_for_cycle());
+    if (b.last_accept) have = false;
+  }
+  uint64_t measured = b.cycle - start_cycle;
+  printf("stall cycles over the whole run: credit %llu cache %llu queue %llu\n", (unsigned long long)b.stall_credit,
+         (unsigned long long)b.stall_cache, (unsigned long long)b.stall_queue);
+  printf("FIGURE pipe_desc_per_cycle %s %d exchanges: %.6f (%llu accepted in %llu cycles, %llu windows, hold cycles %llu)\n",
+         interleaved ? "interleaved" : (streamed ? "streams" : "sequences"), exchanges, (double)(b.accepts - start_accepts) / measured,
+         (unsigned long long)(b.accepts - start_accepts), (unsigned long long)measured, (unsigned long long)(measured / 16),
+         (unsigned long long)(b.holds - start_holds));
+  return b.errors ? 1 : 0;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string mode = argc > 1 ? argv[1] : "random";
@@ -530,6 +674,10 @@ int main(int argc, char** argv) {
   if (mode == "random") result = run_random(b, cycles, 0);
   if (mode == "spread") result = run_random(b, cycles, 1);
   if (mode == "dense") result = run_random(b, cycles, 2);
+  if (mode == "sequences") result = run_sustained(b, cycles, 8, false);
+  if (mode == "sequences64") result = run_sustained(b, cycles, 64, false);
+  if (mode == "interleaved") result = run_sustained(b, cycles, 64, true);
+  if (mode == "streams") result = run_sustained(b, cycles, 64, false, true);
   printf("%s seed %llu: cycles %llu accepts %llu aging %llu records %llu statistics %llu holds %llu errors %llu\n", mode.c_str(),
          (unsigned long long)seed, (unsigned long long)b.cycle, (unsigned long long)b.accepts, (unsigned long long)b.aging_slots,
          (unsigned long long)b.records, (unsigned long long)b.statistics, (unsigned long long)b.holds, (unsigned long long)b.errors);

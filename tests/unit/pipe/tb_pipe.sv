@@ -41,7 +41,8 @@ module tb_pipe
   output logic                  probe_retire_aging,
   output logic                  probe_hold,
   output logic [4:0]            probe_replaceable,
-  output logic [2:0]            probe_queue_count
+  output logic [2:0]            probe_queue_count,
+  output logic [3:0]            probe_stall
 );
 
   request_t request;
@@ -91,5 +92,6 @@ module tb_pipe
   assign probe_hold = u_pipe.hold;
   assign probe_replaceable = u_pipe.cache_replaceable;
   assign probe_queue_count = u_pipe.queue_count;
+  assign probe_stall = {u_pipe.head_valid && !u_pipe.aging_forced, !u_pipe.credit_ok, !u_pipe.cache_ok, !u_pipe.queue_ok};
 
 endmodule
