@@ -146,7 +146,9 @@ module exa_pipe
 
   // aging schedule
   logic [3:0] window_count;
+  logic [3:0] window_count_next;
   logic       window_seen;
+  logic       window_last_q;
   logic       aging_due;
   logic [8:0] aging_position;
   logic       aging_due_now;
@@ -157,7 +159,8 @@ module exa_pipe
 
   assign aging_due_now = aging_due || age_window_start;
   assign aging_position_now = age_window_start ? age_position : aging_position;
-  assign window_last = window_seen && !age_window_start && window_count == 4'd15;
+  assign window_last = window_last_q && !age_window_start;
+  assign window_count_next = age_window_start ? 4'd1 : (window_count == 4'd15 ? 4'd15 : window_count + 4'd1);
   assign aging_forced = aging_due && window_last;
 
   assign request_ready = !reset && !skid_valid && !aging_forced;
@@ -189,15 +192,13 @@ module exa_pipe
     if (reset) begin
       window_count <= '0;
       window_seen <= 1'b0;
+      window_last_q <= 1'b0;
       aging_due <= 1'b0;
       aging_position <= '0;
     end else begin
-      if (age_window_start) begin
-        window_count <= 4'd1;
-        window_seen <= 1'b1;
-      end else if (window_count != 4'd15) begin
-        window_count <= window_count + 4'd1;
-      end
+      window_count <= window_count_next;
+      window_seen <= window_seen || age_window_start;
+      window_last_q <= (window_seen || age_window_start) && window_count_next == 4'd15;
       aging_due <= aging_due_now && !aging_inject;
       aging_position <= aging_position_now;
     end
@@ -217,7 +218,6 @@ module exa_pipe
   logic                   cache_ok;
   logic                   queue_ok;
   logic                   hold;
-  logic [15:0]            head_fold;
   logic [1:0]             head_map;
   logic                   head_victim;
   logic [1:0]             reserved;
@@ -309,6 +309,8 @@ module exa_pipe
   end
 
   // E3: key ways
+  // a waiting command writes its key into its free way anyway, which no other descriptor in flight can use
+  logic         head_front;
   logic [1:0]   key_enable;
   logic [1:0]   key_write;
   logic [63:0]  key_read_data [2];
@@ -317,18 +319,16 @@ module exa_pipe
   slot_t        s3_next;
   logic [1:0]   map_correct_s2;
 
+  assign head_front = head_valid && !aging_forced;
+
   always_comb begin
     for (int way = 0; way < 2; way++) begin
-      key_write[way] = head_advance && head_slot.has_free && head_slot.free_way == way[0];
-      key_enable[way] = (head_advance && head_slot.valid) || (aging_inject && aging_slot.aging_way == way[0]);
+      key_write[way] = head_front && head_slot.has_free && head_slot.free_way == way[0];
+      key_enable[way] = (head_front && head_slot.valid) || (aging_inject && aging_slot.aging_way == way[0]);
     end
-    if (head_advance) begin
-      s3_next = head_slot;
-    end else if (aging_inject) begin
-      s3_next = aging_slot;
-    end else begin
-      s3_next = '0;
-    end
+    // only the valid bit waits for the admission decision
+    s3_next = aging_inject ? aging_slot : head_slot;
+    s3_next.valid = aging_inject || (head_advance && head_slot.valid);
     map_correct_s2 = head_map;
     if (s7.valid && s7.exchange_index == front_index) begin
       map_correct_s2 = (head_map & ~s7_effect.exchange_clear) | s7_effect.exchange_set;
@@ -386,7 +386,6 @@ module exa_pipe
   logic [127:0] context_read_data [2];
 
   logic [1:0]   s4_match;
-  logic         s4_table_valid;
   logic         s4_table_way;
   logic         s4_exchange_way;
   logic         s4_overflow;
@@ -438,6 +437,19 @@ module exa_pipe
     );
   end
 
+  // command set of the stage entering E4, as it will be after the retire at E4
+  always_comb begin
+    command_lookup_corrected = command_lookup_valid;
+    if (s7.valid && s7_effect.command_index == s3.command_index) begin
+      command_lookup_corrected = (command_lookup_valid & ~s7_effect.command_clear) | s7_effect.command_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_command_map <= command_lookup_corrected;
+    s4_command_victim <= (s7.valid && s7_effect.command_victim_enable && s7_effect.command_index == s3.command_index) ? s7_effect.command_victim : command_lookup_victim;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       s4 <= '0;
@@ -448,7 +460,6 @@ module exa_pipe
       end
     end
     s4_match <= s3_match;
-    s4_table_valid <= s3_table_valid;
     s4_table_way <= s3_table_way;
     s4_exchange_way <= s3_exchange_way;
     s4_overflow <= is_command(s3) && s3_overflow;
@@ -464,6 +475,9 @@ module exa_pipe
   logic                  s4_early_valid;
   logic [1:0]            command_lookup_valid;
   logic                  command_lookup_victim;
+  logic [1:0]            command_lookup_corrected;
+  logic [1:0]            s4_command_map;
+  logic                  s4_command_victim;
   logic [1:0]            command_reserved;
   logic [1:0]            command_occupied;
   logic                  s4_has_cfree;
@@ -514,9 +528,9 @@ module exa_pipe
       if (s7_has_cfree) command_reserved[s7_cfree_way] = 1'b1;
       if (s7_late && s7_tracked) command_reserved[s7_command_way] = 1'b1;
     end
-    command_occupied = command_lookup_valid | command_reserved;
+    command_occupied = s4_command_map | command_reserved;
     s4_has_cfree = is_command(s4) && !s4_overflow && command_occupied != 2'b11;
-    s4_cfree_way = (command_occupied == 2'b00) ? command_lookup_victim : command_occupied[0];
+    s4_cfree_way = (command_occupied == 2'b00) ? s4_command_victim : command_occupied[0];
     s4_late = is_command(s4) && !s4_overflow && !s4_has_cfree;
 
     s4_entry.generation = s4.generation;
@@ -592,8 +606,6 @@ module exa_pipe
   logic [1:0]            s5_tag_equal;
   command_entry_t        s5_pointer;
   logic                  s5_pointer_equal;
-  logic [1:0]            exchange_final_valid;
-  logic [1:0]            command_final_valid;
   logic                  s5_tag_equal_next;
   logic [3:0]            s5_same_index;
 
@@ -636,11 +648,9 @@ module exa_pipe
   logic           s6_exchange_way;
   logic           s6_overflow;
   logic [127:0]   s6_early_word;
-  logic           s6_early_valid;
-  logic [1:0]     s6_command_read;
   logic [1:0]     s6_tag_equal;
   logic           s6_tag_equal_next;
-  command_entry_t s6_pointer;
+  logic           s6_pointer_way;
   logic           s6_pointer_equal;
   logic [1:0]     s6_exchange_valid;
   logic [1:0]     s6_command_valid;
@@ -658,15 +668,13 @@ module exa_pipe
     s6_exchange_way <= s5_exchange_way;
     s6_overflow <= s5_overflow;
     s6_early_word <= s5_early_word;
-    s6_early_valid <= s5_early_valid;
     s6_has_cfree <= s5_has_cfree;
     s6_cfree_way <= s5_cfree_way;
     s6_late <= s5_late;
     s6_release <= s5_release;
-    s6_command_read <= s5_command_read;
     s6_tag_equal <= s5_tag_equal;
     s6_tag_equal_next <= s5_tag_equal_next;
-    s6_pointer <= s5_pointer;
+    s6_pointer_way <= s5_pointer.exchange_way;
     s6_pointer_equal <= s5_pointer_equal;
     s6_exchange_valid <= exchange_check_corrected;
     s6_command_valid <= command_check_corrected;
@@ -749,7 +757,7 @@ module exa_pipe
     end
 
     // pairing: a forwarded result was paired when it was made, so only the command changes since then count
-    paired_early = s6_pointer_equal && s6_pointer.exchange_way == s6_way && command_valid_now[s6_early.command_way];
+    paired_early = s6_pointer_equal && s6_pointer_way == s6_way && command_valid_now[s6_early.command_way];
     if (d1_pushes && s7_command_way == s6_early.command_way) begin
       paired_early = s7.exchange_index == s6.exchange_index && s7_effect.way == s6_way && s7.generation == s6_early.generation && command_valid_now[s6_early.command_way];
     end
@@ -891,6 +899,7 @@ module exa_pipe
   logic                  s7_statistic;
   logic                  s7_miss;
   logic                  s7_stale;
+  logic [STAMP_BITS-1:0] s7_elapsed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -918,6 +927,7 @@ module exa_pipe
     s7_table_command <= s6_table_command;
     s7_miss <= s6_miss;
     s7_stale <= s6_stale;
+    s7_elapsed <= age;
   end
 
   // E8: retire
@@ -937,7 +947,7 @@ module exa_pipe
     exchange_record.restart = s7_context.epoch != s7.epoch;
     exchange_record.ox_id = s7.key[15:0];
     exchange_record.initiator = s7.key[63:40];
-    exchange_record.elapsed = s7.stamp - s7_context.start;
+    exchange_record.elapsed = s7_elapsed;
     exchange_record.transferred = s7_context.transferred;
 
     command_record = '0;
@@ -968,17 +978,19 @@ module exa_pipe
   end
 
   // credits not yet promised to a record in flight
-  logic admit_record;
-  logic release_credit;
+  logic                   admit_record;
+  logic                   release_credit;
+  logic [CREDIT_BITS-1:0] slack_returned;
 
   assign admit_record = (head_advance && head_record) || aging_inject;
   assign release_credit = s7.valid && s7_capable && !s7_record;
+  assign slack_returned = slack + CREDIT_BITS'(release_credit) + CREDIT_BITS'(credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slack <= CREDIT_BITS'(FIFO_DEPTH);
     end else begin
-      slack <= slack - CREDIT_BITS'(admit_record) + CREDIT_BITS'(release_credit) + CREDIT_BITS'(credit_return);
+      slack <= admit_record ? slack_returned - 1'b1 : slack_returned;
     end
   end
 
@@ -1022,7 +1034,7 @@ module exa_pipe
   exa_valid_map #(.LOOKUPS(2)) u_command_map (
     .clk(clk),
     .reset(reset),
-    .lookup_index({s5_command_address, s4.command_index}),
+    .lookup_index({s5_command_address, s3.command_index}),
     .lookup_valid({command_check_valid, command_lookup_valid}),
     .lookup_victim({command_check_victim, command_lookup_victim}),
     .write_enable(s7.valid),
