@@ -437,6 +437,12 @@ module exa_pipe
     );
   end
 
+  logic [1:0]   command_lookup_valid;
+  logic         command_lookup_victim;
+  logic [1:0]   command_lookup_corrected;
+  logic [1:0]   s4_command_map;
+  logic         s4_command_victim;
+
   // command set of the stage entering E4, as it will be after the retire at E4
   always_comb begin
     command_lookup_corrected = command_lookup_valid;
@@ -473,11 +479,6 @@ module exa_pipe
   logic [127:0]          s4_early_word;
   context_t              s4_early;
   logic                  s4_early_valid;
-  logic [1:0]            command_lookup_valid;
-  logic                  command_lookup_victim;
-  logic [1:0]            command_lookup_corrected;
-  logic [1:0]            s4_command_map;
-  logic                  s4_command_victim;
   logic [1:0]            command_reserved;
   logic [1:0]            command_occupied;
   logic                  s4_has_cfree;
@@ -1023,7 +1024,7 @@ module exa_pipe
     .lookup_index({s5.exchange_index, front_index}),
     .lookup_valid({exchange_check_valid, exchange_lookup_valid}),
     .lookup_victim({exchange_check_victim, exchange_lookup_victim}),
-    .write_enable(s7.valid),
+    .write_enable(s7.valid && (s7_effect.exchange_set != 2'b00 || s7_effect.exchange_clear != 2'b00)),
     .write_index(s7.exchange_index),
     .write_set(s7_effect.exchange_set),
     .write_clear(s7_effect.exchange_clear),
@@ -1037,7 +1038,7 @@ module exa_pipe
     .lookup_index({s5_command_address, s3.command_index}),
     .lookup_valid({command_check_valid, command_lookup_valid}),
     .lookup_victim({command_check_victim, command_lookup_victim}),
-    .write_enable(s7.valid),
+    .write_enable(s7.valid && (s7_effect.command_set != 2'b00 || s7_effect.command_clear != 2'b00)),
     .write_index(s7_effect.command_index),
     .write_set(s7_effect.command_set),
     .write_clear(s7_effect.command_clear),
