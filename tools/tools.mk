@@ -1,7 +1,7 @@
 # synthesis: gatesyn
 SYNTH_TOOL := gatesyn
 SYNTH_THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_VT ?= LVT
 SYNTH_CMD = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(PROJECT_ROOT)/tools/synth.tcl
 
