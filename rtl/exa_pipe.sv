@@ -99,7 +99,7 @@ module exa_pipe
   endfunction
 
   // may free a way of its set before it retires; a close of the command's own key frees the way that already holds that key,
-  // and a command with a free way frees one only when it may reuse the other way or fail on the command side
+  // and a command frees one only when it may reuse the other way or fail on the command side
   function automatic logic blocks(input slot_t s, input logic [63:0] key, input logic key_known, input logic command_known,
                                   input logic command_frees);
     return (is_command(s) && (!command_known || command_frees)) || ((is_close(s) || (is_aging(s) && s.live)) && !(key_known && s.key == key));
@@ -231,6 +231,7 @@ module exa_pipe
   logic                   s5_release;
   logic                   s6_release;
   logic                   s7_release;
+  logic                   s4_late;
   logic                   s5_late;
   logic                   s6_late;
   logic                   s7_late;
@@ -264,10 +265,10 @@ module exa_pipe
     occupied = head_map | reserved;
     set_may_free = 1'b0;
     if (s3.exchange_index == front_index && blocks(s3, head_request.exchange_key, !s3.aging, 1'b0, 1'b1)) set_may_free = 1'b1;
-    if (s4.exchange_index == front_index && blocks(s4, head_request.exchange_key, 1'b1, 1'b0, 1'b1)) set_may_free = 1'b1;
-    if (s5.exchange_index == front_index && blocks(s5, head_request.exchange_key, 1'b1, 1'b1, !s5.has_free || s5_release || s5_late)) set_may_free = 1'b1;
-    if (s6.exchange_index == front_index && blocks(s6, head_request.exchange_key, 1'b1, 1'b1, !s6.has_free || s6_release || s6_late)) set_may_free = 1'b1;
-    if (s7.exchange_index == front_index && blocks(s7, head_request.exchange_key, 1'b1, 1'b1, !s7.has_free || s7_release || s7_late)) set_may_free = 1'b1;
+    if (s4.exchange_index == front_index && blocks(s4, head_request.exchange_key, 1'b1, 1'b1, s4_release || s4_late)) set_may_free = 1'b1;
+    if (s5.exchange_index == front_index && blocks(s5, head_request.exchange_key, 1'b1, 1'b1, s5_release || s5_late)) set_may_free = 1'b1;
+    if (s6.exchange_index == front_index && blocks(s6, head_request.exchange_key, 1'b1, 1'b1, s6_release || s6_late)) set_may_free = 1'b1;
+    if (s7.exchange_index == front_index && blocks(s7, head_request.exchange_key, 1'b1, 1'b1, s7_release || s7_late)) set_may_free = 1'b1;
   end
 
   assign hold = head_command && occupied == 2'b11 && set_may_free;
@@ -483,7 +484,6 @@ module exa_pipe
   logic [1:0]            command_occupied;
   logic                  s4_has_cfree;
   logic                  s4_cfree_way;
-  logic                  s4_late;
   logic [1:0]            command_enable;
   logic [1:0]            command_write;
   logic [7:0]            command_address [2];
