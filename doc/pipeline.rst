@@ -1,0 +1,333 @@
+Lookup pipeline
+===============
+
+Each lookup pipeline (``exa_pipe``) applies the sequential rules of the
+interface specification, section Exchange tracking, to its descriptors in
+acceptance order, one descriptor per cycle. It holds an exchange table and a
+command table in six single-port macros, keeps the valid bits of both tables
+in flops, and keeps every context change in a write-back cache. Every
+descriptor takes the same path through the stages. A younger descriptor gets
+an older one's result by forwarding, and the only stalls are at the pipeline
+input.
+
+Tables
+------
+
+.. table:: Macros of one pipeline
+
+   ========= =================== ===== ====================================================================
+   table     macro               ways  word
+   ========= =================== ===== ====================================================================
+   key       ``fakeram_256x64``  2     exchange key {initiator, target, OX_ID}
+   context   ``fakeram_256x128`` 2     ``context_t``
+   command   ``fakeram_256x64``  2     ``command_entry_t`` (tag 48, exchange index 8, way 1, generation 7)
+   ========= =================== ===== ====================================================================
+
+The valid bit of every entry is held in an ``exa_valid_map`` (256 sets of two
+valid bits and a victim bit), one for each table, so a reset empties both
+tables in one cycle and no macro is ever initialized. The ``valid`` field of
+the context word is written but never read.
+
+The generation is a 7-bit counter of the pipeline, given to every command in
+acceptance order whether it is tracked or not. It is written into the
+command's context and its command entry.
+
+Stages
+------
+
+Edges are those of the plan, section Pipeline edges. A descriptor enters the
+input register at E2 and, unless it is held there, moves one stage per cycle
+to the record register at E8. Stages E3 to E8 never stall, so the distance
+between two descriptors is fixed once both have left the input register.
+
+.. table:: Work at each edge
+
+   ===== ====================== ===================================================================
+   edge  registered or latched  work in the cycle before the edge
+   ===== ====================== ===================================================================
+   E2    input register         crossbar (outside the pipeline)
+   E3    key ways               admission, exchange valid map at the set, reservations, free way;
+                                a command writes its key into its free way and reads the other way,
+                                every other descriptor reads both ways
+   E4    context ways           key compare, table way, cache lookup; the context of the table way
+                                is read unless it is cached; write-backs in idle ways
+   E5    command ways           early context from the cache word or the read data; command set
+                                looked up one cycle before, free command way; a command writes its
+                                entry into the free way and reads the other, or reads both; an IU
+                                reads the way named by the context; queue drains in idle ways
+   E6    check register         queue bypass into the command read data, tag compare, pointer and
+                                generation compare, both valid maps at the check sets
+   E7    update register        exchange hit, context base with forwarding, pairing, outcome,
+                                new context, table changes, age, queue push
+   E8    record register        record and statistic formed; valid maps, cache write or drop
+   ===== ====================== ===================================================================
+
+Admission
+---------
+
+The input register has a skid register behind it, and ``request_ready`` is
+high while the skid register is empty and the aging slot is not forced, so it
+never depends on ``request_valid``. The head moves to E3 only when all of the
+following hold.
+
+.. table:: Admission rules at the input register
+
+   ================ ============================= =====================================================
+   rule             applies to                    condition
+   ================ ============================= =====================================================
+   record credits   command, response, ABTS,      uncommitted credits above 0
+                    aging slot
+   context cache    command, XFER_RDY, data       free or clean words more than the commands, XFER_RDY
+                                                  and data IUs in E3 to E7 (at most five)
+   command queue    command                       queued words, plus commands in E3 and E4, plus
+                                                  commands in E5 and E6 that decide late, below 4
+   hold             command                       see Exchange table
+   ================ ============================= =====================================================
+
+The uncommitted credits start at ``FIFO_DEPTH`` after reset. They fall by one
+for each admitted descriptor that may send a record, rise by
+``credit_return``, and rise by one when such a descriptor retires without a
+record. A record therefore always has a FIFO entry. Data and XFER_RDY IUs
+never send a record and pass without a credit.
+
+Aging slot
+~~~~~~~~~~
+
+The pipeline takes one aging slot in every 16-cycle window. The slot is
+due from the ``age_window_start`` cycle, with the position of that cycle. It
+goes to E3 in the first cycle in which the input register is empty. In the
+window's last cycle, ``request_ready`` is low and the slot takes the place of
+the head. A slot needs a record credit. A slot that gets none before the next
+window starts is dropped, and its entry is checked on the next sweep. The
+slot carries ``now``, ``epoch`` and ``time_running`` from the cycle it is
+taken, and whether any threshold is set.
+
+Exchange table
+--------------
+
+A command chooses its free way at E3 from the valid map and the
+reservations of the commands in E3 to E7 of the same set. A command with a
+free way reserves it until it retires. A command without one reserves both
+ways, because it may still take the way that holds its own key. With both
+ways free the way is the victim bit of the set XOR a toggle that flips on
+every such choice, so new exchanges spread evenly over both context ways.
+
+At E7 the command finds its outcome with the valid bits as they stand after
+every older descriptor:
+
+* with a free way, it is placed there. If the other way holds its key and is
+  valid, that is a reuse: the other way is invalidated and its cached word
+  dropped.
+* without a free way, the way whose key matches is taken over if it is still
+  valid, or allocated again if an older response, ABTS or aging slot of that
+  key has freed it. The key is already in place in both cases. With no
+  matching way the command overflows.
+
+Hold rule
+~~~~~~~~~
+
+A command whose set has no free way is held in the input register while a
+descriptor in E3 to E7 of the same set may still free a way holding another
+key:
+
+* a command in E3 or E4, or a command without a free way,
+* a command with a free way whose other way matched its key (a possible
+  reuse), or whose command side decides late,
+* a response, ABTS or live aging slot of another key, or an aging slot in
+  E3, whose key is not yet read.
+
+A command right behind the close of its own key is not held. Held cycles are
+counted in the unit bench. They occur only when two exchanges already fill
+the set.
+
+Context cache
+-------------
+
+``exa_ctx_cache`` holds 16 words, fully associative on index and way, each
+with a valid and a dirty bit. Every context change goes into it at E8: a
+command writes its new context, and an XFER_RDY or data IU its update. A
+write to an index and way that is already cached overwrites that word, so a
+command that takes over an entry replaces the old exchange's word.
+Otherwise the write takes a free word, or failing that a clean one. A word
+is dropped without write-back only in the retire cycle that clears its
+exchange's valid bit (response, ABTS, aging, reuse). The data of each word is
+clocked through its own clock gate, enabled only when the word is written.
+
+At E4 a dirty word is written back into a context way that the descriptor
+entering E4 does not read. One candidate is chosen per way and the late way
+select only picks between them, so a write-back happens in every cycle with
+an idle way and a dirty word of that way.
+
+The admission rule keeps a free or clean word for every descriptor in
+flight that may retire with a context, so a write never finds the cache
+full.
+
+Forwarding
+~~~~~~~~~~
+
+The early context of a descriptor is the cache word found at E3 or else the
+macro read at E4. It contains every result retired five or more cycles
+before. The update at E7 takes its base from the youngest older result for
+the same index and way, found in this order:
+
+.. table:: Sources of the context base
+
+   ========== ================================================
+   distance   source
+   ========== ================================================
+   1          update register
+   2 to 4     retire history registers (three stages after E8)
+   5 or more  early context
+   ========== ================================================
+
+A way that was not valid at E3 can be valid at E7 only through a command
+at distance 1 to 4, so the base of such a hit always comes from the update
+register or the history. The loop that must close in one cycle is update
+register to update register. This differs from the plan's second cache
+lookup at the update stage. The history registers keep the update stage to a
+five-way priority select and the byte-count adder, and no cached word can be
+evicted from under a descriptor in flight.
+
+Command table
+-------------
+
+A command chooses its free command way at E4, from the command valid map
+(looked up at E3 and corrected for the retire at E4) and the reservations of
+the commands in E5 to E7 of the same set. With a free way it writes its entry
+there at E5 and reads the other way. A matching valid entry there is
+invalidated at retire.
+
+A command without a free command way reads both ways and decides late, at
+E7. It takes over the matching way, allocates a way that an older descriptor
+has freed in the meantime, or overflows. Its entry goes into the command
+write queue (``exa_pipe_queue``, 4 words) when it moves to E8. A command that
+decides late reserves both ways of its set until E7, so a younger command of
+that set decides late as well. The queue drains its oldest word at any E5
+edge where that word's way is idle. A direct write by a younger command into
+the same index and way removes the queued word. Queued words are bypassed
+into the command read data at E6. A word pushed in the same cycle is
+compared at E7.
+
+Pairing
+~~~~~~~
+
+An XFER_RDY, data, response or ABTS IU, or an aging slot, reads at E5 the
+command way named by its early context. Its pairing holds when the entry is
+valid and names this exchange's index and way and the context's generation.
+When the base comes from a younger source, the pairing held when that result
+was made. It then holds at E7 unless a command in between changed or freed
+that command entry, which the update register and the history registers
+record. The command way is known from the context, so only one command way
+is read and the other stays free for queue drains.
+
+Records and statistics
+----------------------
+
+``record_valid``, ``record``, ``statistic_valid`` and ``statistic`` are
+registers loaded at E8, six edges after the input register, so the pipeline
+adds exactly six cycles to the specification's accept-to-record latency.
+Elapsed time is the 40-bit age formed at E7.
+
+.. table:: Records and statistics of one descriptor
+
+   ================================ =================================================
+   outcome                          output at E8
+   ================================ =================================================
+   command overflow                 ``command_record_t``, type 5, a bit per full table
+   command reuse                    ``command_record_t``, type 4, a bit per matched table
+   paired response                  ``exchange_record_t``, type 1
+   paired ABTS                      ``exchange_record_t``, type 3
+   aging slot past its threshold    ``exchange_record_t``, type 2
+   IU with no valid exchange        statistic, ``miss``
+   IU with a broken pairing         statistic, ``stale``
+   ================================ =================================================
+
+Reset
+-----
+
+``reset`` is synchronous and active high. It clears the input and skid
+registers, every stage valid bit, both valid maps, the cache valid and dirty
+bits, the queue, the retire history, the aging schedule and the generation,
+and sets the uncommitted credits to ``FIFO_DEPTH``. ``request_ready`` is low
+during reset. No macro is written by the reset.
+
+Timing
+------
+
+The two single-cycle paths through a macro are E3 to E4 (key read data,
+64-bit compare, table way, context address and enable) and E4 to E5 (context
+read data or cache word, command index and way, command address and enable).
+Valid-map lookups feed registers except at the input register, where the
+set lookup decides the free way and the hold.
+
+Synthesis of one pipeline alone at the slow corner (LVT, 909 ps, 27 ps
+uncertainty, the request at 600 ps into the cycle) gives:
+
+.. table:: Synthesis of one pipeline
+
+   =============================== ================
+   figure                          value
+   =============================== ================
+   cells                           26,167
+   registers                       6,747
+   cell area                       9,484 um2
+   worst slack, ideal clock        +4 ps
+   worst slack, layout estimate    +17 ps
+   =============================== ================
+
+The worst paths are the valid-map write enables from the update register,
+the check-register lookups and the E3 to E4 macro path.
+The registers are dominated by the cache (2,224), the valid maps (1,536) and
+the stage registers.
+
+Verification
+------------
+
+The unit bench in ``tests/unit/pipe`` runs the pipeline under Verilator
+against a sequential model of the specification's rules. Memory models
+return noise after a write or an idle cycle. The model takes descriptors in
+the pipeline's admission order, checks every record and statistic cycle by
+cycle, and checks that every new exchange is placed into a way that is free
+in the model. ``run.sh`` builds it and runs the modes below. A separate
+four-state bench (``tb_pipe_xcheck.sv``) checks that no control output is
+unknown after reset while the memories return unknown data.
+
+.. table:: Unit bench runs
+
+   ============ ========================================================================
+   mode         traffic
+   ============ ========================================================================
+   random       few keys in two or three sets of each table, every IU class, random
+                gaps, credit starvation, resets, time stops, epoch changes, low thresholds
+   dense        one or two sets, mostly back-to-back commands and responses
+   spread       48 keys over 24 sets
+   sequences    8 exchanges, each a whole command, XFER_RDY, data and response sequence
+   streams      64 exchanges, four streams of whole sequences interleaved cycle by cycle
+   interleaved  64 open exchanges, data frames round-robin
+   ============ ========================================================================
+
+.. table:: Accepted descriptors per cycle, 150,000 cycles after warm-up, whole windows
+
+   ============ ======================== =========================================
+   mode         rate                     stall cycles
+   ============ ======================== =========================================
+   sequences    0.937473 to 0.937500     hold only, 0 to 4
+   streams      0.937387 to 0.937500     hold only, 0 to 17
+   interleaved  0.937500                 none
+   ============ ======================== =========================================
+
+Each mode ran with eight seeds. The bar is 15/16 = 0.9375. The held cycles
+of the streamed runs come from a command into a set that two exchanges
+already fill while a response of one of them is in flight. With 64 exchanges
+picked at random for every
+frame, runs of reads on one context way leave the dirty words of that way no
+idle slot, and the cache rule stalls for about 0.2% of cycles (0.934 to
+0.936).
+
+Limitations
+-----------
+
+A command that replaces an exchange whose key it reuses leaves the replaced
+exchange's command entry valid, as the specification states. Removing it
+would need a read of another command set, and no command port is free for
+it at a fixed edge.
