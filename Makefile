@@ -8,7 +8,7 @@ PNR_THREADS ?= 8
 
 include tools/tools.mk
 
-NUM_PIPES ?= 4
+NUM_PIPES ?= 2
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SDC_FILES := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
@@ -50,11 +50,23 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cp $< $@
 	echo "source $(PROJECT_ROOT)/constraints/kasai_exa_func.sdc" > $(RESULTS)/1_2_yosys.sdc
 
+# a stage whose hooks or settings changed is run again, with every stage after it
+FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/pin_order.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl doc/interface.rst $(SDC_FILES)
+PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_util.tcl
+define restart
+	@for input in $(1); do \
+	  if [ -f $(2) ] && [ $$input -nt $(2) ]; then echo "$$input changed: $(3) again"; rm -f $(4); break; fi; \
+	done
+endef
+
 floorplan: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE_MK)
+	$(call restart,$(FLOORPLAN_INPUTS) $(FLOORPLAN_SIZE_MK),$(RESULTS)/2_1_floorplan.odb,floorplan,$(RESULTS)/2_* $(RESULTS)/3_*)
 	$(ORFS) floorplan
 	DEF_DATABASE=$(RESULTS)/2_floorplan.odb DEF_OUTPUT=$(RESULTS)/2_floorplan.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
 
 place: floorplan
+	$(call restart,$(PLACE_INPUTS) flow/config.mk,$(RESULTS)/3_3_place_gp.odb,placement,$(RESULTS)/3_*)
 	$(ORFS) place
 	DEF_DATABASE=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
 

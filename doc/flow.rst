@@ -69,8 +69,10 @@ The exceptions are few, and each carries its reason in the file.
 - ``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
   ``shift`` by case analysis.
 
-The constraints set no driving cell and no load, because the specification
-gives neither. No multicycle path is used.
+Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L`` and
+every output carries 3 fF. The sign-off configuration names the same driver
+and load, since the specification gives neither. No multicycle path is
+used.
 
 Outline
 -------
@@ -81,42 +83,52 @@ scan twin, taps and macros over the core. The core is a 2:1 rectangle with
 its long side south, snapped to whole rows (0.27 um) and to the placement
 grid, with a 1.08 um margin for the pins.
 
-.. table:: Outline at the first synthesis
+.. table:: Outline at the first synthesis, ``NUM_PIPES`` = 2
 
    ======================== =====================================
    item                     value
    ======================== =====================================
-   standard cells           see the run record
-   scan growth              see the run record
-   taps                     see the run record
-   macros                   22,472 um2
-   core                     see the run record
+   synthesized cells        76,482, of them 22,395 flops
+   standard cell area       12,303 um2
+   scan growth              1,633 um2
+   taps and end caps        207 um2 (estimate)
+   macros                   12, 11,236 um2
+   core                     287.28 x 142.56 um (528 rows)
+   die                      289.44 x 144.72 um
+   utilization              62.0% estimated, 61.7% as placed
    ======================== =====================================
 
-The row area left after the macro row is far larger than the cells need at
-62% over the whole core, so well over the 8% of free row area is kept for
-the kit-update ECO. The floorplan check measures it.
+The same RTL gave 108,824 cells at three pipelines and 139,246 at four.
+The first placement at two pipelines holds 86,751 instances, taps, end
+caps and macros included, and three pipelines would hold about 117,000,
+so two pipelines come nearest 80,000.
+
+About 45% of the row area is free after placement, far more than the 8%
+kept for the kit-update ECO, because the macro band takes a large share of
+the core while the utilization counts the macros. The floorplan check
+measures it.
 
 Macro placement
 ---------------
 
-The 24 macros stand in one row along the north edge of the core, flush
-with it, 84 um tall. Each pipeline takes a group, and the groups run west to
-east in pipeline order. Within a group the columns are, from west to east:
-the two exchange key ways stacked (pins east), a channel, context way 0
-(pins west) and context way 1 (pins east) back to back, a channel, and the
+The macros stand in one row along the north edge of the core, flush with
+it, 84 um tall. Each pipeline takes a group of six, and the groups run west
+to east in pipeline order. Within a group the columns are, from west to
+east: the two exchange key ways stacked (pins east), a channel, context way
+0 (pins west) and context way 1 (pins east) back to back, a channel, and the
 two command ways stacked (pins west). The fakeram pins lie on the west edge
 on M4, with the clock, enable and address pins at the top, so every macro is
 also mirrored top to bottom (``MX`` or ``R180``) to bring them nearer to the
 logic below. Neighbouring groups abut where no pins face each other.
 
-Sixteen columns of 16.72 um and eight channels of 7 um take 323.5 um. The
-width left over is placed as follows:
+Each group is four columns of 16.72 um and two channels of 7 um, 80.9 um
+in all. Two pipelines take 161.8 um of the 287.3 um core, and four would
+take 323.5 um. The width left over is placed as follows:
 
 - 28 um or more: the row is centred, so each end keeps rows of at least
-  14 um.
+  14 um. This is the case at two pipelines.
 - 14 to 28 um: the row is flush with the west edge.
-- Less than 14 um: the rest is shared out among the eight channels.
+- Less than 14 um: the rest is shared out among the channels.
 - Less than the row: the command stacks of the first and last pipelines
   leave the row and stand at the west and east edges of the core, below
   the band, beside their own logic.

@@ -36,6 +36,7 @@ export BUMP_PAD_UM = 16
 
 # placement
 export PLACE_DENSITY = 0.62
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 

@@ -54,7 +54,7 @@ if {[llength $ts_flops] > [lindex $lengths 0]} {
 
 # core flops in horizontal bands from south to north, each chain running east in the
 # lower half of its band and back west in the upper half, so that it starts and ends near the west pins
-set by_height [lsort -integer -command {apply {{a b} {
+set by_height [lsort -command {apply {{a b} {
   expr {[lindex [center $a] 1] - [lindex [center $b] 1]}
 }}} $core_flops]
 set by_x {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}}
@@ -152,15 +152,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $members] flops"
 }
 
-# scan_en to every scan flop and clock gate through a two-level tree by location
+# every scan and clock-gate enable leaves the buffers that placement put on scan_en
 set enable [port_net scan_en]
-set sinks [lmap inst $flops { $inst findITerm SE }]
-foreach pin [$enable getITerms] {
-  if {[$pin isInputSignal]} {
-    $pin disconnect
+set sinks {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL"} {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
     lappend sinks $pin
   }
 }
+set old {}
+set nets [list $enable]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend old $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach inst [lreverse $old] {
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+  if {![llength $loads] && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# scan_en to every enable through a two-level tree by location
 set tile [expr {25 * $dbu}]
 set leaves {}
 foreach pin $sinks {

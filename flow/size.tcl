@@ -39,24 +39,24 @@ foreach inst [$block getInsts] {
 # taps: one every 25 um in each row, and one at each row end
 set site_height 0.27
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
-# cells after the scan swap, taps and macros fill the target share of a 2:1 core
+# cells after the scan swap, taps and macros fill the target share of the core, in a 2:1 die
 set utilization $::env(CORE_UTILIZATION_TARGET)
+set margin $::env(CORE_MARGIN_UM)
 set tap_total 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $scan_area + $tap_total + $macro_area) / $utilization}]
-  set height [expr {sqrt($core_area / 2.0)}]
-  set width [expr {2.0 * $height}]
+  set height [expr {(sqrt(4 * $margin * $margin + 8 * $core_area) - 2 * $margin) / 4}]
+  set width [expr {2 * $height + 2 * $margin}]
   set rows [expr {int($height / $site_height)}]
   set tap_total [expr {$rows * ($width / 25.0 + 2) * $tap_area}]
 }
 
-# snap the core to whole rows and to the site grid, with a margin for the pins
-set rows [expr {2 * int(ceil($height / $site_height / 2.0))}]
+# whole rows, and a die of exactly twice its height with a margin for the pins
+set rows [expr {2 * round($height / $site_height / 2.0)}]
 set height [expr {$rows * $site_height}]
-set width [expr {ceil($width / 0.216) * 0.216}]
-set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
+set width [expr {round((2 * $die_height - 2 * $margin) / 0.054) * 0.054}]
+set die_width [expr {$width + 2 * $margin}]
 set final [expr {($cell_area + $scan_area + $tap_total + $macro_area) / ($width * $height)}]
 
 set channel [open $output w]
