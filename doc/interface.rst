@@ -256,7 +256,9 @@ entries of their sets.
 #. If the exchange key does not match and both exchange ways are valid,
    or the command key does not match and both command ways are valid, the
    command is not tracked and one overflow record is sent with a bit for
-   each full table. Nothing else changes.
+   each full table. An exchange entry that matches the exchange key is
+   removed, without a record, because its OX_ID now belongs to a command
+   that is not tracked. Nothing else changes.
 #. Otherwise the command is tracked. If either key matched, one conflict
    record is sent, with a bit for each table that matched. The matching
    exchange entry is replaced by the new exchange. In the command table
@@ -269,8 +271,8 @@ entries of their sets.
 The way that an entry takes is not visible at the ports. A set never holds
 two valid entries with one key.
 
-A replaced exchange sends no record. Its old command entry is left valid
-(see the limitations below).
+A replaced exchange, and one removed by an overflowing command, sends no
+record. Its old command entry is left valid (see the limitations below).
 
 XFER_RDY, data, response and ABTS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,9 +304,16 @@ lost record and the closing record is sent.
 Limitations
 ~~~~~~~~~~~
 
-When a command replaces an exchange whose key it reuses, the replaced
-exchange's command entry stays valid until its command key is reused or
-the core domain is reset. It counts as an occupied way for overflow.
+When a command replaces or removes an exchange whose key it reuses, the
+old exchange's command entry stays valid until its command key is reused
+or the core domain is reset. It counts as an occupied way for overflow,
+and a later command with its command key reports a conflict.
+
+The generation that pairs an exchange with its command entry has seven
+bits. A pairing broken by a command reuse is taken as intact if, after
+exactly a multiple of 128 further commands of the same pipeline, a
+command entry pointing at the same exchange entry is written again. The
+reference model does not model this alias.
 
 Ordering and throughput
 -----------------------
