@@ -17,7 +17,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place place-timing congestion cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
+.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
@@ -75,6 +75,11 @@ place-timing:
 	TIMING_DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
 	  TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt $(PNR_CMD) $(PROJECT_ROOT)/flow/place_timing.tcl > $(FLOW_WORK)/place_timing.log 2>&1
 	head -4 $(FLOW_WORK)/place_timing.rpt
+
+# picture of the placed layout
+image:
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$(FLOW_WORK)/place.png \
+	  klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py
 
 # trial global route of the placed design
 congestion:

@@ -58,10 +58,10 @@ The exceptions are few, and each carries its reason in the file.
   also bounds the skew between the Gray bits far below the 4 ns of
   ``ts_clk``, and have no hold check. No clock group or full false path is
   used, so any new crossing shows as a timing failure.
-- ``core_rst_n`` and ``ts_rst_n`` are asynchronous at the pins. They are
-  bounded to one core period in ``func`` and one shift period in ``shift``,
-  where the scan bypass of the reset synchronizers carries them to every
-  register.
+- ``core_rst_n`` and ``ts_rst_n`` are asynchronous at the pins and are
+  bounded to one core period in ``func``. In ``shift`` the tester holds them
+  inactive, and case analysis at 1 keeps the scan bypass of the reset
+  synchronizers from carrying them to every register.
 - ``scan_in`` and ``scan_out`` are static in ``func`` and are bounded to one
   core period.
 - In ``shift`` the specification gives no port budget, so every data pin is

@@ -1,0 +1,25 @@
+# layout picture from a DEF: klayout -zz -r scripts/layout_image.py, with PLATFORM_DIR, IMAGE_DEF and IMAGE_PNG set
+# OpenROAD's save_image writes nothing in an offscreen session here (GUI-0078), so KLayout draws it.
+import glob
+import os
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = (
+    [platform + "/lef/asap7_tech_1x_201209.lef"]
+    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    + [platform + "/lef/fakeram_256x64.lef", platform + "/lef/fakeram_256x128.lef"]
+)
+
+view = pya.LayoutView()
+view.load_layout(os.environ["IMAGE_DEF"], options, True)
+view.max_hier()
+
+# cells, macro outlines and pins only: the supply straps would cover the rest
+for layer in view.each_layer():
+    layer.visible = layer.source_name.startswith(("M1", "M4")) and "VIA" not in layer.source_name
+
+view.zoom_fit()
+view.save_image(os.environ["IMAGE_PNG"], 1400, 720)
