@@ -189,7 +189,7 @@ package exa_ref_model;
     endfunction
 
     function int find_exchange(int pipe, logic [7:0] index, logic [63:0] key);
-      foreach (exchanges[pipe][index][i]) begin
+      for (int i = 0; i < exchanges[pipe][index].size(); i++) begin
         if (exchanges[pipe][index][i].key == key) begin
           return i;
         end
@@ -198,7 +198,7 @@ package exa_ref_model;
     endfunction
 
     function int find_command(int pipe, logic [7:0] index, logic [55:0] key);
-      foreach (commands[pipe][index][i]) begin
+      for (int i = 0; i < commands[pipe][index].size(); i++) begin
         if (commands[pipe][index][i].key == key) begin
           return i;
         end
@@ -207,7 +207,7 @@ package exa_ref_model;
     endfunction
 
     function int find_command_serial(int pipe, logic [7:0] index, int unsigned wanted);
-      foreach (commands[pipe][index][i]) begin
+      for (int i = 0; i < commands[pipe][index].size(); i++) begin
         if (commands[pipe][index][i].serial == wanted) begin
           return i;
         end
@@ -671,7 +671,7 @@ package exa_ref_model;
       end
 
       for (int s = 0; s < SETS; s++) begin
-        foreach (exchanges[pipe][s][i]) begin
+        for (int i = 0; i < exchanges[pipe][s].size(); i++) begin
           exchange_t entry;
           entry = exchanges[pipe][s][i];
           if (entry.key[63:40] == seen.initiator && entry.key[15:0] == seen.ox_id && entry.link == seen.link) begin
@@ -704,7 +704,7 @@ package exa_ref_model;
       end
 
       // the closing IU reached the pipeline after the aging check, so it counted as a miss
-      foreach (pending[pipe][i]) begin
+      for (int i = 0; i < pending[pipe].size(); i++) begin
         if (pending[pipe][i].timed && pending[pipe][i].record[9:7] == seen.link
             && pending[pipe][i].record[55:16] == record[55:16]) begin
           exchange_record_t closing;
@@ -726,7 +726,7 @@ package exa_ref_model;
     function void check_overdue(longint cycle, longint ticks, int margin);
       for (int p = 0; p < num_pipes; p++) begin
         for (int s = 0; s < SETS; s++) begin
-          foreach (exchanges[p][s][i]) begin
+          for (int i = 0; i < exchanges[p][s].size(); i++) begin
             exchange_t entry;
             int count;
             bit ambiguous;
