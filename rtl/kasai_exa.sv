@@ -1,7 +1,7 @@
 module kasai_exa
   import exa_pkg::*;
 #(
-  parameter int NUM_PIPES = 4
+  parameter int NUM_PIPES = 2
 ) (
   input  logic                        core_clk,
   input  logic                        ts_clk,
