@@ -1461,7 +1461,7 @@ module kasai_exa_tb;
     cycle = 0;
     ticks = 0;
     calm_after = 0;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 40000;
     core_low_edges = 0;
     core_high_edges = 0;
     reset_episode = 0;

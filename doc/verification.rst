@@ -1,0 +1,290 @@
+Verification
+============
+
+The top-level testbench ``kasai_exa_tb`` drives ``kasai_exa`` only at its
+ports, as the Kasai-EXA interface specification describes them, and checks
+every event record against a reference model written from the same
+document. The design stands once, as instance ``dut``, with its own
+parameter values. The testbench reads ``NUM_PIPES`` from BLOCK_INFO after
+reset, so the same runs serve the RTL and netlists of any size from 2 to 4.
+
+.. table:: Testbench files
+
+   ============================ ==================================================
+   file                         contents
+   ============================ ==================================================
+   ``tb/exa_ref_model.sv``      reference model and scoreboard (package ``exa_ref_model``)
+   ``tb/exa_traffic.sv``        descriptor builders, keys placed in chosen sets, workload generator
+   ``tb/kasai_exa_tb.sv``       clocks, resets, slot drivers, capture writer, checks and runs
+   ``tb/models/``               behavioural models of ``fakeram_256x64``, ``fakeram_256x128`` and ``ICGx1_ASAP7_75t_L``
+   ============================ ==================================================
+
+The memory models register their read data and return unknown data after a
+write or a cycle without ``ce_in``, so a design that relied on held or
+read-during-write data fails in four-state simulation. They serve
+simulation of the RTL outside sign-off, which uses the kit's own views.
+
+Testbench
+---------
+
+Each slot has a driver that presents either directed descriptors from its
+queue or the output of the workload generator, and keeps a descriptor
+until it is accepted. The capture writer drives ``ev_ready`` high, low, or
+in random runs of 1 to 24 cycles. At every rising edge of ``core_clk`` the
+testbench takes the records transferred at that edge, then the descriptors
+accepted at it (lowest slot first), and hands both to the model.
+
+The reference model applies the sequential rules of the section
+"Exchange tracking" one descriptor at a time, in acceptance order, one
+pipeline at a time. The pipeline of a descriptor is the model's LINK_MAP
+at its accept edge. Table sets are kept as bags of at most two entries,
+because the way an entry takes is not visible. Every command gets a serial
+number, and an IU is paired only while the command entry named by its
+exchange still carries the serial of the command that opened it.
+Configuration packets are answered from the model's registers at their
+accept edge.
+
+Records are compared per source in order. Completion, aborted, conflict,
+overflow and configuration records must match the model's next record of
+their source in every bit but ``elapsed``, and ``restart`` where a ts reset
+makes it ambiguous. Lost records are judged when they arrive: the exchange
+must be open in the model on a link whose threshold is not 0, ``elapsed``
+must exceed the threshold and not exceed the exchange's age, and the byte
+count must match. A lost record whose exchange was closed by an IU that
+reached the pipeline after the aging check replaces that closing record,
+and the IU counts as a miss.
+
+Every run also checks:
+
+* no descriptor accepted and ``desc_ready`` and ``ev_valid`` low from the
+  fourth rising edge after ``core_rst_n`` falls to the third after it rises
+  (the synchronizer and the handshake register take three edges),
+* no unknown bit on ``desc_ready`` or ``ev_valid`` once the first reset has
+  acted, and none in a transferred record,
+* ``ev_valid[1]`` only with ``ev_valid[0]``, and outputs held while
+  ``ev_ready`` is low,
+* no record missing at the end, after the slots have drained with
+  ``ev_ready`` high, and no record unexpected or taken twice,
+* MISS_COUNT and STALE_COUNT of every link equal to the model after the
+  drain,
+* a watchdog of 40,000 cycles.
+
+A run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the first
+mismatches and ends with ``$error``. Runs are selected with ``+test=NAME``
+and seeded with ``+seed=N``. ``+period_ns`` sets the ``core_clk`` period,
+and ``ts_clk`` runs at 4.0 ns with a start phase taken from the seed.
+
+Time tolerance
+~~~~~~~~~~~~~~
+
+The testbench counts rising edges of ``ts_clk`` while ``ts_rst_n`` is high
+and takes this count at each accept edge. The core time lags the time base
+by up to four core cycles plus one ``ts_clk`` cycle (section "Clocks and
+resets"), 7.6 ns at 1.1 GHz, so each end of an interval can gain or lose at
+most two time base edges, and ``elapsed`` is within 2 ticks of the count.
+A descriptor can wait a few cycles in its slot's skid buffer and the
+crossbar before its time is taken, which adds at most one tick for a wait
+of up to 4 cycles. The tolerance is therefore 3 ticks.
+
+A ts reset stops the core time 1 to 3 ``ts_clk`` cycles after the pin falls
+and restarts it 2 to 4 cycles after the pin rises, while the testbench
+stops its count at the pin. Each ts reset within an exchange adds 4 ticks
+to the tolerance. For a descriptor accepted from 8 cycles before a ts reset
+falls to 40 cycles after it rises, the restart bit may take either value.
+
+Where ``ev_ready`` was low in the last 4,096 cycles, or during an overflow
+storm, a descriptor can wait far longer before its time is taken. There
+``elapsed`` is only checked to lie between the response's accept less the
+latest possible time of the command and the response's record less the
+command's accept. The latest time of a command is bounded by the first
+record of its pipeline caused by a later descriptor.
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - run
+     - stimulus and checks
+     - review findings
+     - figures
+   * - ``workload``
+     - All four slots valid in every cycle with the default link map. NVMe
+       reads and writes of 4 KB to 128 KB in 2 KB data frames, 32 open
+       commands per link, each link direction sending whole sequences, the
+       four streams of a slot interleaved at random cycle by cycle. 512
+       cycles of warm-up, then 256 windows of 16 cycles measured. The rate
+       must reach ``NUM_PIPES`` x 15/16. This is also the activity for power.
+     - R10
+     - ``desc_per_cycle``
+   * - ``latency``
+     - One descriptor at a time with ``ev_ready`` high: command, reusing
+       command (conflict record), response or ABTS (completion or aborted
+       record), and configuration reads. Spacing of 53 cycles a round steps
+       each kind through all 16 aging phases of every pipeline. The largest
+       latency must be at most 13.
+     - R13, R16
+     - ``event_latency_cycles``
+   * - ``forwarding``
+     - Two exchanges alternating at gaps of 1 to 6 in a sequence of 64 data
+       frames (in one set for odd gaps), across aging slots. A takeover of a
+       reused OX_ID followed by data at distances 1 to 5. An exchange
+       conflict and a command conflict in the sets of a valid exchange, then
+       more of its bytes at distances 1 to 3. Data lengths of 2^32 - 1.
+     - R1, R3, R9, R11
+     -
+   * - ``allocation``
+     - Two commands into one exchange set and one command set at distances 1
+       to 8, the sets empty, half full and full, new, reusing the exchange
+       key or reusing the command key, with IUs 8 to 1 descriptors behind. A
+       full command set with a reused identifier, then IUs at distances 1 to
+       3. Commands back to back into three full command sets, the first two
+       reusing identifiers. A command just behind a response or ABTS that
+       frees its full exchange or command set. A reused identifier with the
+       other way free. 400 random commands and IUs per pipeline over four
+       exchange keys and four command keys of one set each.
+     - R2, R4, R18, R19, R21, R22
+     -
+   * - ``ev_ready``
+     - The workload with random ``ev_ready`` runs and 10% random gaps in
+       ``desc_valid`` for 3,000 cycles, then ``ev_ready`` low for 10,000
+       cycles under the workload and released.
+     - R5, R7
+     -
+   * - ``storm``
+     - 400 commands per pipeline into full exchange and command sets, all
+       pipelines at once with ``ev_ready`` high, every record once. The
+       event bus must carry at least min(1.875, ``NUM_PIPES`` x 8/12) records
+       a cycle over 24 windows. Then 48 exchanges per pipeline in 48 sets,
+       three rounds of data IUs round-robin over them, so that every IU
+       misses the context cache with every cached word dirty.
+     - R7, R17, R25
+     - ``storm_records_per_cycle``
+   * - ``core_reset``
+     - LINK_MAP and a threshold away from their reset values, then the
+       workload. Core reset of 16 cycles at 8 positions around a slot
+       dropping ready, with the framers presenting throughout. A command on
+       every pipeline and two register reads are presented from the release
+       on, and the commands are closed later. The workload continues across
+       each reset, so IUs of exchanges open before it count as misses.
+       Throughput measured over 128 windows after the last reset.
+     - R6, R8, R15
+     - ``desc_per_cycle_after_reset``
+   * - ``ts_reset``
+     - Thresholds of 3,000 ticks. 64 exchanges open across a ts reset of 4
+       cycles, half closed after it and half kept open for a whole sweep.
+       22 further ts resets with the fall stepped over one ``ts_clk`` period
+       in 0.18 ns steps, each with new commands in the first cycles after
+       it. One ts reset of 500 ticks, so that an elapsed time counting the
+       reset would fail by far. No lost record may appear. The long-lived
+       exchanges see 24 restarts, so their restart bit must be clear.
+     - R8
+     -
+   * - ``both_resets``
+     - Power-up with both resets for 8 ``ts_clk`` cycles, then three resets
+       of both at their minimum lengths (16 core cycles, 4 ``ts_clk``
+       cycles) in mid-workload, with commands from the release on.
+     - R6, R8, R29
+     -
+   * - ``config``
+     - Every register read at reset, written and read back. BLOCK_INFO
+       written. Unknown addresses and opcodes read, written and checked to
+       change nothing. Misses and broken pairings of every class on every
+       link, some sent on another slot, with ignored R_CTL values and kinds
+       2 and 3. Counters read, cleared and read again. Links 0 and 1 moved
+       to other pipelines while the other slots carry the workload. Packets
+       on all four slots in one cycle, writes and reads of one register.
+     -
+     -
+   * - ``aging``
+     - Thresholds of 250 to 325 ticks on one link per pipeline and 0 on the
+       other. 40 quiet exchanges per pipeline on the first link, 8 on the
+       second. Every exchange past its threshold must be reported within
+       8,192 cycles plus 512. The first two lost records of each pipeline
+       give the sweep's position and step, and 16 closing IUs per pipeline
+       are then aimed at the sweep within 16 cycles either side, so that
+       lost and closing records meet.
+     -
+     -
+   * - ``interleaved``
+     - Per pipeline two links with 32 open reads each, data frames
+       round-robin over the 64 exchanges, all slots valid in every cycle.
+       The rate per pipeline is printed, not asserted.
+     - R20
+     - ``interleaved_desc_per_cycle``
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the testbench takes the
+stricter reading:
+
+* The latency bound and the workload rate are asserted in their runs, not
+  only reported as figures.
+* The frame-interleaved bar of 0.94 a pipeline is read as 15/16 (0.9375),
+  the most that one aging slot in 16 allows.
+* The storm bound is not stated as a number. The testbench asks for two
+  records a cycle less one in 16, or eight credits of about 11 cycles per
+  pipeline taken as 12, whichever is lower.
+* Descriptors of several slots accepted in one cycle for one pipeline are
+  applied lowest slot first. Records of one source may swap only when their
+  causes came through different slots within 32 cycles, because the
+  crossbar serves such slots round-robin.
+* LINK_MAP bits 31:16 are written as 0 only, since their behaviour is not
+  stated.
+* Links are moved in LINK_MAP only while they carry no traffic, so the
+  order of descriptors in flight on a moved link is never judged.
+* Counters are read and cleared only when no IU is in flight.
+
+Results
+-------
+
+The twelve runs were run on the RTL with ``NUM_PIPES`` of 4 in Verilator
+(``--binary --timing``) and in the four-state simulator, each with the
+seed of its entry in the design description. Every run passes in both,
+in 1.1 s of Verilator run time for all twelve.
+
+.. table:: Figures at four pipelines
+
+   ============================== ========
+   figure                         value
+   ============================== ========
+   desc_per_cycle                 3.750000
+   event_latency_cycles           12
+   storm_records_per_cycle        2.000000
+   desc_per_cycle_after_reset     3.750000
+   interleaved_desc_per_cycle     0.937500
+   ============================== ========
+
+The same runs also pass with ``NUM_PIPES`` of 2 and 3 (desc_per_cycle
+1.875 at 2). The ``core_reset`` and ``both_resets`` runs pass from random
+initial register values in both simulators, ``config`` in the four-state
+simulator and ``ts_reset`` and ``workload`` in Verilator. Every run passes
+with seeds 1 to 6, except the workload run, which with seeds 3, 5, 7, 8
+and 11 of 1 to 12 reaches only 3.7488 to 3.7495 descriptors a cycle. Each
+shortfall follows a command that takes the last free way of its exchange
+set or command set, after which its slot loses 2 to 5 cycles in one
+window. The specification lists no stall for a command into a set with a
+free way. With keys that never place two live exchanges in one set, eight
+seeds give 3.750000.
+
+The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches.
+
+The measured ``elapsed`` lies within 1 tick of the testbench's count in
+every exchange without a ts reset, against the 3 ticks allowed.
+
+Not covered
+-----------
+
+* ``elapsed`` across the 40-bit wrap of the time base (about 73 minutes of
+  time base) and counters wrapping at 2^32 are not reachable in a short
+  run.
+* The time base while it is stopped is only checked through the absence
+  of lost records, not by an exchange that passes its threshold during a
+  ts reset.
+* The race of aging against a closing IU depends on the sweep order that
+  the first lost records suggest. The aging run prints how many closing
+  IUs were aimed and how many met the sweep (5 of 48 at seed 11).
+* Scan shift is checked by its own simulation, not by this testbench.
