@@ -241,34 +241,35 @@ stricter reading:
 Results
 -------
 
-The twelve runs were run on the RTL with ``NUM_PIPES`` of 4 in Verilator
-(``--binary --timing``) and in the four-state simulator, each with the
-seed of its entry in the design description. Every run passes in both,
-in 1.1 s of Verilator run time for all twelve.
+The twelve runs were run on the RTL in Verilator (``--binary --timing``)
+and in the four-state simulator, each with the seed of its entry in the
+design description, at the RTL's own ``NUM_PIPES`` of 2 and, in a local
+build with the parameter set, at 3 and 4. Every run passes in both
+simulators at every size, in about 1.1 s of Verilator run time for all
+twelve.
 
-.. table:: Figures at four pipelines
+.. table:: Figures
 
-   ============================== ========
-   figure                         value
-   ============================== ========
-   desc_per_cycle                 3.750000
-   event_latency_cycles           12
-   storm_records_per_cycle        2.000000
-   desc_per_cycle_after_reset     3.750000
-   interleaved_desc_per_cycle     0.937500
-   ============================== ========
+   ============================== ========= =========
+   figure                         2 pipes   4 pipes
+   ============================== ========= =========
+   desc_per_cycle                 1.875000  3.750000
+   event_latency_cycles           12        12
+   storm_records_per_cycle        1.406250  2.000000
+   desc_per_cycle_after_reset     1.875000  3.750000
+   interleaved_desc_per_cycle     0.937500  0.937500
+   ============================== ========= =========
 
-The same runs also pass with ``NUM_PIPES`` of 2 and 3 (desc_per_cycle
-1.875 at 2). The ``core_reset`` and ``both_resets`` runs pass from random
-initial register values in both simulators, ``config`` in the four-state
-simulator and ``ts_reset`` and ``workload`` in Verilator. Every run passes
-with seeds 1 to 6, except the workload run, which with seeds 3, 5, 7, 8
-and 11 of 1 to 12 reaches only 3.7488 to 3.7495 descriptors a cycle. Each
-shortfall follows a command that takes the last free way of its exchange
-set or command set, after which its slot loses 2 to 5 cycles in one
-window. The specification lists no stall for a command into a set with a
-free way. With keys that never place two live exchanges in one set, eight
-seeds give 3.750000.
+The ``core_reset`` and ``both_resets`` runs pass from random initial
+register values in both simulators, ``config`` in the four-state simulator
+and ``ts_reset`` and ``workload`` in Verilator. Every run passes with seeds
+1 to 6, except the workload run. Over seeds 1 to 12 it falls short with
+seeds 3, 5, 7, 8 and 11 at four pipelines (3.7488 to 3.7495) and with
+seed 8 at two (1.8745). Each shortfall follows a command that takes the
+last free way of its exchange set or command set, after which its slot
+loses 2 to 5 cycles in one window. The specification lists no stall for a
+command into a set with a free way. With keys that never place two live
+exchanges in one set, eight seeds give 3.750000 at four pipelines.
 
 The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches.
 

@@ -1521,9 +1521,6 @@ module kasai_exa_tb;
       fail($sformatf("BLOCK_INFO gives %0d pipelines", model.num_pipes));
       finish_run();
     end
-    if (model.num_pipes < 4) begin
-      traffic.occupancy_limit = 1;
-    end
     traffic.reset_generator();
 
     case (test_name)
