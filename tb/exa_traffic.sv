@@ -31,7 +31,6 @@ package exa_traffic;
     logic [7:0] command_set;
   } flow_t;
 
-  // descriptors, keys placed in chosen sets, and the workload generator
   class traffic_source;
     reference_model model;
     logic [63:0] random_state;
@@ -73,8 +72,9 @@ package exa_traffic;
       return int'(random64() % 64'(count));
     endfunction
 
+    // descriptors, with noise in the fields that the block ignores
     function logic [DESC_BITS-1:0] frame_descriptor(logic [7:0] r_ctl, exchange_id_t id, bit direction,
-                                                            logic [31:0] length);
+                                                    logic [31:0] length);
       frame_t frame;
       logic [63:0] noise;
       noise = random64();
@@ -128,7 +128,7 @@ package exa_traffic;
     endfunction
 
     function logic [DESC_BITS-1:0] config_descriptor(logic [7:0] opcode, logic [7:0] address,
-                                                             logic [31:0] data, logic [15:0] tag);
+                                                     logic [31:0] data, logic [15:0] tag);
       logic [DESC_BITS-1:0] value;
       config_packet_t packet;
       value = {random64(), random64(), random64(), random64()};
@@ -141,6 +141,7 @@ package exa_traffic;
       return value;
     endfunction
 
+    // keys that fall into chosen sets, -1 for any set
     function exchange_id_t new_exchange(logic [2:0] link, int exchange_set, int command_set);
       exchange_id_t id;
       logic [7:0] high;
@@ -165,6 +166,7 @@ package exa_traffic;
       return id;
     endfunction
 
+    // the same initiator and command key, another exchange key
     function exchange_id_t reuse_command(exchange_id_t old, int exchange_set);
       exchange_id_t id;
       id = new_exchange(old.link, exchange_set, -1);
@@ -177,6 +179,7 @@ package exa_traffic;
       return id;
     endfunction
 
+    // the same exchange key, another command key
     function exchange_id_t reuse_exchange(exchange_id_t old, int command_set);
       exchange_id_t id;
       id = new_exchange(old.link, -1, command_set);
@@ -197,6 +200,7 @@ package exa_traffic;
       return int'(command_index(command_tag(id.initiator, id.sq_id, id.command_id), id.command_id[7:0]));
     endfunction
 
+    // workload: whole sequences per link direction, the four streams of a slot interleaved at random
     function int flow_direction(flow_t flow);
       case (flow.phase)
         PHASE_COMMAND: return 0;
@@ -313,7 +317,7 @@ package exa_traffic;
       return descriptor;
     endfunction
 
-      // a set counts as occupied until its response has retired, so no command waits on a set freed in flight
+    // a set counts as occupied until its response has retired, so no command waits on a set freed in flight
     function void release_sets(longint cycle);
       now = cycle;
       while (release_cycle.size() > 0 && release_cycle[0] <= now) begin
