@@ -6,7 +6,7 @@ package exa_ref_model;
   localparam int WAYS = 2;
   localparam int CONFIG_QUEUE = 7;
 
-  // time tolerance in ticks, see the verification manual
+  // time tolerances in ticks
   localparam int LAG_TICKS = 3;
   localparam int RESTART_TICKS = 4;
   localparam int SWEEP_CYCLES = 8192;
@@ -775,7 +775,7 @@ package exa_ref_model;
       return total;
     endfunction
 
-    // BLOCK_INFO tells the bench the pipeline count; its own answer is expected with that count
+    // the pipeline count comes from BLOCK_INFO, whose own answer is then expected with it
     function void learn_num_pipes(logic [31:0] info);
       config_record_t answer;
       set_num_pipes(int'(info[3:0]));

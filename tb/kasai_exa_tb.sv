@@ -1233,7 +1233,7 @@ module kasai_exa_tb;
     end
     wait_quiet(1000);
 
-    // links 0 and 1 moved while the other slots carry the workload; the moved links stay quiet meanwhile
+    // links 0 and 1 moved, quiet themselves, while the other slots carry the workload
     for (int i = 0; i < 2; i++) begin
       before_move[i] = traffic.new_exchange(3'(i), -1, -1);
       send(0, traffic.command_of(before_move[i], 32'd4096));
