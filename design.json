@@ -49,6 +49,7 @@
     "top": "kasai_exa_tb",
     "files": [
       "tb/exa_ref_model.sv",
+      "tb/exa_traffic.sv",
       "tb/kasai_exa_tb.sv"
     ],
     "inc": [],
