@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 # clocks, both from the tester and in phase
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ts_clk -period 10000 [get_ports ts_clk]
@@ -8,18 +10,28 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester holds both resets inactive through shift, which also keeps the reset bypass
+# of the synchronizers from reaching every register
+set_case_analysis 1 [get_ports {core_rst_n ts_rst_n}]
+
 source [file join [file dirname [info script]] kasai_exa_common.sdc]
 
-# the tester drives and strobes every data pin half a shift period from the clock edge, and
-# the specification gives no port budget in shift, so each pin is bounded without a hold check
-set tester_inputs [get_ports {scan_in[*] desc_valid[*] desc_data[*] ev_ready}]
-set tester_outputs [get_ports {scan_out[*] desc_ready[*] ev_valid[*] ev_data[*]}]
-set_max_delay 5000 -ignore_clock_latency -from $tester_inputs
-set_false_path -hold -from $tester_inputs
-set_max_delay 5000 -ignore_clock_latency -to $tester_outputs
-set_false_path -hold -to $tester_outputs
+# scan chains: chain 0 starts on the ts_clk flops, and every chain ends on a core_clk flop
+set core_outside [at_mean_arrival core_clk]
+set ts_outside [at_mean_arrival ts_clk]
+set_input_delay {*}$ts_outside -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[0]}]
+set core_scan_in {}
+for {set chain 1} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-# the resets stay asynchronous in shift and reach every register through the scan bypass of
-# the reset synchronizers, so they are bounded to one shift period without a hold check
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ts_rst_n}]
+# functional pins, which the tester holds during shift
+set_input_delay {*}$core_outside -max 4000 [get_ports {desc_valid[*] desc_data[*] ev_ready}]
+set_input_delay {*}$core_outside -min 0 [get_ports {desc_valid[*] desc_data[*] ev_ready}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {desc_ready[*] ev_valid[*] ev_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {desc_ready[*] ev_valid[*] ev_data[*]}]
