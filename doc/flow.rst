@@ -64,8 +64,10 @@ The exceptions are few, and each carries its reason in the file.
   synchronizers from carrying them to every register.
 - ``scan_in`` and ``scan_out`` are static in ``func`` and are bounded to one
   core period.
-- In ``shift`` the specification gives no port budget, so every data pin is
-  bounded to half the shift period without a hold check.
+- In ``shift`` the specification gives no port budget. Every data pin gets
+  4 ns (40% of the shift period) from the mean clock arrival and a ``-min``
+  of 0, ``scan_in[0]`` against ``ts_clk`` and the rest against ``core_clk``,
+  and the sign-off configuration states the same budget for the mode.
 - ``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
   ``shift`` by case analysis.
 
