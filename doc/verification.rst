@@ -112,8 +112,8 @@ Runs
      - figures
    * - ``workload``
      - All four slots valid in every cycle with the default link map. NVMe
-       reads and writes of 4 KB to 128 KB in 2 KB data frames, 32 open
-       commands per link, each link direction sending whole sequences, the
+       reads and writes of 4 KB to 128 KB in 2 KB data frames, the last
+       frame carrying the remainder, 32 open commands per link, each link direction sending whole sequences, the
        four streams of a slot interleaved at random cycle by cycle. 512
        cycles of warm-up, then 256 windows of 16 cycles measured. The rate
        must reach ``NUM_PIPES`` x 15/16. This is also the activity for power.
@@ -132,7 +132,9 @@ Runs
        frames (in one set for odd gaps), across aging slots. A takeover of a
        reused OX_ID followed by data at distances 1 to 5. An exchange
        conflict and a command conflict in the sets of a valid exchange, then
-       more of its bytes at distances 1 to 3. Data lengths of 2^32 - 1.
+       more of its bytes at distances 1 to 3. 32 exchanges closed, each
+       followed by a new exchange in its set with data. Data lengths of
+       2^32 - 1.
      - R1, R3, R9, R11
      -
    * - ``allocation``
@@ -142,24 +144,31 @@ Runs
        full command set with a reused identifier, then IUs at distances 1 to
        3. Commands back to back into three full command sets, the first two
        reusing identifiers. A command just behind a response or ABTS that
-       frees its full exchange or command set. A reused identifier with the
-       other way free. 400 random commands and IUs per pipeline over four
-       exchange keys and four command keys of one set each.
+       frees its full exchange or command set, at distances 0 to 5. A reused
+       identifier with the other way free. An exchange slot reused while its
+       first command entry stays valid, then the new pairing broken, so that
+       only the generation tells the two entries apart. Four takeovers back
+       to back into full command sets while IUs keep the command ways busy.
+       400 random commands and IUs per pipeline over four exchange keys and
+       four command keys of one set each.
      - R2, R4, R18, R19, R21, R22
      -
    * - ``ev_ready``
      - The workload with random ``ev_ready`` runs and 10% random gaps in
        ``desc_valid`` for 3,000 cycles, then ``ev_ready`` low for 10,000
-       cycles under the workload and released.
+       cycles under the workload and released. Then 48 configuration packets
+       over all slots while ``ev_ready`` is low, more than the configuration
+       FIFO holds.
      - R5, R7
      -
    * - ``storm``
      - 400 commands per pipeline into full exchange and command sets, all
        pipelines at once with ``ev_ready`` high, every record once. The
        event bus must carry at least min(1.875, ``NUM_PIPES`` x 8/12) records
-       a cycle over 24 windows. Then 48 exchanges per pipeline in 48 sets,
-       three rounds of data IUs round-robin over them, so that every IU
-       misses the context cache with every cached word dirty.
+       a cycle over 24 windows. Then bursts of 48, 17 and 33 exchanges per
+       pipeline, in one way and then two to a set, with three rounds of data
+       IUs over them, so that every IU misses the context cache with every
+       cached word dirty.
      - R7, R17, R25
      - ``storm_records_per_cycle``
    * - ``core_reset``
@@ -215,6 +224,10 @@ Runs
      - R20
      - ``interleaved_desc_per_cycle``
 
+The ``forwarding``, ``allocation`` and ``storm`` runs go once through
+every group of slots that covers the pipelines, so that with fewer than
+four pipelines every slot still carries them.
+
 Readings of the specification
 -----------------------------
 
@@ -246,16 +259,16 @@ and in the four-state simulator, each with the seed of its entry in the
 design description, at the RTL's own ``NUM_PIPES`` of 2 and, in a local
 build with the parameter set, at 3 and 4. Every run passes in both
 simulators at every size, in about 1.1 s of Verilator run time for all
-twelve.
+twelve, except the workload run at four pipelines, described below.
 
 .. table:: Figures
 
    ============================== ========= =========
    figure                         2 pipes   4 pipes
    ============================== ========= =========
-   desc_per_cycle                 1.875000  3.750000
+   desc_per_cycle                 1.875000  3.749512
    event_latency_cycles           12        12
-   storm_records_per_cycle        1.406250  2.000000
+   storm_records_per_cycle        1.401042  2.000000
    desc_per_cycle_after_reset     1.875000  3.750000
    interleaved_desc_per_cycle     0.937500  0.937500
    ============================== ========= =========
@@ -263,13 +276,14 @@ twelve.
 The ``core_reset`` and ``both_resets`` runs pass from random initial
 register values in both simulators, ``config`` in the four-state simulator
 and ``ts_reset`` and ``workload`` in Verilator. Every run passes with seeds
-1 to 6, except the workload run. Over seeds 1 to 12 it falls short with
-seeds 3, 5, 7, 8 and 11 at four pipelines (3.7488 to 3.7495) and with
-seed 8 at two (1.8745). Each shortfall follows a command that takes the
-last free way of its exchange set or command set, after which its slot
-loses 2 to 5 cycles in one window. The specification lists no stall for a
-command into a set with a free way. With keys that never place two live
-exchanges in one set, eight seeds give 3.750000 at four pipelines.
+1 to 6 at two and at four pipelines, except the workload run at four.
+Over seeds 1 to 12 it falls short with seeds 1, 2, 4, 9, 11 and 12 (3.7488
+to 3.7498 descriptors a cycle), while at two pipelines every seed gives
+1.875000. Each shortfall follows a command that takes the last free way of
+its exchange set or command set, after which its slot loses 2 to 5 cycles
+in one window. The specification lists no stall for a command into a set
+with a free way. With keys that never place two live exchanges in one set,
+eight seeds give 3.750000 at four pipelines.
 
 The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches.
 

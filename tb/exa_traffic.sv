@@ -23,6 +23,7 @@ package exa_traffic;
     exchange_id_t id;
     bit write;
     int frames;
+    int size;
     int sent;
     int phase;
     int owner;
@@ -253,13 +254,15 @@ package exa_traffic;
       flow.pipe = pipe;
       flow.active = 1;
       flow.write = noise[8];
-      flow.frames = 2 + int'(noise[31:16] % 16'd63);
+      // 4 KB to 128 KB, the last 2 KB frame carrying the remainder
+      flow.size = 4096 + int'(noise[47:16] % 32'd126977);
+      flow.frames = (flow.size + 2047) / 2048;
       flow.sent = 0;
       flow.owner = -1;
       flow.phase = flow.write ? PHASE_XFER_RDY : PHASE_DATA;
       flows[link][index] = flow;
       flow_count[link]++;
-      return command_of(flow.id, 32'(flow.frames) * 32'd2048);
+      return command_of(flow.id, 32'(flow.size));
     endfunction
 
     function logic [DESC_BITS-1:0] stream_frame(int link, int direction);
@@ -296,7 +299,9 @@ package exa_traffic;
           stream_flow[link][direction] = -1;
         end
         PHASE_DATA: begin
-          descriptor = data_of(flows[link][j].id, 32'd2048, 1'(direction));
+          descriptor = data_of(flows[link][j].id, (flows[link][j].sent == flows[link][j].frames - 1)
+                               ? 32'(flows[link][j].size - 2048 * (flows[link][j].frames - 1)) : 32'd2048,
+                               1'(direction));
           flows[link][j].sent++;
           if (flows[link][j].sent == flows[link][j].frames) begin
             flows[link][j].phase = PHASE_RESPONSE;

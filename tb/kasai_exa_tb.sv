@@ -92,6 +92,7 @@ module kasai_exa_tb;
   longint window_end;
   longint window_accepts[SLOTS];
   longint window_records;
+  real storm_rate;
 
   // directed traffic
   logic [15:0] next_tag;
@@ -168,6 +169,17 @@ module kasai_exa_tb;
 
   function automatic int slot_of(logic [2:0] link);
     return int'(link) / 2;
+  endfunction
+
+  // directed runs go once through every group of slots that covers the pipelines
+  function automatic int lane_count(int group);
+    int count;
+    count = SLOTS - group * model.num_pipes;
+    return (count < model.num_pipes) ? count : model.num_pipes;
+  endfunction
+
+  function automatic logic [2:0] lane_link(int group, int lane);
+    return 3'(2 * (group * model.num_pipes + lane));
   endfunction
 
   // first link that the model maps to a pipeline
@@ -519,7 +531,7 @@ module kasai_exa_tb;
     measure_latency = 0;
   endtask
 
-  task automatic test_forwarding();
+  task automatic test_forwarding_group(int group);
     exchange_id_t a[SLOTS];
     exchange_id_t b[SLOTS];
     exchange_id_t x[SLOTS];
@@ -527,9 +539,9 @@ module kasai_exa_tb;
     exchange_id_t filler[SLOTS];
     logic [2:0] link[SLOTS];
     int pipes;
-    pipes = model.num_pipes;
+    pipes = lane_count(group);
     for (int p = 0; p < pipes; p++) begin
-      link[p] = link_of_pipe(p, 0);
+      link[p] = lane_link(group, p);
       filler[p] = traffic.new_exchange(link[p], 255, 255);
       send(slot_of(link[p]), traffic.command_of(filler[p], 32'hffff_0000));
     end
@@ -626,6 +638,29 @@ module kasai_exa_tb;
       wait_quiet(2000);
     end
 
+    // an exchange closed and a new one opened in its set, so that a dropped cached word must not come back
+    for (int k = 0; k < 32; k++) begin
+      for (int p = 0; p < pipes; p++) begin
+        int slot;
+        slot = slot_of(link[p]);
+        x[p] = traffic.new_exchange(link[p], 100 + k, -1);
+        send(slot, traffic.command_of(x[p], 32'd8192));
+        send(slot, traffic.data_of(x[p], 32'(1 + traffic.below(4096)), 1'b0));
+        send(slot, traffic.data_of(x[p], 32'(1 + traffic.below(4096)), 1'b0));
+        send(slot, (k % 3 == 2) ? traffic.abts_of(x[p]) : traffic.response_of(x[p]));
+        y[p] = traffic.new_exchange(link[p], 100 + k, -1);
+        for (int i = 0; i < k % 4; i++) begin
+          send(slot, traffic.data_of(filler[p], 32'd1, 1'b1));
+        end
+        send(slot, traffic.command_of(y[p], 32'd8192));
+        for (int i = 0; i < 1 + k % 3; i++) begin
+          send(slot, traffic.data_of(y[p], 32'(1 + traffic.below(4096)), 1'b1));
+        end
+        send(slot, traffic.response_of(y[p]));
+      end
+    end
+    wait_quiet(4000);
+
     // byte counts that wrap at 2^32
     for (int p = 0; p < pipes; p++) begin
       int slot;
@@ -645,14 +680,20 @@ module kasai_exa_tb;
     wait_quiet(2000);
   endtask
 
-  task automatic test_allocation();
+  task automatic test_forwarding();
+    for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
+      test_forwarding_group(group);
+    end
+  endtask
+
+  task automatic test_allocation_group(int group);
     int pipes;
     logic [2:0] link[SLOTS];
     exchange_id_t filler[SLOTS];
     int scenario;
-    pipes = model.num_pipes;
+    pipes = lane_count(group);
     for (int p = 0; p < pipes; p++) begin
-      link[p] = link_of_pipe(p, 0);
+      link[p] = lane_link(group, p);
       filler[p] = traffic.new_exchange(link[p], 255, 255);
       send(slot_of(link[p]), traffic.command_of(filler[p], 32'hffff_0000));
     end
@@ -793,6 +834,80 @@ module kasai_exa_tb;
     end
     wait_quiet(4000);
 
+    for (int p = 0; p < pipes; p++) begin
+      int slot;
+      exchange_id_t x;
+      exchange_id_t y;
+      exchange_id_t z;
+      exchange_id_t full[8];
+      exchange_id_t takeover[4];
+      slot = slot_of(link[p]);
+
+      // an exchange slot reused while its first command entry stays behind, then that pairing broken
+      for (int distance = 0; distance < 6; distance++) begin
+        x = traffic.new_exchange(link[p], 220 + distance, 220 + distance);
+        send(slot, traffic.command_of(x, 32'd4096));
+        send(slot, traffic.data_of(x, 32'd10, 1'b0));
+        y = traffic.reuse_exchange(x, 220 + distance);
+        send(slot, traffic.command_of(y, 32'd4096));
+        send(slot, traffic.data_of(y, 32'd20, 1'b0));
+        z = traffic.reuse_command(y, -1);
+        send(slot, traffic.command_of(z, 32'd4096));
+        for (int i = 0; i < distance; i++) begin
+          send(slot, traffic.data_of(filler[p], 32'd1, 1'b1));
+        end
+        send(slot, traffic.data_of(y, 32'd40, 1'b0));
+        send(slot, (distance % 2 == 0) ? traffic.response_of(y) : traffic.abts_of(y));
+        send(slot, traffic.data_of(x, 32'd80, 1'b0));
+        send(slot, traffic.data_of(z, 32'd160, 1'b0));
+        send(slot, traffic.response_of(z));
+      end
+
+      // four takeovers back to back into full command sets while IUs keep the command ways busy
+      for (int i = 0; i < 8; i++) begin
+        full[i] = traffic.new_exchange(link[p], -1, 230 + i / 2);
+        send(slot, traffic.command_of(full[i], 32'd4096));
+      end
+      for (int i = 0; i < 4; i++) begin
+        takeover[i] = traffic.reuse_command(full[2 * i], -1);
+        send(slot, traffic.command_of(takeover[i], 32'd4096));
+        if (p % 2 == 1) begin
+          send(slot, traffic.data_of(full[2 * i + 1], 32'd3, 1'b1));
+        end
+      end
+      for (int i = 0; i < 12; i++) begin
+        send(slot, traffic.data_of(full[1 + 2 * (i % 4)], 32'd5, 1'b1));
+      end
+      for (int i = 0; i < 4; i++) begin
+        send(slot, traffic.data_of(takeover[i], 32'd700, 1'b0));
+        send(slot, traffic.data_of(full[2 * i], 32'd9, 1'b0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        send(slot, traffic.response_of(takeover[i]));
+        send(slot, traffic.response_of(full[2 * i]));
+        send(slot, traffic.response_of(full[2 * i + 1]));
+      end
+
+      // a command at distances 0 to 5 behind the response or ABTS that frees its full set
+      for (int distance = 0; distance < 6; distance++) begin
+        x = traffic.new_exchange(link[p], 240 + distance, 240 + distance);
+        y = traffic.new_exchange(link[p], 240 + distance, 240 + distance);
+        send(slot, traffic.command_of(x, 32'd4096));
+        send(slot, traffic.command_of(y, 32'd4096));
+        send(slot, traffic.data_of(x, 32'd4096, 1'b1));
+        z = traffic.new_exchange(link[p], 240 + distance, 240 + distance);
+        send(slot, (distance % 2 == 0) ? traffic.response_of(x) : traffic.abts_of(x));
+        for (int i = 0; i < distance; i++) begin
+          send(slot, traffic.data_of(y, 32'd2, 1'b1));
+        end
+        send(slot, traffic.command_of(z, 32'd4096));
+        send(slot, traffic.data_of(z, 32'd4096, 1'b1));
+        send(slot, traffic.response_of(z));
+        send(slot, traffic.response_of(y));
+      end
+    end
+    wait_quiet(4000);
+
     // random commands and IUs over four exchange keys and four command keys of one set each
     for (int p = 0; p < pipes; p++) begin
       exchange_id_t exchange_pool[4];
@@ -800,13 +915,13 @@ module kasai_exa_tb;
       int slot;
       slot = slot_of(link[p]);
       for (int i = 0; i < 4; i++) begin
-        exchange_pool[i] = traffic.new_exchange(link[p], 240, -1);
-        command_pool[i] = traffic.new_exchange(link[p], -1, 240);
+        exchange_pool[i] = traffic.new_exchange(link[p], 250, -1);
+        command_pool[i] = traffic.new_exchange(link[p], -1, 250);
         command_pool[i].initiator = exchange_pool[0].initiator;
-        command_pool[i].command_id[7:0] = 8'd240 ^ fold48(command_tag(command_pool[i].initiator, command_pool[i].sq_id,
+        command_pool[i].command_id[7:0] = 8'd250 ^ fold48(command_tag(command_pool[i].initiator, command_pool[i].sq_id,
                                                                          command_pool[i].command_id));
         exchange_pool[i].initiator = exchange_pool[0].initiator;
-        exchange_pool[i].ox_id[7:0] = 8'd240 ^ fold64({exchange_pool[i].initiator, exchange_pool[i].target,
+        exchange_pool[i].ox_id[7:0] = 8'd250 ^ fold64({exchange_pool[i].initiator, exchange_pool[i].target,
                                                          exchange_pool[i].ox_id[15:8], 8'h00});
       end
       for (int i = 0; i < 400; i++) begin
@@ -838,6 +953,12 @@ module kasai_exa_tb;
     wait_quiet(2000);
   endtask
 
+  task automatic test_allocation();
+    for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
+      test_allocation_group(group);
+    end
+  endtask
+
   task automatic test_ev_ready();
     // random pulses and gaps of ev_ready and of the descriptor valids
     valid_gap_percent = 10;
@@ -859,18 +980,34 @@ module kasai_exa_tb;
     wait_cycles(1500);
     stop_generators();
     wait_quiet(20000);
+
+    // configuration packets on every slot while ev_ready is low, more than their FIFO holds
+    ev_policy = 1;
+    for (int i = 0; i < 12; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        config_send(s, (i % 3 == 0) ? CONFIG_WRITE : CONFIG_READ, 8'(REG_AGE_THRESHOLD + (i + s) % LINKS),
+                    32'h4000_0000 | 32'(traffic.random64()));
+      end
+    end
+    wait_cycles(400);
+    ev_policy = 0;
+    wait_quiet(2000);
+    for (int l = 0; l < LINKS; l++) begin
+      config_write(8'(REG_AGE_THRESHOLD + l), 32'h0);
+    end
+    wait_quiet(2000);
   endtask
 
-  task automatic test_storm();
+  task automatic test_storm_group(int group);
     int pipes;
     logic [2:0] link[SLOTS];
     exchange_id_t keep[SLOTS][4];
     real rate;
     real bound;
-    pipes = model.num_pipes;
+    pipes = lane_count(group);
     for (int p = 0; p < pipes; p++) begin
       int slot;
-      link[p] = link_of_pipe(p, 0);
+      link[p] = lane_link(group, p);
       slot = slot_of(link[p]);
       keep[p][0] = traffic.new_exchange(link[p], 20, -1);
       keep[p][1] = traffic.new_exchange(link[p], 20, -1);
@@ -899,7 +1036,9 @@ module kasai_exa_tb;
     open_window(16 * 24);
     wait_cycles(16 * 24 + 2);
     rate = real'(window_records) / real'(window_end - window_start);
-    $display("FIGURE storm_records_per_cycle %0.6f", rate);
+    if (group == 0 || rate < storm_rate) begin
+      storm_rate = rate;
+    end
     // two records per cycle, or eight credits of about 11 cycles per pipeline, taken as 12
     bound = real'(pipes) * 8.0 / 12.0;
     if (bound > 1.875) begin
@@ -917,25 +1056,38 @@ module kasai_exa_tb;
     end
     wait_quiet(2000);
 
-    // uncached IUs of many exchanges, every cached word dirty
-    for (int p = 0; p < pipes; p++) begin
-      exchange_id_t burst[48];
-      int slot;
-      slot = slot_of(link[p]);
-      for (int i = 0; i < 48; i++) begin
-        burst[i] = traffic.new_exchange(link[p], 64 + i, 64 + i);
-        send(slot, traffic.command_of(burst[i], 32'd16384));
-      end
-      for (int round = 0; round < 3; round++) begin
-        for (int i = 0; i < 48; i++) begin
-          send(slot, traffic.data_of(burst[i], 32'(1000 * round + i), 1'b1));
+    // uncached IUs of many exchanges, every cached word dirty, in one way and then in both
+    for (int shape = 0; shape < 3; shape++) begin
+      int count;
+      count = (shape == 0) ? 48 : (shape == 1) ? 17 : 33;
+      for (int p = 0; p < pipes; p++) begin
+        exchange_id_t burst[48];
+        int slot;
+        slot = slot_of(link[p]);
+        for (int i = 0; i < count; i++) begin
+          burst[i] = traffic.new_exchange(link[p], (shape == 2) ? 64 + i / 2 : 64 + i, 64 + i);
+          send(slot, traffic.command_of(burst[i], 32'd16384));
+        end
+        for (int round = 0; round < 3; round++) begin
+          for (int i = 0; i < count; i++) begin
+            int which;
+            which = (shape == 1) ? (i * 7 + round) % count : i;
+            send(slot, traffic.data_of(burst[which], 32'(1 + traffic.below(65536)), 1'b1));
+          end
+        end
+        for (int i = 0; i < count; i++) begin
+          send(slot, traffic.response_of(burst[i]));
         end
       end
-      for (int i = 0; i < 48; i++) begin
-        send(slot, traffic.response_of(burst[i]));
-      end
+      wait_quiet(4000);
     end
-    wait_quiet(4000);
+  endtask
+
+  task automatic test_storm();
+    for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
+      test_storm_group(group);
+    end
+    $display("FIGURE storm_records_per_cycle %0.6f", storm_rate);
   endtask
 
   task automatic wait_skid_handoff(int slot, int limit);
@@ -1480,6 +1632,7 @@ module kasai_exa_tb;
     window_start = 0;
     window_end = 0;
     window_records = 0;
+    storm_rate = 0.0;
     next_tag = 16'h0100;
     for (int s = 0; s < SLOTS; s++) begin
       slot_queue[s].delete();
