@@ -178,6 +178,16 @@ net under its 16 um pad. ``flow/bumps.tcl`` writes these points to
 ``power_sources.toml`` in the flow's results, where the sign-off
 configuration reads them as its power sources.
 
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.75. The outline
+is sized for 62% over the whole core, but the macro band holds most of the
+macro area, so the rows are only about 55% full. At a density of 0.62 the
+placer spread the logic over all of them, and the placed worst slack fell
+to -131 ps against -17 ps at 0.75 with the same netlist. Ports get LVT
+buffers (``BUFx3_ASAP7_75t_L``).
+
 Scan
 ----
 

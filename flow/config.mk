@@ -35,7 +35,9 @@ export BUMP_PITCH_UM = 35
 export BUMP_PAD_UM = 16
 
 # placement
-export PLACE_DENSITY = 0.62
+# denser than the outline's 62%, since the macro band leaves 45% of the rows free and
+# logic spread over all of them missed the clock by up to 130 ps at placement
+export PLACE_DENSITY = 0.75
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/scan_stitch.tcl
 export SCAN_CHAINS = 16
