@@ -1,3 +1,10 @@
+# every supply shape and pin, macros included, joins its grid
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "the $net grid is not connected"
+  }
+}
+
 # bump feed points for the static drop analysis: VDD and VSS bumps each on a square grid,
 # the VSS grid offset by half a pitch, and every bump entered as points on the M9 straps
 # of its net under its pad
