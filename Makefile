@@ -111,3 +111,6 @@ cts route finish:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)
+
+include model/model.mk
+include scripts/ci.mk

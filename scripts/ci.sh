@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# continuous integration: every step runs, each is counted, and the run fails if one fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+  grep -E "^(SIGNOFF|FAIL|PASS) " "$log_dir/$name.log" | tail -n 40 || true
+}
+
+# function: lock, design description, bench and mutants
+step signoff_function signoff run signoff/kasai_exa.toml --only lock,design,bench,mutants
+
+# the flow at full size, as far as it goes
+step flow make -j1 ci-flow
+
+# the placed design against the floorplan and scan targets, and a bad floorplan rejected
+step floorplan_check make check-place
+step floorplan_check_rejects make check-floorplan-bad
+
+# constraints and taps on the placed design
+step signoff_early make signoff-early
+
+# slack and router figures against the pending list
+step flow_gates make flow-gates
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
