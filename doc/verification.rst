@@ -19,10 +19,12 @@ reset, so the same runs serve the RTL and netlists of any size from 2 to 4.
    ``tb/models/``               behavioural models of ``fakeram_256x64``, ``fakeram_256x128`` and ``ICGx1_ASAP7_75t_L``
    ============================ ==================================================
 
-The memory models register their read data and return unknown data after a
-write or a cycle without ``ce_in``, so a design that relied on held or
-read-during-write data fails in four-state simulation. They serve
-simulation of the RTL outside sign-off, which uses the kit's own views.
+The memory models register their read data. After a cycle without
+``ce_in`` it is unknown, and after a write it is the old word inverted,
+which differs from both the old and the new word, so a design that relied
+on held or read-during-write data fails in either simulator. They serve
+simulation of the RTL outside sign-off, which uses the kit's own views
+(these return the old word on a write).
 
 Testbench
 ---------
@@ -257,9 +259,19 @@ Results
 The twelve runs were run on the RTL in Verilator (``--binary --timing``)
 and in the four-state simulator, each with the seed of its entry in the
 design description, at the RTL's own ``NUM_PIPES`` of 2 and, in a local
-build with the parameter set, at 3 and 4. Every run passes in both
-simulators at every size, in about 1.1 s of Verilator run time for all
-twelve, except the workload run at four pipelines, described below.
+build with the parameter set, at 3 and 4. All twelve take about 1.1 s of
+Verilator run time. Every run passes in both simulators at every size,
+except the two below.
+
+The ``allocation`` run fails at every size and in both simulators, with
+the memory models above and with the kit's views, at the first scenario
+of this kind. A command whose OX_ID matches a valid exchange F, while its
+command key meets a full command set, must be reported as overflow and
+change nothing. F's later data (512 and 256 bytes) and its response must
+then give a completion of 768 bytes. That completion never comes, and the
+next record of the pipeline is reported as overtaking it (cycle 611 at two
+pipelines). With read data of zero or unknown on a write cycle the run
+passes, so the design uses read data of a write cycle.
 
 .. table:: Figures
 
@@ -286,6 +298,12 @@ with a free way. With keys that never place two live exchanges in one set,
 eight seeds give 3.750000 at four pipelines.
 
 The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches.
+A first mutant check caught 22 of 30 mutants over all modules and 18 of 20
+in control logic. Its survivors led to the longer data lengths, the
+configuration burst, the stale command entries, the back-to-back
+takeovers, the reopened sets and the burst shapes above. The check has not
+been repeated since, because its run without a mutant now fails the
+``allocation`` run.
 
 The measured ``elapsed`` lies within 1 tick of the testbench's count in
 every exchange without a ts reset, against the 3 ticks allowed.
