@@ -20,12 +20,12 @@ module exa_ctx_cache #(
   input  logic [7:0]                 drop_index,
   input  logic                       drop_way,
 
-  // write-back into a context way that is idle at this edge
+  // write-back into a context way that is idle at this edge; index and data per way, ahead of the late choice
   input  logic [1:0]                 writeback_allowed,
   output logic                       writeback_valid,
   output logic                       writeback_way,
-  output logic [7:0]                 writeback_index,
-  output logic [127:0]               writeback_data,
+  output logic [7:0]                 writeback_index [2],
+  output logic [127:0]               writeback_data [2],
 
   output logic [$clog2(WORDS+1)-1:0] replaceable
 );
@@ -109,6 +109,14 @@ module exa_ctx_cache #(
         end
       end
       candidate_found[way] = |candidate[way];
+      writeback_index[way] = '0;
+      writeback_data[way] = '0;
+      for (int k = 0; k < WORDS; k++) begin
+        if (candidate[way][k]) begin
+          writeback_index[way] = writeback_index[way] | word_index[k];
+          writeback_data[way] = writeback_data[way] | word_data[k];
+        end
+      end
     end
     if (candidate_found[0] && writeback_allowed[0]) begin
       writeback_select = candidate[0];
@@ -118,14 +126,6 @@ module exa_ctx_cache #(
       writeback_way = 1'b1;
     end
     writeback_valid = (candidate_found[0] && writeback_allowed[0]) || (candidate_found[1] && writeback_allowed[1]);
-    writeback_index = '0;
-    writeback_data = '0;
-    for (int k = 0; k < WORDS; k++) begin
-      if (writeback_select[k]) begin
-        writeback_index = writeback_index | word_index[k];
-        writeback_data = writeback_data | word_data[k];
-      end
-    end
   end
 
   // state

@@ -237,6 +237,9 @@ module exa_pipe
   logic                   s7_late;
   logic [1:0]             exchange_lookup_valid;
   logic                   exchange_lookup_victim;
+  logic [1:0]             exchange_head_valid;
+  logic                   exchange_head_victim;
+  logic [INDEX_BITS-1:0]  head_index;
   logic                   exchange_check_victim;
   logic [INDEX_BITS-1:0]  front_index;
 
@@ -253,22 +256,24 @@ module exa_pipe
   assign cache_ok = !head_word || COUNT_BITS'(words_in_flight) < cache_replaceable;
   assign queue_ok = !head_command || 4'(queue_count) + commands_in_flight < 4'(QUEUE_DEPTH);
 
-  // exchange set of the head (or of the aging slot when the head stands aside)
-  assign front_index = (head_valid && !aging_forced) ? head_request.exchange_index : aging_position_now[7:0];
-  assign head_map = exchange_lookup_valid;
-  assign head_victim = exchange_lookup_victim;
+  // exchange set of the head, and of the descriptor entering E3 (the aging slot when the head stands aside)
+  // the hold and the free way use a lookup of their own, so the aging position stays off the admission path
+  assign head_index = head_request.exchange_index;
+  assign front_index = (head_valid && !aging_forced) ? head_index : aging_position_now[7:0];
+  assign head_map = exchange_head_valid;
+  assign head_victim = exchange_head_victim;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
-      reserved[way] = reserves(s3, front_index, way[0]) || reserves(s4, front_index, way[0]) || reserves(s5, front_index, way[0]) || reserves(s6, front_index, way[0]) || reserves(s7, front_index, way[0]);
+      reserved[way] = reserves(s3, head_index, way[0]) || reserves(s4, head_index, way[0]) || reserves(s5, head_index, way[0]) || reserves(s6, head_index, way[0]) || reserves(s7, head_index, way[0]);
     end
     occupied = head_map | reserved;
     set_may_free = 1'b0;
-    if (s3.exchange_index == front_index && blocks(s3, head_request.exchange_key, !s3.aging, 1'b0, 1'b1)) set_may_free = 1'b1;
-    if (s4.exchange_index == front_index && blocks(s4, head_request.exchange_key, 1'b1, 1'b1, s4_release || s4_late)) set_may_free = 1'b1;
-    if (s5.exchange_index == front_index && blocks(s5, head_request.exchange_key, 1'b1, 1'b1, s5_release || s5_late)) set_may_free = 1'b1;
-    if (s6.exchange_index == front_index && blocks(s6, head_request.exchange_key, 1'b1, 1'b1, s6_release || s6_late)) set_may_free = 1'b1;
-    if (s7.exchange_index == front_index && blocks(s7, head_request.exchange_key, 1'b1, 1'b1, s7_release || s7_late)) set_may_free = 1'b1;
+    if (s3.exchange_index == head_index && blocks(s3, head_request.exchange_key, !s3.aging, 1'b0, 1'b1)) set_may_free = 1'b1;
+    if (s4.exchange_index == head_index && blocks(s4, head_request.exchange_key, 1'b1, 1'b1, s4_release || s4_late)) set_may_free = 1'b1;
+    if (s5.exchange_index == head_index && blocks(s5, head_request.exchange_key, 1'b1, 1'b1, s5_release || s5_late)) set_may_free = 1'b1;
+    if (s6.exchange_index == head_index && blocks(s6, head_request.exchange_key, 1'b1, 1'b1, s6_release || s6_late)) set_may_free = 1'b1;
+    if (s7.exchange_index == head_index && blocks(s7, head_request.exchange_key, 1'b1, 1'b1, s7_release || s7_late)) set_may_free = 1'b1;
   end
 
   assign hold = head_command && occupied == 2'b11 && set_may_free;
@@ -330,9 +335,9 @@ module exa_pipe
     // only the valid bit waits for the admission decision
     s3_next = aging_inject ? aging_slot : head_slot;
     s3_next.valid = aging_inject || (head_advance && head_slot.valid);
-    map_correct_s2 = head_map;
+    map_correct_s2 = exchange_lookup_valid;
     if (s7.valid && s7.exchange_index == front_index) begin
-      map_correct_s2 = (head_map & ~s7_effect.exchange_clear) | s7_effect.exchange_set;
+      map_correct_s2 = (exchange_lookup_valid & ~s7_effect.exchange_clear) | s7_effect.exchange_set;
     end
   end
 
@@ -379,8 +384,8 @@ module exa_pipe
   logic [1:0]   writeback_allowed;
   logic         writeback_valid;
   logic         writeback_way;
-  logic [7:0]   writeback_index;
-  logic [127:0] writeback_data;
+  logic [7:0]   writeback_index [2];
+  logic [127:0] writeback_data [2];
   logic [1:0]   context_enable;
   logic [1:0]   context_write;
   logic [7:0]   context_address [2];
@@ -423,7 +428,7 @@ module exa_pipe
     for (int way = 0; way < 2; way++) begin
       context_enable[way] = !writeback_allowed[way] || (writeback_valid && writeback_way == way[0]);
       context_write[way] = writeback_allowed[way];
-      context_address[way] = writeback_allowed[way] ? writeback_index : s3.exchange_index;
+      context_address[way] = writeback_allowed[way] ? writeback_index[way] : s3.exchange_index;
     end
   end
 
@@ -433,7 +438,7 @@ module exa_pipe
       .enable(context_enable[way]),
       .write(context_write[way]),
       .address(context_address[way]),
-      .write_data(writeback_data),
+      .write_data(writeback_data[way]),
       .read_data(context_read_data[way])
     );
   end
@@ -558,7 +563,8 @@ module exa_pipe
       command_enable[way] = command_use[way] || (drain_valid && drain_way == way[0]);
       command_write[way] = command_use[way] ? (s4_has_cfree && s4_cfree_way == way[0]) : 1'b1;
       command_address[way] = command_use[way] ? command_use_index : drain_index;
-      command_write_data[way] = command_use[way] ? 64'(s4_entry) : drain_entry;
+      // an IU never writes, so its read way need not steer the write data
+      command_write_data[way] = is_command(s4) ? 64'(s4_entry) : drain_entry;
     end
   end
 
@@ -698,6 +704,8 @@ module exa_pipe
   logic [1:0] tag_equal_now;
   logic [1:0] command_match;
   logic       exchange_reuse;
+  logic       reuse_way;
+  logic       exchange_remove;
   logic       exchange_full;
   logic       command_reuse;
   logic       command_full;
@@ -783,9 +791,11 @@ module exa_pipe
     end
     command_match = tag_equal_now & command_valid_now;
     if (s6.has_free) begin
+      reuse_way = !s6.free_way;
       exchange_reuse = s6_match[!s6.free_way] && exchange_valid_now[!s6.free_way];
       exchange_full = 1'b0;
     end else begin
+      reuse_way = s6_exchange_way;
       exchange_reuse = !s6_overflow && exchange_valid_now[s6_exchange_way];
       exchange_full = s6_overflow;
     end
@@ -805,6 +815,8 @@ module exa_pipe
       command_full = !command_reuse && command_valid_now == 2'b11;
     end
     tracked = !exchange_full && !command_full;
+    // the entry of its key is cleared by a reuse into the free way, and by any command that is not tracked
+    exchange_remove = exchange_reuse && (s6.has_free || !tracked);
     command_push = is_command(s6) && tracked && !s6_has_cfree;
 
     push_entry.generation = s6.generation;
@@ -855,15 +867,15 @@ module exa_pipe
       s6_record_kind = tracked ? EVENT_CONFLICT : EVENT_OVERFLOW;
       s6_table_exchange = tracked ? exchange_reuse : exchange_full;
       s6_table_command = tracked ? command_reuse : command_full;
+      s6_effect.exchange_clear[reuse_way] = exchange_remove;
+      s6_effect.drop = exchange_remove;
+      s6_effect.drop_way = reuse_way;
       if (tracked) begin
         s6_effect.writer = 1'b1;
         s6_effect.exchange_set[s6_exchange_way] = 1'b1;
         if (s6.has_free) begin
-          s6_effect.exchange_clear[!s6.free_way] = exchange_reuse;
           s6_effect.exchange_victim_enable = 1'b1;
           s6_effect.exchange_victim = !s6.free_way;
-          s6_effect.drop = exchange_reuse;
-          s6_effect.drop_way = !s6.free_way;
         end
         s6_effect.command_set[command_way] = 1'b1;
         if (s6_has_cfree) begin
@@ -1018,12 +1030,12 @@ module exa_pipe
   end
 
   // tables
-  exa_valid_map #(.LOOKUPS(2)) u_exchange_map (
+  exa_valid_map #(.LOOKUPS(3)) u_exchange_map (
     .clk(clk),
     .reset(reset),
-    .lookup_index({s5.exchange_index, front_index}),
-    .lookup_valid({exchange_check_valid, exchange_lookup_valid}),
-    .lookup_victim({exchange_check_victim, exchange_lookup_victim}),
+    .lookup_index({head_index, s5.exchange_index, front_index}),
+    .lookup_valid({exchange_head_valid, exchange_check_valid, exchange_lookup_valid}),
+    .lookup_victim({exchange_head_victim, exchange_check_victim, exchange_lookup_victim}),
     .write_enable(s7.valid && (s7_effect.exchange_set != 2'b00 || s7_effect.exchange_clear != 2'b00)),
     .write_index(s7.exchange_index),
     .write_set(s7_effect.exchange_set),
