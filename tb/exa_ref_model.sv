@@ -363,9 +363,13 @@ package exa_ref_model;
       exchange_full = (exchange_match < 0) && (exchanges[pipe][index].size() >= WAYS);
       command_full = (command_match < 0) && (commands[pipe][command_set].size() >= WAYS);
 
+      // an untracked command still takes its OX_ID away from the exchange that held it
       if (exchange_full || command_full) begin
         push_expect(pipe, command_record(EVENT_OVERFLOW, pipe, frame, exchange_full, command_full), slot, cycle,
                     position);
+        if (exchange_match >= 0) begin
+          exchanges[pipe][index].delete(exchange_match);
+        end
         return;
       end
 

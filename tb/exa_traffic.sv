@@ -45,6 +45,7 @@ package exa_traffic;
     int exchange_occupancy[4][256];
     int command_occupancy[4][256];
     int occupancy_limit;
+    bit wide_lengths;
     longint now;
     longint release_cycle[$];
     int release_pipe[$];
@@ -59,6 +60,7 @@ package exa_traffic;
       end
       unique_counter = seed * 1000;
       occupancy_limit = 2;
+      wide_lengths = 0;
       reset_generator();
     endfunction
 
@@ -128,6 +130,14 @@ package exa_traffic;
       return frame_descriptor(RCTL_ABTS, id, 1'b0, random64() >> 40);
     endfunction
 
+    // chosen here rather than by ?: at the caller, so every simulator draws the same noise
+    function logic [DESC_BITS-1:0] closing_of(exchange_id_t id, bit abort);
+      if (abort) begin
+        return abts_of(id);
+      end
+      return response_of(id);
+    endfunction
+
     function logic [DESC_BITS-1:0] config_descriptor(logic [7:0] opcode, logic [7:0] address,
                                                      logic [31:0] data, logic [15:0] tag);
       logic [DESC_BITS-1:0] value;
@@ -190,6 +200,16 @@ package exa_traffic;
       if (command_set >= 0) begin
         id.command_id[7:0] = 8'(command_set) ^ fold48(command_tag(id.initiator, id.sq_id, id.command_id));
       end
+      return id;
+    endfunction
+
+    // another initiator whose bytes fold to the same value, so one command identifier lands in one set for both
+    function exchange_id_t other_initiator(exchange_id_t old, int exchange_set, int command_set);
+      exchange_id_t id;
+      id = new_exchange(old.link, -1, -1);
+      id.initiator = {old.initiator[7:0], old.initiator[15:8], old.initiator[23:16]};
+      id.ox_id[7:0] = 8'(exchange_set) ^ fold64({id.initiator, id.target, id.ox_id[15:8], 8'h00});
+      id.command_id[7:0] = 8'(command_set) ^ fold48(command_tag(id.initiator, id.sq_id, id.command_id));
       return id;
     endfunction
 
@@ -299,9 +319,14 @@ package exa_traffic;
           stream_flow[link][direction] = -1;
         end
         PHASE_DATA: begin
-          descriptor = data_of(flows[link][j].id, (flows[link][j].sent == flows[link][j].frames - 1)
-                               ? 32'(flows[link][j].size - 2048 * (flows[link][j].frames - 1)) : 32'd2048,
-                               1'(direction));
+          logic [31:0] length;
+          length = (flows[link][j].sent == flows[link][j].frames - 1)
+                   ? 32'(flows[link][j].size - 2048 * (flows[link][j].frames - 1)) : 32'd2048;
+          // payload fields with every bit toggling, where the run asks for it
+          if (wide_lengths) begin
+            length = 32'(random64());
+          end
+          descriptor = data_of(flows[link][j].id, length, 1'(direction));
           flows[link][j].sent++;
           if (flows[link][j].sent == flows[link][j].frames) begin
             flows[link][j].phase = PHASE_RESPONSE;

@@ -515,7 +515,7 @@ module kasai_exa_tb;
         again = traffic.reuse_exchange(id, -1);
         send(slot, traffic.command_of(again, 32'd8192));
         wait_cycles(18);
-        send(slot, (round % 2 == 1) ? traffic.abts_of(again) : traffic.response_of(again));
+        send(slot, traffic.closing_of(again, round % 2 == 1));
         wait_cycles(18);
       end
       for (int round = 0; round < 16; round++) begin
@@ -647,7 +647,7 @@ module kasai_exa_tb;
         send(slot, traffic.command_of(x[p], 32'd8192));
         send(slot, traffic.data_of(x[p], 32'(1 + traffic.below(4096)), 1'b0));
         send(slot, traffic.data_of(x[p], 32'(1 + traffic.below(4096)), 1'b0));
-        send(slot, (k % 3 == 2) ? traffic.abts_of(x[p]) : traffic.response_of(x[p]));
+        send(slot, traffic.closing_of(x[p], k % 3 == 2));
         y[p] = traffic.new_exchange(link[p], 100 + k, -1);
         for (int i = 0; i < k % 4; i++) begin
           send(slot, traffic.data_of(filler[p], 32'd1, 1'b1));
@@ -736,6 +736,15 @@ module kasai_exa_tb;
             send(slot, traffic.response_of(first));
             for (int i = 0; i < occupancy; i++) begin
               send(slot, traffic.response_of(prior[i]));
+            end
+
+            // the first command entry is left behind by the reuse or the overflow, so its key conflicts
+            if (variant == 1) begin
+              exchange_id_t again;
+              again = traffic.reuse_command(first, -1);
+              send(slot, traffic.command_of(again, 32'd4096));
+              send(slot, traffic.data_of(again, 32'd64, 1'b0));
+              send(slot, traffic.response_of(again));
             end
           end
           scenario++;
@@ -857,7 +866,7 @@ module kasai_exa_tb;
           send(slot, traffic.data_of(filler[p], 32'd1, 1'b1));
         end
         send(slot, traffic.data_of(y, 32'd40, 1'b0));
-        send(slot, (distance % 2 == 0) ? traffic.response_of(y) : traffic.abts_of(y));
+        send(slot, traffic.closing_of(y, distance % 2 == 1));
         send(slot, traffic.data_of(x, 32'd80, 1'b0));
         send(slot, traffic.data_of(z, 32'd160, 1'b0));
         send(slot, traffic.response_of(z));
@@ -896,7 +905,7 @@ module kasai_exa_tb;
         send(slot, traffic.command_of(y, 32'd4096));
         send(slot, traffic.data_of(x, 32'd4096, 1'b1));
         z = traffic.new_exchange(link[p], 240 + distance, 240 + distance);
-        send(slot, (distance % 2 == 0) ? traffic.response_of(x) : traffic.abts_of(x));
+        send(slot, traffic.closing_of(x, distance % 2 == 1));
         for (int i = 0; i < distance; i++) begin
           send(slot, traffic.data_of(y, 32'd2, 1'b1));
         end
@@ -904,6 +913,69 @@ module kasai_exa_tb;
         send(slot, traffic.data_of(z, 32'd4096, 1'b1));
         send(slot, traffic.response_of(z));
         send(slot, traffic.response_of(y));
+      end
+    end
+    wait_quiet(4000);
+
+    // the two counterexamples of the exchange model, keys (initiator, OX_ID, command identifier) in one set each
+    for (int p = 0; p < pipes; p++) begin
+      int slot;
+      slot = slot_of(link[p]);
+      for (int distance = 0; distance < 4; distance++) begin
+        exchange_id_t one_x1_c1;
+        exchange_id_t zero_x0_c0;
+        exchange_id_t one_x1_c0;
+        exchange_id_t again;
+        one_x1_c1 = traffic.new_exchange(link[p], 150 + distance, 150 + distance);
+        zero_x0_c0 = traffic.other_initiator(one_x1_c1, 150 + distance, 150 + distance);
+        one_x1_c0 = one_x1_c1;
+        one_x1_c0.sq_id = zero_x0_c0.sq_id;
+        one_x1_c0.command_id = zero_x0_c0.command_id;
+        send(slot, traffic.command_of(one_x1_c1, 32'd8192));
+        send(slot, traffic.command_of(zero_x0_c0, 32'd8192));
+        send(slot, traffic.data_of(one_x1_c1, 32'd1000, 1'b0));
+
+        // overflow on the command set takes (1, X1) away, so its IUs miss
+        send(slot, traffic.command_of(one_x1_c0, 32'd4096));
+        for (int i = 0; i < distance; i++) begin
+          send(slot, traffic.data_of(zero_x0_c0, 32'd3, 1'b1));
+        end
+        send(slot, traffic.xfer_of(one_x1_c0));
+        send(slot, traffic.data_of(one_x1_c0, 32'd4096, 1'b0));
+        send(slot, traffic.response_of(one_x1_c0));
+        send(slot, traffic.response_of(zero_x0_c0));
+
+        // the entry of C1 is left behind and conflicts
+        again = traffic.reuse_command(one_x1_c1, -1);
+        send(slot, traffic.command_of(again, 32'd4096));
+        send(slot, traffic.data_of(again, 32'd5, 1'b0));
+        send(slot, traffic.response_of(again));
+      end
+
+      for (int distance = 0; distance < 4; distance++) begin
+        exchange_id_t one_x1_c1;
+        exchange_id_t one_x1_c0;
+        exchange_id_t one_x0_c1;
+        exchange_id_t spare;
+        one_x1_c1 = traffic.new_exchange(link[p], 160 + distance, 160 + distance);
+        one_x1_c0 = traffic.reuse_exchange(one_x1_c1, 160 + distance);
+        one_x0_c1 = traffic.reuse_command(one_x1_c1, 160 + distance);
+        spare = traffic.new_exchange(link[p], -1, 160 + distance);
+        send(slot, traffic.command_of(one_x1_c1, 32'd8192));
+        send(slot, traffic.data_of(one_x1_c1, 32'd100, 1'b1));
+        send(slot, traffic.command_of(one_x1_c0, 32'd8192));
+        send(slot, traffic.data_of(one_x1_c0, 32'd200, 1'b1));
+
+        // the stale entry of C1 fills the command set, then (1, X0, C1) reports a command conflict
+        send(slot, traffic.command_of(spare, 32'd4096));
+        for (int i = 0; i < distance; i++) begin
+          send(slot, traffic.data_of(one_x1_c0, 32'd1, 1'b1));
+        end
+        send(slot, traffic.command_of(one_x0_c1, 32'd4096));
+        send(slot, traffic.data_of(one_x0_c1, 32'd300, 1'b1));
+        send(slot, traffic.data_of(spare, 32'd7, 1'b1));
+        send(slot, traffic.response_of(one_x1_c0));
+        send(slot, traffic.response_of(one_x0_c1));
       end
     end
     wait_quiet(4000);
@@ -936,7 +1008,9 @@ module kasai_exa_tb;
           id.command_id = command.command_id;
           send(slot, traffic.command_of(id, 32'(traffic.random64())));
         end else if (choice < 7) begin
-          send(slot, traffic.data_of(id, 32'(1 + traffic.below(4096)), 1'(traffic.below(2))));
+          logic [31:0] length;
+          length = 32'(1 + traffic.below(4096));
+          send(slot, traffic.data_of(id, length, 1'(traffic.below(2))));
         end else if (choice < 8) begin
           send(slot, traffic.xfer_of(id));
         end else if (choice < 9) begin
@@ -953,14 +1027,76 @@ module kasai_exa_tb;
     wait_quiet(2000);
   endtask
 
+  // every slot at once, two slots to a pipeline where there are two pipelines, so that slots wait on their pipeline
+  task automatic random_sets_all_slots(int count);
+    exchange_id_t exchange_pool[SLOTS][24];
+    exchange_id_t command_pool[SLOTS][12];
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [23:0] initiator;
+      for (int i = 0; i < 24; i++) begin
+        exchange_id_t id;
+        id = traffic.new_exchange(3'(2 * s + i % 2), -1, -1);
+        if (i == 0) begin
+          initiator = id.initiator;
+        end
+        id.initiator = initiator;
+        id.ox_id[7:0] = 8'(80 + 8 * s + i % 8) ^ fold64({id.initiator, id.target, id.ox_id[15:8], 8'h00});
+        exchange_pool[s][i] = id;
+      end
+      for (int i = 0; i < 12; i++) begin
+        exchange_id_t id;
+        id = traffic.new_exchange(3'(2 * s), -1, -1);
+        id.initiator = initiator;
+        id.command_id[7:0] = 8'(120 + 4 * s + i % 4) ^ fold48(command_tag(id.initiator, id.sq_id, id.command_id));
+        command_pool[s][i] = id;
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        exchange_id_t id;
+        int choice;
+        id = exchange_pool[s][traffic.below(24)];
+        choice = traffic.below(20);
+        if (choice < 6) begin
+          exchange_id_t command;
+          command = command_pool[s][traffic.below(12)];
+          id.sq_id = command.sq_id;
+          id.command_id = command.command_id;
+          send(s, traffic.command_of(id, 32'(traffic.random64())));
+        end else if (choice < 14) begin
+          logic [31:0] length;
+          length = 32'(traffic.random64());
+          send(s, traffic.data_of(id, length, 1'(traffic.below(2))));
+        end else if (choice < 15) begin
+          send(s, traffic.xfer_of(id));
+        end else if (choice < 18) begin
+          send(s, traffic.response_of(id));
+        end else begin
+          send(s, traffic.abts_of(id));
+        end
+      end
+    end
+    wait_quiet(8000);
+
+    // close what is still open
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        send(s, traffic.response_of(exchange_pool[s][i]));
+      end
+    end
+    wait_quiet(2000);
+  endtask
+
   task automatic test_allocation();
     for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
       test_allocation_group(group);
     end
+    random_sets_all_slots(1200);
   endtask
 
   task automatic test_ev_ready();
     // random pulses and gaps of ev_ready and of the descriptor valids
+    traffic.wide_lengths = 1;
     valid_gap_percent = 10;
     ev_policy = 2;
     start_generators();
@@ -980,6 +1116,7 @@ module kasai_exa_tb;
     wait_cycles(1500);
     stop_generators();
     wait_quiet(20000);
+    traffic.wide_lengths = 0;
 
     // configuration packets on every slot while ev_ready is low, more than their FIFO holds
     ev_policy = 1;
@@ -1525,7 +1662,7 @@ module kasai_exa_tb;
       end
       foreach (closes[i]) begin
         if (!closes[i].sent && cycle >= closes[i].due) begin
-          send(slot_of(closes[i].id.link), (i % 2 == 0) ? traffic.response_of(closes[i].id) : traffic.abts_of(closes[i].id));
+          send(slot_of(closes[i].id.link), traffic.closing_of(closes[i].id, i % 2 == 1));
           closes[i].sent = 1;
         end
       end
