@@ -86,6 +86,12 @@ class Model {
   uint32_t threshold[8] = {};
   std::string error;
 
+  // removals by untracked commands, and the IUs of the removed key in the next retires
+  uint64_t removals = 0;
+  uint64_t removed_key = 0;
+  int since_removal = 1000;
+  uint64_t followers[6] = {};
+
   void reset() {
     memset(x, 0, sizeof(x));
     for (auto& v : c) v.clear();
@@ -136,6 +142,8 @@ class Model {
 
   Expect step(const Item& it, int rtl_way, bool rtl_tracked, uint64_t rtl_key) {
     Expect e;
+    since_removal++;
+    if (!it.aging && it.d.key == removed_key && since_removal <= 5) followers[since_removal]++;
     if (it.aging) {
       int index = it.d.xi;
       Exchange& entry = x[index][it.way];
@@ -166,6 +174,12 @@ class Model {
         if (rtl_tracked) error = "command tracked although a set is full";
         e.record_valid = true;
         e.record = command_record(5, d.link, exchange_full, command_full, d);
+        if (match >= 0) {
+          x[d.xi][match].valid = false;
+          removals++;
+          removed_key = d.key;
+          since_removal = 0;
+        }
         return e;
       }
       if (!rtl_tracked) error = "command not tracked";
@@ -269,6 +283,9 @@ struct Bench {
   uint64_t errors = 0;
   int window_phase = 5;
   int position = 0;
+  int window_position = -1;
+  bool window_taken = false;
+  uint64_t skipped = 0;
   int drain_mode = 0;
   bool last_accept = false;
   bool trace = getenv("TRACE") != nullptr;
@@ -312,6 +329,7 @@ struct Bench {
   }
 
   void tick_raw() {
+    window_position = -1;
     top->age_window_start = window_phase == 0;
     top->age_position = position;
     top->now = now & MASK40;
@@ -384,6 +402,21 @@ struct Bench {
                   top->probe_retire_way, top->probe_retire_tracked, expect.record_valid, expect.statistic_valid, expect.statistic);
         if (!model.error.empty()) report(model.error.c_str());
       }
+    }
+
+    // aging slot: taken once in its own window, with the position of the window's first cycle, and never
+    // left in the window's last cycle while a record credit is free
+    if (window_phase == 0) {
+      if (window_position >= 0 && !window_taken) skipped++;
+      window_position = position;
+      window_taken = false;
+    }
+    if (top->probe_aging_inject) {
+      if (window_position < 0 || window_taken || (int)top->probe_aging_position != window_position)
+        report("aging slot outside its window or with another position");
+      window_taken = true;
+    } else if (window_phase == 15 && window_position >= 0 && !window_taken && top->probe_credit) {
+      report("aging slot not taken in the last cycle of its window although a credit was free");
     }
 
     // admission in the model's order
@@ -662,6 +695,133 @@ static int run_sustained(Bench& b, uint64_t cycles, int exchanges, bool interlea
   return b.errors ? 1 : 0;
 }
 
+// directed sequences: keys placed into chosen sets, each descriptor sent when the previous one was accepted
+static uint64_t key_in(uint8_t set, uint64_t n) {
+  uint64_t partial = (0x0a0b0cull << 40) | (0x303030ull << 16) | ((n & 0xff) << 8);
+  return partial | (uint8_t)(set ^ fold64(partial));
+}
+
+static Desc directed(int iu, uint64_t key, uint64_t tag, uint8_t ci, uint64_t stamp) {
+  Desc d;
+  d.iu = iu;
+  d.link = 1;
+  d.key = key;
+  d.xi = fold64(key);
+  d.tag = tag;
+  d.ci = ci;
+  d.length = 512;
+  d.stamp = stamp & MASK40;
+  return d;
+}
+
+static void send(Bench& b, const Desc& d, int gap) {
+  Desc idle;
+  for (int wait = 0; wait < 64; wait++) {
+    b.set_request(d, true);
+    b.tick(b.credit_for_cycle());
+    if (b.last_accept) break;
+  }
+  if (!b.last_accept) b.report("directed descriptor not accepted");
+  for (int i = 0; i < gap; i++) {
+    b.set_request(idle, false);
+    b.tick(b.credit_for_cycle());
+  }
+}
+
+static void settle(Bench& b, int cycles) {
+  Desc idle;
+  for (int i = 0; i < cycles; i++) {
+    b.set_request(idle, false);
+    b.tick(b.credit_for_cycle());
+  }
+}
+
+static int run_directed(Bench& b) {
+  for (int i = 0; i < 8; i++) b.top->age_threshold[i] = 0;
+  for (int l = 0; l < 8; l++) b.model.threshold[l] = 0;
+  b.drain_mode = 0;
+  const uint64_t tag = 0x0a0b0c000100ull;
+
+  // an untracked command removes the exchange of its key: IUs of that key right behind it, with either
+  // way of the set free or both valid, then a new exchange of the same key
+  for (int both = 0; both < 2; both++) {
+    for (int gap = 0; gap < 7; gap++) {
+      b.do_reset(2);
+      uint64_t key = key_in(0x45, 1);
+      send(b, directed(IU_CMND, key_in(0x60, 2), tag + 1, 0x40, b.now), 0);
+      send(b, directed(IU_CMND, key_in(0x61, 3), tag + 2, 0x40, b.now), 0);
+      send(b, directed(IU_CMND, key, tag + 3, 0x41, b.now - 500), 0);
+      if (both) send(b, directed(IU_CMND, key_in(0x45, 4), tag + 4, 0x42, b.now), 0);
+      send(b, directed(IU_DATA, key, 0, 0, b.now), 8);
+      send(b, directed(IU_CMND, key, tag + 5, 0x40, b.now), gap);
+      send(b, directed(IU_DATA, key, 0, 0, b.now), 0);
+      send(b, directed(IU_XFER_RDY, key, 0, 0, b.now), 0);
+      send(b, directed(IU_RSP, key, 0, 0, b.now), 0);
+      send(b, directed(IU_CMND, key, tag + 6, 0x43, b.now), 0);
+      send(b, directed(IU_DATA, key, 0, 0, b.now), 0);
+      send(b, directed(IU_RSP, key, 0, 0, b.now + 7), 0);
+      settle(b, 24);
+    }
+  }
+
+  // a cache word dropped by a close keeps its index and way: five exchanges take words 0 to 4, the closes
+  // free words 4 and 0, and a new exchange in the way of the fifth takes word 0, so its response must not
+  // see word 4
+  b.do_reset(2);
+  for (int k = 0; k < 4; k++) send(b, directed(IU_CMND, key_in(0x10 + k, 10 + k), tag + 10 + k, 0x50 + k, b.now), 0);
+  send(b, directed(IU_CMND, key_in(0x20, 20), tag + 20, 0x60, b.now - 3000), 0);
+  send(b, directed(IU_CMND, key_in(0x20, 21), tag + 21, 0x61, b.now), 8);
+  send(b, directed(IU_RSP, key_in(0x20, 20), 0, 0, b.now), 0);
+  send(b, directed(IU_RSP, key_in(0x10, 10), 0, 0, b.now), 8);
+  send(b, directed(IU_CMND, key_in(0x20, 22), tag + 22, 0x62, b.now), 8);
+  send(b, directed(IU_DATA, key_in(0x20, 22), 0, 0, b.now), 8);
+  send(b, directed(IU_RSP, key_in(0x20, 22), 0, 0, b.now), 0);
+  settle(b, 24);
+
+  // two takeovers queued at once: both command ways are full, two commands reuse both tags back to back,
+  // and data IUs that read the first word's way hold the queue until the second word is in; the second
+  // takeover's response then pairs only if that word survived the shift
+  b.do_reset(2);
+  uint64_t first = key_in(0x30, 30);
+  send(b, directed(IU_CMND, first, tag + 30, 0x70, b.now), 0);
+  send(b, directed(IU_CMND, key_in(0x31, 31), tag + 31, 0x70, b.now), 8);
+  send(b, directed(IU_CMND, key_in(0x32, 32), tag + 30, 0x70, b.now), 0);
+  send(b, directed(IU_CMND, key_in(0x33, 33), tag + 31, 0x70, b.now), 0);
+  for (int k = 0; k < 6; k++) send(b, directed(IU_DATA, first, 0, 0, b.now), 0);
+  settle(b, 8);
+  send(b, directed(IU_RSP, key_in(0x33, 33), 0, 0, b.now), 0);
+  send(b, directed(IU_RSP, key_in(0x32, 32), 0, 0, b.now), 0);
+  settle(b, 24);
+
+  // every word of the cache dirty in one context way: two exchanges in each of 60 sets, then data IUs of
+  // uncached way-0 exchanges between responses of way-0 exchanges whose pairing is broken, so that every
+  // descriptor reads way 0 and its dirty words find no idle slot; the admission rule must still leave a
+  // clean word for every data IU, or an update is lost and its response shows the old byte count.
+  // Writes reuse the lowest clean word, so the first sixteen commands stay cached and sets from 0x90 on
+  // are read from the macro.
+  b.do_reset(2);
+  const int sets = 60;
+  for (int k = 0; k < 2 * sets; k++) send(b, directed(IU_CMND, key_in(0x80 + k / 2, 40 + k), tag + 0x100 + k, 0x80 + k, b.now), 0);
+  settle(b, 8);
+  std::vector<int> way0;
+  for (int set = 0; set < sets; set++)
+    way0.push_back(b.model.x[0x80 + set][0].key == key_in(0x80 + set, 40 + 2 * set) ? 2 * set : 2 * set + 1);
+  for (int r = 16; r < 20; r++) send(b, directed(IU_CMND, key_in(0xe0 + r, 200 + r), tag + 0x100 + way0[r], 0x80 + way0[r], b.now), 0);
+  settle(b, 40);
+  uint64_t stalls = b.stall_cache;
+  for (int k = 20; k < sets; k++) {
+    send(b, directed(IU_DATA, key_in(0x80 + k, 40 + way0[k]), 0, 0, b.now), 0);
+    for (int r = 16; r < 20; r++) send(b, directed(IU_RSP, key_in(0x80 + r, 40 + way0[r]), 0, 0, b.now), 0);
+  }
+  settle(b, 40);
+  for (int k = 20; k < sets; k++) send(b, directed(IU_RSP, key_in(0x80 + k, 40 + way0[k]), 0, 0, b.now), 0);
+  settle(b, 24);
+  if (b.stall_cache == stalls) b.report("one-way cache run never reached the cache rule");
+
+  if (!b.accepted.empty() || !b.admitted.empty()) b.report("directed run did not drain");
+  return b.errors ? 1 : 0;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string mode = argc > 1 ? argv[1] : "random";
@@ -678,9 +838,15 @@ int main(int argc, char** argv) {
   if (mode == "sequences64") result = run_sustained(b, cycles, 64, false);
   if (mode == "interleaved") result = run_sustained(b, cycles, 64, true);
   if (mode == "streams") result = run_sustained(b, cycles, 64, false, true);
-  printf("%s seed %llu: cycles %llu accepts %llu aging %llu records %llu statistics %llu holds %llu errors %llu\n", mode.c_str(),
-         (unsigned long long)seed, (unsigned long long)b.cycle, (unsigned long long)b.accepts, (unsigned long long)b.aging_slots,
-         (unsigned long long)b.records, (unsigned long long)b.statistics, (unsigned long long)b.holds, (unsigned long long)b.errors);
+  if (mode == "directed") result = run_directed(b);
+  printf("%s seed %llu: cycles %llu accepts %llu aging %llu skipped %llu records %llu statistics %llu holds %llu removals %llu "
+         "followers %llu %llu %llu %llu %llu errors %llu\n",
+         mode.c_str(), (unsigned long long)seed, (unsigned long long)b.cycle, (unsigned long long)b.accepts,
+         (unsigned long long)b.aging_slots, (unsigned long long)b.skipped, (unsigned long long)b.records,
+         (unsigned long long)b.statistics, (unsigned long long)b.holds, (unsigned long long)b.model.removals,
+         (unsigned long long)b.model.followers[1], (unsigned long long)b.model.followers[2],
+         (unsigned long long)b.model.followers[3], (unsigned long long)b.model.followers[4],
+         (unsigned long long)b.model.followers[5], (unsigned long long)b.errors);
   delete b.top;
   return result;
 }

@@ -20,7 +20,7 @@ verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUN
   "$root/tests/unit/pipe/tb_pipe.sv" \
   "$root/tests/unit/pipe/pipe_bench.cpp" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 status=0
-for mode in ${MODES:-random dense spread sequences streams interleaved}; do
+for mode in ${MODES:-directed random dense spread sequences streams interleaved}; do
   for seed in ${SEEDS:-1 2 3 4 5 6 7 8}; do
     "$build/pipe_bench" "$mode" "$seed" "${CYCLES:-200000}" || status=1
   done

@@ -42,7 +42,8 @@ module tb_pipe
   output logic                  probe_hold,
   output logic [4:0]            probe_replaceable,
   output logic [2:0]            probe_queue_count,
-  output logic [3:0]            probe_stall
+  output logic [3:0]            probe_stall,
+  output logic                  probe_credit
 );
 
   request_t request;
@@ -92,6 +93,7 @@ module tb_pipe
   assign probe_hold = u_pipe.hold;
   assign probe_replaceable = u_pipe.cache_replaceable;
   assign probe_queue_count = u_pipe.queue_count;
+  assign probe_credit = u_pipe.slack != '0;
   assign probe_stall = {u_pipe.head_valid && !u_pipe.aging_forced, !u_pipe.credit_ok, !u_pipe.cache_ok, !u_pipe.queue_ok};
 
 endmodule
