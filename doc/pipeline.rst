@@ -94,13 +94,25 @@ Aging slot
 ~~~~~~~~~~
 
 The pipeline takes one aging slot in every 16-cycle window. The slot is
-due from the ``age_window_start`` cycle, with the position of that cycle. It
-goes to E3 in the first cycle in which the input register is empty. In the
-window's last cycle, ``request_ready`` is low and the slot takes the place of
-the head. A slot needs a record credit. A slot that gets none before the next
-window starts is dropped, and its entry is checked on the next sweep. The
-slot carries ``now``, ``epoch`` and ``time_running`` from the cycle it is
-taken, and whether any threshold is set.
+due from the ``age_window_start`` cycle. The position is sampled in that
+cycle and held in a register for the rest of the window, because the aging
+schedule advances ``age_position`` inside the windows of every pipeline but
+the first. The slot goes to E3 in the first cycle in which the input
+register is empty. In the window's last cycle, ``request_ready`` is low and
+the slot takes the place of the head. The slot carries ``now``, ``epoch``
+and ``time_running`` from the cycle it is taken, and whether any threshold
+is set.
+
+A slot needs a record credit. Stalls of the input register never delay it,
+but a slot that finds no credit in any cycle in which it could be taken is
+skipped when the next window starts, and its entry is checked again one
+sweep (8,192 cycles) later. Credits run out when every one is promised to a
+record in flight or in the FIFO, which happens under backpressure at the
+merger and also in a stream in which nearly every descriptor sends a record,
+since the head takes each credit as it returns. An entry past its threshold is therefore
+checked within 8,192 × (n + 1) cycles, where n is the number of its slots
+skipped in this way, and its record leaves E8 five cycles after the slot
+enters E3.
 
 Exchange table
 --------------
@@ -122,6 +134,13 @@ every older descriptor:
   valid, or allocated again if an older response, ABTS or aging slot of that
   key has freed it. The key is already in place in both cases. With no
   matching way the command overflows.
+
+A command that is not tracked because its command set is full still removes
+the valid exchange entry that holds its key, with or without a free
+exchange way. It clears that way in the valid map and drops its cached word
+at E8, exactly as a close does, so younger descriptors of the key see the
+removal through the same valid-map corrections and get a miss. The hold rule
+already covers it, because such a command decides its command side late.
 
 Hold rule
 ~~~~~~~~~
@@ -260,6 +279,19 @@ read data or cache word, command index and way, command address and enable).
 Valid-map lookups feed registers except at the input register, where the
 set lookup decides the free way and the hold.
 
+Three paths were short of time at placement, and each was shortened
+without a new stage:
+
+* The command write data is selected by whether the descriptor entering E5
+  is a command, not by the way that an IU reads, because an IU never writes.
+* The cache gives the index and data of its write-back candidate for each
+  way, so each context way takes its own candidate. The late busy flags only
+  choose which way writes.
+* The head has a valid-map lookup port of its own for the free way and the
+  hold, so the aging position no longer passes the input mux in front of the
+  load enable of the input register. The other port still serves the
+  descriptor entering E3.
+
 Synthesis of one pipeline alone at the slow corner (LVT, 909 ps, 27 ps
 uncertainty, the request at 600 ps into the cycle) gives:
 
@@ -268,17 +300,22 @@ uncertainty, the request at 600 ps into the cycle) gives:
    =============================== ================
    figure                          value
    =============================== ================
-   cells                           26,167
+   cells                           27,745
    registers                       6,747
-   cell area                       9,484 um2
-   worst slack, ideal clock        +4 ps
-   worst slack, layout estimate    +17 ps
+   cell area                       9,689 um2
+   worst slack, ideal clock        -30 ps
+   worst slack, layout estimate    +6 ps
    =============================== ================
 
-The worst paths are the valid-map write enables from the update register,
-the check-register lookups and the E3 to E4 macro path.
-The registers are dominated by the cache (2,224), the valid maps (1,536) and
-the stage registers.
+The ideal figure leaves the buffering of large fanouts to layout, and its
+worst path starts at a stage index bit that drives 46 pins. The layout
+estimate counts those buffers. Its worst path is the update register loop
+(+6 ps), then the tag compare into the check register (+12 ps). Before the
+three changes above, the same run gave 26,167 cells and +17 ps. The write
+data paths gained slack in the ideal run: the command way by 137 ps and the
+context way by 110 ps. These figures come from synthesis alone, and placed
+timing has not been rerun with this RTL. The registers are dominated by the
+cache (2,224), the valid maps (1,536) and the stage registers.
 
 Verification
 ------------
@@ -288,7 +325,12 @@ against a sequential model of the specification's rules. Memory models
 return noise after a write or an idle cycle. The model takes descriptors in
 the pipeline's admission order, checks every record and statistic cycle by
 cycle, and checks that every new exchange is placed into a way that is free
-in the model. ``run.sh`` builds it and runs the modes below. A separate
+in the model. It also checks that each aging slot is taken at most once,
+inside its own window and with the position of the window's first cycle,
+while the bench moves ``age_position`` one cycle after the window starts,
+and that no slot is left in the window's last cycle while a credit is free.
+``run.sh`` builds it and runs the modes below, eight seeds each and 200,000
+cycles for the random modes. A separate
 four-state bench (``tb_pipe_xcheck.sv``) checks that no control output is
 unknown after reset while the memories return unknown data.
 
@@ -297,6 +339,13 @@ unknown after reset while the memories return unknown data.
    ============ ========================================================================
    mode         traffic
    ============ ========================================================================
+   directed     fixed sequences, each after a reset: an untracked command that removes
+                the exchange of its key, followed by IUs of that key at gaps of 0 to 6
+                cycles and by a new exchange of the key, with one or both exchange ways
+                valid; a response after a close left a stale word in the cache; two
+                takeovers in the command queue at once, held there by reads of the
+                first word's way; every cache word dirty in one context way, with every
+                descriptor reading that way
    random       few keys in two or three sets of each table, every IU class, random
                 gaps, credit starvation, resets, time stops, epoch changes, low thresholds
    dense        one or two sets, mostly back-to-back commands and responses
@@ -312,7 +361,7 @@ unknown after reset while the memories return unknown data.
    mode         rate                     stall cycles
    ============ ======================== =========================================
    sequences    0.937473 to 0.937500     hold only, 0 to 4
-   streams      0.937387 to 0.937500     hold only, 0 to 17
+   streams      0.937387 to 0.937500     hold only, 0 to 18
    interleaved  0.937500                 none
    ============ ======================== =========================================
 
@@ -321,13 +370,20 @@ of the streamed runs come from a command into a set that two exchanges
 already fill while a response of one of them is in flight. With 64 exchanges
 picked at random for every
 frame, runs of reads on one context way leave the dirty words of that way no
-idle slot, and the cache rule stalls for about 0.2% of cycles (0.934 to
-0.936).
+idle slot, and the cache rule stalls for about 0.2% of cycles (0.9357 and
+0.9364 in two seeds).
+
+Every run of the table passed, and so did three dense runs of 1,000,000
+cycles. Each random and dense run of 200,000 cycles removed between 105 and
+391 exchanges by an untracked command, with 21 to 160 IUs of the removed key
+at each distance of 1 to 5 descriptors behind it. The random runs skipped
+about a fifth of their aging slots during credit starvation. The four-state
+bench ran 3,000 cycles with no unknown control output and 491 records.
 
 Limitations
 -----------
 
-A command that replaces an exchange whose key it reuses leaves the replaced
-exchange's command entry valid, as the specification states. Removing it
-would need a read of another command set, and no command port is free for
-it at a fixed edge.
+A command that replaces or removes an exchange whose key it reuses leaves
+that exchange's command entry valid, as the specification states. Removing
+it would need a read of another command set, and no command port is free
+for it at a fixed edge.
