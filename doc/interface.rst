@@ -295,9 +295,13 @@ all 512 entries. An entry that is valid, whose link's AGE_THRESHOLD is not
 0 and whose age in time base ticks exceeds that threshold (unsigned, on 40
 bits) is reported as lost and removed, and its command entry is removed
 when the pairing holds. While the time base is in reset, no entry is
-reported. A full sweep takes 8,192 cycles, so an exchange is reported
-within 8,192 cycles plus the time its pipeline is stalled after it passes
-its threshold. The order of a lost record against the records of other
+reported. A pipeline takes its aging slot in every 16-cycle window, also
+while it stalls, but only when one of its record credits is free. A slot
+that finds no free credit in any cycle in which it could be taken is
+skipped, and its entry is checked again one sweep (8,192 cycles) later. An
+exchange is therefore reported within 8,192 x (n + 1) cycles after it
+passes its threshold, where n is the number of its entry's slots skipped
+in this way. The order of a lost record against the records of other
 descriptors of the same exchange in flight is free, but exactly one of the
 lost record and the closing record is sent.
 
