@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# eqcheck of the last netlist against a reference written by gatesyn from the RTL
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+# inputs of one build
+for file in "$EQUIV_NETLIST" "$EQUIV_DATABASE" "$EQUIV_SYNTH_NETLIST" "$FLOW_SYNTH_NETLIST" "$EQUIV_STAGES/hints.lec"; do
+  if [ ! -s "$file" ]; then
+    echo "equivalence: $file is missing"
+    exit 1
+  fi
+done
+if ! cmp -s "$EQUIV_SYNTH_NETLIST" "$FLOW_SYNTH_NETLIST"; then
+  echo "equivalence: the layout was built from another synthesis than $EQUIV_SYNTH_NETLIST, whose stages guide the proof"
+  exit 1
+fi
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+for file in $rtl_files; do
+  if [ "$file" -nt "$EQUIV_SYNTH_NETLIST" ] || [ "$file" -nt "$EQUIV_DATABASE" ]; then
+    echo "equivalence: $file changed after synthesis or layout"
+    exit 1
+  fi
+done
+
+# eqcheck refuses symbolic links on its path and inputs in its own folder
+mkdir -p "$EQUIV_DIR"
+work=$(readlink -f "$EQUIV_DIR")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+rm -f "$work/report.json" "$work/eqcheck.log"
+
+# reference and netlist without the scan outputs
+libs=$PLATFORM_DIR/lib/NLDM
+gatesyn ref --top kasai_exa -G NUM_PIPES="$NUM_PIPES" \
+  --lib "$(ls "$libs"/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)" --lib "$libs/fakeram_256x64.lib" --lib "$libs/fakeram_256x128.lib" \
+  --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1 \
+  || { tail "$work/ref.log"; exit 1; }
+python3 scripts/remove_output.py --top kasai_exa --port scan_out "$EQUIV_NETLIST" "$work/in/net.v"
+cp -r "$EQUIV_STAGES" "$work/in/stages"
+
+# slow-corner libraries of every Vt flavour in the netlist, and the macros
+liberty=""
+for flavour in $(grep -o '_ASAP7_75t_[A-Z]*\b' "$EQUIV_NETLIST" | sort -u | sed 's/_ASAP7_75t_//'); do
+  for group in AO INVBUF OA SIMPLE SEQ; do
+    for file in "$libs"/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*; do
+      [ -e "$file" ] || { echo "equivalence: no $group library of flavour $flavour"; exit 1; }
+      liberty="$liberty'$file', "
+    done
+  done
+done
+liberty="$liberty'$libs/fakeram_256x64.lib', '$libs/fakeram_256x128.lib'"
+sed -e "s|@LIBERTY_FILES@|$liberty|" -e "s|@THREADS@|$EQUIV_THREADS|" tools/equivalence/kasai_exa.yaml > "$work/job.yaml"
+
+# only exit 0 is a proof; 1 is a difference, 2 no answer
+cd "$work"
+started=$SECONDS
+status=0
+timeout 2100 eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -E 'Verdict|Found difference|diagnosis' run.log | head -n 12 || true
+echo "equivalence: $(basename "$EQUIV_NETLIST") against the RTL, exit $status after $((SECONDS - started)) s"
+exit $status
