@@ -114,3 +114,6 @@ clean-flow:
 
 include model/model.mk
 include scripts/ci.mk
+
+# simulation and equivalence checks
+include tools/sim.mk
