@@ -151,14 +151,22 @@ Runs
        first command entry stays valid, then the new pairing broken, so that
        only the generation tells the two entries apart. Four takeovers back
        to back into full command sets while IUs keep the command ways busy.
-       400 random commands and IUs per pipeline over four exchange keys and
-       four command keys of one set each.
+       Both counterexamples of the exchange model (see below), at distances
+       0 to 3. Every command entry that a reuse or an overflow leaves
+       behind is then reused, and must report a conflict. 400 random
+       commands and IUs per pipeline over four exchange keys and four
+       command keys of one set each. Last, 1,200 random descriptors on every
+       slot at once, 24 exchange keys in 8 sets and 12 command keys in 4
+       sets per slot, with data lengths over all 32 bits, so that two slots
+       share a pipeline and wait on it, and the context cache is refilled
+       throughout with dirty words.
      - R2, R4, R18, R19, R21, R22
      -
    * - ``ev_ready``
      - The workload with random ``ev_ready`` runs and 10% random gaps in
        ``desc_valid`` for 3,000 cycles, then ``ev_ready`` low for 10,000
-       cycles under the workload and released. Then 48 configuration packets
+       cycles under the workload and released, with data lengths over all
+       32 bits, so that the skid buffers hold every length bit. Then 48 configuration packets
        over all slots while ``ev_ready`` is low, more than the configuration
        FIFO holds.
      - R5, R7
@@ -258,20 +266,28 @@ Results
 
 The twelve runs were run on the RTL in Verilator (``--binary --timing``)
 and in the four-state simulator, each with the seed of its entry in the
-design description, at the RTL's own ``NUM_PIPES`` of 2 and, in a local
-build with the parameter set, at 3 and 4. All twelve take about 1.1 s of
-Verilator run time. Every run passes in both simulators at every size,
-except the two below.
+design description, at the RTL's own ``NUM_PIPES`` of 2. Both simulators
+draw the same stimulus and check the same 3,479 records in the
+``allocation`` run. All twelve take about 1.2 s of Verilator run time. The figures at four
+pipelines below were taken before the changes of this section and have
+not been taken again.
 
-The ``allocation`` run fails at every size and in both simulators, with
-the memory models above and with the kit's views, at the first scenario
-of this kind. A command whose OX_ID matches a valid exchange F, while its
-command key meets a full command set, must be reported as overflow and
-change nothing. F's later data (512 and 256 bytes) and its response must
-then give a completion of 768 bytes. That completion never comes, and the
-next record of the pipeline is reported as overtaking it (cycle 611 at two
-pipelines). With read data of zero or unknown on a write cycle the run
-passes, so the design uses read data of a write cycle.
+The reference model applies rule 1 of the section "Exchange tracking" as
+now written, so an overflowing command removes the exchange entry that
+matches its exchange key. The committed pipeline still keeps that entry,
+and the ``allocation`` run fails on it at cycle 635: the exchange's later
+data and response give a completion of 768 bytes where the model expects
+misses. With the pipeline sources of the working copy that apply the new
+rule, every run passes in both simulators and, in the sign-off bench
+check, with the kit's memory views.
+
+On the same sources, read by Yosys as the mutant check reads them, the
+``allocation`` run fails at cycle 1652 with every initial state. In the
+case of an exchange slot reused while its first command entry stays
+behind, the completion of 160 bytes of the command that reused the command
+key is never sent, and the next conflict record is reported as overtaking
+it. The source RTL passes the same case in both simulators, so the two
+readings of the RTL differ there.
 
 .. table:: Figures
 
@@ -297,13 +313,40 @@ in one window. The specification lists no stall for a command into a set
 with a free way. With keys that never place two live exchanges in one set,
 eight seeds give 3.750000 at four pipelines.
 
-The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches.
-A first mutant check caught 22 of 30 mutants over all modules and 18 of 20
-in control logic. Its survivors led to the longer data lengths, the
-configuration burst, the stale command entries, the back-to-back
-takeovers, the reopened sets and the burst shapes above. The check has not
-been repeated since, because its run without a mutant now fails the
-``allocation`` run.
+The twelve runs reach 100% of the RTL's lines and 99.7% of its branches.
+The one branch not taken is the scan path of the reset synchronizer.
+
+The mutant check cannot run on the design description as it stands,
+because it first runs every run without a mutant on the RTL as Yosys
+reads it, and the ``allocation`` run fails there (see above). With the
+other eleven runs it catches 24 of 30 mutants over all modules and 16 of
+20 in control logic. The configuration burst now catches the credit reset
+of the configuration unit, and the burst shapes the dirty bit of the
+replacement choice. These survive:
+
+.. table:: Mutant survivors without the ``allocation`` run
+
+   ================================== ===============================================
+   place                              reason it is not seen at the ports
+   ================================== ===============================================
+   context cache, word valid bit      not caught by the eleven runs; the random
+   stuck at 1 in the lookup           traffic on every slot in the ``allocation``
+                                      run aims at it, but is not counted
+   command queue, entry valid         not caught by the eleven runs
+   exchange valid map, victim bit     the way that an entry takes is not visible
+   (two mutants)                      at the ports
+   pipeline, queue push way           not caught by the eleven runs
+   slot skid buffer, bit 185 of       32-bit data lengths under backpressure in the
+   entry 2                            ``ev_ready`` run do not show it, so the bit
+                                      is likely a high bit of the time stamp, which a
+                                      run of 40,000 cycles does not set
+   pipeline, generation advance       the generation only matters for the alias of
+                                      128 commands, which depends on the way an
+                                      entry takes
+   pipeline, hold rule on a set that  an aging slot that frees a way is not placed
+   may be freed (three mutants)       by the reference model against the commands
+                                      around it, so no run aims a command at it
+   ================================== ===============================================
 
 The measured ``elapsed`` lies within 1 tick of the testbench's count in
 every exchange without a ts reset, against the 3 ticks allowed.
