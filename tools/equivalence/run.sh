@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 # inputs of one build
-for file in "$EQUIV_NETLIST" "$EQUIV_DATABASE" "$EQUIV_SYNTH_NETLIST" "$FLOW_SYNTH_NETLIST" "$EQUIV_STAGES/hints.lec"; do
+for file in "$EQUIV_NETLIST" "$EQUIV_DATABASE" "$EQUIV_SYNTH_NETLIST" "$FLOW_SYNTH_NETLIST" "$FLOW_SYNTH_DATABASE" "$EQUIV_STAGES/hints.lec"; do
   if [ ! -s "$file" ]; then
     echo "equivalence: $file is missing"
     exit 1
@@ -13,6 +13,12 @@ for file in "$EQUIV_NETLIST" "$EQUIV_DATABASE" "$EQUIV_SYNTH_NETLIST" "$FLOW_SYN
 done
 if ! cmp -s "$EQUIV_SYNTH_NETLIST" "$FLOW_SYNTH_NETLIST"; then
   echo "equivalence: the layout was built from another synthesis than $EQUIV_SYNTH_NETLIST, whose stages guide the proof"
+  exit 1
+fi
+
+# the flow reads its database of the netlist, which make does not rebuild when the netlist changes
+if [ "$EQUIV_SYNTH_NETLIST" -nt "$FLOW_SYNTH_DATABASE" ]; then
+  echo "equivalence: $FLOW_SYNTH_DATABASE is older than the synthesized netlist, so the layout comes from an earlier synthesis"
   exit 1
 fi
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
