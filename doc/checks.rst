@@ -1,0 +1,157 @@
+Simulation and equivalence checks
+=================================
+
+Three checks cover what the sign-off command leaves to the project: a
+four-state simulation of the RTL after reset, a shift simulation through
+every scan chain of the layout, and an equivalence proof of the last
+netlist of the flow against the RTL. Each is a make target that exits
+non-zero when its check fails or cannot run (a missing input, a crash or a
+time-out). The failing cases are make targets as well, and pass only when
+the check rejects their input. The tools behind the targets are listed in
+``tools/README.rst``. Results go to ``build/checks/``.
+
+.. table:: Targets
+
+   ==================== ============================================ ===============================
+   target               checks                                       inputs
+   ==================== ============================================ ===============================
+   ``xcheck``           no unknown control output after reset        RTL, ``tb/xcheck_tb.sv``
+   ``xcheck-bad``       the same run rejects an RTL copy             ``tests/cases/xcheck_unreset.patch``
+   ``scan-shift``       every chain shifts with its stitched length  last layout database
+   ``scan-shift-bad``   the same run rejects swapped chain links     ``tests/cases/swap_scan_links.py``
+   ``equivalence``      last netlist equal to the RTL in function    last layout database, synthesis stages
+   ``checks``           the three checks above
+   ==================== ============================================ ===============================
+
+The last layout database is ``6_final.odb`` of the flow once it exists and
+``3_place.odb`` before that. ``LAST_DATABASE`` on the make command line
+points the gate-level checks at another database. Its netlist is written
+to ``build/checks/`` by ``scripts/write_netlist.tcl``. Every simulation
+and proof uses at most four threads (``CHECK_THREADS``).
+
+Four-state simulation
+---------------------
+
+``tb/xcheck_tb.sv`` runs ``kasai_exa`` from an unknown state in the
+simulator's four-state mode, with the behavioural memory and clock gate
+models of ``tb/models/``, whose read data is unknown after a write or an
+idle cycle. Both clocks run at their function periods with an arbitrary
+phase between them. The resets are applied at the shortest lengths that
+the interface specification allows (section "Clocks and resets"):
+
+#. both resets together for 8 ``ts_clk`` cycles (power-up), then traffic,
+#. ``core_rst_n`` alone for 16 ``core_clk`` cycles with traffic in flight,
+   then traffic,
+#. ``ts_rst_n`` alone for 4 ``ts_clk`` cycles with traffic in flight, then
+   traffic.
+
+The traffic is a few hundred cycles of commands, XFER_RDY, data,
+responses and ABTS on every slot, exchanges left open for aging with a
+threshold of 3 ticks, IUs that match no exchange, and configuration
+packets, with ``desc_valid`` and ``ev_ready`` dropped at random and
+``desc_data`` unknown while no descriptor waits.
+
+From the third ``core_clk`` edge after ``core_rst_n`` first falls, every
+falling edge of ``core_clk`` checks that ``desc_ready`` and ``ev_valid``
+are known and that ``ev_data`` of each valid record is known. While the
+core domain is in reset (from the third edge with the pin low) both
+handshake outputs must also be low. The run fails on any such sample, and
+also when no descriptor is accepted or no record sent.
+
+Scan shift
+----------
+
+``tb/scan_shift_tb.sv`` simulates the stitched netlist with the kit's cell
+models, without timing. The platform carries models of the RVT cells only,
+so ``scripts/cell_models.py`` writes the same modules under the names of
+every Vt flavour that the netlist holds. The memories use the models of
+``tb/models/``.
+
+``scan_mode`` and ``scan_en`` are held high, both resets inactive, and
+both clocks run at 10 ns in phase. Each chain gets its own random pattern
+on ``scan_in``, so that a link into another chain shows even between
+chains of equal length. The expected length of each chain follows the
+stitching rule: the scan flops of the netlist shared evenly over the 16
+chains, the first chains one flop longer. The lockup latch of chain 0
+adds no cycle. Every scan flop drives the next one from QN, so a chain of
+odd length returns the complement of its input. From the shift at which a
+chain is full, every bit at ``scan_out`` is compared with the bit shifted
+in that many cycles earlier, for 256 more shifts after the longest chain
+fills. A scan flop left out of the chains, a chain of the wrong length, a
+broken or crossed link and an unknown output all fail the run.
+
+Equivalence
+-----------
+
+``tools/equivalence/run.sh`` proves the netlist of the last layout equal
+to the RTL in function mode. The reference is written from the RTL files
+of ``design.json`` with ``scan_out`` removed, and a copy of the netlist
+loses the same output (``scripts/remove_output.py``), because the scan
+outputs exist only in the layout. ``scan_en`` is held at 0. ``scan_mode``
+stays free, because the RTL uses it in the reset path as the netlist does.
+Both clocks are listed. The glitch and crossing rule is off, since the
+design has two asynchronous clocks. Registers are matched by function, and
+the stages that synthesis writes to ``build/synth/stages`` guide the
+search. The slow-corner libraries of every Vt flavour in the netlist and
+the two memory views are read, and the memories are compared at their
+pins. The proof has a budget of 30 minutes.
+
+Before it starts, the script refuses inputs that cannot belong together:
+a synthesized netlist that differs from the flow's copy of it, a netlist
+database of the flow older than the synthesized netlist, and an RTL file
+newer than the synthesis or the layout.
+
+Results
+-------
+
+All runs below used the RTL of the lookup pipeline change that keeps the
+late way choice off the placed critical paths, synthesized with two
+pipelines (79,137 cells, 22,395 registers).
+
+.. table:: Runs
+
+   ==================== ============================================ ============================================ ========
+   target               input                                        result                                       time
+   ==================== ============================================ ============================================ ========
+   ``xcheck``           RTL, seeds 1 to 5                            pass: 1,380 descriptors, 235 or 236 records  1 s
+   ``xcheck-bad``       merger without the reset of ``hold_read``    rejected: unknown ``ev_valid`` from cycle 61 1 s
+   ``scan-shift``       placed netlist                               pass: 11 chains of 1,400, 5 of 1,399         5 s
+   ``scan-shift``       routed netlist, before the finish stage      pass                                         7 s
+   ``scan-shift-bad``   clock-tree netlist, two links swapped        rejected: 379 mismatches on chains 6 and 10  7 s
+   ``equivalence``      synthesized netlist                          proved                                       100 s
+   ``equivalence``      placed netlist, laid out from this synthesis proved                                       21 s
+   ``equivalence``      clock-tree netlist                           difference at two memory clock pins          110 s
+   ==================== ============================================ ============================================ ========
+
+The netlists of the scan runs and of the last equivalence run came from
+a layout of an earlier synthesis, which the scan chains do not depend on.
+The placed netlist of the proof was laid out separately from the current
+synthesis, and ``LAST_DATABASE`` or ``FLOW_WORK`` on the command line
+pointed the targets at each of these databases.
+
+In the ``xcheck-bad`` case the read pointer of the merger's holding stage
+powers up unknown and stays so, because it only toggles, so the event
+outputs turn unknown as soon as the holding stage is used. The power-up
+length was also shortened on the command line (``POWER_UP_TS_CYCLES``): 4
+``ts_clk`` cycles (about 17 ``core_clk`` cycles) still passed, and 2
+cycles (about 9, under the core reset's minimum of 16) left unknown bits
+in the first records, which the check rejected.
+
+The clock-tree netlist differed from the RTL at the clock pins of the two
+command memories of pipeline 1, which the clock tree step had connected to
+a buffer fed from the gated clock of a context cache word. A proof of the
+routed netlist against the placed one of the same layout, with registers
+paired by name, was run by hand to separate this from the older synthesis
+(5 s), and named these two pins as the only points that differ. The
+clock tree hook takes a memory's clock from the nearest leaf buffer whose
+root is the same clock port, and it follows that root through clock
+gates, so a gated leaf can be chosen.
+
+A placed netlist of the main flow build failed the proof because it had been
+laid out from an earlier synthesis. The flow's netlist database was not
+rebuilt when the synthesized netlist changed, which the check now reports
+before it starts.
+
+Not yet run: the proof of a final netlist of the finish stage, and any of
+the gate-level checks on a layout whose clock tree takes the memory clocks
+from ungated leaves.
