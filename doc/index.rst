@@ -18,5 +18,6 @@ models and the testbench.
    flow
    models
    verification
+   checks
    design_review
    integration

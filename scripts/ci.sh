@@ -42,6 +42,11 @@ step signoff_early make signoff-early
 # slack and router figures against the pending list
 step flow_gates make flow-gates
 
+# the project's own checks of the last netlist: four-state reset, scan shift, equivalence with the RTL
+step xcheck make xcheck
+step scan_shift make scan-shift
+step equivalence make equivalence
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
