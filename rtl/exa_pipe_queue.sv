@@ -45,13 +45,17 @@ module exa_pipe_queue #(
   assign pop = count != '0 && (drain_valid || !entry_valid[0]);
 
   // youngest queued word of each way
+  // each way has its own constant slice, because synthesis turns a slice at a variable
+  // offset into a shift whose out-of-range part a two-state simulator fills at random
   always_comb begin
     lookup_hit = 2'b00;
     lookup_entry = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      if (entry_valid[k] && entry_index[k] == lookup_index) begin
-        lookup_hit[entry_way[k]] = 1'b1;
-        lookup_entry[64*entry_way[k] +: 64] = entry_data[k];
+      for (int way = 0; way < 2; way++) begin
+        if (entry_valid[k] && entry_index[k] == lookup_index && entry_way[k] == 1'(way)) begin
+          lookup_hit[way] = 1'b1;
+          lookup_entry[64*way +: 64] = entry_data[k];
+        end
       end
     end
   end
