@@ -73,17 +73,35 @@ puts [format "macro row: %.1f um of %.1f, channels %.2f um, %s" $row $core_width
 proc snap {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+# place_macro moves a macro by less than a track pitch so that its M4 pins lie on the
+# tracks, which a mirrored macro at a plain grid point misses; a macro pushed past the
+# core's top edge goes one pitch down
 proc put {inst x y orientation} {
-  $inst setOrient $orientation
-  $inst setLocation [snap $x] [snap $y]
+  set block [ord::get_db_block]
+  set pitch 0.048
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  while {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax]} {
+    set y [expr {$y - $pitch}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
 }
+# the blockage starts on a row boundary, so that no row left beside the band lies partly under it
 proc channel_blockage {left right bottom top} {
-  odb::dbBlockage_create [ord::get_db_block] [snap $left] [snap $bottom] [snap $right] [snap $top]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set bottom [expr {$row_bottom + ceil(($bottom - $row_bottom) / $row_height - 1e-6) * $row_height}]
+  odb::dbBlockage_create $block [snap $left] [snap $bottom] [snap $right] [snap $top]
 }
 
-# every macro is mirrored top to bottom, so that its address and clock pins face the logic below
-set bottom [expr {$core_top - $band}]
+# every macro is mirrored top to bottom, so that its address and clock pins face the logic below;
+# stacked macros are kept four M4 tracks apart, since the router cannot reach a pin at the top
+# edge of the lower one next to the upper one
+set stack_gap 0.192
+set bottom [expr {$core_top - $band - $stack_gap}]
 set middle [expr {$core_top - $band / 2.0}]
 foreach pipe $pipes {
   lassign [dict get $macros $pipe,key] key0 key1
@@ -94,9 +112,9 @@ foreach pipe $pipes {
   set x [expr {$x + $channel}]
 
   lassign [dict get $macros $pipe,ctx] ctx0 ctx1
-  put $ctx0 $x $bottom MX
+  put $ctx0 $x [expr {$bottom + $stack_gap}] MX
   set x [expr {$x + $column}]
-  put $ctx1 $x $bottom R180
+  put $ctx1 $x [expr {$bottom + $stack_gap}] R180
   set x [expr {$x + $column}]
   channel_blockage $x [expr {$x + $channel}] [expr {$bottom - $halo_y}] $core_top
   set x [expr {$x + $channel}]
@@ -109,10 +127,10 @@ foreach pipe $pipes {
   } elseif {$pipe == [lindex $pipes 0]} {
     set below [expr {$bottom - $halo_y - $min_row}]
     put $cmd0 $core_left [expr {$below - $band / 2.0}] R180
-    put $cmd1 $core_left [expr {$below - $band}] R180
+    put $cmd1 $core_left [expr {$below - $band - $stack_gap}] R180
   } else {
     set below [expr {$bottom - $halo_y - $min_row}]
     put $cmd0 [expr {$core_right - $column}] [expr {$below - $band / 2.0}] MX
-    put $cmd1 [expr {$core_right - $column}] [expr {$below - $band}] MX
+    put $cmd1 [expr {$core_right - $column}] [expr {$below - $band - $stack_gap}] MX
   }
 }
