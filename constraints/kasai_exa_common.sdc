@@ -1,3 +1,6 @@
+# clock tree slew, the specification's limit at the clock pins, held on every clock path
+set_max_transition 60 -clock_path [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3.0 [all_outputs]

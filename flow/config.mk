@@ -46,3 +46,6 @@ export SCAN_CHAINS = 16
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and finish
+include $(FLOW_DIR_PROJECT)/layout.mk
