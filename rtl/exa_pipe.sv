@@ -155,6 +155,7 @@ module exa_pipe
   logic [8:0] aging_position_now;
   logic       window_last;
   logic       aging_forced;
+  logic       aging_first;
   logic       aging_inject;
 
   assign aging_due_now = aging_due || age_window_start;
@@ -242,6 +243,7 @@ module exa_pipe
   logic [INDEX_BITS-1:0]  head_index;
   logic                   exchange_check_victim;
   logic [INDEX_BITS-1:0]  front_index;
+  logic                   head_front;
 
   assign head_command = head_valid && head_request.iu == IU_CMND;
   assign head_record = head_valid && (head_request.iu == IU_CMND || head_request.iu == IU_RSP || head_request.iu == IU_ABTS);
@@ -259,7 +261,8 @@ module exa_pipe
   // exchange set of the head, and of the descriptor entering E3 (the aging slot when the head stands aside)
   // the hold and the free way use a lookup of their own, so the aging position stays off the admission path
   assign head_index = head_request.exchange_index;
-  assign front_index = (head_valid && !aging_forced) ? head_index : aging_position_now[7:0];
+  assign head_front = head_valid && !aging_forced && !aging_first;
+  assign front_index = head_front ? head_index : aging_position_now[7:0];
   assign head_map = exchange_head_valid;
   assign head_victim = exchange_head_victim;
 
@@ -277,8 +280,11 @@ module exa_pipe
   end
 
   assign hold = head_command && occupied == 2'b11 && set_may_free;
-  assign head_advance = head_valid && !aging_forced && !hold && credit_ok && cache_ok && queue_ok;
-  assign aging_inject = aging_due_now && !reset && (!head_valid || aging_forced) && slack != '0;
+  // while a slot is due, the last record credit goes to the slot and not to the head, so the
+  // slot is only skipped when no credit comes back in its whole window
+  assign aging_first = aging_due_now && head_record && slack == CREDIT_BITS'(1);
+  assign head_advance = head_front && !hold && credit_ok && cache_ok && queue_ok;
+  assign aging_inject = aging_due_now && !reset && !head_front && slack != '0;
 
   always_comb begin
     head_slot = '0;
@@ -316,7 +322,6 @@ module exa_pipe
 
   // E3: key ways
   // a waiting command writes its key into its free way anyway, which no other descriptor in flight can use
-  logic         head_front;
   logic [1:0]   key_enable;
   logic [1:0]   key_write;
   logic [63:0]  key_read_data [2];
@@ -324,8 +329,6 @@ module exa_pipe
   logic [1:0]   s3_map;
   slot_t        s3_next;
   logic [1:0]   map_correct_s2;
-
-  assign head_front = head_valid && !aging_forced;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
