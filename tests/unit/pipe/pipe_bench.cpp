@@ -285,6 +285,7 @@ struct Bench {
   int position = 0;
   int window_position = -1;
   bool window_taken = false;
+  bool window_credit = false;
   uint64_t skipped = 0;
   int drain_mode = 0;
   bool last_accept = false;
@@ -405,12 +406,17 @@ struct Bench {
     }
 
     // aging slot: taken once in its own window, with the position of the window's first cycle, and never
-    // left in the window's last cycle while a record credit is free
+    // skipped when a record credit was free in any cycle of its window
     if (window_phase == 0) {
-      if (window_position >= 0 && !window_taken) skipped++;
+      if (window_position >= 0 && !window_taken) {
+        skipped++;
+        if (window_credit) report("aging slot skipped although a record credit was free in its window");
+      }
       window_position = position;
       window_taken = false;
+      window_credit = false;
     }
+    if (window_position >= 0 && !window_taken && top->probe_credit) window_credit = true;
     if (top->probe_aging_inject) {
       if (window_position < 0 || window_taken || (int)top->probe_aging_position != window_position)
         report("aging slot outside its window or with another position");

@@ -94,6 +94,6 @@ module tb_pipe
   assign probe_replaceable = u_pipe.cache_replaceable;
   assign probe_queue_count = u_pipe.queue_count;
   assign probe_credit = u_pipe.slack != '0;
-  assign probe_stall = {u_pipe.head_valid && !u_pipe.aging_forced, !u_pipe.credit_ok, !u_pipe.cache_ok, !u_pipe.queue_ok};
+  assign probe_stall = {u_pipe.head_valid && !u_pipe.aging_forced, !u_pipe.credit_ok || u_pipe.aging_first, !u_pipe.cache_ok, !u_pipe.queue_ok};
 
 endmodule
