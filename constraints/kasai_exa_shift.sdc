@@ -35,3 +35,8 @@ set_input_delay {*}$core_outside -max 4000 [get_ports {desc_valid[*] desc_data[*
 set_input_delay {*}$core_outside -min 0 [get_ports {desc_valid[*] desc_data[*] ev_ready}]
 set_output_delay {*}$core_outside -max 4000 [get_ports {desc_ready[*] ev_valid[*] ev_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {desc_ready[*] ev_valid[*] ev_data[*]}]
+
+# the ts_clk to core_clk crossings end on the first stage of their synchronizers, which capture
+# their scan input in shift, so the functional data there carries no hold check; the scan path
+# from the ts_clk flops through the lockup latch stays timed
+set_false_path -hold -from [get_clocks ts_clk] -to [get_pins {u_time_sync.*first_stage*/D}]

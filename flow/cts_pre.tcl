@@ -22,7 +22,7 @@ puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree
 
 # clock gates come from the RTL at the smallest drive, which cannot drive the branch the
 # tree hangs behind it within the clock slew limit
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {

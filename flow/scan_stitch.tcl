@@ -110,7 +110,20 @@ proc add_cell {master name x y} {
 set ts_clock_net [[[lindex $ts_flops end] findITerm CLK] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
-  set net [port_net "scan_in\[$chain\]"]
+
+  # the scan input gets a port buffer and a hold cell beside the first flop, because the
+  # tester's input changes at the mean clock arrival and the flow repairs hold in function only
+  lassign [center [lindex $members 0]] x y
+  set buffer [add_cell BUFx3_ASAP7_75t_L "scan_in_buffer_$chain" $x $y]
+  [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
+  set hold [add_cell HB2xp67_ASAP7_75t_L "scan_in_hold_$chain" $x $y]
+  [$hold findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_held_$chain"]
+  [$hold findITerm Y] connect $net
+  $buffer setDoNotTouch 1
+  $hold setDoNotTouch 1
   foreach inst $members {
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
@@ -185,7 +198,8 @@ foreach inst [lreverse $old] {
   }
 }
 
-# scan_en to every enable through a two-level tree by location
+# scan_en to every enable through a two-level tree by location; nets and cells are named apart,
+# since a netlist reader refuses a net with the name of a cell
 set tile [expr {25 * $dbu}]
 set leaves {}
 foreach pin $sinks {
@@ -202,7 +216,7 @@ dict for {key pins} $leaves {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set buffer [add_cell BUFx4_ASAP7_75t_L "scan_en_leaf_$leaf_count" $x $y]
-    set net [odb::dbNet_create $block "scan_en_leaf_$leaf_count"]
+    set net [odb::dbNet_create $block "scan_en_leaf_net_$leaf_count"]
     [$buffer findITerm Y] connect $net
     foreach pin $share {
       $pin connect $net
@@ -220,7 +234,7 @@ dict for {key all} $groups {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set branch [add_cell BUFx8_ASAP7_75t_L "scan_en_branch_$branch_count" $x $y]
-  set net [odb::dbNet_create $block "scan_en_branch_$branch_count"]
+  set net [odb::dbNet_create $block "scan_en_branch_net_$branch_count"]
   [$branch findITerm Y] connect $net
   [$branch findITerm A] connect $enable
   foreach buffer $buffers {

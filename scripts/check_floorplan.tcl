@@ -118,7 +118,10 @@ foreach inst $macros {
   if {[$inst getOrient] ni {MX R180}} {
     lappend bad_orient "$name [$inst getOrient]"
   }
-  if {abs([um [$box yMax]] - $core_top) < 0.01 || abs([um [$box yMax]] - ($core_top - 42.0)) < 0.01} {
+  # the macros stand on the M4 tracks, up to a pitch below the core's top edge, and the lower
+  # macro of a stack is a further 0.192 um down
+  set below_top [expr {$core_top - [um [$box yMax]]}]
+  if {($below_top > -0.001 && $below_top < 0.1) || abs($below_top - 42.192) < 0.1} {
     lappend band $inst
   } else {
     lappend outside_band $name
@@ -151,7 +154,7 @@ foreach entry $columns {
       set room [expr {min($room, $other_left - $right)}]
     }
   }
-  if {$room < $::env(MIN_CHANNEL_UM)} {
+  if {$room < $::env(MIN_CHANNEL_UM) - 0.01} {
     lappend blocked [format "%s (%s, %.1f um)" [$inst getName] $side $room]
   }
 }
@@ -187,7 +190,7 @@ set band_bottom [expr {$core_top - 84.0}]
 set channel_faults {}
 foreach gap $gaps {
   lassign $gap left right
-  if {$right - $left < $::env(MIN_CHANNEL_UM)} {
+  if {$right - $left < $::env(MIN_CHANNEL_UM) - 0.01} {
     lappend channel_faults [format "%.2f um at x %.1f" [expr {$right - $left}] $left]
   }
   set covered 0
@@ -360,7 +363,7 @@ proc chain_next {net} {
       set term [[$pin getMTerm] getName]
       if {$term eq "SI" || ([string match DLL* $master] && $term eq "D")} {
         lappend found $inst
-      } elseif {[regexp {^BUF} $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
