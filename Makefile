@@ -17,7 +17,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow
+.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow \
+  flow-report flow-gates flow-gates-bad ci-flow signoff-early clock-tree clock-tree-bad signoff-scripts signoff handoff
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
@@ -76,10 +77,11 @@ place-timing:
 	  TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt $(PNR_CMD) $(PROJECT_ROOT)/flow/place_timing.tcl > $(FLOW_WORK)/place_timing.log 2>&1
 	head -4 $(FLOW_WORK)/place_timing.rpt
 
-# picture of the placed layout
+# picture of the last layout, the routed one once it exists
+LAST_DEF = $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
 image:
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$(FLOW_WORK)/place.png \
-	  klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LAST_DEF) IMAGE_PNG=$(FLOW_WORK)/layout.png IMAGE_WIDTH=700 \
+	  IMAGE_ROUTED=$(if $(findstring 6_final,$(LAST_DEF)),1,0) klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py
 
 # trial global route of the placed design
 congestion:
@@ -104,10 +106,106 @@ check-floorplan-bad:
 	  && grep -q '^FAIL channels' $(FLOW_WORK)/check_bad.log && grep -q '^FAIL south_order' $(FLOW_WORK)/check_bad.log
 
 vt-mix:
-	$(PROJECT_ROOT)/scripts/vt_mix $(RESULTS)/3_place.def
+	$(PROJECT_ROOT)/scripts/vt_mix $(LAST_DEF)
 
-cts route finish:
-	@echo "make $@: the $@ stage has no scripts yet"; false
+# clock tree, routing and finish, each stage again when its hooks or settings changed
+CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := flow/layout.mk
+FINISH_INPUTS := flow/layout.mk flow/final_pre.tcl
+
+cts: place
+	$(call restart,$(CTS_INPUTS),$(RESULTS)/4_1_cts.odb,the clock tree,$(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*)
+	$(ORFS) cts
+
+route: cts
+	$(call restart,$(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,routing,$(RESULTS)/5_* $(RESULTS)/6_*)
+	$(ORFS) route
+
+finish: route
+	$(call restart,$(FINISH_INPUTS),$(RESULTS)/6_final.odb,the finish,$(RESULTS)/6_*)
+	$(ORFS) finish
+	test -s $(RESULTS)/6_final.def && test -s $(RESULTS)/6_final.gds
+
+# figures of the last flow stage, and the gates that CI holds them to
+LAST_FLOW_DATABASE = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+GATE_REPORT := $(FLOW_WORK)/gates.rpt
+flow-report:
+	test -n "$(LAST_FLOW_DATABASE)"
+	GATE_DATABASE=$(LAST_FLOW_DATABASE) GATE_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
+	  GATE_DRC_REPORT=$(FLOW_WORK)/reports/asap7/kasai_exa/base/5_route_drc.rpt GATE_REPORT=$(GATE_REPORT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(FLOW_WORK)/gates.log 2>&1 \
+	  || (tail -n 20 $(FLOW_WORK)/gates.log; rm -f $(GATE_REPORT); false)
+flow-gates: flow-report
+	$(PROJECT_ROOT)/scripts/flow_gates $(GATE_REPORT) $(PROJECT_ROOT)/signoff/pending
+
+# the gates must fail on a report with a fault of every kind
+flow-gates-bad:
+	! $(PROJECT_ROOT)/scripts/flow_gates $(PROJECT_ROOT)/tests/cases/flow_gates_bad.rpt $(PROJECT_ROOT)/signoff/pending
+
+# the flow at full size from a clean build folder, through detailed routing
+ci-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)
+	$(MAKE) --no-print-directory route
+
+# constraints and taps of the placed design
+signoff-early:
+	signoff run signoff/kasai_exa.toml --early $(RESULTS)/3_place.def
+
+# clock tree figures of the routed layout, each mode at each corner
+CLOCK_DIR := $(FLOW_WORK)/clock
+CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+CLOCK = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+  openroad -exit -no_init -threads 2 $(PROJECT_ROOT)/scripts/clock_tree.tcl
+$(CLOCK_DIR)/%.log: $(RESULTS)/6_final.def $(SDC_FILES) scripts/clock_tree.tcl
+	mkdir -p $(CLOCK_DIR)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_$$mode.sdc \
+	  $(CLOCK) > $@.run 2>&1; status=$$?; grep -E '^(CLOCK|MACRO|PASS|FAIL|NOTE)' $@.run; \
+	  test $$status -eq 0 && mv $@.run $@
+clock-tree: $(addprefix $(CLOCK_DIR)/,$(addsuffix .log,$(CLOCK_RUNS)))
+
+# the clock check must fail on a clock path slew limit that no tree meets
+clock-tree-bad: $(RESULTS)/6_final.def
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_MODE=func CLOCK_CORNER=slow \
+	  CLOCK_SDC="$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc $(PROJECT_ROOT)/tests/cases/clock_slew_tight.sdc" \
+	  $(CLOCK) > $(CLOCK_DIR)/bad.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CLOCK_DIR)/bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL clock_slew/func/slow/core_clk' $(CLOCK_DIR)/bad.log
+
+# the project's own sign-off scripts on the routed layout
+SIGNOFF_SCRIPTS := check-place vt-mix clock-tree clock-tree-bad check-floorplan-bad flow-gates flow-gates-bad \
+  $(if $(wildcard tools/sim.mk),xcheck scan-shift equivalence)
+signoff-scripts:
+	failed=""; for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; echo "sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
+
+# from a clean build to GDS, then the whole sign-off and the project's own scripts
+SIGNOFF_LOG := $(BUILD)/signoff/kasai_exa.log
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK) $(CLOCK_DIR)
+	$(MAKE) --no-print-directory finish
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	signoff run signoff/kasai_exa.toml > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
+	  test "$$(cat $(SIGNOFF_LOG).status)" -eq 0 && test $$scripts -eq 0
+
+# hand-off views; each corner's Liberty comes from a session of its own, with constraints
+# that leave out the driving cell of the ports, which the chip top gives
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF_DIR)/sdc
+	for sdc in $(SDC_FILES); do sed '/^set_driving_cell/d' $$sdc > $(HANDOFF_DIR)/sdc/$$(basename $$sdc); done
+	for corner in slow typical fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/sdc/kasai_exa_func.sdc HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) $(PROJECT_ROOT)/flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/kasai_exa.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/kasai_exa.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/kasai_exa.spef
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)

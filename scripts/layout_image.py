@@ -17,9 +17,12 @@ view = pya.LayoutView()
 view.load_layout(os.environ["IMAGE_DEF"], options, True)
 view.max_hier()
 
-# cells, macro outlines and pins only: the supply straps would cover the rest
+# cells, macro outlines and pins; once routed, the M7 wires and ties instead of the pins, since
+# the lower routing and the supply straps would cover the rest
+shown = ("M1", "M7", "OUTLINE") if os.environ.get("IMAGE_ROUTED") == "1" else ("M1", "M4")
 for layer in view.each_layer():
-    layer.visible = layer.source_name.startswith(("M1", "M4")) and "VIA" not in layer.source_name
+    layer.visible = layer.source_name.startswith(shown) and "VIA" not in layer.source_name
 
 view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], 1400, 720)
+width = int(os.environ.get("IMAGE_WIDTH", "1400"))
+view.save_image(os.environ["IMAGE_PNG"], width, width * 72 // 140)
