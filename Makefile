@@ -177,7 +177,7 @@ SIGNOFF_SCRIPTS := check-place vt-mix clock-tree clock-tree-bad check-floorplan-
   $(if $(wildcard tools/sim.mk),xcheck scan-shift equivalence)
 signoff-scripts:
 	failed=""; for target in $(SIGNOFF_SCRIPTS); do \
-	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
 # from a clean build to GDS, then the whole sign-off and the project's own scripts
