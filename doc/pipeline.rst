@@ -103,16 +103,19 @@ the slot takes the place of the head. The slot carries ``now``, ``epoch``
 and ``time_running`` from the cycle it is taken, and whether any threshold
 is set.
 
-A slot needs a record credit. Stalls of the input register never delay it,
-but a slot that finds no credit in any cycle in which it could be taken is
-skipped when the next window starts, and its entry is checked again one
-sweep (8,192 cycles) later. Credits run out when every one is promised to a
-record in flight or in the FIFO, which happens under backpressure at the
-merger and also in a stream in which nearly every descriptor sends a record,
-since the head takes each credit as it returns. An entry past its threshold is therefore
-checked within 8,192 × (n + 1) cycles, where n is the number of its slots
-skipped in this way, and its record leaves E8 five cycles after the slot
-enters E3.
+A slot needs a record credit, and the last free credit is kept for it.
+While a slot is due, a head that may send a record does not take the last
+credit. It stands aside instead, and the slot takes that credit and goes to
+E3 in the same cycle. The decision is made from registers alone (the
+credit count, the head's IU class and the due flag). Stalls of the input register never delay the slot, and a
+slot is skipped only when no credit is free in any cycle of its window. It
+is then dropped when the next window starts, and its entry is checked
+again one sweep (8,192 cycles) later. A whole window without a free credit
+needs every credit promised to a record in flight or in the FIFO and none
+returned within the window, so it occurs only under backpressure at the event
+port. An entry past its threshold is therefore checked within
+8,192 × (n + 1) cycles, where n is the number of its slots skipped in this
+way, and its record leaves E8 five cycles after the slot enters E3.
 
 Exchange table
 --------------
@@ -317,6 +320,14 @@ context way by 110 ps. These figures come from synthesis alone, and placed
 timing has not been rerun with this RTL. The registers are dominated by the
 cache (2,224), the valid maps (1,536) and the stage registers.
 
+The credit rule for the aging slot adds a compare of the credit count and
+the head's IU class to the select of the head. Synthesis of the whole block
+at two pipelines with the same settings gives 79,165 cells and an ideal
+worst slack of -98 ps with the rule, against 78,770 cells and -129 ps
+without it. In both runs the 20 worst paths end in the update stage,
+apart from the hold rule into the skid register (-67 ps with the rule),
+and none starts at the credit count.
+
 Verification
 ------------
 
@@ -328,7 +339,8 @@ cycle, and checks that every new exchange is placed into a way that is free
 in the model. It also checks that each aging slot is taken at most once,
 inside its own window and with the position of the window's first cycle,
 while the bench moves ``age_position`` one cycle after the window starts,
-and that no slot is left in the window's last cycle while a credit is free.
+and that no slot is skipped in a window in which a credit was free in any
+cycle.
 ``run.sh`` builds it and runs the modes below, eight seeds each and 200,000
 cycles for the random modes. A separate
 four-state bench (``tb_pipe_xcheck.sv``) checks that no control output is
@@ -376,8 +388,11 @@ idle slot, and the cache rule stalls for about 0.2% of cycles (0.9357 and
 Every run of the table passed, and so did three dense runs of 1,000,000
 cycles. Each random and dense run of 200,000 cycles removed between 105 and
 391 exchanges by an untracked command, with 21 to 160 IUs of the removed key
-at each distance of 1 to 5 descriptors behind it. The random runs skipped
-about a fifth of their aging slots during credit starvation. The four-state
+at each distance of 1 to 5 descriptors behind it. The random and dense runs
+skipped about a fifth of their aging slots, all in windows without a free
+credit in any cycle. The pipeline before the credit rule for the aging slot
+fails that check within 1,100 cycles in the random and dense runs of seeds
+1 and 2. The four-state
 bench ran 3,000 cycles with no unknown control output and 491 records.
 
 Limitations
