@@ -296,9 +296,11 @@ all 512 entries. An entry that is valid, whose link's AGE_THRESHOLD is not
 bits) is reported as lost and removed, and its command entry is removed
 when the pairing holds. While the time base is in reset, no entry is
 reported. A pipeline takes its aging slot in every 16-cycle window, also
-while it stalls, but only when one of its record credits is free. A slot
-that finds no free credit in any cycle in which it could be taken is
-skipped, and its entry is checked again one sweep (8,192 cycles) later. An
+while it stalls, and keeps its last free record credit for the slot while
+the slot is due. A slot is skipped only when none of the pipeline's record
+credits is free in any cycle of its window, which happens only while
+``ev_ready`` holds records back, and its entry is then checked again one
+sweep (8,192 cycles) later. An
 exchange is therefore reported within 8,192 x (n + 1) cycles after it
 passes its threshold, where n is the number of its entry's slots skipped
 in this way. The order of a lost record against the records of other
