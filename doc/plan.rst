@@ -16,42 +16,73 @@ What is seen at the ports and in the registers is given in the Kasai-EXA
 interface specification, which rules where the two documents differ. This
 document gives the implementation, its floorplan and its clocking, and
 derives the main sizes and margins. The block is implemented on ASAP7 and
-closed at 1.1 GHz.
+closed at 1.1 GHz. Figures marked as measured name the run that gave them.
+The run records are kept in ``runs/``, and the testbench figures in the
+verification chapter.
 
 Size and levels
 ---------------
 
 ``NUM_PIPES`` is the only sizing parameter. It changes the number of
 pipelines and nothing else, so no table depth or field width depends on it.
-Four pipelines are planned and 2 to 4 are accepted. The value is set once,
-from the first synthesis, so that the instance count at the first placement
-comes nearest 80,000. The count at first placement includes taps, end caps
+The requirements plan four pipelines and accept 2 to 4, set once from the
+first synthesis so that the instance count at the first placement comes
+nearest 80,000. The count at the first placement includes taps, end caps
 and the scan flops, which replace plain flops one for one.
 
-.. table:: Size
+.. table:: First synthesis of the same RTL at each size
+
+   ========== =========== ========== ============== ===================================
+   NUM_PIPES  cells       registers  instances at   source
+                                     placement
+   ========== =========== ========== ============== ===================================
+   4          139,246     38,211     about 148,000  synthesis at effort 2
+   3          108,824     30,295     about 118,000  synthesis at effort 2
+   2          78,183      22,395     not placed     synthesis at effort 2
+   2          76,482      22,395     87,184         synthesis at effort 3, first placement
+   ========== =========== ========== ============== ===================================
+
+The cell counts are those of the synthesis log excerpts in
+``tools/logs.rst`` and of the run record of the first synthesis. The
+placement count is that of the first placement at two pipelines. The
+counts at three and four pipelines add the synthesized cells of the further
+pipelines to it (30,641 for the third and 61,063 for the fourth).
+
+``NUM_PIPES`` is 2. Two pipelines come to 87,184 instances at the first
+placement, 7,184 over the planned 80,000, while three would come to about
+118,000. Two pipelines also stay well inside the about 110,000 synthesized
+cells that one sign-off level fits on this machine, where three (108,824)
+would stand at that limit and four are far beyond it. Synthesis runs at
+effort 3, because effort 2 missed the timing estimate by 28 ps.
+
+.. table:: Size at ``NUM_PIPES`` = 2
 
    ============================== ================== ========================
-   item                           each pipeline      block, ``NUM_PIPES`` = 4
+   item                           each pipeline      block
    ============================== ================== ========================
-   macros 256x64                  4                  16
-   macros 256x128                 2                  8
-   macro area                     5,618 um2          22,472 um2
-   instances, planned             about 15,000       about 80,000
-   instances, first synthesis     not measured yet   not measured yet
-   instances, first placement     not measured yet   not measured yet
+   macros 256x64                  4                  8
+   macros 256x128                 2                  4
+   macro area                     5,618 um2          11,236 um2
+   cells, planned                 about 15,000       about 50,000
+   cells, synthesized             26,167 to 27,745   76,482 to 79,165
+   registers, synthesized         6,747              22,395
+   instances, first placement                        87,184
    ============================== ================== ========================
 
-The shared units (slots, crossbar, merger, configuration, aging and time)
-are planned at about 20,000 instances. With two pipelines the block is
-about 50,000 instances.
+A pipeline is near twice its planned size. Synthesized alone it gives
+26,167 cells, and 27,745 after the three timing changes described in the
+lookup pipeline chapter (section Timing). Its registers are dominated by
+the context cache (2,224) and the two valid maps (1,536), with the stage
+registers making up most of the rest. The block minus two pipelines gives
+the shared units (slots, crossbar, merger, configuration, aging and time)
+about 24,000 cells, against 20,000 planned: 79,165 less 2 x 27,745 is
+23,675, and 76,482 less 2 x 26,167 is 24,148.
 
-The block is one flat level. At about 80,000 instances it lies well inside
-what the flow and the sign-off command take in one level on this kit
-(about 110,000 synthesized cells). A hardened pipeline would add four sets
-of abstract views, a share of the IR drop and a second clock balance
-across the boundary, and it would shorten no path, since every long path
-runs between a pipeline and the shared units. Flat timing also keeps the
-macro clock pins on the same tree as the registers that drive them.
+The block is one flat level. A hardened pipeline would add abstract views,
+a share of the IR drop and a second clock balance across the boundary, and
+it would shorten no path, since every long path runs between a pipeline and
+the shared units. Flat timing also keeps the macro clock pins on the same
+tree as the registers that drive them.
 
 Clocks, resets and modes
 ------------------------
@@ -100,9 +131,9 @@ one ``ts_clk`` cycle before the counter clears. The core domain then holds
 its time and suspends aging, and when the counter runs again it continues
 from the value it held and counts one restart. The core time registers
 are cleared only while the core domain is in reset and the time base is
-stopped, which is the power-up sequence given in the integration notes.
-The minimum length of each reset is given in the interface specification,
-section Clocks and resets.
+stopped, so at power-up both resets must overlap. The minimum lengths and
+the power-up sequence are given in the interface specification, section
+Clocks and resets, and derived in the integration notes, section Resets.
 
 Units
 -----
@@ -118,6 +149,7 @@ Units
    ``exa_pipe``         ``NUM_PIPES`` both tables, pairing check, context update, records
    ``exa_valid_map``    2 a pipeline  valid bits and victim bit of every set, in flops
    ``exa_ctx_cache``    1 a pipeline  16-word write-back cache of context words
+   ``exa_pipe_queue``   1 a pipeline  4-word command write queue
    ``exa_aging``        1             aging windows and sweep position
    ``exa_merge``        1             transport, record FIFOs, pair selection, output
    ``exa_config``       1             registers, statistics counters, answers
@@ -148,7 +180,9 @@ outputs.
 
 The layouts of the context word and the command word are the types of the
 package ``exa_pkg``. The generation is 7 bits in both tables, so that the
-command word fits 64 bits.
+command word is 48 + 8 + 1 + 7 = 64 bits. The context word carries the
+command index, the command way and the generation of its command entry,
+all written when the command commits.
 
 Pipeline edges
 --------------
@@ -168,25 +202,38 @@ drains use a port that is idle at its edge.
    E0    slot port register (accept)
    E1    slot stage                       field extraction, both hashes, target pipeline
    E2    pipeline input register          crossbar alone
-   E3    key ways                         valid map, reservations, free way
-   E4    context ways                     key compare, way select, cache lookup
-   E5    command ways                     command index from the context or the hash
-   E6    check register                   command way select, pairing and generation check
-   E7    update into the context cache    context update with forwarding, record formed
-   E8    retire                           record register, statistics, valid maps
+   E3    key ways                         admission, exchange valid map, reservations, free
+                                          way, command valid map looked up for E5
+   E4    context ways                     key compare, table way, cache lookup, context read
+                                          unless cached, write-backs in idle ways
+   E5    command ways                     command index from the early context or the hash,
+                                          free command way, queue drains in idle ways
+   E6    check register                   queue bypass, tag, pointer and generation compare
+   E7    update register                  context base with forwarding, pairing, outcome,
+                                          new context, age
+   E8    record register (retire)         record and statistic, context cache write or drop,
+                                          valid maps, retire history
    E9    transport register               record carried to the merger
    E10   FIFO write                       per-source record FIFO
    E11   output register                  pair selection, ``ev_valid`` at the pins
    E12   taken by the capture writer      ``ev_ready`` high
    ===== ================================ ====================================================
 
-Accept to record is 12 cycles against the specification's bound of 13. The
-spare cycle is kept for a second transport register, in case placement
-shows that the path from the west pipelines to the merger at the east end
-needs one. A descriptor that arrives while its pipeline takes the aging
-slot is not delayed, because the slot takes the first idle input cycle of
-the window. The stages, forwarding paths and stalls of the pipeline are
-given in the lookup pipeline chapter.
+Accept to record is 12 cycles against the specification's bound of 13, and
+the latency run measures 12. The spare cycle was kept for a second
+transport register between the pipelines and the merger, which the routed
+layout has not needed. A descriptor that arrives while its pipeline takes
+the aging slot is not delayed, because the slot takes the first idle input
+cycle of the window.
+
+The update at E7 takes its base from the youngest older result for the same
+index and way: the update register at distance 1, three retire history
+registers behind E8 at distances 2 to 4, and the cache word or the E4 read
+data from distance 5 on. The loop that must close in one cycle is update
+register to update register. The history registers replace the second
+cache lookup at the update stage that was first planned, so no cached word
+can be evicted from under a descriptor in flight. The stages, forwarding
+paths and stalls are given in the lookup pipeline chapter.
 
 Cycle budgets
 -------------
@@ -233,9 +280,22 @@ event outputs and on ``ev_ready``. The registers sit next to their pins,
 so these paths hold a few buffers of wire. ``ev_ready`` is used
 unregistered as the hold enable of the 258 event output registers and the
 read side of the holding stage, which a buffer tree of three levels
-covers. With an input delay of 0 at the minimum, an input path into a
-port register needs about 40 ps at FF (30 ps of skew and 8 ps of
-uncertainty) and gets it from hold repair.
+covers.
+
+.. table:: Timing as measured at the slow corner, function mode
+
+   ===================================== ============ ==========================================
+   stage                                 worst slack  run
+   ===================================== ============ ==========================================
+   synthesis, two pipelines, effort 3    +2 ps        first synthesis, layout estimate
+   placement at density 0.75             -16.5 ps     first placement
+   routed layout                         +39.2 ps     third route (hold +3.9 ps at FF)
+   ===================================== ============ ==========================================
+
+The routed layout was built before the pipeline changes that keep the last
+record credit for the aging slot. Synthesis of the whole block with that
+change gives an ideal-clock worst slack of -98 ps against -129 ps without
+it, and the layout has not been timed again since.
 
 Throughput and stalls
 ---------------------
@@ -248,20 +308,23 @@ none is idle, so at full load a pipeline takes exactly 15 descriptors in
 
 .. table:: Throughput bar
 
-   ============= =======================
-   NUM_PIPES     descriptors a cycle
-   ============= =======================
-   4             3.75
-   3             2.8125
-   2             1.875
-   ============= =======================
+   ============= ===================== =====================================
+   NUM_PIPES     descriptors a cycle   measured by the workload run
+   ============= ===================== =====================================
+   4             3.75                  3.7488 to 3.7500 over seeds 1 to 12
+   3             2.8125                not built
+   2             1.875                 1.875000 with every seed from 1 to 12
+   ============= ===================== =====================================
 
 The bar is ``NUM_PIPES`` x 15/16 with the default link map, which sends
-slot ``s`` to pipeline ``s mod NUM_PIPES``. The specification's goal of
-3.75 is reached only with four pipelines, and only when no other stall
-occurs in the measured window, since a single stall cycle misses it. The
-workload run therefore measures over whole 16-cycle windows and prints
-the figure unrounded.
+slot ``s`` to pipeline ``s mod NUM_PIPES``. At the built size of two
+pipelines the bar is 2 x 15/16 = 1.875, and the workload run meets it. The
+specification's goal of 3.75 is the throughput of four pipelines. It
+stands as an open item of sign-off (``signoff/pending``) with the figure
+of 1.875. Six of the twelve seeds at four pipelines fell short of 3.75 with
+3.7488 to 3.7498, each after a command took the last free way of its set,
+as the verification chapter records. Those runs were made before the later
+pipeline changes and have not been repeated.
 
 Besides the aging slot, a pipeline stops taking descriptors only in the
 cases below. Each one holds the descriptor at the pipeline input, before
@@ -270,17 +333,17 @@ the SRAM stages, because those stages cannot be held.
 .. table:: Stalls and their bounds
 
    ============================ ============================================= =============================================
-   stall                        condition                                     bound
+   stall                        condition at the input register               bound
    ============================ ============================================= =============================================
    aging slot                   one cycle a window                            1 cycle in 16
-   record credits               credits do not cover the records that         one source sends at most 8 records in any
-                                descriptors in flight may still send          11 cycles while ``ev_ready`` is high
-   context cache admission      free and clean words do not cover every       no stall while the words that the
-                                descriptor in flight that may take one        descriptors in flight may take are clean
-   command write queue          free queue words do not cover a takeover by   no stall while no command in flight meets a
-                                every command in flight                       full command set
-   hold rule                    a command's set looks full and an older       until that descriptor retires, at most
-                                descriptor in flight may free a way there     6 cycles
+   record credits               a command, response, ABTS or aging slot       one source sends at most 8 records in any
+                                finds no uncommitted credit                   11 cycles while ``ev_ready`` is high
+   context cache admission      free or clean words not more than the         no stall while at most ten words are dirty
+                                commands, XFER_RDY and data IUs in E3 to E7
+   command write queue          queued words, commands in E3 and E4 and       no stall while no command in flight meets a
+                                late-deciding commands in E5 and E6 reach 4   full command set
+   hold rule                    a command's set has no free way and a         until those descriptors leave E7, at most
+                                descriptor in E3 to E7 may still free one     five cycles
    event backpressure           ``ev_ready`` low                              the FIFOs fill, then the credit stall
    ============================ ============================================= =============================================
 
@@ -289,35 +352,40 @@ Record credits
 
 Each source (every pipeline and the configuration unit) owns a FIFO of
 ``FIFO_DEPTH`` = 8 records in the merger and starts with 8 credits. A
-descriptor or aging slot that may send a record is admitted only while the
-credits exceed the records that the descriptors already in flight may
-send, so no record is ever dropped. A credit is held from the admission
-edge E2 until the merger has taken the record from the FIFO at E11 and
-returned the credit through a register, which the source counts at E12.
-The next descriptor that can use it is admitted at E13, so a credit serves
-one record in 11 cycles. With ``ev_ready`` high a single source can
-therefore send 8 records in 11 cycles, about 0.73 a cycle, and a pipeline
-whose every descriptor makes a record (a command storm into full sets)
-runs at that rate even when the merger is otherwise idle. The merger
-drains two records a cycle and serves the sources round-robin, so when
-all five sources are backlogged each gets at least 0.4 records a cycle.
-Data and XFER_RDY IUs make no record and need no credit.
+descriptor or aging slot that may send a record is admitted only while an
+uncommitted credit is left, so no record is ever dropped. A credit is held
+from the admission edge until the merger has taken the record from the
+FIFO at E11 and returned the credit through a register, which the source
+counts at E12. The next descriptor that can use it is admitted at E13, so
+a credit serves one record in 11 cycles. With ``ev_ready`` high a single
+source can therefore send 8 records in 11 cycles, about 0.73 a cycle, and
+a pipeline whose every descriptor makes a record (a command storm into
+full sets) runs at that rate even when the merger is otherwise idle. Data
+and XFER_RDY IUs make no record and need no credit.
 
-The sustained workload makes about one record for every 35 descriptors
-(a completion per exchange of 4 KB to 128 KB in 2 KB frames), far below
-either bound.
+The storm run measures 1.401042 records a cycle with both pipelines storming
+at once, against 2 x 8/11 = 1.45 from the credits alone. The sustained
+workload makes about one record for every 35 descriptors (a completion per
+exchange of 4 KB to 128 KB in 2 KB frames), far below either bound.
+
+While an aging slot is due, a head that may send a record leaves the last
+uncommitted credit to the slot, which takes it in the same cycle. A slot is
+therefore skipped only when no credit is free in any cycle of its window,
+which needs ``ev_ready`` to hold records back. Its entry is then checked
+one sweep (8,192 cycles) later, so an exchange past its threshold is
+reported within 8,192 x (n + 1) cycles, where n is the number of its slots
+skipped in this way.
 
 Context cache
 ~~~~~~~~~~~~~
 
-Every context change is made at E7 into the context cache, which holds 16
-words and is fully associative on index and way. An E4 read is skipped
-when the word is cached, and a dirty word is written back at an E4 edge
-where its way is idle. A descriptor is admitted only while the free and
-clean words cover every descriptor in flight that may take one, itself
-included. Six descriptors can be in flight between the input register and
-the update stage, so the cache holds up to ten dirty words without a
-stall.
+Every context change is written into the context cache at E8. The cache
+holds 16 words and is fully associative on index and way. An E4 read is
+skipped when the word is cached, and a dirty word is written back at an E4
+edge where its way is idle. A descriptor is admitted only while the free
+and clean words outnumber the commands, XFER_RDY and data IUs in E3 to E7,
+of which there are at most five, so the cache holds up to ten dirty words
+without a stall.
 
 Traffic of whole sequences keeps a few exchanges a pipeline active at a
 time and hits in the cache. Frame-interleaved traffic over more exchanges
@@ -325,27 +393,33 @@ than words misses on every data IU. Each miss reads its own way at E4 and
 leaves the other way idle, and each aging slot leaves both ways idle. With
 misses spread evenly over both ways, a way gets a write-back edge on about
 0.5 + 1/16 of the cycles against 15/32 dirty words a cycle to retire, a
-load of about 0.83. The ten dirty words of slack absorb short runs of
-misses on one way, and longer runs stall. The allocation balances the ways
-with the victim bit of each set. The rate that one pipeline sustains on
-such traffic is measured by the interleaved run and is not measured yet.
+load of about 0.83. New exchanges therefore alternate between the two ways
+whenever both are free. The interleaved run measures 0.9375 descriptors a
+cycle for each pipeline with 64 exchanges served round-robin. With the 64
+exchanges picked at random for every frame, runs of reads on one way stall
+the pipeline unit bench for about 0.2% of cycles.
 
 Command write queue and hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A command writes its new command entry at E5 into a free way chosen before
-E3. With no free way, a command that matches a command key takes over
-that entry, which is known only after the E5 read. The takeover then waits
-in a command write queue of at least two words, drained at E5 edges where
-the way is idle and bypassed into E5 reads. A command is admitted only
-while the queue has room for a takeover by every command in flight.
+A command writes its new command entry at E5 into a free way, chosen at E4
+from the command valid map looked up a stage early and the reservations of
+the commands ahead. A command without a free command way reads both ways
+and decides at E7, where it takes over the matching entry, allocates a way
+that an older descriptor has freed, or overflows. Its entry then waits in
+the 4-word command write queue, which drains its oldest word at an E5 edge
+where that word's way is idle and is bypassed into the command read data at
+E6. A direct write to the same index and way removes the queued word. A
+command is admitted only while the queued words, the commands in E3 and
+E4, and the late-deciding commands in E5 and E6 stay below 4.
 
-A command whose exchange set or command set looks full while an older
-descriptor in flight may still free a way in that set (a response, an
-ABTS, an aging slot, or a command whose reservation may be released) is
-held at the input until that descriptor has retired. Without the hold, the
-command would be reported as overflow although the set is not full in
-acceptance order.
+A command whose exchange set or command set has no free way is held at the
+input while an older descriptor in E3 to E7 of the same set may still free
+a way that holds another key: a command that may reuse or decide late, a
+response, an ABTS or a live aging slot. Without the hold, the command would
+be reported as overflow although the set is not full in acceptance order.
+The hold lasts a few cycles, and only when two exchanges already fill the
+set.
 
 Floorplan
 ---------
@@ -354,81 +428,97 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle with its long side south, sized for 62%
-utilization at the start (cells, taps and macros over the core area). The
-core area is the sum of the cell area and the macro area divided by 0.62,
-and the width is the square root of twice that area.
+utilization at the start (standard cells with their scan growth, taps and
+macros over the core). The core is snapped to whole rows of 0.27 um and to
+the placement grid, and the die adds a margin of 1.08 um on every side for
+the pins.
 
-.. table:: Outline from the cell area
+.. table:: Outline from the first synthesis, ``NUM_PIPES`` = 2
 
-   ==================== ============ ============ ================ ==============
-   cell area            cells and    core area    core, width x    south edge
-                        macros                    height           pitch
-   ==================== ============ ============ ================ ==============
-   14,000 um2           36,472 um2   58,825 um2   343.0 x 171.5 um 0.266 um a pin
-   20,000 um2           42,472 um2   68,503 um2   370.1 x 185.1 um 0.287 um a pin
-   first synthesis      not measured yet
-   ==================== ============ ============ ================ ==============
+   ======================== =====================================
+   item                     value
+   ======================== =====================================
+   standard cells           12,303 um2 (76,482 cells)
+   scan growth              1,633 um2 (22,395 flops)
+   taps and end caps        207 um2 (estimate)
+   macros                   11,236 um2 (12 macros)
+   sum                      25,379 um2
+   core at 62%              40,934 um2, about 286 x 143 um
+   core, snapped            287.28 x 142.56 um (528 rows)
+   die                      289.44 x 144.72 um, exactly 2:1
+   utilization              62.0% estimated, 61.7% as placed
+   ======================== =====================================
 
-The outline is fixed at RTL freeze from the first synthesis figure and
-joins the specification's limits then.
+The planned cell area of 14,000 to 20,000 um2 at four pipelines would have
+given a core of 343 x 172 um to 370 x 185 um.
+
+The outline joins the specification's limits at RTL freeze. Until then the
+flow sizes it again from every synthesis, and the current synthesis of
+79,165 cells (12,636 um2) gives a die of 291.60 x 145.80 um. The outline
+must be fixed in the flow settings at RTL freeze, so that a later synthesis
+cannot move it.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 24 macros form one row along the north edge, flush with the core
-edge, grouped by pipeline from west to east in slot order. Each pipeline
-takes four columns of 84 um height. The two key ways stand one over the
-other with pins east, a channel follows, then context way 0 with pins west
-and context way 1 with pins east, a second channel, and the two command
-ways one over the other with pins west. Every channel therefore serves the
-pins of the two columns that face it, and the backs of the columns abut.
-The macros' pins lie on M4 along one side and their obstructions cover M1
-to M4 only, so M5 to M7 route over them.
+The 12 macros form one row along the north edge, flush with the core
+edge, grouped by pipeline from west to east. Each pipeline takes four
+columns of 84 um height. The two key ways stand one over the other with
+pins east, a channel follows, then context way 0 with pins west and context
+way 1 with pins east, a second channel, and the two command ways one over
+the other with pins west. Every channel therefore serves the pins of the
+two columns that face it, and the backs of the columns abut. The macros'
+pins lie on M4 along one side and their obstructions cover M1 to M4 only,
+so M5 to M7 route over them.
 
-.. table:: Macro row
+.. table:: Macro row at two pipelines
 
    ========================== ====================================
    item                       width
    ========================== ====================================
-   16 columns of 16.72 um     267.5 um
-   8 channels of 7 um         56.0 um
-   row                        323.5 um
-   row with 10 um channels    347.5 um
+   8 columns of 16.72 um      133.8 um
+   4 channels of 7 um         28.0 um
+   row                        161.8 um
+   core                       287.3 um
+   spare                      125.5 um, 62.7 um at each end
    ========================== ====================================
 
-With 7 um channels and 2 um row halos at both ends, the row fits any core
-from a cell area of about 10,800 um2 upward, and leaves 19.5 um spare at
-14,000 um2. With 10 um channels it would not fit the low estimate. The
-channels are for routing only and lie under hard placement blockages,
-because rows shorter than 14 um get no taps. Their width starts at 7 um
-and is set from the map of the first global route. A 7 um channel holds
-about 450 vertical tracks on M3, M5 and M7, against 545 pin nets of the
-two columns facing it (278 of a key or command stack and 267 of a context
-way), so about a fifth of those nets must climb to M5 or M7 over the
-macros. If the width at the first synthesis is less than the row and its
-halos, the command stacks of the two end pipelines move out of the row
-into the middle band beside their own logic.
+The spare width is well over twice the 14 um that a row piece needs for a
+tap, so the row is centred and the channels stay at 7 um. At four
+pipelines the row would take 323.5 um. The channels are for routing only
+and lie under hard placement blockages, because rows shorter than 14 um get
+no taps. A 7 um channel holds about 450 vertical tracks on M3, M5 and M7,
+against 545 pin nets of the two columns facing it, so about a fifth of
+those nets climb to M5 or M7 over the macros.
+
+Each macro is moved by less than one M4 pitch so that its pins lie on the
+M4 tracks, and the two macros of a stack stand four M4 tracks (0.192 um)
+apart. At plain grid points none of the 2,180 macro pins could be reached,
+and abutted stacks left four spacing faults at the pins of the lower
+macro. The third route has 66 tracks over the adjusted capacity on 61
+gcell edges, none of them short of tracks, and no router violation.
 
 Bands
 ~~~~~
 
-The north band is the macro row, 84 um plus a 2 um halo, about half of the
-core height. Each pipeline's logic lies under its own macro group and
-spreads south as far as its cell area requires, so the band heights follow
-from the cell area of the first synthesis. The slot stages sit under their
-pins, the crossbar, the aging scanner and the configuration unit in the
-middle of the south band, and the event merger and the output registers at
-the east end under the event pins. The time base and its synchronizers sit
-at the west edge next to ``ts_clk``.
+The north band is the macro row, 84 um plus a 2 um halo, about 60% of the
+core height. Each pipeline's logic lies under its own macro
+group and spreads south as far as its cell area requires. The slot stages
+sit under their pins, the crossbar, the aging scanner and the configuration
+unit in the middle of the south band, and the event merger and the output
+registers at the east end under the event pins. The time base and its
+synchronizers sit at the west edge next to ``ts_clk``.
 
-The south band is the congestion risk. A vertical cut between two
-pipelines is crossed by the crossbar's four slot buses of 206 bits
-(``request_t``) and by up to three pipelines' record paths of about 130
-bits on their way east, about 1,200 wires. M4 and M6 give about 36
-horizontal tracks per micrometre, so these buses alone need 35 to 55 um of
-band height at the usage that local wiring leaves. The channel widths and
-the south band's room are set from the first global route, never by
-lowering the utilization elsewhere.
+The outline counts the macros, but the band holds most of their area, so
+the rows are only about 55% full. Placement therefore runs at a target
+density of 0.75, which packs the logic under the band. At a density of
+0.62 the placer spread the logic over every row, and the placed worst slack
+fell to -131 ps against -16.5 ps at 0.75 on the same netlist.
+
+The crossbar's four slot buses of 206 bits (``request_t``) and the record
+paths of about 130 bits on their way east cross the south band. The
+channels stayed at 7 um and the utilization at 62%, because the global
+route found no gcell edge short of tracks.
 
 Pins
 ~~~~
@@ -447,9 +537,10 @@ Pins
    ====== ======= ==========================================================
 
 The south pins follow the table in the interface specification, section
-South edge pin order, from west to east. At 343 to 370 um of edge they
-stand about 0.27 to 0.29 um apart, one pin in every five or six M5 tracks.
-Signals route on M1 to M7, and M8 and M9 carry power only.
+South edge pin order, from west to east on M5, with 4 um kept free at each
+corner. On the 289.44 um edge they stand about 0.22 um apart, one pin in
+every four or five M5 tracks. Signals route on M1 to M7, and M8 and M9
+carry power only.
 
 Power grid and IR drop
 ----------------------
@@ -459,63 +550,74 @@ macro straps on M5 over the macros' M4 supply pins, tied up to M6 and M8
 at short intervals, and an M8 and M9 mesh on top. The block is fed from
 the chip's bump array over its whole area. Each bump is entered as power
 source points on the M9 straps under its pad, and each rail's bumps stand
-35 um apart or closer.
+35 um apart.
 
 Static IR drop must stay within the specification's 3% of the supply on
 each rail, 21 mV at TT. The macros are taken at 4.0 mW per 256x64 and
-6.5 mW per 256x128, 116 mW for the 24 macros. The cells' power comes from
-the workload run's activity and is not measured yet.
-
-.. table:: Power density of the macro band
-
-   ================= ============== ================= ===================
-   cell area         band area      macro power       density
-   ================= ============== ================= ===================
-   14,000 um2        28,812 um2     116 mW            4.0 W/mm2
-   20,000 um2        31,088 um2     116 mW            3.7 W/mm2
-   ================= ============== ================= ===================
-
-At 4.0 W/mm2 a VDD bump over the macro band serves 1,225 um2 and carries
-about 7 mA. The drop through the mesh grows with the square of the bump
-pitch at a given density, which is why the pitch is bounded from above
-rather than the strap widths alone. The drop is signed off by the
-sign-off command's IR check with the bump points as sources.
+6.5 mW per 256x128, 58 mW for the 12 macros. Over the two macro groups
+(161.8 x 84 um) that is about 4.3 W/mm2, close to the 4.0 W/mm2 of the
+planned band at four pipelines. The drop through the mesh grows with the
+square of the bump pitch at a given density, which is why the pitch is
+bounded from above. The drop and the cells' power have not been measured
+yet, because the IR and power checks of the first sign-off could not read
+its netlist.
 
 Clock tree
 ----------
 
 ``core_clk`` enters at the west edge and feeds one tree for every register
-and every macro. The macros' clock pins are hung on the register tree
-rather than on a separate macro tree, so that each macro is clocked with
-the registers that launch its address and capture its data. The port
-registers along the south edge are balanced within 30 ps of their mean
-arrival, which is the reference of the port budgets. Register banks with an
-enable are gated by ICG cells whose test enable is ``scan_en``. ``ts_clk``
-feeds a small tree at the west edge, for the counter, its Gray register
-and the reset synchronizer of its domain. Clock slew, insertion delay and
-skew are measured on the routed design and are not measured yet.
+and every macro. Each macro's clock pin has a ``BUFx12`` of its own in the
+row below the band, fed from the input of the nearest leaf buffer of the
+register tree, so that the macro is clocked with the registers that launch
+its address and capture its data while its long wire stays off the
+register leaf. The port registers along the south edge are balanced within
+30 ps of their mean arrival, which is the reference of the port budgets.
+Register banks with an enable are gated by ICG cells whose test enable is
+``scan_en``, sized to ``ICGx4`` before the tree is built. ``ts_clk`` feeds
+a small tree at the west edge, for the counter, its Gray register and the
+reset synchronizer of its domain. Clock path slew is limited to 60 ps at
+every corner.
+
+.. table:: Clock tree of the third route, function mode, slow corner
+
+   ================================ =======================================
+   item                             value
+   ================================ =======================================
+   ``core_clk`` registers           22,263
+   insertion delay                  294 to 321 ps, mean 304 ps
+   skew at the registers            27.5 ps
+   port registers                   865, the farthest 9.4 ps from the mean
+   SRAM clock pins                  +3 to +30 ps from the mean
+   ``ts_clk`` registers             133, 87 to 95 ps
+   clock path slew                  7 pins over 60 ps, worst 67.0 ps
+   ================================ =======================================
+
+The seven pins over the slew limit lie behind one clock gate, which was
+then an ``ICGx1``. The gates are now sized to ``ICGx4``, and no routed
+layout with them has been measured in a run record yet.
 
 Scan
 ----
 
-Every flop is a scan flop, swapped after the floorplan. The flops are
-stitched by location after the first global placement into 16 chains
-whose lengths differ by one flop at most, from ``scan_in[i]`` to
-``scan_out[i]``. Chain length is the flop count divided by 16, which is
-not measured yet. The ``ts_clk`` flops stand at the head of one chain,
-followed by a lockup latch, so that the skew between the two trees in
-shift mode cannot cause a hold race. No chain ends on the first stage of a
-synchronizer, because that stage must drive only its second stage.
-``scan_en`` is distributed by its own buffer tree. Shift runs at 100 MHz,
-which the shift mode constraints time.
+Every flop is a scan flop, swapped after the floorplan. The 22,395 flops
+are stitched by location after the first global placement into 16 chains
+of 1,399 or 1,400 flops, from ``scan_in[i]`` to ``scan_out[i]``. The
+``ts_clk`` flops stand at the head of chain 0, followed by a lockup latch,
+so that the skew between the two trees in shift mode cannot cause a hold
+race. No chain ends on the first stage of a synchronizer, because that
+stage must drive only its second stage. ``scan_en`` is distributed by a
+two-level buffer tree with at most 32 loads a buffer. Each scan input has a
+port buffer and a hold cell before its first flop, because the tester's
+data changes at the mean clock arrival. Shift runs at 100 MHz, which the
+shift mode constraints time.
 
 Cells
 -----
 
 Cells are LVT. SLVT cells are used only where a path needs them, up to
 25% of the instances, counted by the project's own script on the placed
-and the routed design. The flow chapter gives the don't-use list and the
-cell choices of each stage.
+and the routed design. The third route holds 10.1% SLVT. The flow chapter
+gives the don't-use list and the cell choices of each stage.
 
 Kit update
 ----------
@@ -529,9 +631,8 @@ the new kit by an ECO, with the floorplan, the pins and the macros frozen.
 The ECO removes every banned instance, repairs timing under the new RC and
 records the instances added, resized and removed.
 
-The ECO needs free row area for resized and added cells, and the plan
-keeps about 8% of the row area free at the end of the original build. The
-rows are the core less the macro band. At the start the cells fill 48% of
-the rows at 14,000 um2 and 55% at 20,000 um2, so the cell area may grow by
-about 90% or 70% through scan, repair, the clock tree and hold buffers
-before the free area falls to 8%.
+The ECO needs free row area for resized and added cells, and at least 8%
+of the row area must be free at the end of the original build. After
+placement 45.5% is free by the floorplan check of the current build,
+because the macro band takes a large share of a
+core whose utilization counts the macros. The ECO has not been built yet.
