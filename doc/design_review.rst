@@ -3,32 +3,46 @@ Design review
 
 The plan was reviewed by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across the boundary and the
-corners, the clock and power plans, and the hazards of the pipeline. Each
-row gives the failing case, its severity, the fix or the reason for none,
-and the run or check that covers it. Runs named below are the testbench
-runs listed in the verification chapter. The Murphi models are described
-in the models chapter.
+corners, the clock and power plans, and the hazards of the pipeline. The
+pipeline changes that followed were reviewed in the same way. Each row
+gives the failing case, its severity, the fix or the reason for none, its
+status, and the run or check that covers it with its result.
+
+Runs named in the last column are the twelve testbench runs of the design
+description, described in the verification chapter. At ``NUM_PIPES`` = 2
+every one of them passes in both simulators, and the sign-off bench check
+passed all of them on the first routed layout's RTL. The Murphi models are
+run by ``make model`` and described in the models chapter. The pipeline
+model checks the pipeline as first planned (cache written at E7, second
+cache lookup, 2 cache words, 1 queue word), not the retire history
+registers and 4-word queue of the RTL. The unit benches are described in
+the lookup pipeline and units chapters, the floorplan check and the flow
+runs in the flow chapter and in ``runs/``, and the four-state, scan shift
+and equivalence checks in the checks chapter.
 
 Plan
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 30 8 24 8 25
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - status
+     - covered by, result
    * - R1
      - Exchanges A and B alternate on one pipeline (A1 B1 A2 B2). A2 reads its
        context before A1 has retired and adds its bytes to a stale count, so a
        128 KB read completes at about 44 KB.
      - serious
      - The update takes its base from the youngest older result for the same
-       index and way at distances 1 to 5.
-     - forwarding run, pipeline model
+       index and way: update register, retire history, then the early context.
+     - fixed
+     - forwarding run, passes. Pipeline model, no error (with the planned
+       second lookup).
    * - R2
      - Two new commands for one empty set, one cycle apart, both take way 0 and
        the first is lost. With a reuse ahead, the second is reported as
@@ -36,43 +50,51 @@ Plan
      - serious
      - Reservations of older commands in flight enter the free-way choice and
        are released in time for the next choice, in both tables.
-     - allocation run, pipeline model
+     - fixed
+     - allocation run, passes. Pipeline model, no error.
    * - R3
      - After an OX_ID takeover the old exchange's dirty cached word is written
        back over the new context, and the new exchange's data IUs hit it.
      - serious
-     - A takeover overwrites or drops any cached word of that index and way in
-       the same cycle.
-     - forwarding run
+     - A takeover overwrites or drops any cached word of that index and way.
+     - fixed
+     - forwarding run (data at distances 1 to 5 after a takeover), passes.
    * - R4
      - A command-table takeover with both ways valid is known only after the E5
        read, when the E5 port belongs to the next descriptor. Every IU of the
        new exchange then fails pairing.
      - serious
-     - Command write queue, drained at idle E5 edges and bypassed into E5 reads.
-     - allocation run
+     - Command write queue, drained at idle E5 edges and bypassed into the
+       command read data.
+     - fixed
+     - allocation run (full command set with a reused identifier, IUs at
+       distances 1 to 3), passes.
    * - R5
      - With ``ev_ready`` registered, a pair is sent twice when ready rises after
        a low period.
      - serious
      - ``ev_ready`` is the unregistered hold enable of the output registers
        (427 ps), and a holding stage gives the selection a registered copy.
-     - ev_ready run
+     - fixed
+     - ev_ready run, passes (every record exactly once).
    * - R6
      - ``desc_ready`` is cleared with the rest of the slot, so a descriptor is
        accepted in the first cycle of a core reset and lost.
      - serious
      - Handshake registers take the synchronizer output, the rest of the domain
        one cycle later.
-     - core_reset run (no accept and no offer while in reset)
+     - fixed
+     - core_reset run, passes. Four-state check, passes with both handshake
+       outputs low through every reset.
    * - R7
      - With ``ev_ready`` low, records of descriptors already in the SRAM stages
        have nowhere to go. An overflow storm makes 3.75 records a cycle against
        2 drained.
      - serious
-     - Credit stall: a source admits a record-making descriptor only while its
-       credits cover every record in flight.
-     - ev_ready run (10,000 cycles low), storm run
+     - Credit stall: a source admits a record-making descriptor only while an
+       uncommitted credit is left.
+     - fixed
+     - ev_ready run (10,000 cycles low) and storm run, pass.
    * - R8
      - After a core reset the time reads zero while the synchronizers refill,
        and after a time base reset every open exchange looks about 2^40 ticks
@@ -80,198 +102,370 @@ Plan
      - serious
      - Time path off the core reset. Core time held while the time base is in
        reset and continued after it. Restart flag on completions.
-     - core_reset, ts_reset runs
+     - fixed
+     - core_reset and ts_reset runs (24 ts resets, no lost record), pass.
    * - R9
      - A cached word is dropped on a conflict while its exchange stays valid, so
        later bytes restart from the older SRAM count.
      - moderate
      - A word is dropped only in the retire cycle that clears its exchange's
        valid bit.
-     - forwarding run, pipeline model invariant
+     - fixed
+     - forwarding run, passes. Pipeline model invariant, holds.
    * - R10
      - With two or three pipelines, the default link map names pipelines that
        do not exist.
      - moderate
      - Slot ``s`` maps to pipeline ``s mod NUM_PIPES``. The bar becomes
        ``NUM_PIPES`` x 15/16.
-     - workload run at each size built
+     - fixed
+     - workload run, 1.875000 at two pipelines with seeds 1 to 12. Unit bench
+       at 2, 3 and 4 pipelines, passes.
    * - R11
      - The context word has no link for the per-link threshold and needs more
        than 128 bits at natural widths.
      - moderate
      - Link added, start time cut to 40 bits with a modular difference.
-     - forwarding run (length 2^32 - 1)
+     - fixed
+     - forwarding run (length 2^32 - 1), passes. The 40-bit wrap is not
+       reached by any run.
    * - R12
      - Sixteen columns with 10 um channels take 347.5 um against 343 um at the
        low cell estimate, and rows under 14 um in the channels get no taps.
      - serious
      - Channels are routing only under hard blockages and start at 7 um. The
        end command stacks leave the row if it still does not fit.
-     - floorplan check, first global route
+     - fixed
+     - floorplan check of the current placement, 16 of 16 items pass (4
+       channels blocked and empty, taps in 854 rows). At two pipelines the
+       row leaves 125.5 um spare.
    * - R13
      - Crossbar, valid-map read and free-way choice in one cycle take about
        1.1 ns at SS against 0.85 ns, and the spare latency cycle is not there.
      - serious
      - The crossbar has its own cycle. Explicit edge table, accept to record 12
        cycles.
-     - placed timing at SS, latency run
+     - fixed
+     - latency run, 12 cycles. Third route, worst setup slack +39.2 ps at SS.
    * - R14
      - At about 3.7 W/mm2 over the macro band, bumps at 50 um pitch give 4.6 to
        6.3% static drop against 3%.
      - serious
-     - Bumps at 35 um pitch or finer, entered as the points under each pad.
-       Macro straps tied to M6 and M8 at short intervals.
-     - sign-off IR check
+     - Bumps at 35 um pitch, entered as the points under each pad. Macro straps
+       tied to M6 and M8 at short intervals.
+     - open
+     - sign-off IR check. Not run: in the first sign-off it could not read the
+       netlist.
    * - R15
      - Misses sent as conflict records after a core reset or a mid-traffic
        attach make 3.75 records a cycle and halve the throughput for thousands
        of cycles.
      - moderate
      - Misses and broken pairings only count in per-link statistics registers.
-     - core_reset run (figure after the reset), config run
+     - fixed
+     - core_reset run (1.875000 after the reset) and config run, pass.
    * - R16
      - A descriptor that arrives in its pipeline's fixed aging cycle waits one
        cycle and uses the latency margin.
      - serious
      - The aging slot takes the first idle cycle of its window, forced only in
        the last one.
-     - latency run (all 16 phases of every pipeline)
+     - fixed
+     - latency run (all 16 phases of every pipeline), 12 cycles.
    * - R17
      - The cache stall comes too late. Descriptors already past the input need
        words after all are dirty, and their updates are lost.
      - serious
-     - Admission only while clean or free words cover every descriptor in
-       flight. 16 words.
-     - storm run, pipeline model
+     - Admission only while free or clean words outnumber the descriptors in
+       flight that may need one. 16 words.
+     - fixed
+     - storm run (every IU misses with every word dirty), passes. Pipeline
+       unit bench, one way fully dirty, passes. Pipeline model, no error.
 
 Pipeline changes
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 30 8 24 8 25
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - status
+     - covered by, result
    * - R18
      - A command reuses a valid OX_ID. The replaced exchange's command entry
-       stays valid for ever. A later legal use of that command identifier is
-       reported as a conflict, and two such entries fill a command set.
+       stays valid. A later legal use of that command identifier is reported
+       as a conflict, and two such entries fill a command set.
      - moderate
-     - Open. No fix keeps the sequential rules exact at low cost. The
-       interface specification lists it as a limitation.
-     - exchange model (counterexample)
+     - None. Removing the entry needs a read of another command set, and no
+       command port is free for it at a fixed edge. The interface
+       specification lists it as a limitation.
+     - open
+     - exchange model, counterexample 2 when the check is enabled. allocation
+       run reuses every entry left behind and expects the conflict, passes.
    * - R19
      - Commands A, B and C back to back into full command sets, A and B
        reusing identifiers. A one-word write buffer loses B's takeover.
      - serious
-     - Command write queue of at least two words, with commands admitted only
-       while it has room for a takeover by every command in flight.
-     - allocation run, pipeline model
+     - Command write queue of 4 words. A command is admitted only while the
+       queued words and the commands in flight that may push stay below 4.
+     - fixed
+     - allocation run (three full sets back to back, four takeovers back to
+       back with the command ways busy), passes. Pipeline unit bench, two
+       takeovers queued at once, passes.
    * - R20
      - 64 exchanges with data frames round-robin miss the cache on every IU.
        Each miss needs a read and a write-back on single-port ways.
      - moderate
-     - Allocation balances the ways by the victim bit. Open until the
-       sustained rate is measured.
-     - interleaved run (0.94 a pipeline)
+     - New exchanges alternate between the two ways when both are free.
+     - fixed
+     - interleaved run, 0.9375 a pipeline. With exchanges picked at random,
+       the pipeline unit bench stalls about 0.2% of cycles.
    * - R21
      - A command just behind a response that closes an entry of its full set
        is reported as overflow.
      - moderate
-     - Hold rule: the command waits at the input until the older descriptor
-       retires.
-     - allocation run
+     - Hold rule: the command waits at the input for a few cycles until the
+       older descriptor has passed E7.
+     - fixed
+     - allocation run (a command behind a response or ABTS at distances 0 to
+       5), passes.
    * - R22
      - A reused command identifier while the other way is free leaves the
        context pointing at the wrong command way.
      - serious
-     - The new command entry takes the free way. IUs read both command ways at
-       E5 and select the one that points back with the same generation.
-     - allocation run
+     - The context carries the command index, way and generation, written
+       when the command commits. The new command entry takes the free way.
+     - fixed
+     - allocation run (reuse with the other way free, entries told apart by
+       generation only), passes.
    * - R23
      - An 8-bit generation makes the command word 65 bits.
      - minor
-     - Generation of 7 bits in both tables.
-     - synthesis (word width of the wrapper)
+     - Generation of 7 bits in both tables, so the word is 48 + 8 + 1 + 7 = 64
+       bits. The alias after 128 commands is a limitation of the interface
+       specification.
+     - fixed
+     - synthesis and the sign-off design check, pass. The alias is not
+       reached by any run.
 
 Sizes and budgets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 30 8 24 8 25
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - status
+     - covered by, result
    * - R24
-     - ``NUM_PIPES`` set to 3 from the instance count gives at most 2.8125
-       descriptors a cycle, and the specification's goal of 3.75 cannot be met.
+     - ``NUM_PIPES`` below 4 gives at most 2.8125 descriptors a cycle, and the
+       specification's goal of 3.75 cannot be met.
      - moderate
-     - ``NUM_PIPES`` stays 4 unless the first synthesis exceeds what one level
-       can sign off. A smaller size would stand as an open goal with its
-       figure.
-     - workload run
+     - ``NUM_PIPES`` is 2, because four pipelines synthesize to 139,246 cells
+       and two come nearest 80,000 instances (87,184 at the first placement).
+       The goal stands as an open sign-off item at 1.875.
+     - open
+     - workload run, 1.875000 against the bar of 1.875.
    * - R25
      - A storm of commands into full sets on one pipeline, ``ev_ready`` high,
        other sources idle. A credit returns 11 cycles after admission, so the
-       pipeline runs at 8/11 of a descriptor a cycle although the block makes
-       less than one record a cycle.
+       pipeline runs at 8/11 of a descriptor a cycle.
      - minor
      - None in the RTL. A 12-deep FIFO costs 2,560 flops for traffic outside
-       the workload. The bound is stated in the plan.
-     - storm run
+       the workload. The bound is stated in the interface specification.
+     - accepted
+     - storm run, 1.401042 records a cycle at two pipelines, passes.
    * - R26
-     - The macro view asks 50 ps of hold at every corner. A macro address fed
-       from a register through one mux arrives about 30 ps after the clock at
-       FF, so the 2,288 macro inputs need padding, and padding on a shared pin
-       lands on the E3 to E4 and E4 to E5 setup paths.
+     - The macro view asks 50 ps of hold at every corner, so the macro inputs
+       need padding, and padding on a shared pin lands on the E3 to E4 and E4
+       to E5 setup paths.
      - moderate
      - About 60 ps of each 587 ps macro path is kept for padding. Macro clock
        pins hang on the register tree.
-     - hold at FF and setup at SS after routing
+     - fixed
+     - third route, setup +39.2 ps at SS and hold +3.9 ps at FF. First
+       sign-off, function setup and hold pass at every corner.
    * - R27
      - A 7 um channel has about 450 vertical tracks on M3, M5 and M7 against
        545 pin nets of the two columns facing it.
      - minor
-     - About a fifth of the nets leave over the macros on M5 and M7, so the
-       macro straps on M5 must leave those tracks. Width set from the global
-       route.
-     - first global route
+     - About a fifth of the nets leave over the macros on M5 and M7.
+     - fixed
+     - third route, 66 tracks over the adjusted capacity on 61 gcell edges,
+       none short of tracks, no router violation.
    * - R28
      - R14's own figures, scaled by the square of the pitch, give 2.3 to 3.1%
        at 35 um, so the upper estimate has no margin.
      - moderate
      - Sign-off at 35 um with points under each pad decides. Above 3%, the chip
-       is asked for 30 um over the block (1.7 to 2.3% by the same scaling).
-     - sign-off IR check
+       is asked for 30 um over the block.
+     - open
+     - sign-off IR check, not run (see R14).
    * - R29
-     - Power-up with ``ts_rst_n`` held high. The core time registers have no
-       reset of their own and are cleared only while both domains are in
-       reset, so the time stays unknown in a four-state simulation.
+     - Power-up with ``ts_rst_n`` held high. The core time registers are
+       cleared only while both domains are in reset, so the time stays unknown
+       in a four-state simulation.
      - minor
-     - Both resets are asserted together at power-up, as the integration notes
-       require. The interface specification does not yet say so.
-     - both_resets run, four-state simulation after reset
+     - Both resets overlap at power-up for at least 8 ``ts_clk`` cycles, as the
+       interface specification now requires.
+     - fixed
+     - both_resets run and four-state check, pass. A power-up of 2 ``ts_clk``
+       cycles fails the four-state check.
    * - R30
      - A context cache admission stall or a command queue stall drops
        ``desc_ready``, but the interface specification lists only the aging
        slot, the record credits and the hold rule as reasons.
      - minor
-     - The interface specification is to list every stall of the plan.
-     - interleaved and storm runs
+     - The interface specification lists every stall.
+     - fixed
+     - interleaved and storm runs, pass.
    * - R31
      - A configuration packet clears MISS_COUNT while an IU of the same link is
        in a pipeline. Whether the IU counts before or after the clear is not
        given.
      - minor
-     - The clear takes effect before increments of the same cycle. The
-       interface specification is to state that the order of a read or clear
-       against IUs in flight is free.
-     - config run
+     - Increments of the clear's cycle are kept, and the order against IUs in
+       flight is free, as the interface specification now states.
+     - fixed
+     - config run, passes.
+
+Found in verification and layout
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+     - covered by, result
+   * - R32
+     - Exchange model. Command (1, X1, C1), command (0, X0, C0), then command
+       (1, X1, C0) overflows on the command set. The new exchange's XFER_RDY
+       pairs with the replaced exchange, and its response closes that one with
+       the old start time.
+     - serious
+     - An overflowing command removes the valid exchange entry of its OX_ID
+       without a record (interface specification, section Exchange tracking,
+       Command, rule 1).
+     - fixed
+     - exchange model, no error with the rule and counterexample 1 without it.
+       allocation run (both counterexamples at distances 0 to 3) and pipeline
+       unit bench (removal at every distance), pass. The model also clears
+       the removed exchange's command entry, which the specification keeps.
+   * - R33
+     - A command whose OX_ID matches a valid exchange while its command set is
+       full used a macro's read data in its own write cycle. Memory models
+       that return the inverted old word on a write showed it.
+     - serious
+     - Changed in the same pipeline change as the removal rule of R32.
+     - fixed
+     - allocation run with those memory models, passes.
+   * - R34
+     - The command queue bypass selected a part at a variable offset (the
+       entry's way). Synthesis read it as a shift with an out-of-range part,
+       which two-state simulation filled at random, so the allocation run
+       failed at cycle 1652 on the RTL as Yosys reads it and passed in both
+       simulators.
+     - serious
+     - One constant slice per way.
+     - fixed
+     - the mutant check's run without a mutant, passes. Mutants, 25 of 30
+       caught against a bar of 26, open.
+   * - R35
+     - Heads that send records took the last record credit while an aging
+       slot was due, so slots were skipped in windows with a free credit and
+       the aging bound did not hold.
+     - moderate
+     - The last credit is kept for a due slot, which takes it in the same
+       cycle. The interface specification bounds the report at 8,192 x (n + 1)
+       cycles.
+     - fixed
+     - pipeline unit bench skip check, passes. The pipeline before the fix
+       fails it within 1,100 cycles.
+   * - R36
+     - Workload at four pipelines, seeds 1 to 12. Six seeds reach only 3.7488
+       to 3.7498, each after a command takes the last free way of its set.
+     - moderate
+     - None at the built size, where every seed gives the bar of 1.875.
+     - open
+     - workload run at four pipelines, on an earlier RTL, not repeated.
+   * - R37
+     - The flow sizes the outline again from every synthesis. The first
+       synthesis gave 289.44 x 144.72 um and the current one 291.60 x
+       145.80 um, so the outline is not fixed.
+     - moderate
+     - The outline is to be fixed in the flow settings and joined to the
+       specification's limits at RTL freeze.
+     - open
+     - floorplan check (outline item), passes on either size.
+   * - R38
+     - Placement at the outline's 62% density spread the logic over rows that
+       are only about 55% full, and the placed worst slack was -131 ps.
+     - moderate
+     - Placement density 0.75.
+     - fixed
+     - first placement, -16.5 ps on the same netlist.
+   * - R39
+     - Macros mirrored at plain grid points had none of their 2,180 pins on an
+       M4 track, and abutted stacks left four M4 spacing faults.
+     - serious
+     - Macros moved onto the M4 tracks, and stacks four tracks apart.
+     - fixed
+     - third route, no router violation.
+   * - R40
+     - SRAM clock pins hung on register leaf nets delayed those leaves, and
+       9,521 endpoints, about half of them scan inputs, failed hold before
+       repair.
+     - serious
+     - A ``BUFx12`` for each SRAM clock pin, leaf clusters of 30 pins within
+       20 um, hold cells in the repair.
+     - fixed
+     - third route, hold +3.9 ps at FF. About 9,000 hold cells remain.
+   * - R41
+     - Seven leaf buffer inputs behind one ``ICGx1`` clock gate had 67 ps of
+       clock slew against the 60 ps limit.
+     - moderate
+     - Clock gates sized to ``ICGx4`` before the tree.
+     - fixed
+     - clock tree measurement of the third route, failed. Not yet run on a
+       routed layout with ``ICGx4``.
+   * - R42
+     - First sign-off. 585 scan enable nets shared their buffers' names, so the
+       netlist could not be read. Scan inputs fed their chains without a
+       buffer and failed shift hold by 24 ps, and the synchronizer first
+       stages failed shift hold by up to 190 ps.
+     - serious
+     - Nets named apart, a port buffer and a hold cell on each scan input, and
+       no hold check on the synchronizer first stages in shift.
+     - fixed
+     - the next whole sign-off, not yet recorded.
+   * - R43
+     - The clock tree step took the clocks of two command memories of
+       pipeline 1 from a leaf behind a context cache clock gate, which the
+       equivalence check of the clock-tree netlist found.
+     - serious
+     - Memory clocks taken only from leaves without a gate in their path.
+     - open
+     - equivalence of a routed netlist with ungated memory clocks, not yet
+       run.
+   * - R44
+     - A placed netlist laid out from an earlier synthesis failed equivalence,
+       because the flow did not rebuild its netlist database.
+     - minor
+     - The equivalence check refuses a layout older than the synthesized
+       netlist.
+     - fixed
+     - equivalence of the placed netlist laid out from the current
+       synthesis, proved.
