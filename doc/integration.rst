@@ -5,9 +5,14 @@ Kasai-EXA is delivered as one hard block with its own power grid up to M9.
 The probe chip carries two instances, each serving eight links. Every data
 port lies on the south edge, next to the framers and the capture writer,
 and the clocks, resets and scan ports lie on the west edge. The outline is
-a 2:1 rectangle with its long side south. Its size is fixed at RTL freeze
-from the first synthesis, between about 343 x 172 um and 370 x 185 um for
-the planned cell area, as derived in the plan, section Floorplan.
+a 2:1 rectangle with its long side south. The block is built with two
+lookup pipelines, and the first synthesis at that size gave a die of
+289.44 x 144.72 um. The outline is fixed at RTL freeze, as the plan
+describes in section Outline, and not before.
+
+The block is not signed off yet. The views below come from the routed
+database of the current flow, and the open items of sign-off are listed in
+``signoff/pending``.
 
 Ports and budgets
 -----------------
@@ -29,7 +34,7 @@ registers. The minimum delay of every input and output is 0.
    clocks       ``core_clk``, ``ts_clk``                2       west
    resets       ``core_rst_n``, ``ts_rst_n``            2       west  asynchronous
    scan         ``scan_mode``, ``scan_en``              2       west  static in function
-   scan         ``scan_in``, ``scan_out``               32      west  shift at 100 MHz
+   scan         ``scan_in``, ``scan_out``               32      west  4 ns in shift
    ============ ======================================= ======= ===== ==========================
 
 Every port is registered next to its pin except ``ev_ready``, which
@@ -37,6 +42,10 @@ enables the event output registers directly, and no path runs from an
 input to an output. The south pins follow the interface specification,
 section South edge pin order, so that the framers' and the capture
 writer's buses reach them without crossing.
+
+In mode ``shift`` the specification gives no budget. The block's
+constraints give every scan pin 4 ns (40% of the 10 ns shift period) from
+the mean clock arrival, and the tester holds both resets inactive.
 
 Clocks
 ------
@@ -46,9 +55,21 @@ from the probe's time base. The two are asynchronous, and the block
 carries the time across by Gray code, so the chip needs no relation
 between them. The block's constraints allow 27 ps of setup uncertainty
 and 8 ps of hold uncertainty on both clocks, which must cover the chip's
-jitter at the block's pins. The insertion delay of the block's tree is
-given by its Liberty view and is not measured yet. In mode ``shift`` both
-clocks are driven at 10 ns, in phase, from the tester.
+jitter at the block's pins. In mode ``shift`` both clocks are driven at
+10 ns, in phase, from the tester.
+
+.. table:: Clock insertion delay of the third route, function mode, slow corner
+
+   =========== =========== ============================ =================
+   clock       registers   insertion delay              skew
+   =========== =========== ============================ =================
+   core_clk    22,263      294 to 321 ps, mean 304 ps   27.5 ps
+   ts_clk      133         87 to 95 ps
+   =========== =========== ============================ =================
+
+These figures come from a layout with ``ICGx1`` clock gates, which have
+since been sized to ``ICGx4``. The Liberty views of the hand-off carry the
+delays of the layout they were written from.
 
 Resets
 ------
@@ -73,9 +94,10 @@ reset and the time base is stopped. At power-up both resets must
 therefore be asserted together, with both clocks running, for at least 8
 ``ts_clk`` cycles (32 ns). The time base stops about 16 ns after
 ``ts_rst_n`` falls, which leaves the two resets more than 16 ns of
-overlap. After power-up either reset may be asserted alone, with the
-effects that the interface specification gives in section Clocks and
-resets.
+overlap. The four-state check passes with that sequence and with 4
+``ts_clk`` cycles, and fails with 2. After power-up either reset may be
+asserted alone, with the effects that the interface specification gives
+in section Clocks and resets.
 
 Power
 -----
@@ -90,37 +112,69 @@ Static IR drop inside the block is signed off at 3% of the supply on each
 rail at TT, with the bump points as sources. The drop of the chip's own
 distribution from the bumps adds to it, so the chip's budget must leave
 the block its 3%. The macros are taken at 4.0 mW per 256x64 and 6.5 mW
-per 256x128 (116 mW for the block), about 4 W/mm2 over the macro band. The
-block's total power comes from the sustained workload's activity and is
-not measured yet. Should the sign-off drop exceed 3% at 35 um, the chip
-will be asked for a 30 um pitch over the block.
+per 256x128, 58 mW for the 12 macros, about 4.3 W/mm2 over the two macro
+groups. The block's total power and its IR drop have not been measured
+yet. Should the sign-off drop exceed 3% at 35 um, the chip will be asked
+for a 30 um pitch over the block.
 
 Hand-off views
 --------------
 
-The top-level Makefile builds every view from a clean checkout with
-``make handoff`` and writes them to ``build/handoff/``. No view is
-committed. Timing views are written one corner at a time.
+``make handoff`` writes every view from the routed database to
+``build/handoff/``. No view is committed. The Liberty views are written
+one corner at a time, from constraints without the ports' driving cell, so
+that the chip's own drivers are timed once.
 
 .. table:: Views
 
    ================ ================================= ===================================
    view             file                              content
    ================ ================================= ===================================
-   GDS              ``kasai_exa.gds``                 layout, macros merged
-   LEF              ``kasai_exa.lef``                 outline, pins, obstructions M1 to M7
-   Liberty          ``kasai_exa_slow.lib``,           interface timing at SS and FF
+   GDS              ``kasai_exa.gds``                 layout with the cells merged, the
+                                                      macros as empty cells, since the
+                                                      kit has no GDS for them
+   LEF              ``kasai_exa.lef``                 outline, pins, obstructions
+   Liberty          ``kasai_exa_slow.lib``,           interface timing at SS, TT and FF
+                    ``kasai_exa_typical.lib``,
                     ``kasai_exa_fast.lib``
    netlist          ``kasai_exa.v``                   routed netlist, scan stitched
-   SPEF             ``kasai_exa_slow.spef``,          extracted parasitics
-                    ``kasai_exa_fast.spef``
-   SDC              ``kasai_exa_func.sdc``,           constraints by mode
-                    ``kasai_exa_shift.sdc``
+   SPEF             ``kasai_exa.spef``                extracted parasitics, one set of RC
+                                                      rules for every corner
+   SDC              ``kasai_exa_func.sdc``,           constraints by mode and their
+                    ``kasai_exa_shift.sdc``,          shared settings
+                    ``kasai_exa_common.sdc``
    ================ ================================= ===================================
 
-The Liberty views are written from constraints without the drivers of the
-inputs, so that the chip's own drivers are timed once. The kit-update
-build writes the same set from the ECO database.
+The kit-update build is to write the same set from its ECO database. The
+ECO has not been built yet.
+
+Changes to the interface specification
+---------------------------------------
+
+The interface specification was changed after the plan's review as listed
+below. Each change is stated in the section named.
+
+.. table:: Changes
+
+   ========================================== ===================================== ===============================
+   change                                     reason                                section
+   ========================================== ===================================== ===============================
+   an overflowing command removes the valid   the exchange model's first            Exchange tracking, Command
+   exchange entry of its reused OX_ID,        counterexample, in which the new
+   without a record                           exchange's IUs paired with the
+                                              replaced one
+   increments in a counter's clear cycle are  a clear and an IU of the same link    Registers
+   kept, and the order against IUs in         can meet in one cycle
+   flight is free
+   both resets overlap at power-up for at     the core time is cleared only with    Clocks and resets
+   least 8 ``ts_clk`` cycles                  both domains in reset
+   every reason for ``desc_ready`` to fall    the cache and queue stalls were       Ordering and throughput
+                                              not listed
+   an aging slot keeps the last record        slots were skipped in windows with    Aging
+   credit, and a report comes within          a free credit
+   8,192 x (n + 1) cycles
+   the generation alias after 128 commands    the generation has 7 bits             Limitations
+   ========================================== ===================================== ===============================
 
 What the chip provides
 ----------------------
@@ -134,22 +188,35 @@ What the chip provides
   takes a pair at an edge where ``ev_ready`` and ``ev_valid[0]`` are high,
   and may hold ``ev_ready`` low for as long as it needs.
 * The bump array over the block at 35 um pitch or finer for each rail.
-* ``scan_mode`` and ``scan_en`` low in function, and the 16 chains driven
-  at up to 100 MHz in test.
+* ``scan_mode`` and ``scan_en`` low in function. In test, the 16 chains
+  driven at up to 100 MHz within the 4 ns budget, with both resets
+  inactive.
 
 Limitations
 -----------
 
 The limitations of the function are listed in the interface
-specification, section Limitations. A replaced exchange's command entry
-stays valid until its key is reused or the core domain is reset.
+specification, section Limitations. A replaced or removed exchange's
+command entry stays valid until its key is reused or the core domain is
+reset, and a broken pairing can look intact again after exactly a multiple
+of 128 further commands.
+
+With two pipelines the block takes at most 1.875 descriptors a cycle, half
+the specification's goal of 3.75 for four pipelines. The workload run
+measures 1.875000, and the goal stands as an open sign-off item.
 
 A pipeline that makes a record for every descriptor (a storm of commands
 into full table sets) is held to about 0.73 descriptors a cycle even while
 ``ev_ready`` stays high, because a record credit returns 11 cycles after
-it is taken. The sustained workload makes far fewer records and is not
-affected. The bound is derived in the plan, section Throughput and stalls.
+it is taken. The storm run measures 1.40 records a cycle for the two
+pipelines together. The sustained workload makes far fewer records and is
+not affected.
 
 Frame-interleaved traffic over many more open exchanges than the context
-cache holds can lower a pipeline's rate below 15/16. The rate is measured
-by the interleaved run and is not measured yet.
+cache holds keeps 15/16 per pipeline when the exchanges are served in turn
+(0.9375 in the interleaved run). Long runs of misses on one context way
+stall the pipeline for a fraction of a percent of cycles.
+
+While ``ev_ready`` holds records back for a whole aging window, the
+window's aging slot is skipped, and a lost exchange can be reported one or
+more sweeps (8,192 cycles each) late.
