@@ -3,13 +3,14 @@ Kasai-EXA interface specification
 
 Kasai-EXA takes one 256-bit descriptor per FCP frame from the link framers
 on four descriptor slots, tracks NVMe-over-FC exchanges of eight links in
-four lookup pipelines, and sends 128-bit event records to the capture
+``NUM_PIPES`` lookup pipelines, and sends 128-bit event records to the capture
 writer, two per cycle. This document gives what is seen at the ports and in
 the registers, to the level needed to verify the block from outside. The
 plan document gives the implementation.
 
-The sizing parameter ``NUM_PIPES`` is 4. Where it is smaller, the
-statements below hold with pipelines ``0`` to ``NUM_PIPES-1``.
+The sizing parameter ``NUM_PIPES`` is 2 in this implementation (2 to 4
+are accepted, and BLOCK_INFO reports it). The statements below hold with
+pipelines ``0`` to ``NUM_PIPES-1``.
 
 Ports
 -----
@@ -141,7 +142,8 @@ All registers are 32 bits and are reset by ``core_rst_n``.
    ========= ============== ===== ==================================================
 
 The reset value of LINK_MAP sends link ``l`` to pipeline ``(l/2) mod
-NUM_PIPES``, which is ``0x0000FA50`` with four pipelines; the other
+NUM_PIPES``, which is ``0x00005050`` with two pipelines and ``0x0000FA50``
+with four; the other
 registers reset to 0. With fewer than four pipelines, a field written with
 a value of ``NUM_PIPES`` or more is stored as that value less
 ``NUM_PIPES``. A counter (RC) wraps at 2^32, and a write clears it whatever
