@@ -1,18 +1,15 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# the clock port behind a net, through the buffers and gates of the tree
+# the clock port behind a net, through the buffers of the tree; nothing behind a clock gate,
+# whose branch stops with its enable
 proc clock_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
     }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
+    set input [[$driver getInst] findITerm A]
     if {$input eq "NULL"} {
       return ""
     }

@@ -111,19 +111,20 @@ set ts_clock_net [[[lindex $ts_flops end] findITerm CLK] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
 
-  # the scan input gets a port buffer and a hold cell beside the first flop, because the
-  # tester's input changes at the mean clock arrival and the flow repairs hold in function only
+  # the scan input gets a port buffer and two hold cells beside the first flop, because the
+  # tester's input changes at the mean clock arrival and the flow repairs hold in function only;
+  # one HB2xp67 left shift hold 9 ps short at the fast corner
   lassign [center [lindex $members 0]] x y
-  set buffer [add_cell BUFx3_ASAP7_75t_L "scan_in_buffer_$chain" $x $y]
-  [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
-  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  [$buffer findITerm Y] connect $net
-  set hold [add_cell HB2xp67_ASAP7_75t_L "scan_in_hold_$chain" $x $y]
-  [$hold findITerm A] connect $net
-  set net [odb::dbNet_create $block "scan_in_held_$chain"]
-  [$hold findITerm Y] connect $net
-  $buffer setDoNotTouch 1
-  $hold setDoNotTouch 1
+  set net [port_net "scan_in\[$chain\]"]
+  set stage 0
+  foreach master {BUFx3_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L} {
+    set cell [add_cell $master "scan_in_delay_${chain}_$stage" $x $y]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_net_${chain}_$stage"]
+    [$cell findITerm Y] connect $net
+    $cell setDoNotTouch 1
+    incr stage
+  }
   foreach inst $members {
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
