@@ -46,6 +46,7 @@ package exa_traffic;
     int command_occupancy[4][256];
     int occupancy_limit;
     bit wide_lengths;
+    bit wide_ids;
     longint now;
     longint release_cycle[$];
     int release_pipe[$];
@@ -61,6 +62,7 @@ package exa_traffic;
       unique_counter = seed * 1000;
       occupancy_limit = 2;
       wide_lengths = 0;
+      wide_ids = 0;
       reset_generator();
     endfunction
 
@@ -258,13 +260,21 @@ package exa_traffic;
       flow.id.initiator = {8'h0a, 4'(link), 12'h123};
       flow.id.target = {8'h0b, 4'(link), 2'(noise[1:0]), 10'h245};
       flow.id.sq_id = 16'(1 + noise[3:2]);
+      // IDs with every bit toggling, where the run asks for it
+      if (wide_ids) begin
+        logic [63:0] ids;
+        ids = random64();
+        flow.id.initiator = ids[23:0];
+        flow.id.target = ids[47:24];
+        flow.id.sq_id = ids[63:48];
+      end
       do begin
-        next_ox[link] = next_ox[link] + 16'd1;
+        next_ox[link] = wide_ids ? 16'(random64()) : next_ox[link] + 16'd1;
         flow.id.ox_id = next_ox[link];
         flow.exchange_set = fold64({flow.id.initiator, flow.id.target, flow.id.ox_id});
       end while (exchange_occupancy[pipe][flow.exchange_set] >= occupancy_limit);
       do begin
-        next_command[link] = next_command[link] + 16'd1;
+        next_command[link] = wide_ids ? 16'(random64()) : next_command[link] + 16'd1;
         flow.id.command_id = next_command[link];
         flow.command_set = command_index(command_tag(flow.id.initiator, flow.id.sq_id, flow.id.command_id),
                                          flow.id.command_id[7:0]);

@@ -10,6 +10,9 @@ module kasai_exa_tb;
   localparam int ERROR_LIMIT = 20;
   localparam logic [15:0] PROBE_TAG = 16'hb10c;
 
+  // queue entry that holds its slot's valid low for one cycle, never presented
+  localparam logic [DESC_BITS-1:0] PAUSE = {50'h2_6a3c_91e5_d407, 2'd3, 204'h0};
+
 
   logic core_clk;
   logic ts_clk;
@@ -311,7 +314,9 @@ module kasai_exa_tb;
       next_valid = 0;
       next_descriptor = desc_data[DESC_BITS*s +: DESC_BITS];
       presented_from_queue[s] = 0;
-      if (slot_queue[s].size() > 0) begin
+      if (slot_queue[s].size() > 0 && slot_queue[s][0] === PAUSE) begin
+        void'(slot_queue[s].pop_front());
+      end else if (slot_queue[s].size() > 0) begin
         next_descriptor = slot_queue[s][0];
         presented_from_queue[s] = 1;
         next_valid = 1;
@@ -357,6 +362,10 @@ module kasai_exa_tb;
 
   task automatic send(int slot, logic [DESC_BITS-1:0] descriptor);
     slot_queue[slot].push_back(descriptor);
+  endtask
+
+  task automatic pause(int slot, int cycles);
+    repeat (cycles) slot_queue[slot].push_back(PAUSE);
   endtask
 
   function automatic bit slots_busy();
@@ -680,7 +689,196 @@ module kasai_exa_tb;
     wait_quiet(2000);
   endtask
 
+  // keys of one initiator, target and SQ ID whose sets are all empty in the model
+  function automatic exchange_id_t keyed(exchange_id_t base, logic [15:0] ox_id, logic [15:0] command_id);
+    exchange_id_t id;
+    id = base;
+    id.ox_id = ox_id;
+    id.command_id = command_id;
+    return id;
+  endfunction
+
+  function automatic exchange_id_t free_base(logic [2:0] link, logic [15:0] ox_ids[$], logic [15:0] command_ids[$]);
+    exchange_id_t base;
+    int pipe;
+    pipe = model.pipe_of_link(link);
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      bit free;
+      base = traffic.new_exchange(link, -1, -1);
+      free = 1;
+      foreach (ox_ids[i]) begin
+        if (model.exchange_set_size(pipe, fold64({base.initiator, base.target, ox_ids[i]})) != 0) begin
+          free = 0;
+        end
+      end
+      foreach (command_ids[i]) begin
+        logic [7:0] set;
+        set = command_index(command_tag(base.initiator, base.sq_id, command_ids[i]), command_ids[i][7:0]);
+        if (model.command_set_size(pipe, set) != 0) begin
+          free = 0;
+        end
+      end
+      if (free) begin
+        return base;
+      end
+    end
+    fail($sformatf("cycle %0d: no initiator with empty sets on link %0d", cycle, link));
+    return base;
+  endfunction
+
+  task automatic step(int slot, logic [DESC_BITS-1:0] descriptor);
+    send(slot, descriptor);
+    pause(slot, 8);
+  endtask
+
+  // counters of the lanes read back mid-run, and the model's own change checked against the case's intent
+  task automatic check_lane_counters(logic [2:0] link[SLOTS], int pipes, logic [31:0] miss_before[SLOTS],
+                                     logic [31:0] stale_before[SLOTS], int stale_wanted, string name);
+    for (int p = 0; p < pipes; p++) begin
+      config_read(8'(REG_MISS_COUNT + link[p]));
+      config_read(8'(REG_STALE_COUNT + link[p]));
+      if (model.miss_count[link[p]] != miss_before[p] || model.stale_count[link[p]] - stale_before[p] != 32'(stale_wanted)) begin
+        fail($sformatf("cycle %0d: %s on link %0d gives %0d misses and %0d stale IUs in the model, not 0 and %0d", cycle,
+                       name, link[p], model.miss_count[link[p]] - miss_before[p],
+                       model.stale_count[link[p]] - stale_before[p], stale_wanted));
+      end
+    end
+    wait_quiet(2000);
+  endtask
+
+  // F and A share an exchange set, so B takes the way that A freed while W1, W2 and the fillers hold cache words
+  task automatic freed_way_group(int group);
+    int pipes;
+    logic [2:0] link[SLOTS];
+    logic [31:0] miss_before[SLOTS];
+    logic [31:0] stale_before[SLOTS];
+    logic [15:0] ox_ids[$];
+    logic [15:0] command_ids[$];
+    pipes = lane_count(group);
+    ox_ids = '{16'h0101, 16'h0001, 16'h0002, 16'h0003, 16'h0202, 16'h0303};
+    for (int j = 0; j < 14; j++) begin
+      ox_ids.push_back({8'(8'h80 + j), 8'h00});
+    end
+    for (int n = 0; n < ox_ids.size(); n++) begin
+      command_ids.push_back({8'(8'h40 + n), 8'h00});
+    end
+
+    for (int fillers = 0; fillers < 15; fillers++) begin
+      for (int p = 0; p < pipes; p++) begin
+        int slot;
+        exchange_id_t base;
+        exchange_id_t id[20];
+        link[p] = lane_link(group, p);
+        slot = slot_of(link[p]);
+        miss_before[p] = model.miss_count[link[p]];
+        stale_before[p] = model.stale_count[link[p]];
+        base = free_base(link[p], ox_ids, command_ids);
+        for (int n = 0; n < 20; n++) begin
+          id[n] = keyed(base, ox_ids[n], command_ids[n]);
+        end
+
+        for (int j = 0; j < fillers; j++) begin
+          step(slot, traffic.command_of(id[6 + j], 32'd4096));
+        end
+        for (int n = 0; n < 5; n++) begin
+          step(slot, traffic.command_of(id[n], 32'd8192));
+        end
+        step(slot, traffic.data_of(id[4], 32'd160, 1'b0));
+        step(slot, traffic.response_of(id[4]));
+        step(slot, traffic.response_of(id[3]));
+        step(slot, traffic.command_of(id[5], 32'd8192));
+        step(slot, traffic.data_of(id[5], 32'd64, 1'b0));
+        step(slot, traffic.response_of(id[5]));
+
+        // close what the case left open
+        for (int n = 0; n < 3; n++) begin
+          send(slot, traffic.response_of(id[n]));
+        end
+        for (int j = 0; j < fillers; j++) begin
+          send(slot, traffic.response_of(id[6 + j]));
+        end
+      end
+      wait_quiet(4000);
+      check_lane_counters(link, pipes, miss_before, stale_before, 0, "freed way case");
+    end
+  endtask
+
+  // full command sets, then takeovers of their first entries back to back or spread out, with stale data right behind
+  task automatic takeover_group(int group, int count, int gap, bit second_first, bit spread_data);
+    int pipes;
+    logic [2:0] link[SLOTS];
+    logic [31:0] miss_before[SLOTS];
+    logic [31:0] stale_before[SLOTS];
+    logic [15:0] ox_ids[$];
+    logic [15:0] command_ids[$];
+    pipes = lane_count(group);
+    for (int i = 1; i <= count; i++) begin
+      command_ids.push_back({8'(i), 8'h00});
+      command_ids.push_back({8'(8'h40 + i), 8'h00});
+      for (int j = 0; j < 3; j++) begin
+        ox_ids.push_back({8'(8'h20 + 3 * i + j), 8'h00});
+      end
+    end
+
+    for (int p = 0; p < pipes; p++) begin
+      int slot;
+      exchange_id_t base;
+      exchange_id_t first[8];
+      exchange_id_t second[8];
+      exchange_id_t takeover[8];
+      link[p] = lane_link(group, p);
+      slot = slot_of(link[p]);
+      miss_before[p] = model.miss_count[link[p]];
+      stale_before[p] = model.stale_count[link[p]];
+      base = free_base(link[p], ox_ids, command_ids);
+
+      // identifiers {i, 0} and {i ^ 0x10, 0x10} share command set i
+      for (int i = 0; i < count; i++) begin
+        first[i] = keyed(base, ox_ids[3 * i], {8'(i + 1), 8'h00});
+        second[i] = keyed(base, ox_ids[3 * i + 1], {8'(i + 1) ^ 8'h10, 8'h10});
+        takeover[i] = keyed(base, ox_ids[3 * i + 2], {8'(i + 1), 8'h00});
+        if (second_first) begin
+          step(slot, traffic.command_of(second[i], 32'd4096));
+          step(slot, traffic.command_of(first[i], 32'd4096));
+        end else begin
+          step(slot, traffic.command_of(first[i], 32'd4096));
+          step(slot, traffic.command_of(second[i], 32'd4096));
+        end
+      end
+      for (int i = 0; i < count; i++) begin
+        send(slot, traffic.command_of(takeover[i], 32'd4096));
+        pause(slot, gap);
+      end
+      for (int i = 0; i < 12; i++) begin
+        send(slot, traffic.data_of(first[spread_data ? i % count : 0], 32'(100 + 37 * i), 1'b0));
+      end
+      pause(slot, 40);
+      for (int i = 0; i < count; i++) begin
+        send(slot, traffic.response_of(takeover[i]));
+        send(slot, traffic.response_of(second[i]));
+      end
+      for (int i = 0; i < count; i++) begin
+        send(slot, traffic.response_of(first[i]));
+      end
+      pause(slot, 8);
+
+      // the stale exchanges are taken over and closed, so the sets end empty
+      for (int i = 0; i < count; i++) begin
+        first[i].command_id = {8'(8'h40 + i + 1), 8'h00};
+        send(slot, traffic.command_of(first[i], 32'd4096));
+        send(slot, traffic.response_of(first[i]));
+      end
+    end
+    wait_quiet(4000);
+    check_lane_counters(link, pipes, miss_before, stale_before, 12 + count, "takeover case");
+  endtask
+
   task automatic test_forwarding();
+    // the freed way case comes first, from the cache state of reset
+    for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
+      freed_way_group(group);
+    end
+
     for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
       test_forwarding_group(group);
     end
@@ -1088,6 +1286,16 @@ module kasai_exa_tb;
   endtask
 
   task automatic test_allocation();
+    // takeovers first, from the queue state of reset: four back to back, then pairs 0 to 3 cycles apart
+    for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
+      takeover_group(group, 4, 0, 0, 0);
+      takeover_group(group, 4, 0, 0, 1);
+      for (int gap = 0; gap <= 3; gap++) begin
+        takeover_group(group, 2, gap, 0, 0);
+      end
+      takeover_group(group, 2, 0, 1, 0);
+    end
+
     for (int group = 0; group * model.num_pipes < SLOTS; group++) begin
       test_allocation_group(group);
     end
@@ -1097,6 +1305,7 @@ module kasai_exa_tb;
   task automatic test_ev_ready();
     // random pulses and gaps of ev_ready and of the descriptor valids
     traffic.wide_lengths = 1;
+    traffic.wide_ids = 1;
     valid_gap_percent = 10;
     ev_policy = 2;
     start_generators();
@@ -1117,6 +1326,7 @@ module kasai_exa_tb;
     stop_generators();
     wait_quiet(20000);
     traffic.wide_lengths = 0;
+    traffic.wide_ids = 0;
 
     // configuration packets on every slot while ev_ready is low, more than their FIFO holds
     ev_policy = 1;
