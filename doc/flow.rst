@@ -70,6 +70,16 @@ The exceptions are few, and each carries its reason in the file.
   and the sign-off configuration states the same budget for the mode.
 - ``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
   ``shift`` by case analysis.
+- In ``shift`` the crossings from ``ts_clk`` into the first stages of the
+  synchronizers have no hold check, because those flops capture their scan
+  input in the mode. The clocks are in phase there, and the ``ts_clk`` tree
+  is about 200 ps shorter than the ``core_clk`` tree, so the check would ask
+  for hold cells on paths that carry no data. The scan path from the
+  ``ts_clk`` flops through the lockup latch stays timed.
+
+The slew of every clock path is limited to 60 ps, the specification's
+limit at the clock pins, at every corner, so the tree is built to meet it
+at the slow corner.
 
 Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L`` and
 every output carries 3 fF. The sign-off configuration names the same driver
@@ -123,6 +133,14 @@ on M4, with the clock, enable and address pins at the top, so every macro is
 also mirrored top to bottom (``MX`` or ``R180``) to bring them nearer to the
 logic below. Neighbouring groups abut where no pins face each other.
 
+Each macro is placed with ``place_macro``, which moves it by less than one
+track pitch (0.048 um) so that its M4 pins lie on the M4 tracks. At a plain
+grid point the mirrored macros had none of their 2,180 pins on a track,
+and global routing stopped. A macro moved past the core's top edge goes one
+pitch down. The two macros of a stack stand 0.192 um (four M4 tracks)
+apart, since the router could not reach a pin at the top edge of the lower
+macro beside the upper one.
+
 Each group is four columns of 16.72 um and two channels of 7 um, 80.9 um
 in all. Two pipelines take 161.8 um of the 287.3 um core, and four would
 take 323.5 um. The width left over is placed as follows:
@@ -136,8 +154,9 @@ take 323.5 um. The width left over is placed as follows:
   the band, beside their own logic.
 
 The channels carry routing only. Each has a hard placement blockage over
-the band and its halo, and rows are cut 2 um around every macro, with any
-row piece under 14 um dropped, since such a piece would get no tap.
+the band and its halo, starting on a row boundary, and rows are cut 2 um
+around every macro, with any row piece under 14 um dropped, since such a
+piece would get no tap.
 
 Pins
 ----
@@ -211,6 +230,76 @@ most one flop:
 Since ``SDFH`` has only an inverted output, every chain inverts from flop
 to flop. The clock gates take ``scan_en`` on their test enable in the RTL.
 
+Clock tree
+----------
+
+Both clocks enter from the west edge. The tree is built of LVT buffers
+(``BUFx4`` to ``BUFx16f``, ``BUFx24`` at the root) without inverters, with
+a skew limit of 25 ps and leaf clusters of at most 30 pins within 20 um.
+Clock wires are estimated on M5 (19 ohm/um), in place of the platform's
+mixed value, which is nearly three times as resistive. The settings are in
+``flow/layout.mk`` and the steps in ``flow/cts_pre.tcl`` and
+``flow/cts_post.tcl``:
+
+#. The SRAM clock pins are disconnected, so that the tree builder does not
+   put the macros on a tree of their own, far ahead of the registers.
+#. The clock gates, instantiated as ``ICGx1`` in the RTL, are sized to
+   ``ICGx4``. At ``ICGx1`` and ``ICGx3`` the branch behind a gate broke the
+   60 ps clock slew limit at the slow corner.
+#. The tree is built.
+#. Each SRAM clock pin gets a ``BUFx12`` of its own in the row below the
+   macro band, fed from the input of the nearest leaf buffer of its clock.
+   A stacked macro's clock pin lies up to 53 um from that buffer, and on a
+   register leaf that wire delayed the leaf's own flops enough to fail
+   hold on their scan paths.
+#. The function constraints are read again with the tree marked as built,
+   so that the port budgets count from the mean arrival of the registers.
+#. Setup and hold are repaired at both corners. The kit's hold cells
+   (``HB1xp67`` to ``HB4xp67``), barred elsewhere with the other
+   fractional drives, are allowed for this repair only.
+
+Timing repair runs at the slow and fast corners, with both corners'
+Liberty and the SRAM views in each. The SRAM views are typical only, and
+the constraints derate them. The SRAM inputs need 55 ps of hold, and the
+repair keeps a hold margin of 3 ps at every endpoint.
+
+.. table:: Clock tree of the routed layout, function mode, slow corner
+
+   ================================ =======================================
+   item                             value
+   ================================ =======================================
+   ``core_clk`` registers           22,263
+   insertion delay                  313 to 341 ps, mean 323 ps
+   skew at the registers            28.2 ps
+   port registers                   865, the farthest 9.6 ps from the mean
+   SRAM clock pins                  +2 to +33 ps from the mean
+   worst clock path slew            54.1 ps (limit 60 ps)
+   ``ts_clk`` registers             133, 179 to 192 ps
+   ================================ =======================================
+
+The stacked macros farthest from the rows are clocked up to 33 ps after
+the mean, which the repair takes into account on their paths. Only leaves
+of the plain tree feed the SRAM buffers. A leaf behind a clock gate had
+been taken for four macros of the second pipeline in one run, which
+stopped their clocks with the gate's enable, and the netlist failed every
+bench run there.
+
+Routing and finish
+------------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries the
+cells' pins and rails, and M8 and M9 the supply mesh only. Global routing
+repairs setup and hold once more on its own wire estimates, then detailed
+routing runs to no violation. ASAP7 has no antenna rules, so the antenna
+repair finds nothing. Fill cells take every free site of the rows. The
+final database is written as DEF for sign-off, and KLayout merges the DEF
+with the cells' GDS.
+
+Scan inputs get a port buffer and two hold cells (``HB4xp67`` and
+``HB3xp67``) beside the first flop of their chain. The tester's scan data changes at the mean clock
+arrival, and the flow repairs hold in ``func`` only, where the scan inputs
+have no hold check.
+
 Vt policy
 ---------
 
@@ -257,3 +346,59 @@ The chain items are judged after placement only. ``make
 check-floorplan-bad`` applies ``tests/cases/floorplan_faults.tcl`` (a macro
 turned to ``R0``, a cell moved into a channel and two south pins swapped)
 and succeeds only if the check fails on all three.
+
+``scripts/clock_tree.tcl`` measures the clock tree of the routed layout
+from its DEF and SPEF, one mode and one corner a session (``make
+clock-tree``, both modes at the slow, typical and fast corners). For each
+clock it gives the insertion delay and the skew at the registers, midway
+between the early and late arrival, and the offset of each SRAM clock pin
+from the mean. It fails where a register of a port path lies more than
+30 ps from the mean arrival, and, where the constraints limit the slew of
+clock paths, where any pin of the tree (buffers, gates and clock pins) is
+over that limit. ``make clock-tree-bad`` adds
+``tests/cases/clock_slew_tight.sdc`` (a 5 ps limit) and succeeds only if
+the check fails on it.
+
+Flow gates
+----------
+
+``make flow-gates`` reads the last database of the flow
+(``flow/gate_report.tcl``) and holds its figures to the gates in
+``scripts/flow_gates``. The timing is that of the function mode at the slow
+and fast corners, on extracted wires once the design is routed.
+
+.. table:: Flow gates
+
+   ======================= ====================================================
+   gate                    fails on
+   ======================= ====================================================
+   unconstrained endpoints an output port or register input with no check
+   unmatched constraints   a query of the constraints that finds nothing
+   illegal macros          a macro not fixed, outside the core or overlapping
+   placement               a fault of the legal placement check
+   supplies                a supply pin on no net, or a grid in pieces
+   unrouted nets           a signal net of two or more pins without wire
+   router violations       any marker in the router's report
+   setup, hold             negative slack at either corner, unless
+                           ``signoff/pending`` lists the item
+                           (``kasai_exa:slack:setup/func/slow`` and so on)
+   ======================= ====================================================
+
+``make flow-gates-bad`` runs the gates on ``tests/cases/flow_gates_bad.rpt``,
+which has a fault of every kind, and succeeds only if they fail.
+``make ci-flow`` runs the flow from a clean build folder through detailed
+routing.
+
+Sign-off
+--------
+
+``make signoff`` synthesizes and lays out the block from a clean build
+folder to GDS, runs the sign-off command on it in both modes at every
+corner, and then the project's own scripts (``make signoff-scripts``): the
+floorplan and scan check, the Vt mix, the clock tree measurement with its
+failing case, the flow gates with theirs, and the scan shift, four-state
+and equivalence checks. It fails if any of them fails. ``make handoff``
+writes the views for the chip top into ``build/handoff``: GDS, abstract
+LEF, netlist, SPEF, the constraints, and a Liberty model for each corner,
+written in a session of its own from constraints without the ports'
+driving cell.
