@@ -31,7 +31,9 @@ Testbench
 
 Each slot has a driver that presents either directed descriptors from its
 queue or the output of the workload generator, and keeps a descriptor
-until it is accepted. The capture writer drives ``ev_ready`` high, low, or
+until it is accepted. A directed queue can also hold its slot's
+``desc_valid`` low for a given number of cycles between two descriptors.
+The capture writer drives ``ev_ready`` high, low, or
 in random runs of 1 to 24 cycles. At every rising edge of ``core_clk`` the
 testbench takes the records transferred at that edge, then the descriptors
 accepted at it (lowest slot first), and hands both to the model.
@@ -136,7 +138,8 @@ Runs
        conflict and a command conflict in the sets of a valid exchange, then
        more of its bytes at distances 1 to 3. 32 exchanges closed, each
        followed by a new exchange in its set with data. Data lengths of
-       2^32 - 1.
+       2^32 - 1. The run begins, from the state of reset, with the freed
+       way case (see below) on every pipeline.
      - R1, R3, R9, R11
      -
    * - ``allocation``
@@ -159,14 +162,17 @@ Runs
        slot at once, 24 exchange keys in 8 sets and 12 command keys in 4
        sets per slot, with data lengths over all 32 bits, so that two slots
        share a pipeline and wait on it, and the context cache is refilled
-       throughout with dirty words.
+       throughout with dirty words. The run begins, from the state of
+       reset, with the takeover case (see below) on every pipeline.
      - R2, R4, R18, R19, R21, R22
      -
    * - ``ev_ready``
      - The workload with random ``ev_ready`` runs and 10% random gaps in
        ``desc_valid`` for 3,000 cycles, then ``ev_ready`` low for 10,000
-       cycles under the workload and released, with data lengths over all
-       32 bits, so that the skid buffers hold every length bit. Then 48 configuration packets
+       cycles under the workload and released, with data lengths and
+       every ID field (initiator, target, OX_ID, SQ ID, command identifier)
+       drawn over all their bits, so that the skid buffers hold every
+       length and key bit. Then 48 configuration packets
        over all slots while ``ev_ready`` is low, more than the configuration
        FIFO holds.
      - R5, R7
@@ -238,6 +244,42 @@ The ``forwarding``, ``allocation`` and ``storm`` runs go once through
 every group of slots that covers the pipelines, so that with fewer than
 four pipelines every slot still carries them.
 
+Directed cases
+~~~~~~~~~~~~~~
+
+Both cases use one initiator, target and SQ ID per pipeline, chosen so
+that every set they touch is empty in the model. OX_IDs whose high and
+low bytes have the same XOR fall into one exchange set (0x0101, 0x0202,
+0x0303), and command identifiers whose bytes have the same XOR fall into
+one command set (0x0100 and 0x0302). Steps are 8 idle cycles apart unless
+stated, and every threshold is 0. After each case the testbench reads
+MISS_COUNT and STALE_COUNT of the link, and fails if the model's own
+counts did not change as the case intends, so that a case that no longer
+forms is seen.
+
+In the freed way case, commands F (OX_ID 0x0101), W1, W2 and W3 (0x0001
+to 0x0003) and A (0x0202) are opened. A receives a data IU of 160 bytes
+and its response, then W3 its response. Command B (0x0303) then takes the
+way that A freed in the set of F, and receives 64 bytes and its response.
+B must complete with 64 bytes and no IU may count as a miss or stale. The
+case is repeated with 0 to 14 further exchanges opened before it and kept
+open until it ends, so that the context cache word that A and B use takes
+every position of the 16-word cache.
+
+In the takeover case, two or four command sets are filled with two
+commands each (identifiers 0x0100 and 0x0302, 0x0200 and 0x0103, and so
+on). Commands with the identifiers of the first entries then take them
+over, back to back or 1 to 3 cycles apart, and 12 data IUs of the
+exchanges taken over follow at once. After 40 idle cycles every exchange
+receives its response. The model expects a conflict record of the command
+table for each takeover, completions for the takeovers and the second
+entries, and every data IU and response of an exchange taken over counted
+as stale without a record. The exchanges taken over are then replaced by
+new commands and closed, so the sets end empty. The case runs with four
+takeovers back to back (data on the first exchange, and spread over all
+four), with two at gaps of 0 to 3 cycles, and with the second entries
+opened first.
+
 Readings of the specification
 -----------------------------
 
@@ -264,30 +306,32 @@ stricter reading:
 Results
 -------
 
-The twelve runs were run on the RTL in Verilator (``--binary --timing``)
-and in the four-state simulator, each with the seed of its entry in the
-design description, at the RTL's own ``NUM_PIPES`` of 2. Both simulators
-draw the same stimulus and check the same 3,479 records in the
-``allocation`` run. All twelve take about 1.2 s of Verilator run time. The figures at four
-pipelines below were taken before the changes of this section and have
+The twelve runs were run on the RTL in Verilator (``--binary --timing``),
+each with the seed of its entry in the design description, at the RTL's
+own ``NUM_PIPES`` of 2, and every run passes, also in the sign-off bench
+check with the kit's memory views. The ``allocation`` run checks 3,845
+records and the ``forwarding`` run 1,345. All twelve take 0.85 s of
+Verilator run time. In the four-state simulator the
+``forwarding``, ``allocation`` and ``ev_ready`` runs pass on this revision
+and check the same records. The other nine were last run there before
+the directed cases and the wide ID fields were added. The
+figures at four pipelines below were taken before these changes and have
 not been taken again.
 
 The reference model applies rule 1 of the section "Exchange tracking" as
 now written, so an overflowing command removes the exchange entry that
-matches its exchange key. The committed pipeline still keeps that entry,
-and the ``allocation`` run fails on it at cycle 635: the exchange's later
-data and response give a completion of 768 bytes where the model expects
-misses. With the pipeline sources of the working copy that apply the new
-rule, every run passes in both simulators and, in the sign-off bench
-check, with the kit's memory views.
+matches its exchange key, and the pipeline applies the same rule.
 
-On the same sources, read by Yosys as the mutant check reads them, the
-``allocation`` run fails at cycle 1652 with every initial state. In the
-case of an exchange slot reused while its first command entry stays
-behind, the completion of 160 bytes of the command that reused the command
-key is never sent, and the next conflict record is reported as overtaking
-it. The source RTL passes the same case in both simulators, so the two
-readings of the RTL differ there.
+An earlier pipeline failed the ``allocation`` run at cycle 1652 on the RTL
+as Yosys reads it for the mutant check, with every initial state, while
+the source RTL passed in both simulators. In the case of an exchange slot
+reused while its first command entry stays behind, the completion of 160
+bytes of the command that reused the command key was never sent. The
+command queue bypass took a part-select at a variable offset (the entry's
+way), which the reading for mutation turned into a select partly out of
+range, and two-state simulation filled the bits outside the range at
+random. The bypass now takes one constant slice per way, and the
+``allocation`` run passes on both readings.
 
 .. table:: Figures
 
@@ -316,37 +360,43 @@ eight seeds give 3.750000 at four pipelines.
 The twelve runs reach 100% of the RTL's lines and 99.7% of its branches.
 The one branch not taken is the scan path of the reset synchronizer.
 
-The mutant check cannot run on the design description as it stands,
-because it first runs every run without a mutant on the RTL as Yosys
-reads it, and the ``allocation`` run fails there (see above). With the
-other eleven runs it catches 24 of 30 mutants over all modules and 16 of
-20 in control logic. The configuration burst now catches the credit reset
-of the configuration unit, and the burst shapes the dirty bit of the
-replacement choice. These survive:
+The mutant check runs all twelve runs on the RTL as Yosys reads it. It
+catches 27 of 30 mutants over all modules and 18 of 20 in control logic,
+against bars of 26 and 14. The freed way case catches the word valid bit
+of the context cache stuck at 1 in the lookup, where B completes with 224
+bytes (its own 64 and the 160 of A). The takeover case catches the entry
+valid condition of the command queue, where the fourth of four takeovers
+back to back is lost, so its response counts as stale instead of
+completing. Both were survivors before these cases. These survive:
 
-.. table:: Mutant survivors without the ``allocation`` run
+.. table:: Mutant survivors
 
    ================================== ===============================================
    place                              reason it is not seen at the ports
    ================================== ===============================================
-   context cache, word valid bit      not caught by the eleven runs; the random
-   stuck at 1 in the lookup           traffic on every slot in the ``allocation``
-                                      run aims at it, but is not counted
-   command queue, entry valid         not caught by the eleven runs
    exchange valid map, victim bit     the way that an entry takes is not visible
-   (two mutants)                      at the ports
-   pipeline, queue push way           not caught by the eleven runs
-   slot skid buffer, bit 185 of       32-bit data lengths under backpressure in the
-   entry 2                            ``ev_ready`` run do not show it, so the bit
-                                      is likely a high bit of the time stamp, which a
-                                      run of 40,000 cycles does not set
+   (two mutants, one in control)      at the ports
+   slot skid buffer, bit 185 of       not found at the ports (see below)
+   entry 2
    pipeline, generation advance       the generation only matters for the alias of
                                       128 commands, which depends on the way an
                                       entry takes
    pipeline, hold rule on a set that  an aging slot that frees a way is not placed
-   may be freed (three mutants)       by the reference model against the commands
+   may be freed (control)             by the reference model against the commands
                                       around it, so no run aims a command at it
    ================================== ===============================================
+
+The skid buffer bit was aimed at without success. The ``ev_ready`` run
+fills every slot's skid buffer under backpressure, both in the random
+``ev_ready`` runs and in the 10,000 cycles with ``ev_ready`` low, with data
+lengths and every ID field drawn over all their bits, and the mutant
+survives it. Nor does it show when the same run starts after the time
+base has passed 2^16 ticks (68,188) or 2^19 ticks (545,413). Bit 185 would
+be one of these two stamp bits if the stored word were the package's
+request layout with three further bits. The
+field that holds the bit is not stated at the ports, so no further
+stimulus could be derived from the specification. The run past 2^19 ticks
+took 35 s alone and is not part of the design description.
 
 The measured ``elapsed`` lies within 1 tick of the testbench's count in
 every exchange without a ts reset, against the 3 ticks allowed.
