@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run of the flow or of sign-off that decided something. The
+records beside this file give the cause and the fix. Timing is the function
+mode: WNS is the worst setup slack at the slow corner, hold the worst hold
+slack at the fast corner, both in ps. A sign-off row gives sign-off's own
+figures, the hold column there the worst of both modes. Overflow is that of global routing,
+in tracks over the adjusted capacity (none of them short of tracks), and
+DRC the router's violations. Area is that of the cells and macros at the
+stage reached. A commit marked "+ trial" ran with settings that were
+changed again before they were committed.
+
+.. table:: Runs
+
+   ===================== ============== ========== ========= ======= ========== ===== ============= ===========
+   run                   stage reached  WNS        TNS       hold    overflow   DRC   area          commit
+   ===================== ============== ========== ========= ======= ========== ===== ============= ===========
+   synthesis, 4 pipes    synthesis      n/a        n/a       n/a     n/a        n/a   43,625 (syn)  f72c629
+   synthesis, 3 pipes    synthesis      n/a        n/a       n/a     n/a        n/a   33,543 (syn)  f72c629
+   synthesis, 2 pipes    synthesis      +2 (est.)  n/a       n/a     n/a        n/a   23,310 (syn)  23e6a96
+   placement, 0.62       placement      -131       not kept  n/a     not kept   n/a   62% outline   b145583
+   placement, 0.75       placement      -16.5      -112.1    n/a     21         n/a   62% outline   139678f
+   first clock tree      clock tree     -8.5       -209.4    +9.2    n/a        n/a   66.4% core    3479d0b + trial
+   own SRAM clock cells  clock tree     +1.1       0         +3.1    n/a        n/a   64.8% core    3479d0b + trial
+   first route           global route   n/a        n/a       n/a     not routed n/a   n/a           3479d0b + trial
+   second route          detailed route +19.0 (GR) 0         +3.0    75         4     26,976 um2    3479d0b + trial
+   third route           GDS            +39.2      0         +3.9    66         0     26,949 um2    9c285a7
+   sign-off 1            sign-off       met        0         -190    66         0     26,949 um2    9c285a7
+   sign-off 2            sign-off       +67.9      0         -8.9    99         0     26,888 um2    45f5d8a
+   fourth route          GDS            +63.8      0         +4.6    115        0     27,119 um2    21260f9
+   sign-off 3            running        running    running   running 115        0     27,119 um2    21260f9
+   ===================== ============== ========== ========= ======= ========== ===== ============= ===========
+
+.. table:: Records
+
+   ========================= =================================================
+   record                    runs
+   ========================= =================================================
+   synthesis_pipelines.rst   synthesis at four, three and two pipelines
+   placement_density.rst     placement at densities of 0.62 and 0.75
+   clock_tree_hold.rst       the clock trees and their hold repair
+   macro_pin_access.rst      the first and second routes
+   first_route.rst           the third route and its clock tree check
+   signoff_1.rst             the first whole sign-off
+   signoff_2.rst             the second whole sign-off, with its report
+                             excerpt and failing items in ``signoff_2/``
+   ========================= =================================================
+
+``layout.png`` is the routed layout of the last sign-off run (M1 cells,
+M7 wires and macro outlines), drawn by ``make image``.
