@@ -355,7 +355,10 @@ between the early and late arrival, and the offset of each SRAM clock pin
 from the mean. It fails where a register of a port path lies more than
 30 ps from the mean arrival, and, where the constraints limit the slew of
 clock paths, where any pin of the tree (buffers, gates and clock pins) is
-over that limit. ``make clock-tree-bad`` adds
+over that limit. In ``shift`` the timer passes no clock edge through a
+clock gate whose test enable is held at 1, so the 8,740 registers behind
+the gates are not measured in that mode; sign-off times them. ``make
+clock-tree-bad`` adds
 ``tests/cases/clock_slew_tight.sdc`` (a 5 ps limit) and succeeds only if
 the check fails on it.
 

@@ -135,7 +135,7 @@ foreach clock [all_clocks] {
     set name [get_full_name $pin]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq "" || $late > 1e6} {
+    if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
       continue
     }
     set arrival [expr {($late + $early) / 2.0}]
