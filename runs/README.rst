@@ -29,7 +29,7 @@ changed again before they were committed.
    sign-off 1            sign-off       met        0         -190    66         0     26,949 um2    9c285a7
    sign-off 2            sign-off       +67.9      0         -8.9    99         0     26,888 um2    45f5d8a
    fourth route          GDS            +63.8      0         +4.6    115        0     27,119 um2    21260f9
-   sign-off 3            running        running    running   running 115        0     27,119 um2    21260f9
+   sign-off 3            sign-off       +65.6      0         pass    115        0     27,119 um2    21260f9
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -45,6 +45,8 @@ changed again before they were committed.
    signoff_1.rst             the first whole sign-off
    signoff_2.rst             the second whole sign-off, with its report
                              excerpt and failing items in ``signoff_2/``
+   signoff_3.rst             the third whole sign-off and the project's
+                             scripts on its layout
    ========================= =================================================
 
 ``layout.png`` is the routed layout of the last sign-off run (M1 cells,
