@@ -9,7 +9,7 @@ SIM_RUN = timeout $(CHECK_TIMEOUT_S) $(SIM_TOOL) sim --timescale 1ns/1ps --threa
 checks: xcheck scan-shift equivalence
 
 # the last layout of the flow: the routed database once it exists, else the placed one
-LAST_DATABASE ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+LAST_DATABASE ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(RESULTS)/3_place.odb)
 LAST_NETLIST := $(CHECK_DIR)/$(basename $(notdir $(LAST_DATABASE))).v
 
 $(LAST_NETLIST): $(LAST_DATABASE) scripts/write_netlist.tcl
