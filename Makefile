@@ -22,15 +22,23 @@ export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kasai_exa.v
+# stages follow the content of their inputs, not their dates
+CONTENT_STAMP = mkdir -p $(@D); cat $^ | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: always
+always:
+
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl always
+	@$(CONTENT_STAMP)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
 # layout through the flow's own makefile, from the synthesized netlist
 RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/base
-FLOORPLAN_SIZE_MK := $(FLOW_WORK)/size.mk
+FLOORPLAN_SIZE_MK := $(PROJECT_ROOT)/flow/outline.mk
+OUTLINE_DERIVED := $(FLOW_WORK)/size.mk
 CORE_MARGIN_UM := 1.08
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -38,7 +46,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(FLOORPLAN_SIZE_MK): $(SYNTH_NETLIST) flow/size.tcl
+# the outline as the netlist would size it today, to compare with the frozen one
+outline: $(OUTLINE_DERIVED)
+	diff $(OUTLINE_DERIVED) $(FLOORPLAN_SIZE_MK) || true
+$(OUTLINE_DERIVED): $(SYNTH_NETLIST) flow/size.tcl
 	mkdir -p $(FLOW_WORK)
 	SIZE_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L CORE_UTILIZATION_TARGET=0.62 CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
@@ -56,13 +67,14 @@ FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/pin_order.tcl flow/scan_sw
   flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl doc/interface.rst $(SDC_FILES)
 PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_util.tcl
 define restart
-	@for input in $(1); do \
-	  if [ -f $(2) ] && [ $$input -nt $(2) ]; then echo "$$input changed: $(3) again"; rm -f $(4); break; fi; \
-	done
+	@mkdir -p $(FLOW_WORK)/stamps; \
+	sum=$$(cat $(1) | sha256sum); \
+	if [ -f $(2) ] && [ "$$sum" != "$$(cat '$(FLOW_WORK)/stamps/$(3)' 2>/dev/null)" ]; then echo "inputs of $(3) changed: $(3) again"; rm -f $(4); fi; \
+	echo "$$sum" > '$(FLOW_WORK)/stamps/$(3)'
 endef
 
 floorplan: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE_MK)
-	$(call restart,$(FLOORPLAN_INPUTS) $(FLOORPLAN_SIZE_MK),$(RESULTS)/2_1_floorplan.odb,floorplan,$(RESULTS)/2_* $(RESULTS)/3_*)
+	$(call restart,$(FLOORPLAN_INPUTS) $(FLOORPLAN_SIZE_MK) $(RESULTS)/1_2_yosys.v,$(RESULTS)/2_1_floorplan.odb,floorplan,$(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*)
 	$(ORFS) floorplan
 	DEF_DATABASE=$(RESULTS)/2_floorplan.odb DEF_OUTPUT=$(RESULTS)/2_floorplan.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
 
@@ -144,7 +156,7 @@ flow-gates-bad:
 
 # the flow at full size from a clean build folder, through detailed routing
 ci-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED)
 	$(MAKE) --no-print-directory route
 
 # constraints and taps of the placed design
@@ -183,7 +195,7 @@ signoff-scripts:
 # from a clean build to GDS, then the whole sign-off and the project's own scripts
 SIGNOFF_LOG := $(BUILD)/signoff/kasai_exa.log
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK) $(CLOCK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) $(CLOCK_DIR)
 	$(MAKE) --no-print-directory finish
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run signoff/kasai_exa.toml > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
@@ -208,7 +220,7 @@ handoff: $(RESULTS)/6_final.def
 	ls -l $(HANDOFF_DIR)
 
 clean-flow:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOORPLAN_SIZE_MK)
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED)
 
 include model/model.mk
 include scripts/ci.mk

@@ -14,7 +14,17 @@ step() {
   shift
   local started=$SECONDS
   echo "=== $name: $*"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+  "$@" > "$log_dir/$name.log" 2>&1
+  local status=$?
+  # the sign-off command can start a bench script while another of its runs still holds it open
+  # for writing (ETXTBSY); such a run is repeated once, and the log says so
+  if [ $status -ne 0 ] && grep -q "Text file busy" "$log_dir/$name.log"; then
+    echo "--- $name: the sign-off command met a busy script file; run again once"
+    mv "$log_dir/$name.log" "$log_dir/$name.busy.log"
+    "$@" > "$log_dir/$name.log" 2>&1
+    status=$?
+  fi
+  if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     echo "--- $name passed in $((SECONDS - started)) s"
   else
@@ -27,7 +37,7 @@ step() {
 }
 
 # function: lock, design description, bench and mutants
-step signoff_function signoff run signoff/kasai_exa.toml --only lock,design,bench,mutants
+step signoff_function signoff run signoff/kasai_exa.toml --only lock,design,bench,mutants,coverage -j 6
 
 # the flow at full size, as far as it goes
 step flow make -j1 ci-flow

@@ -124,3 +124,14 @@ reason = "the interface specification lists these descriptor fields as not used 
 [[rebuilt]]
 committed = "signoff/kasai_exa.power.toml"
 built = "build/flow/results/asap7/kasai_exa/base/power_sources.toml"
+
+# outline frozen at RTL freeze: 2:1, long side south
+[[goal]]
+figure = "die_width_um"
+min = 291.6
+max = 291.6
+
+[[goal]]
+figure = "die_height_um"
+min = 145.8
+max = 145.8
