@@ -192,13 +192,15 @@ signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# from a clean build to GDS, then the whole sign-off and the project's own scripts
+# from a clean build to GDS, then the whole sign-off and the project's own scripts;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_LOG := $(BUILD)/signoff/kasai_exa.log
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) $(CLOCK_DIR)
 	$(MAKE) --no-print-directory finish
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run signoff/kasai_exa.toml > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
+	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	  test "$$(cat $(SIGNOFF_LOG).status)" -eq 0 && test $$scripts -eq 0
 
