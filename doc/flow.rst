@@ -32,8 +32,8 @@ output becomes 240 ps) and their setup and hold requirements are raised by
 10% (50 ps becomes 55 ps).
 
 In ``func`` the port budgets of the interface are counted from the mean
-clock arrival at the port registers, through the sign-off helper
-``at_mean_arrival``. Before the clock tree exists the helper gives the plain
+clock arrival at the port registers, through the sign-off command's SDC
+procedure ``at_mean_arrival``. Before the clock tree exists the procedure gives the plain
 clock, so the same file serves synthesis, placement and sign-off.
 
 .. table:: Port budgets in ``func``

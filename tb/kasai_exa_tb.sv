@@ -355,7 +355,7 @@ module kasai_exa_tb;
     end
   end
 
-  // test helpers
+  // test routines
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
   endtask
