@@ -22,7 +22,7 @@ ends in its known counterexample (see below).
    ============================== ============== ============ =================================
    run                            states         time         result
    ============================== ============== ============ =================================
-   exchange                       3,255,995      166 s        no error
+   exchange                       3,751,739      181 s        no error
    pipeline                       936,930        78 s         no error, drains from every state
    exchange, overflow rule        221            0 s          counterexample 1
    exchange, stale command check  9              0 s          counterexample 2
@@ -208,9 +208,8 @@ command set.
                                                          that with the old start time. The
                                                          model passes only when the overflowing
                                                          command also removes the exchange entry
-                                                         that matched its key (and that entry's
-                                                         command entry when paired), with no
-                                                         record. The IUs then count as misses.
+                                                         that matched its key, with no record.
+                                                         The IUs then count as misses.
    2   command (1, X1, C1); command (1, X1, C0)         The entry of command C1 stays valid and
                                                          points at the exchange now owned by C0,
                                                          as the limitation in the interface
@@ -220,7 +219,8 @@ command set.
                                                          make a later command overflow.
    === ================================================ ==========================================
 
-The first counterexample needs a change of the sequential rules in the
-interface specification (section "Exchange tracking", Command, rule 1).
-Until that change is made, the clean exchange run checks the rule with the
-removal.
+The first counterexample led to a change of the sequential rules in the
+interface specification (section "Exchange tracking", Command, rule 1): an
+overflowing command removes the exchange entry that matches its key. The
+removed exchange's command entry stays valid, as after a reuse, and the
+clean exchange run checks exactly that rule.

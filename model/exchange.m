@@ -238,12 +238,9 @@ ruleset i: Initiator; x: OxId; c: CommandId do
     if wire[i][x].open then
       close_wire(i, x);
     end;
+    -- the removed exchange's command entry stays valid, as after a reuse (limitation)
     if !tracked & exchange_hit != 2 & OVERFLOW_REMOVES_MATCH then
-      if paired(exchange_hit) then
-        close_entry(exchange_hit);
-      else
-        clear_exchange(exchange_hit);
-      end;
+      clear_exchange(exchange_hit);
     end;
 
     -- the exchange that used the command identifier loses its pairing
