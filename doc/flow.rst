@@ -111,7 +111,7 @@ grid, with a 1.08 um margin for the pins.
    ======================== =====================================
 
 The same RTL gave 108,824 cells at three pipelines and 139,246 at four.
-The first placement at two pipelines holds 86,751 instances, taps, end
+The first placement at two pipelines holds 87,184 instances, taps, end
 caps and macros included, and three pipelines would hold about 117,000,
 so two pipelines come nearest 80,000.
 
