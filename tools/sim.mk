@@ -74,3 +74,17 @@ equivalence: $(LAST_NETLIST)
 	  FLOW_SYNTH_DATABASE=$(RESULTS)/1_synth.odb \
 	  EQUIV_THREADS=$(CHECK_THREADS) NUM_PIPES=$(NUM_PIPES) \
 	  $(PROJECT_ROOT)/tools/equivalence/run.sh
+
+# the top-level bench in four states: every run of the design description
+BENCH4_DIR := $(CHECK_DIR)/bench_four_state
+BENCH_FILES := $(PROJECT_ROOT)/tb/exa_ref_model.sv $(PROJECT_ROOT)/tb/exa_traffic.sv $(PROJECT_ROOT)/tb/kasai_exa_tb.sv
+.PHONY: bench-four-state
+bench-four-state:
+	mkdir -p $(BENCH4_DIR)
+	cd $(BENCH4_DIR) && python3 -c 'import json; print("\n".join(json.load(open("$(PROJECT_ROOT)/design.json"))["bench"]["plusargs"]))' > runs.txt
+	cd $(BENCH4_DIR) && failed=""; while read -r args; do \
+	  name=$$(echo "$$args" | tr ' +=' '_..' ); \
+	  $(SIM_RUN) --top kasai_exa_tb $(RTL_FILES) $(XCHECK_MODELS) $(BENCH_FILES) $$args +period_ns=0.909 > run$$name.log 2>&1; status=$$?; \
+	  last=$$(tail -n 1 run$$name.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$args"; else echo "FAIL $$args: $$last"; failed="$$failed $$args"; fi; \
+	done < runs.txt; test -z "$$failed"
