@@ -20,11 +20,13 @@ the check rejects their input. The tools behind the targets are listed in
    ``scan-shift``       every chain shifts with its stitched length  last layout database
    ``scan-shift-bad``   the same run rejects swapped chain links     ``tests/cases/swap_scan_links.py``
    ``equivalence``      last netlist equal to the RTL in function    last layout database, synthesis stages
+   ``bench-four-state`` every bench run passes in four states        RTL, ``tb/``, the run list
+                        from unknown memory data                     of the design description
    ``checks``           the three checks above
    ==================== ============================================ ===============================
 
-The last layout database is ``6_final.odb`` of the flow once it exists and
-``3_place.odb`` before that. ``LAST_DATABASE`` on the make command line
+The last layout database is the latest of ``6_final.odb``, ``5_route.odb``
+and ``4_cts.odb`` of the flow that exists, else ``3_place.odb``. ``LAST_DATABASE`` on the make command line
 points the gate-level checks at another database. Its netlist is written
 to ``build/checks/`` by ``scripts/write_netlist.tcl``. Every simulation
 and proof uses at most four threads (``CHECK_THREADS``).

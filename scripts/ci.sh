@@ -53,6 +53,7 @@ step signoff_early make signoff-early
 step flow_gates make flow-gates
 
 # the project's own checks of the last netlist: four-state reset, scan shift, equivalence with the RTL
+step bench_four_state make bench-four-state
 step xcheck make xcheck
 step scan_shift make scan-shift
 step equivalence make equivalence
