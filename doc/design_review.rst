@@ -406,10 +406,10 @@ Found in verification and layout
        synthesis gave 289.44 x 144.72 um and the current one 291.60 x
        145.80 um, so the outline is not fixed.
      - moderate
-     - The outline is to be fixed in the flow settings and joined to the
-       specification's limits at RTL freeze.
-     - open
-     - floorplan check (outline item), passes on either size.
+     - Fixed at RTL freeze in the flow settings (291.60 x 145.80 um) and held
+       by two goals of the sign-off configuration.
+     - fixed
+     - floorplan check (outline item) and the sign-off goals on the die size.
    * - R38
      - Placement at the outline's 62% density spread the logic over rows that
        are only about 55% full, and the placed worst slack was -131 ps.

@@ -108,6 +108,7 @@ grid, with a 1.08 um margin for the pins.
    core                     287.28 x 142.56 um (528 rows)
    die                      289.44 x 144.72 um
    utilization              62.0% estimated, 61.7% as placed
+   die at RTL freeze        291.60 x 145.80 um, 61.9%, ``flow/outline.mk``
    ======================== =====================================
 
 The same RTL gave 108,824 cells at three pipelines and 139,246 at four.

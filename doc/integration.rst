@@ -6,9 +6,8 @@ The probe chip carries two instances, each serving eight links. Every data
 port lies on the south edge, next to the framers and the capture writer,
 and the clocks, resets and scan ports lie on the west edge. The outline is
 a 2:1 rectangle with its long side south. The block is built with two
-lookup pipelines, and the first synthesis at that size gave a die of
-289.44 x 144.72 um. The outline is fixed at RTL freeze, as the plan
-describes in section Outline, and not before.
+lookup pipelines, and its outline, fixed at RTL freeze, is a die of
+291.60 x 145.80 um (the plan, section Outline).
 
 The block is not signed off yet. The views below come from the routed
 database of the current flow, and the open items of sign-off are listed in

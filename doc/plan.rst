@@ -452,11 +452,14 @@ the pins.
 The planned cell area of 14,000 to 20,000 um2 at four pipelines would have
 given a core of 343 x 172 um to 370 x 185 um.
 
-The outline joins the specification's limits at RTL freeze. Until then the
-flow sizes it again from every synthesis, and the current synthesis of
-79,165 cells (12,636 um2) gives a die of 291.60 x 145.80 um. The outline
-must be fixed in the flow settings at RTL freeze, so that a later synthesis
-cannot move it.
+The outline was fixed at RTL freeze (RTL of ``d44321b``) from the
+synthesis of the frozen RTL: 79,165 cells (12,636 um2 with 1,633 um2 of
+scan growth, 210 um2 of taps and 11,236 um2 of macros) fill 61.9% of a
+core of 289.44 x 143.64 um, in a die of 291.60 x 145.80 um, exactly 2:1.
+It stands in ``flow/outline.mk``, which the floorplan reads, and the
+sign-off configuration holds the die to it by two goals, so a later
+synthesis cannot move it. ``make outline`` sizes it again from the current
+netlist for comparison.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
