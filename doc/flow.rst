@@ -38,14 +38,14 @@ clock, so the same file serves synthesis, placement and sign-off.
 
 .. table:: Port budgets in ``func``
 
-   =========================== ========= ======== ==================================
-   ports                       direction budget   time left to the register
-   =========================== ========= ======== ==================================
-   ``desc_valid``, ``desc_data`` input   364 ps   909 - 364 - 27 = 518 ps
-   ``desc_ready``              output    364 ps   518 ps
-   ``ev_valid``, ``ev_data``   output    455 ps   909 - 455 - 27 = 427 ps
-   ``ev_ready``                input     455 ps   427 ps, into the hold enable
-   =========================== ========= ======== ==================================
+   ============================= ========= ======== ==================================
+   ports                         direction budget   time left to the register
+   ============================= ========= ======== ==================================
+   ``desc_valid``, ``desc_data`` input     364 ps   909 - 364 - 27 = 518 ps
+   ``desc_ready``                output    364 ps   518 ps
+   ``ev_valid``, ``ev_data``     output    455 ps   909 - 455 - 27 = 427 ps
+   ``ev_ready``                  input     455 ps   427 ps, into the hold enable
+   ============================= ========= ======== ==================================
 
 Every input budget has a ``-min`` of 0, so the port registers keep their
 hold checks.
