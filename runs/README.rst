@@ -30,6 +30,7 @@ changed again before they were committed.
    sign-off 2            sign-off       +67.9      0         -8.9    99         0     26,888 um2    45f5d8a
    fourth route          GDS            +63.8      0         +4.6    115        0     27,119 um2    21260f9
    sign-off 3            sign-off       +65.6      0         pass    115        0     27,119 um2    21260f9
+   sign-off 4, recorded  sign-off       +65.6      0         +0.8    115        0     27,016 um2    b414649
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -47,7 +48,13 @@ changed again before they were committed.
                              excerpt and failing items in ``signoff_2/``
    signoff_3.rst             the third whole sign-off and the project's
                              scripts on its layout
+   signoff_4.rst             the fourth whole sign-off from a clean build
+                             at RTL freeze, which wrote ``signoff.csv``;
+                             excerpts in ``signoff_4/``
    ========================= =================================================
+
+The RTL was frozen at ``d44321b``. The outline is fixed in
+``flow/outline.mk`` at 291.60 x 145.80 um from that RTL's synthesis.
 
 ``layout.png`` is the routed layout of the last sign-off run (M1 cells,
 M7 wires and macro outlines), drawn by ``make image``.
