@@ -17,7 +17,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix clean-flow \
+.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix vt-mix-bad clean-flow \
   flow-report flow-gates flow-gates-bad ci-flow signoff-early clock-tree clock-tree-bad signoff-scripts signoff handoff
 
 # synthesis
@@ -120,6 +120,10 @@ check-floorplan-bad:
 vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(LAST_DEF)
 
+# the count must fail on a netlist with three SLVT cells in four
+vt-mix-bad:
+	! $(PROJECT_ROOT)/scripts/vt_mix $(PROJECT_ROOT)/tests/cases/vt_mix_slvt_heavy.v
+
 # clock tree, routing and finish, each stage again when its hooks or settings changed
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/layout.mk
@@ -185,7 +189,7 @@ clock-tree-bad: $(RESULTS)/6_final.def
 	  test $$status -ne 0 && grep -q '^FAIL clock_slew/func/slow/core_clk' $(CLOCK_DIR)/bad.log
 
 # the project's own sign-off scripts on the routed layout
-SIGNOFF_SCRIPTS := check-place vt-mix clock-tree clock-tree-bad check-floorplan-bad flow-gates flow-gates-bad \
+SIGNOFF_SCRIPTS := check-place vt-mix vt-mix-bad clock-tree clock-tree-bad check-floorplan-bad flow-gates flow-gates-bad \
   $(if $(wildcard tools/sim.mk),xcheck scan-shift equivalence)
 signoff-scripts:
 	failed=""; for target in $(SIGNOFF_SCRIPTS); do \
