@@ -48,12 +48,23 @@ modes = ["func"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 
-# throughput at four pipelines, from the workload run
+# throughput of two lookup pipelines, each 15 descriptors in 16 cycles, from the workload run
 [[goal]]
 figure = "bench_desc_per_cycle"
-min = 3.75
+min = 1.875
+
+# frame-interleaved traffic, lowest pipeline, from the interleaved run
+[[goal]]
+figure = "bench_interleaved_desc_per_cycle"
+min = 0.9375
 
 # accept to event record, from the latency run
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 291.60 x 145.80 um, 2:1, long side south
+[[goal]]
+figure = "die_area_um2"
+min = 42515
+max = 42516
