@@ -1940,9 +1940,8 @@ module kasai_exa_tb;
       end
     end
     $display("FIGURE interleaved_desc_per_cycle %0.6f", lowest);
-    // one aging slot in 16 caps a pipeline at 15/16, which the bar of 0.94 stands for
     if (lowest < 15.0 / 16.0) begin
-      $display("note: frame-interleaved throughput %0.6f per pipeline is below 15/16", lowest);
+      fail($sformatf("interleaved_desc_per_cycle %0.6f below 15/16", lowest));
     end
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 64; j++) begin
