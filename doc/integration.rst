@@ -4,14 +4,22 @@ Kasai-EXA integration notes
 Kasai-EXA is delivered as one hard block with its own power grid up to M9.
 The probe chip carries two instances, each serving eight links. Every data
 port lies on the south edge, next to the framers and the capture writer,
-and the clocks, resets and scan ports lie on the west edge. The outline is
-a 2:1 rectangle with its long side south. The block is built with two
-lookup pipelines, and its outline, fixed at RTL freeze, is a die of
-291.60 x 145.80 um (the plan, section Outline).
+and the clocks, resets and scan ports lie on the west edge. The block is
+built with two lookup pipelines and 12 SRAM macros in about 97,000 placed
+instances. Its outline, fixed at RTL freeze, is a die of 291.60 x 145.80 um
+with the long side south (the plan, section Outline).
 
-The block is not signed off yet. The views below come from the routed
-database of the current flow, and the open items of sign-off are listed in
-``signoff/pending``.
+The block has two builds. The original build is the routed layout of the
+frozen RTL. The ECO build takes that layout to the updated kit, with the
+banned cells removed and timing repaired under the higher wire capacitance
+(the plan, section Kit update). Integration receives the views of the ECO
+build. Until the ECO build is routed, the views are written from the
+original build, and every figure below is one of the original build.
+
+The block is not signed off yet. Sign-off 4 ended with every check passed
+but the throughput goal of four pipelines, which the locked limits have
+since set at two pipelines. Neither build has been signed off against the
+limits as they stand.
 
 Ports and budgets
 -----------------
@@ -40,11 +48,9 @@ Every port is registered next to its pin except ``ev_ready``, which
 enables the event output registers directly, and no path runs from an
 input to an output. The south pins follow the interface specification,
 section South edge pin order, so that the framers' and the capture
-writer's buses reach them without crossing.
-
-In mode ``shift`` the specification gives no budget. The block's
-constraints give every scan pin 4 ns (40% of the 10 ns shift period) from
-the mean clock arrival, and the tester holds both resets inactive.
+writer's buses reach them without crossing. The block's constraints take
+a ``BUFx4_ASAP7_75t_L`` as the driver of every input and 3 fF as the load
+of every output.
 
 Clocks
 ------
@@ -57,18 +63,10 @@ and 8 ps of hold uncertainty on both clocks, which must cover the chip's
 jitter at the block's pins. In mode ``shift`` both clocks are driven at
 10 ns, in phase, from the tester.
 
-.. table:: Clock insertion delay of the third route, function mode, slow corner
-
-   =========== =========== ============================ =================
-   clock       registers   insertion delay              skew
-   =========== =========== ============================ =================
-   core_clk    22,263      294 to 321 ps, mean 304 ps   27.5 ps
-   ts_clk      133         87 to 95 ps
-   =========== =========== ============================ =================
-
-These figures come from a layout with ``ICGx1`` clock gates, which have
-since been sized to ``ICGx4``. The Liberty views of the hand-off carry the
-delays of the layout they were written from.
+Each clock has its own tree inside the block, built from its west pin.
+The chip balances its own registers against the block's clock insertion,
+which is given for each corner in the section Measured figures, and in
+the Liberty views as the clock tree path of each clock pin.
 
 Resets
 ------
@@ -76,7 +74,8 @@ Resets
 Both resets are active low and asynchronous at the pins, and each is
 synchronized inside the block in its own domain. They act two to three
 cycles of their clock after the pin falls and end two to three cycles
-after it rises.
+after it rises. Each pin is bounded to one core period (909 ps) up to its
+synchronizer and has no hold check.
 
 .. table:: Reset lengths
 
@@ -98,6 +97,39 @@ overlap. The four-state check passes with that sequence and with 4
 asserted alone, with the effects that the interface specification gives
 in section Clocks and resets.
 
+Scan access
+-----------
+
+Every flop of the block is a scan flop. The 22,395 flops form 16 chains
+from ``scan_in[i]`` to ``scan_out[i]``, stitched by location. In function
+``scan_mode`` and ``scan_en`` must be held low, and ``scan_out`` is
+undefined. To shift, the tester drives ``scan_mode`` and ``scan_en`` high,
+holds both resets inactive, and runs both clocks in phase at up to
+100 MHz.
+
+.. table:: Scan chains
+
+   ========= ======= ================================================
+   chains    flops   ``scan_out`` once the chain is full
+   ========= ======= ================================================
+   0 to 10   1,400   the bit shifted in 1,400 cycles earlier
+   11 to 15  1,399   the complement of the bit shifted in 1,399
+                     cycles earlier
+   ========= ======= ================================================
+
+Each scan flop drives the next one from its inverting output, so a chain
+of odd length returns the complement of its input. Chain 0 starts with
+the ``ts_clk`` flops, followed by a lockup latch that adds no cycle, so
+that the skew between the two trees cannot cause a hold race in shift. No
+chain ends on the first stage of a synchronizer.
+
+The shift constraints give every scan pin 4 ns, 40% of the 10 ns period,
+from the mean clock arrival, and time the functional pins at the same
+budget while the tester holds them. Each scan input has a port buffer and
+a hold cell before its first flop, because the tester's data changes at
+the mean clock arrival. The scan shift simulation of the routed netlist
+passes through all 16 chains (``make scan-shift``).
+
 Power
 -----
 
@@ -110,42 +142,181 @@ the M9 straps under each pad joined to the pad.
 Static IR drop inside the block is signed off at 3% of the supply on each
 rail at TT, with the bump points as sources. The drop of the chip's own
 distribution from the bumps adds to it, so the chip's budget must leave
-the block its 3%. The macros are taken at 4.0 mW per 256x64 and 6.5 mW
-per 256x128, 58 mW for the 12 macros, about 4.3 W/mm2 over the two macro
-groups. The block's total power and its IR drop have not been measured
-yet. Should the sign-off drop exceed 3% at 35 um, the chip will be asked
-for a 30 um pitch over the block.
+the block its 3%. The specification takes the macros at 4.0 mW per 256x64
+and 6.5 mW per 256x128, 58 mW for the 12 macros, about 4.3 W/mm2 over the
+two macro groups. Should the drop of a later build exceed 3% at 35 um,
+the chip will be asked for a 30 um pitch over the block.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database to
-``build/handoff/``. No view is committed. The Liberty views are written
-one corner at a time, from constraints without the ports' driving cell, so
-that the chip's own drivers are timed once.
+``make handoff`` writes the views of one build to ``build/handoff/eco/``
+once the ECO build's routed database exists, and to
+``build/handoff/base/`` before. ``make handoff HANDOFF_VARIANT=base``
+writes the original build's views at any time. The target packs a routed
+database and never starts a build of it. No view is committed. The file
+``kasai_exa.manifest`` names the build, the commit and the database, and
+holds the SHA-256 sum of every view.
 
 .. table:: Views
 
-   ================ ================================= ===================================
-   view             file                              content
-   ================ ================================= ===================================
-   GDS              ``kasai_exa.gds``                 layout with the cells merged, the
-                                                      macros as empty cells, since the
-                                                      kit has no GDS for them
-   LEF              ``kasai_exa.lef``                 outline, pins, obstructions
-   Liberty          ``kasai_exa_slow.lib``,           interface timing at SS, TT and FF
-                    ``kasai_exa_typical.lib``,
-                    ``kasai_exa_fast.lib``
-   netlist          ``kasai_exa.v``                   routed netlist, scan stitched
-   SPEF             ``kasai_exa.spef``                extracted parasitics, one set of RC
-                                                      rules for every corner
-   SDC              ``kasai_exa_func.sdc``,           constraints by mode and their
-                    ``kasai_exa_shift.sdc``,          shared settings
-                    ``kasai_exa_common.sdc``
-   ================ ================================= ===================================
+   ============================= ===============================================
+   file                          content
+   ============================= ===============================================
+   ``kasai_exa.gds``             routed layout merged with the cells' GDS, the
+                                 SRAMs as empty cells, since the kit has no
+                                 layout for them
+   ``kasai_exa.lef``             abstract: outline, 38 signal pins on M4 at the
+                                 west edge, 1,291 on M5 at the south edge, VDD
+                                 and VSS on the M9 straps, and M1 to M9
+                                 obstructed over the whole block
+   ``kasai_exa.v``               routed netlist with the scan chains, without
+                                 fill, decap and tap cells
+   ``kasai_exa_slow.spef``,      parasitics of the routed layout, extracted
+   ``kasai_exa_fast.spef``       with the build's own rules
+   ``kasai_exa_slow.lib``,       timing model in mode ``func`` at SS and FF
+   ``kasai_exa_fast.lib``
+   ``kasai_exa_func.sdc``,       constraints of each mode, every value
+   ``kasai_exa_shift.sdc``       resolved
+   ``kasai_exa_slow_ports.rpt``, port slack and clock latency of the Liberty
+   ``kasai_exa_fast_ports.rpt``  sessions, for a first look at a new build
+   ============================= ===============================================
 
-The kit-update build is to write the same set from its ECO database. The
-ECO has not been built yet.
+Each view comes from a session of the layout tool on the routed database.
+The ECO build is timed and extracted with its run-time copy of the kit,
+whose layer RC and extraction rules carry 10% more capacitance on M1 to
+M3 and 6% more on M4 to M7. The cell and SRAM Liberty files are the
+installed ones in both builds, since the update changes no cell view.
+
+The kit has one set of extraction rules, which serves both corners, as
+in sign-off. The two SPEF files therefore hold the same parasitics. Each
+is written under its corner's name so that a kit with corner rules needs
+no change at the chip.
+
+The project's constraints count the port budgets from the register
+nearest the mean clock arrival through the sign-off command's SDC
+procedures, which need the routed clock tree. The hand-off SDC of each
+mode is written out of a timing session of the routed database, with the
+slow and fast Liberty and both SPEF files loaded and the clock tree taken
+as built, after the project's constraints of that mode are read. Every
+budget then names one reference register, the one nearest the mean
+arrival at both corners, and every collection is written out by name. The
+driving cell is written without its library, so that the file reads at
+either corner. The comments of the project's constraints are not carried
+over, so the reason for each exception is found in ``constraints/``.
+
+``make handoff`` checks each SDC before it finishes
+(``scripts/check_handoff_sdc.tcl``). OpenSTA reads the hand-off netlist
+with one corner's Liberty, and then every command of the SDC in an
+interpreter that knows only the commands of SDC 2.1 and Tcl's ``list``.
+The check fails on a file that sources another, a command outside SDC, a
+variable or a computed value, a name or pattern that matches nothing in
+the netlist, and any error or warning of the timer. It runs on both modes
+at both corners. It must also reject ``tests/cases/handoff_unresolved.sdc``,
+which holds one fault of each kind, and name every fault, or
+``make handoff`` fails.
+
+The Liberty view of each corner is written in a session of its own with
+only that corner's libraries loaded, because a session with several
+corners gives the fast view the slow clock to output. It is written from
+the ``func`` SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would add the driver's delay to every arc, and the
+chip times its own drivers. The model holds the setup and hold checks at
+the inputs, the clock to output arcs, the pin capacitances and the clock
+tree path of both clocks. The LEF is written with
+``-bloat_occupied_layers``, as OpenROAD-flow-scripts writes the abstract
+of a hard block.
+
+Measured figures
+----------------
+
+Every figure of this section comes from sign-off 4, the whole sign-off
+run by ``make signoff`` at commit ``b414649`` on the original build, with
+the project's own scripts on the same layout (``runs/signoff_4.rst``),
+unless its table names another run. They will be replaced by those of
+the next sign-off. Figures through an SRAM rest on its typical-only
+timing view and are estimates.
+
+.. table:: Port slack in mode ``func``, worst path of each interface, sign-off 4
+
+   ============================= ============ ========== ========= =========
+   interface                     budget       setup, SS  hold, SS  hold, FF
+   ============================= ============ ========== ========= =========
+   ``desc_valid``, ``desc_data`` 364 ps in    +266.4 ps  +12.7 ps  +0.8 ps
+   ``desc_ready``                364 ps out   +232.9 ps  +149.9 ps +72.8 ps
+   ``ev_valid``, ``ev_data``     455 ps out   +203.2 ps  +94.2 ps  +49.2 ps
+   ``ev_ready``                  455 ps in    +94.8 ps   +67.7 ps  +25.3 ps
+   ``core_rst_n``, ``ts_rst_n``  909 ps bound +855.7 ps
+   ============================= ============ ========== ========= =========
+
+The hold slack of the descriptor inputs at FF, +0.8 ps at
+``desc_data[944]``, is the least of the block. The framers must therefore
+keep ``desc_data`` and ``desc_valid`` stable up to the mean clock arrival
+at the port registers, with no margin left inside the block.
+
+.. table:: Scan ports in mode ``shift``, sign-off 4
+
+   ============== ========== =========== =========
+   ports          budget     setup, SS   hold, FF
+   ============== ========== =========== =========
+   ``scan_in``    4 ns in    +5,713 ps   +30.1 ps
+   ``scan_out``   4 ns out   +5,812 ps   +41.7 ps
+   ============== ========== =========== =========
+
+The worst shift path inside the block has +4.85 ns of setup slack at SS.
+
+.. table:: Clock insertion at the registers, mode ``func``, sign-off 4 (``make clock-tree``)
+
+   ========= ====== ========= ====================== ========= ========
+   clock     corner registers insertion              mean      skew
+   ========= ====== ========= ====================== ========= ========
+   core_clk  SS     22,263    313.0 to 341.3 ps      322.7 ps  28.2 ps
+   core_clk  TT     22,263    235.6 to 259.3 ps      244.8 ps  23.7 ps
+   core_clk  FF     22,263    189.5 to 213.1 ps      200.1 ps  23.6 ps
+   ts_clk    SS     133       178.6 to 192.4 ps      191.0 ps  13.7 ps
+   ts_clk    TT     133       134.5 to 145.6 ps      144.7 ps  11.1 ps
+   ts_clk    FF     133       109.0 to 119.5 ps      118.5 ps  10.5 ps
+   ========= ====== ========= ====================== ========= ========
+
+The insertion is measured from the clock pin, driven by the
+``BUFx4_ASAP7_75t_L`` of the block's constraints. The port registers of
+``core_clk`` lie within 9.6 ps of the mean at SS, and the SRAM clock pins
+up to 33.0 ps after it. The worst clock pin slew is 54.1 ps at SS, against
+the limit of 60 ps.
+
+.. table:: Clock tree path of the Liberty views, ``make handoff`` at ``7ec0a92`` on sign-off 4's database
+
+   ========= ====== ======================= =======================
+   clock     corner min_clock_tree_path     max_clock_tree_path
+   ========= ====== ======================= =======================
+   core_clk  SS     294.6 ps                349.9 ps
+   core_clk  FF     180.2 ps                225.0 ps
+   ts_clk    SS     151.7 ps                170.5 ps
+   ts_clk    FF     97.6 ps                 111.7 ps
+   ========= ====== ======================= =======================
+
+The values are those of a rising clock at zero input transition, as
+the model of each corner gives them.
+
+.. table:: Power and static IR drop, sign-off 4
+
+   ============================== ==============================================
+   figure                         value
+   ============================== ==============================================
+   total power, TT                137.6 mW on the workload run, ``core_clk`` at
+                                  909 ps and ``ts_clk`` at 4 ns
+   of it SRAM macros              95.9 mW
+   of it clock tree               9.1 mW
+   of it leakage                  1.7 mW
+   IR drop, VDD                   2.32% (16.2 mV)
+   IR drop, VSS                   1.43% (10.0 mV)
+   ============================== ==============================================
+
+The drop is static, with the 64 bump points of each rail at 35 um pitch
+as ideal sources. Both worst points lie at an SRAM of pipeline 1's key
+table. The SRAM power comes from their Liberty views and the
+specification's figures per macro, so the power and the drop are
+estimates.
 
 Changes to the interface specification
 ---------------------------------------
@@ -181,12 +352,14 @@ What the chip provides
 * ``core_clk`` and ``ts_clk`` at the west pins with the uncertainty above.
 * The power-up sequence of the two resets, and resets of at least their
   minimum length after it.
-* ``desc_valid`` and ``desc_data`` valid within 364 ps of the clock edge,
-  and ``desc_ready`` taken by the framer within its 364 ps.
+* ``desc_valid`` and ``desc_data`` valid within 364 ps of the clock edge
+  and stable up to the mean clock arrival, and ``desc_ready`` taken by
+  the framer within its 364 ps.
 * ``ev_ready`` valid within 455 ps of the clock edge. The capture writer
   takes a pair at an edge where ``ev_ready`` and ``ev_valid[0]`` are high,
   and may hold ``ev_ready`` low for as long as it needs.
 * The bump array over the block at 35 um pitch or finer for each rail.
+* No routing of its own over the block, whose abstract obstructs M1 to M9.
 * ``scan_mode`` and ``scan_en`` low in function. In test, the 16 chains
   driven at up to 100 MHz within the 4 ns budget, with both resets
   inactive.
@@ -201,8 +374,8 @@ reset, and a broken pairing can look intact again after exactly a multiple
 of 128 further commands.
 
 With two pipelines the block takes at most 1.875 descriptors a cycle, half
-the specification's goal of 3.75 for four pipelines. The workload run
-measures 1.875000, and the goal stands as an open sign-off item.
+of the 3.75 that four pipelines would take. The workload run measures
+1.875000, which meets the goal at two pipelines.
 
 A pipeline that makes a record for every descriptor (a storm of commands
 into full table sets) is held to about 0.73 descriptors a cycle even while
@@ -219,3 +392,28 @@ stall the pipeline for a fraction of a percent of cycles.
 While ``ev_ready`` holds records back for a whole aging window, the
 window's aging slot is skipped, and a lost exchange can be reported one or
 more sweeps (8,192 cycles each) late.
+
+The hand-off views have these limits:
+
+* The Liberty views model mode ``func`` only. Shift is timed at the chip
+  with the netlist, the SPEF and ``kasai_exa_shift.sdc``, or held to the
+  4 ns budgets of the scan pins.
+* ``write_timing_model`` leaves out exceptions given with ``-through`` or
+  ``-to``, which are the bounds on ``scan_out`` in function. The model's
+  ``scan_out`` arcs are therefore timed more tightly than the block's
+  constraints time them.
+* No capture mode is constrained. Paths that only a capture with
+  ``scan_mode`` high can use, such as the reset bypass of the
+  synchronizers, are untimed.
+* The port reports of the hand-off read the output paths 21 to 46 ps
+  tighter than sign-off 4 at SS, and the input paths within 6.3 ps,
+  because the layout tool counts an earlier clock arrival at the
+  reference register for an output budget (300.1 against 344.8 ps on
+  ``ev_data[239]``). Sign-off's figures govern. Read in
+  OpenSTA with the slow SPEF, the ``func`` hand-off SDC gave every
+  interface a slack within 12.4 ps of sign-off 4's (one run by hand on
+  the original build, outside ``make handoff``).
+* The hold slack at the descriptor inputs (+0.8 ps at FF) leaves nothing
+  for the differences of a flat analysis at the chip.
+* The ECO build has not been routed, so no view of it has been written
+  or checked yet.
