@@ -74,19 +74,21 @@ $(HANDOFF_DIR)/kasai_exa.gds: $(HANDOFF_INPUTS)
 
 # every hand-off SDC must read alone at each corner, against the hand-off netlist, in the
 # open timer rather than the tool that wrote it
-HANDOFF_CHECK = CHECK_DESIGN=kasai_exa CHECK_NETLIST=$(HANDOFF_DIR)/kasai_exa.v \
-  sta -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/check_handoff_sdc.tcl
+HANDOFF_CHECK = CHECK_DESIGN=kasai_exa sta -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/check_handoff_sdc.tcl
 handoff-sdc-check: $(HANDOFF_CHECKS)
 $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/kasai_exa_func.sdc $(HANDOFF_DIR)/kasai_exa_shift.sdc $(HANDOFF_DIR)/kasai_exa.v scripts/check_handoff_sdc.tcl
 	CHECK_SDC=$(HANDOFF_DIR)/kasai_exa_$(word 1,$(subst _, ,$*)).sdc CHECK_LIBERTY="$$HANDOFF_LIBERTY_$(word 2,$(subst _, ,$*))" \
-	  $(HANDOFF_CHECK) > $@.run 2>&1; status=$$?; echo "$*:"; grep -E '^(PASS|FAIL|  line)' $@.run; \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/kasai_exa.v $(HANDOFF_CHECK) > $@.run 2>&1; status=$$?; echo "$*:"; grep -E '^(PASS|FAIL|  line)' $@.run; \
 	  test $$status -eq 0 && mv $@.run $@
 
-# the check must reject an SDC with a fault of each kind, and name each of them
-handoff-sdc-check-bad: $(HANDOFF_DIR)/kasai_exa.v
+# the check must reject an SDC with a fault of each kind, and name each of them; any netlist
+# of the block serves, so HANDOFF_CHECK_NETLIST can name the synthesized one where no routed
+# database exists
+HANDOFF_CHECK_NETLIST ?= $(HANDOFF_DIR)/kasai_exa.v
+handoff-sdc-check-bad: $(HANDOFF_CHECK_NETLIST)
 	mkdir -p $(HANDOFF_WORK)
 	CHECK_SDC=$(PROJECT_ROOT)/tests/cases/handoff_unresolved.sdc CHECK_LIBERTY="$$HANDOFF_LIBERTY_slow" \
-	  $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check_bad.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|  line)' $(HANDOFF_WORK)/check_bad.log; \
+	  CHECK_NETLIST=$(HANDOFF_CHECK_NETLIST) $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check_bad.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|  line)' $(HANDOFF_WORK)/check_bad.log; \
 	  test $$status -ne 0 && grep -q '^FAIL sources' $(HANDOFF_WORK)/check_bad.log \
 	  && grep -q '^FAIL procedures' $(HANDOFF_WORK)/check_bad.log && grep -q '^FAIL values' $(HANDOFF_WORK)/check_bad.log \
 	  && grep -q 'desc_data\[1024\] matches nothing' $(HANDOFF_WORK)/check_bad.log \

@@ -1,5 +1,4 @@
-# a hand-off SDC must stand alone: it sources no file, calls only SDC commands with literal
-# values, and every object that it names exists in the hand-off netlist
+# netlist and one corner's cells
 foreach liberty $::env(CHECK_LIBERTY) {
   read_liberty $liberty
 }
