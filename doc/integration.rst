@@ -214,7 +214,9 @@ variable or a computed value, a name or pattern that matches nothing in
 the netlist, and any error or warning of the timer. It runs on both modes
 at both corners. It must also reject ``tests/cases/handoff_unresolved.sdc``,
 which holds one fault of each kind, and name every fault, or
-``make handoff`` fails.
+``make handoff`` fails. That case needs no routed database and can run
+alone on any netlist of the block, for example
+``make handoff-sdc-check-bad HANDOFF_CHECK_NETLIST=build/synth/kasai_exa.v``.
 
 The Liberty view of each corner is written in a session of its own with
 only that corner's libraries loaded, because a session with several
