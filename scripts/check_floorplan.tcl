@@ -311,6 +311,7 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
 if {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   lappend layer_faults "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER]"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -319,8 +320,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [scan [[$shape getTechLayer] getName] M%d level] == 1 && $level > 7} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [scan [$layer getName] M%d level] == 1 && $level > 7} {
       lappend layer_faults "[$net getName] on M$level"
       break
     }
@@ -347,6 +350,7 @@ proc net_loads {net} {
 }
 
 # the next element of a chain: an SI pin, a lockup latch, or a scan output port, through buffers
+# and the inverter pairs that timing repair puts on a routed layout
 proc chain_next {net} {
   set found {}
   set nets [list $net]
@@ -363,7 +367,7 @@ proc chain_next {net} {
       set term [[$pin getMTerm] getName]
       if {$term eq "SI" || ([string match DLL* $master] && $term eq "D")} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
