@@ -10,8 +10,8 @@ const
   -- remove the matched exchange when a command overflows; the sequential
   -- rules leave it valid, and the new exchange's IUs then close it
   OVERFLOW_REMOVES_MATCH: true;
-  -- the command entry of a replaced exchange stays valid (limitation)
-  CHECK_NO_STALE_COMMAND: false;
+  -- a replaced or removed exchange takes its command entry with it
+  REMOVE_REPLACED_COMMAND: true;
 
 type
   Initiator: scalarset(2);
@@ -238,9 +238,15 @@ ruleset i: Initiator; x: OxId; c: CommandId do
     if wire[i][x].open then
       close_wire(i, x);
     end;
-    -- the removed exchange's command entry stays valid, as after a reuse (limitation)
-    if !tracked & exchange_hit != 2 & OVERFLOW_REMOVES_MATCH then
-      clear_exchange(exchange_hit);
+    -- the lookups above still saw the old command entry; it goes before the
+    -- command writes its own
+    if exchange_hit != 2 & (tracked | OVERFLOW_REMOVES_MATCH) then
+      if REMOVE_REPLACED_COMMAND & paired(exchange_hit) then
+        clear_command(exchange[exchange_hit].command_way);
+      end;
+      if !tracked then
+        clear_exchange(exchange_hit);
+      end;
     end;
 
     -- the exchange that used the command identifier loses its pairing
@@ -401,7 +407,6 @@ invariant "pointers that meet were written by one command"
   endforall;
 
 invariant "no stale command entry"
-  CHECK_NO_STALE_COMMAND ->
   forall c: Way do
     command[c].valid
     -> (exchange[command[c].exchange_way].valid

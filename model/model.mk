@@ -8,7 +8,7 @@ MODEL_TIME_LIMIT ?= 300
 
 # variants that must end in a counterexample
 MODEL_OVERFLOW_MATCH := s/^  OVERFLOW_REMOVES_MATCH: true;/  OVERFLOW_REMOVES_MATCH: false;/
-MODEL_STALE_COMMAND := s/^  CHECK_NO_STALE_COMMAND: false;/  CHECK_NO_STALE_COMMAND: true;/
+MODEL_STALE_COMMAND := s/^  REMOVE_REPLACED_COMMAND: true;/  REMOVE_REPLACED_COMMAND: false;/
 
 .PHONY: model model-exchange model-pipeline model-counterexamples
 
@@ -30,7 +30,7 @@ $(MODEL_BUILD)/exchange_overflow_match.m: $(MODEL_DIR)/exchange.m
 $(MODEL_BUILD)/exchange_stale_command.m: $(MODEL_DIR)/exchange.m
 	@mkdir -p $(@D)
 	sed '$(MODEL_STALE_COMMAND)' $< > $@
-	grep -q 'CHECK_NO_STALE_COMMAND: true;' $@
+	grep -q 'REMOVE_REPLACED_COMMAND: false;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
