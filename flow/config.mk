@@ -46,6 +46,7 @@ export SCAN_CHAINS = 16
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR_PROJECT)/fastroute.tcl
 
 # clock tree, routing and finish
 include $(FLOW_DIR_PROJECT)/layout.mk
