@@ -5,11 +5,9 @@ KIT_DIR ?= $(BUILD)/kit
 KIT_PLATFORM := $(KIT_DIR)/asap7
 KIT_BANNED := $(KIT_PLATFORM)/banned_cells.txt
 
-kit-update:
-	tclsh $(PROJECT_ROOT)/flow/kit_update.tcl $(PLATFORM_DIR) $(KIT_PLATFORM)
-
+kit-update: $(KIT_BANNED)
 $(KIT_BANNED): flow/kit_update.tcl
-	$(MAKE) --no-print-directory kit-update
+	tclsh $(PROJECT_ROOT)/flow/kit_update.tcl $(PLATFORM_DIR) $(KIT_PLATFORM)
 
 # the installed kit, unscaled, must fail the ratio check
 kit-update-bad:

@@ -265,8 +265,12 @@ if {!$verify_only} {
   write_text $kit/rcx_patterns.rules [scale_rules [read_text $installed/rcx_patterns.rules]]
 }
 
+# a copy that fails keeps no list, so that make builds it again
 set failures [verify $installed $kit]
 if {$failures} {
+  if {!$verify_only} {
+    file delete $kit/banned_cells.txt
+  }
   fail "$failures capacitance figures of $kit are not scaled as required"
 }
 if {![file exists $kit/banned_cells.txt] || [file size $kit/banned_cells.txt] == 0} {
