@@ -59,6 +59,14 @@ step xcheck make xcheck
 step scan_shift make scan-shift
 step equivalence make equivalence
 
+# kit update: the run-time copy with its ratios checked and the unscaled kit rejected; then the
+# ECO, last because it finishes the original build, and the banned-cell check on its netlist,
+# which must also reject a netlist with one banned cell
+step kit_update make kit-update
+step kit_update_rejects make kit-update-bad
+step banned_cells_rejects make banned-check-bad
+step eco make eco banned-check
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
