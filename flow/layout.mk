@@ -15,3 +15,29 @@ export SETUP_SLACK_MARGIN = 0
 
 # final report: M8 and M9 carry the mesh but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_PROJECT)/final_pre.tcl
+
+# reports of the routed layout, made through the flow's makefile, which reads this file
+.PHONY: congestion-map worst-paths
+
+# usage against capacity of every gcell after the flow's global route, and its picture
+congestion-map:
+	CONGESTION_DATABASE=$(RESULTS_DIR)/5_1_grt.odb CONGESTION_REPORT=$(REPORTS_DIR)/congestion_map.rpt \
+	  $(OPENROAD_CMD) $(FLOW_DIR_PROJECT)/congestion.tcl > $(LOG_DIR)/congestion_map.log 2>&1 \
+	  || (tail $(LOG_DIR)/congestion_map.log; false)
+	tail -n 1 $(LOG_DIR)/congestion_map.log
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def) \
+	  IMAGE_CONGESTION=$(REPORTS_DIR)/congestion_map.csv IMAGE_PNG=$(REPORTS_DIR)/congestion_map.png IMAGE_WIDTH=700 \
+	  klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py
+
+# ten worst setup paths at the slow corner and ten worst hold paths at the fast corner, function mode,
+# one corner a session, as tables for the run records
+worst-paths:
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_DEF=$(RESULTS_DIR)/6_final.def \
+	  PATHS_SPEF=$(RESULTS_DIR)/6_final.spef PATHS_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
+	  PATHS_RST=$(REPORTS_DIR)/worst_paths_$$corner.rst \
+	  openroad -exit -no_init -threads 2 $(PROJECT_ROOT)/scripts/worst_paths.tcl > $(LOG_DIR)/worst_paths_$$corner.log 2>&1 \
+	  || { tail $(LOG_DIR)/worst_paths_$$corner.log; exit 1; }; \
+	  tail -n 1 $(LOG_DIR)/worst_paths_$$corner.log; \
+	done
+	cat $(REPORTS_DIR)/worst_paths_slow.rst $(REPORTS_DIR)/worst_paths_fast.rst > $(REPORTS_DIR)/worst_paths.rst
