@@ -296,6 +296,14 @@ repair finds nothing. Fill cells take every free site of the rows. The
 final database is written as DEF for sign-off, and KLayout merges the DEF
 with the cells' GDS.
 
+Global routing leaves 25% of the tracks of each layer to detailed
+routing, the platform's share, but only 15% of M6 (``flow/fastroute.tcl``).
+Over the macro band M6 is the only horizontal layer and has no pins to
+reach, and at 25% the wires that cross the outer stacks from the rows
+beside the band overflowed it (``runs/congestion.rst``). The floorplan
+stores these shares in the database, so the trial route of ``make
+congestion`` uses them too.
+
 Scan inputs get a port buffer and two hold cells (``HB4xp67`` and
 ``HB3xp67``) beside the first flop of their chain. The tester's scan data changes at the mean clock
 arrival, and the flow repairs hold in ``func`` only, where the scan inputs
@@ -362,6 +370,34 @@ the gates are not measured in that mode; sign-off times them. ``make
 clock-tree-bad`` adds
 ``tests/cases/clock_slew_tight.sdc`` (a 5 ps limit) and succeeds only if
 the check fails on it.
+
+Reports and pictures
+--------------------
+
+``make image`` draws the last layout of the build with its standard cells
+coloured by unit and its macros labelled by table, way and pipeline
+(``scripts/layout_image.py``). Registers, macros and gates keep their
+hierarchical names in the flat netlist, and the logic that synthesis
+leaves unnamed takes the unit of most of its neighbours. Clock, scan
+enable and scan data nets, and nets of more than 24 pins, are left out of
+that count, since they join unrelated logic.
+
+Two more targets report on the routed layout. They stand in
+``flow/layout.mk``, so the flow's own makefile runs them, with the same
+variables as the project's make passes to it (``DESIGN_CONFIG``,
+``WORK_HOME``, ``FLOORPLAN_SIZE_MK``, ``PROJECT_ROOT``, and the layout
+tool of ``tools/tools.mk`` as ``OPENROAD_EXE``).
+
+- ``congestion-map`` writes the usage and capacity of every gcell and
+  routing layer after global routing (``flow/congestion.tcl`` on
+  ``5_1_grt.odb``) to ``congestion_map.csv`` in the reports, and draws
+  them over the layout. On a placed database the same script first runs a
+  trial global route, as ``make congestion`` does.
+- ``worst-paths`` writes the ten worst setup paths at the slow corner and
+  the ten worst hold paths at the fast corner, function mode, as
+  reStructuredText tables for the run records (``scripts/worst_paths.tcl``
+  on ``6_final.def`` and ``6_final.spef``). Each corner has a session of
+  its own, since with both loaded the fast corner gets slow delays.
 
 Flow gates
 ----------

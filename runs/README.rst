@@ -31,6 +31,8 @@ changed again before they were committed.
    fourth route          GDS            +63.8      0         +4.6    115        0     27,119 um2    21260f9
    sign-off 3            sign-off       +65.6      0         pass    115        0     27,119 um2    21260f9
    sign-off 4, recorded  sign-off       +65.6      0         +0.8    115        0     27,016 um2    b414649
+   routability at 90%    detailed route +40.2 (GR) 0         n/a     188        0     27,121 um2    116c8c3 + trial
+   M6 share at 15%       GDS            +70.2      0         +5.8    33         0     27,113 um2    d1ad412
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -51,10 +53,19 @@ changed again before they were committed.
    signoff_4.rst             the fourth whole sign-off from a clean build
                              at RTL freeze, which wrote ``signoff.csv``;
                              excerpts in ``signoff_4/``
+   congestion.rst            the global routing overflow of sign-off 4 and
+                             its map, and the runs with the M6 share at 15%
+                             and with routability aimed at 90%
+   hold_margin.rst           the worst setup and hold paths of sign-off 4,
+                             the worst hold path in each timer, and what
+                             the kit update does to hold
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``. The outline is fixed in
 ``flow/outline.mk`` at 291.60 x 145.80 um from that RTL's synthesis.
 
-``layout.png`` is the routed layout of the last sign-off run (M1 cells,
-M7 wires and macro outlines), drawn by ``make image``.
+``layout.png`` is the routed layout of sign-off 4 with its standard cells
+coloured by unit and its macros labelled, drawn by ``make image``.
+``congestion.png`` is the map of that build's global route, drawn by the
+flow's ``congestion-map`` target. Both come from
+``scripts/layout_image.py``.
