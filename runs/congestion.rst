@@ -9,12 +9,12 @@ at (123.1, 42.2) um, 108% of what detailed routing can fill. The router's
 own lines are kept in ``tools/logs.rst``.
 
 The 115 tracks are those left after the repairs at global routing. The map
-below was made by ``flow/congestion.tcl`` and ``scripts/layout_image.py``,
-as the flow's ``congestion-map`` target runs them, on that build's
-``5_1_grt.odb`` and ``6_final.def``. It splits the 115 tracks as M2 14, M4
-30 and M6 71. Orange marks gcells whose horizontal or vertical layers are
-90% used or more, averaged over 5 x 5 gcells, and the squares mark
-overflowing gcells by layer.
+below was made by ``flow/congestion.tcl`` and ``scripts/layout_image.py``
+of ``36017c2``, as the flow's ``congestion-map`` target runs them, on that
+build's ``5_1_grt.odb`` and ``6_final.def``. It splits the 115 tracks as
+M2 14, M4 30 and M6 71. Orange marks gcells whose horizontal or vertical
+layers are 90% used or more, averaged over 5 x 5 gcells, and the squares
+mark overflowing gcells by layer.
 
 .. image:: congestion.png
 
@@ -105,7 +105,9 @@ on the gcell column at the east edge of the command stack of pipeline 1.
 No setting tried removes them. The first follows from the threshold
 registers being read in two places, and the second from pipeline logic in
 the rows beside the band. Turning the outer stacks to face the side rows
-would remove the crossings, but the floorplan is frozen.
+would remove the crossings, but the floorplan is frozen. A lower placement
+density was not tried, since it would spread more logic into the side
+rows, as the swollen cells of the routability run did.
 
 Not run on the new layout: the sign-off command and the project's own
 sign-off scripts. The figures above are the flow's and OpenROAD's.

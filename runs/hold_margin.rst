@@ -1,14 +1,14 @@
 Worst paths and the hold margin
 ===============================
 
-The tables below were written by ``scripts/worst_paths.tcl`` on the routed
-layout of sign-off 4 (``b414649``): ``6_final.def`` with the flow's
-``6_final.spef``, function mode, one corner a session, in OpenROAD's timer.
-The flow's ``worst-paths`` target runs the same script. Logic depth counts
-the cells on the data path that are neither buffers, inverters nor hold
-cells. The SRAM column tells whether the path starts from an SRAM read or
-ends at an SRAM input. Every figure through an SRAM is an estimate, since
-the SRAM views are typical only.
+The tables below were written by ``scripts/worst_paths.tcl`` (``36017c2``)
+on the routed layout of sign-off 4 (``b414649``): ``6_final.def`` with the
+flow's ``6_final.spef``, function mode, one corner a session, in
+OpenROAD's timer. The flow's ``worst-paths`` target runs the same script.
+Logic depth counts the cells on the data path that are neither buffers,
+inverters nor hold cells. The SRAM column tells whether the path starts
+from an SRAM read or ends at an SRAM input. Every figure through an SRAM
+is an estimate, since the SRAM views are typical only.
 
 .. table:: Worst setup paths, func mode at SS
 
