@@ -55,11 +55,13 @@ They are set by logic and by the SRAM clocks, not by routing detours. The
 worst one spends 240 ps in the key way (its clock to output with the 10%
 derate), about 335 ps in ten logic cells, 88 ps in three buffers and 35 ps
 in wires. Its key way's clock arrives at 380 ps, 76 ps after that of the
-context way that captures the path (303 ps). The key way is the upper
-macro of its stack, and its clock path has one buffer more than the
-context way's and 19 ps of wire up the channel to the clock pin, against
-5 ps. Two of the three buffers are hold cells (54 ps) that the hold
-requirement of the SRAM address pin (55 ps) put there.
+context way that captures the path (303 ps). Both clock paths pass nine
+buffers, but the key way's has 24 ps more wire, 19 ps of it from its SRAM
+clock buffer up the channel to the clock pin of the upper macro of the
+stack, and a slow ``BUFx4`` stage, and it carries the late derate against
+the early one of the capture (pessimism removal on the common part returns
+11 ps). Two of the three buffers on the data path are hold cells (54 ps)
+that the hold requirement of the SRAM address pin (55 ps) put there.
 
 The worst hold paths are the descriptor inputs into the port registers of
 slot 3, with one input buffer and at most one hold cell, and scan links
@@ -127,9 +129,10 @@ FF, and the first gives the table above exactly.
 The port paths gain up to 1.7 ps, because their data paths, the long nets
 from the south-edge pins included, slow down while the clocks of the
 capture register and of the reference register move together. The scan
-links move by 0.2 ps at most. On global-route estimates with the layer RC
-scaled the same way, the 200 worst endpoints moved by -0.4 to +0.5 ps, and
-the clock arrival at the worst port register by +4.0 ps.
+links move by 0.2 ps at most. In the flow's timer with the fast corner
+alone, on global-route estimates with the layer RC scaled the same way,
+the 200 worst endpoints moved by -0.4 to +0.5 ps, and the clock arrival at
+the worst port register by +4.0 ps.
 
 In OpenROAD's timer, 113 endpoints are under 8 ps at FF: 6 port registers,
 106 scan links and one SRAM input. In the flow's timer, 104 are under 8 ps
