@@ -22,25 +22,25 @@ Causes
 ------
 
 Over the macro band M1 to M4 are macro obstructions, so M6 carries every
-horizontal wire there. The outer stacks (the key ways of pipeline 0 and the
-command ways of pipeline 1) have their pins on the channel inside the
+horizontal wire there. The outer stacks (the key ways of pipeline 0 and
+the command ways of pipeline 1) have their pins on the channel inside the
 group, and the rows beside the band hold pipeline logic up to the top of
 the core. Of that logic, 1,171 cells (765 from synthesis, 372 hold cells
-and 34 that timing repair added) connect directly to SRAM pins at band
-height, so each of their nets crosses the outer stack on M6. The route's
-guides count 725 nets on M6
-across the east edge of the command stack of pipeline 1 (514 of them to
-SRAM pins) and 686 across the west edge of the key stack of pipeline 0
-(560). Over both stacks M6 is full, and it overflows by one track in nine
-on the gcell columns at their outer edges (the black marks on the stacks).
+and 34 that timing repair added) lie in those rows at band height and
+connect directly to SRAM pins, so each of their nets crosses the outer
+stack on M6. The route's guides count 725 nets on M6 across the east edge
+of the command stack of pipeline 1 (514 of them to SRAM pins) and 686
+across the west edge of the key stack of pipeline 0 (560). Over both
+stacks M6 is full, and it overflows by one track in nine on the gcell
+columns at their outer edges (the black marks on the stacks).
 
 Below the band, M2 and M4 overflow in two places where M2, M4 and M6 are
 all at capacity over a region some 15 um across. The first, the tightest
-area of the log, is the configuration block under the second channel of
-pipeline 0. Its per-link threshold registers drive readers about 30 um
-apart on both sides of it, and the west to east wires between the
-pipelines pass through the same rows. The second is the logic of pipeline
-1 under its context ways. The vertical layers have room in both.
+area that the router named, is the configuration block under the second
+channel of pipeline 0. Its per-link threshold registers drive readers
+about 30 um apart on both sides of it, and the west to east wires between
+the pipelines pass through the same rows. The second is the logic of
+pipeline 1 under its context ways. The vertical layers have room in both.
 
 Fix
 ---
