@@ -160,5 +160,5 @@ it is a hold repair after detailed routing on extracted wires, as the ECO
 runs one, or a hold cell on each descriptor input at the port, as the
 scan inputs have.
 
-Not checked here: the ECO itself, and sign-off's own extraction with the
-kit update's rules, which only the ECO build will give.
+Not run for this record: the ECO itself, and sign-off's timing with the
+kit update's extraction, which the ECO's sign-off configuration gives.
