@@ -65,7 +65,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 # a stage whose hooks or settings changed is run again, with every stage after it
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/pin_order.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl doc/interface.rst $(SDC_FILES)
-PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_util.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/fastroute.tcl
 define restart
 	@mkdir -p $(FLOW_WORK)/stamps; \
 	sum=$$(cat $(1) | sha256sum); \
@@ -126,7 +126,7 @@ vt-mix-bad:
 
 # clock tree, routing and finish, each stage again when its hooks or settings changed
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS := flow/layout.mk
+ROUTE_INPUTS := flow/layout.mk flow/fastroute.tcl
 FINISH_INPUTS := flow/layout.mk flow/final_pre.tcl
 
 cts: place
@@ -207,6 +207,11 @@ signoff:
 	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	  test "$$(cat $(SIGNOFF_LOG).status)" -eq 0 && test $$scripts -eq 0
+
+# congestion map after global routing, and the ten worst paths of the routed layout at each corner
+.PHONY: congestion-map worst-paths
+congestion-map worst-paths:
+	$(ORFS) $@
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED)
