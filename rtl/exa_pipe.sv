@@ -32,9 +32,11 @@ module exa_pipe
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int CLEANUP_DEPTH = 8;
   localparam int CACHE_WORDS = 16;
   localparam int CREDIT_BITS = $clog2(FIFO_DEPTH + 1) + 1;
   localparam int COUNT_BITS = $clog2(CACHE_WORDS + 1);
+  localparam int CLEANUP_BITS = $clog2(CLEANUP_DEPTH + 1);
 
   typedef struct packed {
     logic                  valid;
@@ -53,6 +55,8 @@ module exa_pipe
     logic [GEN_BITS-1:0]   generation;
     logic                  has_free;
     logic                  free_way;
+    logic                  cleanup;
+    logic                  command_way;
   } slot_t;
 
   // table changes that a stage applies when it retires
@@ -98,6 +102,11 @@ module exa_pipe
     return s.valid && s.aging;
   endfunction
 
+  // a cleanup slot travels as an aging slot that is never live
+  function automatic logic is_cleanup(input slot_t s);
+    return s.valid && s.cleanup;
+  endfunction
+
   // may free a way of its set before it retires; a close of the command's own key frees the way that already holds that key,
   // and a command frees one only when it may reuse the other way or fail on the command side
   function automatic logic blocks(input slot_t s, input logic [63:0] key, input logic key_known, input logic command_known,
@@ -116,6 +125,10 @@ module exa_pipe
 
   function automatic logic alters(input history_t h, input logic [INDEX_BITS-1:0] index, input logic way);
     return h.command_index == index && h.command_change[way];
+  endfunction
+
+  function automatic logic points_back(input command_entry_t word, input cleanup_entry_t old);
+    return word.generation == old.generation && word.exchange_way == old.exchange_way && word.exchange_index == old.exchange_index;
   endfunction
 
   logic any_threshold;
@@ -157,14 +170,18 @@ module exa_pipe
   logic       aging_forced;
   logic       aging_first;
   logic       aging_inject;
+  logic       cleanup_forced_q;
+  logic       cleanup_forced;
+  logic       cleanup_waiting;
 
   assign aging_due_now = aging_due || age_window_start;
   assign aging_position_now = age_window_start ? age_position : aging_position;
   assign window_last = window_last_q && !age_window_start;
   assign window_count_next = age_window_start ? 4'd1 : (window_count == 4'd15 ? 4'd15 : window_count + 4'd1);
   assign aging_forced = aging_due && window_last;
+  assign cleanup_forced = cleanup_forced_q;
 
-  assign request_ready = !reset && !skid_valid && !aging_forced;
+  assign request_ready = !reset && !skid_valid && !aging_forced && !cleanup_forced;
   assign accept = request_valid && request_ready;
 
   always_ff @(posedge clk) begin
@@ -194,12 +211,14 @@ module exa_pipe
       window_count <= '0;
       window_seen <= 1'b0;
       window_last_q <= 1'b0;
+      cleanup_forced_q <= 1'b0;
       aging_due <= 1'b0;
       aging_position <= '0;
     end else begin
       window_count <= window_count_next;
       window_seen <= window_seen || age_window_start;
       window_last_q <= (window_seen || age_window_start) && window_count_next == 4'd15;
+      cleanup_forced_q <= (window_seen || age_window_start) && window_count_next == 4'd8 && cleanup_waiting;
       aging_due <= aging_due_now && !aging_inject;
       aging_position <= aging_position_now;
     end
@@ -211,6 +230,8 @@ module exa_pipe
   logic [2:0]             queue_count;
   logic [3:0]             words_in_flight;
   logic [3:0]             commands_in_flight;
+  logic [3:0]             pushes_in_flight;
+  logic [CLEANUP_BITS-1:0] cleanup_count;
   slot_t                  head_slot;
   logic                   head_command;
   logic                   head_record;
@@ -218,6 +239,8 @@ module exa_pipe
   logic                   credit_ok;
   logic                   cache_ok;
   logic                   queue_ok;
+  logic                   room_ok;
+  logic                   head_ready;
   logic                   hold;
   logic [1:0]             head_map;
   logic                   head_victim;
@@ -252,16 +275,18 @@ module exa_pipe
   always_comb begin
     words_in_flight = 4'(needs_word(s3)) + 4'(needs_word(s4)) + 4'(needs_word(s5)) + 4'(needs_word(s6)) + 4'(needs_word(s7));
     commands_in_flight = 4'(is_command(s3)) + 4'(is_command(s4)) + 4'(late5) + 4'(late6);
+    pushes_in_flight = 4'(is_command(s3)) + 4'(is_command(s4)) + 4'(is_command(s5)) + 4'(is_command(s6));
   end
 
   assign credit_ok = !head_record || slack != '0;
   assign cache_ok = !head_word || COUNT_BITS'(words_in_flight) < cache_replaceable;
   assign queue_ok = !head_command || 4'(queue_count) + commands_in_flight < 4'(QUEUE_DEPTH);
+  assign room_ok = !head_command || 4'(cleanup_count) + pushes_in_flight < 4'(CLEANUP_DEPTH);
 
   // exchange set of the head, and of the descriptor entering E3 (the aging slot when the head stands aside)
   // the hold and the free way use a lookup of their own, so the aging position stays off the admission path
   assign head_index = head_request.exchange_index;
-  assign head_front = head_valid && !aging_forced && !aging_first;
+  assign head_front = head_valid && !aging_forced && !aging_first && !cleanup_forced;
   assign front_index = head_front ? head_index : aging_position_now[7:0];
   assign head_map = exchange_head_valid;
   assign head_victim = exchange_head_victim;
@@ -283,8 +308,9 @@ module exa_pipe
   // while a slot is due, the last record credit goes to the slot and not to the head, so the
   // slot is only skipped when no credit comes back in its whole window
   assign aging_first = aging_due_now && head_record && slack == CREDIT_BITS'(1);
-  assign head_advance = head_front && !hold && credit_ok && cache_ok && queue_ok;
-  assign aging_inject = aging_due_now && !reset && !head_front && slack != '0;
+  assign head_ready = head_front && credit_ok && cache_ok && queue_ok && room_ok;
+  assign head_advance = head_ready && !hold;
+  assign aging_inject = aging_due_now && !reset && !head_front && !cleanup_forced && slack != '0;
 
   always_comb begin
     head_slot = '0;
@@ -320,6 +346,32 @@ module exa_pipe
     aging_slot.live = time_running && any_threshold;
   end
 
+  // cleanup slot: takes a cycle that no descriptor can use, or the forced ninth cycle of a window
+  logic                     cleanup_ready;
+  logic                     cleanup_enter;
+  cleanup_entry_t           cleanup_take;
+  slot_t                    cleanup_slot;
+  logic                     cleanup_live;
+  logic                     cleanup_push;
+  cleanup_entry_t           cleanup_push_entry;
+  cleanup_entry_t           cleanup_entry [CLEANUP_DEPTH];
+  logic [CLEANUP_DEPTH-1:0] cleanup_entry_live;
+
+  assign cleanup_enter = cleanup_ready && !aging_inject && !head_ready;
+
+  // fields that the slot does not use follow the head, to keep the select narrow
+  always_comb begin
+    cleanup_slot = head_slot;
+    cleanup_slot.aging = 1'b1;
+    cleanup_slot.cleanup = 1'b1;
+    cleanup_slot.live = 1'b0;
+    cleanup_slot.exchange_index = cleanup_take.exchange_index;
+    cleanup_slot.aging_way = cleanup_take.exchange_way;
+    cleanup_slot.command_index = cleanup_take.command_index;
+    cleanup_slot.command_way = cleanup_take.command_way;
+    cleanup_slot.generation = cleanup_take.generation;
+  end
+
   // E3: key ways
   // a waiting command writes its key into its free way anyway, which no other descriptor in flight can use
   logic [1:0]   key_enable;
@@ -335,9 +387,15 @@ module exa_pipe
       key_write[way] = head_front && head_slot.has_free && head_slot.free_way == way[0];
       key_enable[way] = (head_front && head_slot.valid) || (aging_inject && aging_slot.aging_way == way[0]);
     end
-    // only the valid bit waits for the admission decision
-    s3_next = aging_inject ? aging_slot : head_slot;
-    s3_next.valid = aging_inject || (head_advance && head_slot.valid);
+    // the hold rule reaches only the valid bit
+    if (aging_inject) begin
+      s3_next = aging_slot;
+    end else if (cleanup_enter) begin
+      s3_next = cleanup_slot;
+    end else begin
+      s3_next = head_slot;
+    end
+    s3_next.valid = aging_inject || cleanup_enter || (head_advance && head_slot.valid);
     map_correct_s2 = exchange_lookup_valid;
     if (s7.valid && s7.exchange_index == front_index) begin
       map_correct_s2 = (exchange_lookup_valid & ~s7_effect.exchange_clear) | s7_effect.exchange_set;
@@ -420,7 +478,8 @@ module exa_pipe
       s3_exchange_way = s3_match[1];
       s3_overflow = s3_match == 2'b00;
     end
-    s3_need_context = (is_update(s3) || is_close(s3) || is_aging(s3)) && s3_table_valid;
+    // a command that reuses a key reads the old context for the old command entry
+    s3_need_context = (is_command(s3) || is_update(s3) || is_close(s3) || (is_aging(s3) && !s3.cleanup)) && s3_table_valid;
   end
 
   assign s3_context_read = s3_need_context && !cache_hit[s3_table_way];
@@ -549,14 +608,14 @@ module exa_pipe
 
     if (is_command(s4)) begin
       command_use = 2'b11;
-      command_use_index = s4.command_index;
+    end else if (is_cleanup(s4)) begin
+      command_use = s4.command_way ? 2'b10 : 2'b01;
     end else if (s4_early_valid) begin
       command_use = s4_early.command_way ? 2'b10 : 2'b01;
-      command_use_index = s4_early.command_index;
     end else begin
       command_use = 2'b00;
-      command_use_index = s4_early.command_index;
     end
+    command_use_index = (is_command(s4) || is_cleanup(s4)) ? s4.command_index : s4_early.command_index;
   end
 
   assign drain_allowed = ~command_use;
@@ -587,6 +646,7 @@ module exa_pipe
   logic         s5_overflow;
   logic [127:0] s5_early_word;
   logic         s5_early_valid;
+  logic         s5_own_address;
   logic [1:0]   s5_command_read;
 
   always_ff @(posedge clk) begin
@@ -600,6 +660,7 @@ module exa_pipe
     s5_overflow <= s4_overflow;
     s5_early_word <= s4_early_word;
     s5_early_valid <= s4_early_valid;
+    s5_own_address <= is_command(s4) || is_cleanup(s4);
     s5_has_cfree <= s4_has_cfree;
     s5_cfree_way <= s4_cfree_way;
     s5_late <= s4_late;
@@ -609,6 +670,8 @@ module exa_pipe
 
   // E6: check register
   context_t              s5_early;
+  context_t              s5_pointer_context;
+  logic                  s5_pointer_valid;
   logic [INDEX_BITS-1:0] s5_command_address;
   logic [1:0]            queue_hit;
   logic [127:0]          queue_entry;
@@ -620,20 +683,46 @@ module exa_pipe
   logic [3:0]            s5_same_index;
 
   assign s5_early = context_t'(s5_early_word);
-  assign s5_command_address = is_command(s5) ? s5.command_index : s5_early.command_index;
+  assign s5_command_address = s5_own_address ? s5.command_index : s5_early.command_index;
+
+  // the cleanup slot checks its carried entry as an aging slot checks its context
+  always_comb begin
+    s5_pointer_context = s5_early;
+    s5_pointer_valid = s5_early_valid;
+    if (is_cleanup(s5)) begin
+      s5_pointer_context.command_index = s5.command_index;
+      s5_pointer_context.command_way = s5.command_way;
+      s5_pointer_context.generation = s5.generation;
+      s5_pointer_valid = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
       s5_entry[way] = queue_hit[way] ? command_entry_t'(queue_entry[64*way +: 64]) : command_entry_t'(command_read_data[way]);
       s5_tag_equal[way] = s5_command_read[way] && s5_entry[way].tag == s5.tag;
     end
-    s5_pointer = s5_entry[s5_early.command_way];
-    s5_pointer_equal = s5_early_valid && s5_command_read[s5_early.command_way] && s5_pointer.exchange_index == s5.exchange_index && s5_pointer.generation == s5_early.generation;
+    s5_pointer = s5_entry[s5_pointer_context.command_way];
+    s5_pointer_equal = s5_pointer_valid && s5_command_read[s5_pointer_context.command_way] && s5_pointer.exchange_index == s5.exchange_index && s5_pointer.generation == s5_pointer_context.generation;
     s5_tag_equal_next = s6.tag == s5.tag;
     s5_same_index[0] = s6.exchange_index == s5.exchange_index;
     s5_same_index[1] = s7.exchange_index == s5.exchange_index;
     s5_same_index[2] = h8.exchange_index == s5.exchange_index;
     s5_same_index[3] = h9.exchange_index == s5.exchange_index;
+  end
+
+  // old entries hidden from a command: those in the queue, and the one that the stage ahead pushes at this edge;
+  // the match of each queue entry is registered alone, so the compare is no deeper than the tag compare
+  logic [1:0] s5_hidden [CLEANUP_DEPTH];
+  logic [1:0] s5_hidden_next;
+
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      for (int k = 0; k < CLEANUP_DEPTH; k++) begin
+        s5_hidden[k][way] = is_command(s5) && s5_command_read[way] && cleanup_entry_live[k] && cleanup_entry[k].command_index == s5.command_index && cleanup_entry[k].command_way == way[0] && points_back(s5_entry[way], cleanup_entry[k]);
+      end
+      s5_hidden_next[way] = is_command(s5) && s5_command_read[way] && cleanup_push_entry.command_index == s5.command_index && cleanup_push_entry.command_way == way[0] && points_back(s5_entry[way], cleanup_push_entry);
+    end
   end
 
   // lookups at the check stage, corrected by the stage that retires at E6
@@ -667,6 +756,8 @@ module exa_pipe
   logic           s6_command_victim;
   logic [3:0]     s6_same_index;
   logic [INDEX_BITS-1:0] s6_command_address;
+  logic [1:0]     s6_hidden [CLEANUP_DEPTH];
+  logic [1:0]     s6_hidden_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -677,7 +768,7 @@ module exa_pipe
     s6_match <= s5_match;
     s6_exchange_way <= s5_exchange_way;
     s6_overflow <= s5_overflow;
-    s6_early_word <= s5_early_word;
+    s6_early_word <= s5_pointer_context;
     s6_has_cfree <= s5_has_cfree;
     s6_cfree_way <= s5_cfree_way;
     s6_late <= s5_late;
@@ -689,8 +780,11 @@ module exa_pipe
     s6_exchange_valid <= exchange_check_corrected;
     s6_command_valid <= command_check_corrected;
     s6_command_victim <= command_check_victim;
-    s6_same_index <= s5_same_index;
+    // a cleanup slot takes no forwarded base, so its base is the carried entry
+    s6_same_index <= is_cleanup(s5) ? 4'b0000 : s5_same_index;
     s6_command_address <= s5_command_address;
+    s6_hidden <= s5_hidden;
+    s6_hidden_next <= s5_hidden_next;
   end
 
   // E7: update register
@@ -715,6 +809,22 @@ module exa_pipe
   logic       command_way;
   logic       tracked;
   logic       command_push;
+  logic [1:0] hidden_now;
+  context_t   h8_context;
+  context_t   h9_context;
+  context_t   h10_context;
+  logic [INDEX_BITS-1:0] old_index;
+  logic       old_way;
+  logic [GEN_BITS-1:0] old_generation;
+  logic       cleanup_free;
+  logic       s7_cleanup_push;
+  logic       s7_written;
+  logic       s7_written_way;
+  logic [INDEX_BITS-1:0] s7_written_index;
+  logic       s7_written_command_way;
+  logic [GEN_BITS-1:0] s7_written_generation;
+  logic [INDEX_BITS-1:0] s7_change_index;
+  logic [1:0] s7_change;
   logic       d1_same;
   logic       d1_pushes;
   logic [STAMP_BITS-1:0] age;
@@ -732,6 +842,9 @@ module exa_pipe
   command_entry_t push_entry;
 
   assign s6_early = context_t'(s6_early_word);
+  assign h8_context = context_t'(h8.context_word);
+  assign h9_context = context_t'(h9.context_word);
+  assign h10_context = context_t'(h10.context_word);
   assign d1_same = s7.valid && s6_same_index[0];
   // the stage ahead pushes its command word into the queue at E7, after this stage read the queue
   assign d1_pushes = s7_late && s7_tracked && s7.command_index == s6_command_address;
@@ -741,9 +854,14 @@ module exa_pipe
     if (d1_same) begin
       exchange_valid_now = (s6_exchange_valid & ~s7_effect.exchange_clear) | s7_effect.exchange_set;
     end
-    command_valid_now = s6_command_valid;
+    // hidden entries count as free, before the correction for the stage ahead
+    hidden_now = s6_hidden_next & {2{s7_cleanup_push}};
+    for (int k = 0; k < CLEANUP_DEPTH; k++) begin
+      hidden_now = hidden_now | s6_hidden[k];
+    end
+    command_valid_now = s6_command_valid & ~hidden_now;
     if (s7.valid && s7_effect.command_index == s6_command_address) begin
-      command_valid_now = (s6_command_valid & ~s7_effect.command_clear) | s7_effect.command_set;
+      command_valid_now = (command_valid_now & ~s7_effect.command_clear) | s7_effect.command_set;
     end
 
     // exchange hit
@@ -821,6 +939,39 @@ module exa_pipe
     // the entry of its key is cleared by a reuse into the free way, and by any command that is not tracked
     exchange_remove = exchange_reuse && (s6.has_free || !tracked);
     command_push = is_command(s6) && tracked && !s6_has_cfree;
+
+    // old command entry of the exchange that the command replaces or removes; a select of its own,
+    // on copies of the update register, keeps the compare and the queue off the update loop
+    if (s7_written && s6_same_index[0] && s7_written_way == reuse_way) begin
+      old_index = s7_written_index;
+      old_way = s7_written_command_way;
+      old_generation = s7_written_generation;
+    end else if (h8.writer && s6_same_index[1] && h8.way == reuse_way) begin
+      old_index = h8_context.command_index;
+      old_way = h8_context.command_way;
+      old_generation = h8_context.generation;
+    end else if (h9.writer && s6_same_index[2] && h9.way == reuse_way) begin
+      old_index = h9_context.command_index;
+      old_way = h9_context.command_way;
+      old_generation = h9_context.generation;
+    end else if (h10.writer && s6_same_index[3] && h10.way == reuse_way) begin
+      old_index = h10_context.command_index;
+      old_way = h10_context.command_way;
+      old_generation = h10_context.generation;
+    end else begin
+      old_index = s6_early.command_index;
+      old_way = s6_early.command_way;
+      old_generation = s6_early.generation;
+    end
+    cleanup_push = is_command(s6) && exchange_reuse;
+    cleanup_push_entry.generation = old_generation;
+    cleanup_push_entry.exchange_way = reuse_way;
+    cleanup_push_entry.exchange_index = s6.exchange_index;
+    cleanup_push_entry.command_way = old_way;
+    cleanup_push_entry.command_index = old_index;
+
+    // the cleanup slot frees its entry only if nothing has changed it since the replacement
+    cleanup_free = is_cleanup(s6) && paired_early && cleanup_live && !(s7_change_index == s6_early.command_index && s7_change[s6_early.command_way]);
 
     push_entry.generation = s6.generation;
     push_entry.exchange_way = s6_exchange_way;
@@ -905,6 +1056,9 @@ module exa_pipe
         s6_effect.drop = 1'b1;
         s6_effect.drop_way = s6_way;
       end
+      if (is_cleanup(s6)) begin
+        s6_effect.command_clear[s6_early.command_way] = cleanup_free;
+      end
     end
   end
 
@@ -926,6 +1080,9 @@ module exa_pipe
       s7_late <= 1'b0;
       s7_tracked <= 1'b0;
       s7_has_cfree <= 1'b0;
+      s7_cleanup_push <= 1'b0;
+      s7_written <= 1'b0;
+      s7_change <= 2'b00;
     end else begin
       s7 <= s6;
       s7_effect <= s6_effect;
@@ -934,7 +1091,15 @@ module exa_pipe
       s7_late <= s6_late;
       s7_tracked <= is_command(s6) && tracked;
       s7_has_cfree <= s6_has_cfree;
+      s7_cleanup_push <= cleanup_push;
+      s7_written <= s6.valid && s6_effect.writer;
+      s7_change <= s6.valid ? (s6_effect.command_set | s6_effect.command_clear) : 2'b00;
     end
+    s7_written_way <= s6_effect.way;
+    s7_written_index <= new_context.command_index;
+    s7_written_command_way <= new_context.command_way;
+    s7_written_generation <= new_context.generation;
+    s7_change_index <= s6_effect.command_index;
     s7_cfree_way <= s6_cfree_way;
     s7_release <= s6_release;
     s7_command_way <= command_way;
@@ -953,7 +1118,8 @@ module exa_pipe
   logic             s7_capable;
 
   assign s7_context = context_t'(s7_effect.context_word);
-  assign s7_capable = is_command(s7) || is_close(s7) || is_aging(s7);
+  // a cleanup slot took no record credit
+  assign s7_capable = is_command(s7) || is_close(s7) || (is_aging(s7) && !s7.cleanup);
 
   always_comb begin
     exchange_record = '0;
@@ -1104,5 +1270,37 @@ module exa_pipe
     .lookup_entry(queue_entry),
     .count(queue_count)
   );
+
+  exa_cleanup_queue #(.DEPTH(CLEANUP_DEPTH)) u_cleanup (
+    .clk(clk),
+    .reset(reset),
+    .push_valid(cleanup_push),
+    .push_entry(cleanup_push_entry),
+    .kill_index(s7_change_index),
+    .kill_change(s7_change),
+    .waiting(cleanup_waiting),
+    .take_ready(cleanup_ready),
+    .take_entry(cleanup_take),
+    .take(cleanup_enter),
+    .check_second(is_cleanup(s7)),
+    .check_live(cleanup_live),
+    .pop(is_cleanup(s7)),
+    .entry(cleanup_entry),
+    .entry_live(cleanup_entry_live),
+    .count(cleanup_count)
+  );
+
+`ifndef SYNTHESIS
+  cleanup_entry_t s7_cleanup_entry;
+
+  assign s7_cleanup_entry = '{generation: s7.generation, exchange_way: s7.aging_way, exchange_index: s7.exchange_index, command_way: s7.command_way, command_index: s7.command_index};
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!is_cleanup(s7) || cleanup_entry[0] === s7_cleanup_entry) else $error("cleanup slot popped an entry other than the one it checked");
+      assert (!is_command(s6) || command_match !== 2'b11) else $error("command matched two visible entries of its key");
+    end
+  end
+`endif
 
 endmodule

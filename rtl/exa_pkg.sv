@@ -111,6 +111,16 @@ package exa_pkg;
     logic [47:0] tag;
   } command_entry_t;
 
+  // old command entry of a replaced or removed exchange, waiting to be freed; the pointer fields
+  // lie in the order of the command word, so both compare as one vector
+  typedef struct packed {
+    logic [GEN_BITS-1:0] generation;
+    logic exchange_way;
+    logic [INDEX_BITS-1:0] exchange_index;
+    logic command_way;
+    logic [INDEX_BITS-1:0] command_index;
+  } cleanup_entry_t;
+
   // event record types
   localparam logic [3:0] EVENT_COMPLETION = 4'd1;
   localparam logic [3:0] EVENT_LOST = 4'd2;
