@@ -253,14 +253,15 @@ Command
 ~~~~~~~
 
 A command looks up its exchange key and its command key among the valid
-entries of their sets.
+entries of their sets, as the tables stand before the command.
 
 #. If the exchange key does not match and both exchange ways are valid,
    or the command key does not match and both command ways are valid, the
    command is not tracked and one overflow record is sent with a bit for
    each full table. An exchange entry that matches the exchange key is
    removed, without a record, because its OX_ID now belongs to a command
-   that is not tracked. Nothing else changes.
+   that is not tracked. Apart from the removal of that exchange's command
+   entry (see below), nothing else changes.
 #. Otherwise the command is tracked. If either key matched, one conflict
    record is sent, with a bit for each table that matched. The matching
    exchange entry is replaced by the new exchange. In the command table
@@ -274,17 +275,28 @@ The way that an entry takes is not visible at the ports. A set never holds
 two valid entries with one key.
 
 A replaced exchange, and one removed by an overflowing command, sends no
-record. Its old command entry is left valid (see the limitations below).
+record. When its pairing holds (see below), its command entry is removed in
+the same step, before the command's own command entry is written, so its
+command identifier and its way are free for every later command of the
+pipeline. The command's own lookups are made before this removal. The old
+entry therefore gives the command a conflict on the command table when it
+holds the command's key, and it counts as an occupied way when it lies in
+the command's set.
+
+The block frees the old entry some cycles after the step (see Ordering and
+throughput), but no record or counter depends on that time. A later
+command at any distance has the outcome of these rules.
 
 XFER_RDY, data, response and ABTS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Such an IU looks up its exchange key. If no valid entry matches, the IU
 counts in MISS_COUNT of its link. If one matches, the IU takes effect only
-when the exchange's command entry is valid and still points at that
-exchange, as written by the command that opened it. Otherwise the pairing
-is broken (a later command reused the command key) and the IU counts in
-STALE_COUNT of its link. No record is sent for a miss or a broken pairing.
+when the exchange's pairing holds, that is, when its command entry is valid
+and still points at that exchange, as written by the command that opened
+it. Otherwise the pairing is broken (a later command reused the command
+key) and the IU counts in STALE_COUNT of its link. No record is sent for a
+miss or a broken pairing.
 
 A response or an ABTS of a paired exchange sends its record and removes
 both the exchange entry and its command entry.
@@ -312,10 +324,14 @@ lost record and the closing record is sent.
 Limitations
 ~~~~~~~~~~~
 
-When a command replaces or removes an exchange whose key it reuses, the
-old exchange's command entry stays valid until its command key is reused
-or the core domain is reset. It counts as an occupied way for overflow,
-and a later command with its command key reports a conflict.
+A command whose exchange key matches a valid exchange is not tracked when
+its command set holds two valid entries and neither has its key, even if
+one of them is the matched exchange's own command entry. The command sends
+an overflow record with the command bit and no conflict record, the matched
+exchange and its command entry are removed, and the command's later IUs
+count as misses. The rule is kept because the command decides from its
+lookups alone, and taking the removal into account would place the
+command's outcome on the update path that must close in one cycle.
 
 The generation that pairs an exchange with its command entry has seven
 bits. A pairing broken by a command reuse is taken as intact if, after
@@ -345,12 +361,36 @@ without a stall. A pipeline also stops accepting:
   descriptors in flight that may need one,
 * while its command write queue has no room for a takeover by every
   command in flight,
+* while its cleanup queue of eight entries has no room for the old command
+  entry of every command in flight, which needs at least four old entries
+  waiting at once,
 * while it holds a command whose table set is full but may be freed by an
   older descriptor in flight.
 
+The old command entry of a command that replaces or removes an exchange is
+freed in a cycle in which the pipeline takes neither a descriptor nor its
+aging slot, because no descriptor waits or the waiting one is stopped by
+one of the first four rules above. Old entries are freed in order. While
+one waits, the pipeline also gives up the ninth cycle of every window to
+it. An old entry that a later command has already rewritten or removed is
+dropped without such a cycle, but it still counts for the cleanup queue
+rule and for the ninth cycle, so a ninth cycle can pass unused. Traffic in
+which no command reuses the exchange key of a valid exchange never gives
+up a cycle in this way. A pipeline that receives only commands, each
+replacing an exchange, runs at about 15 in 32, with one cycle for each
+command, one for each old entry and the aging cycle of each window.
+
+An old entry is freed at most 141 cycles after the accept edge of its
+command, plus the cycles that the command waited for its pipeline. This
+time is not visible at the ports, since no record or counter depends on
+it, and the bound serves checks inside the block.
+
 Latency from the accept edge of a descriptor to the edge at which its
 record is transferred is at most 13 cycles when ``ev_ready`` is high and no
-other record waits.
+other record waits. A command held by the cleanup queue rule is the
+exception. It may take up to 20 cycles, and this happens only when four or
+more commands of its pipeline replaced or removed an exchange within the
+last 134 cycles.
 
 Clocks and resets
 -----------------
