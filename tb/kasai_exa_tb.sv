@@ -58,6 +58,7 @@ module kasai_exa_tb;
   string test_name;
   int seed;
   real core_period;
+  real ts_half_period;
 
   // bench time and reset tracking
   longint cycle;
@@ -131,11 +132,12 @@ module kasai_exa_tb;
   initial begin
     real offset;
     ts_clk = 1'b0;
+    ts_half_period = TS_PERIOD / 2.0;
     offset = 0.1 + 0.013 * real'(read_seed() % 293);
     #(offset);
     forever begin
-      #(TS_PERIOD / 2.0) ts_clk = 1'b1;
-      #(TS_PERIOD / 2.0) ts_clk = 1'b0;
+      #(ts_half_period) ts_clk = 1'b1;
+      #(ts_half_period) ts_clk = 1'b0;
     end
   end
 
@@ -1343,6 +1345,31 @@ module kasai_exa_tb;
       config_write(8'(REG_AGE_THRESHOLD + l), 32'h0);
     end
     wait_quiet(2000);
+
+    // commands and responses in every skid entry while ev_ready is low, with stamp bits 14 to 19 set
+    advance_time_base(64'hf_c000 + 64'd256);
+    ev_policy = 1;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < 12; i++) begin
+        exchange_id_t id;
+        id = traffic.new_exchange(3'(2 * s + i % 2), -1, -1);
+        send(s, traffic.command_of(id, 32'd4096));
+        send(s, traffic.response_of(id));
+      end
+    end
+    wait_cycles(200);
+    ev_policy = 0;
+    wait_quiet(2000);
+  endtask
+
+  // the time base runs at 2 ps a tick while nothing is in flight, because a short run at 4 ns never sets
+  // the high stamp bits, and the wait after it covers the few core cycles by which the core time trails
+  task automatic advance_time_base(longint target);
+    wait_quiet(2000);
+    ts_half_period = 0.001;
+    wait (ticks >= target);
+    ts_half_period = TS_PERIOD / 2.0;
+    wait_cycles(32);
   endtask
 
   task automatic test_storm_group(int group);
