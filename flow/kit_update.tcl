@@ -197,7 +197,7 @@ proc verify {installed kit} {
     lassign [dict get $sums $layer] sum_before sum_after
     dict set sums $layer [list [expr {$sum_before + $coupling + $fringe}] [expr {$sum_after + $new_coupling + $new_fringe}]]
   }
-  puts "extraction rules, sum of coupling and fringe entries of each layer's tables in pF/um"
+  puts "extraction rules, sum of the coupling and fringe entries of each layer's tables, in the rules' units"
   foreach layer [lsort -dictionary [dict keys $sums]] {
     lassign [dict get $sums $layer] sum_before sum_after
     if {$sum_before == 0} {
