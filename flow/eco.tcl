@@ -195,7 +195,7 @@ proc repairs_needed {hold_margin} {
   }
   foreach {check delay margin} [list setup max 0 hold min $hold_margin] {
     foreach corner {slow fast} {
-      if {[sta::worst_slack_scene [sta::find_corner $corner] $delay] < $margin * 1e-12 && $check ni $needed} {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] $delay] < $margin * 1e-12 && $check ni $needed} {
         lappend needed $check
       }
     }

@@ -19,7 +19,7 @@ proc failing {corner delay} {
 # worst slack and failing endpoints at each corner, limit violations, and the worst paths
 proc report_stage {stage report paths} {
   foreach corner {slow fast} {
-    set scene [sta::find_corner $corner]
+    set scene [sta::find_scene $corner]
     set line [format "TIMING %-10s %-5s setup %7.1f ps %5d failing   hold %7.1f ps %5d failing" $stage $corner \
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [failing $corner max] \
       [expr {[sta::worst_slack_scene $scene min] * 1e12}] [failing $corner min]]
