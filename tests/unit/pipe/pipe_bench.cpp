@@ -88,6 +88,7 @@ class Model {
 
   // removals by untracked commands, and the IUs of the removed key in the next retires
   uint64_t removals = 0;
+  uint64_t replaced_entries = 0;
   uint64_t removed_key = 0;
   int since_removal = 1000;
   uint64_t followers[6] = {};
@@ -175,6 +176,7 @@ class Model {
         e.record_valid = true;
         e.record = command_record(5, d.link, exchange_full, command_full, d);
         if (match >= 0) {
+          if (paired(x[d.xi][match])) remove_command(x[d.xi][match].command_set, x[d.xi][match].command);
           x[d.xi][match].valid = false;
           removals++;
           removed_key = d.key;
@@ -187,12 +189,20 @@ class Model {
         e.record_valid = true;
         e.record = command_record(4, d.link, match >= 0, command_match >= 0, d);
       }
+      // the replaced exchange's command entry goes in the same step, after the lookups
       if (match >= 0) {
         if (rtl_way != match && x[d.xi][rtl_way].valid) error = "reuse placed into a valid way";
+        if (paired(x[d.xi][match])) {
+          remove_command(x[d.xi][match].command_set, x[d.xi][match].command);
+          replaced_entries++;
+        }
         if (rtl_way != match) x[d.xi][match].valid = false;
       } else if (x[d.xi][rtl_way].valid) {
         error = "new exchange placed into a valid way";
       }
+      command_match = -1;
+      for (size_t i = 0; i < c[d.ci].size(); i++)
+        if (c[d.ci][i].tag == d.tag) command_match = (int)i;
       if (command_match >= 0) c[d.ci].erase(c[d.ci].begin() + command_match);
       uint64_t id = next_id++;
       c[d.ci].push_back({d.tag, id});
@@ -276,6 +286,8 @@ struct Bench {
   uint64_t statistics = 0;
   uint64_t accepts = 0;
   uint64_t aging_slots = 0;
+  uint64_t cleanup_slots = 0;
+  uint64_t cleanup_frees = 0;
   uint64_t holds = 0;
   uint64_t stall_credit = 0;
   uint64_t stall_cache = 0;
@@ -431,6 +443,8 @@ struct Bench {
       if (top->probe_stall & 2) stall_cache++;
       if (top->probe_stall & 1) stall_queue++;
     }
+    if (top->probe_cleanup_enter) cleanup_slots++;
+    if (top->probe_cleanup_free) cleanup_frees++;
     if (top->probe_hold) {
       holds++;
       if (trace) fprintf(stderr, "%llu hold\n", (unsigned long long)cycle);
@@ -846,13 +860,14 @@ int main(int argc, char** argv) {
   if (mode == "streams") result = run_sustained(b, cycles, 64, false, true);
   if (mode == "directed") result = run_directed(b);
   printf("%s seed %llu: cycles %llu accepts %llu aging %llu skipped %llu records %llu statistics %llu holds %llu removals %llu "
-         "followers %llu %llu %llu %llu %llu errors %llu\n",
+         "followers %llu %llu %llu %llu %llu replaced %llu cleanup slots %llu freed %llu errors %llu\n",
          mode.c_str(), (unsigned long long)seed, (unsigned long long)b.cycle, (unsigned long long)b.accepts,
          (unsigned long long)b.aging_slots, (unsigned long long)b.skipped, (unsigned long long)b.records,
          (unsigned long long)b.statistics, (unsigned long long)b.holds, (unsigned long long)b.model.removals,
          (unsigned long long)b.model.followers[1], (unsigned long long)b.model.followers[2],
          (unsigned long long)b.model.followers[3], (unsigned long long)b.model.followers[4],
-         (unsigned long long)b.model.followers[5], (unsigned long long)b.errors);
+         (unsigned long long)b.model.followers[5], (unsigned long long)b.model.replaced_entries,
+         (unsigned long long)b.cleanup_slots, (unsigned long long)b.cleanup_frees, (unsigned long long)b.errors);
   delete b.top;
   return result;
 }

@@ -3,7 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/pipe/bench}
 mkdir -p "$build"
-verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+verilator --cc --exe --build --assert -j ${JOBS:-4} -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_pipe -Mdir "$build" -o pipe_bench \
   -CFLAGS "-O2 -std=c++17" \
   "$root/rtl/exa_pkg.sv" \
@@ -16,6 +16,7 @@ verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUN
   "$root/rtl/exa_valid_map.sv" \
   "$root/rtl/exa_ctx_cache.sv" \
   "$root/rtl/exa_pipe_queue.sv" \
+  "$root/rtl/exa_cleanup_queue.sv" \
   "$root/rtl/exa_pipe.sv" \
   "$root/tests/unit/pipe/tb_pipe.sv" \
   "$root/tests/unit/pipe/pipe_bench.cpp" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }

@@ -43,7 +43,9 @@ module tb_pipe
   output logic [4:0]            probe_replaceable,
   output logic [2:0]            probe_queue_count,
   output logic [3:0]            probe_stall,
-  output logic                  probe_credit
+  output logic                  probe_credit,
+  output logic                  probe_cleanup_enter,
+  output logic                  probe_cleanup_free
 );
 
   request_t request;
@@ -85,7 +87,7 @@ module tb_pipe
   assign probe_head_bubble = !u_pipe.head_slot.valid;
   assign probe_aging_inject = u_pipe.aging_inject;
   assign probe_aging_position = u_pipe.aging_position_now;
-  assign probe_retire = u_pipe.s7.valid;
+  assign probe_retire = u_pipe.s7.valid && !u_pipe.s7.cleanup;
   assign probe_retire_way = u_pipe.s7_effect.way;
   assign probe_retire_tracked = u_pipe.s7_tracked;
   assign probe_retire_key = u_pipe.s7.key;
@@ -94,6 +96,8 @@ module tb_pipe
   assign probe_replaceable = u_pipe.cache_replaceable;
   assign probe_queue_count = u_pipe.queue_count;
   assign probe_credit = u_pipe.slack != '0;
+  assign probe_cleanup_enter = u_pipe.cleanup_enter;
+  assign probe_cleanup_free = u_pipe.s7.valid && u_pipe.s7.cleanup && u_pipe.s7_effect.command_clear != 2'b00;
   assign probe_stall = {u_pipe.head_valid && !u_pipe.aging_forced, !u_pipe.credit_ok || u_pipe.aging_first, !u_pipe.cache_ok, !u_pipe.queue_ok};
 
 endmodule
