@@ -5,8 +5,10 @@
 const
   DESCRIPTORS: 5;
   CACHE_WORDS: 2;
-  QUEUE_WORDS: 1;
+  QUEUE_WORDS: 2;
+  CLEANUP_ENTRIES: 2;
   BYTE_MODULUS: 2;
+  GENERATIONS: 2;
 
 type
   ExchangeKey: scalarset(3);
@@ -16,10 +18,13 @@ type
   Word: 0..CACHE_WORDS-1;
   WordOrNone: 0..CACHE_WORDS;
   Bytes: 0..BYTE_MODULUS-1;
-  Generation: 0..1;
+  Generation: 0..GENERATIONS-1;
   Budget: 0..DESCRIPTORS;
-  Kind: enum { CMD, DATA, RSP, AGE };
-  Outcome: enum { OVERFLOW, NEW, CONFLICT, UPDATED, COMPLETED, LOST, MISS, STALE, IDLE_SLOT };
+  QueueIndex: 0..QUEUE_WORDS-1;
+  CleanupIndex: 0..CLEANUP_ENTRIES-1;
+  CleanupCount: 0..CLEANUP_ENTRIES;
+  Kind: enum { CMD, DATA, RSP, AGE, CLEAN };
+  Outcome: enum { OVERFLOW, NEW, CONFLICT, UPDATED, COMPLETED, LOST, MISS, STALE, IDLE_SLOT, FREED };
 
   Context: record
     junk: boolean;
@@ -53,6 +58,19 @@ type
     entry: CommandEntry;
   end;
 
+  CleanupEntry: record
+    used: boolean;
+    live: boolean;
+    carried: boolean;
+    command_way: Way;
+    exchange_way: Way;
+    generation: Generation;
+    -- not stored by the block: whether the sequential rules removed the
+    -- command entry, and the key it held
+    removed: boolean;
+    key: CommandKey;
+  end;
+
   Stage: record
     busy: boolean;
     kind: Kind;
@@ -63,16 +81,20 @@ type
     -- E2 to E3: reservations
     exchange_claim: WayOrNone;
     command_claim: WayOrNone;
-    -- E3: key read data
+    late: boolean;
+    -- E3: key read data, or the entry of a cleanup slot
     key_read: array [Way] of KeyWord;
+    cleanup: CleanupEntry;
     -- E4: way select and context read
     exchange_way: WayOrNone;
+    reuse: boolean;
     context_read: Context;
     -- E5: command read data
     command_read: array [Way] of CommandEntry;
-    -- E6: second cache lookup
+    -- E6: second cache lookup, hiding compare
     lookup_hit: boolean;
     lookup: Context;
+    hidden: array [Way] of boolean;
     -- E7: result in the update register
     outcome: Outcome;
     bytes: Bytes;
@@ -81,8 +103,10 @@ type
     set_exchange: boolean;
     clear_exchange: boolean;
     command_way: WayOrNone;
+    command_hit: WayOrNone;
     set_command: boolean;
     clear_command: WayOrNone;
+    push: boolean;
   end;
 
   Reference: record
@@ -98,7 +122,8 @@ var
   exchange_valid: array [Way] of boolean;
   command_valid: array [Way] of boolean;
   cache: array [Word] of CacheWord;
-  queue: array [0..QUEUE_WORDS-1] of QueueWord;
+  queue: array [QueueIndex] of QueueWord;
+  cleanup: array [CleanupIndex] of CleanupEntry;
   stage: array [2..7] of Stage;
   next_generation: Generation;
   budget: Budget;
@@ -151,7 +176,7 @@ var
   n: 0..QUEUE_WORDS;
 begin
   n := 0;
-  for q: 0..QUEUE_WORDS-1 do
+  for q: QueueIndex do
     if !queue[q].used then
       n := n + 1;
     end;
@@ -159,15 +184,111 @@ begin
   return n;
 end;
 
--- newest command entry: write queue over the macro
+-- newest command entry: the youngest queued word for the way, else the macro
 function command_newest(c: Way): CommandEntry;
+var
+  entry: CommandEntry;
 begin
-  for q: 0..QUEUE_WORDS-1 do
+  entry := command_ram[c];
+  for q: QueueIndex do
     if queue[q].used & queue[q].way = c then
-      return queue[q].entry;
+      entry := queue[q].entry;
     end;
   end;
-  return command_ram[c];
+  return entry;
+end;
+
+-- the queue is kept packed from word 0, oldest first
+procedure queue_remove(q: QueueIndex);
+begin
+  for r: QueueIndex do
+    if r >= q & r < QUEUE_WORDS - 1 then
+      queue[r] := queue[r + 1];
+    end;
+  end;
+  undefine queue[QUEUE_WORDS - 1];
+  queue[QUEUE_WORDS - 1].used := false;
+end;
+
+function cleanup_used(): CleanupCount;
+var
+  n: CleanupCount;
+begin
+  n := 0;
+  for q: CleanupIndex do
+    if cleanup[q].used then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure clear_cleanup(q: CleanupIndex);
+begin
+  undefine cleanup[q];
+  cleanup[q].used := false;
+end;
+
+-- entry of the n-th cleanup slot in flight, counted from the oldest;
+-- slots carry entries in queue order
+function carried_entry(n: 0..1): CleanupCount;
+var
+  seen: 0..2;
+begin
+  seen := 0;
+  for q: CleanupIndex do
+    if cleanup[q].used & cleanup[q].carried then
+      if seen = n then
+        return q;
+      end;
+      seen := seen + 1;
+    end;
+  end;
+  return CLEANUP_ENTRIES;
+end;
+
+function carried_count(): CleanupCount;
+var
+  n: CleanupCount;
+begin
+  n := 0;
+  for q: CleanupIndex do
+    if cleanup[q].used & cleanup[q].carried then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function slots_in_flight(): 0..5;
+var
+  n: 0..5;
+begin
+  n := 0;
+  for s := 3 to 7 do
+    if stage[s].busy & stage[s].kind = CLEAN then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- newest word of a queued entry's command way is the one it removed
+function points_back(q: CleanupIndex): boolean;
+var
+  word: CommandEntry;
+begin
+  word := command_newest(cleanup[q].command_way);
+  return !word.junk & word.key = cleanup[q].key
+         & word.exchange_way = cleanup[q].exchange_way
+         & word.generation = cleanup[q].generation;
+end;
+
+-- command change of the retiring stage
+function retire_changes(c: Way): boolean;
+begin
+  return stage[7].busy
+         & ((stage[7].set_command & stage[7].command_way = c) | stage[7].clear_command = c);
 end;
 
 function command_held(c: Way): boolean;
@@ -189,10 +310,12 @@ begin
   return false;
 end;
 
+-- a command that decides late holds both command ways until E7
 function command_claimed(w: Way; first: 2..7): boolean;
 begin
   for s := first to 7 do
-    if stage[s].busy & stage[s].kind = CMD & stage[s].command_claim = w then
+    if stage[s].busy & stage[s].kind = CMD
+       & (stage[s].command_claim = w | (stage[s].late & s < 7)) then
       return true;
     end;
   end;
@@ -218,7 +341,7 @@ end;
 function may_free_command(first: 2..7): boolean;
 begin
   for s := first to 7 do
-    if stage[s].busy & stage[s].kind != DATA then
+    if stage[s].busy & stage[s].kind != DATA & stage[s].kind != CLEAN then
       return true;
     end;
   end;
@@ -232,6 +355,7 @@ var
   command_free: boolean;
   need_words: 0..6;
   need_queue: 0..6;
+  commands: 0..6;
 begin
   if !stage[2].busy then
     return false;
@@ -239,12 +363,16 @@ begin
 
   need_words := 0;
   need_queue := 0;
+  commands := 0;
   for s := 2 to 6 do
     if stage[s].busy & (stage[s].kind = CMD | stage[s].kind = DATA) then
       need_words := need_words + 1;
     end;
     if s > 2 & stage[s].busy & stage[s].kind = CMD & stage[s].command_claim = 2 then
       need_queue := need_queue + 1;
+    end;
+    if s > 2 & stage[s].busy & stage[s].kind = CMD then
+      commands := commands + 1;
     end;
   end;
   if words_available() < need_words then
@@ -253,6 +381,11 @@ begin
 
   if stage[2].kind != CMD then
     return false;
+  end;
+
+  -- room in the cleanup queue for every command in flight, dead entries included
+  if cleanup_used() + commands >= CLEANUP_ENTRIES then
+    return true;
   end;
 
   exchange_free := exists w: Way do !exchange_valid[w] & !exchange_claimed(w, 3) endexists;
@@ -273,6 +406,7 @@ procedure reserve(var s: Stage);
 begin
   s.exchange_claim := 2;
   s.command_claim := 2;
+  s.late := false;
   if s.kind = CMD then
     for w: Way do
       if s.exchange_claim = 2 & !exchange_valid[w] & !exchange_claimed(w, 3) then
@@ -282,6 +416,7 @@ begin
         s.command_claim := w;
       end;
     end;
+    s.late := s.command_claim = 2;
   end;
 end;
 
@@ -312,6 +447,21 @@ begin
   return command_valid[c];
 end;
 
+-- a command also clears the ways that its hiding compare matched, before
+-- the correction for the update register
+function command_visible_e7(var s: Stage; c: Way): boolean;
+begin
+  if stage[7].busy then
+    if stage[7].set_command & stage[7].command_way = c then
+      return true;
+    end;
+    if stage[7].clear_command = c then
+      return false;
+    end;
+  end;
+  return command_valid[c] & !s.hidden[c];
+end;
+
 -- newest command entry seen at E7: takeover in the update register, else E5 read
 function command_e7(var s: Stage; c: Way): CommandEntry;
 begin
@@ -331,9 +481,27 @@ var
   cfree: boolean;
   w: Way;
   c: Way;
+  old: Way;
   expected: Outcome;
   paired: boolean;
+  word: CommandEntry;
 begin
+  if s.kind = CLEAN then
+    if s.outcome = FREED then
+      c := s.cleanup.command_way;
+      word := command_newest(c);
+      if reference.command_valid[c] then
+        error "cleanup slot freed a command entry that the sequential rules keep";
+      end;
+      if !s.cleanup.removed | word.junk | word.key != s.cleanup.key
+         | word.exchange_way != s.cleanup.exchange_way
+         | word.generation != s.cleanup.generation then
+        error "cleanup slot freed an entry that does not point back at the removed exchange";
+      end;
+    end;
+    return;
+  end;
+
   if s.kind = CMD then
     xm := 2;
     cm := 2;
@@ -354,41 +522,95 @@ begin
     else
       expected := NEW;
     end;
+
+    -- removed command entries
+    for v: Way do
+      if s.hidden[v] & command_valid[v] & !retire_changes(v) & reference.command_valid[v] then
+        error "command hid a command entry that the sequential rules keep";
+      end;
+    end;
+    if s.command_hit != 2 & cm = 2 then
+      error "command saw a conflict on a removed command entry";
+    end;
+    if s.outcome = OVERFLOW & expected != OVERFLOW
+       & exists v: Way do command_valid[v] & !reference.command_valid[v] endexists then
+      error "command overflowed on a removed command entry";
+    end;
+
     if s.outcome != expected then
       error "command outcome differs from the sequential rules";
     end;
-    if expected != OVERFLOW then
-      w := s.exchange_way;
-      c := s.command_way;
-      if xm != 2 & w != xm then
-        error "command did not take over the matching exchange way";
+
+    -- the replaced or removed exchange takes its command entry while paired
+    paired := false;
+    if xm != 2 then
+      old := reference.context[xm].command_way;
+      if !s.push | s.cleanup.command_way != old | s.cleanup.exchange_way != xm
+         | s.cleanup.generation != reference.context[xm].generation then
+        error "cleanup entry differs from the replaced exchange";
       end;
-      if xm = 2 & reference.valid[w] then
-        error "command allocated a valid exchange way";
+      paired := reference.command_valid[old]
+                & reference.command[old].exchange_way = xm
+                & reference.command[old].generation = reference.context[xm].generation;
+      s.cleanup.removed := paired;
+      if paired then
+        s.cleanup.key := reference.command[old].key;
       end;
-      if cfree & reference.command_valid[c] then
-        error "command allocated a valid command way";
-      end;
-      if !cfree & c != cm then
-        error "command did not take over the matching command way";
-      end;
-      if cm != 2 & cm != c then
-        reference.command_valid[cm] := false;
-        undefine reference.command[cm];
-      end;
-      reference.valid[w] := true;
-      reference.key[w] := s.exchange_key;
-      reference.context[w] := s.new_context;
-      if s.new_context.bytes != 0 | s.new_context.command_way != c
-         | s.new_context.generation != s.generation then
-        error "new context differs from the sequential rules";
-      end;
-      reference.command_valid[c] := true;
-      reference.command[c].junk := false;
-      reference.command[c].key := s.command_key;
-      reference.command[c].exchange_way := w;
-      reference.command[c].generation := s.generation;
+    elsif s.push then
+      error "cleanup entry pushed without a replaced exchange";
     end;
+
+    if expected = OVERFLOW then
+      if xm != 2 then
+        if !s.clear_exchange | s.exchange_way != xm then
+          error "untracked command kept the exchange of its key";
+        end;
+        reference.valid[xm] := false;
+        undefine reference.key[xm];
+        undefine reference.context[xm];
+      end;
+      if paired then
+        reference.command_valid[old] := false;
+        undefine reference.command[old];
+      end;
+      return;
+    end;
+
+    w := s.exchange_way;
+    c := s.command_way;
+    if xm != 2 & w != xm then
+      error "command did not take over the matching exchange way";
+    end;
+    if xm = 2 & reference.valid[w] then
+      error "command allocated a valid exchange way";
+    end;
+    -- a command that finds a hidden way free but also matches takes over its match
+    if cfree & reference.command_valid[c] & c != cm then
+      error "command allocated a valid command way";
+    end;
+    if !cfree & c != cm then
+      error "command did not take over the matching command way";
+    end;
+    if paired then
+      reference.command_valid[old] := false;
+      undefine reference.command[old];
+    end;
+    if cm != 2 & cm != c then
+      reference.command_valid[cm] := false;
+      undefine reference.command[cm];
+    end;
+    reference.valid[w] := true;
+    reference.key[w] := s.exchange_key;
+    reference.context[w] := s.new_context;
+    if s.new_context.bytes != 0 | s.new_context.command_way != c
+       | s.new_context.generation != s.generation then
+      error "new context differs from the sequential rules";
+    end;
+    reference.command_valid[c] := true;
+    reference.command[c].junk := false;
+    reference.command[c].key := s.command_key;
+    reference.command[c].exchange_way := w;
+    reference.command[c].generation := s.generation;
     return;
   end;
 
@@ -456,6 +678,18 @@ begin
   end;
 end;
 
+-- base context: distance 1, then the second lookup, then the E4 read
+function context_base(var s: Stage; w: Way): Context;
+begin
+  if stage[7].busy & stage[7].writes_context & stage[7].exchange_way = w then
+    return stage[7].new_context;
+  end;
+  if s.lookup_hit then
+    return s.lookup;
+  end;
+  return s.context_read;
+end;
+
 -- E6 to E7: decide the outcome with the results of older descriptors
 procedure update(var s: Stage);
 var
@@ -464,13 +698,46 @@ var
   entry: CommandEntry;
   exchange_match: boolean;
   command_match: WayOrNone;
+  free: WayOrNone;
   paired: boolean;
+  pushed: boolean;
+  q: CleanupCount;
 begin
   s.writes_context := false;
   s.set_exchange := false;
   s.clear_exchange := false;
   s.set_command := false;
   s.clear_command := 2;
+  s.command_hit := 2;
+  s.push := false;
+
+  -- cleanup slot: free the entry while it still points back and nothing
+  -- has changed it since the push
+  if s.kind = CLEAN then
+    s.outcome := IDLE_SLOT;
+    if stage[7].busy & stage[7].kind = CLEAN then
+      q := carried_entry(1);
+    else
+      q := carried_entry(0);
+    end;
+    if q = CLEANUP_ENTRIES then
+      error "cleanup slot without its queue entry";
+    end;
+    if cleanup[q].command_way != s.cleanup.command_way
+       | cleanup[q].exchange_way != s.cleanup.exchange_way
+       | cleanup[q].generation != s.cleanup.generation then
+      error "cleanup slot reached E7 with another queue entry";
+    end;
+    entry := command_e7(s, s.cleanup.command_way);
+    if cleanup[q].live & command_valid_e7(s.cleanup.command_way)
+       & !retire_changes(s.cleanup.command_way)
+       & entry.exchange_way = s.cleanup.exchange_way
+       & entry.generation = s.cleanup.generation then
+      s.outcome := FREED;
+      s.clear_command := s.cleanup.command_way;
+    end;
+    return;
+  end;
 
   if s.kind = CMD then
     w := s.exchange_way;
@@ -486,20 +753,49 @@ begin
       exchange_match := !s.key_read[w].junk & s.key_read[w].key = s.exchange_key
                         & exchange_valid_e7(w);
     end;
+
+    -- old entry of the exchange it replaces or removes
+    if exchange_match then
+      base := context_base(s, w);
+      if base.junk then
+        error "command took the old context from a word that was never written";
+      end;
+      s.push := true;
+      s.cleanup.used := true;
+      s.cleanup.live := true;
+      s.cleanup.carried := false;
+      s.cleanup.command_way := base.command_way;
+      s.cleanup.exchange_way := w;
+      s.cleanup.generation := base.generation;
+    end;
+
     command_match := 2;
     for c: Way do
-      if c != s.command_claim & command_valid_e7(c) then
+      if c != s.command_claim & command_visible_e7(s, c) then
         entry := command_e7(s, c);
         if !entry.junk & entry.key = s.command_key then
           command_match := c;
         end;
       end;
     end;
+    s.command_hit := command_match;
+    free := 2;
     if s.command_claim = 2 & command_match = 2 then
+      for c: Way do
+        if free = 2 & !command_visible_e7(s, c) then
+          free := c;
+        end;
+      end;
+    end;
+    if s.command_claim = 2 & command_match = 2 & free = 2 then
       s.outcome := OVERFLOW;
       s.exchange_claim := 2;
-      s.exchange_way := 2;
       s.command_way := 2;
+      s.exchange_way := 2;
+      if exchange_match then
+        s.exchange_way := w;
+        s.clear_exchange := true;
+      end;
       return;
     end;
     if exchange_match | command_match != 2 then
@@ -514,29 +810,29 @@ begin
         s.clear_command := command_match;
       end;
     else
-      -- takeover of the matching command way through the write queue
-      s.command_way := command_match;
-      s.set_command := true;
-      for q: 0..QUEUE_WORDS-1 do
-        if queue[q].used & queue[q].way = command_match then
-          error "second takeover of one command way while the first is queued";
-        end;
+      -- takeover of the matching way, or a way freed since E3, through the write queue
+      if command_match != 2 then
+        s.command_way := command_match;
+      else
+        s.command_way := free;
       end;
-      for q: 0..QUEUE_WORDS-1 do
-        if !queue[q].used & s.command_claim = 2 then
+      s.set_command := true;
+      pushed := false;
+      for q: QueueIndex do
+        if !queue[q].used & !pushed then
           queue[q].used := true;
-          queue[q].way := command_match;
+          queue[q].way := s.command_way;
           queue[q].entry.junk := false;
           queue[q].entry.key := s.command_key;
           queue[q].entry.exchange_way := w;
           queue[q].entry.generation := s.generation;
-          s.command_claim := command_match;
+          pushed := true;
         end;
       end;
-      if s.command_claim = 2 then
+      if !pushed then
         error "command write queue full at a takeover";
       end;
-      s.command_claim := 2;
+      s.command_claim := s.command_way;
     end;
     s.exchange_way := w;
     s.set_exchange := true;
@@ -565,14 +861,7 @@ begin
     return;
   end;
 
-  -- base context: distance 1, then the second lookup, then the E4 read
-  if stage[7].busy & stage[7].writes_context & stage[7].exchange_way = w then
-    base := stage[7].new_context;
-  elsif s.lookup_hit then
-    base := s.lookup;
-  else
-    base := s.context_read;
-  end;
+  base := context_base(s, w);
   if base.junk then
     error "update took its base from a context that was never written";
   end;
@@ -635,13 +924,18 @@ begin
   cache[n].context := value;
 end;
 
-procedure clock(input_valid: boolean; input: Stage);
+procedure clock(input_valid: boolean; input: Stage; slot: boolean);
 var
   snapshot: array [Word] of CacheWord;
+  before: array [CleanupIndex] of CleanupEntry;
+  packed: array [CleanupIndex] of CleanupEntry;
+  leaving: array [CleanupIndex] of boolean;
   held: boolean;
   n: WordOrNone;
+  q: CleanupCount;
   read_port: array [Way] of boolean;
   command_port: array [Way] of boolean;
+  word: CommandEntry;
   s: Stage;
   s3: Stage;
   s4: Stage;
@@ -650,10 +944,28 @@ var
   s7: Stage;
 begin
   snapshot := cache;
-  held := hold_input();
+  before := cleanup;
+  held := slot | hold_input();
+  for r: CleanupIndex do
+    leaving[r] := false;
+  end;
+
+  -- E3: cleanup slot with the oldest live entry that no slot carries
+  clear_stage(s3);
+  if slot then
+    q := CLEANUP_ENTRIES;
+    for r: CleanupIndex do
+      if q = CLEANUP_ENTRIES & before[r].used & before[r].live & !before[r].carried then
+        q := r;
+      end;
+    end;
+    cleanup[q].carried := true;
+    s3.busy := true;
+    s3.kind := CLEAN;
+    s3.cleanup := cleanup[q];
+  end;
 
   -- E3: key ways; a command writes its key into its claim and reads the other
-  clear_stage(s3);
   if stage[2].busy & !held then
     s := stage[2];
     reserve(s);
@@ -678,7 +990,9 @@ begin
   clear_stage(s4);
   if stage[3].busy then
     s := stage[3];
-    if s.kind = AGE then
+    if s.kind = CLEAN then
+      s.exchange_way := 2;
+    elsif s.kind = AGE then
       s.exchange_way := s.age_way;
     else
       s.exchange_way := 2;
@@ -691,6 +1005,7 @@ begin
         end;
       end;
     end;
+    s.reuse := s.kind = CMD & s.exchange_way != 2;
     if s.kind = CMD then
       if s.exchange_way = 2 then
         s.exchange_way := s.exchange_claim;
@@ -700,8 +1015,11 @@ begin
       end;
       if s.exchange_way = 2 then
         s.command_claim := 2;
+        s.late := false;
       end;
-    elsif s.exchange_way != 2 then
+    end;
+    -- a reusing command reads the old context like an IU
+    if s.exchange_way != 2 & (s.kind != CMD | s.reuse) then
       n := CACHE_WORDS;
       for m: Word do
         if snapshot[m].used & snapshot[m].way = s.exchange_way then
@@ -746,6 +1064,37 @@ begin
     if s.clear_command != 2 then
       command_valid[s.clear_command] := false;
     end;
+
+    -- pop of the slot's own entry
+    if s.kind = CLEAN then
+      q := carried_entry(0);
+      if q = CLEANUP_ENTRIES then
+        error "cleanup slot retired without its queue entry";
+      end;
+      if cleanup[q].command_way != s.cleanup.command_way
+         | cleanup[q].exchange_way != s.cleanup.exchange_way
+         | cleanup[q].generation != s.cleanup.generation then
+        error "cleanup slot popped an entry that it did not carry";
+      end;
+      if before[q].live & before[q].removed & s.outcome != FREED then
+        error "live cleanup entry popped without its free";
+      end;
+      leaving[q] := true;
+    end;
+
+    -- every write or clear of a command entry kills the queued entries that name it
+    for r: CleanupIndex do
+      if cleanup[r].used
+         & ((s.set_command & cleanup[r].command_way = s.command_way)
+            | cleanup[r].command_way = s.clear_command) then
+        cleanup[r].live := false;
+      end;
+    end;
+  end;
+
+  -- dead head dropped only in a cycle in which no slot takes an entry
+  if !slot & before[0].used & !before[0].live & !before[0].carried then
+    leaving[0] := true;
   end;
 
   -- E7: context cache
@@ -755,16 +1104,40 @@ begin
     end;
   end;
 
-  -- E6: second cache lookup
+  -- E6: second cache lookup, hiding compare against the live entries
   clear_stage(s6);
   if stage[5].busy then
     s := stage[5];
     s.lookup_hit := false;
-    if s.kind != CMD & s.exchange_way != 2 then
+    if s.exchange_way != 2 & (s.kind != CMD | s.reuse) then
       for m: Word do
         if snapshot[m].used & snapshot[m].way = s.exchange_way then
           s.lookup_hit := true;
           s.lookup := snapshot[m].context;
+        end;
+      end;
+    end;
+    for c: Way do
+      s.hidden[c] := false;
+    end;
+    if s.kind = CMD & s.exchange_way != 2 then
+      for c: Way do
+        if c != s.command_claim then
+          word := s.command_read[c];
+          for r: CleanupIndex do
+            if before[r].used & before[r].live & before[r].command_way = c
+               & !retire_changes(c)
+               & word.exchange_way = before[r].exchange_way
+               & word.generation = before[r].generation then
+              s.hidden[c] := true;
+            end;
+          end;
+          -- entry that the command one stage ahead forms in this cycle
+          if s7.busy & s7.push & s7.cleanup.command_way = c
+             & word.exchange_way = s7.cleanup.exchange_way
+             & word.generation = s7.cleanup.generation then
+            s.hidden[c] := true;
+          end;
         end;
       end;
     end;
@@ -778,7 +1151,10 @@ begin
   clear_stage(s5);
   if stage[4].busy then
     s := stage[4];
-    if !(s.kind = CMD & s.exchange_way = 2) then
+    if s.kind = CLEAN then
+      command_port[s.cleanup.command_way] := true;
+      s.command_read[s.cleanup.command_way] := command_newest(s.cleanup.command_way);
+    elsif !(s.kind = CMD & s.exchange_way = 2) then
       for c: Way do
         command_port[c] := true;
         if s.kind = CMD & s.command_claim = c then
@@ -787,6 +1163,12 @@ begin
           command_ram[c].exchange_way := s.exchange_way;
           command_ram[c].generation := s.generation;
           undefine s.command_read[c];
+          -- a direct write removes the queued words of that way
+          for r: QueueIndex do
+            if queue[QUEUE_WORDS - 1 - r].used & queue[QUEUE_WORDS - 1 - r].way = c then
+              queue_remove(QUEUE_WORDS - 1 - r);
+            end;
+          end;
         else
           s.command_read[c] := command_newest(c);
         end;
@@ -794,14 +1176,9 @@ begin
     end;
     s5 := s;
   end;
-  for q: 0..QUEUE_WORDS-1 do
-    if queue[q].used then
-      if !command_port[queue[q].way] then
-        command_ram[queue[q].way] := queue[q].entry;
-        undefine queue[q];
-        queue[q].used := false;
-      end;
-    end;
+  if queue[0].used & !command_port[queue[0].way] then
+    command_ram[queue[0].way] := queue[0].entry;
+    queue_remove(0);
   end;
 
   -- E4: write-back of dirty words on idle context ways
@@ -815,6 +1192,26 @@ begin
       end;
     end;
   end;
+
+  -- cleanup queue: pop and drop, then the push of the update stage
+  q := 0;
+  for r: CleanupIndex do
+    undefine packed[r];
+    packed[r].used := false;
+  end;
+  for r: CleanupIndex do
+    if cleanup[r].used & !leaving[r] then
+      packed[q] := cleanup[r];
+      q := q + 1;
+    end;
+  end;
+  if s7.busy & s7.push then
+    if q = CLEANUP_ENTRIES then
+      error "cleanup queue full at a push";
+    end;
+    packed[q] := s7.cleanup;
+  end;
+  cleanup := packed;
 
   stage[3] := s3;
   stage[4] := s4;
@@ -856,9 +1253,12 @@ begin
   for n: Word do
     clear_cache_word(n);
   end;
-  for q: 0..QUEUE_WORDS-1 do
+  for q: QueueIndex do
     undefine queue[q];
     queue[q].used := false;
+  end;
+  for q: CleanupIndex do
+    clear_cleanup(q);
   end;
   for s := 2 to 7 do
     clear_stage(stage[s]);
@@ -874,7 +1274,18 @@ var
   none: Stage;
 begin
   clear_stage(none);
-  clock(false, none);
+  clock(false, none, false);
+end;
+
+-- a cleanup slot takes the cycle; the head, if any, stands aside
+rule "cleanup slot"
+  exists q: CleanupIndex do cleanup[q].used & cleanup[q].live & !cleanup[q].carried endexists
+==>
+var
+  none: Stage;
+begin
+  clear_stage(none);
+  clock(false, none, true);
 end;
 
 ruleset x: ExchangeKey; k: CommandKey do
@@ -893,10 +1304,10 @@ ruleset x: ExchangeKey; k: CommandKey do
     if stage[2].busy & hold_input() then
       undefine d;
       d.busy := false;
-      clock(false, d);
+      clock(false, d, false);
     else
-      next_generation := 1 - next_generation;
-      clock(true, d);
+      next_generation := (next_generation + 1) % GENERATIONS;
+      clock(true, d, false);
     end;
   end;
 end;
@@ -914,9 +1325,9 @@ ruleset x: ExchangeKey; kind: Kind do
     d.exchange_key := x;
     if stage[2].busy & hold_input() then
       clear_stage(d);
-      clock(false, d);
+      clock(false, d, false);
     else
-      clock(true, d);
+      clock(true, d, false);
     end;
   end;
 end;
@@ -934,9 +1345,9 @@ ruleset w: Way do
     d.age_way := w;
     if stage[2].busy & hold_input() then
       clear_stage(d);
-      clock(false, d);
+      clock(false, d, false);
     else
-      clock(true, d);
+      clock(true, d, false);
     end;
   end;
 end;
@@ -957,6 +1368,8 @@ invariant "newest command entry is held"
     reference.command_valid[c] -> command_held(c)
   endforall;
 
+-- a command entry that the sequential rules removed stays valid only while
+-- its live queue entry waits
 invariant "valid maps follow the sequential rules"
   forall w: Way do
     (stage[7].busy
@@ -964,10 +1377,25 @@ invariant "valid maps follow the sequential rules"
     | exchange_valid[w] = reference.valid[w]
   endforall
   & forall c: Way do
-    (stage[7].busy
-     & ((stage[7].set_command & stage[7].command_way = c) | stage[7].clear_command = c))
+    retire_changes(c)
     | command_valid[c] = reference.command_valid[c]
+    | (command_valid[c]
+       & exists q: CleanupIndex do
+           cleanup[q].used & cleanup[q].live & cleanup[q].removed & cleanup[q].command_way = c
+         endexists)
   endforall;
+
+invariant "a live removed entry still points back at its exchange"
+  forall q: CleanupIndex do
+    (cleanup[q].used & cleanup[q].live & cleanup[q].removed
+     & !retire_changes(cleanup[q].command_way))
+    -> (command_valid[cleanup[q].command_way]
+        & !reference.command_valid[cleanup[q].command_way]
+        & points_back(q))
+  endforall;
+
+invariant "cleanup slots in flight carry their entries"
+  carried_count() = slots_in_flight();
 
 invariant "dirty words belong to valid exchanges"
   forall n: Word do
@@ -977,4 +1405,5 @@ invariant "dirty words belong to valid exchanges"
   endforall;
 
 liveness "the pipeline drains"
-  !exists s: 2..7 do stage[s].busy endexists;
+  !exists s: 2..7 do stage[s].busy endexists
+  & !exists q: CleanupIndex do cleanup[q].used endexists;
