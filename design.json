@@ -10,6 +10,7 @@
     "rtl/exa_valid_map.sv",
     "rtl/exa_ctx_cache.sv",
     "rtl/exa_pipe_queue.sv",
+    "rtl/exa_cleanup_queue.sv",
     "rtl/exa_pipe.sv",
     "rtl/exa_slot_in.sv",
     "rtl/exa_steer.sv",
