@@ -1976,6 +1976,66 @@ module kasai_exa_tb;
       end
     end
     wait_quiet(20000);
+
+    // with +history, the same traffic again on sets that have held exchanges before
+    if ($test$plusargs("history")) begin
+      core_reset_pulse(16, core_period * 0.3);
+      wait_cycles(16);
+      interleaved_after_history();
+    end
+  endtask
+
+  // 64 exchanges of a pipeline opened in turn in their sets and closed, then 64 new ones in the same sets
+  task automatic interleaved_after_history();
+    int pipes;
+    exchange_id_t second[MAX_PIPES][64];
+    pipes = model.num_pipes;
+    for (int p = 0; p < pipes; p++) begin
+      logic [2:0] link;
+      exchange_id_t first[64];
+      link = link_of_pipe(p, 0);
+      for (int j = 0; j < 64; j++) begin
+        first[j] = traffic.new_exchange(link, 4 * j + 1, 4 * j + 1);
+        send(slot_of(link), traffic.command_of(first[j], 32'd40960));
+      end
+      for (int j = 0; j < 64; j++) begin
+        send(slot_of(link), traffic.response_of(first[j]));
+      end
+      pause(slot_of(link), 16);
+      for (int j = 0; j < 64; j++) begin
+        second[p][j] = traffic.new_exchange(link, 4 * j + 1, 4 * j + 1);
+        send(slot_of(link), traffic.command_of(second[p][j], 32'd40960));
+      end
+    end
+    wait_slots(4000);
+    wait_cycles(32);
+
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < pipes; p++) begin
+        for (int j = 0; j < 64; j++) begin
+          send(slot_of(second[p][j].link), traffic.data_of(second[p][j], 32'd2048, 1'b1));
+        end
+      end
+    end
+    wait_cycles(128);
+    open_window(16 * 48);
+    wait_cycles(16 * 48 + 2);
+    for (int p = 0; p < pipes; p++) begin
+      real rate;
+      rate = real'(window_accepts[slot_of(second[p][0].link)]) / real'(window_end - window_start);
+      $display("pipeline %0d: %0.6f descriptors per cycle, frame-interleaved after a history", p, rate);
+      if (rate < 15.0 / 16.0) begin
+        fail($sformatf("frame-interleaved after a history, pipeline %0d, %0.6f descriptors per cycle below 15/16", p,
+                       rate));
+      end
+    end
+    wait_slots(8000);
+    for (int p = 0; p < pipes; p++) begin
+      for (int j = 0; j < 64; j++) begin
+        send(slot_of(second[p][j].link), traffic.response_of(second[p][j]));
+      end
+    end
+    wait_quiet(4000);
   endtask
 
   initial begin
