@@ -200,12 +200,16 @@ Pipeline changes
        stays valid. A later legal use of that command identifier is reported
        as a conflict, and two such entries fill a command set.
      - moderate
-     - None. Removing the entry needs a read of another command set, and no
-       command port is free for it at a fixed edge. The interface
-       specification lists it as a limitation.
-     - open
-     - exchange model, counterexample 2 when the check is enabled. allocation
-       run reuses every entry left behind and expects the conflict, passes.
+     - The command entry of a replaced or removed exchange is removed in the
+       same step of the sequential rules. The pipeline queues the old entry,
+       hides it from later commands and frees it in a cleanup slot (R45 to
+       R57). The limitation is gone from the interface specification.
+     - fixed
+     - pipeline unit bench with the new rule, 56 runs pass. The twelve
+       testbench runs pass against a copy of the reference model with the
+       removal; the committed model still expects the conflict, so the
+       allocation run fails until the model changes. Exchange model with the
+       removal, not yet run.
    * - R19
      - Commands A, B and C back to back into full command sets, A and B
        reusing identifiers. A one-word write buffer loses B's takeover.
@@ -469,3 +473,162 @@ Found in verification and layout
      - fixed
      - equivalence of the placed netlist laid out from the current
        synthesis, proved.
+
+Cleanup of replaced command entries
+-----------------------------------
+
+The rows below come from the review of the cleanup change, which worked
+cases through the change description and the specification before any RTL
+existed. Unit bench figures are from the pipeline unit bench (8 seeds of
+200,000 cycles in each mode, assertions on). Testbench runs were made
+against a copy of the reference model with the removal rule, since the
+committed model still has the old rule. The cases of the ``cleanup`` run
+are not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+     - covered by, result
+   * - R45
+     - Eight replacing commands back to back fill the cleanup queue while
+       data IUs keep the input busy. A later command waits for the forced
+       ninth cycle and then for the queue room rule, and its record leaves
+       18 to 20 cycles after acceptance, against the bound of 13.
+     - serious
+     - The room rule stays. The interface specification allows up to 20
+       cycles for a command held by it, which needs four or more replacing
+       commands of the pipeline within the last 134 cycles.
+     - fixed
+     - latency run, 12 cycles. The 20-cycle case is for the cleanup run,
+       not yet written.
+   * - R46
+     - A command takes over exchange X in place, and its data IUs follow the
+       cleanup slot of X's old entry at distances 1 to 4 with the same index
+       and way. If the slot were a forwarding source, the IUs would take the
+       carried fields as their context.
+     - serious
+     - The cleanup slot is never a forwarding source, takes no forwarded base,
+       reads and writes no context or cache word, takes and returns no record
+       credit, writes no exchange valid bit and does not move the aging
+       sweep. It only clears one command valid bit at E8.
+     - fixed
+     - pipeline unit bench, 346 to 1,583 cleanup slots per random, dense or
+       spread run, no error. The directed case is for the cleanup run, not
+       yet written.
+   * - R47
+     - A command reuses both keys of X and rewrites X's command entry in
+       place, so its valid bit never falls. 128 commands after X, the
+       generation of the new entry equals X's.
+     - moderate
+     - Every command change at E8 (a set or a clear, a takeover in place
+       included) kills the queued entries of that command entry. The
+       generation stays in the hiding compare and in the slot's check.
+     - fixed
+     - pipeline unit bench, no error. With the live check removed, the unit
+       bench still passes, so the kill is not exercised by it. The case with
+       127, 128 and 129 commands between is for the cleanup run, not yet
+       written.
+   * - R48
+     - A dead entry at the head is dropped in the cycle in which a cleanup
+       slot enters, so the slot checks one entry and pops another.
+     - moderate
+     - A slot enters only when the oldest entry that no slot carries is
+       live. Otherwise that entry is dropped, in a cycle without a pop, so
+       one entry leaves per cycle. An assertion checks that the entry popped
+       is the one the slot carried.
+     - fixed
+     - pipeline unit bench with the assertions, 56 runs pass. Four-state
+       check of the block, passes with no unknown control output.
+   * - R49
+     - Commands into full command sets with old entries in one way keep that
+       way busy, so the command write queue fills and stops commands. The
+       cost of one cycle per replacing command was not measured.
+     - moderate
+     - The claim is dropped from the interface specification. The rate of a
+       reuse burst at full rate is to be printed by the testbench.
+     - open
+     - not yet measured.
+   * - R50
+     - The distance-1 compare and the queue capture load the nets of the
+       update register loop, and the hiding adds logic before the command
+       decision at E7.
+     - moderate
+     - The push fields come from a select of their own on copies of the
+       update register. Each queue entry's hiding compare is registered at
+       E6, and the hidden bits clear the command valid bits at E7 from
+       registers. The queue is killed from a copy of the retiring stage's
+       command change.
+     - open
+     - synthesis of the block, worst slack into the update register by the
+       layout estimate +2.3 ps against +4.4 ps on the frozen RTL, and -137.7
+       ps against -98.1 ps by ideal clocks. Placed timing not yet run.
+   * - R51
+     - A replaces X, its own old entry and another entry fill its command
+       set, and its identifier is new. It overflows, so its IUs count as
+       misses and its completion is lost.
+     - moderate
+     - None in the RTL, because taking the removal into account would put the
+       command's decision on the update loop. The interface specification
+       lists it as a limitation.
+     - accepted
+     - cleanup run case, not yet written.
+   * - R52
+     - The pipeline model does not hold the cleanup queue, the cleanup slot,
+       the hiding compare or the kill rule.
+     - moderate
+     - The pipeline model is extended in parallel with the RTL.
+     - open
+     - pipeline model with the cleanup, not yet run.
+   * - R53
+     - An entry that no longer needs a slot, or one carried in the eighth
+       cycle of a window, still forces the ninth cycle, which then carries
+       nothing.
+     - minor
+     - Dead entries count for the room rule and the forced cycle, and a
+       forced cycle with nothing to carry is lost, as the interface
+       specification now states.
+     - fixed
+     - pipeline unit bench, no error.
+   * - R54
+     - The specification gave no rate for traffic of replacing commands, and
+       its bound on the freeing time cannot be seen at the ports.
+     - minor
+     - About 15 in 32 is given next to 8 in 11, and the freeing bound is
+       marked as internal.
+     - fixed
+     - derived, not measured. The integration notes are not yet updated.
+   * - R55
+     - Two slots of one pipeline sending the same reuse burst collide on every
+       key, and the counterexample case expected completions that cannot
+       come.
+     - minor
+     - Each slot of a pipeline gets its own initiator, the counterexample
+       case states its records exactly, and the cases of R45 to R48 and R51
+       are added.
+     - open
+     - cleanup run, not yet written.
+   * - R56
+     - A cleanup frees an entry whose opening command's word is still in the
+       command write queue, and a later command queues a word for the same
+       way, so two words of one entry wait.
+     - minor
+     - The bypass takes the youngest queued word of an index and way, as it
+       already did for two takeovers.
+     - fixed
+     - allocation run, passes. Pipeline unit bench, no error.
+   * - R57
+     - A command with a free way writes the identifier of a hidden entry
+       into its set, so for up to 134 cycles the set holds two valid entries
+       with one key.
+     - minor
+     - The hidden bits clear the valid bits before the tag matches are used.
+       An assertion checks that a command never sees two visible entries of
+       its key.
+     - fixed
+     - pipeline unit bench with the assertions, 56 runs pass.
