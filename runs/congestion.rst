@@ -96,14 +96,63 @@ worse: 188 tracks over (M2 16, M3 2, M4 40, M6 130) and +40.2 ps of setup
 slack at global route. The swollen cells pushed more logic into the rows
 beside the band, so more nets crossed the outer stacks.
 
+Partial placement blockages over the hot areas were tried next, in two
+runs from the floorplan through global routing on the netlist of sign-off
+4, with the M6 share at 15% and the flow of ``f3f2cda`` otherwise. Each
+blockage allowed at most 60% cell density in global placement, against
+75% to 83% measured in 6 um bins of the configuration block, and was
+removed before legalization. The first run had two of them:
+
+- 26 x 26 um centred under the second channel of pipeline 0, from 8 to
+  34 um below the macro band, over the configuration block;
+- the rows east of the command stack of pipeline 1, at band height.
+
+The second run added a third of the same size under the middle of the
+context ways of pipeline 1. The overflow below is counted from the
+congestion map of each run's ``5_1_grt.odb``.
+
+.. table:: Overflow at global routing by area, in tracks
+
+   ======================================= ========== ========= ===========
+   area                                    M6 at 15%  two areas three areas
+   ======================================= ========== ========= ===========
+   west rows and key stack of pipeline 0   1          1         13
+   configuration block                     16         9         9
+   pipeline 1 under its context ways       4          23        40
+   east edge of pipeline 1 command stack   12         0         0
+   elsewhere below the band                0          1         46
+   total                                   33         34        108
+   by layer                                M2 2, M3   M2 8,     M2 38,
+                                           1, M4 18,  M4 25,    M4 55,
+                                           M6 12      M6 1      M6 15
+   setup WNS, SS, at global route          +57.6 ps   +60.1 ps  +29.3 ps
+   hold WNS, FF, at global route           +5.5 ps    +6.1 ps   +3.3 ps
+   wire length after global placement, um  585,636    612,316   643,391
+   ======================================= ========== ========= ===========
+
+Thinner rows east of the command stack took the M6 overflow there from
+12 tracks to 1, and the configuration block fell from 16 to 9, with its
+remaining tracks at the blockage's edges. The displaced cells went into
+the logic of pipeline 1 under its context ways, which rose from 4 to 23
+tracks, so the total did not fall. A blockage there as well pushed the
+logic into the rows beside the key stack of pipeline 0 and over the whole
+area below the band, with 108 tracks and 28 ps less setup slack. The
+first run was stopped at the start of detailed routing. The second went
+on through it, and detailed routing started from 10,434 violations and
+was clean after six rounds. Neither setting was
+kept, and the flow stays as committed in ``d1ad412``.
+
 Open
 ----
 
 The run with the fix still starts detailed routing from 33 tracks over.
 Fourteen of the 18 on M4 lie in the configuration block, and all 12 on M6
 on the gcell column at the east edge of the command stack of pipeline 1.
-No setting tried removes them. The first follows from the threshold
-registers being read in two places, and the second from pipeline logic in
+No setting tried removes them. Below the band M2, M4 and M6 are all full
+where the overflow lies, while M3 and M5 have room, so no layer share
+can take it. Thinner placement only moved it in the runs above, since the
+displaced logic went to rows that were near their horizontal limit too.
+The first follows from the threshold registers being read in two places, and the second from pipeline logic in
 the rows beside the band. Turning the outer stacks to face the side rows
 would remove the crossings, but the floorplan is frozen. A lower placement
 density was not tried, since it would spread more logic into the side
