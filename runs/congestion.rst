@@ -152,9 +152,9 @@ No setting tried removes them. Below the band M2, M4 and M6 are all full
 where the overflow lies, while M3 and M5 have room, so no layer share
 can take it. Thinner placement only moved it in the runs above, since the
 displaced logic went to rows that were near their horizontal limit too.
-The first follows from the threshold registers being read in two places, and the second from pipeline logic in
-the rows beside the band. Turning the outer stacks to face the side rows
-would remove the crossings, but the floorplan is frozen. A lower placement
+The first follows from the threshold registers being read in two places,
+and the second from pipeline logic in the rows beside the band. Turning
+the outer stacks to face the side rows would remove the crossings, but the floorplan is frozen. A lower placement
 density was not tried, since it would spread more logic into the side
 rows, as the swollen cells of the routability run did.
 
