@@ -50,16 +50,20 @@ between two descriptors is fixed once both have left the input register.
                                 a command writes its key into its free way and reads the other way,
                                 every other descriptor reads both ways
    E4    context ways           key compare, table way, cache lookup; the context of the table way
-                                is read unless it is cached; write-backs in idle ways
+                                is read unless it is cached, also for a command whose key matched;
+                                write-backs in idle ways
    E5    command ways           early context from the cache word or the read data; command set
                                 looked up one cycle before, free command way; a command writes its
                                 entry into the free way and reads the other, or reads both; an IU
-                                reads the way named by the context; queue drains in idle ways
-   E6    check register         queue bypass into the command read data, tag compare, pointer and
-                                generation compare, both valid maps at the check sets
+                                reads the way named by the context, a cleanup slot the way of its
+                                entry; queue drains in idle ways
+   E6    check register         queue bypass into the command read data, tag compare, hiding
+                                compare, pointer and generation compare, both valid maps at the
+                                check sets
    E7    update register        exchange hit, context base with forwarding, pairing, outcome,
-                                new context, table changes, age, queue push
-   E8    record register        record and statistic formed; valid maps, cache write or drop
+                                new context, table changes, age, queue push, cleanup push
+   E8    record register        record and statistic formed; valid maps, cache write or drop,
+                                cleanup queue kill and pop
    ===== ====================== ===================================================================
 
 Admission
@@ -81,6 +85,8 @@ following hold.
                                                   and data IUs in E3 to E7 (at most five)
    command queue    command                       queued words, plus commands in E3 and E4, plus
                                                   commands in E5 and E6 that decide late, below 4
+   cleanup queue    command                       queued old entries, plus commands in E3 to E6,
+                                                  below 8
    hold             command                       see Exchange table
    ================ ============================= =====================================================
 
@@ -116,6 +122,12 @@ returned within the window, so it occurs only under backpressure at the event
 port. An entry past its threshold is therefore checked within
 8,192 × (n + 1) cycles, where n is the number of its slots skipped in this
 way, and its record leaves E8 five cycles after the slot enters E3.
+
+A cleanup slot (see Old command entries) takes the cycles that neither the
+head nor the aging slot uses, and the ninth cycle of a window while an old
+entry waits. In that ninth cycle ``request_ready`` is low and the head
+stands aside, as in the last cycle for the aging slot, and the aging slot
+does not enter.
 
 Exchange table
 --------------
@@ -242,6 +254,129 @@ that command entry, which the update register and the history registers
 record. The command way is known from the context, so only one command way
 is read and the other stays free for queue drains.
 
+Old command entries
+-------------------
+
+A command that replaces or removes a valid exchange must also remove that
+exchange's command entry when the pairing holds. The entry lies in another
+command set, and no command port is free for it at a fixed edge, so the
+pipeline queues the old entry, hides it from later commands and frees it
+later in a cleanup slot of its own. No record or counter depends on the
+time of the free.
+
+The old entry is found through the old exchange's context. A command whose
+key matches a valid exchange way at E3 reads that way's context at E4, as
+an IU does, unless the cache holds it. At E7 the old context, taken with
+the usual forwarding, gives the command index, command way and generation
+of the old entry. These fields come from a select of their own on copies of
+the update register, so the update loop keeps its loads.
+
+Cleanup queue
+~~~~~~~~~~~~~
+
+``exa_cleanup_queue`` is a shift queue of eight entries in flops. A command
+pushes an entry at its E7 edge when it finds a valid exchange of its key
+after the corrections (a takeover in place, a reuse into the free way, or
+the removal by a command that is not tracked). The entry is pushed whether
+or not the old pairing held, because only the command entry can tell.
+
+.. table:: Cleanup queue entry
+
+   =============== ===== ==================================================
+   field           bits  source
+   =============== ===== ==================================================
+   command index   8     old context
+   command way     1     old context
+   exchange index  8     the command's exchange index
+   exchange way    1     the way of the exchange hit at E7
+   generation      7     old context
+   live            1     set at the push, cleared by a later change
+   =============== ===== ==================================================
+
+At every E8 edge the retiring stage's command change (its command index and
+the ways that it sets or clears) clears the live bit of every queued entry
+of that command entry. A takeover in place sets the bit that is already set,
+so it kills as well. An entry pushed at the same edge is not touched,
+because the retiring stage is older than the command that pushed it. A live
+entry is therefore exactly as the replacement left it.
+
+Hiding
+~~~~~~
+
+At E6 a command compares each command way that it read, after the command
+write queue bypass, with every live entry of its command index and that
+way, on exchange index, exchange way and generation (16 bits). It also
+compares the entry that the stage one ahead forms at E7, and uses that
+result only if the stage ahead did push. Each result is registered at E6,
+and at E7 a hidden way counts as free before the correction for the stage
+ahead. A hidden entry gives no conflict, is not cleared by the command and
+can be allocated through the command write queue, whose write then kills
+the queued entry. IUs and aging slots do not hide, since they never pair
+with an old entry.
+
+The entry of a command that replaced its exchange points at the old
+exchange, and no other exchange can hold that index and way while the old
+one is valid, so the compare is exact. An entry whose pairing was already
+broken points elsewhere and stays visible. The generation guards the case
+of a takeover in place 128 commands after the old exchange, where index and
+way match again.
+
+A command with a free way may write the identifier of a hidden entry into
+its set, so a set can hold two valid entries with one key until the slot
+frees the hidden one. The tag matches are taken only after the hidden bits
+are cleared, and an assertion checks that a command never sees two visible
+entries of its key.
+
+Cleanup slot
+~~~~~~~~~~~~
+
+The slot carries the oldest entry that no slot carries yet, and enters E3
+only when that entry is live. A dead one is dropped in one cycle instead.
+Exactly one entry leaves the queue per cycle, either the pop of a slot at
+its E8 edge or the drop of a dead entry in a cycle without a pop, so the
+carried entries are always the oldest. An assertion checks that the entry
+popped is the one that the slot carried.
+
+The slot enters in a cycle in which the aging slot does not enter and the
+head is absent, stands aside, or is stopped by the record credits, the
+context cache, the command write queue or the cleanup queue. The hold rule
+is left out, because its result comes late. The forced flag is set for the
+ninth cycle of a window when an entry that no slot carries waited in the
+eighth. Dead entries count for it and for the room rule, so a forced cycle
+can pass without a slot.
+
+.. table:: Cleanup slot at each edge
+
+   ===== =====================================================================
+   edge  work
+   ===== =====================================================================
+   E3    enters with the entry in its command index, exchange index, aging way
+         and generation fields, a cleanup flag and the command way; no key way
+   E4    no context way, so both are free for write-backs
+   E5    reads the entry's command way at its command index
+   E6    queue bypass, and the pointer and generation compare against the
+         carried exchange index, exchange way and generation
+   E7    frees the entry when the way is valid after the corrections, the
+         compare held (or the word pushed by the stage ahead matches), the
+         entry is live, and the retiring stage does not change that entry
+   E8    clears the command valid bit, records the change in the retire
+         history, pops the queue
+   ===== =====================================================================
+
+The slot travels as an aging slot that is never live, so it reports
+nothing. It takes no forwarded base, is never a forwarding source itself,
+reads and writes no context or cache word, needs no cache word in the
+admission rule, takes and returns no record credit, writes no exchange valid
+bit and does not move the aging sweep. Its only effect is the clear of one
+command valid bit. The command write queue bypass takes the youngest queued
+word of an index and way, so a word of the old exchange that is still queued
+and a later word for the freed way give the right read data.
+
+A command is admitted only while the queued entries and the commands in E3
+to E6 stay below eight, since each of them may push one entry. The rule can
+hold a command only when four or more entries wait, and the interface
+specification allows such a command up to 20 cycles from accept to record.
+
 Records and statistics
 ----------------------
 
@@ -269,7 +404,8 @@ Reset
 
 ``reset`` is synchronous and active high. It clears the input and skid
 registers, every stage valid bit, both valid maps, the cache valid and dirty
-bits, the queue, the retire history, the aging schedule and the generation,
+bits, the queue, the cleanup queue with its counts and forced flag, the retire
+history, the aging schedule and the generation,
 and sets the uncommitted credits to ``FIFO_DEPTH``. ``request_ready`` is low
 during reset. No macro is written by the reset.
 
@@ -328,6 +464,33 @@ without it. In both runs the 20 worst paths end in the update stage,
 apart from the hold rule into the skid register (-67 ps with the rule),
 and none starts at the credit count.
 
+The cleanup of old command entries keeps its new logic off the update loop.
+The push fields and the queue kill come from copies of the update register,
+each queue entry's hiding compare has a register of its own at E6, and the
+late push flag reaches only the queue count. Synthesis of the whole block at
+two pipelines with the same settings (``make synth``, two threads, in a
+build folder of its own) gives:
+
+.. table:: Synthesis of the block, frozen RTL and cleanup RTL
+
+   ======================================== ============ ============
+   figure                                   frozen RTL   cleanup RTL
+   ======================================== ============ ============
+   cells                                    79,165       82,868
+   registers                                22,395       22,941
+   cell area                                23,644 um2   24,159 um2
+   worst slack, ideal clock                 -98.1 ps     -137.7 ps
+   worst slack, layout estimate             +4.4 ps      +2.3 ps
+   ======================================== ============ ============
+
+By either measure the worst path of both runs is the update register loop,
+so the figures are also those of the paths into the update register. The
+layout estimate is the one compared. The ideal figure moves by tens of
+picoseconds with changes off the loop, and earlier versions of the cleanup
+RTL gave -104.3 ps and -188.2 ps with the same loop logic. The hiding
+compare into its registers comes next by the estimate, at +3.9 ps. Placed
+timing has not been rerun with this RTL.
+
 Verification
 ------------
 
@@ -340,7 +503,9 @@ in the model. It also checks that each aging slot is taken at most once,
 inside its own window and with the position of the window's first cycle,
 while the bench moves ``age_position`` one cycle after the window starts,
 and that no slot is skipped in a window in which a credit was free in any
-cycle.
+cycle. The model removes the paired command entry of a replaced or removed
+exchange after the command's own lookups. Cleanup slots are kept out of the
+retire order and counted, and the RTL assertions are built in.
 ``run.sh`` builds it and runs the modes below, eight seeds each and 200,000
 cycles for the random modes. A separate
 four-state bench (``tb_pipe_xcheck.sv``) checks that no control output is
@@ -395,10 +560,25 @@ fails that check within 1,100 cycles in the random and dense runs of seeds
 1 and 2. The four-state
 bench ran 3,000 cycles with no unknown control output and 491 records.
 
+With the cleanup RTL, every run of the table passed again at the same rates,
+with no assertion failure. Each random, dense and spread run removed 4,964
+to 9,547 paired command entries in the model, and 346 to 1,583 cleanup slots
+entered, of which 0 to 741 freed an entry. The other slots found their entry
+dead, because a later command had rewritten it or taken its hidden way. In
+the directed mode, the 14 removals by untracked commands took 14 slots, and
+each freed its entry. The sequences, streams and interleaved runs pushed no
+entry.
+
+Three changes to the cleanup RTL were tried against two seeds of 50,000
+cycles in the directed, random, dense and spread modes. Without hiding, 4 of
+the 8 runs fail, and without the hiding of the entry pushed by the stage
+ahead, 1 of 8. Without the live bit in the slot's free condition, none
+fails, so the kill rule is left to the generation case of the testbench.
+
 Limitations
 -----------
 
-A command that replaces or removes an exchange whose key it reuses leaves
-that exchange's command entry valid, as the specification states. Removing
-it would need a read of another command set, and no command port is free
-for it at a fixed edge.
+A command whose set is full with its old exchange's entry and another entry
+overflows, although its own step frees one of them, as the specification
+states. Taking the removal into account would make the command's decision
+depend on its forwarded context.
