@@ -582,9 +582,10 @@ are not yet written.
      - The pipeline model does not hold the cleanup queue, the cleanup slot,
        the hiding compare or the kill rule.
      - moderate
-     - The pipeline model is extended in parallel with the RTL.
-     - open
-     - pipeline model with the cleanup, not yet run.
+     - The pipeline model holds a cleanup queue of two entries, the cleanup
+       slot, the hiding compare with the generation and the kill rule.
+     - fixed
+     - pipeline model, 1,486,560 states without error (models chapter).
    * - R53
      - An entry that no longer needs a slot, or one carried in the eighth
        cycle of a window, still forces the ninth cycle, which then carries
