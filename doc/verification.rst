@@ -155,8 +155,9 @@ Runs
        only the generation tells the two entries apart. Four takeovers back
        to back into full command sets while IUs keep the command ways busy.
        Both counterexamples of the exchange model (see below), at distances
-       0 to 3. Every command entry that a reuse or an overflow leaves
-       behind is then reused, and must report a conflict. 400 random
+       0 to 3. The command identifier of every exchange that a reuse or an
+       overflow removes is then used again, and must report no conflict.
+       400 random
        commands and IUs per pipeline over four exchange keys and four
        command keys of one set each. Last, 1,200 random descriptors on every
        slot at once, 24 exchange keys in 8 sets and 12 command keys in 4
@@ -320,7 +321,12 @@ not been taken again.
 
 The reference model applies rule 1 of the section "Exchange tracking" as
 now written, so an overflowing command removes the exchange entry that
-matches its exchange key, and the pipeline applies the same rule.
+matches its exchange key, and the pipeline applies the same rule. The
+model also removes the command entry of an exchange that a command
+replaces or removes, when their pairing holds, after the command's own
+lookups. The present RTL leaves that entry valid, so the ``allocation``
+run fails on it, first at cycle 3228, where the block sends a conflict on
+the command table for an identifier used again after a reuse.
 
 An earlier pipeline failed the ``allocation`` run at cycle 1652 on the RTL
 as Yosys reads it for the mutant check, with every initial state, while

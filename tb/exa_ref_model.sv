@@ -18,6 +18,12 @@ package exa_ref_model;
   // records of one pipeline fed by several slots may swap within this many cycles
   localparam int REORDER_CYCLES = 32;
 
+  // accept to record, and the longer bound for a command that the cleanup queue may hold
+  localparam int LATENCY_CYCLES = 13;
+  localparam int HELD_LATENCY_CYCLES = 20;
+  localparam int HELD_REPLACEMENTS = 4;
+  localparam int HELD_WINDOW_CYCLES = 141;
+
   typedef struct {
     logic [63:0] key;
     int unsigned serial;
@@ -79,12 +85,22 @@ package exa_ref_model;
     longint lost_cycles[$];
 
     string errors[$];
+    string first_error;
     int error_count;
     int records_checked;
     int lost_records;
     int raced_closings;
     int max_latency;
     longint max_latency_cycle;
+    int latency_excess;
+
+    // accept cycles of commands that replaced or removed an exchange
+    longint replace_cycles[MAX_PIPES][$];
+    int unsigned removed_commands;
+
+    // expected records of the pipelines, kept while a directed case asks for them
+    bit logging;
+    logic [127:0] record_log[MAX_PIPES][$];
 
     function new();
       num_pipes = MAX_PIPES;
@@ -95,6 +111,9 @@ package exa_ref_model;
       raced_closings = 0;
       max_latency = 0;
       max_latency_cycle = 0;
+      latency_excess = 0;
+      removed_commands = 0;
+      logging = 0;
       for (int p = 0; p < MAX_PIPES; p++) begin
         next_position[p] = 0;
       end
@@ -102,6 +121,9 @@ package exa_ref_model;
     endfunction
 
     function void fail(string message);
+      if (first_error == "") begin
+        first_error = message;
+      end
       error_count++;
       errors.push_back(message);
     endfunction
@@ -129,6 +151,9 @@ package exa_ref_model;
       end
       for (int q = 0; q < 8; q++) begin
         pending[q].delete();
+      end
+      for (int p = 0; p < MAX_PIPES; p++) begin
+        replace_cycles[p].delete();
       end
       link_map = default_link_map();
       for (int l = 0; l < 8; l++) begin
@@ -223,6 +248,9 @@ package exa_ref_model;
       entry.cause_cycle = cycle;
       entry.cause_sequence = cause_sequence;
       pending[target_queue].push_back(entry);
+      if (logging && target_queue != CONFIG_QUEUE) begin
+        record_log[target_queue].push_back(record);
+      end
     endfunction
 
     function logic [127:0] command_record(logic [3:0] kind, int pipe, frame_t frame, bit table_exchange,
@@ -368,7 +396,7 @@ package exa_ref_model;
         push_expect(pipe, command_record(EVENT_OVERFLOW, pipe, frame, exchange_full, command_full), slot, cycle,
                     position);
         if (exchange_match >= 0) begin
-          exchanges[pipe][index].delete(exchange_match);
+          remove_replaced(pipe, index, exchange_match, cycle);
         end
         return;
       end
@@ -378,10 +406,11 @@ package exa_ref_model;
                     slot, cycle, position);
       end
 
-      // the replaced exchange's own command entry stays valid
+      // the old command entry counts in the lookups above and goes before the new entry is written
       if (exchange_match >= 0) begin
-        exchanges[pipe][index].delete(exchange_match);
+        remove_replaced(pipe, index, exchange_match, cycle);
       end
+      command_match = find_command(pipe, command_set, command_key);
       if (command_match >= 0) begin
         commands[pipe][command_set].delete(command_match);
       end
@@ -401,6 +430,38 @@ package exa_ref_model;
       command.key = command_key;
       command.serial = serial;
       commands[pipe][command_set].push_back(command);
+    endfunction
+
+    // a replaced or removed exchange takes its command entry along while their pairing holds
+    function void remove_replaced(int pipe, logic [7:0] index, int match, longint cycle);
+      exchange_t old;
+      int paired;
+      old = exchanges[pipe][index][match];
+      paired = find_command_serial(pipe, old.command_index, old.serial);
+      if (paired >= 0) begin
+        commands[pipe][old.command_index].delete(paired);
+        removed_commands++;
+      end
+      exchanges[pipe][index].delete(match);
+      while (replace_cycles[pipe].size() > 0 && cycle - replace_cycles[pipe][0] > 4 * HELD_WINDOW_CYCLES) begin
+        void'(replace_cycles[pipe].pop_front());
+      end
+      replace_cycles[pipe].push_back(cycle);
+    endfunction
+
+    // the cleanup queue can hold a command only after several replacements of its pipeline
+    function int latency_bound(int pipe, longint cause_cycle);
+      int count;
+      if (pipe >= MAX_PIPES) begin
+        return LATENCY_CYCLES;
+      end
+      count = 0;
+      for (int i = 0; i < replace_cycles[pipe].size(); i++) begin
+        if (replace_cycles[pipe][i] <= cause_cycle && cause_cycle - replace_cycles[pipe][i] <= HELD_WINDOW_CYCLES) begin
+          count++;
+        end
+      end
+      return (count >= HELD_REPLACEMENTS) ? HELD_LATENCY_CYCLES : LATENCY_CYCLES;
     endfunction
 
     function void accept_iu(iu_t iu, frame_t frame, int pipe, int slot, longint cycle, longint ticks, bit calm,
@@ -453,6 +514,9 @@ package exa_ref_model;
           closing.close_calm = calm;
           closing.frame_link = frame.link;
           pending[pipe].push_back(closing);
+          if (logging) begin
+            record_log[pipe].push_back(record);
+          end
           exchanges[pipe][index].delete(match);
           commands[pipe][entry.command_index].delete(paired);
         end
@@ -600,6 +664,11 @@ package exa_ref_model;
       if (measure != 0 && cycle - entry.cause_cycle > max_latency) begin
         max_latency = int'(cycle - entry.cause_cycle);
         max_latency_cycle = cycle;
+      end
+      if (measure != 0 && cycle - entry.cause_cycle > latency_bound(source, entry.cause_cycle)) begin
+        latency_excess++;
+        fail($sformatf("cycle %0d: record %s after %0d cycles, bound %0d", cycle, describe(record),
+                       cycle - entry.cause_cycle, latency_bound(source, entry.cause_cycle)));
       end
     endfunction
 
