@@ -65,8 +65,7 @@
       "+test=storm +seed=6",
       "+test=core_reset +seed=7",
       "+test=ts_reset +seed=8",
-      "+test=both_resets +seed=9",
-      "+test=config +seed=10",
+      "+test=both_resets,config +seed=9",
       "+test=aging +seed=11",
       "+test=interleaved +seed=12"
     ]

@@ -208,21 +208,20 @@ Runs
        exchanges see 24 restarts, so their restart bit must be clear.
      - R8
      -
-   * - ``both_resets``
+   * - ``both_resets,config``
      - Power-up with both resets for 8 ``ts_clk`` cycles, then three resets
        of both at their minimum lengths (16 core cycles, 4 ``ts_clk``
-       cycles) in mid-workload, with commands from the release on.
-     - R6, R8, R29
-     -
-   * - ``config``
-     - Every register read at reset, written and read back. BLOCK_INFO
+       cycles) in mid-workload, with commands from the release on. The
+       ``config`` test follows in the same simulation, from the state that
+       the resets leave, because the sign-off allows twelve runs. Every
+       register read, written and read back. BLOCK_INFO
        written. Unknown addresses and opcodes read, written and checked to
        change nothing. Misses and broken pairings of every class on every
        link, some sent on another slot, with ignored R_CTL values and kinds
        2 and 3. Counters read, cleared and read again. Links 0 and 1 moved
        to other pipelines while the other slots carry the workload. Packets
        on all four slots in one cycle, writes and reads of one register.
-     -
+     - R6, R8, R29
      -
    * - ``aging``
      - Thresholds of 250 to 325 ticks on one link per pipeline and 0 on the

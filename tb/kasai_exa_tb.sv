@@ -1952,9 +1952,11 @@ module kasai_exa_tb;
   endtask
 
   initial begin
+    bit minimum_power_up;
     test_name = "workload";
     if ($value$plusargs("test=%s", test_name)) begin
     end
+    minimum_power_up = test_name.substr(0, 10) == "both_resets";
     seed = read_seed();
     cycle = 0;
     ticks = 0;
@@ -2001,10 +2003,10 @@ module kasai_exa_tb;
     ts_rst_n = 1'b0;
 
     // power-up: both resets together for 8 ts cycles, the minimum, in the run that tests minimum lengths
-    repeat ((test_name == "both_resets") ? 8 : 12) @(posedge ts_clk);
+    repeat (minimum_power_up ? 8 : 12) @(posedge ts_clk);
     #(TS_PERIOD / 2.0);
     ts_rst_n = 1'b1;
-    if (test_name != "both_resets") begin
+    if (!minimum_power_up) begin
       repeat (8) @(posedge core_clk);
     end
     @(negedge core_clk);
@@ -2035,6 +2037,10 @@ module kasai_exa_tb;
       "config": test_config();
       "aging": test_aging();
       "interleaved": test_interleaved();
+      "both_resets,config": begin
+        test_both_resets();
+        test_config();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
