@@ -52,7 +52,7 @@
       "tb/exa_traffic.sv",
       "tb/kasai_exa_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -67,7 +67,8 @@
       "+test=ts_reset +seed=8",
       "+test=both_resets,config +seed=9",
       "+test=aging +seed=11",
-      "+test=interleaved +seed=12"
+      "+test=interleaved +seed=12",
+      "+test=cleanup +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,7 +71,7 @@ Every run also checks:
   ``ev_ready`` high, and no record unexpected or taken twice,
 * MISS_COUNT and STALE_COUNT of every link equal to the model after the
   drain,
-* a watchdog of 40,000 cycles.
+* a watchdog of 40,000 cycles, or 150,000 in the ``cleanup`` run.
 
 A run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the first
 mismatches and ends with ``$error``. Runs are selected with ``+test=NAME``
@@ -239,10 +239,15 @@ Runs
        The rate per pipeline is printed, not asserted.
      - R20
      - ``interleaved_desc_per_cycle``
+   * - ``cleanup``
+     - Directed cases of the removal of a replaced exchange's command
+       entry (see Cleanup run).
+     - R18
+     - ``reuse_burst_desc_per_cycle``
 
-The ``forwarding``, ``allocation`` and ``storm`` runs go once through
-every group of slots that covers the pipelines, so that with fewer than
-four pipelines every slot still carries them.
+The ``forwarding``, ``allocation``, ``storm`` and ``cleanup`` runs go
+once through every group of slots that covers the pipelines, so that with
+fewer than four pipelines every slot still carries them.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -279,6 +284,168 @@ new commands and closed, so the sets end empty. The case runs with four
 takeovers back to back (data on the first exchange, and spread over all
 four), with two at gaps of 0 to 3 cycles, and with the second entries
 opened first.
+
+Cleanup run
+~~~~~~~~~~~
+
+A command that replaces an exchange, or removes it because the command is
+not tracked, removes that exchange's command entry in the same step when
+their pairing holds (section "Exchange tracking", Command). The command's
+own lookups still see the old entry. The ``cleanup`` run checks this rule
+at the ports. Its keys follow the directed cases above: OX_IDs 0x0101,
+0x0202 and 0x0303 share an exchange set, identifiers 0x0100, 0x0302 and
+0x0203 share one command set and 0x0200, 0x0301 and 0x0002 another.
+Every case keeps a log of the records that the model expects and compares
+it with the records that the case states, counts the command entries that
+the model removed, and clears and reads MISS_COUNT and STALE_COUNT of its
+links, so that a case that no longer forms is seen. A core reset comes
+before each family of cases, and after any case with a mismatch, so that
+entries left by the block stay within one case.
+
+.. list-table:: Cases of the ``cleanup`` run
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - sequence
+     - records the model expects
+   * - old identifier
+     - A (0x0101, 0x0100), 8 idle cycles, B (0x0101, 0x0200), g idle
+       cycles, D (0x0001, 0x0100) with 64 bytes, responses of D and B, for
+       g of 0 to 8, 12, 16 and 160. Again with E (0x0002, 0x0302) open, so
+       that the set of 0x0100 is full, again with D carrying 0x0203 into
+       that set, and again with 0x0200 and 0x0301 open and B carrying
+       0x0002, so that B is not tracked.
+     - conflict of B on the exchange table (overflow on the command table
+       when B is not tracked), completions of 64 and 0 bytes, none for D
+   * - many reuses
+     - 32 rounds of A (new OX_ID, identifier alternately in sets S1 and
+       S2, 100 bytes), B (A's OX_ID, identifier in S3) and B's response,
+       then two new commands into each of S1 and S2. Back to back, and with
+       160 idle cycles after each B.
+     - 32 conflicts of B on the exchange table, no overflow
+   * - reuse burst
+     - On every slot at once, each with its own initiator and sets: 32
+       exchanges in 16 command sets, 40 idle cycles, 32 commands reusing
+       their OX_IDs with identifiers in 16 other sets, 32 commands with new
+       OX_IDs and the old identifiers, then 2,048 bytes and a response for
+       each of the 64. Again with ``ev_ready`` low for 2,000 cycles from
+       the first reusing command.
+     - 32 conflicts on the exchange table per slot, 64 completions of
+       2,048 bytes, no miss or stale IU
+   * - former counterexample 2
+     - (1, X1, C1) with data, (1, X1, C0), 0 to 3 data IUs of another
+       exchange or 160 idle cycles, (1, X0, C1) with data and responses.
+       Then (1, X1, C1), (1, X1, C0), (1, X1, C2), (1, X0, C1), its
+       response and (1, X0, C0) back to back, closed afterwards.
+     - conflicts on the exchange table only, for (1, X1, C0) and
+       (1, X1, C2), and a completion for every exchange
+   * - replacing command overflows on its old entry
+     - A (0x0101, 0x0100) and E (0x0001, 0x0302) fill a command set, B
+       (0x0101, 0x0203) with data and response, then F (0x0303, 0x0203)
+       and G (0x0010, 0x0100) with data and responses.
+     - overflow of B on the command table only, two misses, completions
+       of F, G and E (a limitation of the sequential rules)
+   * - cleanup slot ahead of IUs
+     - X (0x0303, 0x0100) with 1,000 bytes, R (0x0303, 0x0200) after 12
+       idle cycles, then after g of 0 to 10 idle cycles four data IUs of
+       R, and after 8 more a last data IU and the response.
+     - conflict of R on the exchange table, completion of R's own 762
+       bytes
+   * - cleanup slot against the aging slot
+     - Threshold of 300 ticks. Two probe exchanges are reported lost, and
+       their sets and cycles give the sweep. Both ways of six sets are
+       filled and taken over at each of the two visits of the set, 18 to
+       23 cycles before the predicted check.
+     - conflicts and completions of the takeovers, no lost record
+   * - generation wrap
+     - X (0x0101, 0x0100) in a full exchange set and a full command set,
+       127, 128 or 129 commands (each with its response), then X's keys
+       again, data before and 160 cycles after, then D (0x0020, 0x0100)
+       before or after X's response.
+     - conflict of both tables, then a command conflict for D and a stale
+       response, or X's completion of 90 bytes and no record for D
+   * - held command
+     - Eight commands replacing exchanges back to back, 8 to 14 data IUs
+       without records, then D replacing another exchange, on each
+       pipeline in turn. Only D's record is timed.
+     - conflicts, D's record within 20 cycles
+   * - reuse burst, figure
+     - The first reuse burst, accepted reusing commands per cycle from the
+       first accept to the last on the slowest pipeline.
+     - printed as ``reuse_burst_desc_per_cycle``, not asserted
+
+The sweep order is not stated in the specification. The aging case takes
+the two probes as one entry every 16 cycles, both ways of a set 4,096
+cycles apart, and fails when they do not fit. Whether an aging slot
+actually fell one to four stages behind a cleanup slot cannot be seen at
+the ports.
+
+The model bounds the latency of a record by 13 cycles, or by 20 cycles
+when four or more commands of its pipeline replaced or removed an exchange
+in the 141 cycles before its cause, since such a command may wait for the
+cleanup queue. The bound is applied only where a run times records, which
+is in the ``latency`` run and for D in the held command case.
+
+On the present RTL, which leaves the old entry valid, the ``cleanup`` run
+fails as below, and so does the ``allocation`` run, whose cases that use
+an identifier again after a reuse or an overflow now expect no conflict.
+It fails first at cycle 3228, where the block sends a conflict on the
+command table for such a command. The other ten runs pass with the
+changed model. The table gives the ``cleanup`` run of ``signoff run``
+with the design and bench checks alone, in Verilator at two pipelines.
+The same run in the four-state simulator gives the same case results.
+
+.. list-table:: ``cleanup`` run on the present RTL
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - case
+     - passed
+     - failed
+     - first mismatch
+   * - old identifier
+     - 0
+     - 96
+     - conflict on the command table for D where a completion is expected
+   * - many reuses
+     - 0
+     - 4
+     - overflow on the command table for A in round 4 where B's conflict
+       is expected
+   * - reuse burst
+     - 0
+     - 2
+     - conflict on the command table for a command with an old identifier
+   * - former counterexample 2
+     - 0
+     - 10
+     - conflict on the command table for (1, X0, C1)
+   * - replacing command overflows on its old entry
+     - 0
+     - 2
+     - overflow on the command table for F
+   * - cleanup slot ahead of IUs
+     - 22
+     - 0
+     -
+   * - cleanup slot against the aging slot
+     - 1
+     - 0
+     -
+   * - generation wrap
+     - 12
+     - 0
+     -
+   * - held command
+     - 14
+     - 0
+     -
+
+D's record came 12 cycles after its accept in every held command case. The
+reuse burst gave ``reuse_burst_desc_per_cycle`` 0.820513 on the present
+RTL, which frees no entry, so the figure of the changed RTL is still to be
+taken. The run takes about 1 s of Verilator run time.
 
 Readings of the specification
 -----------------------------
@@ -324,8 +491,7 @@ matches its exchange key, and the pipeline applies the same rule. The
 model also removes the command entry of an exchange that a command
 replaces or removes, when their pairing holds, after the command's own
 lookups. The present RTL leaves that entry valid, so the ``allocation``
-run fails on it, first at cycle 3228, where the block sends a conflict on
-the command table for an identifier used again after a reuse.
+and ``cleanup`` runs fail on it (see Cleanup run).
 
 An earlier pipeline failed the ``allocation`` run at cycle 1652 on the RTL
 as Yosys reads it for the mutant check, with every initial state, while

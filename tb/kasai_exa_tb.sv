@@ -1951,6 +1951,8 @@ module kasai_exa_tb;
     wait_quiet(20000);
   endtask
 
+  `include "exa_cleanup_cases.sv"
+
   initial begin
     bit minimum_power_up;
     test_name = "workload";
@@ -2037,6 +2039,7 @@ module kasai_exa_tb;
       "config": test_config();
       "aging": test_aging();
       "interleaved": test_interleaved();
+      "cleanup": test_cleanup();
       "both_resets,config": begin
         test_both_resets();
         test_config();
