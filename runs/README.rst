@@ -33,6 +33,8 @@ changed again before they were committed.
    sign-off 4, recorded  sign-off       +65.6      0         +0.8    115        0     27,016 um2    b414649
    routability at 90%    detailed route +40.2 (GR) 0         n/a     188        0     27,121 um2    116c8c3 + trial
    M6 share at 15%       GDS            +70.2      0         +5.8    33         0     27,113 um2    d1ad412
+   kit-update ECO        GDS            +39.3      0         +5.3    n/a        0     27,164 um2    cc25f96
+   ECO sign-off, partial sign-off       +51.5      0         +1.5    n/a        0     not run       cc25f96
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -53,6 +55,9 @@ changed again before they were committed.
    signoff_4.rst             the fourth whole sign-off from a clean build
                              at RTL freeze, which wrote ``signoff.csv``;
                              excerpts in ``signoff_4/``
+   eco.rst                   the kit-update ECO on the fourth sign-off's
+                             layout, its partial sign-off and two trials;
+                             counts and excerpts in ``eco/``
    congestion.rst            the global routing overflow of sign-off 4 and
                              its map, and the runs with the M6 share at 15%
                              and with routability aimed at 90%
