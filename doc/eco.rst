@@ -1,0 +1,225 @@
+Kit update and ECO
+==================
+
+The block was signed off on the ASAP7 kit as installed. The kit update
+that followed bans some cells and raises wire capacitance. Both changes
+are applied by script to a run-time copy of the platform, and the signed-off
+database is taken to the new kit by an ECO stage, which has a sign-off
+configuration of its own with the same limits. The floorplan, pins and
+macro placement stay as they were signed off, and so do the cells that the
+ECO does not change.
+
+Kit update
+----------
+
+``make kit-update`` runs ``flow/kit_update.tcl``, which copies the
+installed platform (``PLATFORM_DIR``) to ``build/kit/asap7`` (``KIT_DIR``
+moves it), changes three files of the copy and adds the list of banned
+cells. Nothing of the kit is kept in the repository.
+
+The banned cells are found by name in the installed Liberty of the LVT,
+RVT and SLVT libraries, at each of the SS, TT and FF corners, which must
+agree. A cell is banned if its drive is ``xp33``, or if it is a
+three-by-three AND-OR or OR-AND gate (``AO33``, ``OA33`` and their
+inverting forms, which exist only at ``xp33``). The names go to
+``banned_cells.txt`` in the copy and are added to the ``DONT_USE_CELLS`` of
+its ``config.mk``. The script prints the count for each library. The
+project's makefile gives the flow its own ``DONT_USE_CELLS`` on the
+command line, which overrides the platform's, so a build of the original
+flow on the new kit needs the copy as ``PLATFORM_DIR`` and the list added
+to that variable.
+
+.. table:: Banned cells in each Vt library
+
+   ======= ===== =============== ==========================================
+   library cells ``xp33`` drives other banned gates
+   ======= ===== =============== ==========================================
+   LVT     32    30              ``AO33x2``, ``OA33x2``
+   RVT     32    30              ``AO33x2``, ``OA33x2``
+   SLVT    32    30              ``AO33x2``, ``OA33x2``
+   ======= ===== =============== ==========================================
+
+Wire capacitance is scaled in the layer RC (``setRC.tcl``), which
+placement, the clock tree builder and the repairs estimate with, and in
+the extraction rules (``rcx_patterns.rules``), which the flow's final
+report and sign-off extract with. Resistance is unchanged. In the rules,
+the coupling and fringe capacitance of every table of a metal layer (over,
+under, diagonal and over-under) is scaled by that layer's factor, and the
+resistance tables are copied as they are.
+
+.. table:: Capacitance of the layer RC, fF/um
+
+   ========== ======== ============ ==========
+   layer      factor   installed    kit copy
+   ========== ======== ============ ==========
+   M1         1.10     1e-10        1.1e-10
+   M2         1.10     0.184542     0.202996
+   M3         1.10     0.153955     0.169350
+   M4         1.06     0.189434     0.200800
+   M5         1.06     0.171593     0.181889
+   M6         1.06     0.176146     0.186715
+   M7         1.06     0.147030     0.155852
+   signal     1.0733   0.173323     0.186033
+   clock      1.06     0.144549     0.153222
+   ========== ======== ============ ==========
+
+The platform also gives one signal and one clock wire value with no layer.
+The signal value is scaled by the mean factor over the signal layers M2 to
+M7, (2 x 1.10 + 4 x 1.06) / 6 = 1.0733. Weighted by the routed wire of the
+signed-off layout (36% on M2 and M3) the factor would be 1.074. The clock
+value takes the factor of M4 to M7, where clocks are routed, and the flow
+estimates clock wires on M5 in any case.
+
+After writing the copy the script reads it back and compares every
+capacitance figure with the installed one. It fails where a ratio is off
+the required one by more than one part in a million, where any other
+figure differs, or where a layer has no table. It prints each layer's
+capacitance before and after, for the rules as the sum of its table
+entries. ``make kit-update-bad`` runs the same comparison of the installed
+platform with itself, which must fail on every layer from M1 to M7.
+
+ECO stage
+---------
+
+``make eco`` runs ``flow/eco.tcl`` in the layout tool on the routed
+database of the original build, ``$(RESULTS)/6_final.odb``
+(``ECO_DATABASE``), and writes to a flow variant of its own,
+``results/asap7/kasai_exa/eco`` (``ECO_VARIANT``) under the flow's work
+folder (``ECO_WORK``). If the start database is missing, make builds it
+first with ``make finish`` from the frozen RTL and scripts. The stage runs
+on six threads, fixed so that a run repeats, and takes the following
+steps.
+
+#. Both corners' Liberty are read from the kit copy, then the database,
+   the function constraints with the tree marked as built, and the scaled
+   layer RC. The barred cells are the flow's own and the banned ones.
+#. Fill cells are removed, every instance is recorded, and every placed
+   cell is locked. The repairs then neither size nor move a cell of the
+   start database, and the legalizer moves only the new ones.
+#. The database is extracted with the scaled rules and timed at both
+   corners. These are the figures of the original layout under the new RC.
+#. Each banned instance is replaced. Where the flow may use another cell
+   of the same function in the same Vt flavour, the smallest one replaces
+   it in place. Otherwise the instance is removed and a group from the
+   table below takes its nets. For ``AO33`` and ``OA33`` the input triple
+   with the smaller setup slack stays on the direct inputs of the second
+   gate, so that only the earlier triple passes the added gate.
+#. The new cells are legalized. Every net whose pins, cells or cell places
+   changed loses its wires and is routed again by an incremental global
+   route and a detailed route. The layout is extracted and timed again.
+#. Where a check still fails, up to three rounds of repair follow, each
+   legalized, routed and extracted as above. A round runs only the
+   repairs that a check asks for: the design repair for slew and
+   capacitance, setup repair where setup fails at either corner, and hold
+   repair where hold is under the flow's margin of 3 ps. The hold repair
+   also pads endpoints that meet the margin narrowly, about 2,900 cells at
+   a time, so it is not run where hold already holds.
+#. The cells are unlocked, the rows filled with the LVT and SLVT fill and
+   decap cells, and the supplies connected. The lists of changes and
+   ``6_1_fill.odb`` with its constraints are written. The stage fails if a
+   cell that it did not change has moved, or if setup, hold, slew or
+   capacitance still fails.
+#. The flow's own final report then writes ``6_final.odb``, ``.def``,
+   ``.v`` and ``.spef`` with the kit copy as its platform, so the SPEF is
+   extracted with the scaled rules, and KLayout merges the GDS.
+
+.. table:: Groups that replace banned cells without an allowed equivalent
+
+   ========= ==================================================================
+   banned    group
+   ========= ==================================================================
+   ``AO33``  ``AND3x1`` (B1, B2, B3) into B of ``AO31x2`` (A1, A2, A3, B)
+   ``OA33``  ``OR3x1`` (B1, B2, B3) into B1 of ``OA31x2`` (A1, A2, A3, B1)
+   ``AOI33`` two ``AND3x1``, one for each triple, into ``NOR2x1``
+   ``OAI33`` two ``OR3x1``, one for each triple, into ``NAND2x1``
+   ========= ==================================================================
+
+The groups keep the flavour of the cell they replace and are named after
+it (``NAME_eco0`` for the output gate, ``NAME_eco1`` and ``NAME_eco2`` for
+the gates before it). A banned cell with neither an allowed equivalent nor
+a group in the table stops the stage with its name. Synthesis bars every
+fractional drive, so only ``AO33x2`` and ``OA33x2`` are expected in a
+netlist of this flow.
+
+.. table:: Files of the ECO variant
+
+   ========================= ==================================================
+   file                      content
+   ========================= ==================================================
+   ``eco_added.txt``         each added instance and its cell
+   ``eco_removed.txt``       each removed instance and its cell
+   ``eco_resized.txt``       each resized instance, its old and new cell
+   ``eco_moved.txt``         unchanged cells that moved, which must be empty
+   ``eco_counts.txt``        the counts of the three lists by cell
+   ``eco_timing.rpt``        timing of each step and the banned cells found
+   ``eco_paths_STEP.rpt``    the worst paths of each step
+   ``eco.log``               the log of the stage
+   ``6_final.*``             database, DEF, netlist, SPEF and GDS
+   ========================= ==================================================
+
+.. table:: Make targets
+
+   ===================== =========================================================
+   target                does
+   ===================== =========================================================
+   ``kit-update``        builds the kit copy and checks its ratios
+   ``kit-update-bad``    succeeds only if the ratio check fails on the installed kit
+   ``eco``               runs the ECO stage, the final report and the GDS merge
+   ``eco-timing``        times both modes at both corners on the start database
+                         and on the ECO's, under the new RC
+   ``banned-check``      runs ``scripts/banned_cells`` on the ECO's netlist
+   ``banned-check-bad``  succeeds only if the check fails on
+                         ``tests/cases/banned_one.v``, which holds one ``AO33x2``
+   ``eco-check-place``   runs the floorplan and scan check on the ECO's DEF
+   ===================== =========================================================
+
+From the routed database the ECO stage took 23 s of wall time on six
+threads through its detailed route, fill and lists, and the final report
+and GDS merge 21 s more (run record ``runs/eco.rst``). CI runs the kit
+update, its failing case and the banned-cell check's failing case, and
+then the ECO and the banned-cell check on its netlist, after the other
+checks. CI's flow stops after detailed routing, so there the ECO first
+finishes the original build, which took about 25 s more in the fourth
+sign-off's build.
+
+.. table:: The ECO on the fourth sign-off's layout (``runs/eco.rst``)
+
+   ================================ ============== ==============
+   figure                           start, new RC  ECO, new RC
+   ================================ ============== ==============
+   banned instances                 265            0
+   instances added, removed         n/a            530, 265
+   setup, func, SS (sign-off)       +59.6 ps       +51.5 ps
+   hold, FF, both modes (sign-off)  +1.6 ps        +1.5 ps
+   slew and capacitance violations  0              0
+   ================================ ============== ==============
+
+ECO sign-off
+------------
+
+``signoff/kasai_exa_eco.toml`` includes the locked limits of the ECO
+build, ``signoff/kasai_exa_eco.limits.toml``, which are those of the
+original build, and the same power sources. Its modes, ports, macros,
+crossings and allowed items are those of ``signoff/kasai_exa.toml``. Each
+of its three corners (SS, TT and FF) extracts with the scaled rules of the
+kit copy, so every timing, slew, capacitance, power and drop figure is
+judged under the new RC.
+
+The ``[frozen]`` table starts from the signed-off DEF of the original build
+and keeps the pins, their order on each edge, the outline and the clock
+tree. Placement is not kept there, because the ECO removes cells, which
+that item counts. The macros' places are held instead by the floorplan
+check on the ECO's DEF (``make eco-check-place``), which judges the macro
+band, orientation, pipeline order and channels as it does after
+placement, and the scan chains through the repair's buffers and inverter
+pairs. The counts of added, removed and resized cells that sign-off
+measures are recorded as goals without bounds.
+
+The banned-cell check is the ECO build's own target and stands outside the
+sign-off command: ``scripts/banned_cells`` reads the list of the kit copy
+and a netlist or DEF, lists every instance of a banned cell by cell, and
+fails if there is one, or if the list or the netlist is empty.
+
+The configuration's ``[vars]`` give the ECO's results folder (``eco``), the
+start DEF (``start``) and the kit copy (``kit``), so that a build in
+another folder is judged with ``-D``.
