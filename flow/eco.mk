@@ -36,7 +36,7 @@ $(ECO_DATABASE):
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DATABASE) $(KIT_BANNED) flow/eco.tcl flow/eco_util.tcl $(SDC_FILES)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DATABASE) $(KIT_BANNED) flow/eco.tcl flow/eco_util.tcl $(ECO_FASTROUTE) $(SDC_FILES)
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ENV) ECO_DATABASE=$(ECO_DATABASE) ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/eco.tcl \
@@ -52,7 +52,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 ECO_TIMING = $(foreach mode,func shift,$(foreach stage,start eco,$(ECO_RESULTS)/timing_$(mode)_$(stage).rpt))
 eco-timing: $(ECO_TIMING)
 	cat $^
-$(ECO_RESULTS)/timing_%.rpt: $(ECO_RESULTS)/6_final.gds flow/eco_timing.tcl
+$(ECO_RESULTS)/timing_%.rpt: $(ECO_RESULTS)/6_final.gds flow/eco_timing.tcl flow/eco_util.tcl
 	mode=$(word 1,$(subst _, ,$*)); stage=$(word 2,$(subst _, ,$*)); \
 	  if [ $$stage = start ]; then database=$(ECO_DATABASE); spef=none; else database=$(ECO_RESULTS)/6_final.odb; spef=$(ECO_RESULTS)/6_final.spef; fi; \
 	  $(ECO_ENV) TIMING_DATABASE=$$database TIMING_SPEF=$$spef TIMING_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_$$mode.sdc \
