@@ -26,8 +26,9 @@ rcx = "$kit/rcx_patterns.rules"
 name = "FF"
 rcx = "$kit/rcx_patterns.rules"
 
-# pins, their order and the outline are those of the signed-off layout; the macros' places
-# are held by the floorplan check on the ECO's layout
+# pins, their order, the outline and the clock tree are those of the signed-off layout;
+# placement is left out because removed cells count there, and the floorplan check on the
+# ECO's layout holds the macros' places
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
