@@ -66,8 +66,6 @@ module exa_pipe
     logic [127:0]          context_word;
     logic [1:0]            exchange_set;
     logic [1:0]            exchange_clear;
-    logic                  exchange_victim_enable;
-    logic                  exchange_victim;
     logic [INDEX_BITS-1:0] command_index;
     logic [1:0]            command_set;
     logic [1:0]            command_clear;
@@ -243,7 +241,6 @@ module exa_pipe
   logic                   head_ready;
   logic                   hold;
   logic [1:0]             head_map;
-  logic                   head_victim;
   logic [1:0]             reserved;
   logic [1:0]             occupied;
   logic                   set_may_free;
@@ -260,11 +257,8 @@ module exa_pipe
   logic                   s6_late;
   logic                   s7_late;
   logic [1:0]             exchange_lookup_valid;
-  logic                   exchange_lookup_victim;
   logic [1:0]             exchange_head_valid;
-  logic                   exchange_head_victim;
   logic [INDEX_BITS-1:0]  head_index;
-  logic                   exchange_check_victim;
   logic [INDEX_BITS-1:0]  front_index;
   logic                   head_front;
 
@@ -289,7 +283,6 @@ module exa_pipe
   assign head_front = head_valid && !aging_forced && !aging_first && !cleanup_forced;
   assign front_index = head_front ? head_index : aging_position_now[7:0];
   assign head_map = exchange_head_valid;
-  assign head_victim = exchange_head_victim;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
@@ -327,7 +320,7 @@ module exa_pipe
     head_slot.generation = generation;
     head_slot.has_free = head_command && occupied != 2'b11;
     if (occupied == 2'b00) begin
-      head_slot.free_way = head_victim ^ allocation_toggle;
+      head_slot.free_way = allocation_toggle;
     end else begin
       head_slot.free_way = occupied[0];
     end
@@ -1027,10 +1020,6 @@ module exa_pipe
       if (tracked) begin
         s6_effect.writer = 1'b1;
         s6_effect.exchange_set[s6_exchange_way] = 1'b1;
-        if (s6.has_free) begin
-          s6_effect.exchange_victim_enable = 1'b1;
-          s6_effect.exchange_victim = !s6.free_way;
-        end
         s6_effect.command_set[command_way] = 1'b1;
         if (s6_has_cfree) begin
           s6_effect.command_clear[!s6_cfree_way] = command_reuse;
@@ -1199,18 +1188,19 @@ module exa_pipe
   end
 
   // tables
-  exa_valid_map #(.LOOKUPS(3)) u_exchange_map (
+  // a new exchange takes its way from the allocation toggle alone, so the exchange map keeps no victim bits
+  exa_valid_map #(.LOOKUPS(3), .VICTIM(1'b0)) u_exchange_map (
     .clk(clk),
     .reset(reset),
     .lookup_index({head_index, s5.exchange_index, front_index}),
     .lookup_valid({exchange_head_valid, exchange_check_valid, exchange_lookup_valid}),
-    .lookup_victim({exchange_head_victim, exchange_check_victim, exchange_lookup_victim}),
+    .lookup_victim(),
     .write_enable(s7.valid && (s7_effect.exchange_set != 2'b00 || s7_effect.exchange_clear != 2'b00)),
     .write_index(s7.exchange_index),
     .write_set(s7_effect.exchange_set),
     .write_clear(s7_effect.exchange_clear),
-    .victim_enable(s7.valid && s7_effect.exchange_victim_enable),
-    .victim_way(s7_effect.exchange_victim)
+    .victim_enable(1'b0),
+    .victim_way(1'b0)
   );
 
   exa_valid_map #(.LOOKUPS(2)) u_command_map (

@@ -1,5 +1,6 @@
 module exa_valid_map #(
-  parameter int LOOKUPS = 2
+  parameter int LOOKUPS = 2,
+  parameter bit VICTIM = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -18,12 +19,10 @@ module exa_valid_map #(
 );
 
   logic [511:0] valid;
-  logic [255:0] victim;
 
   always_comb begin
     for (int port = 0; port < LOOKUPS; port++) begin
       lookup_valid[2*port +: 2] = valid[2*lookup_index[8*port +: 8] +: 2];
-      lookup_victim[port] = victim[lookup_index[8*port +: 8]];
     end
   end
 
@@ -31,16 +30,35 @@ module exa_valid_map #(
     for (int set = 0; set < 256; set++) begin
       if (reset) begin
         valid[2*set +: 2] <= 2'b00;
-        victim[set] <= 1'b0;
       end else if (write_index == 8'(set)) begin
         if (write_enable) begin
           valid[2*set +: 2] <= (valid[2*set +: 2] & ~write_clear) | write_set;
         end
-        if (victim_enable) begin
+      end
+    end
+  end
+
+  // victim bits
+  if (VICTIM) begin : g_victim
+    logic [255:0] victim;
+
+    always_comb begin
+      for (int port = 0; port < LOOKUPS; port++) begin
+        lookup_victim[port] = victim[lookup_index[8*port +: 8]];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int set = 0; set < 256; set++) begin
+        if (reset) begin
+          victim[set] <= 1'b0;
+        end else if (victim_enable && write_index == 8'(set)) begin
           victim[set] <= victim_way;
         end
       end
     end
+  end else begin : g_no_victim
+    assign lookup_victim = '0;
   end
 
 endmodule
