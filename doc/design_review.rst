@@ -633,3 +633,37 @@ are not yet written.
        its key.
      - fixed
      - pipeline unit bench with the assertions, 56 runs pass.
+
+Found in verification after the cleanup change
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+     - covered by, result
+   * - R58
+     - The history case of the interleaved run opens 64 exchanges of each
+       pipeline in 64 sets in turn, closes them, and opens 64 new ones in the
+       same sets. Every new exchange takes context way 1, so every cache miss
+       reads way 1 and the dirty words of that way find no idle cycle.
+       Frame-interleaved traffic then reaches 0.601562 and 0.596354
+       descriptors a cycle on the two pipelines, against 15/16. With both
+       ways free, the way was the set's victim bit XOR a toggle of the
+       pipeline that flips on every such choice. The first 64 exchanges
+       leave each victim bit opposite to the toggle value that chose its
+       way, and after 64 flips the toggle is back in step, so the XOR gives
+       way 1 in every set.
+     - serious
+     - With both ways free, the way is the toggle alone, so consecutive new
+       exchanges of a pipeline alternate between the context ways whatever
+       their sets held before. The exchange valid map keeps no victim bits,
+       and the update register no victim fields.
+     - fixed
+     - interleaved (with its history phase), passes at 0.9375 on both
+       pipelines. Pipeline unit bench, 56 runs pass at unchanged rates.
