@@ -24,9 +24,10 @@ Tables
    ========= =================== ===== ====================================================================
 
 The valid bit of every entry is held in an ``exa_valid_map`` (256 sets of two
-valid bits and a victim bit), one for each table, so a reset empties both
-tables in one cycle and no macro is ever initialized. The ``valid`` field of
-the context word is written but never read.
+valid bits), one for each table, so a reset empties both tables in one cycle
+and no macro is ever initialized. The command map also holds a victim bit for
+every set (see Command table). The ``valid`` field of the context word is
+written but never read.
 
 The generation is a 7-bit counter of the pipeline, given to every command in
 acceptance order whether it is tracked or not. It is written into the
@@ -136,8 +137,11 @@ A command chooses its free way at E3 from the valid map and the
 reservations of the commands in E3 to E7 of the same set. A command with a
 free way reserves it until it retires. A command without one reserves both
 ways, because it may still take the way that holds its own key. With both
-ways free the way is the victim bit of the set XOR a toggle that flips on
-every such choice, so new exchanges spread evenly over both context ways.
+ways free the way is the pipeline's allocation toggle, which flips on every
+such choice. Consecutive new exchanges of a pipeline therefore alternate
+between the two context ways, whatever their sets held before. The spread
+matters to the context cache, because a dirty word is written back only in
+a cycle in which its way is not read.
 
 At E7 the command finds its outcome with the valid bits as they stand after
 every older descriptor:
@@ -227,9 +231,11 @@ Command table
 
 A command chooses its free command way at E4, from the command valid map
 (looked up at E3 and corrected for the retire at E4) and the reservations of
-the commands in E5 to E7 of the same set. With a free way it writes its entry
-there at E5 and reads the other way. A matching valid entry there is
-invalidated at retire.
+the commands in E5 to E7 of the same set. With both ways free it takes the
+set's victim bit, which every tracked command sets to the way that it did not
+take, unless it takes over the entry of its command key in place. With a free
+way it writes its entry there at E5 and reads the other way. A matching valid
+entry there is invalidated at retire.
 
 A command without a free command way reads both ways and decides late, at
 E7. It takes over the matching way, allocates a way that an older descriptor
@@ -471,25 +477,34 @@ late push flag reaches only the queue count. Synthesis of the whole block at
 two pipelines with the same settings (``make synth``, two threads, in a
 build folder of its own) gives:
 
-.. table:: Synthesis of the block, frozen RTL and cleanup RTL
+.. table:: Synthesis of the block, frozen RTL, cleanup RTL and toggle way
 
-   ======================================== ============ ============
-   figure                                   frozen RTL   cleanup RTL
-   ======================================== ============ ============
-   cells                                    79,165       82,868
-   registers                                22,395       22,941
-   cell area                                23,644 um2   24,159 um2
-   worst slack, ideal clock                 -98.1 ps     -137.7 ps
-   worst slack, layout estimate             +4.4 ps      +2.3 ps
-   ======================================== ============ ============
+   ======================================== ============ ============ ============
+   figure                                   frozen RTL   cleanup RTL  toggle way
+   ======================================== ============ ============ ============
+   cells                                    79,165       82,868       81,038
+   registers                                22,395       22,941       22,425
+   cell area                                23,644 um2   24,159 um2   23,847 um2
+   worst slack, ideal clock                 -98.1 ps     -137.7 ps    -104.4 ps
+   worst slack, layout estimate             +4.4 ps      +2.3 ps      +10 ps
+   ======================================== ============ ============ ============
 
-By either measure the worst path of both runs is the update register loop,
-so the figures are also those of the paths into the update register. The
-layout estimate is the one compared. The ideal figure moves by tens of
-picoseconds with changes off the loop, and earlier versions of the cleanup
-RTL gave -104.3 ps and -188.2 ps with the same loop logic. The hiding
+By either measure the worst path of the first two runs is the update
+register loop, so their figures are also those of the paths into the update
+register. The layout estimate is the one compared. The ideal figure moves by
+tens of picoseconds with changes off the loop, and earlier versions of the
+cleanup RTL gave -104.3 ps and -188.2 ps with the same loop logic. The hiding
 compare into its registers comes next by the estimate, at +3.9 ps. Placed
 timing has not been rerun with this RTL.
+
+The toggle way column is the cleanup RTL with the exchange way taken from the
+allocation toggle alone (see Exchange table), synthesized in the same way.
+The two exchange maps lose 512 victim flops, and the update register of each
+pipeline its two victim fields. By the layout estimate the worst path now
+runs from the stage register at E5 into the pointer compare of the check
+register. By ideal clocks the worst paths end in the cleanup queue entries,
+and the update register follows at -83.1 ps. Placed timing has not been run
+with this RTL.
 
 Verification
 ------------
@@ -568,6 +583,10 @@ dead, because a later command had rewritten it or taken its hidden way. In
 the directed mode, the 14 removals by untracked commands took 14 slots, and
 each freed its entry. The sequences, streams and interleaved runs pushed no
 entry.
+
+With the exchange way taken from the allocation toggle alone, all 56 runs
+passed again with no assertion failure, at the rates and hold cycles of the
+table.
 
 Three changes to the cleanup RTL were tried against two seeds of 50,000
 cycles in the directed, random, dense and spread modes. Without hiding, 4 of
