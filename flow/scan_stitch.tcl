@@ -125,12 +125,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $cell setDoNotTouch 1
     incr stage
   }
-  foreach inst $members {
+  foreach inst $members next [lrange $members 1 end] {
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
 
-    # the lockup latch holds the last ts_clk bit through the high phase of ts_clk
-    if {$chain == 0 && $inst eq [lindex $ts_flops end]} {
+    # the lockup latch holds the last ts_clk bit through the high phase of ts_clk; it goes
+    # where the chain's clock changes, since the ts_clk flops are ordered by position
+    if {$next ne "" && [dict get $domain $inst] eq "ts_clk" && [dict get $domain $next] eq "core_clk"} {
       lassign [center $inst] x y
       set latch [add_cell DLLx1_ASAP7_75t_L scan_lockup $x $y]
       [$latch findITerm CLK] connect $ts_clock_net
