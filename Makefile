@@ -196,17 +196,41 @@ signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# from a clean build to GDS, then the whole sign-off and the project's own scripts;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
-SIGNOFF_LOG := $(BUILD)/signoff/kasai_exa.log
+# the same scripts on the ECO build's layout, with its banned-cell and kit checks
+ECO_CHECK_DIR = $(FLOW_WORK)/checks_eco
+ECO_SCRIPTS := eco-check-place banned-check banned-check-bad kit-update-bad eco-vt-mix eco-clock-tree eco-netlist-checks
+.PHONY: eco-signoff-scripts eco-vt-mix eco-clock-tree eco-netlist-checks
+eco-vt-mix:
+	$(PROJECT_ROOT)/scripts/vt_mix $(ECO_RESULTS)/6_final.def
+eco-clock-tree:
+	$(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) CLOCK_DIR=$(FLOW_WORK)/clock_eco clock-tree
+eco-netlist-checks:
+	$(MAKE) --no-print-directory LAST_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_DIR=$(ECO_CHECK_DIR) scan-shift equivalence
+eco-signoff-scripts:
+	failed=""; for target in $(ECO_SCRIPTS); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
+	done; echo "ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
+
+# both builds from a clean build folder: the original to GDS, then the ECO on its routed
+# database; the sign-off command and the project's scripts judge each layout, and the run
+# fails if any of the four fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) $(CLOCK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
+	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(CHECK_DIR) $(ECO_CHECK_DIR) $(KIT_DIR)
 	$(MAKE) --no-print-directory finish
-	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; tail -n 3 $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	  test "$$(cat $(SIGNOFF_LOG).status)" -eq 0 && test $$scripts -eq 0
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/kasai_exa.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa.log
+	$(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_DIR)/scripts.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/scripts.status; tail -n 1 $(SIGNOFF_DIR)/scripts.log
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/kasai_exa_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa_eco.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/kasai_exa_eco.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa_eco.log
+	$(MAKE) --no-print-directory eco-signoff-scripts > $(SIGNOFF_DIR)/eco_scripts.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/eco_scripts.status; tail -n 1 $(SIGNOFF_DIR)/eco_scripts.log
+	for run in kasai_exa scripts kasai_exa_eco eco_scripts; do test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || exit 1; done
 
 # congestion map after global routing, and the ten worst paths of the routed layout at each corner
 .PHONY: congestion-map worst-paths
@@ -218,7 +242,7 @@ clean-flow:
 
 include model/model.mk
 include flow/handoff.mk
--include flow/eco.mk
+include flow/eco.mk
 include scripts/ci.mk
 
 # simulation and equivalence checks
