@@ -59,6 +59,9 @@ step xcheck make xcheck
 step scan_shift make scan-shift
 step equivalence make equivalence
 
+# a hand-off SDC that sources procedures or names unknown objects is rejected
+step handoff_sdc_rejects make handoff-sdc-check-bad HANDOFF_CHECK_NETLIST=build/synth/kasai_exa.v
+
 # kit update: the run-time copy with its ratios checked and the unscaled kit rejected; then the
 # ECO, last because it finishes the original build, and the banned-cell check on its netlist,
 # which must also reject a netlist with one banned cell
