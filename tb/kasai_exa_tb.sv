@@ -938,7 +938,7 @@ module kasai_exa_tb;
               send(slot, traffic.response_of(prior[i]));
             end
 
-            // the first command entry is left behind by the reuse or the overflow, so its key conflicts
+            // the reuse or the overflow removed the first command entry with its exchange, so its key is free again
             if (variant == 1) begin
               exchange_id_t again;
               again = traffic.reuse_command(first, -1);
@@ -1052,7 +1052,7 @@ module kasai_exa_tb;
       exchange_id_t takeover[4];
       slot = slot_of(link[p]);
 
-      // an exchange slot reused while its first command entry stays behind, then that pairing broken
+      // an exchange slot reused, which removes its first command entry, then the new pairing broken
       for (int distance = 0; distance < 6; distance++) begin
         x = traffic.new_exchange(link[p], 220 + distance, 220 + distance);
         send(slot, traffic.command_of(x, 32'd4096));
@@ -1145,7 +1145,7 @@ module kasai_exa_tb;
         send(slot, traffic.response_of(one_x1_c0));
         send(slot, traffic.response_of(zero_x0_c0));
 
-        // the entry of C1 is left behind and conflicts
+        // the overflow removed the entry of C1 with (1, X1), so C1 is free again
         again = traffic.reuse_command(one_x1_c1, -1);
         send(slot, traffic.command_of(again, 32'd4096));
         send(slot, traffic.data_of(again, 32'd5, 1'b0));
@@ -1166,7 +1166,7 @@ module kasai_exa_tb;
         send(slot, traffic.command_of(one_x1_c0, 32'd8192));
         send(slot, traffic.data_of(one_x1_c0, 32'd200, 1'b1));
 
-        // the stale entry of C1 fills the command set, then (1, X0, C1) reports a command conflict
+        // the reuse removed the entry of C1, so the spare takes its way and (1, X0, C1) overflows
         send(slot, traffic.command_of(spare, 32'd4096));
         for (int i = 0; i < distance; i++) begin
           send(slot, traffic.data_of(one_x1_c0, 32'd1, 1'b1));
