@@ -1930,8 +1930,11 @@ module kasai_exa_tb;
     int pipes;
     exchange_id_t open_ids[SLOTS][64];
     real rate;
-    real lowest;
+    real fresh_lowest;
+    real history_lowest;
     pipes = model.num_pipes;
+
+    // fresh sets
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 64; j++) begin
         int set;
@@ -1951,7 +1954,7 @@ module kasai_exa_tb;
     wait_cycles(128);
     open_window(16 * 48);
     wait_cycles(16 * 48 + 2);
-    lowest = 1.0e9;
+    fresh_lowest = 1.0e9;
     for (int p = 0; p < pipes; p++) begin
       longint total;
       total = 0;
@@ -1961,14 +1964,13 @@ module kasai_exa_tb;
         end
       end
       rate = real'(total) / real'(window_end - window_start);
-      $display("pipeline %0d: %0.6f descriptors per cycle, frame-interleaved", p, rate);
-      if (rate < lowest) begin
-        lowest = rate;
+      $display("pipeline %0d: %0.6f descriptors per cycle, frame-interleaved on fresh sets", p, rate);
+      if (rate < fresh_lowest) begin
+        fresh_lowest = rate;
       end
     end
-    $display("FIGURE interleaved_desc_per_cycle %0.6f", lowest);
-    if (lowest < 15.0 / 16.0) begin
-      fail($sformatf("interleaved_desc_per_cycle %0.6f below 15/16", lowest));
+    if (fresh_lowest < 15.0 / 16.0) begin
+      fail($sformatf("frame-interleaved on fresh sets, %0.6f descriptors per cycle below 15/16", fresh_lowest));
     end
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 64; j++) begin
@@ -1977,16 +1979,17 @@ module kasai_exa_tb;
     end
     wait_quiet(20000);
 
-    // with +history, the same traffic again on sets that have held exchanges before
-    if ($test$plusargs("history")) begin
-      core_reset_pulse(16, core_period * 0.3);
-      wait_cycles(16);
-      interleaved_after_history();
-    end
+    // sets with a history, after a core reset so that every pipeline starts from the same state
+    core_reset_pulse(16, core_period * 0.3);
+    wait_cycles(16);
+    interleaved_after_history(history_lowest);
+
+    $display("FIGURE interleaved_desc_per_cycle %0.6f",
+             (history_lowest < fresh_lowest) ? history_lowest : fresh_lowest);
   endtask
 
   // 64 exchanges of a pipeline opened in turn in their sets and closed, then 64 new ones in the same sets
-  task automatic interleaved_after_history();
+  task automatic interleaved_after_history(output real lowest);
     int pipes;
     exchange_id_t second[MAX_PIPES][64];
     pipes = model.num_pipes;
@@ -2020,14 +2023,17 @@ module kasai_exa_tb;
     wait_cycles(128);
     open_window(16 * 48);
     wait_cycles(16 * 48 + 2);
+    lowest = 1.0e9;
     for (int p = 0; p < pipes; p++) begin
       real rate;
       rate = real'(window_accepts[slot_of(second[p][0].link)]) / real'(window_end - window_start);
-      $display("pipeline %0d: %0.6f descriptors per cycle, frame-interleaved after a history", p, rate);
-      if (rate < 15.0 / 16.0) begin
-        fail($sformatf("frame-interleaved after a history, pipeline %0d, %0.6f descriptors per cycle below 15/16", p,
-                       rate));
+      $display("pipeline %0d: %0.6f descriptors per cycle, frame-interleaved on sets with a history", p, rate);
+      if (rate < lowest) begin
+        lowest = rate;
       end
+    end
+    if (lowest < 15.0 / 16.0) begin
+      fail($sformatf("frame-interleaved on sets with a history, %0.6f descriptors per cycle below 15/16", lowest));
     end
     wait_slots(8000);
     for (int p = 0; p < pipes; p++) begin
