@@ -4,10 +4,12 @@ Kasai-EXA plan
 Kasai-EXA tracks NVMe-over-FC exchanges for eight 64GFC links. The link
 framers deliver one 256-bit descriptor per FCP frame on four descriptor
 slots. A steering crossbar sends each descriptor to one of ``NUM_PIPES``
-lookup pipelines by its link. Each pipeline matches the descriptor against an
-exchange table and a command table held in six SRAM macros, updates the
-exchange's context and writes event records. An aging scanner makes every
-pipeline check one exchange entry in each 16-cycle window, and the
+lookup pipelines by its link. Each pipeline matches the descriptor against
+an exchange table and a command table held in six SRAM macros, updates the
+exchange's context and writes event records. A command that replaces or
+removes an exchange also leaves that exchange's old command entry to be
+freed later, in a cleanup slot of its pipeline. An aging scanner makes
+every pipeline check one exchange entry in each 16-cycle window, and the
 configuration unit answers in-band register packets. The event merger sends
 up to two 128-bit records per cycle to the capture writer. Every data port
 lies on the south edge.
@@ -67,16 +69,31 @@ effort 3, because effort 2 missed the timing estimate by 28 ps.
    cells, synthesized             26,167 to 27,745   76,482 to 79,165
    registers, synthesized         6,747              22,395
    instances, first placement                        87,184
+   cells, present RTL                                81,038
+   registers, present RTL                            22,425
    ============================== ================== ========================
 
 A pipeline is near twice its planned size. Synthesized alone it gives
 26,167 cells, and 27,745 after the three timing changes described in the
 lookup pipeline chapter (section Timing). Its registers are dominated by
-the context cache (2,224) and the two valid maps (1,536), with the stage
-registers making up most of the rest. The block minus two pipelines gives
-the shared units (slots, crossbar, merger, configuration, aging and time)
-about 24,000 cells, against 20,000 planned: 79,165 less 2 x 27,745 is
-23,675, and 76,482 less 2 x 26,167 is 24,148.
+the context cache (2,224) and the two valid maps (1,536 at RTL freeze),
+with the stage registers making up most of the rest. The block minus two
+pipelines gives the shared units (slots, crossbar, merger, configuration,
+aging and time) about 24,000 cells, against 20,000 planned: 79,165 less 2 x
+27,745 is 23,675, and 76,482 less 2 x 26,167 is 24,148.
+
+The present RTL differs from the frozen one in the pipelines alone. It
+frees the old command entries of replaced exchanges through a cleanup
+queue (section Cleanup queue), and a command into an empty exchange set
+takes the allocation toggle alone as its way, so the exchange valid map
+holds no victim bits. The block synthesis of the lookup pipeline chapter
+(section Timing) gives 82,868 cells and 22,941 registers with the cleanup
+and 81,038 cells and 22,425 registers with the toggle way as well. The
+cleanup added 546 registers, 273 a pipeline. The toggle way took 516 off,
+the 256 victim bits of each exchange valid map and two bits of each update
+register, which leaves the two valid maps of a pipeline 1,280 flops. Each
+pipeline now has about 940 cells more than at RTL freeze (81,038 less
+79,165 is 1,873).
 
 The block is one flat level. A hardened pipeline would add abstract views,
 a share of the IR drop and a second clock balance across the boundary, and
@@ -140,27 +157,30 @@ Units
 
 .. table:: Units
 
-   ==================== ============= =====================================================
-   module               count         function
-   ==================== ============= =====================================================
-   ``kasai_exa``        1             top level, reset synchronizers, scan ports
-   ``exa_slot_in``      4             port registers, skid buffer, field extraction, hashes
-   ``exa_steer``        1             link map, crossbar, round-robin per pipeline
-   ``exa_pipe``         ``NUM_PIPES`` both tables, pairing check, context update, records
-   ``exa_valid_map``    2 a pipeline  valid bits and victim bit of every set, in flops
-   ``exa_ctx_cache``    1 a pipeline  16-word write-back cache of context words
-   ``exa_pipe_queue``   1 a pipeline  4-word command write queue
-   ``exa_aging``        1             aging windows and sweep position
-   ``exa_merge``        1             transport, record FIFOs, pair selection, output
-   ``exa_config``       1             registers, statistics counters, answers
-   ``exa_timebase``     1             ``ts_clk`` counter and Gray register
-   ``exa_time_sync``    1             synchronizers, Gray decode, core time, epoch
-   ``exa_sram_256x64``  4 a pipeline  exchange key ways, command ways
-   ``exa_sram_256x128`` 2 a pipeline  context ways
-   ``exa_clock_gate``                 ICG cells, test enable on ``scan_en``
-   ``exa_sync``                       two-flop synchronizer
-   ``exa_reset_sync``   2             reset synchronizer, pin selected in scan mode
-   ==================== ============= =====================================================
+   ===================== ============= =====================================================
+   module                count         function
+   ===================== ============= =====================================================
+   ``kasai_exa``         1             top level, reset synchronizers, scan ports
+   ``exa_slot_in``       4             port registers, skid buffer, field extraction, hashes
+   ``exa_steer``         1             link map, crossbar, round-robin per pipeline
+   ``exa_pipe``          ``NUM_PIPES`` both tables, pairing check, context update, records,
+                                       hiding compare, cleanup slot
+   ``exa_valid_map``     2 a pipeline  valid bits of every set in flops, and a victim bit of
+                                       every set in the command map
+   ``exa_ctx_cache``     1 a pipeline  16-word write-back cache of context words
+   ``exa_pipe_queue``    1 a pipeline  4-word command write queue
+   ``exa_cleanup_queue`` 1 a pipeline  8-entry queue of old command entries with live bits
+   ``exa_aging``         1             aging windows and sweep position
+   ``exa_merge``         1             transport, record FIFOs, pair selection, output
+   ``exa_config``        1             registers, statistics counters, answers
+   ``exa_timebase``      1             ``ts_clk`` counter and Gray register
+   ``exa_time_sync``     1             synchronizers, Gray decode, core time, epoch
+   ``exa_sram_256x64``   4 a pipeline  exchange key ways, command ways
+   ``exa_sram_256x128``  2 a pipeline  context ways
+   ``exa_clock_gate``                  ICG cells, test enable on ``scan_en``
+   ``exa_sync``                        two-flop synchronizer
+   ``exa_reset_sync``    2             reset synchronizer, pin selected in scan mode
+   ===================== ============= =====================================================
 
 SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers. The macros are ``fakeram_256x64`` and ``fakeram_256x128``, with
@@ -208,19 +228,23 @@ drains use a port that is idle at its edge.
                                           unless cached, write-backs in idle ways
    E5    command ways                     command index from the early context or the hash,
                                           free command way, queue drains in idle ways
-   E6    check register                   queue bypass, tag, pointer and generation compare
+   E6    check register                   queue bypass, tag, pointer and generation compare,
+                                          hiding compare against the cleanup queue
    E7    update register                  context base with forwarding, pairing, outcome,
-                                          new context, age
+                                          new context, age, cleanup push
    E8    record register (retire)         record and statistic, context cache write or drop,
-                                          valid maps, retire history
+                                          valid maps, retire history, cleanup queue kill
+                                          and pop
    E9    transport register               record carried to the merger
    E10   FIFO write                       per-source record FIFO
    E11   output register                  pair selection, ``ev_valid`` at the pins
    E12   taken by the capture writer      ``ev_ready`` high
    ===== ================================ ====================================================
 
-Accept to record is 12 cycles against the specification's bound of 13, and
-the latency run measures 12. The spare cycle was kept for a second
+Accept to record is 12 cycles against the specification's bound of 13.
+The latency run measures 12 cycles (sign-off 4). A command held by the
+cleanup queue rule is the one exception, with a bound of 20 cycles (section
+Cleanup queue). The spare cycle was kept for a second
 transport register between the pipelines and the merger, which the routed
 layout has not needed. A descriptor that arrives while its pipeline takes
 the aging slot is not delayed, because the slot takes the first idle input
@@ -288,14 +312,21 @@ covers.
    stage                                 worst slack  run
    ===================================== ============ ==========================================
    synthesis, two pipelines, effort 3    +2 ps        first synthesis, layout estimate
+   synthesis, present RTL                +10 ps       block synthesis with the toggle way,
+                                                      layout estimate
    placement at density 0.75             -16.5 ps     first placement
    routed layout                         +39.2 ps     third route (hold +3.9 ps at FF)
+   routed layout, M6 share at 15%        +70.2 ps     the flow's final report (hold +5.8 ps)
+   sign-off                              +65.6 ps     sign-off 4 (hold +0.8 ps at FF)
+   ECO layout, kit update RC             +51.5 ps     ECO sign-off, partial (hold +1.5 ps)
    ===================================== ============ ==========================================
 
-The routed layout was built before the pipeline changes that keep the last
-record credit for the aging slot. Synthesis of the whole block with that
-change gives an ideal-clock worst slack of -98 ps against -129 ps without
-it, and the layout has not been timed again since.
+Sign-off 4 laid out the frozen RTL, without the cleanup of old command
+entries and with the victim bits of the exchange valid map. The present
+RTL has been synthesized only. By the layout estimate its worst path runs
+from the stage register at E5 into the pointer compare of the check
+register, at +10 ps against +4.4 ps for the update loop of the frozen
+RTL.
 
 Throughput and stalls
 ---------------------
@@ -305,6 +336,9 @@ cycle in every 16-cycle window. The slot takes the first cycle of the
 window in which no descriptor waits, or the last cycle of the window if
 none is idle, so at full load a pipeline takes exactly 15 descriptors in
 16 cycles. The windows of the pipelines are staggered by four cycles.
+While an old command entry waits in the cleanup queue, the ninth cycle of
+each window is given to a cleanup slot as well. Traffic in which no
+command reuses the key of a valid exchange never gives up that cycle.
 
 .. table:: Throughput bar
 
@@ -326,9 +360,10 @@ of 1.875. Six of the twelve seeds at four pipelines fell short of 3.75 with
 as the verification chapter records. Those runs were made before the later
 pipeline changes and have not been repeated.
 
-Besides the aging slot, a pipeline stops taking descriptors only in the
-cases below. Each one holds the descriptor at the pipeline input, before
-the SRAM stages, because those stages cannot be held.
+Besides the aging slot and the forced cleanup slot, a pipeline stops taking
+descriptors only in the cases below. Each one holds the descriptor at the
+pipeline input, before the SRAM stages, because those stages cannot be
+held.
 
 .. table:: Stalls and their bounds
 
@@ -342,6 +377,10 @@ the SRAM stages, because those stages cannot be held.
                                 commands, XFER_RDY and data IUs in E3 to E7
    command write queue          queued words, commands in E3 and E4 and       no stall while no command in flight meets a
                                 late-deciding commands in E5 and E6 reach 4   full command set
+   cleanup queue                queued old entries and commands in E3 to E6   only while four or more entries wait, and the
+                                reach 8                                       record within 20 cycles of the accept edge
+   forced cleanup slot          an old entry that no slot carries waited in   1 cycle in 16 while entries wait
+                                the window's eighth cycle
    hold rule                    a command's set has no free way and a         until those descriptors leave E7, at most
                                 descriptor in E3 to E7 may still free one     five cycles
    event backpressure           ``ev_ready`` low                              the FIFOs fill, then the credit stall
@@ -363,10 +402,11 @@ a pipeline whose every descriptor makes a record (a command storm into
 full sets) runs at that rate even when the merger is otherwise idle. Data
 and XFER_RDY IUs make no record and need no credit.
 
-The storm run measures 1.401042 records a cycle with both pipelines storming
-at once, against 2 x 8/11 = 1.45 from the credits alone. The sustained
-workload makes about one record for every 35 descriptors (a completion per
-exchange of 4 KB to 128 KB in 2 KB frames), far below either bound.
+The storm run measures 1.401042 records a cycle (sign-off 4) with both
+pipelines storming at once, against 2 x 8/11 = 1.45 from the credits alone.
+The sustained workload makes about one record for every 35 descriptors (a
+completion per exchange of 4 KB to 128 KB in 2 KB frames), far below either
+bound.
 
 While an aging slot is due, a head that may send a record leaves the last
 uncommitted credit to the slot, which takes it in the same cycle. A slot is
@@ -393,11 +433,17 @@ than words misses on every data IU. Each miss reads its own way at E4 and
 leaves the other way idle, and each aging slot leaves both ways idle. With
 misses spread evenly over both ways, a way gets a write-back edge on about
 0.5 + 1/16 of the cycles against 15/32 dirty words a cycle to retire, a
-load of about 0.83. New exchanges therefore alternate between the two ways
-whenever both are free. The interleaved run measures 0.9375 descriptors a
-cycle for each pipeline with 64 exchanges served round-robin. With the 64
-exchanges picked at random for every frame, runs of reads on one way stall
-the pipeline unit bench for about 0.2% of cycles.
+load of about 0.83. New exchanges therefore alternate between the two ways.
+A command into an exchange set with both ways free takes the pipeline's
+allocation toggle as its way, whatever the set held before. A way chosen
+from a victim bit of the set as well put every new exchange into way 1 once
+64 sets had each held an exchange in turn, and the interleaved run with its
+history phase fell to 0.601562 and 0.596354 descriptors a cycle. With the
+toggle alone the same run reaches 0.9375 on both pipelines (design review,
+case R58). The interleaved run measures 0.9375 descriptors a cycle on its
+lowest pipeline with 64 exchanges served round-robin (sign-off 4). With the
+64 exchanges picked at random for every frame, runs of reads on one way
+stall the pipeline unit bench for about 0.2% of cycles.
 
 Command write queue and hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,6 +466,40 @@ response, an ABTS or a live aging slot. Without the hold, the command would
 be reported as overflow although the set is not full in acceptance order.
 The hold lasts a few cycles, and only when two exchanges already fill the
 set.
+
+Cleanup queue
+~~~~~~~~~~~~~
+
+A command that replaces or removes a valid exchange (a takeover in place,
+a reuse into the free way, or the removal by a command that is not
+tracked) must also free that exchange's command entry. The entry lies in
+another command set, and no command port is free for it at a fixed edge.
+The command therefore pushes the entry, taken from the old context, into
+the pipeline's cleanup queue at E7. The queue holds eight entries in
+flops, each with the command index and way, the exchange index and way,
+the generation and a live bit. Every command change at E8 clears the live
+bit of the queued entries of that command entry.
+
+Until it is freed, a queued entry is hidden. At E6 a command compares each
+command way that it read with the live entries of its command index, on
+exchange index, exchange way and generation, and a hidden way counts as
+free. An old entry thus never makes a conflict or an overflow while it
+waits. A cleanup slot frees the oldest live entry. It enters E3 in a cycle
+that neither the head nor the aging slot takes, reads the entry's command
+way at E5, checks the pointer and generation at E6 and clears the command
+valid bit at E8. It reads no context, takes no record credit and is never
+a forwarding source. While an entry waits, the ninth cycle of each window
+is kept for a slot.
+
+A command is admitted only while the queued entries and the commands in E3
+to E6 stay below eight, since each of them may push one entry. The rule
+holds a command only when four or more entries wait, and the
+specification then allows its record 20 cycles from the accept edge. An
+old entry is freed at most 141 cycles after its command's accept edge,
+plus the cycles that the command waited for its pipeline. A pipeline that
+receives only replacing commands runs at about 15 descriptors in 32
+cycles, as the interface specification states (section Ordering and
+throughput).
 
 Floorplan
 ---------
@@ -461,6 +541,13 @@ sign-off configuration holds the die to it by two goals, so a later
 synthesis cannot move it. ``make outline`` sizes it again from the current
 netlist for comparison.
 
+The present RTL synthesizes to 23,847 um2 against 23,644 um2 for the
+frozen RTL, in the block synthesis of the lookup pipeline chapter. The
+203 um2 more take half a point of the frozen core, so the outline stays
+near 62.4%, inside the 1.5 points around 62% that the floorplan check
+allows. Sign-off 4 measured a utilization of 65.2% with 97,118 placed
+cells, the clock tree, hold cells and taps included.
+
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -498,8 +585,7 @@ Each macro is moved by less than one M4 pitch so that its pins lie on the
 M4 tracks, and the two macros of a stack stand four M4 tracks (0.192 um)
 apart. At plain grid points none of the 2,180 macro pins could be reached,
 and abutted stacks left four spacing faults at the pins of the lower
-macro. The third route has 66 tracks over the adjusted capacity on 61
-gcell edges, none of them short of tracks, and no router violation.
+macro.
 
 Bands
 ~~~~~
@@ -519,9 +605,38 @@ density of 0.75, which packs the logic under the band. At a density of
 fell to -131 ps against -16.5 ps at 0.75 on the same netlist.
 
 The crossbar's four slot buses of 206 bits (``request_t``) and the record
-paths of about 130 bits on their way east cross the south band. The
-channels stayed at 7 um and the utilization at 62%, because the global
-route found no gcell edge short of tracks.
+paths of about 130 bits on their way east cross the south band.
+
+Routing
+~~~~~~~
+
+Global routing leaves 25% of the tracks of every layer to detailed
+routing, the platform's share, except on M6, which keeps 15%. Over the
+macro band M1 to M4 are obstructed, so M6 carries every horizontal wire
+there and has no pin to reach. The logic in the rows beside the band
+reaches the SRAM pins across the outer stacks (the key ways of pipeline 0
+and the command ways of pipeline 1), and at 25% those wires overflowed
+M6 by about one track in nine over the stacks' outer edges.
+
+.. table:: Global routing overflow, tracks over the adjusted capacity
+
+   ============================== ========== ================ =============
+   run                            overflow   by layer         router rounds
+   ============================== ========== ================ =============
+   third route                    66         not kept         11
+   sign-off 4, M6 at 25%          115        M2 14, M4 30,    9
+                                             M6 71
+   M6 share at 15%                33         M2 2, M3 1,      6
+                                             M4 18, M6 12
+   ============================== ========== ================ =============
+
+No gcell edge was short of tracks in any of these runs, and detailed
+routing ended without violation in each, so the channels stay at 7 um and
+the utilization at 62%. Routability-driven placement and partial placement
+blockages over the hot areas moved the overflow instead of removing it,
+and were not kept. Of the 33 tracks left, 14 on M4 lie in the
+configuration block and the 12 on M6 at the east edge of the command stack
+of pipeline 1. Both follow from the floorplan, which is frozen.
 
 Pins
 ~~~~
@@ -542,8 +657,8 @@ Pins
 The south pins follow the table in the interface specification, section
 South edge pin order, from west to east on M5, with 4 um kept free at each
 corner. On the 289.44 um edge they stand about 0.22 um apart, one pin in
-every four or five M5 tracks. Signals route on M1 to M7, and M8 and M9
-carry power only.
+every four or five M5 tracks. Signals route on M2 to M7 and clocks on M4
+to M7, and M8 and M9 carry power only.
 
 Power grid and IR drop
 ----------------------
@@ -561,9 +676,24 @@ each rail, 21 mV at TT. The macros are taken at 4.0 mW per 256x64 and
 (161.8 x 84 um) that is about 4.3 W/mm2, close to the 4.0 W/mm2 of the
 planned band at four pipelines. The drop through the mesh grows with the
 square of the bump pitch at a given density, which is why the pitch is
-bounded from above. The drop and the cells' power have not been measured
-yet, because the IR and power checks of the first sign-off could not read
-its netlist.
+bounded from above.
+
+.. table:: Power and static IR drop at TT
+
+   ============================== ===================== ==============
+   figure                         value                 run
+   ============================== ===================== ==============
+   IR drop, VDD                   2.32% (16.2 mV)       sign-off 4
+   IR drop, VSS                   1.43% (10.0 mV)       sign-off 4
+   power on the workload run      137.6 mW              sign-off 4
+   of it SRAM macros              95.9 mW               sign-off 4
+   of it clock tree               9.1 mW                sign-off 4
+   of it leakage                  1.7 mW                sign-off 4
+   ============================== ===================== ==============
+
+The drop is static, with the 64 bump points of each rail as ideal sources.
+The macro power rests on the macros' Liberty views and the specification's
+figures per macro, so both power and drop are estimates.
 
 Clock tree
 ----------
@@ -581,45 +711,57 @@ a small tree at the west edge, for the counter, its Gray register and the
 reset synchronizer of its domain. Clock path slew is limited to 60 ps at
 every corner.
 
-.. table:: Clock tree of the third route, function mode, slow corner
+.. table:: Clock tree, function mode, slow corner
 
-   ================================ =======================================
-   item                             value
-   ================================ =======================================
-   ``core_clk`` registers           22,263
-   insertion delay                  294 to 321 ps, mean 304 ps
-   skew at the registers            27.5 ps
-   port registers                   865, the farthest 9.4 ps from the mean
-   SRAM clock pins                  +3 to +30 ps from the mean
-   ``ts_clk`` registers             133, 87 to 95 ps
-   clock path slew                  7 pins over 60 ps, worst 67.0 ps
-   ================================ =======================================
+   ============================ ======================== ========================
+   item                         third route              sign-off 4
+   ============================ ======================== ========================
+   clock gates                  ``ICGx1``                ``ICGx4``
+   ``core_clk`` registers       22,263                   22,263
+   insertion delay              294 to 321 ps            313 to 341 ps
+   mean insertion delay         304 ps                   323 ps
+   skew at the registers        27.5 ps                  28.2 ps
+   port registers from the mean 9.4 ps at most           9.6 ps at most
+   SRAM clock pins              +3 to +30 ps             +2 to +33 ps
+   ``ts_clk`` registers         133, 87 to 95 ps         133, 179 to 192 ps
+   worst clock path slew        67.0 ps, 7 pins over     54.1 ps
+                                60 ps
+   ============================ ======================== ========================
 
-The seven pins over the slew limit lie behind one clock gate, which was
-then an ``ICGx1``. The gates are now sized to ``ICGx4``, and no routed
-layout with them has been measured in a run record yet.
+Both columns come from the project's clock tree measurement of the routed
+layout. The seven pins over the slew limit in the third route lay behind
+one clock gate, then an ``ICGx1``. With the gates sized to ``ICGx4``, the worst clock
+path slew over three corners and both modes was 54.1 ps (sign-off 4).
 
 Scan
 ----
 
-Every flop is a scan flop, swapped after the floorplan. The 22,395 flops
-are stitched by location after the first global placement into 16 chains
-of 1,399 or 1,400 flops, from ``scan_in[i]`` to ``scan_out[i]``. The
-``ts_clk`` flops stand at the head of chain 0, followed by a lockup latch,
-so that the skew between the two trees in shift mode cannot cause a hold
-race. No chain ends on the first stage of a synchronizer, because that
-stage must drive only its second stage. ``scan_en`` is distributed by a
-two-level buffer tree with at most 32 loads a buffer. Each scan input has a
-port buffer and a hold cell before its first flop, because the tester's
-data changes at the mean clock arrival. Shift runs at 100 MHz, which the
-shift mode constraints time.
+Every flop is a scan flop, swapped after the floorplan. The flops are
+stitched by location after the first global placement into 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one
+flop. The 22,395 flops of the frozen RTL make chains of 1,399 or 1,400
+flops, and the 22,425 of the present RTL would make chains of 1,401 or
+1,402. The ``ts_clk`` flops stand at the head of chain 0, in order of
+position, and a lockup latch on ``ts_clk`` follows the last of them, so
+that the skew between the two trees in shift mode cannot cause a hold
+race. The latch is placed where the chain passes from a ``ts_clk`` flop to
+a ``core_clk`` flop. Placed after the last ``ts_clk`` flop of the unsorted
+list, it once left the chain's last ``ts_clk`` flop feeding a ``core_clk``
+flop directly, which missed shift hold by 226 ps at SS. No chain ends on
+the first stage of a synchronizer, because that stage must drive only its
+second stage. ``scan_en`` is distributed by a two-level buffer tree with at
+most 32 loads a buffer. Each scan input has a port buffer and two hold
+cells before its first flop, because the tester's data changes at the mean
+clock arrival. Shift runs at 100 MHz, which the shift mode constraints
+time.
 
 Cells
 -----
 
 Cells are LVT. SLVT cells are used only where a path needs them, up to
 25% of the instances, counted by the project's own script on the placed
-and the routed design. The third route holds 10.1% SLVT. The flow chapter
+and the routed design. The third route held 10.1% SLVT, and the routed
+layout of sign-off 4 holds 2.0% of 97,118 cells. The flow chapter
 gives the don't-use list and the cell choices of each stage.
 
 Kit update
@@ -637,5 +779,18 @@ records the instances added, resized and removed.
 The ECO needs free row area for resized and added cells, and at least 8%
 of the row area must be free at the end of the original build. After
 placement 45.5% is free by the floorplan check of the current build,
-because the macro band takes a large share of a
-core whose utilization counts the macros. The ECO has not been built yet.
+because the macro band takes a large share of a core whose utilization
+counts the macros.
+
+The layout of sign-off 4 held 265 banned instances, all ``AO33x2`` and
+``OA33x2``, since synthesis bars every fractional drive already. No
+allowed cell has their function, so the ECO splits each into a
+three-input AND or OR and an ``AO31x2`` or ``OA31x2``. On that layout it
+added 530 cells and removed 265, resized none and moved none of the
+others, and cell area rose from 27,119 to 27,164 um2. The legalizer placed
+the farthest new cell 6.6 um from the gate it replaces. Under the new RC
+the ECO layout has +51.5 ps of setup at SS and +1.5 ps of hold at FF in
+sign-off, against +59.6 ps and +1.6 ps for the start layout (ECO sign-off,
+partial). ``make signoff`` builds the ECO from the original build's routed
+database and signs off both builds. The whole sign-off of the ECO build
+has not been run yet.
