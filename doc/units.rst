@@ -59,14 +59,14 @@ Slot input
 ----------
 
 Each slot has port registers next to its pins. ``desc_data`` is captured at
-every edge and ``desc_valid`` is captured together with ``desc_ready`` at
-E0. In the next cycle the descriptor is classified by R_CTL, and the
-exchange key, the exchange index (``fold64`` of the key), the command tag,
-the command index, the length, the link and the stamp (``now[39:0]`` of
-that cycle) are formed. The target pipeline is the link's field of LINK_MAP
-in the same cycle. A configuration packet (kind 1) is carried in the
-exchange key field and flagged. Descriptors of kind 2 or 3 and frames of no
-class are dropped here and never reach the crossbar.
+every edge and ``desc_valid`` is captured together with ``desc_ready`` at E0.
+In the next cycle the descriptor is classified by R_CTL, and the exchange
+key, the exchange index (``fold64`` of the key), the command tag, the
+command index, the length, the link and the stamp (``now[39:0]`` of that
+cycle) are formed. The target pipeline is the link's field of LINK_MAP in
+the same cycle. A configuration packet (kind 1) is carried in the exchange
+key field and flagged. Descriptors of kind 2 or 3 and frames of no class
+are dropped here and never reach the crossbar.
 
 The slot stage is a queue of three entries. Entry 0 is the E1 register that
 feeds the crossbar, and entries 1 and 2 are the skid buffer. ``slot_taken``
@@ -252,9 +252,9 @@ and is not in a forced aging slot, and at E8 sends a record that carries
 the extracted fields, the stamp and its own record count, or a statistic
 instead when OX_ID bit 15 is set. It never gives up the ninth cycle of a
 window for a cleanup slot, so this bench does not cover that case of
-``pipe_ready``. ``run.sh`` elaborates the top with the pipeline's own port list in Yosys (no latches,
-no multiple drivers) and runs the bench at ``NUM_PIPES`` 4, 3 and 2 for
-three seeds each.
+``pipe_ready``. ``run.sh`` elaborates the top with the pipeline's own
+port list in Yosys (no latches, no multiple drivers) and runs the bench at
+``NUM_PIPES`` 4, 3 and 2 for three seeds each.
 
 .. table:: Checks of the unit bench
 
