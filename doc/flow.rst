@@ -6,7 +6,9 @@ gives the flow its constraints, its settings (``flow/config.mk``) and hooks
 for the outline, macro row, pins, power grid and scan. Each hook finds its
 objects by query on master names, ports and hierarchy, so a change of
 ``NUM_PIPES`` or of an instance name inside a pipeline needs no edit. The
-tools that run each step are listed in ``tools/README.rst``.
+kit-update ECO, which takes the routed database of this flow to the
+updated kit, is described in the chapter Kit update and ECO. The tools
+that run each step are listed in ``tools/README.rst``.
 
 Constraints
 -----------
@@ -217,8 +219,14 @@ has no scan twin, is barred in synthesis. After global placement the
 flops are stitched by location into 16 chains whose lengths differ by at
 most one flop:
 
-- The ``ts_clk`` flops form the head of chain 0, followed by a lockup latch
-  (``DLLx1``) on ``ts_clk`` and then ``core_clk`` flops.
+- The ``ts_clk`` flops form the head of chain 0, sorted west to east, and
+  the ``core_clk`` flops follow them. A lockup latch (``DLLx1``) on
+  ``ts_clk`` is placed at the link where the chain passes from a
+  ``ts_clk`` flop to a ``core_clk`` flop. The latch used to follow the last
+  ``ts_clk`` flop of the unsorted list. With the cleanup RTL that flop was
+  not the last of the sorted ones, so the last ``ts_clk`` flop of the
+  chain fed a ``core_clk`` flop directly and missed shift hold by 226 ps
+  at SS.
 - The ``core_clk`` flops are split into horizontal bands, one for each
   chain, and each chain runs east through the lower half of its band and
   back west through the upper half, so that it starts and ends near the
@@ -230,6 +238,9 @@ most one flop:
 
 Since ``SDFH`` has only an inverted output, every chain inverts from flop
 to flop. The clock gates take ``scan_en`` on their test enable in the RTL.
+The floorplan check counts the lockup latches of chain 0 but not their
+place in the chain, so a latch in the wrong place shows only as a shift
+hold failure in sign-off.
 
 Clock tree
 ----------
@@ -264,7 +275,7 @@ Liberty and the SRAM views in each. The SRAM views are typical only, and
 the constraints derate them. The SRAM inputs need 55 ps of hold, and the
 repair keeps a hold margin of 3 ps at every endpoint.
 
-.. table:: Clock tree of the routed layout, function mode, slow corner
+.. table:: Clock tree of sign-off 4's routed layout, function mode, slow corner
 
    ================================ =======================================
    item                             value
@@ -351,10 +362,13 @@ items.
                               tree, at most 64 loads a net
    ========================== ===============================================
 
-The chain items are judged after placement only. ``make
-check-floorplan-bad`` applies ``tests/cases/floorplan_faults.tcl`` (a macro
-turned to ``R0``, a cell moved into a channel and two south pins swapped)
-and succeeds only if the check fails on all three.
+The chain items are judged after placement only. The same check runs on
+a routed DEF, as ``make eco-check-place`` runs it on the ECO's layout, and
+there it follows each scan link through the buffers and inverter pairs
+that timing repair adds. ``make check-floorplan-bad`` applies
+``tests/cases/floorplan_faults.tcl`` (a macro turned to ``R0``, a cell
+moved into a channel and two south pins swapped) and succeeds only if the
+check fails on all three.
 
 ``scripts/clock_tree.tcl`` measures the clock tree of the routed layout
 from its DEF and SPEF, one mode and one corner a session (``make
@@ -432,13 +446,51 @@ routing.
 Sign-off
 --------
 
-``make signoff`` synthesizes and lays out the block from a clean build
-folder to GDS, runs the sign-off command on it in both modes at every
-corner, and then the project's own scripts (``make signoff-scripts``): the
-floorplan and scan check, the Vt mix, the clock tree measurement with its
-failing case, the flow gates with theirs, and the scan shift, four-state
-and equivalence checks. It fails if any of them fails. ``make handoff``
-writes the views for the chip top into ``build/handoff``: GDS, abstract
-LEF, netlist, SPEF, the constraints, and a Liberty model for each corner,
-written in a session of its own from constraints without the ports'
-driving cell.
+``make signoff`` signs off both builds from a clean build folder. It
+synthesizes and lays out the original build to GDS, runs the sign-off
+command on it in both modes at every corner with
+``signoff/kasai_exa.toml``, and then the project's own scripts (``make
+signoff-scripts``). It then runs the ECO on that routed database, the
+sign-off command on the ECO's layout with ``signoff/kasai_exa_eco.toml``,
+and the scripts of the ECO build (``make eco-signoff-scripts``). Each of
+the four writes its log and exit status to ``build/signoff``, and the
+target fails if any of them fails. ``SIGNOFF_ARGS=--record`` renews the
+recorded figures of the runs.
+
+.. table:: Project scripts of each build
+
+   ============================= ================================ ==================================
+   check                         original build                   ECO build
+   ============================= ================================ ==================================
+   floorplan and scan            ``check-place``,                 ``eco-check-place``
+                                 ``check-floorplan-bad``
+   Vt mix                        ``vt-mix``, ``vt-mix-bad``       ``eco-vt-mix``
+   clock tree                    ``clock-tree``,                  ``eco-clock-tree``
+                                 ``clock-tree-bad``
+   flow gates                    ``flow-gates``,
+                                 ``flow-gates-bad``
+   four-state reset              ``xcheck``
+   scan shift, equivalence       ``scan-shift``, ``equivalence``  ``eco-netlist-checks``
+   banned cells                                                   ``banned-check``,
+                                                                  ``banned-check-bad``
+   kit copy ratios                                                ``kit-update-bad``
+   ============================= ================================ ==================================
+
+Both sign-off configurations include ``signoff/kasai_exa.common.toml``,
+which holds the modes, the ports' driver and load, the shift budgets of
+the scan pins, the memories, the crossings, the scan insertion, the
+allowed items and the goals that hold the die to the frozen outline. Both
+builds are therefore judged by the same settings. Each configuration adds
+its own locked limits and files, and the ECO's adds the kit copy's
+extraction rules and the frozen items of the chapter Kit update and ECO
+(section ECO sign-off).
+
+``make handoff`` writes the views for the chip top into
+``build/handoff/eco`` once the ECO build's routed database exists, and
+into ``build/handoff/base`` before: GDS, abstract LEF, netlist, SPEF, the
+constraints, and a Liberty model for each corner, written in a session of
+its own from constraints without the ports' driving cell. Before it
+finishes, the hand-off SDC check reads each mode's SDC alone against the
+hand-off netlist at both corners, and must reject
+``tests/cases/handoff_unresolved.sdc``. The integration notes give the
+views and the check's rules (section Hand-off views).
