@@ -4,10 +4,11 @@ Simulation and equivalence checks
 Three checks cover what the sign-off command leaves to the project: a
 four-state simulation of the RTL after reset, a shift simulation through
 every scan chain of the layout, and an equivalence proof of the last
-netlist of the flow against the RTL. Each is a make target that exits
-non-zero when its check fails or cannot run (a missing input, a crash or a
-time-out). The failing cases are make targets as well, and pass only when
-the check rejects their input. The tools behind the targets are listed in
+netlist of the flow against the RTL. Further checks judge the layout,
+the kit copy of the kit update and the hand-off constraints. Each is a
+make target that exits non-zero when its check fails or cannot run (a
+missing input, a crash or a time-out). The failing cases are make targets
+as well, and pass only when the check rejects their input. The tools behind the targets are listed in
 ``tools/README.rst``. Results go to ``build/checks/``.
 
 .. table:: Targets
@@ -29,7 +30,9 @@ The last layout database is the latest of ``6_final.odb``, ``5_route.odb``
 and ``4_cts.odb`` of the flow that exists, else ``3_place.odb``. ``LAST_DATABASE`` on the make command line
 points the gate-level checks at another database. Its netlist is written
 to ``build/checks/`` by ``scripts/write_netlist.tcl``. Every simulation
-and proof uses at most four threads (``CHECK_THREADS``).
+and proof uses at most four threads (``CHECK_THREADS``). ``make
+eco-netlist-checks`` runs the scan shift and the equivalence on the routed
+database of the ECO build, with their results in ``build/flow/checks_eco``.
 
 Four-state simulation
 ---------------------
@@ -103,6 +106,48 @@ a synthesized netlist that differs from the flow's copy of it, a netlist
 database of the flow older than the synthesized netlist, and an RTL file
 newer than the synthesis or the layout.
 
+Layout, kit and hand-off checks
+-------------------------------
+
+The other checks of the project judge files that the sign-off command
+does not read, or judge them by a rule of the project. Each has a failing
+case that passes only when the check rejects it. The two reports below
+them check nothing and feed the run records.
+
+.. table:: Further checks and their failing cases
+
+   ======================= ============================================ ==========================================
+   target                  fails on                                     failing case
+   ======================= ============================================ ==========================================
+   ``check-place``         a fault of the floorplan, macro or scan      ``check-floorplan-bad``: a macro turned,
+                           rules of the physical design chapter         a cell in a channel, two pins swapped
+   ``vt-mix``              SLVT above 25% of the cells                  ``vt-mix-bad``: three SLVT cells in four
+   ``clock-tree``          a port register over 30 ps from the mean,    ``clock-tree-bad``: a limit of 5 ps
+                           a clock pin over the slew limit
+   ``flow-gates``          a flow figure outside its gate               ``flow-gates-bad``: a fault of every kind
+   ``banned-check``        an instance of a banned cell in the ECO's    ``banned-check-bad``: one ``AO33x2`` in
+                           netlist, or an empty list or netlist         ``tests/cases/banned_one.v``
+   ``kit-update``          a capacitance of the kit copy off its        ``kit-update-bad``: the installed kit
+                           ratio by more than one part in a million,    compared with itself
+                           any other figure changed, a missing table
+   ``handoff-sdc-check``   a hand-off SDC that sources a file, uses a   ``handoff-sdc-check-bad``:
+                           command outside SDC, a variable or a         ``tests/cases/handoff_unresolved.sdc``,
+                           computed value, names nothing, or draws a    one fault of each kind, each named
+                           timer error or warning
+   ``worst-paths``         report only: the ten worst setup paths at
+                           SS and hold paths at FF of the routed layout
+   ``congestion-map``      report only: usage and capacity of every
+                           gcell and layer after global routing
+   ======================= ============================================ ==========================================
+
+The kit and banned-cell checks are described in the chapter Kit update and
+ECO, the hand-off SDC check in the integration notes (section Hand-off
+views), and the others in the physical design chapter. The hand-off SDC
+check's failing case needs only a netlist of the block, so CI runs it on
+the synthesized netlist. CI also runs the kit update with its failing case
+and the banned-cell check's failing case, then the ECO and the
+banned-cell check on the ECO's netlist.
+
 Results
 -------
 
@@ -154,6 +199,17 @@ laid out from an earlier synthesis. The flow's netlist database was not
 rebuilt when the synthesized netlist changed, which the check now reports
 before it starts.
 
-Not yet run: the proof of a final netlist of the finish stage, and any of
-the gate-level checks on a layout whose clock tree takes the memory clocks
-from ungated leaves.
+The fourth whole sign-off (sign-off 4) ran the checks of this chapter on
+its routed layout, whose clock tree takes the memory clocks from ungated
+leaves. The four-state check passed, the scan shift passed on all 16
+chains of 1,399 or 1,400 flops, and the final netlist was proved equal to
+the RTL. Each failing case was rejected.
+
+On the ECO layout of sign-off 4's database, ``make eco-check-place``
+passed all 16 items and ``make banned-check`` found no banned instance
+among 97,383. ``make banned-check-bad`` listed the one ``AO33x2`` and
+failed, and ``make kit-update-bad`` failed on 16 capacitance figures of
+the installed kit.
+
+Not yet run: the scan shift and the equivalence of the ECO build's
+netlist, and any check of this chapter on a layout of the present RTL.
