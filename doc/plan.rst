@@ -436,14 +436,15 @@ misses spread evenly over both ways, a way gets a write-back edge on about
 load of about 0.83. New exchanges therefore alternate between the two ways.
 A command into an exchange set with both ways free takes the pipeline's
 allocation toggle as its way, whatever the set held before. A way chosen
-from a victim bit of the set as well put every new exchange into way 1 once
-64 sets had each held an exchange in turn, and the interleaved run with its
-history phase fell to 0.601562 and 0.596354 descriptors a cycle. With the
-toggle alone the same run reaches 0.9375 on both pipelines (design review,
-case R58). The interleaved run measures 0.9375 descriptors a cycle on its
-lowest pipeline with 64 exchanges served round-robin (sign-off 4). With the
-64 exchanges picked at random for every frame, runs of reads on one way
-stall the pipeline unit bench for about 0.2% of cycles.
+from a victim bit of the set as well put every new exchange into way 1
+after 64 exchanges had opened in turn in 64 sets and closed, and the
+interleaved run with its history phase fell to 0.601562 and 0.596354
+descriptors a cycle. With the toggle alone the same run reaches 0.9375 on
+both pipelines (design review, case R58). The interleaved run measures
+0.9375 descriptors a cycle on its lowest pipeline with 64 exchanges served
+round-robin (sign-off 4). With the 64 exchanges picked at random for every
+frame, runs of reads on one way stall the pipeline unit bench for about
+0.2% of cycles.
 
 Command write queue and hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -730,8 +731,9 @@ every corner.
 
 Both columns come from the project's clock tree measurement of the routed
 layout. The seven pins over the slew limit in the third route lay behind
-one clock gate, then an ``ICGx1``. With the gates sized to ``ICGx4``, the worst clock
-path slew over three corners and both modes was 54.1 ps (sign-off 4).
+one clock gate, then an ``ICGx1``. With the gates sized to ``ICGx4``, the
+worst clock path slew over three corners and both modes was 54.1 ps
+(sign-off 4).
 
 Scan
 ----
