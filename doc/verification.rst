@@ -157,9 +157,9 @@ Runs
        3. Commands back to back into three full command sets, the first two
        reusing identifiers. A command just behind a response or ABTS that
        frees its full exchange or command set, at distances 0 to 5. A reused
-       identifier with the other way free. An exchange slot reused while its
-       first command entry stays valid, then the new pairing broken, so that
-       only the generation tells the two entries apart. Four takeovers back
+       identifier with the other way free. An exchange slot reused, which
+       removes its first command entry, then the new pairing broken at once,
+       while that removal may still be pending in the block. Four takeovers back
        to back into full command sets while IUs keep the command ways busy.
        Both counterexamples of the exchange model (see below), at distances
        0 to 3. The command identifier of every exchange that a reuse or an
@@ -244,15 +244,16 @@ Runs
      -
      -
    * - ``interleaved``
-     - Per pipeline two links with 32 open reads each, data frames
-       round-robin over the 64 exchanges, all slots valid in every cycle.
-       The rate of each pipeline must reach 15/16. With ``+history``, which
-       the design description does not list, a core reset follows, then on
-       one slot per pipeline 64 exchanges are opened in 64 sets in turn and
-       closed, 64 new exchanges are opened in the same sets in the same
-       order, and their data frames are served round-robin against the
-       same bar.
-     - R20
+     - Two phases, each measured over 48 windows of 16 cycles. On fresh
+       sets, per pipeline two links with 32 open reads each in sets that
+       have held no exchange, data frames round-robin over the 64
+       exchanges, all slots valid in every cycle. Then, after a core reset,
+       on sets with a history: on one slot per pipeline 64 exchanges are
+       opened in 64 sets in turn and closed, 64 new exchanges are opened in
+       the same sets in the same order, and their data frames are served
+       round-robin. In each phase the rate of every pipeline must reach
+       15/16. The figure is the lowest pipeline of both phases.
+     - R20, R58
      - ``interleaved_desc_per_cycle``
    * - ``cleanup``
      - Directed cases of the removal of a replaced exchange's command
@@ -402,65 +403,49 @@ in the 141 cycles before its cause, since such a command may wait for the
 cleanup queue. The bound is applied only where a run times records, which
 is in the ``latency`` run and for D in the held command case.
 
-On the present RTL, which leaves the old entry valid, the ``cleanup`` run
-fails as below, and so does the ``allocation`` run, whose cases that use
-an identifier again after a reuse or an overflow now expect no conflict.
-It fails first at cycle 3228, where the block sends a conflict on the
-command table for such a command. The other ten runs pass with the
-changed model. The table gives the ``cleanup`` run of ``signoff run``
-with the design and bench checks alone, in Verilator at two pipelines.
-The same run in the four-state simulator gives the same case results.
+Every case of the ``cleanup`` run passes on the RTL with the cleanup of old
+command entries (see Results for the run and commit):
 
-.. list-table:: ``cleanup`` run on the present RTL
+.. list-table:: ``cleanup`` run cases, sign-off run at 0cdb408
    :header-rows: 1
-   :widths: 40 12 12 36
+   :widths: 60 20 20
 
    * - case
      - passed
      - failed
-     - first mismatch
    * - old identifier
-     - 0
      - 96
-     - conflict on the command table for D where a completion is expected
+     - 0
    * - many reuses
-     - 0
      - 4
-     - overflow on the command table for A in round 4 where B's conflict
-       is expected
+     - 0
    * - reuse burst
-     - 0
      - 2
-     - conflict on the command table for a command with an old identifier
+     - 0
    * - former counterexample 2
-     - 0
      - 10
-     - conflict on the command table for (1, X0, C1)
-   * - replacing command overflows on its old entry
      - 0
+   * - replacing command overflows on its old entry
      - 2
-     - overflow on the command table for F
+     - 0
    * - cleanup slot ahead of IUs
      - 22
      - 0
-     -
    * - cleanup slot against the aging slot
      - 1
      - 0
-     -
    * - generation wrap
      - 12
      - 0
-     -
    * - held command
      - 14
      - 0
-     -
 
-D's record came 12 cycles after its accept in every held command case. The
-reuse burst gave ``reuse_burst_desc_per_cycle`` 0.820513 on the present
-RTL, which frees no entry, so the figure of the changed RTL is still to be
-taken. The run takes about 1 s of Verilator run time.
+D's record came 12 to 18 cycles after its accept in the held command
+cases, against the bound of 20. The reuse burst gives
+``reuse_burst_desc_per_cycle`` 0.551724. The RTL before the cleanup, which
+frees no entry, gave 0.820513 in the same case. The run takes about 0.5 s
+of Verilator run time.
 
 Readings of the specification
 -----------------------------
@@ -488,44 +473,52 @@ stricter reading:
 Results
 -------
 
-The results below are those of the RTL before the cleanup of the command
-entries of replaced exchanges. The twelve runs were run on it in Verilator
-(``--binary --timing``), each with the seed of its entry in the design
-description, at the RTL's own ``NUM_PIPES`` of 2, and every run passes,
-also in the sign-off bench check with the kit's memory views. The
-``allocation`` run checks 3,845 records, the ``forwarding`` run 1,345 and
-the ``ev_ready`` run 347. All twelve take about 3.5 s of Verilator run
-time, 2.8 s of it in the ``ev_ready`` run, most of that in the advance of
-the time base. Every run also passes with seeds 1 to 6. In the four-state
-simulator all twelve pass (``make bench-four-state``) and check the same
-records. The figures at four pipelines below were taken before the
-directed cases and the wide ID fields were added and have not been taken
-again.
+The results below come from one sign-off run at commit 0cdb408, whose RTL
+holds the cleanup of old command entries and the exchange way taken from
+the allocation toggle alone (commit 3f8f297), with the testbench of this
+chapter. The run is ``signoff run signoff/kasai_exa.toml --only
+design,bench,mutants,coverage -j 3``, called the sign-off run at 0cdb408
+below. It builds the testbench in Verilator (``--binary --timing``) with
+the kit's memory views and runs each entry of the design description with
+its seed, at the RTL's own ``NUM_PIPES`` of 2.
 
-On the RTL with the cleanup, the ``allocation`` run fails at cycle 3235,
-where a completion arrives while the reference model still expects the
-conflict record of a command entry that a replaced exchange left behind.
-The reference model and the runs have not yet been brought to that
-revision.
+.. table:: Sign-off run at 0cdb408
 
-The reference model applies rule 1 of the section "Exchange tracking" as
-now written, so an overflowing command removes the exchange entry that
-matches its exchange key, and the pipeline applies the same rule. The
-model also removes the command entry of an exchange that a command
-replaces or removes, when their pairing holds, after the command's own
-lookups. The present RTL leaves that entry valid, so the ``allocation``
-and ``cleanup`` runs fail on it (see Cleanup run).
+   ========== ======== ===================================================== ======
+   check      result   items                                                 time
+   ========== ======== ===================================================== ======
+   design     pass     14 of 14                                              25 s
+   bench      pass     16 of 16, every run ends with ``BENCH PASS``          120 s
+   coverage   pass     lines 100% (1,049 of 1,049), branches 99.7% (378 of   122 s
+                       379)
+   mutants    pass     30 of 30 over all modules, 17 of 20 in control logic  584 s
+   ========== ======== ===================================================== ======
 
-An earlier pipeline failed the ``allocation`` run at cycle 1652 on the RTL
-as Yosys reads it for the mutant check, with every initial state, while
-the source RTL passed in both simulators. In the case of an exchange slot
-reused while its first command entry stays behind, the completion of 160
-bytes of the command that reused the command key was never sent. The
-command queue bypass took a part-select at a variable offset (the entry's
-way), which the reading for mutation turned into a select partly out of
-range, and two-state simulation filled the bits outside the range at
-random. The bypass now takes one constant slice per way, and the
-``allocation`` run passes on both readings.
+.. table:: Runs of the sign-off run at 0cdb408
+
+   ======================= ================ ====================
+   run                     records checked  Verilator run time
+   ======================= ================ ====================
+   ``workload``            201              0.06 s
+   ``latency``             113              0.03 s
+   ``forwarding``          1,345            0.13 s
+   ``allocation``          3,650            0.15 s
+   ``ev_ready``            347              3.2 s
+   ``storm``               2,025            0.04 s
+   ``core_reset``          81               0.08 s
+   ``ts_reset``            311              0.09 s
+   ``both_resets,config``  225              0.05 s
+   ``aging``               117              0.16 s
+   ``interleaved``         529              0.07 s
+   ``cleanup``             7,159            0.55 s
+   ======================= ================ ====================
+
+Most of the ``ev_ready`` run's time goes into the advance of the time base.
+The twelve runs were also built in Verilator outside the sign-off, from
+the same commit with the memory models of ``tb/models``, and every run
+passes with seeds 1 to 6. In the four-state simulator, from the same
+commit with the same models (``make bench-four-state``), all twelve runs
+pass with the records and figures of the sign-off run.
 
 .. table:: Figures
 
@@ -537,87 +530,141 @@ random. The bypass now takes one constant slice per way, and the
    storm_records_per_cycle        1.401042  2.000000
    desc_per_cycle_after_reset     1.875000  3.750000
    interleaved_desc_per_cycle     0.937500  0.937500
+   reuse_burst_desc_per_cycle     0.551724  not taken
    ============================== ========= =========
 
-The ``core_reset`` and ``both_resets`` runs pass from random initial
-register values in both simulators, ``config`` in the four-state simulator
-and ``ts_reset`` and ``workload`` in Verilator. At four pipelines, last run
-before the directed cases, every run passes with seeds 1 to 6 except the
-workload run. Over seeds 1 to 12 it falls short with seeds 1, 2, 4, 9, 11
-and 12 (3.7488 to 3.7498 descriptors a cycle), while at two pipelines
-every seed gives 1.875000. Each shortfall follows a command that takes the last free way of
-its exchange set or command set, after which its slot loses 2 to 5 cycles
-in one window. The specification lists no stall for a command into a set
-with a free way. With keys that never place two live exchanges in one set,
-eight seeds give 3.750000 at four pipelines.
+The column for two pipelines is the sign-off run at 0cdb408. The column
+for four pipelines was taken before the directed cases, the wide ID
+fields, the cleanup and the history phase were added, and has not been
+taken again. With seeds 1 to 6 the storm run gives 1.395833 to 1.406250
+and the other figures do not change.
 
-The twelve runs reach 100% of the RTL's lines and 99.7% of its branches.
-The one branch not taken is the scan path of the reset synchronizer.
+In the ``interleaved`` run both pipelines reach 0.937500 on fresh sets and
+on sets with a history. The same testbench in Verilator on the RTL of
+commit d0177ef, before the toggle way, failed the history phase:
 
-The measured ``elapsed`` lies within 1 tick of the testbench's count in
-every exchange without a ts reset, against the 3 ticks allowed.
+.. table:: ``interleaved`` run, descriptors a cycle
+
+   ======== =============== ======================= ========================
+   pipeline fresh sets      history, before toggle  history, sign-off run at
+                            way (d0177ef)           0cdb408
+   ======== =============== ======================= ========================
+   0        0.937500        0.601562                0.937500
+   1        0.937500        0.596354                0.937500
+   ======== =============== ======================= ========================
+
+On that RTL a command into an empty exchange set took the set's victim
+bit XOR a toggle that every such command flips. The 64 exchanges of the
+history left the victim bits opposite to the toggle's order, so every new
+exchange took way 1, every cache miss read way 1, and the dirty words of
+way 1 were written back only in the cycles without such a read. The
+alternation between the context ways that the cache needs therefore held
+only in sets that had held no exchange.
+
+The reference model applies rule 1 of the section "Exchange tracking" as
+now written, so an overflowing command removes the exchange entry that
+matches its exchange key. It also removes the command entry of an
+exchange that a command replaces or removes, when their pairing holds,
+after the command's own lookups. The RTL does the same, and the
+``allocation`` and ``cleanup`` runs pass on it.
+
+An earlier pipeline failed the ``allocation`` run at cycle 1652 on the RTL
+as Yosys reads it for the mutant check, with every initial state, while
+the source RTL passed in both simulators. In the case of an exchange slot
+reused and its new pairing broken, the completion of 160 bytes of the
+command that reused the command key was never sent. The command queue
+bypass took a part-select at a variable offset (the entry's way), which
+the reading for mutation turned into a select partly out of range, and
+two-state simulation filled the bits outside the range at random. The
+bypass now takes one constant slice per way, and the ``allocation`` run
+passes on both readings.
+
+Older results that were not taken again at 0cdb408:
+
+* The ``core_reset`` and ``both_resets`` runs passed from random initial
+  register values in both simulators, ``config`` in the four-state
+  simulator and ``ts_reset`` and ``workload`` in Verilator.
+* At four pipelines, last run before the directed cases, every run passed
+  with seeds 1 to 6 except the workload run. Over seeds 1 to 12 it fell
+  short with seeds 1, 2, 4, 9, 11 and 12 (3.7488 to 3.7498 descriptors a
+  cycle). Each shortfall follows a command that takes the last free way
+  of its exchange set or command set, after which its slot loses 2 to 5
+  cycles in one window. The specification lists no stall for a command
+  into a set with a free way. With keys that never place two live
+  exchanges in one set, eight seeds gave 3.750000 at four pipelines.
+* The measured ``elapsed`` lay within 1 tick of the testbench's count in
+  every exchange without a ts reset, against the 3 ticks allowed.
+
+The one branch that the twelve runs do not take is the scan path of the
+reset synchronizer.
 
 The mutant check runs all twelve runs on the RTL as Yosys reads it. It
-catches 28 of 30 mutants over all modules and 18 of 20 in control logic,
-against bars of 26 and 14, and takes 447 s on three cores. The freed way
-case catches the word valid bit of the context cache stuck at 1 in the
-lookup, where B completes with 224 bytes (its own 64 and the 160 of A). The
-takeover case catches the entry valid condition of the command queue,
-where the fourth of four takeovers back to back is lost, so its response
-counts as stale instead of completing. The last case of the ``ev_ready``
-run catches bit 185 of skid entry 2 of slot 1 stuck at 0, which is bit 19
-of the stamp. A response held in that entry while ``ev_ready`` was low
-completes with an ``elapsed`` of 2^40 less about 2^19 ticks. All three
-were survivors before these cases. These survive:
+catches 30 of 30 mutants over all modules, with one more proved
+equivalent and replaced, and 17 of 20 in control logic, against bars of
+26 and 14. The freed way case of the ``forwarding`` run catches the word
+valid bit of the context cache stuck at 1 in the lookup (mutant 1), where
+B completes with 224 bytes (its own 64 and the 160 of A). The takeover
+case of the ``allocation`` run catches the entry valid condition of the
+command queue (mutant 6), where the fourth of four takeovers back to back
+is lost. The last case of the ``ev_ready`` run catches bit 185 of skid
+entry 2 of slot 1 stuck at 0 (mutant 26), which is bit 19 of the stamp.
+The ``cleanup`` run catches a clock gate enable of the record FIFO stuck
+at 1 and the output register load stuck at 1 (mutants 97 and 101). These
+survive:
 
-.. table:: Mutant survivors
+.. table:: Mutant survivors, sign-off run at 0cdb408
 
    ============================================ ======== ==========================================
    place                                        mutant   reason
    ============================================ ======== ==========================================
-   exchange valid map of pipeline 1, victim     5        changes only a way that the specification
-   bit of set 98, written by every allocation            leaves free
-   exchange valid map of pipeline 1, victim     100      changes only a way that the specification
-   bit of set 141, written by every retire in            leaves free
-   that set (control)
-   pipeline 0, generation advance               28       cannot change the ports
+   command valid map of pipeline 0, victim bit  98       changes only a command way, which the
+   of set 0x44, set compare inverted (control)           specification leaves free
+   command valid map of pipeline 0, victim bit  107      changes only a command way, which the
+   of set 0x2c, set compare inverted (control)           specification leaves free
    pipeline 1, close test of the descriptor at  102      cannot change the ports
    E6 in the hold rule (control)
    ============================================ ======== ==========================================
 
-Victim bit
-~~~~~~~~~~
+Command victim bit
+~~~~~~~~~~~~~~~~~~
 
-The victim bit of a set is read only when a command opens an exchange in
-that set while both ways are free, where it decides, with the toggle,
-which way the exchange takes. Each of the two mutants therefore changes
-the way of some later exchanges of one set, and nothing else.
+The command valid map keeps a victim bit for every set. A command whose
+command set has both ways free, counting the ways that commands in flight
+hold, writes its entry into the way that the victim bit names, and every
+tracked command sets the bit to the way that it did not take, except a
+takeover in place. Mutants 98
+and 107 invert the set compare of the victim write for one set each. The
+victim bit of that set then follows the writes of every other set, and a
+write to the set itself leaves it. So the mutants change the command way
+of some later commands into that set, and nothing else.
 
-The specification leaves the way free, and it reaches the ports in two
-places only. The aging scanner checks each entry in a fixed slot of its
-sweep, so a lost record of an exchange in the other way comes half a
-sweep (4,096 cycles) earlier or later, within the stated bound. The reads
-of the context ways follow the way of each exchange that misses the cache,
-so the way shifts write-back load from one context way to the other. One
-exchange among the 64 of frame-interleaved traffic moves that load by one
-word a round, against the ten dirty words that the cache holds without a
-stall. Orders that put the exchange of one set between two runs of
-exchanges of the other way were tried outside the bench. With runs of
-five or six the design itself fell one to four cycles short of 15/16 in
-1,024, and with runs of four a wrong way for every such exchange in every
-round cost one or two cycles in 1,024. The way of one set changes less
-than the design itself varies by, so no check that follows from the
-specification catches either mutant.
-
-The ``interleaved`` run could not catch them either. Its exchanges open
-in sets that have held none, where the victim bit of set 141 is still 0
-in the design and in mutant 100, and pipeline 1 takes only odd sets in
-that run, so set 98 never holds one of its exchanges.
+The specification states that the way of an entry is not visible at the
+ports. Overflow, conflict and pairing depend on the valid bits and keys
+of a set alone, and the pairing check compares the exchange index, way
+and generation that the command entry holds, not the entry's own way. A
+command reads or writes both command ways at E5, so its own timing does
+not depend on the way either. The command way reaches the ports only
+through the command write queue, whose oldest word drains at an E5 edge
+where that word's way is idle, while an IU reads the way of its own
+command entry at that stage. A different way can therefore move the drain of a
+takeover word, and with it the cycle at which the pipeline stops for the
+queue rule. The specification allows that stop whenever the queue has no
+room, and a queue word exists only after a command without a free
+command way, so no check that follows from the specification can tell
+the mutants apart. A copy of the RTL with the compare inverted in every
+set of both command maps, run outside the sign-off in Verilator, passed
+all twelve runs with the same figures and record counts.
 
 Generation advance
 ~~~~~~~~~~~~~~~~~~
 
-Mutant 28 advances the generation in the cycles in which a command waits
+This case survived the draws before the toggle way change, as mutant 28.
+The present draw does not hold it, and its mutant 28 is a different one,
+which is caught. The reasoning below was made on the RTL before the
+cleanup of old command entries and has not been worked through again for
+the cleanup queue, whose hiding compare also reads the generation.
+
+The mutant advances the generation in the cycles in which a command waits
 at the head instead of those in which it is admitted, so commands admitted
 back to back share one value. A command writes the same generation, that
 of its stage register, into its context and into its command entry, so
@@ -646,8 +693,8 @@ A simulation outside the bench drove the RTL and a copy without the
 generation compare with the same random traffic over three to eight
 exchange keys and command keys, with and without aging and gaps in
 ``ev_ready``, and found no difference at the ports in 400 sequences of
-30,000 cycles. The same traffic against the mutated RTL of mutants 28 and
-102 found none either, while a copy without both the index and the
+30,000 cycles. The same traffic against the mutated RTL of this mutant and of
+mutant 102 found none either, while a copy without both the index and the
 generation compare differed within 1,400 cycles.
 
 Close test of the hold rule
@@ -674,22 +721,9 @@ hold, since no stimulus changes the value.
 Misses
 ~~~~~~
 
-The ``+history`` case of the ``interleaved`` run fails (``+test=interleaved
-+seed=12 +history``). After each of 64 sets has held one exchange, opened
-in turn and closed, 64 new exchanges in the same sets reach 0.601562
-descriptors a cycle on pipeline 0 and 0.596354 on pipeline 1, against
-15/16. Every new exchange takes way 1, so every miss reads way 1, and the
-dirty words of way 1 are written back only in the cycles without such a
-read. A command into an empty set takes the set's victim way xor a toggle
-that every such command flips, and leaves the other way as the victim.
-The first 64 exchanges follow the toggle and leave the victims in the
-opposite order, and after 64 flips the toggle is back in step, so victim
-xor toggle is 1 in every set. The alternation between the ways that the
-plan describes (section "Context cache") therefore holds only in sets that
-have held no exchange. The case is left out of the design description, so
-that the sign-off bench and mutant checks still run, and stays in the
-testbench as a listed miss. It fails in the same way on the RTL with the
-command entry cleanup.
+None of the twelve runs fails at commit 0cdb408. The history phase of the
+``interleaved`` run, a listed miss while it ran only with ``+history``,
+now runs by default and passes.
 
 Not covered
 -----------
