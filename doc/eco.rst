@@ -200,7 +200,8 @@ ECO sign-off
 ``signoff/kasai_exa_eco.toml`` includes the locked limits of the ECO
 build, ``signoff/kasai_exa_eco.limits.toml``, which are those of the
 original build, and the same power sources. Its modes, ports, macros,
-crossings and allowed items are those of ``signoff/kasai_exa.toml``. Each
+crossings and allowed items come from ``signoff/kasai_exa.common.toml``,
+which the original build's configuration includes as well. Each
 of its three corners (SS, TT and FF) extracts with the scaled rules of the
 kit copy, so every timing, slew, capacitance, power and drop figure is
 judged under the new RC.
