@@ -10,15 +10,18 @@ status, and the run or check that covers it with its result.
 
 Runs named in the last column are the twelve testbench runs of the design
 description, described in the verification chapter. At ``NUM_PIPES`` = 2
-every one of them passes in both simulators, and the sign-off bench check
-passed all of them on the first routed layout's RTL. The Murphi models are
-run by ``make model`` and described in the models chapter. The pipeline
-model checks the pipeline as first planned (cache written at E7, second
-cache lookup, 2 cache words, 1 queue word), not the retire history
-registers and 4-word queue of the RTL. The unit benches are described in
-the lookup pipeline and units chapters, the floorplan check and the flow
-runs in the flow chapter and in ``runs/``, and the four-state, scan shift
-and equivalence checks in the checks chapter.
+every one of them passes on the present RTL in both simulators, and the
+bench check of the sign-off run at 0cdb408 passed all of them. The Murphi
+models are run by ``make model`` and described in the models chapter. The
+pipeline model checks the pipeline as first planned (cache written at E7,
+second cache lookup, 2 cache words, a command write queue of 2 words),
+together with the cleanup queue of 2 entries, the cleanup slot, the hiding
+compare and the kill rule. It does not hold the retire history registers
+of the RTL, whose queues are also larger (4 words and 8 entries). The unit
+benches are described in the lookup pipeline and units chapters, the
+floorplan check and the flow runs in the flow chapter and in ``runs/``,
+and the four-state, scan shift and equivalence checks in the checks
+chapter.
 
 Plan
 ----
@@ -153,9 +156,10 @@ Plan
      - serious
      - Bumps at 35 um pitch, entered as the points under each pad. Macro straps
        tied to M6 and M8 at short intervals.
-     - open
-     - sign-off IR check. Not run: in the first sign-off it could not read the
-       netlist.
+     - fixed
+     - IR check of sign-off 4, 2 of 2 items pass. Static drop at TT 2.32%
+       on VDD and 1.43% on VSS against 3%, with the macro power taken from
+       the specification's figure per macro, so both are estimates.
    * - R15
      - Misses sent as conflict records after a core reset or a mid-traffic
        attach make 3.75 records a cycle and halve the throughput for thousands
@@ -205,11 +209,10 @@ Pipeline changes
        hides it from later commands and frees it in a cleanup slot (R45 to
        R57). The limitation is gone from the interface specification.
      - fixed
-     - pipeline unit bench with the new rule, 56 runs pass. The twelve
-       testbench runs pass against a copy of the reference model with the
-       removal; the committed model still expects the conflict, so the
-       allocation run fails until the model changes. Exchange model with the
-       removal, not yet run.
+     - pipeline unit bench with the new rule, 56 runs pass. allocation and
+       cleanup runs, pass against the reference model with the removal
+       (sign-off run at 0cdb408). Exchange model with the removal, 514,327
+       states without error, and counterexample 2 without it.
    * - R19
      - Commands A, B and C back to back into full command sets, A and B
        reusing identifiers. A one-word write buffer loses B's takeover.
@@ -311,8 +314,9 @@ Sizes and budgets
      - moderate
      - Sign-off at 35 um with points under each pad decides. Above 3%, the chip
        is asked for 30 um over the block.
-     - open
-     - sign-off IR check, not run (see R14).
+     - fixed
+     - IR check of sign-off 4, 2.32% at most (see R14), so the pitch stays
+       at 35 um.
    * - R29
      - Power-up with ``ts_rst_n`` held high. The core time registers are
        cleared only while both domains are in reset, so the time stays unknown
@@ -366,8 +370,9 @@ Found in verification and layout
      - fixed
      - exchange model, no error with the rule and counterexample 1 without it.
        allocation run (both counterexamples at distances 0 to 3) and pipeline
-       unit bench (removal at every distance), pass. The model also clears
-       the removed exchange's command entry, which the specification keeps.
+       unit bench (removal at every distance), pass. The model and the
+       specification both remove the removed exchange's command entry while
+       their pairing holds (R18).
    * - R33
      - A command whose OX_ID matches a valid exchange while its command set is
        full used a macro's read data in its own write cycle. Memory models
@@ -385,8 +390,9 @@ Found in verification and layout
      - serious
      - One constant slice per way.
      - fixed
-     - the mutant check's run without a mutant, passes. Mutants, 25 of 30
-       caught against a bar of 26, open.
+     - the mutant check's run without a mutant, passes. Mutants of the
+       sign-off run at 0cdb408, 30 of 30 caught against a bar of 26 and 17 of
+       20 in control logic against 14.
    * - R35
      - Heads that send records took the last record credit while an aging
        slot was due, so slots were skipped in windows with a free credit and
@@ -443,8 +449,9 @@ Found in verification and layout
      - moderate
      - Clock gates sized to ``ICGx4`` before the tree.
      - fixed
-     - clock tree measurement of the third route, failed. Not yet run on a
-       routed layout with ``ICGx4``.
+     - clock tree measurement of the third route, failed at 67.0 ps. The
+       same measurement of sign-off 4 with ``ICGx4``, at three corners in
+       both modes, passes with a worst clock path slew of 54.1 ps.
    * - R42
      - First sign-off. 585 scan enable nets shared their buffers' names, so the
        netlist could not be read. Scan inputs fed their chains without a
@@ -454,16 +461,21 @@ Found in verification and layout
      - Nets named apart, a port buffer and a hold cell on each scan input, and
        no hold check on the synchronizer first stages in shift.
      - fixed
-     - the next whole sign-off, not yet recorded.
+     - sign-off 4 (commit b414649, frozen RTL), recorded. 28 checks pass,
+       slack 36 of 36 with hold +0.8 ps at FF in both modes, and the scan
+       shift passes on all 16 chains. The one open item is the throughput
+       goal of four pipelines (R24). Sign-off 2 still missed shift hold at
+       the scan inputs by up to 8.9 ps, and each scan input has had two
+       hold cells since.
    * - R43
      - The clock tree step took the clocks of two command memories of
        pipeline 1 from a leaf behind a context cache clock gate, which the
        equivalence check of the clock-tree netlist found.
      - serious
      - Memory clocks taken only from leaves without a gate in their path.
-     - open
-     - equivalence of a routed netlist with ungated memory clocks, not yet
-       run.
+     - fixed
+     - equivalence of the routed netlist of sign-off 4, whose memory clocks
+       come from ungated leaves only, with the RTL, proved.
    * - R44
      - A placed netlist laid out from an earlier synthesis failed equivalence,
        because the flow did not rebuild its netlist database.
@@ -480,10 +492,10 @@ Cleanup of replaced command entries
 The rows below come from the review of the cleanup change, which worked
 cases through the change description and the specification before any RTL
 existed. Unit bench figures are from the pipeline unit bench (8 seeds of
-200,000 cycles in each mode, assertions on). Testbench runs were made
-against a copy of the reference model with the removal rule, since the
-committed model still has the old rule. The cases of the ``cleanup`` run
-are not yet written.
+200,000 cycles in each mode, assertions on). Testbench results are from
+the sign-off run at 0cdb408, with the reference model that holds the
+removal rule. The cases of the ``cleanup`` run are described in the
+verification chapter, section Cleanup run.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +517,9 @@ are not yet written.
        cycles for a command held by it, which needs four or more replacing
        commands of the pipeline within the last 134 cycles.
      - fixed
-     - latency run, 12 cycles. The 20-cycle case is for the cleanup run,
-       not yet written.
+     - latency run, 12 cycles. cleanup run, held command case, 14 of 14
+       pass, with D's record 12 to 18 cycles after its accept against the
+       bound of 20.
    * - R46
      - A command takes over exchange X in place, and its data IUs follow the
        cleanup slot of X's old entry at distances 1 to 4 with the same index
@@ -519,8 +532,10 @@ are not yet written.
        sweep. It only clears one command valid bit at E8.
      - fixed
      - pipeline unit bench, 346 to 1,583 cleanup slots per random, dense or
-       spread run, no error. The directed case is for the cleanup run, not
-       yet written.
+       spread run, no error. cleanup run, the case of the cleanup slot ahead
+       of IUs (22 of 22) and the case against the aging slot (1 of 1) pass.
+       Whether an aging slot fell behind a cleanup slot cannot be seen at
+       the ports.
    * - R47
      - A command reuses both keys of X and rewrites X's command entry in
        place, so its valid bit never falls. 128 commands after X, the
@@ -531,9 +546,9 @@ are not yet written.
        generation stays in the hiding compare and in the slot's check.
      - fixed
      - pipeline unit bench, no error. With the live check removed, the unit
-       bench still passes, so the kill is not exercised by it. The case with
-       127, 128 and 129 commands between is for the cleanup run, not yet
-       written.
+       bench still passes, so the kill is not exercised by it. cleanup run,
+       generation wrap case with 127, 128 and 129 commands between, 12 of 12
+       pass. That case has not been run with the kill removed.
    * - R48
      - A dead entry at the head is dropped in the cycle in which a cleanup
        slot enters, so the slot checks one entry and pops another.
@@ -551,9 +566,11 @@ are not yet written.
        cost of one cycle per replacing command was not measured.
      - moderate
      - The claim is dropped from the interface specification. The rate of a
-       reuse burst at full rate is to be printed by the testbench.
-     - open
-     - not yet measured.
+       reuse burst at full rate is printed by the testbench.
+     - fixed
+     - cleanup run, reuse burst case, ``reuse_burst_desc_per_cycle``
+       0.551724 on the present RTL. The same case gave 0.820513 on the RTL
+       before the cleanup. The figure is not asserted.
    * - R50
      - The distance-1 compare and the queue capture load the nets of the
        update register loop, and the hiding adds logic before the command
@@ -564,10 +581,17 @@ are not yet written.
        E6, and the hidden bits clear the command valid bits at E7 from
        registers. The queue is killed from a copy of the retiring stage's
        command change.
-     - open
+     - fixed
      - synthesis of the block, worst slack into the update register by the
-       layout estimate +2.3 ps against +4.4 ps on the frozen RTL, and -137.7
-       ps against -98.1 ps by ideal clocks. Placed timing not yet run.
+       layout estimate +2.3 ps against +4.4 ps on the frozen RTL, and
+       -137.7 ps against -98.1 ps by ideal clocks. With the toggle way
+       of R58, the block's worst slack is +10 ps by the layout estimate,
+       off the update register. A trial layout of the present RTL, built
+       by the flow in a scratch build of commit 9661d92, gave +63.6 ps
+       worst setup slack in the flow's final report, and the sign-off
+       slack check on it passed 36 of 36 items (setup +67.1 ps at SS in
+       func, hold +4.4 ps at FF). A whole sign-off from a clean build
+       has not yet finished.
    * - R51
      - A replaces X, its own old entry and another entry fill its command
        set, and its identifier is new. It overflows, so its IUs count as
@@ -577,7 +601,9 @@ are not yet written.
        command's decision on the update loop. The interface specification
        lists it as a limitation.
      - accepted
-     - cleanup run case, not yet written.
+     - cleanup run, case of the replacing command that overflows on its old
+       entry, 2 of 2 pass with the overflow and the two misses that the
+       model expects.
    * - R52
      - The pipeline model does not hold the cleanup queue, the cleanup slot,
        the hiding compare or the kill rule.
@@ -612,8 +638,9 @@ are not yet written.
      - Each slot of a pipeline gets its own initiator, the counterexample
        case states its records exactly, and the cases of R45 to R48 and R51
        are added.
-     - open
-     - cleanup run, not yet written.
+     - fixed
+     - cleanup run, with an initiator of its own for each slot and the
+       records of every case stated, passes in all nine case families.
    * - R56
      - A cleanup frees an entry whose opening command's word is still in the
        command write queue, and a later command queues a word for the same
