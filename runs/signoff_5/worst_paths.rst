@@ -1,3 +1,5 @@
+Written by ``make worst-paths`` (``scripts/worst_paths.tcl``) on the routed original build of sign-off 5, one corner per session, with the flow's SPEF.
+
 .. table:: Worst setup paths, func mode at SS
 
    =================================================  ==========================================================  ==========  ===========  =======  ==========
