@@ -17,7 +17,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR
 
-.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-floorplan-bad vt-mix vt-mix-bad clean-flow \
+.PHONY: synth floorplan place place-timing congestion image cts route finish check-floorplan check-place check-place-bad check-floorplan-bad vt-mix vt-mix-bad clean-flow \
   flow-report flow-gates flow-gates-bad ci-flow signoff-early clock-tree clock-tree-bad signoff-scripts signoff handoff
 
 # synthesis
@@ -117,6 +117,14 @@ check-floorplan-bad:
 	  test $$status -ne 0 && grep -q '^FAIL macro_orientation' $(FLOW_WORK)/check_bad.log \
 	  && grep -q '^FAIL channels' $(FLOW_WORK)/check_bad.log && grep -q '^FAIL south_order' $(FLOW_WORK)/check_bad.log
 
+# the scan enable item must fail on a placed design with one SE pin inverted and one tied off
+check-place-bad:
+	CHECK_STAGE=place CHECK_DEF=$(RESULTS)/3_place.def \
+	  CHECK_EDIT=$(PROJECT_ROOT)/tests/cases/scan_enable_faults.tcl $(CHECK) > $(FLOW_WORK)/check_place_bad.log 2>&1; \
+	  status=$$?; grep -E '^FAIL' $(FLOW_WORK)/check_place_bad.log; \
+	  test $$status -ne 0 && grep -E '^FAIL scan_enable: ' $(FLOW_WORK)/check_place_bad.log \
+	  | awk '{ exit !($$3 + 1 == $$5 && $$14 == 1) }'
+
 vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(LAST_DEF)
 
@@ -189,7 +197,7 @@ clock-tree-bad: $(RESULTS)/6_final.def
 	  test $$status -ne 0 && grep -q '^FAIL clock_slew/func/slow/core_clk' $(CLOCK_DIR)/bad.log
 
 # the project's own sign-off scripts on the routed layout
-SIGNOFF_SCRIPTS := check-place vt-mix vt-mix-bad clock-tree clock-tree-bad check-floorplan-bad flow-gates flow-gates-bad \
+SIGNOFF_SCRIPTS := check-place check-place-bad vt-mix vt-mix-bad clock-tree clock-tree-bad check-floorplan-bad flow-gates flow-gates-bad \
   $(if $(wildcard tools/sim.mk),xcheck scan-shift equivalence)
 signoff-scripts:
 	failed=""; for target in $(SIGNOFF_SCRIPTS); do \

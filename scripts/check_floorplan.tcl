@@ -438,20 +438,32 @@ if {$stage eq "floorplan"} {
   result scan_chains [expr {![llength $chain_faults]}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] ", "] : "$::env(SCAN_CHAINS) chains of [join [lsort -unique -integer $lengths] { or }] flops"}]
 
-  # scan enable reaches every SE pin through buffers only
+  # scan enable reaches every SE pin through buffers, delay cells and inverter pairs, never
+  # inverted; the fanout bound holds where placement built the tree, since hold repair on a
+  # routed layout moves loads between leaves and sign-off judges their slew and load
   set reached 0
+  set inverted 0
   set fanout 0
-  set nets [list [[$block findBTerm scan_en] getNet]]
+  set routed 0
+  set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net parity
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+    }
     set loads [net_loads $net]
     set fanout [expr {max($fanout, [llength $loads])}]
     foreach pin $loads {
       set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
       if {[[$pin getMTerm] getName] eq "SE"} {
         incr reached
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        incr inverted $parity
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $parity]
+      } elseif {[regexp {^INV} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
       }
     }
   }
@@ -461,8 +473,8 @@ if {$stage eq "floorplan"} {
       incr enables
     }
   }
-  result scan_enable [expr {$reached == $enables && $fanout <= 64}] \
-    "$reached of $enables scan and clock-gate enables on the scan_en tree, largest fanout $fanout"
+  result scan_enable [expr {$reached == $enables && !$inverted && ($routed || $fanout <= 64)}] \
+    "$reached of $enables scan and clock-gate enables on the scan_en tree, $inverted inverted, largest fanout $fanout"
 }
 
 puts "$passes passed, $failures failed"

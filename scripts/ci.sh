@@ -45,6 +45,7 @@ step flow make -j1 ci-flow
 # the placed design against the floorplan and scan targets, and a bad floorplan rejected
 step floorplan_check make check-place
 step floorplan_check_rejects make check-floorplan-bad
+step scan_enable_rejects make check-place-bad
 step vt_mix_rejects make vt-mix-bad
 
 # constraints and taps on the placed design
