@@ -1,5 +1,70 @@
-Kit-update ECO on the fourth sign-off's layout
-==============================================
+Kit-update ECO
+==============
+
+ECO on the fifth sign-off's layout
+----------------------------------
+
+``make signoff`` of sign-off 5 (commit ``1c81a44``) ran the ECO on the
+routed database that it had just built and signed off, with the kit copy
+of ``make kit-update``. The ECO sign-off configuration judged the result in
+full and ended SIGNOFF PASS with 29 checks passed
+(``signoff_5/kasai_exa_eco_summary.txt``).
+
+.. table:: Banned instances in sign-off 5's layout (``eco/counts.txt``)
+
+   ======================= ===== ======================================
+   cell                    count replaced by
+   ======================= ===== ======================================
+   ``AO33x2_ASAP7_75t_L``    189 ``AND3x1`` and ``AO31x2``, LVT
+   ``AO33x2_ASAP7_75t_SL``     5 ``AND3x1`` and ``AO31x2``, SLVT
+   ``OA33x2_ASAP7_75t_L``    263 ``OR3x1`` and ``OA31x2``, LVT
+   ``OA33x2_ASAP7_75t_SL``     1 ``OR3x1`` and ``OA31x2``, SLVT
+   ======================= ===== ======================================
+
+No ``xp33`` cell was in the layout, since synthesis bars every fractional
+drive. The 458 gates were split into 916 cells, none resized and none of
+the start cells moved. Under the scaled rules the ECO stage's own timing
+of the start database, with the flow's extraction, read +56.3 ps of setup
+at the slow corner and +5.2 ps of hold at the fast one. The replacement
+took the setup figure to +25.5 ps on that extraction, with no failing
+endpoint, so no repair round ran (``eco/stage_timing.txt``).
+
+.. table:: Sign-off figures of the two builds of sign-off 5
+
+   ================================ ================== ==================
+   figure                           original build     ECO build, new RC
+   ================================ ================== ==================
+   setup, func, SS                  +67.1 ps           +53.0 ps
+   hold, FF, both modes             +4.4 ps            +4.6 ps
+   setup, shift, SS                 +4.84 ns           +4.83 ns
+   clock skew, latency at SS        18.0 ps, 342 ps    19.4 ps, 348 ps
+   wire capacitance, SS             137.4 pF           148.1 pF
+   static IR drop (VDD)             2.32%              2.32%
+   power, workload at TT            138.4 mW           139.0 mW
+   placed cells, utilization        98,900, 65.8%      99,358, 66.0%
+   router violations, DRC           0, 0               0, 0
+   ================================ ================== ==================
+
+Sign-off counted 916 cells added, 458 removed, none resized or moved, and
+2,721 nets rerouted, and its ``frozen`` check found the pins, pin order,
+outline and clock tree unchanged. Its equivalence check proved the ECO
+netlist equal to the RTL, and the project's own equivalence run did the
+same, so the groups that replace the banned gates are proven in this
+netlist. The banned-cell check found no banned instance, and failed on its
+bad case as intended.
+
+The ECO scripts of the same run failed once: the floorplan check's
+``scan_enable`` item on the ECO layout reached 17,929 of 22,507 enables.
+The trace followed buffers only and stopped at the 285 hold delay cells
+that hold repair had put on the scan enable tree of the original build, so
+the routed original layout would have failed the same way. The check now
+follows buffers, delay cells and inverter pairs with their polarity
+(``3787a2f``, with a failing case in ``tests/cases``), and the ECO scripts
+run again on the same layout all passed.
+
+First trial on the fourth sign-off's layout
+-------------------------------------------
+
 
 The ECO ran on a copy of the routed database of the fourth sign-off build
 (``6_final.odb`` of ``b414649``), with the kit copy of ``make kit-update``,
@@ -12,7 +77,7 @@ slack,electrical``. The lists and the scripts' own output are in
 database, so the ECO proper will run again on the next signed-off build.
 
 Banned instances
-----------------
+~~~~~~~~~~~~~~~~
 
 The kit update bans 32 cells in each of LVT, RVT and SLVT
 (``runs/eco/kit_update.txt``). Synthesis had barred every fractional
@@ -35,7 +100,7 @@ Each group takes 0.65 um more of its row than the gate it replaces, and
 cell area rose from 27,119 to 27,164 um2.
 
 The start layout under the new RC
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scaled rules raise the extracted capacitance of the start layout's
 nets from 154.4 pF to 165.6 pF in all (+7.3%). Timing still met every
@@ -57,7 +122,7 @@ in both modes (``runs/eco/flow_timing.txt``). Its setup figure fell by
 the two were 2 ps apart before the kit update.
 
 What failed and how it was fixed
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first run stopped at the fill with ``DPL-0050 No fillers found for
 SLVTN``. The fill had named LVT fill and decap cells only, and the rows
@@ -90,7 +155,7 @@ the last two split into ``NOR2x1`` and ``NAND2x1`` groups. Neither trial
 layout was signed off.
 
 After the ECO
--------------
+~~~~~~~~~~~~~
 
 The replaced gates cost the worst setup path 10 ps in the flow's timing.
 That path now runs through one of the split gates (``_110017_``, 38 ps in
@@ -151,7 +216,7 @@ and 816,880 um of wire, and the figures above are those of the layout that
 the committed scripts write.
 
 Not run or unchecked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off of the ECO build was not run. Its equivalence, RTL,
 gate simulation, power, drop, clock, constraint, placement, grid and LVS

@@ -3,17 +3,37 @@ kasai_exa,bench_desc_per_cycle,1.875
 kasai_exa,bench_desc_per_cycle_after_reset,1.875
 kasai_exa,bench_event_latency_cycles,12
 kasai_exa,bench_interleaved_desc_per_cycle,0.9375
+kasai_exa,bench_reuse_burst_desc_per_cycle,0.551724
 kasai_exa,bench_storm_records_per_cycle,1.40104
-kasai_exa,cell_area_um2,15780.2
+kasai_exa,cell_area_um2,16023.8
 kasai_exa,core_area_um2,41575.2
 kasai_exa,die_area_um2,42515.3
 kasai_exa,excepted_endpoints,269
 kasai_exa,exceptions,14
-kasai_exa,hold_slack_ns,0.000784
+kasai_exa,hold_slack_ns,0.004413
 kasai_exa,max_delays_ns,0.909
 kasai_exa,period_ns,0.909
-kasai_exa,power_mw,137.553
-kasai_exa,setup_slack_ns,0.065612
-kasai_exa,synth_cells,79153
-kasai_exa,timed_endpoints,92383
-kasai_exa,wire_length_um,815525
+kasai_exa,power_mw,138.445
+kasai_exa,setup_slack_ns,0.067052
+kasai_exa,synth_cells,81026
+kasai_exa,timed_endpoints,92503
+kasai_exa,wire_length_um,801298
+kasai_exa_eco,bench_desc_per_cycle,1.875
+kasai_exa_eco,bench_desc_per_cycle_after_reset,1.875
+kasai_exa_eco,bench_event_latency_cycles,12
+kasai_exa_eco,bench_interleaved_desc_per_cycle,0.9375
+kasai_exa_eco,bench_reuse_burst_desc_per_cycle,0.551724
+kasai_exa_eco,bench_storm_records_per_cycle,1.40104
+kasai_exa_eco,cell_area_um2,16100.1
+kasai_exa_eco,core_area_um2,41575.2
+kasai_exa_eco,die_area_um2,42515.3
+kasai_exa_eco,excepted_endpoints,269
+kasai_exa_eco,exceptions,14
+kasai_exa_eco,hold_slack_ns,0.004585
+kasai_exa_eco,max_delays_ns,0.909
+kasai_exa_eco,period_ns,0.909
+kasai_exa_eco,power_mw,139.046
+kasai_exa_eco,setup_slack_ns,0.052983
+kasai_exa_eco,synth_cells,81026
+kasai_exa_eco,timed_endpoints,92503
+kasai_exa_eco,wire_length_um,803757
