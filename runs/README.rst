@@ -35,6 +35,12 @@ changed again before they were committed.
    M6 share at 15%       GDS            +70.2      0         +5.8    33         0     27,113 um2    d1ad412
    kit-update ECO        GDS            +39.3      0         +5.3    n/a        0     27,164 um2    cc25f96
    ECO sign-off, partial sign-off       +51.5      0         +1.5    n/a        0     not run       cc25f96
+   blockages, two areas  global route   +60.1 (GR) 0         +6.1    34         n/a   not kept      d4a2d32 + trial
+   blockages, three      detailed route +29.3 (GR) 0         +3.3    108        0     not kept      d4a2d32 + trial
+   cleanup RTL, route    GDS            +41.4      0         n/a     66         0     not kept      4e2830d + trial
+   cleanup RTL, slack    sign-off slack met        0         -226    66         0     not kept      4e2830d + trial
+   sign-off 5, original  sign-off       +67.1      0         +4.4    51         0     27,260 um2    1c81a44
+   sign-off 5, ECO       sign-off       +53.0      0         +4.6    n/a        0     27,336 um2    1c81a44
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -55,22 +61,31 @@ changed again before they were committed.
    signoff_4.rst             the fourth whole sign-off from a clean build
                              at RTL freeze, which wrote ``signoff.csv``;
                              excerpts in ``signoff_4/``
-   eco.rst                   the kit-update ECO on the fourth sign-off's
-                             layout, its partial sign-off and two trials;
-                             counts and excerpts in ``eco/``
+   eco.rst                   the kit-update ECO of sign-off 5, and the
+                             first trial on the fourth sign-off's layout
+                             with its partial sign-off; counts and
+                             excerpts in ``eco/``
    congestion.rst            the global routing overflow of sign-off 4 and
                              its map, and the runs with the M6 share at 15%
                              and with routability aimed at 90%
    hold_margin.rst           the worst setup and hold paths of sign-off 4,
                              the worst hold path in each timer, and what
                              the kit update does to hold
+   signoff_5.rst             the fifth whole sign-off, of both builds from
+                             one clean build with the cleanup RTL, which
+                             wrote ``signoff.csv``; excerpts, worst paths
+                             and the scripts' results in ``signoff_5/``
    ========================= =================================================
 
-The RTL was frozen at ``d44321b``. The outline is fixed in
-``flow/outline.mk`` at 291.60 x 145.80 um from that RTL's synthesis.
+The RTL was frozen at ``d44321b``, and changed after that only for the
+cleanup of replaced command entries (design review R18 and R45 to R57)
+and the toggle way choice (R58). The outline is fixed in
+``flow/outline.mk`` at 291.60 x 145.80 um from the frozen RTL's synthesis.
+The hold column of the cleanup RTL's slack row is the shift hold miss of
+the misplaced lockup latch.
 
-``layout.png`` is the routed layout of sign-off 4 with its standard cells
-coloured by unit and its macros labelled, drawn by ``make image``.
-``congestion.png`` is the map of that build's global route, drawn by the
+``layout.png`` is the routed original build of sign-off 5 with its
+standard cells coloured by unit and its macros labelled, drawn by ``make
+image``. ``congestion.png`` is the map of sign-off 4's global route, drawn by the
 flow's ``congestion-map`` target. Both come from
 ``scripts/layout_image.py``.
