@@ -242,7 +242,7 @@ drains use a port that is idle at its edge.
    ===== ================================ ====================================================
 
 Accept to record is 12 cycles against the specification's bound of 13.
-The latency run measures 12 cycles (sign-off 4). A command held by the
+The latency run measures 12 cycles (sign-off 5). A command held by the
 cleanup queue rule is the one exception, with a bound of 20 cycles (section
 Cleanup queue). The spare cycle was kept for a second
 transport register between the pipelines and the merger, which the routed
@@ -317,16 +317,19 @@ covers.
    placement at density 0.75             -16.5 ps     first placement
    routed layout                         +39.2 ps     third route (hold +3.9 ps at FF)
    routed layout, M6 share at 15%        +70.2 ps     the flow's final report (hold +5.8 ps)
-   sign-off                              +65.6 ps     sign-off 4 (hold +0.8 ps at FF)
-   ECO layout, kit update RC             +51.5 ps     ECO sign-off, partial (hold +1.5 ps)
+   sign-off                              +67.1 ps     sign-off 5 (hold +4.4 ps at FF)
+   ECO layout, kit update RC             +53.0 ps     sign-off 5, ECO build (hold +4.6 ps
+                                                      at FF)
    ===================================== ============ ==========================================
 
-Sign-off 4 laid out the frozen RTL, without the cleanup of old command
-entries and with the victim bits of the exchange valid map. The present
-RTL has been synthesized only. By the layout estimate its worst path runs
-from the stage register at E5 into the pointer compare of the check
-register, at +10 ps against +4.4 ps for the update loop of the frozen
-RTL.
+Sign-off 5 laid out the present RTL, with the cleanup of old command
+entries and the allocation toggle as the only way choice. Its worst setup
+paths are set by logic depth rather than wire. They are the 32-bit stale
+counters of the configuration block (16 and 17 levels), the path of
+pipeline 1 from its E5 stage register into the pointer compare of the
+check register (13 levels), and the update into the E7 effect register
+(23 levels). The worst-path report of the routed layout reads
++63.6 ps on the first of them.
 
 Throughput and stalls
 ---------------------
@@ -402,7 +405,7 @@ a pipeline whose every descriptor makes a record (a command storm into
 full sets) runs at that rate even when the merger is otherwise idle. Data
 and XFER_RDY IUs make no record and need no credit.
 
-The storm run measures 1.401042 records a cycle (sign-off 4) with both
+The storm run measures 1.401042 records a cycle (sign-off 5) with both
 pipelines storming at once, against 2 x 8/11 = 1.45 from the credits alone.
 The sustained workload makes about one record for every 35 descriptors (a
 completion per exchange of 4 KB to 128 KB in 2 KB frames), far below either
@@ -442,7 +445,7 @@ interleaved run with its history phase fell to 0.601562 and 0.596354
 descriptors a cycle. With the toggle alone the same run reaches 0.9375 on
 both pipelines (design review, case R58). The interleaved run measures
 0.9375 descriptors a cycle on its lowest pipeline with 64 exchanges served
-round-robin (sign-off 4). With the 64 exchanges picked at random for every
+round-robin (sign-off 5). With the 64 exchanges picked at random for every
 frame, runs of reads on one way stall the pipeline unit bench for about
 0.2% of cycles.
 
@@ -546,8 +549,9 @@ The present RTL synthesizes to 23,847 um2 against 23,644 um2 for the
 frozen RTL, in the block synthesis of the lookup pipeline chapter. The
 203 um2 more take half a point of the frozen core, so the outline stays
 near 62.4%, inside the 1.5 points around 62% that the floorplan check
-allows. Sign-off 4 measured a utilization of 65.2% with 97,118 placed
-cells, the clock tree, hold cells and taps included.
+allows. Sign-off 5 measured a utilization of 65.8% with 98,900 placed
+cells, the clock tree, hold cells and taps included, and 66.0% with 99,358
+cells in the ECO build.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -629,15 +633,20 @@ M6 by about one track in nine over the stacks' outer edges.
                                              M6 71
    M6 share at 15%                33         M2 2, M3 1,      6
                                              M4 18, M6 12
+   sign-off 5, M6 at 15%          51         M2 11, M4 32,    6
+                                             M6 8
    ============================== ========== ================ =============
 
 No gcell edge was short of tracks in any of these runs, and detailed
 routing ended without violation in each, so the channels stay at 7 um and
 the utilization at 62%. Routability-driven placement and partial placement
 blockages over the hot areas moved the overflow instead of removing it,
-and were not kept. Of the 33 tracks left, 14 on M4 lie in the
-configuration block and the 12 on M6 at the east edge of the command stack
-of pipeline 1. Both follow from the floorplan, which is frozen.
+and were not kept. Of the 33 tracks left in the run with the M6 share at
+15%, 14 on M4 lie in the configuration block and the 12 on M6 at the east
+edge of the command stack of pipeline 1. Both follow from the floorplan,
+which is frozen. The 51 tracks of sign-off 5 are counted at the end of the
+router's extra iterations on the present RTL, most of them on M4, and 49
+remained after the repairs at global routing.
 
 Pins
 ~~~~
@@ -684,16 +693,17 @@ bounded from above.
    ============================== ===================== ==============
    figure                         value                 run
    ============================== ===================== ==============
-   IR drop, VDD                   2.32% (16.2 mV)       sign-off 4
-   IR drop, VSS                   1.43% (10.0 mV)       sign-off 4
-   power on the workload run      137.6 mW              sign-off 4
-   of it SRAM macros              95.9 mW               sign-off 4
-   of it clock tree               9.1 mW                sign-off 4
-   of it leakage                  1.7 mW                sign-off 4
+   IR drop, VDD                   2.32% (16.3 mV)       sign-off 5
+   IR drop, VSS                   1.43% (10.0 mV)       sign-off 5
+   power on the workload run      138.4 mW              sign-off 5
+   of it SRAM macros              96.0 mW               sign-off 5
+   of it clock tree               9.1 mW                sign-off 5
+   of it leakage                  1.7 mW                sign-off 5
    ============================== ===================== ==============
 
-The drop is static, with the 64 bump points of each rail as ideal sources.
-The macro power rests on the macros' Liberty views and the specification's
+The figures are those of the original build. The ECO build draws
+139.0 mW, and its drop rounds to the same figures. The drop is static, with the 64 bump
+points of each rail as ideal sources. The macro power rests on the macros' Liberty views and the specification's
 figures per macro, so both power and drop are estimates.
 
 Clock tree
@@ -715,25 +725,25 @@ every corner.
 .. table:: Clock tree, function mode, slow corner
 
    ============================ ======================== ========================
-   item                         third route              sign-off 4
+   item                         third route              sign-off 5
    ============================ ======================== ========================
    clock gates                  ``ICGx1``                ``ICGx4``
-   ``core_clk`` registers       22,263                   22,263
-   insertion delay              294 to 321 ps            313 to 341 ps
-   mean insertion delay         304 ps                   323 ps
-   skew at the registers        27.5 ps                  28.2 ps
-   port registers from the mean 9.4 ps at most           9.6 ps at most
-   SRAM clock pins              +3 to +30 ps             +2 to +33 ps
-   ``ts_clk`` registers         133, 87 to 95 ps         133, 179 to 192 ps
-   worst clock path slew        67.0 ps, 7 pins over     54.1 ps
+   ``core_clk`` registers       22,263                   22,293
+   insertion delay              294 to 321 ps            331.5 to 348.9 ps
+   mean insertion delay         304 ps                   339.5 ps
+   skew at the registers        27.5 ps                  17.4 ps
+   port registers from the mean 9.4 ps at most           6.3 ps at most
+   SRAM clock pins              +3 to +30 ps             +4.6 to +23.8 ps
+   ``ts_clk`` registers         133, 87 to 95 ps         133, 184.5 to 189.3 ps
+   worst clock path slew        67.0 ps, 7 pins over     56.9 ps
                                 60 ps
    ============================ ======================== ========================
 
 Both columns come from the project's clock tree measurement of the routed
 layout. The seven pins over the slew limit in the third route lay behind
 one clock gate, then an ``ICGx1``. With the gates sized to ``ICGx4``, the
-worst clock path slew over three corners and both modes was 54.1 ps
-(sign-off 4).
+worst clock path slew over three corners and both modes was 56.9 ps
+(sign-off 5).
 
 Scan
 ----
@@ -741,9 +751,8 @@ Scan
 Every flop is a scan flop, swapped after the floorplan. The flops are
 stitched by location after the first global placement into 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one
-flop. The 22,395 flops of the frozen RTL make chains of 1,399 or 1,400
-flops, and the 22,425 of the present RTL would make chains of 1,401 or
-1,402. The ``ts_clk`` flops stand at the head of chain 0, in order of
+flop. The 22,425 flops of the present RTL make chains of 1,401 or 1,402
+flops, and the scan shift of sign-off 5 passed on all 16 chains. The ``ts_clk`` flops stand at the head of chain 0, in order of
 position, and a lockup latch on ``ts_clk`` follows the last of them, so
 that the skew between the two trees in shift mode cannot cause a hold
 race. The latch is placed where the chain passes from a ``ts_clk`` flop to
@@ -762,9 +771,10 @@ Cells
 
 Cells are LVT. SLVT cells are used only where a path needs them, up to
 25% of the instances, counted by the project's own script on the placed
-and the routed design. The third route held 10.1% SLVT, and the routed
-layout of sign-off 4 holds 2.0% of 97,118 cells. The flow chapter
-gives the don't-use list and the cell choices of each stage.
+and the routed design. The third route held 10.1% SLVT. The routed layout
+of sign-off 5 holds 1.51% of 98,900 cells, and its ECO build 1.51% of
+99,358. The flow chapter gives the don't-use list and the cell choices of
+each stage.
 
 Kit update
 ----------
@@ -780,19 +790,20 @@ records the instances added, resized and removed.
 
 The ECO needs free row area for resized and added cells, and at least 8%
 of the row area must be free at the end of the original build. After
-placement 45.5% is free by the floorplan check of the current build,
+placement 44.6% is free by the floorplan check of sign-off 5,
 because the macro band takes a large share of a core whose utilization
 counts the macros.
 
-The layout of sign-off 4 held 265 banned instances, all ``AO33x2`` and
-``OA33x2``, since synthesis bars every fractional drive already. No
-allowed cell has their function, so the ECO splits each into a
-three-input AND or OR and an ``AO31x2`` or ``OA31x2``. On that layout it
-added 530 cells and removed 265, resized none and moved none of the
-others, and cell area rose from 27,119 to 27,164 um2. The legalizer placed
-the farthest new cell 6.6 um from the gate it replaces. Under the new RC
-the ECO layout has +51.5 ps of setup at SS and +1.5 ps of hold at FF in
-sign-off, against +59.6 ps and +1.6 ps for the start layout (ECO sign-off,
-partial). ``make signoff`` builds the ECO from the original build's routed
-database and signs off both builds. The whole sign-off of the ECO build
-has not been run yet.
+The layout of sign-off 5 held 458 banned instances, all ``AO33x2`` and
+``OA33x2`` (452 LVT and 6 SLVT), since synthesis bars every fractional
+drive already. No allowed cell has their function, so the ECO splits each
+into a three-input AND or OR and an ``AO31x2`` or ``OA31x2``. On that
+layout it added 916 cells and removed 458, resized none and moved none of
+the others, and the standard cell area rose from 16,024 to 16,100 um2.
+The legalizer moved the farthest new cell 8.6 um, where the nearest free
+place was. Under the new RC the ECO build has +53.0 ps of setup at SS and
++4.6 ps of hold at FF in sign-off, against +67.1 ps and +4.4 ps for the
+original build under the installed RC (sign-off 5). ``make signoff``
+builds the ECO from the original build's routed database and signs off
+both builds, and in sign-off 5 each ended with 29 checks passed and none
+failed.
