@@ -275,23 +275,25 @@ Liberty and the SRAM views in each. The SRAM views are typical only, and
 the constraints derate them. The SRAM inputs need 55 ps of hold, and the
 repair keeps a hold margin of 3 ps at every endpoint.
 
-.. table:: Clock tree of sign-off 4's routed layout, function mode, slow corner
+.. table:: Clock tree of sign-off 5's routed layout, original build, function mode, slow corner
 
    ================================ =======================================
    item                             value
    ================================ =======================================
-   ``core_clk`` registers           22,263
-   insertion delay                  313 to 341 ps, mean 323 ps
-   skew at the registers            28.2 ps
-   port registers                   865, the farthest 9.6 ps from the mean
-   SRAM clock pins                  +2 to +33 ps from the mean
-   worst clock path slew            54.1 ps (limit 60 ps)
-   ``ts_clk`` registers             133, 179 to 192 ps
+   ``core_clk`` registers           22,293
+   insertion delay                  331.5 to 348.9 ps, mean 339.5 ps
+   skew at the registers            17.4 ps
+   port registers                   865, the farthest 6.3 ps from the mean
+   SRAM clock pins                  +4.6 to +23.8 ps from the mean
+   worst clock path slew            56.9 ps (limit 60 ps)
+   ``ts_clk`` registers             133, 184.5 to 189.3 ps
    ================================ =======================================
 
-The stacked macros farthest from the rows are clocked up to 33 ps after
-the mean, which the repair takes into account on their paths. Only leaves
-of the plain tree feed the SRAM buffers. A leaf behind a clock gate had
+In the ECO build of the same run the skew is 18.6 ps, the farthest port
+register lies 6.6 ps from the mean and the worst clock path slew is
+58.8 ps. The stacked macros farthest from the rows are clocked up to
+23.8 ps after the mean, which the repair takes into account on their
+paths. Only leaves of the plain tree feed the SRAM buffers. A leaf behind a clock gate had
 been taken for four macros of the second pipeline in one run, which
 stopped their clocks with the gate's enable, and the netlist failed every
 bench run there.
@@ -475,6 +477,16 @@ recorded figures of the runs.
                                                                   ``banned-check-bad``
    kit copy ratios                                                ``kit-update-bad``
    ============================= ================================ ==================================
+
+Sign-off 5, at ``1c81a44``, ended with 29 checks passed and none failed on
+each build, and the original build's scripts passed. The ECO build's
+scripts passed but for ``eco-check-place``, which failed ``scan_enable``
+because its trace of ``scan_en`` stopped at the hold delay cells that
+timing repair had put on the tree. With the trace carried through delay
+cells and inverter pairs, the ECO build's scripts were run again on the
+same layout and all passed, the floorplan and scan check with 16 of 16
+items. Make kept the clock tree results of the first run, which had
+passed.
 
 Both sign-off configurations include ``signoff/kasai_exa.common.toml``,
 which holds the modes, the ports' driver and load, the shift budgets of
