@@ -151,9 +151,9 @@ banned-cell check on the ECO's netlist.
 Results
 -------
 
-All runs below used the RTL of the lookup pipeline change that keeps the
-late way choice off the placed critical paths, synthesized with two
-pipelines (79,137 cells, 22,395 registers).
+The runs of the table below used the RTL of the lookup pipeline change
+that keeps the late way choice off the placed critical paths, synthesized
+with two pipelines (79,137 cells, 22,395 registers).
 
 .. table:: Runs
 
@@ -199,17 +199,24 @@ laid out from an earlier synthesis. The flow's netlist database was not
 rebuilt when the synthesized netlist changed, which the check now reports
 before it starts.
 
-The fourth whole sign-off (sign-off 4) ran the checks of this chapter on
-its routed layout, whose clock tree takes the memory clocks from ungated
-leaves. The four-state check passed, the scan shift passed on all 16
-chains of 1,399 or 1,400 flops, and the final netlist was proved equal to
-the RTL. Each failing case was rejected.
+The fifth whole sign-off (sign-off 5, at ``1c81a44``) ran the checks of
+this chapter on the routed layout of the present RTL. The four-state check
+passed with 1,380 descriptors accepted and 236 records, the scan shift
+passed on all 16 chains of 1,401 or 1,402 flops, and the final netlist was
+proved equal to the RTL. The floorplan and scan check passed 16 of 16
+items, the Vt mix held 1.51% SLVT, and the clock tree and the flow gates
+passed. Each failing case was rejected.
 
-On the ECO layout of sign-off 4's database, ``make eco-check-place``
-passed all 16 items and ``make banned-check`` found no banned instance
-among 97,383. ``make banned-check-bad`` listed the one ``AO33x2`` and
-failed, and ``make kit-update-bad`` failed on 16 capacitance figures of
-the installed kit.
+On the ECO layout of sign-off 5, ``make banned-check`` found no banned
+instance among 99,358. ``make banned-check-bad`` listed the one ``AO33x2``
+and failed, and ``make kit-update-bad`` failed on 16 capacitance figures
+of the installed kit. The scan shift of the ECO build's netlist passed on
+all 16 chains, and the netlist was proved equal to the RTL. ``make
+eco-check-place`` first failed ``scan_enable`` with 17,929 of 22,507
+enables reached, because its trace stopped at the hold delay cells on the
+``scan_en`` tree. With the trace carried through delay cells and inverter
+pairs, the ECO build's scripts were run again and the check passed all 16
+items, with every enable reached and none inverted.
 
-Not yet run: the scan shift and the equivalence of the ECO build's
-netlist, and any check of this chapter on a layout of the present RTL.
+Sign-off 5 did not run ``xcheck-bad``, ``scan-shift-bad`` or
+``bench-four-state``, which ``make signoff`` does not include.
