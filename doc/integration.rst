@@ -5,21 +5,19 @@ Kasai-EXA is delivered as one hard block with its own power grid up to M9.
 The probe chip carries two instances, each serving eight links. Every data
 port lies on the south edge, next to the framers and the capture writer,
 and the clocks, resets and scan ports lie on the west edge. The block is
-built with two lookup pipelines and 12 SRAM macros in about 97,000 placed
+built with two lookup pipelines and 12 SRAM macros in about 99,000 placed
 instances. Its outline, fixed at RTL freeze, is a die of 291.60 x 145.80 um
 with the long side south (the plan, section Outline).
 
 The block has two builds. The original build is the routed layout of the
-frozen RTL. The ECO build takes that layout to the updated kit, with the
+RTL. The ECO build takes that layout to the updated kit, with the
 banned cells removed and timing repaired under the higher wire capacitance
 (the plan, section Kit update). Integration receives the views of the ECO
-build. Until the ECO build is routed, the views are written from the
-original build, and every figure below is one of the original build.
+build, and the figures below are the ECO build's unless a table names the
+original build.
 
-The block is not signed off yet. Sign-off 4 ended with every check passed
-but the throughput goal of four pipelines, which the locked limits have
-since set at two pipelines. Neither build has been signed off against the
-limits as they stand.
+Sign-off 5, at ``1c81a44``, ended with every check passed on both builds
+against the locked limits of two pipelines. It was not a release run.
 
 Ports and budgets
 -----------------
@@ -232,88 +230,91 @@ of a hard block.
 Measured figures
 ----------------
 
-Every figure of this section comes from sign-off 4, the whole sign-off
-run by ``make signoff`` at commit ``b414649`` on the original build, with
-the project's own scripts on the same layout (``runs/signoff_4.rst``),
-unless its table names another run. They will be replaced by those of
-the next sign-off. Figures through an SRAM rest on its typical-only
-timing view and are estimates.
+Every figure of this section comes from sign-off 5, the whole sign-off
+run by ``make signoff`` at commit ``1c81a44``, with the project's own
+scripts on the same layouts, unless its table names another run. The
+figures are those of the ECO build, which integration receives. Figures
+through an SRAM rest on its typical-only timing view and are estimates.
 
-.. table:: Port slack in mode ``func``, worst path of each interface, sign-off 4
+.. table:: Port slack in mode ``func``, worst path of each interface, sign-off 5, ECO build
 
    ============================= ============ ========== ========= =========
    interface                     budget       setup, SS  hold, SS  hold, FF
    ============================= ============ ========== ========= =========
-   ``desc_valid``, ``desc_data`` 364 ps in    +266.4 ps  +12.7 ps  +0.8 ps
-   ``desc_ready``                364 ps out   +232.9 ps  +149.9 ps +72.8 ps
-   ``ev_valid``, ``ev_data``     455 ps out   +203.2 ps  +94.2 ps  +49.2 ps
-   ``ev_ready``                  455 ps in    +94.8 ps   +67.7 ps  +25.3 ps
-   ``core_rst_n``, ``ts_rst_n``  909 ps bound +855.7 ps
+   ``desc_valid``, ``desc_data`` 364 ps in    +268.2 ps  +31.4 ps  +7.6 ps
+   ``desc_ready``                364 ps out   +238.1 ps  +138.9 ps +69.1 ps
+   ``ev_valid``, ``ev_data``     455 ps out   +231.1 ps  +92.7 ps  +44.3 ps
+   ``ev_ready``                  455 ps in    +61.6 ps   +70.0 ps  +29.2 ps
+   ``core_rst_n``, ``ts_rst_n``  909 ps bound +856.1 ps
    ============================= ============ ========== ========= =========
 
-The hold slack of the descriptor inputs at FF, +0.8 ps at
-``desc_data[944]``, is the least of the block. The framers must therefore
-keep ``desc_data`` and ``desc_valid`` stable up to the mean clock arrival
-at the port registers, with no margin left inside the block.
+The slacks are taken from the sign-off timing of each corner. The original
+build's differ from these by at most 10.6 ps, on the setup of ``ev_ready``
+(+72.2 ps). The hold slack of the descriptor inputs at FF, +7.6 ps at
+``desc_data[58]``, is the least of the block's ports. The framers must
+therefore keep ``desc_data`` and ``desc_valid`` stable up to the mean clock
+arrival at the port registers, with little margin left inside the block.
 
-.. table:: Scan ports in mode ``shift``, sign-off 4
+.. table:: Scan ports in mode ``shift``, sign-off 5, ECO build
 
    ============== ========== =========== =========
    ports          budget     setup, SS   hold, FF
    ============== ========== =========== =========
-   ``scan_in``    4 ns in    +5,713 ps   +30.1 ps
-   ``scan_out``   4 ns out   +5,812 ps   +41.7 ps
+   ``scan_in``    4 ns in    +5,703 ps   +23.1 ps
+   ``scan_out``   4 ns out   +5,785 ps   +49.0 ps
    ============== ========== =========== =========
 
-The worst shift path inside the block has +4.85 ns of setup slack at SS.
+The worst shift path inside the block has +4.83 ns of setup slack at SS.
 
-.. table:: Clock insertion at the registers, mode ``func``, sign-off 4 (``make clock-tree``)
+.. table:: Clock insertion at the registers, mode ``func``, sign-off 5, ECO build (``make eco-clock-tree``)
 
    ========= ====== ========= ====================== ========= ========
    clock     corner registers insertion              mean      skew
    ========= ====== ========= ====================== ========= ========
-   core_clk  SS     22,263    313.0 to 341.3 ps      322.7 ps  28.2 ps
-   core_clk  TT     22,263    235.6 to 259.3 ps      244.8 ps  23.7 ps
-   core_clk  FF     22,263    189.5 to 213.1 ps      200.1 ps  23.6 ps
-   ts_clk    SS     133       178.6 to 192.4 ps      191.0 ps  13.7 ps
-   ts_clk    TT     133       134.5 to 145.6 ps      144.7 ps  11.1 ps
-   ts_clk    FF     133       109.0 to 119.5 ps      118.5 ps  10.5 ps
+   core_clk  SS     22,293    336.6 to 355.2 ps      345.6 ps  18.6 ps
+   core_clk  TT     22,293    256.6 to 272.4 ps      264.2 ps  15.8 ps
+   core_clk  FF     22,293    210.3 to 225.3 ps      217.6 ps  15.0 ps
+   ts_clk    SS     133       188.4 to 193.3 ps      191.4 ps  4.9 ps
+   ts_clk    TT     133       141.2 to 146.1 ps      144.2 ps  4.9 ps
+   ts_clk    FF     133       114.6 to 119.7 ps      117.8 ps  5.2 ps
    ========= ====== ========= ====================== ========= ========
 
 The insertion is measured from the clock pin, driven by the
 ``BUFx4_ASAP7_75t_L`` of the block's constraints. The port registers of
-``core_clk`` lie within 9.6 ps of the mean at SS, and the SRAM clock pins
-up to 33.0 ps after it. The worst clock pin slew is 54.1 ps at SS, against
-the limit of 60 ps.
+``core_clk`` lie within 6.6 ps of the mean at SS, and the SRAM clock pins
+up to 24.2 ps after it. The worst clock pin slew is 58.8 ps at SS, against
+the limit of 60 ps. In the original build the skew at SS is 17.4 ps and
+the worst slew 56.9 ps.
 
-.. table:: Clock tree path of the Liberty views, ``make handoff`` at ``7ec0a92`` on sign-off 4's database
+.. table:: Clock tree path of the Liberty views, ``make handoff`` at ``683c485`` on the ECO build's database of sign-off 5
 
    ========= ====== ======================= =======================
    clock     corner min_clock_tree_path     max_clock_tree_path
    ========= ====== ======================= =======================
-   core_clk  SS     294.6 ps                349.9 ps
-   core_clk  FF     180.2 ps                225.0 ps
-   ts_clk    SS     151.7 ps                170.5 ps
-   ts_clk    FF     97.6 ps                 111.7 ps
+   core_clk  SS     317.6 ps                363.7 ps
+   core_clk  FF     200.7 ps                237.0 ps
+   ts_clk    SS     161.1 ps                173.4 ps
+   ts_clk    FF     102.7 ps                112.1 ps
    ========= ====== ======================= =======================
 
 The values are those of a rising clock at zero input transition, as
 the model of each corner gives them.
 
-.. table:: Power and static IR drop, sign-off 4
+.. table:: Power and static IR drop, sign-off 5, ECO build
 
    ============================== ==============================================
    figure                         value
    ============================== ==============================================
-   total power, TT                137.6 mW on the workload run, ``core_clk`` at
+   total power, TT                139.0 mW on the workload run, ``core_clk`` at
                                   909 ps and ``ts_clk`` at 4 ns
-   of it SRAM macros              95.9 mW
-   of it clock tree               9.1 mW
+   of it SRAM macros              96.0 mW
+   of it clock tree               9.2 mW
    of it leakage                  1.7 mW
-   IR drop, VDD                   2.32% (16.2 mV)
+   IR drop, VDD                   2.32% (16.3 mV)
    IR drop, VSS                   1.43% (10.0 mV)
    ============================== ==============================================
 
+The original build draws 138.4 mW with the same drop to the figures given.
 The drop is static, with the 64 bump points of each rail at 35 um pitch
 as ideal sources. Both worst points lie at an SRAM of pipeline 1's key
 table. The SRAM power comes from their Liberty views and the
@@ -407,15 +408,13 @@ The hand-off views have these limits:
 * No capture mode is constrained. Paths that only a capture with
   ``scan_mode`` high can use, such as the reset bypass of the
   synchronizers, are untimed.
-* The port reports of the hand-off read the output paths 21 to 46 ps
-  tighter than sign-off 4 at SS, and the input paths within 6.3 ps,
-  because the layout tool counts an earlier clock arrival at the
-  reference register for an output budget (300.1 against 344.8 ps on
-  ``ev_data[239]``). Sign-off's figures govern. Read in
-  OpenSTA with the slow SPEF, the ``func`` hand-off SDC gave every
-  interface a slack within 12.4 ps of sign-off 4's (one run by hand on
-  the original build, outside ``make handoff``).
-* The hold slack at the descriptor inputs (+0.8 ps at FF) leaves nothing
+* The port reports of the ECO build's hand-off read the output paths
+  38.0 and 40.1 ps tighter in setup at SS than sign-off 5, and the input
+  paths within 1.4 ps, because the layout tool counts an earlier clock
+  arrival at the reference register for an output budget. Sign-off's
+  figures govern. Read in OpenSTA with the slow SPEF, the ``func``
+  hand-off SDC gave every interface a slack within 12.4 ps of sign-off
+  4's (one run by hand on the original build of sign-off 4, outside
+  ``make handoff``). That comparison has not been repeated on sign-off 5.
+* The hold slack at the descriptor inputs (+7.6 ps at FF) leaves little
   for the differences of a flat analysis at the chip.
-* The ECO build has not been routed, so no view of it has been written
-  or checked yet.
