@@ -182,17 +182,27 @@ checks. CI's flow stops after detailed routing, so there the ECO first
 finishes the original build, which took about 25 s more in the fourth
 sign-off's build.
 
-.. table:: The ECO on the fourth sign-off's layout (``runs/eco.rst``)
+.. table:: The ECO on the layout of sign-off 5, under the new RC
 
-   ================================ ============== ==============
-   figure                           start, new RC  ECO, new RC
-   ================================ ============== ==============
-   banned instances                 265            0
-   instances added, removed         n/a            530, 265
-   setup, func, SS (sign-off)       +59.6 ps       +51.5 ps
-   hold, FF, both modes (sign-off)  +1.6 ps        +1.5 ps
-   slew and capacitance violations  0              0
-   ================================ ============== ==============
+   ================================ ============== ============== ==============
+   figure                           start, stage   ECO, stage     ECO, sign-off
+   ================================ ============== ============== ==============
+   banned instances                 458            0              0
+   instances added, removed         n/a            916, 458       916, 458
+   instances resized, moved         n/a            0, 0           0, 0
+   setup, func, SS                  +56.3 ps       +25.5 ps       +53.0 ps
+   hold, func, FF                   +5.2 ps        +5.1 ps        +4.6 ps
+   slew and capacitance violations  0              0              0
+   ================================ ============== ============== ==============
+
+The 458 banned instances were 189 ``AO33x2`` and 263 ``OA33x2`` of the LVT
+library and 5 ``AO33x2`` and 1 ``OA33x2`` of the SLVT library, each split
+into a group of the table above. No check failed after the replacement, so
+no repair round ran. The stage columns are the ECO stage's own timing
+(``eco_timing.rpt``), and the last column is the ECO build's sign-off,
+whose figures govern. The stage reads the same worst setup endpoint
+(``g_pipe[0].u_pipe.s6_pointer_equal``) 27.5 ps tighter than sign-off,
+which has not been explained. Sign-off counted 2,721 nets rerouted.
 
 ECO sign-off
 ------------
@@ -215,6 +225,16 @@ band, orientation, pipeline order and channels as it does after
 placement, and the scan chains through the repair's buffers and inverter
 pairs. The counts of added, removed and resized cells that sign-off
 measures are recorded as goals without bounds.
+
+In sign-off 5, at ``1c81a44``, the ECO build ended with 29 checks passed
+and none failed, the frozen items with 4 of 4. Its scripts passed but for
+``make eco-check-place``, which first failed ``scan_enable`` because its
+trace of ``scan_en`` stopped at the hold delay cells of the tree. With the
+trace carried through delay cells and inverter pairs, the scripts were run
+again on the same layout and passed, the check with all 16 items. The
+banned-cell check found none among 99,358 instances, SLVT was 1.51% of
+them, the scan shift passed on all 16 chains, and the ECO build's netlist
+was proved equal to the RTL.
 
 The banned-cell check is the ECO build's own target and stands outside the
 sign-off command: ``scripts/banned_cells`` reads the list of the kit copy
