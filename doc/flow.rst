@@ -360,8 +360,10 @@ items.
    scan_chains                16 chains from ``scan_in`` to ``scan_out``,
                               balanced within one flop, one lockup latch in
                               chain 0, no end on a synchronizer's first stage
-   scan_enable                every scan enable on the buffered ``scan_en``
-                              tree, at most 64 loads a net
+   scan_enable                every scan enable reached from ``scan_en``
+                              through buffers, delay cells and inverter
+                              pairs, never inverted, and at most 64 loads a
+                              net where placement built the tree
    ========================== ===============================================
 
 The chain items are judged after placement only. The same check runs on
@@ -370,7 +372,10 @@ there it follows each scan link through the buffers and inverter pairs
 that timing repair adds. ``make check-floorplan-bad`` applies
 ``tests/cases/floorplan_faults.tcl`` (a macro turned to ``R0``, a cell
 moved into a channel and two south pins swapped) and succeeds only if the
-check fails on all three.
+check fails on all three. ``make check-place-bad`` applies
+``tests/cases/scan_enable_faults.tcl`` to the placed design (one scan
+enable behind an inverter, another tied off) and succeeds only if
+``scan_enable`` fails with one enable unreached and one inverted.
 
 ``scripts/clock_tree.tcl`` measures the clock tree of the routed layout
 from its DEF and SPEF, one mode and one corner a session (``make
