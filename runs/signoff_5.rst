@@ -134,3 +134,19 @@ The original build's scripts were not run again as a whole with the new
 ``scan_enable`` trace. The item judges the placed layout there, and ``make
 check-place`` passed with it (22,507 of 22,507 enables, largest fanout 32)
 while ``make check-place-bad`` failed as intended.
+
+Release runs
+------------
+
+After the recorded run, ``signoff run --release`` judged each
+configuration on the same build folder, with the release bars and the
+``record`` check comparing every figure with ``runs/signoff.csv``. Both
+ended SIGNOFF PASS with 30 checks passed
+(``signoff_5/kasai_exa_release_summary.txt``,
+``signoff_5/kasai_exa_eco_release_summary.txt``).
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kasai_exa: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kasai_exa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
