@@ -13,8 +13,9 @@ the kit update by ECO.
 This is release 1.0, the commit tagged `v1.0`. Both builds are signed off:
 the original build and the ECO build each ended SIGNOFF PASS in sign-off 5,
 one `make signoff` from a clean build folder at commit `1c81a44`, and the
-release runs (`signoff run --release`) are recorded in
-[runs/signoff_5.rst](runs/signoff_5.rst). Commits after `1c81a44` change
+release runs that followed (`signoff run --release`, one a configuration)
+ended SIGNOFF PASS as well, with every figure within the record
+([runs/signoff_5.rst](runs/signoff_5.rst)). Commits after `1c81a44` change
 documents, records, CI and the project's floorplan check with its new
 failing case. None changes the RTL, the constraints or the flow.
 
