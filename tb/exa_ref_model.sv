@@ -22,7 +22,12 @@ package exa_ref_model;
   localparam int LATENCY_CYCLES = 13;
   localparam int HELD_LATENCY_CYCLES = 20;
   localparam int HELD_REPLACEMENTS = 4;
-  localparam int HELD_WINDOW_CYCLES = 141;
+  localparam int HELD_WINDOW_CYCLES = 134;
+
+  // the window runs from a queue push to the hold, neither of which shows at the ports. a push comes
+  // at least 5 cycles before the record of its command, and a hold at least 2 cycles after the accept.
+  localparam int PUSH_BEFORE_RECORD = 5;
+  localparam int HOLD_AFTER_ACCEPT = 2;
 
   typedef struct {
     logic [63:0] key;
@@ -48,6 +53,7 @@ package exa_ref_model;
     longint cause_cycle;
     longint cause_sequence;
     bit timed;
+    bit replacing;
     longint open_cycle;
     longint open_ticks;
     longint open_sequence;
@@ -94,7 +100,7 @@ package exa_ref_model;
     longint max_latency_cycle;
     int latency_excess;
 
-    // accept cycles of commands that replaced or removed an exchange
+    // record cycles of commands that replaced or removed an exchange
     longint replace_cycles[MAX_PIPES][$];
     int unsigned removed_commands;
 
@@ -396,7 +402,8 @@ package exa_ref_model;
         push_expect(pipe, command_record(EVENT_OVERFLOW, pipe, frame, exchange_full, command_full), slot, cycle,
                     position);
         if (exchange_match >= 0) begin
-          remove_replaced(pipe, index, exchange_match, cycle);
+          pending[pipe][pending[pipe].size() - 1].replacing = 1;
+          remove_replaced(pipe, index, exchange_match);
         end
         return;
       end
@@ -404,11 +411,12 @@ package exa_ref_model;
       if (exchange_match >= 0 || command_match >= 0) begin
         push_expect(pipe, command_record(EVENT_CONFLICT, pipe, frame, exchange_match >= 0, command_match >= 0),
                     slot, cycle, position);
+        pending[pipe][pending[pipe].size() - 1].replacing = exchange_match >= 0;
       end
 
       // the old command entry counts in the lookups above and goes before the new entry is written
       if (exchange_match >= 0) begin
-        remove_replaced(pipe, index, exchange_match, cycle);
+        remove_replaced(pipe, index, exchange_match);
       end
       command_match = find_command(pipe, command_set, command_key);
       if (command_match >= 0) begin
@@ -433,7 +441,7 @@ package exa_ref_model;
     endfunction
 
     // a replaced or removed exchange takes its command entry along while their pairing holds
-    function void remove_replaced(int pipe, logic [7:0] index, int match, longint cycle);
+    function void remove_replaced(int pipe, logic [7:0] index, int match);
       exchange_t old;
       int paired;
       old = exchanges[pipe][index][match];
@@ -443,13 +451,9 @@ package exa_ref_model;
         removed_commands++;
       end
       exchanges[pipe][index].delete(match);
-      while (replace_cycles[pipe].size() > 0 && cycle - replace_cycles[pipe][0] > 4 * HELD_WINDOW_CYCLES) begin
-        void'(replace_cycles[pipe].pop_front());
-      end
-      replace_cycles[pipe].push_back(cycle);
     endfunction
 
-    // the cleanup queue can hold a command only after several replacements of its pipeline
+    // the cleanup queue can hold a command only after several replacements ahead of it in its pipeline
     function int latency_bound(int pipe, longint cause_cycle);
       int count;
       if (pipe >= MAX_PIPES) begin
@@ -457,11 +461,18 @@ package exa_ref_model;
       end
       count = 0;
       for (int i = 0; i < replace_cycles[pipe].size(); i++) begin
-        if (replace_cycles[pipe][i] <= cause_cycle && cause_cycle - replace_cycles[pipe][i] <= HELD_WINDOW_CYCLES) begin
+        if (cause_cycle + HOLD_AFTER_ACCEPT - (replace_cycles[pipe][i] - PUSH_BEFORE_RECORD) < HELD_WINDOW_CYCLES) begin
           count++;
         end
       end
       return (count >= HELD_REPLACEMENTS) ? HELD_LATENCY_CYCLES : LATENCY_CYCLES;
+    endfunction
+
+    function void note_replacement(int pipe, longint cycle);
+      while (replace_cycles[pipe].size() > 0 && cycle - replace_cycles[pipe][0] > 4 * HELD_WINDOW_CYCLES) begin
+        void'(replace_cycles[pipe].pop_front());
+      end
+      replace_cycles[pipe].push_back(cycle);
     endfunction
 
     function void accept_iu(iu_t iu, frame_t frame, int pipe, int slot, longint cycle, longint ticks, bit calm,
@@ -669,6 +680,9 @@ package exa_ref_model;
         latency_excess++;
         fail($sformatf("cycle %0d: record %s after %0d cycles, bound %0d", cycle, describe(record),
                        cycle - entry.cause_cycle, latency_bound(source, entry.cause_cycle)));
+      end
+      if (entry.replacing) begin
+        note_replacement(source, cycle);
       end
     endfunction
 
