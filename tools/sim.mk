@@ -67,12 +67,13 @@ scan-shift-bad: $(LAST_NETLIST)
 	$(call run_scan_shift,$(SCAN_DIR)/swapped.v,$(SCAN_DIR)/swapped.log)
 	test "$$(cat $(SCAN_DIR)/swapped.log.status)" != 0 && grep -q 'scan shift mismatches' $(SCAN_DIR)/swapped.log
 
-# equivalence of the last netlist with the RTL
+# equivalence of the last netlist with the RTL of a design file
+EQUIV_DESIGN ?= design.json
 equivalence: $(LAST_NETLIST)
 	EQUIV_DIR=$(CHECK_DIR)/equivalence EQUIV_NETLIST=$(LAST_NETLIST) EQUIV_DATABASE=$(LAST_DATABASE) \
 	  EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  FLOW_SYNTH_DATABASE=$(RESULTS)/1_synth.odb \
-	  EQUIV_THREADS=$(CHECK_THREADS) NUM_PIPES=$(NUM_PIPES) \
+	  EQUIV_THREADS=$(CHECK_THREADS) NUM_PIPES=$(NUM_PIPES) EQUIV_DESIGN=$(EQUIV_DESIGN) \
 	  $(PROJECT_ROOT)/tools/equivalence/run.sh
 
 # the top-level bench in four states: every run of the design description

@@ -8,6 +8,8 @@ SYNTH_CMD = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(PROJECT_ROOT)/too
 # place and route: laypnr, which runs the flow's OpenROAD scripts
 PNR_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+# timer settings of the layout tool's own that ECO timing needs to agree with sign-off
+PNR_TIMING_TCL := $(PROJECT_ROOT)/tools/pnr_timing.tcl
 
 # simulation: poppy
 SIM_TOOL := poppy
@@ -15,4 +17,10 @@ SIM_TOOL := poppy
 # equivalence: eqcheck
 EQUIV_TOOL := eqcheck
 
-export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT PNR_TIMING_TCL
+
+# gate patch of an ECO: one small module mapped to the updated kit's cells, slow corner, SLVT;
+# $(1) top, $(2) sources, $(3) netlist
+synth_gates = set -f; $(SYNTH_TOOL) --top $(1) $(foreach lib,$(ECO2_GATE_LIBS),--lib $(lib)) --threads 4 \
+  $$(for cell in $(ECO2_GATE_DONT_USE); do printf -- '--dont-use %s ' "$$cell"; done) --same-polarity \
+  --sdc $(PROJECT_ROOT)/eco/gates.sdc -o $(3) $(2) > $(3).log 2>&1 || (tail $(3).log; false)

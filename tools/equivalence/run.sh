@@ -21,9 +21,16 @@ if [ "$EQUIV_SYNTH_NETLIST" -nt "$FLOW_SYNTH_DATABASE" ]; then
   echo "equivalence: $FLOW_SYNTH_DATABASE is older than the synthesized netlist, so the layout comes from an earlier synthesis"
   exit 1
 fi
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the RTL of the design file given, the frozen one by default; an ECO's patched copy is newer than
+# the synthesis that the layout started from, so only its layout must follow it
+design=${EQUIV_DESIGN:-design.json}
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 for file in $rtl_files; do
-  if [ "$file" -nt "$EQUIV_SYNTH_NETLIST" ] || [ "$file" -nt "$EQUIV_DATABASE" ]; then
+  if [ ! -s "$file" ]; then
+    echo "equivalence: $file is missing"
+    exit 1
+  fi
+  if { [ "$design" = design.json ] && [ "$file" -nt "$EQUIV_SYNTH_NETLIST" ]; } || [ "$file" -nt "$EQUIV_DATABASE" ]; then
     echo "equivalence: $file changed after synthesis or layout"
     exit 1
   fi
@@ -64,5 +71,5 @@ started=$SECONDS
 status=0
 timeout 2100 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E 'Verdict|Found difference|diagnosis' run.log | head -n 12 || true
-echo "equivalence: $(basename "$EQUIV_NETLIST") against the RTL, exit $status after $((SECONDS - started)) s"
+echo "equivalence: $(basename "$EQUIV_NETLIST") against the RTL of $design, exit $status after $((SECONDS - started)) s"
 exit $status
