@@ -43,7 +43,7 @@ $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 model-exchange model-pipeline: model-%: $(MODEL_BUILD)/%.checker
 	@echo "model: $* running"
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	timeout $(MODEL_TIME_LIMIT) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
 	end=$$(date +%s); \
 	grep -E '^\s+[0-9]+ states' $(MODEL_BUILD)/$*.log | tail -1; \
 	echo "model: $* took $$((end - start)) s, exit $$status"; \
@@ -58,9 +58,12 @@ model-counterexamples: $(MODEL_BUILD)/exchange_overflow_match.checker $(MODEL_BU
 	for run in "exchange_overflow_match:IU of an exchange that is not tracked updated a paired entry" \
 	           "exchange_stale_command:invariant \"no stale command entry\" failed"; do \
 	  name=$${run%%:*}; message=$${run#*:}; \
-	  status=0; timeout $(MODEL_TIME_LIMIT) ./$(MODEL_BUILD)/$$name.checker > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  start=$$(date +%s); status=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(abspath $(MODEL_BUILD))/$$name.checker > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  end=$$(date +%s); \
+	  grep -E '^\s+[0-9]+ states' $(MODEL_BUILD)/$$name.log | tail -1; \
 	  if [ $$status -eq 1 ] && grep -qF "$$message" $(MODEL_BUILD)/$$name.log; then \
-	    echo "model: $$name counterexample found as expected"; \
+	    echo "model: $$name counterexample found as expected in $$((end - start)) s"; \
 	  else \
 	    echo "model: $$name FAIL (exit $$status, expected: $$message)"; exit 1; \
 	  fi; \

@@ -322,7 +322,9 @@ begin
   return false;
 end;
 
--- the hold rule: an older descriptor in flight may free a way
+-- the hold rule: an older descriptor in flight may free a way; a command in
+-- E3 has not compared its key yet, and a late command that is not tracked
+-- removes the exchange of its key
 function may_free_exchange(first: 2..7): boolean;
 begin
   for s := first to 7 do
@@ -330,19 +332,9 @@ begin
       if stage[s].kind = RSP | stage[s].kind = AGE then
         return true;
       end;
-      if stage[s].kind = CMD & s < 7 & stage[s].exchange_claim != 2 then
+      if stage[s].kind = CMD & (s = 3 | (s < 7 & stage[s].exchange_claim != 2) | stage[s].late) then
         return true;
       end;
-    end;
-  end;
-  return false;
-end;
-
-function may_free_command(first: 2..7): boolean;
-begin
-  for s := first to 7 do
-    if stage[s].busy & stage[s].kind != DATA & stage[s].kind != CLEAN then
-      return true;
     end;
   end;
   return false;
@@ -391,9 +383,6 @@ begin
   exchange_free := exists w: Way do !exchange_valid[w] & !exchange_claimed(w, 3) endexists;
   command_free := exists w: Way do !command_valid[w] & !command_claimed(w, 3) endexists;
   if !exchange_free & may_free_exchange(3) then
-    return true;
-  end;
-  if !command_free & may_free_command(3) then
     return true;
   end;
   if !command_free & queue_free() < need_queue + 1 then
