@@ -9,6 +9,9 @@ const
   CLEANUP_ENTRIES: 2;
   BYTE_MODULUS: 2;
   GENERATIONS: 2;
+  -- a late command counts the old command entry of the exchange it replaces
+  -- as free unless the stage ahead changed that way (release 1.1)
+  OWN_ENTRY_FREE: true;
 
 type
   ExchangeKey: scalarset(3);
@@ -436,9 +439,9 @@ begin
   return command_valid[c];
 end;
 
--- a command also clears the ways that its hiding compare matched, before
--- the correction for the update register
-function command_visible_e7(var s: Stage; c: Way): boolean;
+-- a command also clears the ways that its hiding compare matched, and the
+-- way of its own old entry, before the correction for the update register
+function command_visible_e7(var s: Stage; c: Way; own: WayOrNone): boolean;
 begin
   if stage[7].busy then
     if stage[7].set_command & stage[7].command_way = c then
@@ -448,7 +451,43 @@ begin
       return false;
     end;
   end;
-  return command_valid[c] & !s.hidden[c];
+  return command_valid[c] & !s.hidden[c] & own != c;
+end;
+
+-- own old entry of the exchange that a late command replaces, from registers
+-- only: the old context from the base select, paired when the update register
+-- wrote it or when the E5 read points back at it
+function own_entry(var s: Stage; w: Way): WayOrNone;
+var
+  old: Way;
+  paired: boolean;
+  early: Context;
+  word: CommandEntry;
+begin
+  if !OWN_ENTRY_FREE | s.command_claim != 2 then
+    return 2;
+  end;
+
+  if stage[7].busy & stage[7].writes_context & stage[7].exchange_way = w then
+    old := stage[7].new_context.command_way;
+    paired := true;
+  else
+    if s.lookup_hit then
+      early := s.lookup;
+    else
+      early := s.context_read;
+    end;
+    old := early.command_way;
+    word := s.command_read[old];
+    paired := !word.junk & word.exchange_way = w & word.generation = early.generation;
+  end;
+
+  -- the stage ahead's change is left out, so its correction cannot undo the mask
+  word := s.command_read[old];
+  if !paired | retire_changes(old) | (!word.junk & word.key = s.command_key) then
+    return 2;
+  end;
+  return old;
 end;
 
 -- newest command entry seen at E7: takeover in the update register, else E5 read
@@ -473,6 +512,7 @@ var
   old: Way;
   expected: Outcome;
   paired: boolean;
+  own: boolean;
   word: CommandEntry;
 begin
   if s.kind = CLEAN then
@@ -504,7 +544,27 @@ begin
     end;
     xfree := exists v: Way do !reference.valid[v] endexists;
     cfree := exists v: Way do !reference.command_valid[v] endexists;
-    if (xm = 2 & !xfree) | (cm = 2 & !cfree) then
+
+    -- old command entry of the matched exchange while their pairing holds
+    paired := false;
+    if xm != 2 then
+      old := reference.context[xm].command_way;
+      paired := reference.command_valid[old]
+                & reference.command[old].exchange_way = xm
+                & reference.command[old].generation = reference.context[xm].generation;
+    end;
+
+    -- release 1.1: that entry is a free way unless it holds the command's key,
+    -- or the descriptor directly ahead (now in the update register) changed it
+    own := false;
+    if paired then
+      own := OWN_ENTRY_FREE & cm != old & !retire_changes(old);
+      if !cfree & cm = 2 & !retire_changes(old) & s.outcome = OVERFLOW then
+        error "command overflowed on the old command entry of the exchange it replaces";
+      end;
+    end;
+
+    if (xm = 2 & !xfree) | (cm = 2 & !cfree & !own) then
       expected := OVERFLOW;
     elsif xm != 2 | cm != 2 then
       expected := CONFLICT;
@@ -529,18 +589,16 @@ begin
     if s.outcome != expected then
       error "command outcome differs from the sequential rules";
     end;
+    if expected = CONFLICT & (s.command_hit = 2) != (cm = 2) then
+      error "conflict record with a command-table bit that differs from the sequential rules";
+    end;
 
     -- the replaced or removed exchange takes its command entry while paired
-    paired := false;
     if xm != 2 then
-      old := reference.context[xm].command_way;
       if !s.push | s.cleanup.command_way != old | s.cleanup.exchange_way != xm
          | s.cleanup.generation != reference.context[xm].generation then
         error "cleanup entry differs from the replaced exchange";
       end;
-      paired := reference.command_valid[old]
-                & reference.command[old].exchange_way = xm
-                & reference.command[old].generation = reference.context[xm].generation;
       s.cleanup.removed := paired;
       if paired then
         s.cleanup.key := reference.command[old].key;
@@ -574,11 +632,14 @@ begin
       error "command allocated a valid exchange way";
     end;
     -- a command that finds a hidden way free but also matches takes over its match
-    if cfree & reference.command_valid[c] & c != cm then
+    if cfree & reference.command_valid[c] & c != cm & !(own & c = old) then
       error "command allocated a valid command way";
     end;
-    if !cfree & c != cm then
+    if !cfree & cm != 2 & c != cm then
       error "command did not take over the matching command way";
+    end;
+    if !cfree & cm = 2 & c != old then
+      error "command did not take the old command entry of the exchange it replaces";
     end;
     if paired then
       reference.command_valid[old] := false;
@@ -691,6 +752,7 @@ var
   paired: boolean;
   pushed: boolean;
   q: CleanupCount;
+  own: WayOrNone;
 begin
   s.writes_context := false;
   s.set_exchange := false;
@@ -744,7 +806,9 @@ begin
     end;
 
     -- old entry of the exchange it replaces or removes
+    own := 2;
     if exchange_match then
+      own := own_entry(s, w);
       base := context_base(s, w);
       if base.junk then
         error "command took the old context from a word that was never written";
@@ -760,7 +824,7 @@ begin
 
     command_match := 2;
     for c: Way do
-      if c != s.command_claim & command_visible_e7(s, c) then
+      if c != s.command_claim & command_visible_e7(s, c, own) then
         entry := command_e7(s, c);
         if !entry.junk & entry.key = s.command_key then
           command_match := c;
@@ -771,7 +835,7 @@ begin
     free := 2;
     if s.command_claim = 2 & command_match = 2 then
       for c: Way do
-        if free = 2 & !command_visible_e7(s, c) then
+        if free = 2 & !command_visible_e7(s, c, own) then
           free := c;
         end;
       end;
