@@ -1,0 +1,3 @@
+command_valid_masked_n 0 loads s6_command_valid[0]
+command_valid_masked_n 1 loads s6_command_valid[1]
+command_address_masked_n 0 loads s6_command_address[0]
