@@ -219,14 +219,15 @@ eco-signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# both builds from a clean build folder: the original to GDS, then the ECO on its routed
-# database; the sign-off command and the project's scripts judge each layout, and the run
-# fails if any of the four fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# all three builds from a clean build folder: the original to GDS, the kit-update ECO on its
+# routed database, and the functional ECO on the kit-update build's; the sign-off command and
+# the project's scripts judge each layout, and the run fails if any of the six fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
-	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(CHECK_DIR) $(ECO_CHECK_DIR) $(KIT_DIR)
+	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(CHECK_DIR) $(ECO_CHECK_DIR) $(ECO2_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR)
 	$(MAKE) --no-print-directory finish
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa.log 2>&1; \
@@ -238,7 +239,13 @@ signoff:
 	  echo $$? > $(SIGNOFF_DIR)/kasai_exa_eco.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa_eco.log
 	$(MAKE) --no-print-directory eco-signoff-scripts > $(SIGNOFF_DIR)/eco_scripts.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/eco_scripts.status; tail -n 1 $(SIGNOFF_DIR)/eco_scripts.log
-	for run in kasai_exa scripts kasai_exa_eco eco_scripts; do test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || exit 1; done
+	$(MAKE) --no-print-directory eco2-synth eco2
+	signoff run signoff/kasai_exa_eco2.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa_eco2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/kasai_exa_eco2.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa_eco2.log
+	$(MAKE) --no-print-directory eco2-signoff-scripts > $(SIGNOFF_DIR)/eco2_scripts.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/eco2_scripts.status; tail -n 1 $(SIGNOFF_DIR)/eco2_scripts.log
+	for run in kasai_exa scripts kasai_exa_eco eco_scripts kasai_exa_eco2 eco2_scripts; do \
+	  test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || exit 1; done
 
 # congestion map after global routing, and the ten worst paths of the routed layout at each corner
 .PHONY: congestion-map worst-paths
@@ -251,6 +258,7 @@ clean-flow:
 include model/model.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco2.mk
 include scripts/ci.mk
 
 # simulation and equivalence checks

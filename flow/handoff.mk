@@ -1,6 +1,6 @@
-# hand-off views of the ECO build once its routed database exists, else of the original build;
-# HANDOFF_VARIANT=base or eco chooses one
-HANDOFF_VARIANT ?= $(if $(wildcard $(FLOW_WORK)/results/asap7/kasai_exa/eco/6_final.odb),eco,base)
+# hand-off views of the newest build whose routed database exists: the functional ECO (release 1.1),
+# else the kit-update ECO, else the original build; HANDOFF_VARIANT=base, eco or eco2 chooses one
+HANDOFF_VARIANT ?= $(firstword $(foreach variant,eco2 eco,$(if $(wildcard $(FLOW_WORK)/results/asap7/kasai_exa/$(variant)/6_final.odb),$(variant))) base)
 HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/$(HANDOFF_VARIANT)
 HANDOFF_DATABASE := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_VARIANT)
@@ -8,7 +8,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 # layer RC and extraction rules of the build: the ECO build's run-time copy of the kit, or the
 # installed platform
-HANDOFF_KIT ?= $(if $(filter eco,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
+HANDOFF_KIT ?= $(if $(filter eco eco2,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
 HANDOFF_RULES = $(HANDOFF_KIT)/rcx_patterns.rules
 
 # cell and memory timing, unchanged by the kit update
