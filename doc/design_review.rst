@@ -597,13 +597,15 @@ verification chapter, section Cleanup run.
        set, and its identifier is new. It overflows, so its IUs count as
        misses and its completion is lost.
      - moderate
-     - None in the RTL, because taking the removal into account would put the
-       command's decision on the update loop. The interface specification
-       lists it as a limitation.
-     - accepted
-     - cleanup run, case of the replacing command that overflows on its old
-       entry, 2 of 2 pass with the overflow and the two misses that the
-       model expects.
+     - Release 1.0 keeps the rule, because taking the removal into account
+       would put the command's decision on the update loop, and the
+       interface specification lists it as a limitation. Release 1.1 (the
+       functional ECO, R59 to R70) counts the old entry as a free way.
+     - fixed in 1.1
+     - release 1.0: cleanup run, the replacing command overflows on its old
+       entry as the model expects. Release 1.1: cleanup run, the case of
+       the old entry that fills the set and the back-to-back cases pass,
+       and fail on the 1.0 RTL (Release 1.1 rows below).
    * - R52
      - The pipeline model does not hold the cleanup queue, the cleanup slot,
        the hiding compare or the kill rule.
@@ -694,3 +696,159 @@ Found in verification after the cleanup change
      - fixed
      - interleaved (with its history phase), passes at 0.9375 on both
        pipelines. Pipeline unit bench, 56 runs pass at unchanged rates.
+
+Release 1.1: the replacing command's own old entry
+--------------------------------------------------
+
+The functional ECO of release 1.1 lets a replacing command take the way of
+its matched exchange's own old command entry. The first five rows are faults
+of the plan for that ECO, found before the RTL was written. R64 to R69 come
+from one review of the change, made from the requirements, the interface
+specification and the change description alone, before the RTL. R70 was
+found by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - finding
+     - severity
+     - decision
+     - status
+     - covered by, result
+   * - R59
+     - A rule that reads the old entry from the matched exchange's context
+       alone is wrong for a second command of one exchange within the
+       forwarding distance. Its context read still shows the exchange
+       before the first command, whose entry lies elsewhere, so the second
+       command overflows falsely.
+     - major
+     - The old entry comes from the select that the update stage already
+       uses for its base: the stage ahead, the three history registers, or
+       the context read with its pointer check. Each source has its own
+       pairing term.
+     - fixed
+     - cleanup run, second replacement at gaps 0, 1, 2 and 4 after the
+       first, passes on the 1.1 RTL and fails on the 1.0 RTL.
+   * - R60
+     - A netlist synthesized again from the patched RTL gives no local
+       difference once scan, buffering, hold cells and the split gates of
+       the kit update are in, and the locked start cells can't take new
+       series logic on the update loop.
+     - major
+     - The change is written as a module whose inputs are registers only. It
+       is mapped alone to the updated kit's cells and placed as a gate patch
+       on the inverted outputs of named registers. It reaches the update
+       stage through two masks: one on the registered command valid bits,
+       one on a bit of the registered command address of the stage-ahead
+       correction. The stage repairs with new cells first, then resizes
+       start cells of paths that still miss, and lists each one.
+     - fixed
+     - functional ECO stage (``make eco2``): counts and timing in the ECO
+       record of release 1.1.
+   * - R61
+     - New flops would need scan stitching and would change the frozen clock
+       tree.
+     - moderate
+     - The change adds no register. Every input of the gate patch is an
+       existing register, and the clock tree is held by the sign-off's
+       frozen check.
+     - fixed
+     - sign-off of kasai_exa_eco2, frozen check with the clock tree kept.
+       Scan shift run on the ECO netlist.
+   * - R62
+     - A configuration copied from the kit-update build would judge the
+       frozen design file, so the proofs would compare the ECO netlist with
+       the wrong RTL.
+     - moderate
+     - kasai_exa_eco2 names the patched copy's own design file and its own
+       synthesis. The project's equivalence check takes the design file as a
+       parameter, and its run against the frozen RTL must fail.
+     - fixed
+     - sign-off of kasai_exa_eco2 (equiv, rtl). ``make eco2-netlist-checks``
+       and ``make eco2-equivalence-bad``.
+   * - R63
+     - Changing the release 1.0 scripts or the testbench would change the
+       1.0 builds.
+     - moderate
+     - The RTL and bench change is a patch that make applies to a copy. The
+       ECO stage and its checks are files of their own, and the 1.0 stage's
+       scripts are unchanged. The only change to ``tb/`` reconciles the
+       model's latency-exception window with the specification, and every
+       run passes on the frozen RTL with it.
+     - fixed
+     - ``make signoff`` rebuilds both 1.0 builds and signs them off.
+   * - R64
+     - Two commands of one exchange key back to back, the first opening the
+       exchange in an exchange set with both ways free, so that the hold
+       rule does not space them out. The second sees the first's new entry
+       through the stage-ahead correction, which brings the set bit back
+       after the mask, and overflows.
+     - major
+     - A third output of the gate patch flips one bit of the command address
+       of the stage-ahead correction for such a command, so the correction
+       passes it by. The push compare, which the same address feeds, then
+       reads no push, which does not matter for a way that the command
+       takes over.
+     - fixed
+     - cleanup run, back-to-back cases: pass on the 1.1 RTL, fail on the
+       1.0 RTL, and fail at gap 0 on a variant without the flipped bit.
+   * - R65
+     - The command's key may be held by the set's other entry, so the freed
+       way and a tag match could both appear.
+     - moderate
+     - A matching way wins on the late path, as before, so the command
+       replaces the matching entry and the old entry is freed later.
+     - fixed
+     - cleanup run, cases of the other entry's key and of the old entry's
+       own key.
+   * - R66
+     - A takeover of the matched exchange's command key two or more stages
+       ahead could leave the mask a stale pairing, so the command would
+       overwrite another exchange's live entry.
+     - major if present
+     - Each source of the select carries the pairing term of the base: the
+       pointer check for the context read, and the command changes of the
+       later stages for each history register.
+     - fixed
+     - cleanup and allocation runs pass, with the model's stale counts.
+       Pipeline model with the rule, no error.
+   * - R67
+     - At the generation alias, the new entry equals its own queued old
+       entry in index, way, pointer and generation, so only the kill
+       protects it.
+     - moderate
+     - The kill clears the queued entry's live bit in the cycle after the
+       push, and a cleanup slot frees only an entry that is still live when
+       it reaches the update stage, so the new entry can't be freed.
+     - fixed
+     - cleanup run, generation wrap at 127 to 129 commands.
+   * - R68
+     - The builds differ at the ports, and BLOCK_INFO does not tell them
+       apart.
+     - moderate
+     - Release 1.1 reports version 2. The gate patch sets bits 9 and 8 of
+       the answer register for BLOCK_INFO.
+     - fixed
+     - every run of the 1.1 bench reads version 2, and the 1.1 bench fails
+       on the 1.0 RTL at its first BLOCK_INFO read.
+   * - R69
+     - Sentences of the interface specification that the change makes
+       wrong.
+     - minor
+     - The specification gives both rules, each with its release, and the
+       version.
+     - fixed
+     - interface specification, Builds, Command, Limitations.
+   * - R70
+     - A command held by the rule for full table sets waits for the older
+       descriptor to retire, and its record can come 17 cycles after its
+       accept with ``ev_ready`` high, where the specification allowed more
+       than 13 only for the cleanup queue rule. This holds in both releases.
+     - minor
+     - The specification states the second exception, up to five cycles of
+       wait. No run times it.
+     - open
+     - none, seen in the back-to-back case of the cleanup run.
+

@@ -12,6 +12,19 @@ The sizing parameter ``NUM_PIPES`` is 2 in this implementation (2 to 4
 are accepted, and BLOCK_INFO reports it). The statements below hold with
 pipelines ``0`` to ``NUM_PIPES-1``.
 
+Three builds of the block exist. They differ in one rule of the command
+table and in the version that BLOCK_INFO reports.
+
+.. table:: Builds
+
+   ============ ================================== ======= =====================================
+   release      build                              version command whose old entry fills its set
+   ============ ================================== ======= =====================================
+   1.0          original                           1       overflows (see Limitations)
+   1.0          kit update (same function)         1       overflows (see Limitations)
+   1.1          functional ECO of the kit update   2       is tracked
+   ============ ================================== ======= =====================================
+
 Ports
 -----
 
@@ -134,7 +147,7 @@ All registers are 32 bits and are reset by ``core_rst_n``.
    ========= ============== ===== ==================================================
    address   name           type  function
    ========= ============== ===== ==================================================
-   0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version 1, others 0
+   0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version (1 or 2), others 0
    0x01      LINK_MAP       RW    [2l+1:2l] pipeline of link ``l``
    0x10-0x17 AGE_THRESHOLD  RW    age in time base ticks beyond which link ``l`` reports lost; 0 disables
    0x20-0x27 MISS_COUNT     RC    IUs of link ``l`` that matched no exchange
@@ -278,10 +291,14 @@ A replaced exchange, and one removed by an overflowing command, sends no
 record. When its pairing holds (see below), its command entry is removed in
 the same step, before the command's own command entry is written, so its
 command identifier and its way are free for every later command of the
-pipeline. The command's own lookups are made before this removal. The old
-entry therefore gives the command a conflict on the command table when it
-holds the command's key, and it counts as an occupied way when it lies in
-the command's set.
+pipeline. The old entry gives the command a conflict on the command table
+when it holds the command's key. When it lies in the command's set and
+does not hold the key, release 1.0 counts it as an occupied way, because
+the command's lookups are made before the removal. Release 1.1 counts it
+as a free way, so a command whose set holds only that entry and one other
+entry without its key is tracked and sends a conflict record with the
+exchange bit alone. An entry of the set that holds
+the command's key is still the one that the command replaces.
 
 The block frees the old entry some cycles after the step (see Ordering and
 throughput), but no record or counter depends on that time. A later
@@ -324,14 +341,15 @@ lost record and the closing record is sent.
 Limitations
 ~~~~~~~~~~~
 
-A command whose exchange key matches a valid exchange is not tracked when
-its command set holds two valid entries and neither has its key, even if
-one of them is the matched exchange's own command entry. The command sends
-an overflow record with the command bit and no conflict record, the matched
-exchange and its command entry are removed, and the command's later IUs
-count as misses. The rule is kept because the command decides from its
-lookups alone, and taking the removal into account would place the
-command's outcome on the update path that must close in one cycle.
+In release 1.0, a command whose exchange key matches a valid exchange is
+not tracked when its command set holds two valid entries and neither has
+its key, even if one of them is the matched exchange's own command entry.
+The command sends an overflow record with the command bit and no conflict
+record, the matched exchange and its command entry are removed, and the
+command's later IUs count as misses. The rule is kept because the command
+decides from its lookups alone, and taking the removal into account would
+place the command's outcome on the update path that must close in one
+cycle. Release 1.1 removes this limitation.
 
 The generation that pairs an exchange with its command entry has seven
 bits. A pairing broken by a command reuse is taken as intact if, after
@@ -390,7 +408,9 @@ record is transferred is at most 13 cycles when ``ev_ready`` is high and no
 other record waits. A command held by the cleanup queue rule is the
 exception. It may take up to 20 cycles, and this happens only when four or
 more commands of its pipeline replaced or removed an exchange within the
-last 134 cycles.
+last 134 cycles. A command held because its table set is full and an older
+descriptor in flight may free it is the other exception. It waits until
+that descriptor retires, at most five cycles.
 
 Clocks and resets
 -----------------
