@@ -106,10 +106,14 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
 	$(ECO2_ORFS) do-6_report do-gds
 	test -s $(ECO2_RESULTS)/6_final.def && test -s $(ECO2_RESULTS)/6_final.spef && test -s $@
 
-# the project's checks on the functional ECO's layout
+# the project's checks on the functional ECO's layout, and on its gate patches before the stage
 ECO2_CHECK_DIR = $(FLOW_WORK)/checks_eco2
 eco2-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(ECO2_RESULTS)/6_final.v
+.PHONY: eco2-gates-banned-check
+eco2-gates-banned-check: $(ECO2_PATCHES)
+	for netlist in $(ECO2_GATES)/own_entry.v $(ECO2_GATES)/version.v; do \
+	  $(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $$netlist || exit 1; done
 eco2-check-place:
 	CHECK_STAGE=place CHECK_DEF=$(ECO2_RESULTS)/6_final.def $(CHECK)
 eco2-vt-mix:

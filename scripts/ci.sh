@@ -71,6 +71,13 @@ step kit_update_rejects make kit-update-bad
 step banned_cells_rejects make banned-check-bad
 step eco make eco banned-check
 
+# functional ECO (release 1.1): the patched copy's bench under the sign-off command, its gate
+# patches free of banned cells, and the stage with the banned-cell check on its netlist; its
+# equivalence proofs and its sign-off run in make signoff
+step eco2_bench bash -c 'make eco2-source && signoff run signoff/kasai_exa_eco2.toml --only bench --out build/ci/eco2_bench'
+step eco2_gates make eco2-gates-banned-check
+step eco2 make eco2 eco2-banned-check
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
