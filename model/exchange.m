@@ -12,8 +12,7 @@ const
   OVERFLOW_REMOVES_MATCH: true;
   -- a replaced or removed exchange takes its command entry with it
   REMOVE_REPLACED_COMMAND: true;
-  -- a command may take the way of its exchange's old command entry, except
-  -- right behind the descriptor that wrote that entry (release 1.1)
+  -- a command may take the way of its exchange's old command entry (release 1.1)
   OWN_ENTRY_FREE: true;
 
 type
@@ -59,8 +58,6 @@ var
   wire: array [Initiator] of array [OxId] of WireExchange;
   exchange: array [Way] of ExchangeEntry;
   command: array [Way] of CommandEntry;
-  -- command way written by the descriptor just before, none is 2
-  last_written: WayOrNone;
 
 procedure clear_exchange(way: Way);
 begin
@@ -169,17 +166,6 @@ begin
   return true;
 end;
 
--- the descriptor just before wrote the old command entry of the exchange
--- that this key matches; when the two are back to back in the pipeline the
--- command counts that entry as occupied
-function follows_writer(i: Initiator; x: OxId): boolean;
-var
-  w: WayOrNone;
-begin
-  w := exchange_match(i, x);
-  return w != 2 & paired(w) & exchange[w].command_way = last_written;
-end;
-
 -- close a paired exchange and its command entry
 procedure close_entry(w: Way);
 begin
@@ -222,13 +208,11 @@ begin
     clear_exchange(w);
     clear_command(w);
   end;
-  last_written := 2;
 end;
 
-ruleset i: Initiator; x: OxId; c: CommandId; back_to_back: boolean do
+ruleset i: Initiator; x: OxId; c: CommandId do
   rule "command"
-    (!back_to_back | follows_writer(i, x))
-    & (!wire[i][x].open | REUSE_OX_ID)
+    (!wire[i][x].open | REUSE_OX_ID)
     & (wire[i][x].open | open_count() < OPEN_LIMIT)
     & (REUSE_COMMAND_ID
        | !exists y: OxId do wire[i][y].open & wire[i][y].command_id = c endexists)
@@ -250,7 +234,7 @@ ruleset i: Initiator; x: OxId; c: CommandId; back_to_back: boolean do
     if command_way = 2 then
       command_way := command_hit;
     end;
-    if OWN_ENTRY_FREE & command_way = 2 & exchange_hit != 2 & !back_to_back then
+    if OWN_ENTRY_FREE & command_way = 2 & exchange_hit != 2 then
       if paired(exchange_hit) then
         command_way := exchange[exchange_hit].command_way;
       end;
@@ -286,11 +270,9 @@ ruleset i: Initiator; x: OxId; c: CommandId; back_to_back: boolean do
     wire[i][x].xfer_rdy := false;
     wire[i][x].frames := 0;
 
-    last_written := 2;
     if !tracked then
       wire[i][x].status := UNTRACKED;
     else
-      last_written := command_way;
       wire[i][x].status := PAIRED;
       if command_hit != 2 & command_hit != command_way then
         clear_command(command_hit);
@@ -318,7 +300,6 @@ ruleset i: Initiator; x: OxId do
   var
     w: WayOrNone;
   begin
-    last_written := 2;
     wire[i][x].xfer_rdy := true;
     w := lookup(i, x);
     if w != 2 then
@@ -335,7 +316,6 @@ ruleset i: Initiator; x: OxId do
   var
     w: WayOrNone;
   begin
-    last_written := 2;
     wire[i][x].frames := wire[i][x].frames + 1;
     w := lookup(i, x);
     if w != 2 then
@@ -350,7 +330,6 @@ ruleset i: Initiator; x: OxId do
   var
     w: WayOrNone;
   begin
-    last_written := 2;
     w := lookup(i, x);
     if w != 2 then
       if exchange[w].transferred != wire[i][x].frames then
@@ -367,7 +346,6 @@ ruleset i: Initiator; x: OxId do
   var
     w: WayOrNone;
   begin
-    last_written := 2;
     w := lookup(i, x);
     if w != 2 then
       if exchange[w].transferred != wire[i][x].frames then
@@ -388,7 +366,6 @@ ruleset w: Way do
     i: Initiator;
     x: OxId;
   begin
-    last_written := 2;
     i := exchange[w].initiator;
     x := exchange[w].ox_id;
     if exchange[w].current then

@@ -1,6 +1,8 @@
 -- Lookup pipeline of one exchange set and one command set, cycle by cycle,
 -- from the input register (E2) to retire (E8), checked against the
--- sequential rules applied in acceptance order.
+-- sequential rules applied in acceptance order. A run may start with one
+-- command entry whose exchange lies in another exchange set and is never
+-- looked up again.
 
 const
   DESCRIPTORS: 5;
@@ -10,8 +12,11 @@ const
   BYTE_MODULUS: 2;
   GENERATIONS: 2;
   -- a late command counts the old command entry of the exchange it replaces
-  -- as free unless the stage ahead changed that way (release 1.1)
+  -- as free (release 1.1)
   OWN_ENTRY_FREE: true;
+  -- when the stage ahead has just written that entry, the command skips the
+  -- stage-ahead correction of its command valid bits and of the push compare
+  OWN_AHEAD: true;
 
 type
   ExchangeKey: scalarset(3);
@@ -39,6 +44,8 @@ type
   CommandEntry: record
     junk: boolean;
     key: CommandKey;
+    -- the exchange lies in another exchange set, so no pointer compare holds
+    other_set: boolean;
     exchange_way: Way;
     generation: Generation;
   end;
@@ -282,7 +289,7 @@ var
   word: CommandEntry;
 begin
   word := command_newest(cleanup[q].command_way);
-  return !word.junk & word.key = cleanup[q].key
+  return !word.junk & word.key = cleanup[q].key & !word.other_set
          & word.exchange_way = cleanup[q].exchange_way
          & word.generation = cleanup[q].generation;
 end;
@@ -441,9 +448,9 @@ end;
 
 -- a command also clears the ways that its hiding compare matched, and the
 -- way of its own old entry, before the correction for the update register
-function command_visible_e7(var s: Stage; c: Way; own: WayOrNone): boolean;
+function command_visible_e7(var s: Stage; c: Way; own: WayOrNone; ahead: boolean): boolean;
 begin
-  if stage[7].busy then
+  if stage[7].busy & !ahead then
     if stage[7].set_command & stage[7].command_way = c then
       return true;
     end;
@@ -479,7 +486,8 @@ begin
     end;
     old := early.command_way;
     word := s.command_read[old];
-    paired := !word.junk & word.exchange_way = w & word.generation = early.generation;
+    paired := !word.junk & !word.other_set & word.exchange_way = w
+              & word.generation = early.generation;
   end;
 
   -- the stage ahead's change is left out, so its correction cannot undo the mask
@@ -491,12 +499,31 @@ begin
 end;
 
 -- newest command entry seen at E7: takeover in the update register, else E5 read
-function command_e7(var s: Stage; c: Way): CommandEntry;
+function command_e7(var s: Stage; c: Way; ahead: boolean): CommandEntry;
 begin
-  if stage[7].busy & stage[7].kind = CMD & stage[7].set_command & stage[7].command_way = c then
+  if !ahead & stage[7].busy & stage[7].kind = CMD & stage[7].set_command & stage[7].command_way = c then
     return command_newest(c);
   end;
   return s.command_read[c];
+end;
+
+-- old entry that the stage ahead has just written, without the command's key.
+-- The block flips the command address in the stage-ahead compare, so neither
+-- that stage's set bit nor its queued word reaches the command.
+function own_ahead(var s: Stage; w: Way): boolean;
+var
+  old: Way;
+  word: CommandEntry;
+begin
+  if !OWN_ENTRY_FREE | !OWN_AHEAD | s.command_claim != 2 then
+    return false;
+  end;
+  if !(stage[7].busy & stage[7].writes_context & stage[7].exchange_way = w) then
+    return false;
+  end;
+  old := stage[7].new_context.command_way;
+  word := command_e7(s, old, false);
+  return retire_changes(old) & !(!word.junk & word.key = s.command_key);
 end;
 
 -- sequential rules for one descriptor; returns the outcome and checks the
@@ -522,7 +549,7 @@ begin
       if reference.command_valid[c] then
         error "cleanup slot freed a command entry that the sequential rules keep";
       end;
-      if !s.cleanup.removed | word.junk | word.key != s.cleanup.key
+      if !s.cleanup.removed | word.junk | word.other_set | word.key != s.cleanup.key
          | word.exchange_way != s.cleanup.exchange_way
          | word.generation != s.cleanup.generation then
         error "cleanup slot freed an entry that does not point back at the removed exchange";
@@ -549,17 +576,16 @@ begin
     paired := false;
     if xm != 2 then
       old := reference.context[xm].command_way;
-      paired := reference.command_valid[old]
+      paired := reference.command_valid[old] & !reference.command[old].other_set
                 & reference.command[old].exchange_way = xm
                 & reference.command[old].generation = reference.context[xm].generation;
     end;
 
-    -- release 1.1: that entry is a free way unless it holds the command's key,
-    -- or the descriptor directly ahead (now in the update register) changed it
+    -- release 1.1: that entry is a free way unless it holds the command's key
     own := false;
     if paired then
-      own := OWN_ENTRY_FREE & cm != old & !retire_changes(old);
-      if !cfree & cm = 2 & !retire_changes(old) & s.outcome = OVERFLOW then
+      own := OWN_ENTRY_FREE & cm != old;
+      if !cfree & cm = 2 & s.outcome = OVERFLOW then
         error "command overflowed on the old command entry of the exchange it replaces";
       end;
     end;
@@ -659,6 +685,7 @@ begin
     reference.command_valid[c] := true;
     reference.command[c].junk := false;
     reference.command[c].key := s.command_key;
+    reference.command[c].other_set := false;
     reference.command[c].exchange_way := w;
     reference.command[c].generation := s.generation;
     return;
@@ -690,7 +717,7 @@ begin
   end;
 
   c := reference.context[xm].command_way;
-  paired := reference.command_valid[c]
+  paired := reference.command_valid[c] & !reference.command[c].other_set
             & reference.command[c].exchange_way = xm
             & reference.command[c].generation = reference.context[xm].generation;
   if s.kind = AGE then
@@ -753,6 +780,7 @@ var
   pushed: boolean;
   q: CleanupCount;
   own: WayOrNone;
+  ahead: boolean;
 begin
   s.writes_context := false;
   s.set_exchange := false;
@@ -779,9 +807,9 @@ begin
        | cleanup[q].generation != s.cleanup.generation then
       error "cleanup slot reached E7 with another queue entry";
     end;
-    entry := command_e7(s, s.cleanup.command_way);
+    entry := command_e7(s, s.cleanup.command_way, false);
     if cleanup[q].live & command_valid_e7(s.cleanup.command_way)
-       & !retire_changes(s.cleanup.command_way)
+       & !retire_changes(s.cleanup.command_way) & !entry.other_set
        & entry.exchange_way = s.cleanup.exchange_way
        & entry.generation = s.cleanup.generation then
       s.outcome := FREED;
@@ -807,8 +835,10 @@ begin
 
     -- old entry of the exchange it replaces or removes
     own := 2;
+    ahead := false;
     if exchange_match then
       own := own_entry(s, w);
+      ahead := own_ahead(s, w);
       base := context_base(s, w);
       if base.junk then
         error "command took the old context from a word that was never written";
@@ -824,8 +854,8 @@ begin
 
     command_match := 2;
     for c: Way do
-      if c != s.command_claim & command_visible_e7(s, c, own) then
-        entry := command_e7(s, c);
+      if c != s.command_claim & command_visible_e7(s, c, own, ahead) then
+        entry := command_e7(s, c, ahead);
         if !entry.junk & entry.key = s.command_key then
           command_match := c;
         end;
@@ -835,7 +865,7 @@ begin
     free := 2;
     if s.command_claim = 2 & command_match = 2 then
       for c: Way do
-        if free = 2 & !command_visible_e7(s, c, own) then
+        if free = 2 & !command_visible_e7(s, c, own, ahead) then
           free := c;
         end;
       end;
@@ -877,6 +907,7 @@ begin
           queue[q].way := s.command_way;
           queue[q].entry.junk := false;
           queue[q].entry.key := s.command_key;
+          queue[q].entry.other_set := false;
           queue[q].entry.exchange_way := w;
           queue[q].entry.generation := s.generation;
           pushed := true;
@@ -919,9 +950,9 @@ begin
     error "update took its base from a context that was never written";
   end;
 
-  entry := command_e7(s, base.command_way);
+  entry := command_e7(s, base.command_way, false);
   paired := command_valid_e7(base.command_way)
-            & !entry.junk
+            & !entry.junk & !entry.other_set
             & entry.exchange_way = w
             & entry.generation = base.generation;
 
@@ -1179,14 +1210,14 @@ begin
           word := s.command_read[c];
           for r: CleanupIndex do
             if before[r].used & before[r].live & before[r].command_way = c
-               & !retire_changes(c)
+               & !retire_changes(c) & !word.other_set
                & word.exchange_way = before[r].exchange_way
                & word.generation = before[r].generation then
               s.hidden[c] := true;
             end;
           end;
           -- entry that the command one stage ahead forms in this cycle
-          if s7.busy & s7.push & s7.cleanup.command_way = c
+          if s7.busy & s7.push & s7.cleanup.command_way = c & !word.other_set
              & word.exchange_way = s7.cleanup.exchange_way
              & word.generation = s7.cleanup.generation then
             s.hidden[c] := true;
@@ -1213,6 +1244,7 @@ begin
         if s.kind = CMD & s.command_claim = c then
           command_ram[c].junk := false;
           command_ram[c].key := s.command_key;
+          command_ram[c].other_set := false;
           command_ram[c].exchange_way := s.exchange_way;
           command_ram[c].generation := s.generation;
           undefine s.command_read[c];
@@ -1282,7 +1314,7 @@ begin
   end;
 end;
 
-startstate
+procedure reset();
 begin
   for w: Way do
     exchange_valid[w] := false;
@@ -1295,6 +1327,7 @@ begin
     context_ram[w].generation := 0;
     command_ram[w].junk := true;
     undefine command_ram[w].key;
+    command_ram[w].other_set := false;
     command_ram[w].exchange_way := 0;
     command_ram[w].generation := 0;
     reference.valid[w] := false;
@@ -1318,6 +1351,28 @@ begin
   end;
   next_generation := 0;
   budget := DESCRIPTORS;
+end;
+
+startstate "reset"
+begin
+  reset();
+end;
+
+-- a command of another exchange set has retired and its context has been
+-- written back; it took one descriptor and one generation
+ruleset c: Way; k: CommandKey do
+  startstate "entry of another exchange set"
+  begin
+    reset();
+    command_valid[c] := true;
+    command_ram[c].junk := false;
+    command_ram[c].key := k;
+    command_ram[c].other_set := true;
+    reference.command_valid[c] := true;
+    reference.command[c] := command_ram[c];
+    next_generation := 1 % GENERATIONS;
+    budget := DESCRIPTORS - 1;
+  end;
 end;
 
 rule "idle cycle"
