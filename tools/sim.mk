@@ -67,11 +67,13 @@ scan-shift-bad: $(LAST_NETLIST)
 	$(call run_scan_shift,$(SCAN_DIR)/swapped.v,$(SCAN_DIR)/swapped.log)
 	test "$$(cat $(SCAN_DIR)/swapped.log.status)" != 0 && grep -q 'scan shift mismatches' $(SCAN_DIR)/swapped.log
 
-# equivalence of the last netlist with the RTL of a design file
+# equivalence of the last netlist with the RTL of a design file, guided by the stages of the
+# synthesis of that RTL
 EQUIV_DESIGN ?= design.json
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 equivalence: $(LAST_NETLIST)
 	EQUIV_DIR=$(CHECK_DIR)/equivalence EQUIV_NETLIST=$(LAST_NETLIST) EQUIV_DATABASE=$(LAST_DATABASE) \
-	  EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	  EQUIV_STAGES=$(EQUIV_HINTS) EQUIV_SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  FLOW_SYNTH_DATABASE=$(RESULTS)/1_synth.odb \
 	  EQUIV_THREADS=$(CHECK_THREADS) NUM_PIPES=$(NUM_PIPES) EQUIV_DESIGN=$(EQUIV_DESIGN) \
 	  $(PROJECT_ROOT)/tools/equivalence/run.sh
