@@ -121,15 +121,22 @@ eco2-vt-mix:
 eco2-clock-tree:
 	$(MAKE) --no-print-directory RESULTS=$(ECO2_RESULTS) CLOCK_DIR=$(FLOW_WORK)/clock_eco2 clock-tree
 # the ECO netlist against the patched RTL, and its scan chains
-eco2-netlist-checks: $(ECO2_STAMP)
+eco2-netlist-checks: $(ECO2_STAMP) eco2-synth
 	$(MAKE) --no-print-directory LAST_DATABASE=$(ECO2_RESULTS)/6_final.odb CHECK_DIR=$(ECO2_CHECK_DIR) \
-	  EQUIV_DESIGN=$(ECO2_DESIGN) scan-shift equivalence
-# the same proof against the frozen RTL must fail, since the ECO changed the function
-eco2-equivalence-bad:
-	! $(MAKE) --no-print-directory LAST_DATABASE=$(ECO2_RESULTS)/6_final.odb CHECK_DIR=$(ECO2_CHECK_DIR)/frozen \
-	  EQUIV_DESIGN=design.json equivalence
+	  EQUIV_DESIGN=$(ECO2_DESIGN) EQUIV_HINTS=$(ECO2_SYNTH_DIR)/stages scan-shift equivalence
+# the same proof must not pass a copy of the ECO netlist whose version gate is turned from an OR
+# into an AND: the proof must run to its end and give a difference (exit 1) or no answer (exit 2).
+# It can take the proof's whole budget of 30 minutes, so make signoff leaves it out
+ECO2_FLIPPED := $(ECO2_CHECK_DIR)/flipped/6_final.v
+eco2-equivalence-bad: eco2-netlist-checks
+	mkdir -p $(dir $(ECO2_FLIPPED))
+	python3 $(PROJECT_ROOT)/tests/cases/flip_version_gate.py $(ECO2_CHECK_DIR)/6_final.v $(ECO2_FLIPPED)
+	$(MAKE) --no-print-directory LAST_DATABASE=$(ECO2_RESULTS)/6_final.odb CHECK_DIR=$(dir $(ECO2_FLIPPED)) \
+	  LAST_NETLIST=$(ECO2_FLIPPED) EQUIV_DESIGN=$(ECO2_DESIGN) EQUIV_HINTS=$(ECO2_SYNTH_DIR)/stages equivalence \
+	  > $(ECO2_CHECK_DIR)/flipped.log 2>&1; status=$$?; grep -E '^equivalence' $(ECO2_CHECK_DIR)/flipped.log; \
+	  test $$status -ne 0 && grep -Eq 'against the RTL of $(ECO2_DESIGN), exit [12] after' $(ECO2_CHECK_DIR)/flipped.log
 
-ECO2_SCRIPTS := eco2-check-place eco2-banned-check eco2-vt-mix eco2-clock-tree eco2-netlist-checks eco2-equivalence-bad
+ECO2_SCRIPTS := eco2-check-place eco2-banned-check eco2-vt-mix eco2-clock-tree eco2-netlist-checks
 eco2-signoff-scripts:
 	failed=""; for target in $(ECO2_SCRIPTS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
