@@ -201,8 +201,10 @@ into a group of the table above. No check failed after the replacement, so
 no repair round ran. The stage columns are the ECO stage's own timing
 (``eco_timing.rpt``), and the last column is the ECO build's sign-off,
 whose figures govern. The stage reads the same worst setup endpoint
-(``g_pipe[0].u_pipe.s6_pointer_equal``) 27.5 ps tighter than sign-off,
-which has not been explained. Sign-off counted 2,721 nets rerouted.
+(``g_pipe[0].u_pipe.s6_pointer_equal``) 27.5 ps tighter than sign-off.
+Sign-off counted 2,721 nets rerouted. The gap has two causes, each
+measured alone on the routed ECO database (section Timing of an ECO
+stage below).
 
 ECO sign-off
 ------------
@@ -244,3 +246,155 @@ fails if there is one, or if the list or the netlist is empty.
 The configuration's ``[vars]`` give the ECO's results folder (``eco``), the
 start DEF (``start``) and the kit copy (``kit``), so that a build in
 another folder is judged with ``-D``.
+
+Functional ECO (release 1.1)
+----------------------------
+
+Release 1.1 changes one rule of the command table (interface
+specification, Builds and Command): a replacing command counts its matched
+exchange's own old command entry as a free way of its set. The change is
+made as an ECO on the kit-update build's routed database, under the
+updated kit, and the frozen RTL, testbench and 1.0 scripts stay as they
+are.
+
+Source
+~~~~~~
+
+``eco/r51.patch`` holds the RTL and testbench change. ``make eco2-source``
+applies it to a copy of ``rtl/`` and ``tb/`` in ``build/eco2/source``,
+whose files take the patch's date, and ``eco/design.json`` names that copy's
+RTL and bench for the sign-off command. ``make eco2-synth`` synthesizes the
+copy as ``make synth`` does the frozen RTL, into ``build/eco2/synth``. That
+netlist is the reference of the sign-off's proofs, and its synthesis stages
+guide the project's own proof.
+
+The RTL change is a module of its own, ``exa_own_entry``, whose inputs are
+all registers of the pipeline, and two uses of its outputs in the update
+stage:
+
+.. table:: Outputs of ``exa_own_entry``
+
+   ============= ==================================================================
+   output        use at the update stage (E7)
+   ============= ==================================================================
+   ``own_free``  clears the registered command valid bit of the old entry's way,
+                 before the hidden bits and the stage-ahead correction, for a late
+                 command whose old entry comes from the history registers or the
+                 context read, or from a stage ahead that did not change that way
+   ``own_ahead`` flips bit 0 of the command address that the stage-ahead
+                 correction and the push compare use, for a late command whose old
+                 entry the stage directly ahead has just written, so that the
+                 stage ahead's set bit does not reach it
+   ============= ==================================================================
+
+The old entry comes from the select that the update stage already makes for
+its base context: the stage ahead, the three history registers, then the
+context read. Each source has the pairing term that the base has, and the
+entry counts only where it lies in the command's own set, its pairing
+holds and it does not hold the command's key. A matching way still wins on
+the late path. ``exa_config`` reports version 2.
+
+Gate patches
+~~~~~~~~~~~~
+
+A netlist synthesized again from the patched RTL differs everywhere from
+the kit-update build once scan, buffering, hold cells and the split gates
+are in, so the change is joined to the routed database as gates. Each
+patch is a small module mapped alone to the SLVT cells of the kit copy at
+the slow corner, without the barred and banned cells
+(``make eco2-gates``):
+
+.. table:: Gate patches
+
+   ============================== ===== ===============================================
+   module                         cells joined to
+   ============================== ===== ===============================================
+   ``eco/exa_own_entry_eco.sv``   211   the inverted outputs of the registers that
+                                        ``exa_own_entry`` reads, one copy a pipeline;
+                                        its outputs replace the loads of
+                                        ``s6_command_valid[1:0]`` and
+                                        ``s6_command_address[0]``
+   ``eco/exa_version_eco.sv``     9     ``held`` of the configuration unit; its outputs
+                                        drive the D pins of ``record[43:42]``
+   ============================== ===== ===============================================
+
+``exa_own_entry_eco`` wraps ``exa_own_entry`` with every input inverted,
+because each register of the netlist shows its value through ``QN``. The
+registers behind the module's inputs come from the elaborated pipeline
+(``scripts/eco_port_map.py``), named as synthesis names its flops, with a
+packed field by its bit in the whole register. ``scripts/eco_gates.py``
+turns each patch netlist and its port lists (``eco/*_inputs.txt``,
+``eco/*_outputs.txt``) into a list of cells and connections for the stage.
+A register whose output is needed by name must have exactly one flop, or
+the stage stops. The new loads of a register leave its scan path as it
+was, since a load on an ``SI`` pin is never moved.
+
+Stage
+~~~~~
+
+``make eco2`` runs ``flow/eco2.tcl`` on ``eco/6_final.odb`` of the
+kit-update build and writes the flow variant ``eco2``. Before it, the
+sign-off command extracts the start layout (``--only parasitics``, into
+``build/eco2/start_signoff``), so that the stage's timing reads as
+sign-off's does. The steps are:
+
+#. Both corners, the database, sign-off's parasitics of the start layout
+   and the function constraints are read, and the start is timed.
+#. Fill is removed and every placed cell locked. The patches' cells are
+   made and joined, and each is placed at the mean of the pins that it
+   joins, new cells included, starting from the mean of its old pins. The
+   legalizer then moves only the new cells.
+#. The placed patch is timed from placement estimates and repaired with
+   new cells only (``repair_design``, then setup repair with a margin of
+   10 ps, no change of the clock tree and no cell moves), and legalized
+   again.
+#. Every net whose pins changed loses its wires, and an incremental global
+   route and a detailed route take them again. The layout is timed with
+   sign-off's parasitics and the router's extraction of the changed nets.
+#. Up to two repair rounds follow where setup or hold fails. In a setup
+   round the repair first works with new cells. Then the start gates on
+   paths that still miss are freed to change size or Vt where they stand,
+   those that did not change are locked again, and the legalizer moves
+   only the resized ones. Each resized cell is listed with its place.
+#. Fill, supplies, the lists of changes and ``6_1_fill.odb`` follow, and
+   the flow's final report and GDS merge run with the kit copy as its
+   platform. The stage fails if a start cell that it did not change has
+   moved, or if setup or hold still fails.
+
+Timing of an ECO stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 stage timed its layout with the router's own extraction and timer,
+and read setup 27.5 ps tighter than sign-off on the same layout. Two
+causes were measured, each alone, on the routed kit-update database. The
+router's extractor reads about 10% more wire capacitance than sign-off's
+extraction with the same scaled rules (162.6 pF against 148.1 pF), which
+cost 16 ps on the worst path, and the same excess was there before the
+kit update. The router's timer also delays a gate whose inputs carry one
+net as if they switched together, which sign-off's timer does not: 12 ps
+on one ``AO32x1`` of the worst path. Unrouted nets, one corner a session,
+the clock wire setting, derates and the SDC ports were ruled out, except
+that the router's timer reads every port 20 to 33 ps worse, which errs to
+the safe side and has over 44 ps of room at sign-off.
+
+``flow/eco_signoff_timing.tcl`` therefore reads sign-off's own parasitics
+of the start layout, overlays the router's extraction of the changed nets
+once they are routed (global-route estimates while they are only placed),
+reads the SDC after the parasitics, and turns the joint input timing off
+with the router's own setting (``tools/pnr_timing.tcl``).
+
+.. table:: Worst slack on the routed kit-update layout, ps
+
+   ==================================== ======== ======= ======== =======
+   method                               SS setup SS hold FF setup FF hold
+   ==================================== ======== ======= ======== =======
+   sign-off                             +53.0    +16.7   +225.9   +4.6
+   1.0 stage (router's SPEF and timer)  +25.2    +17.0   +223.5   +5.2
+   new method, sign-off's parasitics    +52.9    +16.8   +225.9   +4.6
+   ==================================== ======== ======= ======== =======
+
+With sign-off's parasitics, all but one of 45,977 register setup endpoints
+at SS agreed with sign-off within 1 ps. Where the changed nets carry the
+router's extraction, the figure errs to the safe side by up to 8 ps at an
+endpoint. The 1.0 stage and its scripts are unchanged.
+

@@ -398,10 +398,20 @@ actually fell one to four stages behind a cleanup slot cannot be seen at
 the ports.
 
 The model bounds the latency of a record by 13 cycles, or by 20 cycles
-when four or more commands of its pipeline replaced or removed an exchange
-in the 141 cycles before its cause, since such a command may wait for the
-cleanup queue. The bound is applied only where a run times records, which
-is in the ``latency`` run and for D in the held command case.
+when four or more commands of its pipeline pushed an old entry within 134
+cycles before the hold, as the specification states, since such a command
+may wait for the cleanup queue. Neither the push nor the hold shows at the
+ports, so the model bounds both from the side that can only widen the
+window. A push comes at least 5 cycles before its command's record is
+transferred (E7 to E12), and a hold at least 2 cycles after the accept. A
+replacing command therefore counts when (accept of the held command + 2)
+- (its record cycle - 5) < 134, and only records transferred before the
+held command's record count, so a command never counts itself. Before
+this reading the model used 141 cycles from the accept, the specification's
+bound for freeing an entry, and counted the held command too. All 12 runs
+passed on the frozen RTL with the reconciled window, with unchanged
+figures. The bound is applied only where a run times records, which is in
+the ``latency`` run and for D in the held command case.
 
 Every case of the ``cleanup`` run passes on the RTL with the cleanup of old
 command entries (see Results for the run and commit):
@@ -446,6 +456,61 @@ cases, against the bound of 20. The reuse burst gives
 ``reuse_burst_desc_per_cycle`` 0.551724. The RTL before the cleanup, which
 frees no entry, gave 0.820513 in the same case. The run takes about 0.5 s
 of Verilator run time.
+
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is ``tb/`` with the patch ``eco/r51.patch``
+applied to a copy (``make eco2-source``), and its design file is
+``eco/design.json``. Its reference model counts a replacing command's own
+old entry as a free way when it lies in the command's set, its pairing
+holds and it does not hold the command's key, with no exception, and
+expects version 2 from BLOCK_INFO. Each run prints how many commands took
+their old entry's way, and how many of them came right behind the command
+that opened their exchange. The ``cleanup`` run gains these cases, on both
+pipelines of both slot groups:
+
+.. list-table:: Release 1.1 cases of the ``cleanup`` run
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - sequence
+     - records the model expects
+   * - old entry fills the set
+     - A (0x0101, 0x0100) and E (0x0001, 0x0302) fill S1 in either order,
+       B (0x0101, 0x0203) with 64 bytes and response, then F (0x0303,
+       0x0203) and G (0x0010, 0x0100) with data and responses.
+     - conflict of B on the exchange table, completions of B, F, G and E,
+       no miss
+   * - old entry in another set
+     - A (0x0101, 0x0200), E1 and E2 fill S1, B (0x0101, 0x0203), then G
+       (0x0010, 0x0200).
+     - overflow of B on the command table, two misses (the rule does not
+       apply)
+   * - second replacement
+     - X0 (0x0101, 0x0200), Z (0x0001, 0x0302), C1 (0x0101, 0x0100), 0, 1,
+       2 or 4 idle cycles, C2 (0x0101, 0x0203) with data, then D, and again
+       with C2 placed at or right after the cleanup slot of X0's entry
+     - conflicts of C1 and C2 on the exchange table, completions of C2,
+       D and Z
+   * - back to back behind an opener
+     - Z (0x0001, 0x0302), C1 (0x0101, 0x0100) opening a new exchange in
+       an exchange set with both ways free, 0, 1 or 2 idle cycles, C2
+       (0x0101, 0x0203) with 64 bytes, D (0x0002, 0x0100) with 16 bytes.
+       Again with C1 replacing X0 (0x0101, 0x0200). The case checks that
+       C2 was accepted gap + 1 cycles after C1.
+     - conflict of C2 on the exchange table (and of C1 when it replaces),
+       completions of C2, D and Z
+   * - other entry's key, own entry's key
+     - A and Z fill S1, B (0x0101) on Z's or on A's identifier, then a
+       replacement C (0x0101, 0x0405) into the full set.
+     - conflict of B on both tables, conflict of C on the exchange table,
+       completion of C
+   * - generation wrap and core reset
+     - The old entry case 127 to 129 commands after X, and with a core
+       reset while eight old entries wait.
+     - as the specification gives for each
 
 Readings of the specification
 -----------------------------
