@@ -10,28 +10,56 @@ result with the same sequential rules. Both use the smallest size at
 which requests collide: every key falls into one exchange set and one
 command set of two ways.
 
+Both models hold the two rules for a replacing command whose matched
+exchange's own old command entry fills its set (interface specification,
+sections Builds and Command). The constant ``OWN_ENTRY_FREE`` is true for
+release 1.1, which counts that entry as a free way, and false for release
+1.0, which counts it as occupied. The pipeline model also has the constant
+``OWN_AHEAD`` for release 1.1's path of an old entry that the stage directly
+ahead has just written (lookup pipeline chapter, section Own old command
+entry in release 1.1). Both constants are true in the models.
+
 ``make model`` generates each checker with rumur (Debian package
 ``rumur``), compiles it with ``-O2 -mcx16`` and runs it on two threads in
 ``build/model``. It is not part of CI. A run fails when the checker reports
-an error, runs past 300 s, or cannot be built. The target also runs the
-exchange model in two further configurations and fails unless each still
-ends in its known counterexample (see below).
+an error, runs past 300 s, or cannot be built. The target also runs four
+variants, each a copy of a model with one or two constants set false by an
+edit in ``model/model.mk``. A variant passes only when its checker stops on
+an error with the expected message. Its copy is made again whenever the
+model or ``model/model.mk`` changes.
+
+.. table:: Variants that must end in a counterexample
+
+   =========================== =========================== =========================================================================== ====
+   variant                     constants set false         expected error                                                              see
+   =========================== =========================== =========================================================================== ====
+   ``exchange_overflow_match`` ``OVERFLOW_REMOVES_MATCH``, ``IU of an exchange that is not tracked updated a paired entry``            1
+                               ``OWN_ENTRY_FREE``
+   ``exchange_stale_command``  ``REMOVE_REPLACED_COMMAND`` ``invariant "no stale command entry" failed``                               2
+   ``pipeline_own_entry``      ``OWN_ENTRY_FREE``          ``command overflowed on the old command entry of the exchange it replaces`` 3, 4
+   ``pipeline_own_ahead``      ``OWN_AHEAD``               ``command overflowed on the old command entry of the exchange it replaces`` 4
+   =========================== =========================== =========================================================================== ====
 
 .. table:: Runs of ``make model``
 
-   ============================== ============== ============ =================================
-   run                            states         time         result
-   ============================== ============== ============ =================================
-   exchange                       514,327        26 s         no error
-   pipeline                       1,486,560      141 s        no error, drains from every state
-   exchange, overflow rule        69             0 s          counterexample 1
-   exchange, no command removal   9              0 s          counterexample 2
-   ============================== ============== ============ =================================
+   =========================== ============== ============ ===========================================
+   run                         states         time         result
+   =========================== ============== ============ ===========================================
+   exchange                    514,027        27 s         no error
+   pipeline                    2,384,156      197 s        no error, drains from every state
+   exchange_overflow_match     137            0 s          counterexample 1
+   exchange_stale_command      9              0 s          counterexample 2
+   pipeline_own_entry          219,146        4 s          sequence of counterexample 4, release 1.0
+   pipeline_own_ahead          208,414        3 s          counterexample 4
+   =========================== ============== ============ ===========================================
 
 Times are for the checker alone on two threads. The state count of a run
 that ends in a counterexample depends on the order in which the two
 threads find it. The whole target, with generation and compilation of the
-four checkers, took 203 s.
+six checkers, took 5 min 58 s. The pipeline model finishes its exploration
+after about 56 s and spends the rest on the drain check. In three runs of
+the target it took 197 s to 223 s, which is two thirds to three quarters of
+the time limit.
 
 Exchange model
 --------------
@@ -84,6 +112,16 @@ conflict or fills the set for that command alone. The constant
 ``REMOVE_REPLACED_COMMAND`` selects the rule, and ``make model`` runs a
 copy with it false, which must end in counterexample 2.
 
+With ``OWN_ENTRY_FREE`` true, a command whose command set is full and holds
+no entry of its key takes the way of its matched exchange's old command
+entry when their pairing holds. With it false, that entry fills the set as
+in release 1.0, and the model passes as well (514,327 states, 53 s on one
+thread). The model has no cycles, so it has no back-to-back case. It
+computes each outcome from the rule itself, and the wire invariants are
+its check. Under release 1.1's rule an overflowing command never matches a
+paired exchange, so counterexample 1 exists only under release 1.0's rule,
+and its variant sets ``OWN_ENTRY_FREE`` false as well.
+
 Decisions and omissions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -110,12 +148,28 @@ generation has 1 bit. A run feeds up to 5 descriptors (commands, data IUs,
 responses and aging slots) with any gaps between them. Cleanup slots are
 made by the pipeline and do not count among the five.
 
+A run starts from reset, or from a start state that holds one valid command
+entry (Z) in either command way, with any command key.
+Z's exchange lies in another exchange set. It stands for a command of that
+set that has retired with its context written back, and whose exchange is
+never looked up again. That command took one descriptor and one
+generation, so these runs feed up to four. Every pointer compare
+(IU pairing, old entry pairing, hiding compare, cleanup free and the
+sequential rules) fails on Z, as the exchange index compare does in the
+block, and a command of the model can still replace Z through a command
+conflict. Without Z a full command set always goes with a full exchange
+set, so the exchange hold keeps a second command of one exchange out of the
+stage right behind the first, and release 1.1's stage-ahead case can't
+occur.
+
 The model applies the sequential rules to each descriptor as it passes E7
 and compares its outcome (overflow, new, conflict, updated, completed,
 lost, miss, stale), its byte count and the ways it takes. A command that
 replaces or removes an exchange removes that exchange's command entry in
 the sequential state when their pairing holds, after its own lookups, and
-an untracked command removes the exchange of its key. The invariants
+an untracked command removes the exchange of its key. With
+``OWN_ENTRY_FREE`` true, that paired old entry is a free way of the
+command's set unless it holds the command's key. The invariants
 are:
 
 * the newest context of every valid exchange is in the cache, or in the
@@ -138,6 +192,13 @@ These checks are made as each descriptor passes E7 or retires:
   have removed,
 * no command sees a conflict on a removed command entry, or overflows on
   one,
+* no command overflows while its matched exchange's paired old entry and
+  one other entry without its key fill its set, whatever the constants
+  (release 1.0's logic fails this check),
+* a command with no free way and no entry of its key takes the way of that
+  old entry,
+* a conflict record has the command-table bit exactly when the sequential
+  rules find the command's key,
 * a command that replaces or removes an exchange pushes that exchange's
   command way, exchange way and generation,
 * a cleanup slot frees only a way that the sequential rules have removed,
@@ -179,9 +240,11 @@ The pipeline as modelled works as follows.
           the update register; the context base from the update register
           (distance 1), the second lookup, or the E4 read; new and updated
           contexts written into the cache; a command without a free command
-          way takes over its match or a way that is free by now through the
-          queue; a command whose exchange key matched a valid entry pushes
-          the old context's command way and generation; a cleanup slot frees
+          way masks the way of its matched exchange's paired old entry
+          (see Own old command entry), then takes over its match or a way
+          that is free by now through the queue; a command whose exchange
+          key matched a valid entry pushes the old context's command way
+          and generation; a cleanup slot frees
           its entry when the way is valid, points back, its queue entry is
           live and the retiring stage does not change it
    E8     valid maps set and cleared; the cached word of a cleared exchange
@@ -204,10 +267,10 @@ A descriptor is held at E2 while any of these is true:
 * the free or clean cache words are fewer than the commands and data IUs
   in E2 to E6,
 * it is a command, its exchange set has no free unclaimed way, and an
-  older descriptor in flight may free one (a response, an aging slot, or a
-  command before E7 that holds a claim),
-* it is a command, its command set has no free unclaimed way, and an older
-  command, response or aging slot is in flight,
+  older descriptor in flight may free one: a response, an aging slot, a
+  command in E3 whose key is not compared yet, a command in E4 to E6 that
+  holds an exchange claim, or a command that decides late, up to retire,
+  since it removes the exchange of its key when it is not tracked,
 * it is a command without a free command way, and the queue has fewer free
   words than the commands without a free command way in E3 to E6, plus
   one,
@@ -218,13 +281,27 @@ A command without a free command way at E3 reserves both command ways until
 E7, so a younger command decides late as well. Cleanup slots do not count
 for the hold rules or the cache words.
 
+These are the holds of the block (lookup pipeline chapter, sections
+Admission and Hold rule). The model formerly also held a command whose
+command set had no free unclaimed way while an older command, response or
+aging slot was in flight. The block has no such hold and decides that
+command late at E7, and the hold kept every command out of the stage right
+behind an older one, so it was dropped. Without it, and before the
+exchange hold counted the command in E3 and the late command up to retire,
+a command overflowed on an exchange way that the sequential rules had freed
+in two sequences of (exchange key, command key): (X1, K1), (X0, K0),
+(X1, K2), (X2, K2), with the fourth entering while the third was in E3, and
+(X1, K1), (X0, K0), (X1, K2), (X1, K1), with the fourth entering while the
+untracked third retired. Both are cases for the testbench.
+
 Removing any one bypass made the model, before the cleanup was added,
 fail within seconds. This was run once by hand for the distance-1
 forwarding, the second lookup, the hold rule on the exchange set and the
 queue bypass into the E5 read.
 
-Copies of the present model with one cleanup rule changed were run by hand
-on one thread each. A passing time includes the drain check.
+Copies of the model with one cleanup rule changed were run by hand on one
+thread each, before the changes for release 1.1 (at 1,486,560 states), and
+have not been run again since. A passing time includes the drain check.
 
 .. table:: Pipeline model with one cleanup rule broken
 
@@ -248,7 +325,7 @@ with a generation of 1 bit, the same generation as the removed word, and
 only the kill by the write keeps the cleanup slot from freeing it. With 7
 bits this takes 128 commands between the first and the third.
 
-The last three pass with the same state count as the model. The
+The last three pass with the state count of that model. The
 generation adds nothing to the hiding compare while every write kills. No
 run puts two queued words for one way in the command write queue, or
 writes a way directly while a word for it is queued, so the youngest-word
@@ -259,9 +336,55 @@ A live cleanup entry can be popped without a free. A command that replaces
 an exchange whose pairing a later command already broke pushes an entry
 that is live but does not point back, and the slot leaves it alone. The
 model finds this in (X1, C1), (X1, C0), (X2, C0), (X1, C1) when the check
-at the pop leaves out the sequential state (1,475,901 states, 71 s). A
-check in the RTL that a live entry is never popped without its free must
-therefore also require that the read word pointed back.
+at the pop leaves out the sequential state (1,475,901 states, 71 s, also
+before release 1.1). A check in the RTL that a live entry is never popped
+without its free must therefore also require that the read word pointed
+back.
+
+Own old command entry
+~~~~~~~~~~~~~~~~~~~~~
+
+A late command whose exchange key matches a valid exchange at E7 takes the
+old command entry of that exchange from the select of its base. When the
+update register wrote the matched way's context, the entry is the one in
+that context and is paired. Otherwise it comes from the second lookup or the
+E4 read, and is paired when the E5 read of its command way points back at
+the matched way with the context's generation. With ``OWN_ENTRY_FREE`` true,
+the command clears that way's registered valid bit after the hiding compare
+and before the correction for the update register. It does so only when the
+entry is paired, its E5 read does not hold the command's key, and the update
+register neither sets nor clears that way. The command then finds the way
+free and takes it through the command write queue, and its own write kills
+the cleanup entry that it pushed for that way.
+
+The update register may have just written that entry itself. Its context is
+then the matched one, its command change sets the entry's way, and the
+newest word of the way does not hold the command's key. With ``OWN_AHEAD``
+true, such a command skips the update register's correction of both
+command valid bits and of its queued word, as the flipped command address
+does in the block. It sees the registered bits less its hidden ways, in
+which the entry's bit is still clear, and the E5 read. With ``OWN_AHEAD``
+false, the correction sets that bit again and the command overflows
+(counterexample 4).
+
+.. table:: Runs by hand on copies of the pipeline model
+
+   ====================================================== ======= ========= ====== ==========
+   run                                                    threads states    time   result
+   ====================================================== ======= ========= ====== ==========
+   ``OWN_ENTRY_FREE`` false, overflow check on the old    2       2,426,881 200 s  no error
+   entry removed (release 1.0 logic and rules)
+   cover: tracked on the stage-ahead path, with the set   1       536,236   24 s   reached
+   holding C1's entry and Z and no entry of C2's key
+   cover: stage-ahead path with Z still valid             1       517,301   25 s   reached
+   ====================================================== ======= ========= ====== ==========
+
+Each cover adds one error statement to the tracked path. In the second,
+C1 carries Z's command key, removes Z through a command conflict and takes
+the other way. C2 right behind skips the correction that clears Z's bit,
+finds C1's way free and takes it, with the outcome of the sequential rules
+(a conflict with the exchange-table bit alone, since Z's way is free
+anyway).
 
 Decisions and omissions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +403,14 @@ Decisions and omissions
 * The cache and the queue are written at E7 and the valid maps at E8, as
   the plan states. The pipeline chapter writes the cache at E8 and replaces
   the second lookup by retire history registers. That variant is not
-  modelled.
+  modelled. The old entry of a cached base therefore comes from the second
+  lookup, its pairing is checked against the E5 read, and the pairing terms
+  of the history sources (no command change by a later stage) are left to
+  the testbench.
+* Z is always a retired command. A command of Z's exchange set in flight,
+  and Z's context still dirty in the context cache, are not modelled.
+* The conflict record's exchange-table bit is checked only through the
+  cleanup push, not as a bit of the record.
 * A direct write at E5 removes the queued words of its way, as the
   pipeline chapter states. With cleanup slots a way can be freed and
   written directly while an older word for it is still queued.
@@ -312,7 +442,8 @@ Decisions and omissions
 * Where the sequential rules have a free command way and the command also
   matches, because the free way is a hidden entry, the command takes over
   its match. The way is not visible at the ports, and the model accepts
-  either.
+  either. A command with a free way and a paired old entry may likewise
+  take either.
 * Before the cleanup was added, six descriptors explored 6.5 million
   states in 170 s without an error, but the drain check did not finish
   within 300 s, so the run is cut to five.
@@ -320,25 +451,28 @@ Decisions and omissions
 Counterexamples
 ---------------
 
-Each counterexample is a case for the testbench. Keys are written as
-(initiator, OX_ID, command identifier), all in one exchange set and one
-command set.
+Each counterexample is a case for the testbench. Keys of the exchange model
+(1 and 2) are written as (initiator, OX_ID, command identifier), and keys of
+the pipeline model (3 and 4) as (exchange key, command key). All keys fall
+in one exchange set and one command set. Only the exchange of Z lies in
+another exchange set.
 
 .. table:: Counterexamples
 
    === ================================================ ==========================================
    no  sequence                                         outcome and expected behaviour
    === ================================================ ==========================================
-   1   command (1, X1, C1); command (0, X0, C0);         The third command overflows on the
-       command (1, X1, C0), the OX_ID reused with a      command set, and by the sequential rules
-       new command identifier; XFER_RDY, data and        nothing changes. The new exchange's
-       response of (1, X1)                               XFER_RDY pairs with the replaced
-                                                         exchange, and its response would close
-                                                         that with the old start time. The
-                                                         model passes only when the overflowing
-                                                         command also removes the exchange entry
-                                                         that matched its key, with no record.
-                                                         The IUs then count as misses.
+   1   command (1, X1, C1); command (0, X0, C0);         Under release 1.0's rule the third
+       command (1, X1, C0), the OX_ID reused with a      command overflows on the command set,
+       new command identifier; XFER_RDY, data and        and by the sequential rules nothing
+       response of (1, X1)                               changes. The new exchange's XFER_RDY
+                                                         pairs with the replaced exchange, and
+                                                         its response would close that with the
+                                                         old start time. The model passes only
+                                                         when the overflowing command also
+                                                         removes the exchange entry that matched
+                                                         its key, with no record. The IUs then
+                                                         count as misses.
    2   command (1, X1, C1); command (1, X1, C0)         Without the removal of the replaced
                                                          exchange's command entry, the entry of
                                                          C1 stays valid and points at the exchange
@@ -348,10 +482,45 @@ command set.
                                                          a later command overflow. The sequential
                                                          rules now remove the entry, and the model
                                                          passes with the no-stale check.
+   3   command (X1, K1); command (X0, K0); four idle     The third command finds K0's way still
+       cycles; command (X1, K2), entering the input      claimed at E3 and decides late. At E7
+       register while (X0, K0) is in the update stage    its exchange key matches X1, K2 matches
+                                                         neither entry, and the set holds K1,
+                                                         X1's own old entry, and K0. Release 1.0
+                                                         overflows and removes X1 and K1. Release
+                                                         1.1 tracks the command with a conflict
+                                                         record that has the exchange-table bit
+                                                         alone, takes K1's way through the command
+                                                         write queue and replaces X1. Its own
+                                                         write kills its cleanup entry for K1.
+   4   start with Z (K0) in command way 0; command C1    C1 takes exchange way 0 and command way
+       (X1, K2); command C2 (X1, K1) in the next cycle   1. C2 finds no free command way at E3,
+                                                         decides late, and at E4 matches X1
+                                                         through C1's claim. When C2 reaches E7,
+                                                         C1 in the update register opens X1 with
+                                                         its entry in way 1, which is X1's old
+                                                         entry for C2 and does not hold K1.
+                                                         Without the stage-ahead path the
+                                                         correction sets way 1 again, way 0 holds
+                                                         Z, and C2 overflows, removing X1 and C1's
+                                                         entry. Release 1.0 overflows in the same
+                                                         way. With the path, C2 takes way 1
+                                                         through the command write queue, sends a
+                                                         conflict record with the exchange-table
+                                                         bit alone and replaces X1, and its own
+                                                         write kills its cleanup entry for C1's
+                                                         entry.
    === ================================================ ==========================================
 
 The first counterexample led to a change of the sequential rules in the
 interface specification (section "Exchange tracking", Command, rule 1): an
 overflowing command removes the exchange entry that matches its key. The
 second counterexample led to the removal of the replaced or removed
-exchange's command entry in the same step.
+exchange's command entry in the same step. The third is release 1.0's
+limitation (interface specification, section Limitations, and design review,
+row R51), and the fourth is the back-to-back case of design review row R64.
+
+Counterexample 3 was found on one thread from the reset state, before the
+start states with Z were added. ``pipeline_own_entry`` now stops first on
+the shorter sequence of counterexample 4. ``pipeline_own_ahead`` finds
+counterexample 4 on one thread and on two.

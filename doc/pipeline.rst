@@ -597,7 +597,129 @@ fails, so the kill rule is left to the generation case of the testbench.
 Limitations
 -----------
 
-A command whose set is full with its old exchange's entry and another entry
-overflows, although its own step frees one of them, as the specification
-states. Taking the removal into account would make the command's decision
-depend on its forwarded context.
+In release 1.0, a command whose set is full with its old exchange's entry
+and another entry overflows, although its own step frees one of them, as
+the specification states. Taking the removal into account would make the
+command's decision depend on its forwarded context. Release 1.1 removes the
+limitation without that dependence (see the next section).
+
+Own old command entry in release 1.1
+------------------------------------
+
+In release 1.1 a late command counts its matched exchange's own old command
+entry as a free way of its set (interface specification, section Command).
+The RTL in ``rtl/`` is the frozen release 1.0 and does not have this logic.
+The RTL of release 1.1 is the copy of ``rtl/`` that ``eco/r51.patch``
+patches (Kit update and ECO, section Functional ECO (release 1.1)). In that
+copy each pipeline holds an ``exa_own_entry`` (instance ``u_own``) at the
+update stage. Every input of the module is an existing register, and the
+module adds none, so the update stage gains only a mask on its registered
+command valid bits and an XOR on one address bit, and the update loop keeps
+its loads.
+
+.. table:: Inputs of ``exa_own_entry``
+
+   ===================== ================================= ==================================================
+   source register       inputs                            content
+   ===================== ================================= ==================================================
+   check register,       ``slot_valid``, ``slot_aging``,   the command, its command index, whether it has a
+   the command           ``slot_iu``, ``command_index``,   free command way, its free exchange way or its
+                         ``has_cfree``, ``has_free``,      exchange hit and way, the exchange valid bits,
+                         ``free_way``, ``match``,          the tag compare of each command way and of the
+                         ``overflow``, ``exchange_way``,   word pushed by the stage ahead, and the exchange
+                         ``exchange_valid``,               index compare with each forwarding source
+                         ``tag_equal``,
+                         ``tag_equal_next``,
+                         ``same_index``
+   check register,       ``early_command_index``,          command index and way of the early context, and
+   early context         ``early_command_way``,            the pointer compare of the E5 read
+                         ``pointer_equal``,
+                         ``pointer_way``
+   update register,      ``d1_valid``,                     the exchange valid bits that the stage ahead
+   exchange change       ``d1_exchange_set``,              sets and clears
+                         ``d1_exchange_clear``
+   update register,      ``d1_written``, ``d1_way``,       the context that the stage ahead writes and its
+   written context       ``d1_command_index``,             command entry, from the copies of the update
+                         ``d1_command_way``                register
+   update register,      ``d1_change_index``,              the command index and the command ways that the
+   command change        ``d1_change``                     stage ahead sets or clears
+   update register,      ``d1_late``, ``d1_tracked``,      whether the stage ahead pushes a word into the
+   push                  ``d1_slot_command_index``,        command write queue, and its index and way
+                         ``d1_push_way``
+   retire history h8     ``h8_writer``, ``h8_way``,        the context that it wrote with its command entry,
+                         ``h8_command_index``,             and its command change
+                         ``h8_command_way``,
+                         ``h8_change_index``,
+                         ``h8_change``
+   retire history h9     the same fields, ``h9_``          as for h8
+   retire history h10    ``h10_writer``, ``h10_way``,      the context that it wrote with its command entry
+                         ``h10_command_index``,
+                         ``h10_command_way``
+   ===================== ================================= ==================================================
+
+The matched exchange's way is the way other than the free one when the
+command has a free exchange way, and its exchange way otherwise. The command
+reuses it when that way is valid after the stage ahead's exchange change,
+and, without a free exchange way, when it does not overflow on the exchange
+table. The old entry is then taken from the select that gives the base
+context (see Forwarding), youngest first. Each source carries the pairing
+term that the base has.
+
+.. table:: Sources of the old entry
+
+   ========== ===================== ========================================================
+   distance   source                pairing term
+   ========== ===================== ========================================================
+   1          update register       holds, since that stage wrote the entry
+   2          history h8            holds, since that stage wrote the entry
+   3          history h9            h8's command change does not alter the entry
+   4          history h10           neither h8's nor h9's command change alters the entry
+   5 or more  early context         the pointer compare held, for the matched way
+   ========== ===================== ========================================================
+
+A source is taken when it wrote the context of the command's exchange index
+and the matched way, and no younger source did. Its entry counts as the
+command's own old entry when it lies in the command's set (its command index
+equals the command's), its pairing term holds, the stage ahead's command
+change does not touch its way, and the tag of that way is not the
+command's key.
+
+``own_free`` has the bit of that way set for a command that has no free
+command way and reuses its exchange. ``exa_pipe`` clears the bit from the
+registered command valid bits before it clears the hidden bits and before
+the stage-ahead correction:
+
+.. code-block:: none
+
+   command_valid_now = s6_command_valid & ~own_free & ~hidden_now
+
+The command finds the way free and takes it on the late path, through the
+command write queue. A way whose tag matches still wins, so a command whose
+key is held by the set's other entry replaces that entry, and its old entry
+is freed later by the cleanup slot. The command pushes its cleanup entry for
+the old entry at E7 as before, and its own write kills that entry at E8.
+
+An old entry that the stage directly ahead has just written is left out of
+``own_free``, because the stage-ahead correction would set the bit again.
+``own_ahead`` covers it. It is set for the same command when the update
+register is the selected source, its entry lies in the command's set, the
+update register's command change touches that way, and the entry does not
+hold the command's key. The key is compared with the word that the stage
+ahead pushes into the command write queue when it pushes that way, and with
+the E5 read otherwise. ``own_ahead`` flips bit 0 of the command address that
+the stage-ahead correction and the push compare use:
+
+.. code-block:: none
+
+   command_address_now = s6_command_address ^ own_ahead
+
+The correction then passes the command by, and the way's registered valid
+bit stays clear, because the stage ahead sets it only at E8. The push
+compare reads no push either, which does not matter for a way that the
+command takes over. Without this path, of two commands of one exchange key
+back to back, the first opening the exchange with both exchange ways free,
+the second overflows (design review, row R64).
+
+The pipeline unit bench runs the frozen RTL only. Release 1.1 is checked by
+the testbench on the patched copy (Verification, section Release 1.1 bench)
+and by the pipeline model (Protocol models, section Own old command entry).

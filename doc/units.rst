@@ -32,6 +32,28 @@ unchanged.
    exa_time_sync    reset                 in    core domain reset, used only for the power-up clear
    ================ ===================== ===== ==================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is built from the copy of ``rtl/`` that ``eco/r51.patch``
+patches (Kit update and ECO, section Functional ECO (release 1.1)). It adds
+one unit and changes two. The units of this chapter are otherwise those of
+release 1.0.
+
+.. table:: Units of release 1.1
+
+   ================ ======== ===================================================================
+   unit             change   function
+   ================ ======== ===================================================================
+   exa_own_entry    new      one instance (``u_own``) in each pipeline at the update stage;
+                             finds a late command's own old command entry from registers and
+                             drives ``own_free`` and ``own_ahead`` (lookup pipeline chapter,
+                             section Own old command entry in release 1.1)
+   exa_pipe         changed  instantiates ``exa_own_entry`` and uses its two outputs at the
+                             update stage; the port list is unchanged
+   exa_config       changed  BLOCK_INFO reports version 2 (see Configuration unit)
+   ================ ======== ===================================================================
+
 Resets
 ~~~~~~
 
@@ -188,9 +210,13 @@ the record register (E3). An answer is at the pins six cycles after its
 packet's accept edge when nothing else waits.
 
 The address decode and the answer follow the interface specification,
-section Registers. A write to BLOCK_INFO changes nothing and answers its
-value without the error bit. A read or write of an unused address, and an
-unknown opcode, answer with the error bit and data 0. A LINK_MAP write
+section Registers. BLOCK_INFO holds the version in bits 15:8 (local
+parameter ``VERSION``), which is 1 in release 1.0 and 2 in release 1.1. In
+the ECO netlist of release 1.1 a gate patch drives the two answer bits that
+change (Kit update and ECO, section Gate patches). A write to BLOCK_INFO
+changes nothing and answers its value without the error bit. A read or
+write of an unused address, and an unknown opcode, answer with the error
+bit and data 0. A LINK_MAP write
 stores each field of ``NUM_PIPES`` or more as that value less
 ``NUM_PIPES``.
 
@@ -252,9 +278,10 @@ and is not in a forced aging slot, and at E8 sends a record that carries
 the extracted fields, the stamp and its own record count, or a statistic
 instead when OX_ID bit 15 is set. It never gives up the ninth cycle of a
 window for a cleanup slot, so this bench does not cover that case of
-``pipe_ready``. ``run.sh`` elaborates the top with the pipeline's own
-port list in Yosys (no latches, no multiple drivers) and runs the bench at
-``NUM_PIPES`` 4, 3 and 2 for three seeds each.
+``pipe_ready``. The bench runs the frozen RTL of release 1.0 and expects
+version 1 in BLOCK_INFO. ``run.sh`` elaborates the top with the pipeline's
+own port list in Yosys (no latches, no multiple drivers) and runs the bench
+at ``NUM_PIPES`` 4, 3 and 2 for three seeds each.
 
 .. table:: Checks of the unit bench
 
