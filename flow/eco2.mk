@@ -141,3 +141,9 @@ eco2-signoff-scripts:
 	failed=""; for target in $(ECO2_SCRIPTS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "functional ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
+
+# picture of the functional ECO's layout, its added cells in black
+.PHONY: eco2-image
+eco2-image:
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO2_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_WORK)/layout_eco2.png IMAGE_WIDTH=700 \
+	  IMAGE_ROUTED=1 IMAGE_HIGHLIGHT=$(ECO2_RESULTS)/eco2_added.txt IMAGE_HIGHLIGHT_NAME=ECO klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py

@@ -70,6 +70,14 @@ unit_styles = [
     ("other", 0x8c8c8c),
 ]
 
+# cells that a list names, such as those an ECO added, drawn in a colour of their own
+highlight_list = os.environ.get("IMAGE_HIGHLIGHT", "")
+highlight_name = os.environ.get("IMAGE_HIGHLIGHT_NAME", "listed cells")
+highlighted = set()
+if highlight_list:
+    highlighted = {line.split()[0] for line in open(highlight_list) if line.strip()}
+    unit_styles.append((highlight_name, 0x000000))
+
 
 def named_unit(name):
     top = name.split(".")[0]
@@ -139,7 +147,7 @@ for name, (master, x, y) in cells.items():
     elif congestion_map:
         top.shapes(cell_layer).insert(box)
     else:
-        top.shapes(unit_layers[unit.get(name, "other")]).insert(box)
+        top.shapes(unit_layers[highlight_name if name in highlighted else unit.get(name, "other")]).insert(box)
 
 for pipe, box in groups.items():
     text = pya.DText("pipeline %s" % pipe, pya.DTrans(box.center().x, die[3] + 4))
