@@ -9,12 +9,16 @@ built with two lookup pipelines and 12 SRAM macros in about 99,000 placed
 instances. Its outline, fixed at RTL freeze, is a die of 291.60 x 145.80 um
 with the long side south (the plan, section Outline).
 
-The block has two builds. The original build is the routed layout of the
-RTL. The ECO build takes that layout to the updated kit, with the
-banned cells removed and timing repaired under the higher wire capacitance
-(the plan, section Kit update). Integration receives the views of the ECO
-build, and the figures below are the ECO build's unless a table names the
-original build.
+The block has three builds. The original build is the routed layout of
+the frozen RTL. The kit-update build takes that layout to the updated kit,
+with the banned cells removed and timing repaired under the higher wire
+capacitance (the plan, section Kit update). Both are release 1.0. The
+functional ECO build, release 1.1, changes one rule of the command table
+on the kit-update layout, by gates on named registers (the ECO chapter,
+section Functional ECO). Integration receives the views of the functional
+ECO build. The figures below are the kit-update build's of sign-off 5
+unless a table names another build or run. The section Release 1.1 gives
+what changes at the ports and the figures of the functional ECO build.
 
 Sign-off 5, at ``1c81a44``, ended with every check passed on both builds
 against the locked limits of two pipelines. It was not a release run.
@@ -148,10 +152,11 @@ the chip will be asked for a 30 um pitch over the block.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of one build to ``build/handoff/eco/``
-once the ECO build's routed database exists, and to
-``build/handoff/base/`` before. ``make handoff HANDOFF_VARIANT=base``
-writes the original build's views at any time. The target packs a routed
+``make handoff`` writes the views of the newest build whose routed
+database exists to ``build/handoff/VARIANT/``: the functional ECO build
+(``eco2``), else the kit-update build (``eco``), else the original build
+(``base``). ``make handoff HANDOFF_VARIANT=base`` or ``eco`` writes the
+views of an older build at any time. The target packs a routed
 database and never starts a build of it. No view is committed. The file
 ``kasai_exa.manifest`` names the build, the commit and the database, and
 holds the SHA-256 sum of every view.
@@ -181,7 +186,7 @@ holds the SHA-256 sum of every view.
    ============================= ===============================================
 
 Each view comes from a session of the layout tool on the routed database.
-The ECO build is timed and extracted with its run-time copy of the kit,
+The two ECO builds are timed and extracted with the run-time copy of the kit,
 whose layer RC and extraction rules carry 10% more capacitance on M1 to
 M3 and 6% more on M4 to M7. The cell and SRAM Liberty files are the
 installed ones in both builds, since the update changes no cell view.
@@ -418,3 +423,45 @@ The hand-off views have these limits:
   ``make handoff``). That comparison has not been repeated on sign-off 5.
 * The hold slack at the descriptor inputs (+7.6 ps at FF) leaves little
   for the differences of a flat analysis at the chip.
+
+Release 1.1
+-----------
+
+The functional ECO build keeps the kit-update build's pins, pin order,
+outline and clock tree, which its sign-off holds with the ``frozen``
+check, and its abstract LEF is the same file byte for byte. Two things
+change at the ports, both given in the interface specification:
+
+* BLOCK_INFO reports version 2 in bits 15:8.
+* A command whose exchange key matches a valid exchange, whose command set
+  holds that exchange's own command entry and one other entry, and whose
+  command key neither holds, is tracked. It sends one conflict record with
+  the exchange bit, where release 1.0 sent an overflow record with the
+  command bit, and its later IUs and its completion follow as for any
+  tracked command. Throughput, latency and the record formats do not
+  change.
+
+.. table:: Port slack of the hand-off Liberty sessions, mode ``func``, worst path of each interface (ps)
+
+   ===================== ======= ============ ============ ============ ============
+   interface             check   kit update,  functional   kit update,  functional
+                                 slow         ECO, slow    fast         ECO, fast
+   ===================== ======= ============ ============ ============ ============
+   descriptor in         setup   267.8        267.0        385.8        385.3
+   descriptor ready out  setup   198.0        213.2        353.7        363.6
+   event out             setup   193.1        186.8        310.0        305.8
+   event ready in        setup   60.2         59.3         225.1        224.5
+   descriptor in         hold    34.6         33.5         9.1          8.5
+   descriptor ready out  hold    110.0        125.3        51.0         60.8
+   event out             hold    67.3         60.6         29.2         24.7
+   event ready in        hold    67.1         66.7         28.7         28.5
+   ===================== ======= ============ ============ ============ ============
+
+The figures come from ``kasai_exa_slow_ports.rpt`` and
+``kasai_exa_fast_ports.rpt`` of ``make handoff`` on each build's routed
+database in one build folder at ``c78e6c9``. The port slack moved by up
+to 15.3 ps between the two builds. The budgets count from the register
+nearest the mean clock arrival, so any change of that arrival moves every
+port, but which change of the ECO moved it was not traced. The worst port
+hold, 8.5 ps at the fast corner, is on the descriptor inputs as before.
+
