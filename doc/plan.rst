@@ -807,3 +807,27 @@ original build under the installed RC (sign-off 5). ``make signoff``
 builds the ECO from the original build's routed database and signs off
 both builds, and in sign-off 5 each ended with 29 checks passed and none
 failed.
+
+Functional ECO
+--------------
+
+Release 1.1 changes the rule for a replacing command whose matched
+exchange's own old command entry fills its command set, which now counts
+as a free way (design review R51, R59 to R70). It is made on the
+kit-update build's routed database, under the updated kit, and the frozen
+RTL and the 1.0 scripts stay as they are. The change is written as a
+module whose inputs are registers only, so that it reaches the update
+loop as a mask on two registered command valid bits and one flipped bit
+of a registered command address, and nowhere else. Each patch is mapped
+alone to the updated kit's cells and joined to the named registers of the
+routed netlist. No register is added, so the scan chains and the clock
+tree stay as they were.
+
+The masks sit at the start of the update stage's paths, so they take the
+whole depth of the patch, 150 to 200 ps at SS without wires, from paths
+that had at least 210 ps to spare. The stage repairs first with new cells and
+then resizes the start gates of paths that still miss where they stand.
+On the layout of this release it added 1,354 cells, resized 13, removed
+none and moved none of the others, and its own timing, which reads as
+sign-off's does, ended at +11.6 ps of setup at SS and +4.6 ps of hold at
+FF (run record ``runs/eco2.rst``).
