@@ -106,6 +106,16 @@ a synthesized netlist that differs from the flow's copy of it, a netlist
 database of the flow older than the synthesized netlist, and an RTL file
 newer than the synthesis or the layout.
 
+The design file and the stages are parameters (``EQUIV_DESIGN`` and
+``EQUIV_HINTS``). ``make eco2-netlist-checks`` proves the functional ECO's
+netlist against the patched RTL of ``eco/design.json``, guided by the
+stages of the patched copy's own synthesis, and only its layout must be
+newer than that RTL. Its failing case, ``make eco2-equivalence-bad``,
+turns the gate that drives version bit 9 of a copy of that netlist from an
+OR into an AND (``tests/cases/flip_version_gate.py``), and passes only if
+the proof runs to its end without proving the copy equal. It takes up to
+the proof's budget, so ``make signoff`` leaves it out.
+
 Layout, kit and hand-off checks
 -------------------------------
 
@@ -127,6 +137,9 @@ them check nothing and feed the run records.
    ``flow-gates``          a flow figure outside its gate               ``flow-gates-bad``: a fault of every kind
    ``banned-check``        an instance of a banned cell in the ECO's    ``banned-check-bad``: one ``AO33x2`` in
                            netlist, or an empty list or netlist         ``tests/cases/banned_one.v``
+   ``eco2-banned-check``,  the same on the functional ECO's netlist,    as above
+   ``eco2-gates-banned-    and on its two gate patches before the
+   check``                 stage
    ``kit-update``          a capacitance of the kit copy off its        ``kit-update-bad``: the installed kit
                            ratio by more than one part in a million,    compared with itself
                            any other figure changed, a missing table
@@ -146,7 +159,12 @@ views), and the others in the physical design chapter. The hand-off SDC
 check's failing case needs only a netlist of the block, so CI runs it on
 the synthesized netlist. CI also runs the kit update with its failing case
 and the banned-cell check's failing case, then the ECO and the
-banned-cell check on the ECO's netlist.
+banned-cell check on the ECO's netlist, and then the functional ECO's
+bench on the patched copy, the banned-cell check of its gate patches, and
+its stage with the banned-cell check on its netlist. ``make
+eco2-signoff-scripts`` runs the floorplan and scan check, the banned-cell
+check, the Vt mix, the clock tree, the scan shift and the equivalence on
+the functional ECO's layout.
 
 Results
 -------
