@@ -137,9 +137,9 @@ them check nothing and feed the run records.
    ``flow-gates``          a flow figure outside its gate               ``flow-gates-bad``: a fault of every kind
    ``banned-check``        an instance of a banned cell in the ECO's    ``banned-check-bad``: one ``AO33x2`` in
                            netlist, or an empty list or netlist         ``tests/cases/banned_one.v``
-   ``eco2-banned-check``,  the same on the functional ECO's netlist,    as above
-   ``eco2-gates-banned-    and on its two gate patches before the
-   check``                 stage
+   ``eco2-banned-check``   the same on the functional ECO's netlist,    as above
+                           and on its two gate patches before the
+                           stage (``eco2-gates-banned-check``)
    ``kit-update``          a capacitance of the kit copy off its        ``kit-update-bad``: the installed kit
                            ratio by more than one part in a million,    compared with itself
                            any other figure changed, a missing table
