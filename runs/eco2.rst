@@ -16,13 +16,13 @@ changed.
 
 .. table:: Scratch builds at placement, worst setup slack into the update register (ps)
 
-   ======================== ========= ========== ========== ============ ================
+   ======================== ========== ========== =========== ============= ===============
    build                    pipeline 0 pipeline 1 whole block synthesis WNS synthesis area
-   ======================== ========= ========== ========== ============ ================
-   frozen RTL (sign-off 5)  +76.8     +54.4      -103.6     -104.4       23,847.0 um2
-   (a)                      +68.5     -2.6       -2.6       -153.4       23,853.5 um2
-   (b)                      +66.8     -36.6      -36.6      -178.4       23,840.9 um2
-   ======================== ========= ========== ========== ============ ================
+   ======================== ========== ========== =========== ============= ===============
+   frozen RTL (sign-off 5)  +76.8      +54.4      -103.6      -104.4        23,847.0 um2
+   (a)                      +68.5      -2.6       -2.6        -153.4        23,853.5 um2
+   (b)                      +66.8      -36.6      -36.6       -178.4        23,840.9 um2
+   ======================== ========== ========== =========== ============= ===============
 
 Both forms cost 8 to 10 ps on pipeline 0 and more on pipeline 1, where
 placement differs most from run to run, and the frozen build itself reads
@@ -50,17 +50,19 @@ legalized. The patch of each pipeline took the loads of
 
 .. table:: Stage timing (``eco2/stage_timing.txt``)
 
-   ========== ================ =========== ========== ===========================
-   step       SS setup         FF hold     parasitics  cells
-   ========== ================ =========== ========== ===========================
-   start      +52.9 ps         +4.6 ps     sign-off's  kit-update layout
-   placed     -192.9 ps, 636   -4.4 ps, 9  estimates   431 patch cells
-   repaired   +0.6 ps          +3.6 ps     estimates   new cells only
-   routed     -6.4 ps, 9       +4.6 ps     sign-off's  1,898 nets routed again
-              failing                      and router
-   round 1    +11.6 ps         +4.6 ps     sign-off's  47 start gates free to
-                                           and router  resize, 13 resized
-   ========== ================ =========== ========== ===========================
+   ========== ================== ============ ================= ===============================
+   step       SS setup           FF hold      parasitics        cells
+   ========== ================== ============ ================= ===============================
+   start      +52.9 ps           +4.6 ps      sign-off's        kit-update layout
+   placed     -192.9 ps, 636     -4.4 ps, 9   estimates         431 patch cells
+   repaired   +0.6 ps            +3.6 ps      estimates         new cells only
+   routed     -6.4 ps, 9         +4.6 ps      sign-off's and    1,898 nets routed again
+                                              the router's
+   round 1    +11.6 ps           +4.6 ps      sign-off's and    47 start gates free to resize,
+                                              the router's      13 resized
+   ========== ================== ============ ================= ===============================
+
+The counts after a figure are the failing endpoints.
 
 The worst path of the routed patch ran from ``s6[3]`` (``has_free``)
 through eight gates of the patch and the inverter after
