@@ -30,8 +30,8 @@ keeps the lines of its log.
    slack        fail      33 of 36
    drc          pass      3 of 3 (90 of 450 windows)
    routing      pass      6 of 6
-   rtl, structure, crossings, equiv, power, ir, gatesim
-                error     the netlist could not be read
+   rtl          error     the netlist could not be read, as for structure,
+                          crossings, equiv, power, ir and gatesim
    ============ ========= ==================================================
 
 Failing items::
