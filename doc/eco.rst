@@ -398,3 +398,25 @@ at SS agreed with sign-off within 1 ps. Where the changed nets carry the
 router's extraction, the figure errs to the safe side by up to 8 ps at an
 endpoint. The 1.0 stage and its scripts are unchanged.
 
+Functional ECO sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/kasai_exa_eco2.toml`` includes the locked limits of the
+functional ECO build, ``signoff/kasai_exa_eco2.limits.toml``, which are the
+specification's limits unchanged, and the same common file and power
+sources as the other two. It names ``eco/design.json`` and the patched
+copy's synthesis, so its bench, mutants, coverage and proofs judge the
+patched RTL. Every corner extracts with the scaled rules of the kit copy.
+The ``[frozen]`` table starts from the kit-update build's DEF and keeps the
+pins, their order, the outline and the clock tree. The ECO adds no
+register, so the clock tree has no exception. The counts of added, removed
+and resized cells are goals without bounds.
+
+In sign-off 6, at ``c78e6c9``, the functional ECO build ended SIGNOFF PASS
+with 28 checks passed: setup +12.5 ps at SS against the stage's own
++11.6 ps, hold +4.6 ps at FF, 1,354 cells added, none removed and 13
+resized, the ECO netlist proved equal to the patched copy's synthesis and
+to the patched RTL, and the bench passed on the synthesized and the final
+netlists. The project's scripts passed on its layout (run record
+``runs/signoff_6.rst``).
+

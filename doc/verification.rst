@@ -512,6 +512,18 @@ pipelines of both slot groups:
        reset while eight old entries wait.
      - as the specification gives for each
 
+The ``cleanup`` run holds 217 cases with these. On the 1.1 RTL all pass.
+On the frozen RTL 54 fail, 12 of them in the back-to-back cases, and every
+run fails at its first BLOCK_INFO answer, which reads version 1. On a
+variant of the 1.1 RTL without the flipped address bit (R64) exactly the
+back-to-back case at gap 0 fails, on both pipelines of both slot groups.
+The other eleven runs keep their figures on the 1.1 RTL. In sign-off 6 the
+bench of the patched copy passed 16 of 16 items, the gate-level runs 24
+of 24 on the synthesized and the final netlists of the functional ECO,
+the mutants drawn from the patched RTL 30 of 30 and 17 of 20 in control,
+and coverage 100% of lines and 99.7% of branches. The allocation run has
+102 commands that took their old entry's way, and the cleanup run 112.
+
 Readings of the specification
 -----------------------------
 

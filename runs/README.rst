@@ -41,6 +41,12 @@ changed again before they were committed.
    cleanup RTL, slack    sign-off slack met        0         -226    66         0     not kept      4e2830d + trial
    sign-off 5, original  sign-off       +67.1      0         +4.4    51         0     27,260 um2    1c81a44
    sign-off 5, ECO       sign-off       +53.0      0         +4.6    n/a        0     27,336 um2    1c81a44
+   scratch (a), 1.1 RTL  placement      -2.6       n/a       n/a     n/a        n/a   23,854 (syn)  d4f6d7b + trial
+   scratch (b), 1.1 RTL  placement      -36.6      n/a       n/a     n/a        n/a   23,841 (syn)  d4f6d7b + trial
+   functional ECO stage  GDS            +11.6      0         +4.6    n/a        0     27,487 um2    c78e6c9
+   sign-off 6, original  sign-off       +67.1      0         +4.4    51         0     27,260 um2    c78e6c9
+   sign-off 6, kit ECO   sign-off       +53.0      0         +4.6    n/a        0     27,336 um2    c78e6c9
+   sign-off 6, func. ECO sign-off       +12.5      0         +4.6    n/a        0     27,487 um2    c78e6c9
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -75,6 +81,13 @@ changed again before they were committed.
                              one clean build with the cleanup RTL, which
                              wrote ``signoff.csv``; excerpts, worst paths
                              and the scripts' results in ``signoff_5/``
+   eco2.rst                  the functional ECO of release 1.1: the
+                             costing of two forms of the fix, the stage's
+                             timing, counts and checks, in ``eco2/``
+   signoff_6.rst             the sixth whole sign-off, of all three builds
+                             from a clean checkout, which wrote
+                             ``signoff.csv``; excerpts and the scripts'
+                             results in ``signoff_6/``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the
@@ -84,6 +97,8 @@ and the toggle way choice (R58). The outline is fixed in
 The hold column of the cleanup RTL's slack row is the shift hold miss of
 the misplaced lockup latch.
 
+``layout_eco2.png`` is the routed functional ECO build of sign-off 6, with
+the cells that the ECO added in black, drawn by ``make eco2-image``.
 ``layout.png`` is the routed original build of sign-off 5 with its
 standard cells coloured by unit and its macros labelled, drawn by ``make
 image``. ``congestion.png`` is the map of sign-off 4's global route, drawn by the

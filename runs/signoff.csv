@@ -37,3 +37,22 @@ kasai_exa_eco,setup_slack_ns,0.052983
 kasai_exa_eco,synth_cells,81026
 kasai_exa_eco,timed_endpoints,92503
 kasai_exa_eco,wire_length_um,803757
+kasai_exa_eco2,bench_desc_per_cycle,1.875
+kasai_exa_eco2,bench_desc_per_cycle_after_reset,1.875
+kasai_exa_eco2,bench_event_latency_cycles,12
+kasai_exa_eco2,bench_interleaved_desc_per_cycle,0.9375
+kasai_exa_eco2,bench_reuse_burst_desc_per_cycle,0.551724
+kasai_exa_eco2,bench_storm_records_per_cycle,1.40104
+kasai_exa_eco2,cell_area_um2,16250.8
+kasai_exa_eco2,core_area_um2,41575.2
+kasai_exa_eco2,die_area_um2,42515.3
+kasai_exa_eco2,excepted_endpoints,269
+kasai_exa_eco2,exceptions,14
+kasai_exa_eco2,hold_slack_ns,0.004567
+kasai_exa_eco2,max_delays_ns,0.909
+kasai_exa_eco2,period_ns,0.909
+kasai_exa_eco2,power_mw,139.646
+kasai_exa_eco2,setup_slack_ns,0.012478
+kasai_exa_eco2,synth_cells,81007
+kasai_exa_eco2,timed_endpoints,92503
+kasai_exa_eco2,wire_length_um,812289
