@@ -91,3 +91,22 @@ banned cell among 100,712 instances, SLVT 2.67% of them, the clock tree at
 three corners in both modes (port registers within 6.8 ps of the mean),
 the scan shift of all 16 chains, and the proof of the ECO netlist against
 the patched RTL (EQUIVALENT, exit 0, in 33 s).
+
+Release run
+-----------
+
+After the recorded run, ``signoff run signoff/kasai_exa_eco2.toml
+--release`` judged the functional ECO build on the same build folder, with
+the release bars and the ``record`` check comparing every figure with
+``runs/signoff.csv``. It ended SIGNOFF PASS with 29 checks passed
+(``signoff_6/kasai_exa_eco2_release_summary.txt``).
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kasai_exa_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The two 1.0 builds were not given a release run again in this release.
+Their release runs of sign-off 5 stand, and sign-off 6 reproduced their
+figures.
+

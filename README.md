@@ -16,7 +16,8 @@ which stay as they were. All three builds are signed off: each ended
 SIGNOFF PASS in sign-off 6, one `make signoff` from a clean checkout at
 commit `c78e6c9`, and the project's own scripts passed on each layout
 ([runs/signoff_6.rst](runs/signoff_6.rst)). The release run of the
-functional ECO build (`signoff run --release`) is in the same record.
+functional ECO build that followed (`signoff run --release`) ended SIGNOFF
+PASS with 29 checks, every figure within the record.
 Commits after `c78e6c9` change documents, records, the layout picture's
 script and target, and a script for the records. None changes the RTL,
 the patch, the constraints or the flow.
