@@ -10,7 +10,9 @@ include tools/tools.mk
 
 NUM_PIPES ?= 2
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-SDC_FILES := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+# the constraints of the builds at 1.1 GHz; the fast build's own function mode is in flow/fast.mk
+SDC_FILES := $(filter-out %_fast_func.sdc,$(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
+SYNTH_SDC ?= $(PROJECT_ROOT)/constraints/kasai_exa_func.sdc
 
 # the platform's barred cells, and DFFHQx4, which has no scan twin
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -28,11 +30,11 @@ CONTENT_STAMP = mkdir -p $(@D); cat $^ | sha256sum > $@.new; if cmp -s $@.new $@
 always:
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl always
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SDC) $(SYNTH_SETTINGS) tools/synth.tcl always
 	@$(CONTENT_STAMP)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
 # layout through the flow's own makefile, from the synthesized netlist
@@ -219,32 +221,31 @@ eco-signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# all three builds from a clean build folder: the original to GDS, the kit-update ECO on its
-# routed database, and the functional ECO on the kit-update build's; the sign-off command and
-# the project's scripts judge each layout, and the run fails if any of the six fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# all four builds from a clean build folder: the original to GDS, the kit-update ECO on its routed
+# database, the functional ECO on the kit-update build's, and the fast build from its own synthesis;
+# then the sign-off command and the project's scripts judge each layout, the fast build first, and
+# the run fails if any of the eight fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_RUNS := kasai_exa_fast:fast-signoff-scripts:fast_scripts kasai_exa:signoff-scripts:scripts \
+  kasai_exa_eco:eco-signoff-scripts:eco_scripts kasai_exa_eco2:eco2-signoff-scripts:eco2_scripts
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
-	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(CHECK_DIR) $(ECO_CHECK_DIR) $(ECO2_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR)
+	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_fast $(CHECK_DIR) $(ECO_CHECK_DIR) \
+	  $(ECO2_CHECK_DIR) $(FAST_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR) $(FAST_DIR)
 	$(MAKE) --no-print-directory finish
-	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/kasai_exa.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/kasai_exa.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa.log
-	$(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_DIR)/scripts.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/scripts.status; tail -n 1 $(SIGNOFF_DIR)/scripts.log
 	$(MAKE) --no-print-directory eco
-	signoff run signoff/kasai_exa_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa_eco.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/kasai_exa_eco.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa_eco.log
-	$(MAKE) --no-print-directory eco-signoff-scripts > $(SIGNOFF_DIR)/eco_scripts.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/eco_scripts.status; tail -n 1 $(SIGNOFF_DIR)/eco_scripts.log
 	$(MAKE) --no-print-directory eco2-synth eco2
-	signoff run signoff/kasai_exa_eco2.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/kasai_exa_eco2.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/kasai_exa_eco2.status; tail -n 3 $(SIGNOFF_DIR)/kasai_exa_eco2.log
-	$(MAKE) --no-print-directory eco2-signoff-scripts > $(SIGNOFF_DIR)/eco2_scripts.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/eco2_scripts.status; tail -n 1 $(SIGNOFF_DIR)/eco2_scripts.log
-	for run in kasai_exa scripts kasai_exa_eco eco_scripts kasai_exa_eco2 eco2_scripts; do \
+	$(MAKE) --no-print-directory fast-finish
+	mkdir -p $(SIGNOFF_DIR)
+	for run in $(SIGNOFF_RUNS); do \
+	  config=$${run%%:*}; scripts=$${run#*:}; log=$${scripts#*:}; scripts=$${scripts%%:*}; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$config.status; tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
+	  $(MAKE) --no-print-directory $$scripts > $(SIGNOFF_DIR)/$$log.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$log.status; tail -n 1 $(SIGNOFF_DIR)/$$log.log; \
+	done
+	for run in kasai_exa_fast fast_scripts kasai_exa scripts kasai_exa_eco eco_scripts kasai_exa_eco2 eco2_scripts; do \
 	  test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || exit 1; done
 
 # congestion map after global routing, and the ten worst paths of the routed layout at each corner
@@ -259,6 +260,8 @@ include model/model.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/fast.mk
+include flow/fast_checks.mk
 include scripts/ci.mk
 
 # simulation and equivalence checks

@@ -1,12 +1,3 @@
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/kasai_exa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kasai_exa_shift.sdc"]
-
 # ports: driver and load of the neighbouring blocks
 [[timing.port]]
 name = "*"

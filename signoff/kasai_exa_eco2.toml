@@ -1,4 +1,4 @@
-include = ["signoff/kasai_exa_eco2.limits.toml", "signoff/kasai_exa.common.toml", "signoff/kasai_exa.power.toml"]
+include = ["signoff/kasai_exa_eco2.limits.toml", "signoff/kasai_exa.common.toml", "signoff/kasai_exa.modes.toml", "signoff/kasai_exa.power.toml"]
 design = "eco/design.json"
 patience = 3
 
