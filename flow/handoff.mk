@@ -1,15 +1,19 @@
 # hand-off views of the newest build whose routed database exists: the functional ECO (release 1.1),
-# else the kit-update ECO, else the original build; HANDOFF_VARIANT=base, eco or eco2 chooses one
+# else the kit-update ECO, else the original build; HANDOFF_VARIANT=base, eco, eco2 or fast chooses one
 HANDOFF_VARIANT ?= $(firstword $(foreach variant,eco2 eco,$(if $(wildcard $(FLOW_WORK)/results/asap7/kasai_exa/$(variant)/6_final.odb),$(variant))) base)
 HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/$(HANDOFF_VARIANT)
 HANDOFF_DATABASE := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
-# layer RC and extraction rules of the build: the ECO build's run-time copy of the kit, or the
-# installed platform
-HANDOFF_KIT ?= $(if $(filter eco eco2,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
+# layer RC and extraction rules of the build: the run-time copy of the kit for the builds on the
+# updated kit, or the installed platform
+HANDOFF_KIT ?= $(if $(filter eco eco2 fast,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
 HANDOFF_RULES = $(HANDOFF_KIT)/rcx_patterns.rules
+
+# source constraints of each mode; the fast build has a function mode of its own
+HANDOFF_SOURCE_SDC_func = $(PROJECT_ROOT)/constraints/$(if $(filter fast,$(HANDOFF_VARIANT)),kasai_exa_fast_func.sdc,kasai_exa_func.sdc)
+HANDOFF_SOURCE_SDC_shift = $(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc
 
 # cell and memory timing, unchanged by the kit update
 handoff_liberty = $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
@@ -52,8 +56,8 @@ $(HANDOFF_DIR)/kasai_exa_%.spef: $(HANDOFF_INPUTS) flow/handoff_parasitics.tcl
 	$(call handoff_session,HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@,handoff_parasitics.tcl,parasitics_$*)
 
 # constraints of each mode, resolved on the routed database with both corners loaded
-$(HANDOFF_DIR)/kasai_exa_%.sdc: $(HANDOFF_DIR)/kasai_exa_slow.spef $(HANDOFF_DIR)/kasai_exa_fast.spef $(SDC_FILES) flow/handoff_sdc.tcl
-	$(call handoff_session,HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_$*.sdc HANDOFF_SDC=$@,handoff_sdc.tcl,sdc_$*)
+$(HANDOFF_DIR)/kasai_exa_%.sdc: $(HANDOFF_DIR)/kasai_exa_slow.spef $(HANDOFF_DIR)/kasai_exa_fast.spef $(SDC_FILES) $(HANDOFF_SOURCE_SDC_func) flow/handoff_sdc.tcl
+	$(call handoff_session,HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_SDC_$*) HANDOFF_SDC=$@,handoff_sdc.tcl,sdc_$*)
 
 # timing views in function mode, one session for each corner, since a session with several
 # corners loaded gives the fast view the slow clock to output

@@ -1,10 +1,17 @@
 # clock tree measurement on a routed DEF, one mode and one corner a session: insertion delay and skew
 # of every clock, the port registers against the mean arrival, and, where the SDC limits the slew of
-# clock paths, the slew at every pin of the tree
+# clock paths, the slew at every pin of the tree; where CLOCK_TARGET_MEAN_PS gives the mean core_clk
+# insertion of a reference build, the mean is held to it within CLOCK_TARGET_TOLERANCE_PS
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set port_skew_limit [expr {[info exists ::env(PORT_SKEW_PS)] ? $::env(PORT_SKEW_PS) : 30.0}]
+set target_mean [expr {[info exists ::env(CLOCK_TARGET_MEAN_PS)] ? $::env(CLOCK_TARGET_MEAN_PS) : ""}]
+set target_tolerance [expr {[info exists ::env(CLOCK_TARGET_TOLERANCE_PS)] ? $::env(CLOCK_TARGET_TOLERANCE_PS) : 5.0}]
+if {[info exists ::env(CLOCK_TARGET_MEAN_PS)] && \
+  (![string is double -strict $target_mean] || ![string is double -strict $target_tolerance])} {
+  error "CLOCK_TARGET_MEAN_PS '$target_mean' and CLOCK_TARGET_TOLERANCE_PS '$target_tolerance' must be numbers"
+}
 
 # the SDC's clock path slew limits and the ports that get a budget are kept as it sets them
 set ::clock_path_limits {}
@@ -113,6 +120,7 @@ proc clock_tree {port} {
 }
 
 set limits_used 0
+set target_checked 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sources [get_property $clock sources]
@@ -157,6 +165,11 @@ foreach clock [all_clocks] {
     $mode $corner $clock_name [llength $values] $low $high $mean [expr {$high - $low}] [llength $tree]]
   dict for {name arrival} $macro_latencies {
     puts [format "MACRO %s %s %s: %.1f ps, %+.1f ps from the mean" $mode $corner $name $arrival [expr {$arrival - $mean}]]
+  }
+  if {$target_mean ne "" && $clock_name eq "core_clk"} {
+    result insertion/$mode/$corner/$clock_name [expr {abs($mean - $target_mean) <= $target_tolerance}] \
+      [format "mean %.1f ps, target %.1f ps, within %.1f ps" $mean $target_mean $target_tolerance]
+    set target_checked 1
   }
 
   # registers on port paths, held to the mean arrival
@@ -227,6 +240,10 @@ foreach clock [all_clocks] {
     result clock_slew/$mode/$corner/$clock_name [expr {$over == 0}] \
       [format "%d pins over %.1f ps, worst %.1f ps at %s" $over $limit $worst $worst_name]
   }
+}
+
+if {$target_mean ne "" && !$target_checked} {
+  result insertion/$mode/$corner/core_clk 0 [format "no insertion measured, target %.1f ps" $target_mean]
 }
 
 puts "clock tree $mode $corner: $passes passed, $failures failed"
