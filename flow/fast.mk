@@ -41,12 +41,12 @@ FAST_PLACE_INPUTS := $(PLACE_INPUTS) flow/config.mk flow/fast_config.mk
 
 fast-floorplan: fast-synth
 	$(MAKE) --no-print-directory $(FAST_RESULTS)/1_2_yosys.v
-	$(call restart,$(FAST_FLOORPLAN_INPUTS) $(FLOORPLAN_SIZE_MK) $(FAST_RESULTS)/1_2_yosys.v,$(FAST_RESULTS)/2_1_floorplan.odb,fast floorplan,$(FAST_RESULTS)/1_synth.* $(FAST_RESULTS)/2_* $(FAST_RESULTS)/3_*)
+	$(call restart,$(FAST_FLOORPLAN_INPUTS) $(FLOORPLAN_SIZE_MK) $(FAST_RESULTS)/1_2_yosys.v,$(FAST_RESULTS)/2_1_floorplan.odb,$(FAST_VARIANT) floorplan,$(FAST_RESULTS)/1_synth.* $(FAST_RESULTS)/2_* $(FAST_RESULTS)/3_*)
 	$(FAST_ORFS) floorplan
 	DEF_DATABASE=$(FAST_RESULTS)/2_floorplan.odb DEF_OUTPUT=$(FAST_RESULTS)/2_floorplan.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
 
 fast-place: fast-floorplan
-	$(call restart,$(FAST_PLACE_INPUTS),$(FAST_RESULTS)/3_3_place_gp.odb,fast placement,$(FAST_RESULTS)/3_*)
+	$(call restart,$(FAST_PLACE_INPUTS),$(FAST_RESULTS)/3_3_place_gp.odb,$(FAST_VARIANT) placement,$(FAST_RESULTS)/3_*)
 	$(FAST_ORFS) place
 	DEF_DATABASE=$(FAST_RESULTS)/3_place.odb DEF_OUTPUT=$(FAST_RESULTS)/3_place.def $(PNR_CMD) $(PROJECT_ROOT)/flow/write_def.tcl
 
@@ -57,15 +57,15 @@ fast-place-timing:
 	head -4 $(FAST_DIR)/place_timing.rpt
 
 fast-cts: fast-place
-	$(call restart,$(CTS_INPUTS) flow/fast_config.mk flow/fast_cts_post.tcl,$(FAST_RESULTS)/4_1_cts.odb,fast clock tree,$(FAST_RESULTS)/4_* $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*)
+	$(call restart,$(CTS_INPUTS) flow/fast_config.mk flow/fast_cts_post.tcl,$(FAST_RESULTS)/4_1_cts.odb,$(FAST_VARIANT) clock tree,$(FAST_RESULTS)/4_* $(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*)
 	$(FAST_ORFS) cts
 
 fast-route: fast-cts
-	$(call restart,$(ROUTE_INPUTS) flow/fast_config.mk,$(FAST_RESULTS)/5_1_grt.odb,fast routing,$(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*)
+	$(call restart,$(ROUTE_INPUTS) flow/fast_config.mk,$(FAST_RESULTS)/5_1_grt.odb,$(FAST_VARIANT) routing,$(FAST_RESULTS)/5_* $(FAST_RESULTS)/6_*)
 	$(FAST_ORFS) route
 
 fast-finish: fast-route
-	$(call restart,$(FINISH_INPUTS) flow/fast_config.mk,$(FAST_RESULTS)/6_final.odb,fast finish,$(FAST_RESULTS)/6_*)
+	$(call restart,$(FINISH_INPUTS) flow/fast_config.mk,$(FAST_RESULTS)/6_final.odb,$(FAST_VARIANT) finish,$(FAST_RESULTS)/6_*)
 	$(FAST_ORFS) finish
 	test -s $(FAST_RESULTS)/6_final.def && test -s $(FAST_RESULTS)/6_final.gds
 
