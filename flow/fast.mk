@@ -106,3 +106,8 @@ fast-flow-gates:
 	  PLATFORM_DIR=$(KIT_PLATFORM) $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(FAST_DIR)/gates.log 2>&1 \
 	  || (tail -n 20 $(FAST_DIR)/gates.log; rm -f $(FAST_GATE_REPORT); false)
 	$(PROJECT_ROOT)/scripts/flow_gates $(FAST_GATE_REPORT) $(PROJECT_ROOT)/signoff/pending kasai_exa_fast
+
+# picture of the routed fast layout
+fast-image:
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FAST_RESULTS)/6_final.def IMAGE_PNG=$(FAST_DIR)/layout_fast.png IMAGE_WIDTH=700 \
+	  IMAGE_ROUTED=1 klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py

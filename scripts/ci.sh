@@ -78,6 +78,15 @@ step eco2_bench bash -c 'make eco2-source && signoff run signoff/kasai_exa_eco2.
 step eco2_gates make eco2-gates-banned-check
 step eco2 make eco2 eco2-banned-check
 
+# the 1.2 GHz speed grade: its synthesis and placement, the placed design against the floorplan and
+# scan targets, its constraints and taps, then its routed layout with the flow gates, banned cells
+# and Vt mix, and the proof of its netlist; its sign-off and clock tree run in make signoff
+step fast_place make fast-place
+step fast_floorplan_check make fast-check-placed
+step fast_signoff_early make fast-signoff-early
+step fast_flow make fast-finish fast-flow-gates fast-banned-check fast-vt-mix
+step fast_netlist make fast-netlist-checks
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
