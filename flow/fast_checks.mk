@@ -38,6 +38,7 @@ FAST_HANDOFF_LEF = $(BUILD)/handoff/fast/kasai_exa.lef
 ECO2_HANDOFF_LEF = $(BUILD)/handoff/eco2/kasai_exa.lef
 
 fast-lef-compare:
+	test -s $(ECO2_HANDOFF_LEF) || $(MAKE) --no-print-directory HANDOFF_VARIANT=eco2 $(ECO2_HANDOFF_LEF)
 	$(PROJECT_ROOT)/scripts/lef_compare $(FAST_HANDOFF_LEF) $(ECO2_HANDOFF_LEF)
 
 # the comparison must fail on a copy with one signal pin moved by a track, and name the pin

@@ -33,6 +33,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-sdc-check-bad
 	  echo "# from $(HANDOFF_DATABASE)"; \
 	  sha256sum $(notdir $(HANDOFF_VIEWS)); } > kasai_exa.manifest
 	ls -l $(HANDOFF_DIR)
+	$(if $(filter fast,$(HANDOFF_VARIANT)),$(MAKE) --no-print-directory fast-lef-compare fast-lef-compare-bad)
 
 # the views follow the routed database by its content, and never start a build of it
 HANDOFF_INPUTS := $(HANDOFF_WORK)/database.sha256
