@@ -134,6 +134,14 @@ them check nothing and feed the run records.
    ``vt-mix``              SLVT above 25% of the cells                  ``vt-mix-bad``: three SLVT cells in four
    ``clock-tree``          a port register over 30 ps from the mean,    ``clock-tree-bad``: a limit of 5 ps
                            a clock pin over the slew limit
+   ``fast-clock-tree``     the faults of ``clock-tree`` on the fast     ``fast-clock-tree-bad``: a target 20 ps
+                           layout, and a mean ``core_clk`` insertion    after the functional ECO build's mean,
+                           more than 5 ps from the functional ECO       at SS in function mode
+                           build's at the same mode and corner
+   ``fast-lef-compare``    a difference between the fast build's        ``fast-lef-compare-bad``: ``core_rst_n``
+                           hand-off abstract and the functional ECO     moved by 0.144 um along its edge
+                           build's in a macro statement, a pin's        (``tests/cases/lef_pin_moved.py``)
+                           direction, use or shapes, or an obstruction
    ``flow-gates``          a flow figure outside its gate               ``flow-gates-bad``: a fault of every kind
    ``banned-check``        an instance of a banned cell in the ECO's    ``banned-check-bad``: one ``AO33x2`` in
                            netlist, or an empty list or netlist         ``tests/cases/banned_one.v``
@@ -165,6 +173,36 @@ its stage with the banned-cell check on its netlist. ``make
 eco2-signoff-scripts`` runs the floorplan and scan check, the banned-cell
 check, the Vt mix, the clock tree, the scan shift and the equivalence on
 the functional ECO's layout.
+
+The fast build of release 1.2 has scripts of its own, which ``make
+fast-signoff-scripts`` runs on its routed layout:
+
+- the floorplan and scan check (``fast-check-place``),
+- the banned-cell check on its final netlist (``fast-banned-check``),
+- the Vt mix (``fast-vt-mix``),
+- the clock tree with the insertion target, at three corners in both modes,
+  and its failing case (``fast-clock-tree``, ``fast-clock-tree-bad``),
+- the four-state run of the patched RTL (``fast-xcheck``),
+- the scan shift and the proof of its netlist against the patched RTL of
+  ``eco/design.json``, guided by the stages of its own synthesis
+  (``fast-netlist-checks``).
+
+The insertion target is the mean of the functional ECO build's own clock
+tree logs at the same mode and corner, which ``make eco2-clock-tree``
+writes when they are missing. A run in which no ``core_clk`` mean is
+measured fails. The LEF comparison reads both abstracts whole, fails on a
+statement that it cannot read, and names every difference. ``make
+handoff HANDOFF_VARIANT=fast`` runs it and its failing case after writing
+the views, and writes the functional ECO build's abstract first where it
+is missing. ``make signoff`` writes no hand-off view, so it leaves both
+out. CI synthesizes and places the fast build (``make fast-place``),
+holds the placed design to the floorplan and scan targets (``make
+fast-check-placed``) and runs the early sign-off on the placed DEF (``make
+fast-signoff-early``). It then routes the build to its final layout and
+runs the flow gates, the banned-cell check and the Vt mix on it (``make
+fast-finish fast-flow-gates fast-banned-check fast-vt-mix``), and the
+scan shift and the proof of its netlist (``make fast-netlist-checks``).
+The fast build's sign-off and clock tree run in ``make signoff``.
 
 Results
 -------

@@ -852,3 +852,103 @@ found by the testbench.
      - open
      - none, seen in the back-to-back case of the cleanup run.
 
+
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+The fast build of release 1.2 synthesizes the release 1.1 function afresh
+on the updated kit at 833 ps and lays it out as a drop-in for release 1.1,
+in the same outline with the same pins and macros. One review of its plan,
+made from the requirements, the locked limits and the figures of the
+present builds, found the four faults below, and the plan was changed
+before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - finding
+     - severity
+     - decision
+     - status
+     - covered by, result
+   * - S1
+     - The plan budgeted from the worst paths of release 1.0. At 833 ps
+       every path loses 76 ps, so those groups would start at -12 to -3 ps,
+       or -26 to -17 ps with the updated kit's wire capacitance. The deepest
+       group is the release 1.1 own-entry logic into E7, which had +12.5 ps
+       at 909 ps on the functional ECO layout, about -64 ps at 833 ps, and it
+       lies in the update loop, which cannot take another stage.
+     - serious
+     - The budget starts from the release 1.1 function: the worst paths of
+       the functional ECO layout, then a trial synthesis and placement of
+       the patched RTL on the updated kit at 833 ps, own-entry paths into
+       E7 first. Had they not closed, the history and context-read terms of
+       the own-entry decision would have moved one stage earlier, leaving
+       only the stage-ahead select in the loop. With SLVT in synthesis and
+       the flow's repair every group closed, so the RTL and the patch stay
+       as in release 1.1.
+     - fixed
+     - trial placement at 833 ps by path group, worst -39.3 ps at SS on the
+       update loop into E7 before repair (plan, section Speed grade). Sign-off
+       slack of kasai_exa_fast on the first routed layout, +20.8 ps of setup
+       at SS, and on the final layout in sign-off 7.
+   * - S2
+     - A new clock tree moves the mean ``core_clk`` insertion that the chip
+       balances against, about 346 to 349 ps at SS and 218 to 221 ps at FF
+       in the release 1.1 records. The kit's RC alone moved it by 7 ps. A
+       shift of more than 8.5 ps at FF breaks the framer's hold, and a later
+       mean at SS eats into the capture writer's 455 ps. Stitching the chains
+       again can also change their lengths and complement parities.
+     - serious
+     - The mean insertion at SS and FF is a target of the new tree, within
+       5 ps of the functional ECO build's, measured the same way on both
+       layouts by the project's clock tree script and compared in the
+       hand-off Liberty views of both corners. The chains keep the lengths
+       and parities of release 1.1, or the integration notes list them. If
+       the target cannot be held, the build is not a drop-in and the
+       integration notes say how the chip must rebalance. The stock tree was
+       28.3 ps early at SS and 19.0 ps at FF, and two ``BUFx6f`` ahead of the
+       root buffer bring it within the target.
+     - fixed
+     - ``make fast-clock-tree`` on the fast layout: 349.4 ps at SS and
+       217.3 ps at FF against 346.4 ps and 218.1 ps, and fails 20 ps off
+       (``make fast-clock-tree-bad``). Sign-off 7 on the final layout. The
+       hand-off Liberty comparison and the chain lengths are given in the
+       integration notes (section Release 1.2).
+   * - S3
+     - At 833 ps the paths into and out of the macros (context write data,
+       key write enable, key read data into the context address) start near
+       -17 to -19 ps with the wire cost, and their pins need about 55 ps of
+       hold padding at FF. SLVT in a cone that the short paths share makes
+       the pads longer, and pads on the pin net give setup back.
+     - moderate
+     - Each macro pin's hold pad is budgeted, pads go on the short branches,
+       and SS setup and FF hold are judged together from placement on. SLVT
+       was to be kept off cells that the short paths into a macro pin share
+       if hold failed at FF. It did not fail, so no such rule was made, and
+       the flow's repair with its 3 ps hold margin stands.
+     - fixed
+     - sign-off slack at SS and FF on the fast layout: the first routed
+       layout passed 36 of 36 slack items, +20.8 ps of setup at SS and
+       +3.4 ps of hold at FF. The final layout in sign-off 7.
+   * - S4
+     - The frozen outline leaves about 4% of cell area below the floorplan
+       check's ceiling of 63.5% (release 1.1 stood at 62.1% of the
+       41,575 um2 core). Synthesis at 833 ps sizes cells up and restructures
+       logic, which can take more than that.
+     - moderate
+     - The synthesis area is held within the floorplan check's bar and
+       checked on the trial synthesis before the first layout. Any gap left
+       after placement is closed by Vt swaps, which keep the footprint.
+     - fixed
+     - trial synthesis with LVT and SLVT, 23,818.7 um2 against 23,847.4 um2
+       for release 1.1. The floorplan check on the fast layout (``make
+       fast-check-place``) in sign-off 7.
+
+The review also found that the limits file bounded no ``set_max_delay``,
+so a bound of 909 ps left on a reset, a scan pin or the crossing in the
+fast constraints would have passed sign-off. The locked limits of the fast
+build now bound the longest ``set_max_delay`` at 0.833 ns, and the fast
+constraints take every such bound from the one period variable.

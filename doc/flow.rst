@@ -325,7 +325,8 @@ have no hold check.
 Vt policy
 ---------
 
-Synthesis maps to LVT cells only. The layout flow also reads the SLVT
+Synthesis of the builds at 1.1 GHz maps to LVT cells only, and that of
+the fast build to LVT and SLVT cells. The layout flow also reads the SLVT
 libraries, and its timing repair swaps a cell to SLVT only on a path that
 fails with LVT. Taps, ties and fill are LVT. ``scripts/vt_mix`` counts the
 cells of a DEF or netlist by flavour, taps and fill aside, and fails if
@@ -450,19 +451,73 @@ which has a fault of every kind, and succeeds only if they fail.
 ``make ci-flow`` runs the flow from a clean build folder through detailed
 routing.
 
+Fast build
+----------
+
+The fast build of release 1.2 is the release 1.1 function laid out at
+833 ps. It runs the same flow in a variant of its own (``FLOW_VARIANT=fast``,
+``flow/fast.mk``), from the synthesis of the patched copy. Its settings,
+``flow/fast_config.mk``, include ``flow/config.mk``, so the outline, the
+macro placement, the pins, the power grid, the scan, the placement density,
+the clock tree settings, the routing layers and every hook are those of the
+original build. Three things differ:
+
+- Synthesis reads the patched RTL of ``eco/design.json`` with
+  ``constraints/kasai_exa_fast_func.sdc`` and maps to the LVT and SLVT
+  libraries (``FAST_SYNTH_VT``), with the kit update's banned cells added to
+  the barred ones. Its results are in ``build/fast/synth``.
+- Every stage reads the kit's run-time copy of the platform, with the
+  banned cells on the don't-use list and the scaled wire capacitance, and
+  the fast function constraints (``SDC_FILE``). The shift constraints are
+  the original ones.
+- After the tree is built, ``flow/fast_cts_post.tcl`` puts the cells of
+  ``CLOCK_ROOT_DELAY_CELLS`` (two ``BUFx6f_ASAP7_75t_L``) between the
+  ``core_clk`` port and the root buffer of the tree, at the root buffer's
+  place, and then runs the original post-tree hook. The hook stops if the
+  port drives more than one pin. The delay brings the mean insertion back
+  to release 1.1's (the plan, section Speed grade), and the repair after
+  the tree times it with the rest of the clock path.
+
+.. table:: Make targets of the fast build
+
+   ================================== ===============================================================
+   target                             what it does
+   ================================== ===============================================================
+   ``fast-synth``                     synthesis of the patched copy at 833 ps
+   ``fast-floorplan``, ``fast-place`` floorplan and placement, each also written as DEF
+   ``fast-place-timing``              placed timing at SS with the kit's wire values, and the failing
+                                      endpoints by unit (``build/fast/place_timing.rpt`` and
+                                      ``place_timing.rpt.units``)
+   ``fast-cts``                       clock tree with the root delay, and its repair
+   ``fast-route``                     global and detailed routing
+   ``fast-finish``                    the final database with its DEF and GDS
+   ``fast-flow-gates``                the flow gates on the final database, with the pending items
+                                      of ``kasai_exa_fast``
+   ``fast-signoff-early``             the early sign-off run on the placed DEF
+   ================================== ===============================================================
+
+``make fast-synth fast-place fast-finish`` builds the layout, and each
+stage starts again when one of its inputs changes. Each flow variant keeps
+stamps of its own stages, so that a trial variant cannot hide a changed
+hook from the fast build. ``make handoff HANDOFF_VARIANT=fast`` writes the
+fast build's views with its own function constraints and the kit copy's
+extraction rules.
+
 Sign-off
 --------
 
-``make signoff`` signs off both builds from a clean build folder. It
-synthesizes and lays out the original build to GDS, runs the sign-off
-command on it in both modes at every corner with
-``signoff/kasai_exa.toml``, and then the project's own scripts (``make
-signoff-scripts``). It then runs the ECO on that routed database, the
-sign-off command on the ECO's layout with ``signoff/kasai_exa_eco.toml``,
-and the scripts of the ECO build (``make eco-signoff-scripts``). Each of
-the four writes its log and exit status to ``build/signoff``, and the
-target fails if any of them fails. ``SIGNOFF_ARGS=--record`` renews the
-recorded figures of the runs.
+``make signoff`` signs off all four builds from a clean build folder. It
+synthesizes and lays out the original build to GDS, runs the kit-update
+ECO on that routed database and the functional ECO on the kit-update
+build's, and builds the fast build from its own synthesis. The sign-off
+command then judges each layout in both modes at every corner with its own
+configuration, the fast build first, and each run is followed by the
+project's scripts of that build (``make fast-signoff-scripts``,
+``signoff-scripts``, ``eco-signoff-scripts`` and ``eco2-signoff-scripts``).
+Each of the eight writes its log and exit status to ``build/signoff``, and
+the target fails if any of them fails. ``SIGNOFF_ARGS=--record`` renews the
+recorded figures of the runs. The table below gives the scripts of the two
+builds of release 1.0, and the checks chapter those of the later builds.
 
 .. table:: Project scripts of each build
 
@@ -493,18 +548,25 @@ same layout and all passed, the floorplan and scan check with 16 of 16
 items. Make kept the clock tree results of the first run, which had
 passed.
 
-Both sign-off configurations include ``signoff/kasai_exa.common.toml``,
-which holds the modes, the ports' driver and load, the shift budgets of
-the scan pins, the memories, the crossings, the scan insertion, the
-allowed items and the goals that hold the die to the frozen outline. Both
-builds are therefore judged by the same settings. Each configuration adds
-its own locked limits and files, and the ECO's adds the kit copy's
+Every sign-off configuration includes ``signoff/kasai_exa.common.toml``,
+which holds the ports' driver and load, the shift budgets of the scan pins,
+the memories, the crossings, the scan insertion, the allowed items and the
+goals that hold the die to the frozen outline. Every build is therefore
+judged by the same settings. The three builds at 1.1 GHz take their modes
+from ``signoff/kasai_exa.modes.toml``, and ``signoff/kasai_exa_fast.toml``
+names the fast function mode with the same shift mode. Each configuration
+adds its own locked limits and files, and the ECO's adds the kit copy's
 extraction rules and the frozen items of the chapter Kit update and ECO
-(section ECO sign-off).
+(section ECO sign-off). The fast build's configuration extracts every
+corner with the kit copy's rules, freezes the pins, pin order and outline
+of the kit-update layout but not its clock tree, and takes its power from
+the workload run at 0.833 ns.
 
-``make handoff`` writes the views for the chip top into
-``build/handoff/eco`` once the ECO build's routed database exists, and
-into ``build/handoff/base`` before: GDS, abstract LEF, netlist, SPEF, the
+``make handoff`` writes the views for the chip top of the newest build
+whose routed database exists, the functional ECO build's, else the
+kit-update build's, else the original build's, into
+``build/handoff/VARIANT``. ``HANDOFF_VARIANT`` (``base``, ``eco``, ``eco2``
+or ``fast``) chooses one. The views are GDS, abstract LEF, netlist, SPEF, the
 constraints, and a Liberty model for each corner, written in a session of
 its own from constraints without the ports' driving cell. Before it
 finishes, the hand-off SDC check reads each mode's SDC alone against the

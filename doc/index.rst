@@ -11,9 +11,10 @@ physical design, the kit update and its ECO, the protocol models, the
 testbench, and the project's own checks of simulation, equivalence,
 layout, kit and hand-off views. The design review keeps every case found
 against the plan with its covering run, and the integration notes give
-what the chip must provide and the hand-off views of both builds.
+what the chip must provide and the hand-off views of every build.
 
-One ``make signoff`` signs off the original build and its ECO build. The
+One ``make signoff`` builds and signs off all four builds: the original
+build, the kit-update and functional ECO builds, and the fast build. The
 records of the flow and sign-off runs are kept in ``runs/``, the open
 items of sign-off in ``signoff/pending``, and the tools that run each step
 in ``tools/README.rst``.

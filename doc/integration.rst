@@ -9,16 +9,20 @@ built with two lookup pipelines and 12 SRAM macros in about 99,000 placed
 instances. Its outline, fixed at RTL freeze, is a die of 291.60 x 145.80 um
 with the long side south (the plan, section Outline).
 
-The block has three builds. The original build is the routed layout of
+The block has four builds. The original build is the routed layout of
 the frozen RTL. The kit-update build takes that layout to the updated kit,
 with the banned cells removed and timing repaired under the higher wire
 capacitance (the plan, section Kit update). Both are release 1.0. The
 functional ECO build, release 1.1, changes one rule of the command table
 on the kit-update layout, by gates on named registers (the ECO chapter,
 section Functional ECO). Integration receives the views of the functional
-ECO build. The figures below are the kit-update build's of sign-off 5
-unless a table names another build or run. The section Release 1.1 gives
-what changes at the ports and the figures of the functional ECO build.
+ECO build. The fast build, release 1.2, is the release 1.1 function
+synthesized again and laid out at 1.2 GHz in the same outline, for the
+probe variant that runs ``core_clk`` at 833 ps, and its views are written
+by ``make handoff HANDOFF_VARIANT=fast``. The figures below are the
+kit-update build's of sign-off 5 unless a table names another build or
+run. The sections Release 1.1 and Release 1.2 give what changes at the
+ports and the figures of the later builds.
 
 Sign-off 5, at ``1c81a44``, ended with every check passed on both builds
 against the locked limits of two pipelines. It was not a release run.
@@ -465,3 +469,80 @@ nearest the mean clock arrival, so any change of that arrival moves every
 port, but which change of the ECO moved it was not traced. The worst port
 hold, 8.5 ps at the fast corner, is on the descriptor inputs as before.
 
+
+Release 1.2
+-----------
+
+The fast build runs ``core_clk`` at 1.2 GHz (833 ps) with the release 1.1
+function, BLOCK_INFO version 2 included, and is a drop-in for the
+functional ECO build. Its sign-off holds the kit-update build's pins, pin
+order and outline with the ``frozen`` check, the floorplan check holds the
+macros, and ``make handoff HANDOFF_VARIANT=fast`` compares its abstract
+with release 1.1's (``scripts/lef_compare``). The two LEF files are the
+same, with 1,331 pins, 1,396 port shapes and 13 obstruction shapes. The
+port budgets are the same in picoseconds, so the framers and the channel
+keep their timing. The chip must clock the block at 833 ps and take the
+new Liberty, netlist and SPEF. Nothing else changes at the chip, within
+the figures below.
+
+.. table:: Mean core_clk insertion at the registers, project clock tree script (ps)
+
+   ====== ====== =========== =========== ============
+   mode   corner release 1.1 release 1.2 difference
+   ====== ====== =========== =========== ============
+   func   SS     346.4       349.4       +3.0
+   func   TT     264.8       264.7       -0.1
+   func   FF     218.1       217.3       -0.8
+   shift  SS     346.0       347.7       +1.7
+   shift  TT     264.8       263.8       -1.0
+   shift  FF     218.5       216.9       -1.6
+   ====== ====== =========== =========== ============
+
+The tree of the fast build is built anew, with two buffers at its root
+that bring its mean insertion to release 1.1's within 5 ps at every
+corner (``make fast-clock-tree``, the plan, section Speed grade). Its skew
+is larger, 30.1 ps against 18.7 ps at SS, and the port registers lie
+within 7.9 ps of the mean. ``ts_clk`` has a shorter tree, with a mean of
+97.8 ps at SS against 192.3 ps. No budget of the chip counts from
+``ts_clk`` in function mode, and in shift mode ``scan_in[0]`` has a 4 ns
+budget against it, so the chip needs no change for it.
+
+.. table:: Clock tree path of the hand-off Liberty views, rising clock (ps)
+
+   ========= ====== ============= ============= ============= =============
+   clock     corner 1.1 min path  1.2 min path  1.1 max path  1.2 max path
+   ========= ====== ============= ============= ============= =============
+   core_clk  SS     318.2         320.6         364.5         376.9
+   core_clk  FF     201.1         202.0         237.5         240.2
+   ts_clk    SS     161.4         69.6          173.7         81.9
+   ts_clk    FF     102.9         44.9          112.4         52.7
+   ========= ====== ============= ============= ============= =============
+
+.. table:: Port slack of the hand-off Liberty sessions, mode ``func``, worst path of each interface (ps)
+
+   ===================== ======= =========== =========== =========== ===========
+   interface             check   1.1, slow   1.2, slow   1.1, fast   1.2, fast
+   ===================== ======= =========== =========== =========== ===========
+   descriptor in         setup   267.0       183.1       385.3       308.0
+   descriptor ready out  setup   213.2       135.0       363.6       280.8
+   event out             setup   186.8       130.6       305.8       240.6
+   event ready in        setup   59.3        37.2        224.5       172.7
+   descriptor in         hold    33.5        49.8        8.5         14.0
+   descriptor ready out  hold    125.3       107.9       60.8        51.4
+   event out             hold    60.6        58.9        24.7        23.1
+   event ready in        hold    66.7        37.7        28.5        16.6
+   ===================== ======= =========== =========== =========== ===========
+
+Both columns come from ``make handoff`` on each build's routed database
+in one build folder: the functional ECO build of sign-off 6's clean build
+at ``c78e6c9``, and the fast build made there from ``8fe2803``. Setup
+slack falls by 22 to 84 ps, because the budgets stay in picoseconds and
+the 76 ps of the shorter period come out of the paths inside the block.
+Every port keeps positive slack.
+
+The scan chains keep release 1.1's lengths: chains 0 to 8 hold 1,402
+flops and chains 9 to 15 hold 1,401. Because every scan flop drives the
+next from its inverting output, a chain of odd length returns the
+complement of what was shifted in, so the complement parity of each chain
+is also unchanged. The scan shift run of the fast netlist passes through
+all 16 chains with no mismatch.

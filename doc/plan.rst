@@ -18,7 +18,8 @@ What is seen at the ports and in the registers is given in the Kasai-EXA
 interface specification, which rules where the two documents differ. This
 document gives the implementation, its floorplan and its clocking, and
 derives the main sizes and margins. The block is implemented on ASAP7 and
-closed at 1.1 GHz. Figures marked as measured name the run that gave them.
+closed at 1.1 GHz, and at 1.2 GHz in the speed grade of release 1.2
+(section Speed grade). Figures marked as measured name the run that gave them.
 The run records are kept in ``runs/``, and the testbench figures in the
 verification chapter.
 
@@ -831,3 +832,237 @@ On the layout of this release it added 1,354 cells, resized 13, removed
 none and moved none of the others, and its own timing, which reads as
 sign-off's does, ended at +11.6 ps of setup at SS and +4.6 ps of hold at
 FF (run record ``runs/eco2.rst``).
+
+Speed grade
+-----------
+
+Release 1.2 adds a 1.2 GHz speed grade, the fast build, with the sign-off
+configuration ``kasai_exa_fast``. It is the release 1.1 function, the frozen
+RTL with ``eco/r51.patch`` applied to a copy (``eco/design.json``, BLOCK_INFO
+version 2), synthesized afresh on the updated kit with a ``core_clk`` period
+of 833 ps. It is laid out in the release 1.1 outline with the same pins, pin
+order and macro placement, so that the chip can take it in place of
+release 1.1. The three released builds stay as they are. The limits of the
+fast build (``signoff/kasai_exa_fast.limits.toml``) are those of release
+1.1 with the period at 0.833 ns, the macro power for IR raised with the
+clock to 4.4 mW per 256x64 and 7.1 mW per 256x128 macro, and no
+``set_max_delay`` longer than 0.833 ns.
+
+Budgets at 1.2 GHz
+~~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in section Cycle budgets, with 833 ps in place
+of 909 ps.
+
+.. table:: Single-cycle budgets at SS, 1.2 GHz
+
+   ============================================== =================== ====== ===========
+   path                                           derivation          budget at 1.1 GHz
+   ============================================== =================== ====== ===========
+   register to register                           833 - 27 - 85 - 25  696 ps 772 ps
+   macro to register                              833 - 27 - 240 - 25 541 ps 617 ps
+   register to macro                              833 - 27 - 85 - 55  666 ps 742 ps
+   E3 to E4, key data to context address          833 - 27 - 240 - 55 511 ps 587 ps
+   E4 to E5, context data to command address      833 - 27 - 240 - 55 511 ps 587 ps
+   ``desc_valid``, ``desc_data`` to port register 833 - 27 - 364      442 ps 518 ps
+   port register to ``desc_ready``                833 - 27 - 364      442 ps 518 ps
+   output register to ``ev_valid``, ``ev_data``   833 - 27 - 455      351 ps 427 ps
+   ``ev_ready`` to the output hold enable         833 - 27 - 455      351 ps 427 ps
+   ============================================== =================== ====== ===========
+
+Every path loses the whole 76 ps of the shorter period, because the
+uncertainty, the flop and macro figures with their derates and the port
+budgets do not scale with the period. The port budgets stay in
+picoseconds, since the framer and the channel do not speed up with this
+block. With the port registers up to 30 ps from the mean arrival, the worst
+of them has 412 ps on the descriptor inputs and 321 ps on the event outputs
+and on ``ev_ready``.
+
+SLVT gives the time back. In the SS Liberty files of the kit's run-time
+copy an SLVT gate takes about 0.80 of the delay of its LVT twin. At 40 ps of
+input slew and 2 fF of load, the mean of rise and fall is 18.6 ps against
+23.1 ps for ``NAND2x1`` and 11.9 ps against 15.1 ps for ``INVx2``, and the
+ratio of ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1`` and ``BUFx2`` lies
+between 0.79 and 0.83 at slews of 20 to 40 ps and loads of 1 to 4 fF. At
+about 50 ps a level with local wire, a register-to-register path holds about
+14 levels of LVT gates against 15 at 1.1 GHz, and about 17 levels at
+40 ps a level in SLVT. A path that filled its 772 ps in LVT fits into 696 ps
+with about half of its gates in SLVT (0.5 x 0.2 x 772 = 77 ps). The two
+paths through a macro keep about 450 ps for logic after the 60 ps of hold
+padding, nine levels in LVT and eleven in SLVT.
+
+Trial synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the first layout the patched RTL was synthesized on the updated kit
+at 833 ps, once with LVT alone and once with LVT and SLVT. Timing and area
+are synthesis's own estimate of the layout. The area includes the macros.
+
+.. table:: Synthesis of the release 1.1 function on the updated kit
+
+   ==================== ====== ============ ================= ==========================================
+   run                  cells  area         clock estimate    latest path
+   ==================== ====== ============ ================= ==========================================
+   1.1, LVT, 909 ps     81,019 23,847.4 um2 met, 2 ps spare   ``g_pipe[1].u_pipe.s6_exchange_valid[1]``
+                                                              to ``s7_effect[145]``
+   LVT, 833 ps          82,208 24,009.9 um2 missed by 28 ps   ``g_pipe[0].u_pipe.s6_same_index[0]`` to
+                                                              ``s7_effect[144]``
+   LVT and SLVT, 833 ps 80,634 23,818.7 um2 met, 4 ps spare   ``u_merge.ev_data[133]`` to the port
+                                                              ``ev_data[133]``
+   ==================== ====== ============ ================= ==========================================
+
+The first row is release 1.1's synthesis of the patched copy (``make
+eco2-synth``). At 833 ps with LVT alone the update loop into the E7 effect
+register misses. With SLVT allowed, synthesis uses 5,642 SLVT cells
+(7.0%), the loop meets the estimate, and the latest path becomes an event
+output. The fast build uses this netlist (``build/fast/synth``).
+
+The first placement of the fast build was timed at SS with the kit's wire
+values (``make fast-place-timing``). It read -39.3 ps of worst slack and
+-787.2 ps of total negative slack on 41 endpoints, before the clock tree and
+the flow's repair (run record ``runs/fast.rst``).
+
+.. table:: Trial placement at SS, failing endpoints by path group
+
+   ======== ========= =========== ===========================================================
+   pipeline endpoints worst slack path group
+   ======== ========= =========== ===========================================================
+   1        2         -39.3 ps    update loop, check register into the E7 update register
+                                  (``s6`` to ``s7_change`` and ``s7_effect``)
+   0        16        -37.6 ps    context read data into the command write queue (context
+                                  way 1 to ``u_queue.entry_data``)
+   1        4         -26.5 ps    check register into the input register by the hold rule
+                                  (``s6`` to ``head_request`` and ``skid_request``)
+   1        2         -25.4 ps    late way choice into the command write queue (``s6`` to
+                                  ``u_queue.entry_way``)
+   1        15        -11.3 ps    key read data into the E4 cache word (key way 1 to
+                                  ``s4_cache_word``)
+   1        1         -10.2 ps    E5 stage into the check register (``s5`` to
+                                  ``s6_exchange_valid``)
+   0        1         -2.6 ps     E5 stage into the input register (``s5`` to
+                                  ``head_request``)
+   ======== ========= =========== ===========================================================
+
+The frozen build read -103.6 ps at its own placement at 909 ps and closed
+at +67.1 ps after repair (run record ``runs/eco2.rst``), so -39.3 ps is well
+within what the clock tree and the flow's repair close. They closed every
+group. The first routed layout passed sign-off's slack check with +20.8 ps
+of setup at SS and +3.4 ps of hold at FF on the whole design. The RTL
+therefore stays that of release 1.1, and no second patch was made. The
+own-entry decision keeps its place in the update loop, and its history and
+context-read terms did not have to move one stage earlier (design review,
+S1).
+
+.. table:: First routed layout of the fast build, before the root delay, sign-off run
+
+   ============================== =========================================
+   figure                         value
+   ============================== =========================================
+   setup slack, func, SS          +20.8 ps
+   hold slack                     +3.4 ps at FF, +10.0 ps at TT, +19.7 ps
+                                  at SS
+   slack items                    36 of 36 passed
+   placed cells, utilization      99,568, 65.98%
+   standard cell area             16,092 um2
+   SLVT share                     5.07% (``scripts/vt_mix``)
+   router violations, DRC         0, passed
+   equivalence, RTL proofs        passed
+   mutants, all and control       30 of 30, 17 of 20
+   coverage, lines and branches   100%, 99.7%
+   ============================== =========================================
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Synthesis maps to the LVT and SLVT libraries (``FAST_SYNTH_VT``), and the
+flow's repair may swap further cells to SLVT, as in the original build
+(``ASAP7_USE_VT``). The clock tree uses LVT buffers only. The first routed
+layout holds 5.07% SLVT and the layout with the root delay 3.06% (``make
+fast-vt-mix``), against 2.67% in the functional ECO build and the
+specification's 25%. No rule keeps SLVT off the short paths into the macro
+pins. Hold repair keeps the flow's margin of 3 ps (``HOLD_SLACK_MARGIN`` in
+``flow/layout.mk``), and sign-off read +3.4 ps of hold at FF on the first
+layout.
+
+The outline and the macros are frozen, so synthesis holds the area. The
+floorplan check allows at most 63.5% of the core at the floorplan, and
+release 1.1's synthesis stood inside that bar. The fast synthesis is
+28.7 um2 smaller (23,818.7 against 23,847.4 um2). The first routed layout
+filled 65.98% of the core with its tree, hold cells and taps, against
+66.4% for the functional ECO layout.
+
+Clock tree of the fast build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip balances its neighbours against the mean ``core_clk`` insertion of
+release 1.1, so the fast build must match it within 5 ps at SS and FF. The
+stock tree of the original build's hooks gave a mean of 318.1 ps at SS and
+199.1 ps at FF on the first fast layout, 28.3 ps and 19.0 ps earlier than
+the functional ECO layout's 346.4 ps and 218.1 ps. A fixed delay between the
+``core_clk`` port and the tree's root buffer moves every sink alike, so the
+skew and the spread of the port registers stay as the tree built them. Each
+trial below was measured with the project's clock tree script in function
+mode.
+
+.. table:: Delay ahead of the root buffer, mean ``core_clk`` insertion
+
+   ========================== ========== ========== =======================================
+   cells ahead of the root    SS         FF         run
+   ========================== ========== ========== =======================================
+   none                       318.1 ps   199.1 ps   first fast layout
+   two ``BUFx12``             +43.6 ps   +26.3 ps   a layout of its own, shift from none
+   one ``BUFx4f``             +17.5 ps   +10.0 ps   a layout of its own, shift from none
+   one ``BUFx6f``             +16.1 ps   +9.3 ps    a layout of its own, shift from none
+   one ``BUFx2``              +20.8 ps   +11.1 ps   a layout of its own, shift from none
+   one ``BUFx3``              +20.7 ps   +12.2 ps   a layout of its own, shift from none
+   two ``BUFx6f``             348.5 ps   216.7 ps   cells swapped in the timer on one layout
+   two ``BUFx4f``             351.5 ps   218.1 ps   cells swapped in the timer on one layout
+   ``BUFx2``, then ``BUFx12`` 358.6 ps   222.6 ps   cells swapped in the timer on one layout
+   two ``BUFx6f``, built      349.4 ps   217.3 ps   fast layout
+   target                     346.4 ps   218.1 ps   functional ECO layout, within 5 ps
+   ========================== ========== ========== =======================================
+
+One cell falls short of the shift needed at SS, and two ``BUFx12`` go past
+it. The build uses two ``BUFx6f`` (``CLOCK_ROOT_DELAY_CELLS``), which put the
+mean 3.0 ps late at SS and 0.8 ps early at FF. On that layout the skew at
+the registers is 30.1 ps at SS, the port registers lie within 7.9 ps of the
+mean, and no pin of the tree is over the 60 ps slew limit. ``ts_clk`` is
+asynchronous to ``core_clk`` and carries no budget against the chip, so its
+shorter tree is left as built (a mean of 97.8 ps at SS against 192.3 ps in
+release 1.1).
+
+Constraints and power
+~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/kasai_exa_fast_func.sdc`` takes the clock and every bound of
+one core period from one variable, ``core_period`` (833 ps): the resets, the
+scan pins and the ``ts_clk`` to ``core_clk`` crossing. The port budgets stay
+at 364 ps and 455 ps from the mean clock arrival. The shift mode is that of
+release 1.1.
+
+The power estimate before the first run scaled the functional ECO build's
+figures of sign-off 6. Its dynamic power outside the macros was scaled by
+909/833 = 1.091 and its macro power by the specification's new figures,
+(8 x 4.4 + 4 x 7.1) / (8 x 4.0 + 4 x 6.5) = 63.6/58.0 = 1.097. The IR drop
+was scaled with the total power. Sign-off takes the power from the
+sustained workload run with ``core_clk`` at 0.833 ns, because it refuses
+power from a run at 0.909 ns for a mode that it signs off at 0.833 ns.
+
+.. table:: Power and static IR drop at TT
+
+   ======================== ============== =========== ===================
+   figure                   release 1.1,   estimate    first fast layout,
+                            sign-off 6                 sign-off run
+   ======================== ============== =========== ===================
+   power on the workload    139.6 mW       152.7 mW    151.8 mW
+   of it SRAM macros        96.0 mW        105.3 mW    104.9 mW
+   of it clock tree         9.2 mW         10.1 mW     9.9 mW
+   of it leakage            1.7 mW         1.7 mW      1.75 mW
+   IR drop, VDD             2.32%          2.54%       2.54% (17.8 mV)
+   ======================== ============== =========== ===================
+
+Every figure of the table is an estimate, because the macro power rests on
+the specification's figures and the macros' typical-only views. The first
+run took its workload at 0.909 ns, and its power and IR checks failed on
+that alone. With the workload at 0.833 ns they passed with the figures
+above.

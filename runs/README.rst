@@ -47,6 +47,12 @@ changed again before they were committed.
    sign-off 6, original  sign-off       +67.1      0         +4.4    51         0     27,260 um2    c78e6c9
    sign-off 6, kit ECO   sign-off       +53.0      0         +4.6    n/a        0     27,336 um2    c78e6c9
    sign-off 6, func. ECO sign-off       +12.5      0         +4.6    n/a        0     27,487 um2    c78e6c9
+   fast synthesis, LVT   synthesis      -28 (est.) n/a       n/a     n/a        n/a   24,010 (syn)  f35ea59 + trial
+   fast synthesis        synthesis      +4 (est.)  n/a       n/a     n/a        n/a   23,819 (syn)  f35ea59 + trial
+   fast placement        placement      -39.3      -787.2    n/a     n/a        n/a   26,367 um2    f35ea59 + trial
+   fast first route      GDS            +14.4      0         n/a     53         0     27,328 um2    f35ea59 + trial
+   fast first sign-off   sign-off       +20.8      0         +3.4    53         0     27,328 um2    f35ea59 + trial
+   fast root delay       GDS            +13.2      0         +4.2    63         0     27,468 um2    8fe2803
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -88,6 +94,10 @@ changed again before they were committed.
                              from a clean checkout, which wrote
                              ``signoff.csv``; excerpts and the scripts'
                              results in ``signoff_6/``
+   fast.rst                  the fast build of release 1.2: its trial
+                             synthesis and placement, its first route and
+                             sign-off, and the trials of the clock root
+                             delay
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the
