@@ -53,6 +53,10 @@ changed again before they were committed.
    fast first route      GDS            +14.4      0         n/a     53         0     27,328 um2    f35ea59 + trial
    fast first sign-off   sign-off       +20.8      0         +3.4    53         0     27,328 um2    f35ea59 + trial
    fast root delay       GDS            +13.2      0         +4.2    63         0     27,468 um2    8fe2803
+   sign-off 7, original  sign-off       +67.1      0         +4.4    51         0     27,260 um2    8fe2803
+   sign-off 7, kit ECO   sign-off       +53.0      0         +4.6    n/a        0     27,336 um2    8fe2803
+   sign-off 7, func. ECO sign-off       +12.5      0         +4.6    n/a        0     27,487 um2    8fe2803
+   sign-off 7, fast      sign-off       +23.5      0         +1.9    63         0     27,365 um2    8fe2803
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -98,6 +102,10 @@ changed again before they were committed.
                              synthesis and placement, its first route and
                              sign-off, and the trials of the clock root
                              delay
+   signoff_7.rst             the seventh whole sign-off, of all four builds
+                             from a clean checkout, which wrote
+                             ``signoff.csv``; excerpts and the scripts'
+                             results in ``signoff_7/``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the
@@ -107,7 +115,8 @@ and the toggle way choice (R58). The outline is fixed in
 The hold column of the cleanup RTL's slack row is the shift hold miss of
 the misplaced lockup latch.
 
-``layout_eco2.png`` is the routed functional ECO build of sign-off 6, with
+``layout_fast.png`` is the routed fast build of sign-off 7, drawn by ``make
+fast-image``. ``layout_eco2.png`` is the routed functional ECO build of sign-off 6, with
 the cells that the ECO added in black, drawn by ``make eco2-image``.
 ``layout.png`` is the routed original build of sign-off 5 with its
 standard cells coloured by unit and its macros labelled, drawn by ``make

@@ -56,3 +56,22 @@ kasai_exa_eco2,setup_slack_ns,0.012478
 kasai_exa_eco2,synth_cells,81007
 kasai_exa_eco2,timed_endpoints,92503
 kasai_exa_eco2,wire_length_um,812289
+kasai_exa_fast,bench_desc_per_cycle,1.875
+kasai_exa_fast,bench_desc_per_cycle_after_reset,1.875
+kasai_exa_fast,bench_event_latency_cycles,12
+kasai_exa_fast,bench_interleaved_desc_per_cycle,0.9375
+kasai_exa_fast,bench_reuse_burst_desc_per_cycle,0.551724
+kasai_exa_fast,bench_storm_records_per_cycle,1.40104
+kasai_exa_fast,cell_area_um2,16129.2
+kasai_exa_fast,core_area_um2,41575.2
+kasai_exa_fast,die_area_um2,42515.3
+kasai_exa_fast,excepted_endpoints,269
+kasai_exa_fast,exceptions,14
+kasai_exa_fast,hold_slack_ns,0.001928
+kasai_exa_fast,max_delays_ns,0.833
+kasai_exa_fast,period_ns,0.833
+kasai_exa_fast,power_mw,151.764
+kasai_exa_fast,setup_slack_ns,0.0235
+kasai_exa_fast,synth_cells,80622
+kasai_exa_fast,timed_endpoints,92503
+kasai_exa_fast,wire_length_um,792923

@@ -8,25 +8,30 @@ lost, aborted, conflict, overflow and configuration records to the capture
 writer, two 128-bit records per cycle. It is SystemVerilog RTL with two
 lookup pipelines and 12 SRAM macros, implemented on ASAP7 at 1.1 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, carried through the
-kit update by ECO, and changed by a functional ECO on the updated kit.
+kit update by ECO, changed by a functional ECO on the updated kit, and
+built again at 1.2 GHz as a drop-in speed grade.
 
-This is release 1.1, the commit tagged `v1.1`. It adds the functional ECO
-build to the two builds of release 1.0 (tag `v1.0`, commit `d4f6d7b`),
-which stay as they were. All three builds are signed off: each ended
-SIGNOFF PASS in sign-off 6, one `make signoff` from a clean checkout at
-commit `c78e6c9`, and the project's own scripts passed on each layout
-([runs/signoff_6.rst](runs/signoff_6.rst)). The release run of the
-functional ECO build that followed (`signoff run --release`) ended SIGNOFF
-PASS with 29 checks, every figure within the record.
-Commits after `c78e6c9` change documents, records, the layout picture's
-script and target, and a script for the records. None changes the RTL,
-the patch, the constraints or the flow.
+This is release 1.2. It adds the fast build, the release 1.1 function
+synthesized afresh and laid out at 1.2 GHz (833 ps) in the same outline
+with the same pins and macros, to the builds of release 1.0 (tag `v1.0`,
+commit `d4f6d7b`) and release 1.1 (tag `v1.1`, commit `d161b95`), which
+stay as they were and rebuild to the same netlists. Sign-off 7 is one
+`make signoff` of all four builds from a clean checkout at commit
+`8fe2803` ([runs/signoff_7.rst](runs/signoff_7.rst)). The fast build
+ended SIGNOFF PASS there with 29 checks, and the project's own scripts
+passed on its layout. The original, kit-update and functional ECO builds
+ended SIGNOFF PASS with 28 checks each and the same figures as in sign-off
+6, and the project's scripts passed on each layout.
+The release run of the fast build is recorded in the same file.
+Commits after `8fe2803` change documents, records, CI and the hand-off
+of the fast build, and none changes the RTL, the patch, the constraints
+or the flow's stages.
 
-![layout](runs/layout_eco2.png)
+![layout](runs/layout_fast.png)
 
-The picture is the routed functional ECO build of sign-off 6, with the
-standard cells coloured by unit, the cells that the ECO added in black,
-and the macros labelled by table, way and pipeline.
+The picture is the routed fast build of sign-off 7, with the standard
+cells coloured by unit and the macros labelled by table, way and
+pipeline.
 
 ## Builds
 
@@ -35,6 +40,7 @@ and the macros labelled by table, way and pipeline.
 | original | 1.0 | the frozen RTL, synthesized, placed and routed | `signoff/kasai_exa.toml` |
 | kit update | 1.0 | the original layout taken to the updated kit by ECO: banned cells split, every corner extracted with the scaled wire capacitance | `signoff/kasai_exa_eco.toml` |
 | functional ECO | 1.1 | the kit-update layout with gate patches on named registers: a replacing command may take its own old command entry's way, and BLOCK_INFO reports version 2 | `signoff/kasai_exa_eco2.toml` |
+| fast | 1.2 | the release 1.1 function synthesized at 833 ps on the updated kit and laid out anew in the 1.1 outline, with the 1.1 pins, pin order and macros and a clock tree held to the 1.1 insertion | `signoff/kasai_exa_fast.toml` |
 
 The functional ECO's RTL and testbench are the frozen ones with
 `eco/r51.patch` applied to a copy, named by `eco/design.json`
@@ -42,33 +48,54 @@ The functional ECO's RTL and testbench are the frozen ones with
 
 ## Targets and results
 
-Every figure is sign-off 6's, from the sign-off command unless the run
-column names a project script. The two ECO builds are judged with every
-corner extracted under the kit update's scaled wire capacitance.
+Every figure is sign-off 7's, whose original, kit-update and functional
+ECO figures equal sign-off 6's. Figures come from the sign-off command unless the run
+column names a project script. The three builds on the updated kit are
+judged with every corner extracted under the kit update's scaled wire
+capacitance.
 
-| target | specification | original | kit update | functional ECO | run |
-|---|---|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, slack >= 0 | +67.1 ps | +53.0 ps | +12.5 ps | sign-off 6 |
-| hold at SS, TT and FF, both modes, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF | +4.6 ps at FF | +4.6 ps at FF | sign-off 6 |
-| scan shift, 16 chains | 100 MHz | +4.84 ns; no mismatch | +4.83 ns; no mismatch | +4.83 ns; no mismatch | sign-off 6, `make scan-shift` |
-| throughput, sustained workload | 2 x 15/16 = 1.875 | 1.875 | same RTL | 1.875 | bench `test=workload` |
-| throughput, frame-interleaved, lowest pipeline | 15/16 = 0.9375 | 0.9375 | same RTL | 0.9375 | bench `test=interleaved` |
-| latency, accept to record | at most 13 cycles | 12 | same RTL | 12 | bench `test=latency` |
-| replacing command whose old entry fills its set | tracked (release 1.1) | overflows (a stated limitation) | same RTL | tracked | bench `test=cleanup` |
-| SLVT share of instances | at most 25% | 1.51% | 1.51% | 2.67% | `make vt-mix` |
-| static IR drop per rail, 4.0 and 6.5 mW per macro | at most 3% | 2.32% at 138.4 mW | 2.32% at 139.0 mW | 2.32% at 139.6 mW | sign-off 6 (estimate: macro power from the specification's figures) |
-| placed cells, utilization | at most 160,000 | 98,900, 65.8% | 99,358, 66.0% | 100,712, 66.4% | sign-off 6 |
-| outline, pins, clock tree | 2:1, long side south, 42,515 um2 | 291.60 x 145.80 um | unchanged (frozen check) | unchanged (frozen check) | sign-off 6 |
-| DRC, LVS, routing | no error beyond a stock block's | passed | passed | passed | sign-off 6 |
-| equivalence | proven | with the frozen RTL | with the frozen RTL | with the patched RTL | sign-off 6, `make equivalence`, `make eco2-netlist-checks` |
-| banned cells after the kit update | none | n/a | none | none | `make banned-check`, `make eco2-banned-check` |
-| mutants, all and control | sign-off's bars | 30 of 30, 17 of 20 | same RTL | 30 of 30, 17 of 20 | sign-off 6 |
-| coverage, lines and branches | sign-off's bars | 100%, 99.7% | same RTL | 100%, 99.7% | sign-off 6 |
+| target | specification | original | kit update | functional ECO | fast | run |
+|---|---|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.909 ns, and at 0.833 ns in the fast build | +67.1 ps | +53.0 ps | +12.5 ps | +23.5 ps | sign-off |
+| hold at SS, TT and FF, both modes, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF | +4.6 ps at FF | +4.6 ps at FF | +1.9 ps at FF | sign-off |
+| scan shift, 16 chains | 100 MHz | +4.84 ns; no mismatch | +4.83 ns; no mismatch | +4.83 ns; no mismatch | +4.90 ns; no mismatch | sign-off, `make scan-shift` |
+| throughput, sustained workload | 2 x 15/16 = 1.875 | 1.875 | same RTL | 1.875 | 1.875 | bench `test=workload` |
+| throughput, frame-interleaved, lowest pipeline | 15/16 = 0.9375 | 0.9375 | same RTL | 0.9375 | 0.9375 | bench `test=interleaved` |
+| latency, accept to record | at most 13 cycles | 12 | same RTL | 12 | 12 | bench `test=latency` |
+| replacing command whose old entry fills its set | tracked (release 1.1 on) | overflows (a stated limitation) | same RTL | tracked | tracked | bench `test=cleanup` |
+| SLVT share of instances | at most 25% | 1.51% | 1.51% | 2.67% | 3.06% | `make vt-mix` and its build variants |
+| static IR drop per rail | at most 3%, with 4.0 and 6.5 mW per macro (4.4 and 7.1 mW in the fast build) | 2.32% at 138.4 mW | 2.32% at 139.0 mW | 2.32% at 139.6 mW | 2.54% at 151.8 mW | sign-off (estimate: macro power from the specification's figures) |
+| placed cells, utilization | at most 160,000 | 98,900, 65.8% | 99,358, 66.0% | 100,712, 66.4% | 99,668, 66.1% | sign-off |
+| outline and pins | 2:1, long side south, 42,515 um2 | 291.60 x 145.80 um | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | sign-off |
+| clock tree | frozen in the ECO builds; in the fast build, mean core_clk insertion within 5 ps of release 1.1's | built | unchanged (frozen check) | unchanged (frozen check) | built anew: +3.0 ps at SS, -0.8 ps at FF | sign-off, `make fast-clock-tree` |
+| hand-off abstract of the fast build | the release 1.1 LEF | n/a | n/a | n/a | the same | `make handoff HANDOFF_VARIANT=fast` |
+| DRC, LVS, routing | no error beyond a stock block's | passed | passed | passed | passed | sign-off |
+| equivalence | proven | with the frozen RTL | with the frozen RTL | with the patched RTL | with the patched RTL | sign-off, `make equivalence` and its build variants |
+| banned cells after the kit update | none | n/a | none | none | none | `make banned-check` and its build variants |
+| mutants, all and control | sign-off's bars | 30 of 30, 17 of 20 | same RTL | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
+| coverage, lines and branches | sign-off's bars | 100%, 99.7% | same RTL | 100%, 99.7% | 100%, 99.7% | sign-off |
 
 Paths through the SRAMs are estimates, because the memories have
 typical-only timing views.
 
 ## Closed and open
+
+Closed in release 1.2:
+
+* The fast build meets 833 ps at SS with +23.5 ps of setup and holds at
+  every corner (+1.9 ps at FF), by implementation alone. Synthesis maps to
+  LVT and SLVT, and the flow's repair closes the rest, so the RTL and the
+  patch are release 1.1's and the update loop keeps its stages (design
+  review S1, [runs/fast.rst](runs/fast.rst)).
+* It is a drop-in for release 1.1: the frozen check holds the kit-update
+  layout's pins, pin order and outline, the floorplan check holds the
+  macros, the hand-off abstract is the same as release 1.1's, the scan
+  chains keep their lengths, and two buffers at the clock root bring the
+  new tree's mean insertion within 3 ps of release 1.1's at every mode and
+  corner (S2). The integration notes give its port slack, Liberty clock
+  paths, power and IR drop beside release 1.1's.
+* The fast constraints take the clock and every one-period bound from one
+  period, and the longest `set_max_delay` is 0.833 ns.
 
 Closed in release 1.1:
 
@@ -99,6 +126,19 @@ Closed in release 1.1:
 
 Open, and listed where they are explained:
 
+* The fast build's global route leaves 63 tracks of overflow, 12 above the
+  original build's, mostly on M4 over the logic of pipeline 1. Detailed
+  routing ends clean, and no fix was tried ([runs/fast.rst](runs/fast.rst)).
+* The fast build's hold margin at FF is +1.9 ps, the thinnest of the four
+  builds, with the flow's 3 ps hold margin unchanged.
+* The fast build's `ts_clk` tree is about 95 ps shorter than release
+  1.1's. No chip budget counts from `ts_clk` in function mode, so it is
+  left as built (integration notes, section Release 1.2).
+* The testbench runs the fast build's function at the design file's
+  909 ps period. Only the power workload runs at 833 ps, because the
+  bench is cycle-based and the design file of the release 1.1 function is
+  shared.
+
 * A command held by the full-set rule waits for the older descriptor to
   retire, up to five cycles, so its record can take 17 cycles (R70). The
   specification states this exception now, but no run times it, in either
@@ -123,14 +163,20 @@ Open, and listed where they are explained:
 | `make synth floorplan place cts route finish` | synthesis and the original build's layout |
 | `make eco` | the kit update and the ECO on the original build's routed database |
 | `make eco2-synth eco2` | the patched copy's synthesis and the functional ECO on the kit-update build's routed database |
-| `make signoff` | all three builds from a clean build folder, the sign-off command on each, and the project's own scripts on each layout |
-| `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base` or `eco` for the others) |
-| `make image eco2-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
+| `make fast-synth fast-place fast-finish` | the fast build's synthesis and layout (`make fast-place-timing` times the placement) |
+| `make signoff` | all four builds from a clean build folder, the sign-off command on each, and the project's own scripts on each layout, the fast build first |
+| `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco` or `fast` for the others; the fast views are compared with release 1.1's abstract) |
+| `make image eco2-image fast-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
 | `make model` | the two Murphi models (outside CI; needs the Debian package `rumur`) |
 
 CI runs the functional ECO through its bench, its gate patches' banned-cell
 check and the ECO stage with the banned-cell check on its netlist. Its
-proofs and its sign-off run in `make signoff`.
+proofs and its sign-off run in `make signoff`. CI takes the fast build
+through synthesis, placement with its floorplan check and early sign-off,
+routing with the flow gates, the banned-cell check and the Vt mix, and the
+scan shift and proof of its netlist. Its sign-off, its clock tree with the
+insertion target and its four-state run are left to `make signoff`, and
+its hand-off comparison to `make handoff HANDOFF_VARIANT=fast`.
 
 The tools that the project needs are the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD and KLayout, Yosys, Verilator, and the
