@@ -546,3 +546,20 @@ next from its inverting output, a chain of odd length returns the
 complement of what was shifted in, so the complement parity of each chain
 is also unchanged. The scan shift run of the fast netlist passes through
 all 16 chains with no mismatch.
+
+.. table:: Power and static IR drop, sign-off 7 (estimates, from the specification's macro figures)
+
+   ============================== ================== ==================
+   figure                         release 1.1        release 1.2
+   ============================== ================== ==================
+   workload period                909 ps             833 ps
+   macro power for IR, per macro  4.0 and 6.5 mW     4.4 and 7.1 mW
+   total power                    139.6 mW           151.8 mW
+   of it SRAM macros              96.0 mW            104.9 mW
+   of it clock tree               9.2 mW             9.9 mW
+   IR drop, VDD                   2.32% (16.3 mV)    2.54% (17.8 mV)
+   ============================== ================== ==================
+
+The release 1.1 column is the functional ECO build's in sign-off 6 and 7,
+which are the same. The supply must carry about 12 mW more per block at
+1.2 GHz, and the drop stays within the specification's 3%.
