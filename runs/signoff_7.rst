@@ -113,4 +113,11 @@ sign-off runs and script sets ended with status 0.
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/kasai_exa_fast.toml --release`` was run twice on
+the fast build. The first, in the working build folder beside sign-off 7,
+was stopped by a memory guard after 2,734 s with every check it had
+reached passed, so that the clean-checkout run kept its memory. The
+second ran in sign-off 7's clone after ``make signoff`` had ended. At the
+time of this record it had passed every check up to gatesim (24 of 24
+items, 1,480 s) and was still running the clock, constraint and exception
+checks, so no release verdict is recorded for release 1.2.
