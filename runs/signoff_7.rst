@@ -117,7 +117,11 @@ Release run
 the fast build. The first, in the working build folder beside sign-off 7,
 was stopped by a memory guard after 2,734 s with every check it had
 reached passed, so that the clean-checkout run kept its memory. The
-second ran in sign-off 7's clone after ``make signoff`` had ended. At the
-time of this record it had passed every check up to gatesim (24 of 24
-items, 1,480 s) and was still running the clock, constraint and exception
-checks, so no release verdict is recorded for release 1.2.
+second ran in sign-off 7's clone after ``make signoff`` had ended, on
+the same layout, and ended SIGNOFF PASS with 30 checks, every figure
+within the record (``signoff_7/kasai_exa_fast_release_summary.txt``).
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kasai_exa_fast: 30 passed; not applicable: lock, antenna, levels, faults

@@ -22,9 +22,9 @@ ended SIGNOFF PASS there with 29 checks, and the project's own scripts
 passed on its layout. The original, kit-update and functional ECO builds
 ended SIGNOFF PASS with 28 checks each and the same figures as in sign-off
 6, and the project's scripts passed on each layout.
-The release run of the fast build (`signoff run --release`) had passed
-every check up to gatesim when this commit was made, but had no verdict
-yet, so release 1.2 has no release-run verdict (runs/signoff_7.rst).
+The release run of the fast build that followed (`signoff run --release`)
+ended SIGNOFF PASS with 30 checks, every figure within the record. The
+release is the commit tagged `v1.2`.
 Commits after `8fe2803` change documents, records, CI and the hand-off
 of the fast build, and none changes the RTL, the patch, the constraints
 or the flow's stages.
