@@ -3,9 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 60000
 
-# the block's share of the 3% static drop; the top takes the other 1%
+# the block's share of the 3% static drop, from its own supply pins; the top takes the other 2.0%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"

@@ -3,16 +3,17 @@ kind = "block"
 kit = "asap7"
 cells = 60000
 
+# the top's share of the 3% static drop, from the bumps to the blocks' supply pins and the top's cells;
+# each block takes the other 1.0% from its own supply pins
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeram_256x64 = 4.0
-fakeram_256x128 = 6.5
+# no macro power here: the SRAMs sit inside the hardened blocks, and each copy's power is that of
+# the block's own sign-off run, which takes 4.0 and 6.5 mW per macro
 
 # longest bound on a crossing or an asynchronous input
 [timing]
@@ -66,3 +67,9 @@ min = 0.9375
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 13
+
+# the outline frozen at the derivative's RTL freeze: 401.760 x 200.880 um, 2:1, long side south
+[[goal]]
+figure = "die_area_um2"
+min = 80705
+max = 80706
