@@ -225,32 +225,61 @@ eco-signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# all four builds from a clean build folder: the original to GDS, the kit-update ECO on its routed
-# database, the functional ECO on the kit-update build's, and the fast build from its own synthesis;
-# then the sign-off command and the project's scripts judge each layout, the fast build first, and
-# the run fails if any of the eight fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# all six configurations from a clean build folder, in two lanes side by side after the kit update:
+# the released builds (the original to GDS, the kit-update ECO on its routed database, the
+# functional ECO on the kit-update build's, the fast build from its own synthesis), and the
+# four-pipeline derivative (its block to GDS and views, then its top). In each lane the sign-off
+# command and the project's scripts judge each layout once it stands, and the run fails if any of
+# the twelve fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS := kasai_exa_fast:fast-signoff-scripts:fast_scripts kasai_exa:signoff-scripts:scripts \
   kasai_exa_eco:eco-signoff-scripts:eco_scripts kasai_exa_eco2:eco2-signoff-scripts:eco2_scripts
-signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
-	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_fast $(CHECK_DIR) $(ECO_CHECK_DIR) \
-	  $(ECO2_CHECK_DIR) $(FAST_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR) $(FAST_DIR)
+QUAD_SIGNOFF_RUNS := exa_pipe:quad-pipe-signoff-scripts:pipe_scripts kasai_exa_quad:quad-signoff-scripts:quad_scripts
+SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS),$(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run))))
+
+# $(1): config:scripts-target:log entries, each judged by the sign-off command, then by the scripts
+define signoff_judge
+	for run in $(1); do \
+	  config=$${run%%:*}; scripts=$${run#*:}; log=$${scripts#*:}; scripts=$${scripts%%:*}; \
+	  echo "$$(date +%H:%M:%S) sign-off of $$config"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$config.status; tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
+	  echo "$$(date +%H:%M:%S) scripts $$scripts"; \
+	  $(MAKE) --no-print-directory $$scripts > $(SIGNOFF_DIR)/$$log.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$log.status; tail -n 1 $(SIGNOFF_DIR)/$$log.log; \
+	done
+endef
+
+.PHONY: signoff-released-lane signoff-quad-lane
+signoff-released-lane:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco2-synth eco2
 	$(MAKE) --no-print-directory fast-finish
+	$(call signoff_judge,$(SIGNOFF_RUNS))
+
+signoff-quad-lane:
+	$(MAKE) --no-print-directory quad-synth
+	$(MAKE) --no-print-directory quad-pipe-finish quad-pipe-views
+	$(call signoff_judge,$(firstword $(QUAD_SIGNOFF_RUNS)))
+	$(MAKE) --no-print-directory quad-top-finish
+	$(call signoff_judge,$(lastword $(QUAD_SIGNOFF_RUNS)))
+
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
+	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_fast $(CHECK_DIR) $(ECO_CHECK_DIR) \
+	  $(ECO2_CHECK_DIR) $(FAST_CHECK_DIR) $(QUAD_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR) $(FAST_DIR) $(QUAD_DIR) $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory kit-update
 	mkdir -p $(SIGNOFF_DIR)
-	for run in $(SIGNOFF_RUNS); do \
-	  config=$${run%%:*}; scripts=$${run#*:}; log=$${scripts#*:}; scripts=$${scripts%%:*}; \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/$$config.status; tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
-	  $(MAKE) --no-print-directory $$scripts > $(SIGNOFF_DIR)/$$log.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/$$log.status; tail -n 1 $(SIGNOFF_DIR)/$$log.log; \
-	done
-	for run in kasai_exa_fast fast_scripts kasai_exa scripts kasai_exa_eco eco_scripts kasai_exa_eco2 eco2_scripts; do \
-	  test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || exit 1; done
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-released-lane > $(SIGNOFF_DIR)/released_lane.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-quad-lane > $(SIGNOFF_DIR)/quad_lane.log 2>&1 & \
+	wait; echo "both lanes ended after $$(( ($$(date +%s) - start) / 60 )) min"
+	grep -h -E '^(SIGNOFF|[0-9:]+ |.*scripts failed)' $(SIGNOFF_DIR)/released_lane.log $(SIGNOFF_DIR)/quad_lane.log
+	for run in $(SIGNOFF_STATUSES); do \
+	  test -f $(SIGNOFF_DIR)/$$run.status || { echo "$$run: no status"; exit 1; }; \
+	  test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || { echo "$$run: failed"; exit 1; }; done
 
 # congestion map after global routing, and the ten worst paths of the routed layout at each corner
 .PHONY: congestion-map worst-paths

@@ -202,6 +202,14 @@ quad-xcheck-bad: $(QUAD_STAMP)
 	$(call run_xcheck,$(patsubst $(QUAD_SOURCE)/%,$(QUAD_UNRESET_DIR)/%,$(QUAD_RTL_FILES)),$(QUAD_UNRESET_DIR)/xcheck.log)
 	test "$$(cat $(QUAD_UNRESET_DIR)/xcheck.log.status)" != 0 && grep -q 'control outputs unknown after reset' $(QUAD_UNRESET_DIR)/xcheck.log
 
+# the block's own checks, once its views stand: the views' arcs and the proof of its netlist
+QUAD_PIPE_SCRIPTS := quad-pipe-view-checks quad-pipe-view-checks-bad quad-equivalence-pipe quad-equivalence-pipe-bad
+.PHONY: quad-pipe-signoff-scripts
+quad-pipe-signoff-scripts:
+	failed=""; for target in $(QUAD_PIPE_SCRIPTS); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; echo "lookup pipeline block sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
+
 # every check of the derivative and its failing case, each run even where another failed
 QUAD_SCRIPTS := quad-check-floorplan quad-check-place quad-check-floorplan-bad quad-banned-check quad-banned-check-bad quad-vt-mix quad-vt-mix-bad \
   quad-flat-timing quad-flat-timing-bad quad-scan-shift quad-scan-shift-bad quad-equivalence-pipe quad-equivalence-pipe-bad \

@@ -85,6 +85,11 @@ quad-pipe-finish: quad-pipe-route
 quad-pipe-signoff-early:
 	signoff run signoff/exa_pipe.toml --early $(QUAD_PIPE_RESULTS)/3_place.def --out $(QUAD_DIR)/signoff_pipe_early
 
+# the block's whole sign-off, where the top's levels check reads it; one whole run at a time
+.PHONY: quad-pipe-signoff
+quad-pipe-signoff:
+	flock $(BUILD)/signoff.lock signoff run signoff/exa_pipe.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/exa_pipe
+
 # views for the top: abstract, layout, timing models at three corners, and the final DEF, netlist
 # and parasitics for flat timing
 QUAD_VIEWS := $(QUAD_DIR)/views

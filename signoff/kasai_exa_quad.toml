@@ -7,7 +7,7 @@ patience = 3
 quad = "build/flow/results/asap7/kasai_exa/quad"
 views = "build/quad/views"
 top = "build/quad/top"
-pipe_signoff = "build/quad/signoff_pipe_final2"
+pipe_signoff = "build/signoff/exa_pipe"
 kit = "build/kit/asap7"
 
 [files]
