@@ -36,3 +36,54 @@ quad-last-way-bad:
 	  && grep -q 'without a listed stall [1-9]' $(LAST_WAY_DIR)/pipes_only.log; then \
 	  echo "quad-last-way-bad: PASS, the case fails on NUM_PIPES 4 alone ($$summary)"; \
 	else echo "quad-last-way-bad: FAIL, the case did not fail on NUM_PIPES 4 alone ($$summary)"; false; fi
+
+.PHONY: quad-queue-latency quad-queue-latency-bad
+
+# latency cases of the directed bench: records behind takeovers back to back (2, 3 and 4), and commands
+# held behind an older command of their full exchange set; queue_latency runs on the release 1.1 copy too
+QUEUE_LATENCY_DIR := $(QUAD_DIR)/queue_latency
+CASES_BENCH := $(PROJECT_ROOT)/quad/tb/exa_pipe_cases_tb.sv
+QUEUE_LATENCY_SUMMARY := ^case .*largest latency
+
+# $(1) RTL files, $(2) source copy that holds the release 1.1 bench, $(3) log, $(4) plusargs
+define run_cases
+	mkdir -p $(dir $(3))
+	cd $(dir $(3)) && $(SIM_RUN) --top exa_pipe_cases_tb $(1) $(2)/tb/models/*.sv $(2)/tb/exa_ref_model.sv \
+	  $(2)/tb/exa_traffic.sv $(CASES_BENCH) $(4) > $(3) 2>&1; \
+	  echo $$? > $(3).status; grep -E '$(QUEUE_LATENCY_SUMMARY)|BENCH FAIL' $(3) | head -n 20
+endef
+
+# $(1) target, $(2) log
+define cases_passed
+	@if test "$$(cat $(2).status)" = 0 && grep -qx 'BENCH PASS' $(2); then echo "$(1): PASS ($(notdir $(2)))"; \
+	else tail -n 20 $(2); echo "$(1): FAIL ($(notdir $(2)))"; false; fi
+endef
+
+QUAD_CASES_RTL = $(addprefix $(QUAD_SOURCE)/rtl/,$(notdir $(QUAD_RTL_FILES)))
+ECO2_CASES_RTL = $(addprefix $(ECO2_SOURCE)/rtl/,$(notdir $(ECO2_RTL_FILES)))
+
+quad-queue-latency: quad-source eco2-source
+	$(call run_cases,$(QUAD_CASES_RTL),$(QUAD_SOURCE),$(QUEUE_LATENCY_DIR)/queue_latency.log,+case=queue_latency)
+	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/queue_latency.log)
+	$(call run_cases,$(QUAD_CASES_RTL),$(QUAD_SOURCE),$(QUEUE_LATENCY_DIR)/held_latency.log,+case=held_latency)
+	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/held_latency.log)
+	$(call run_cases,$(ECO2_CASES_RTL),$(ECO2_SOURCE),$(QUEUE_LATENCY_DIR)/queue_latency_release11.log,+case=queue_latency +pipes=2)
+	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/queue_latency_release11.log)
+
+# the derivative with every command at E6 counted by the command write queue rule must fail queue_latency,
+# and the held case must fail with its bound one cycle under the largest latency that it measures
+QUEUE_LATENCY_BAD_SOURCE := $(QUEUE_LATENCY_DIR)/rule_e6
+QUEUE_LATENCY_BAD_RTL = $(addprefix $(QUEUE_LATENCY_BAD_SOURCE)/rtl/,$(notdir $(QUAD_RTL_FILES)))
+
+quad-queue-latency-bad: quad-source
+	rm -rf $(QUEUE_LATENCY_BAD_SOURCE) && mkdir -p $(QUEUE_LATENCY_BAD_SOURCE)
+	cp -r $(QUAD_SOURCE)/rtl $(QUAD_SOURCE)/tb $(QUEUE_LATENCY_BAD_SOURCE)/
+	patch -p1 -s --no-backup-if-mismatch -d $(QUEUE_LATENCY_BAD_SOURCE) < tests/cases/quad_queue_rule_e6.patch
+	$(call run_cases,$(QUEUE_LATENCY_BAD_RTL),$(QUEUE_LATENCY_BAD_SOURCE),$(QUEUE_LATENCY_DIR)/rule_e6.log,+case=queue_latency)
+	$(call run_cases,$(QUAD_CASES_RTL),$(QUAD_SOURCE),$(QUEUE_LATENCY_DIR)/held_tight.log,+case=held_latency +held_bound=17)
+	@if test "$$(cat $(QUEUE_LATENCY_DIR)/rule_e6.log.status)" != 0 \
+	  && grep -q 'recorded after [0-9]* cycles, bound' $(QUEUE_LATENCY_DIR)/rule_e6.log \
+	  && test "$$(cat $(QUEUE_LATENCY_DIR)/held_tight.log.status)" != 0 \
+	  && grep -q 'recorded after 18 cycles, bound 17' $(QUEUE_LATENCY_DIR)/held_tight.log; then \
+	  echo "$@: PASS, both latency checks failed on their bad inputs"; \
+	else echo "$@: FAIL, a latency check passed a bad input"; false; fi

@@ -11,6 +11,11 @@ module exa_pipe_cases_tb;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int QUIET_LIMIT = 600;
   localparam int WINDOW_CYCLES = 16;
+  localparam int LATENCY_BOUND = 13;
+  localparam int MAX_TAKEOVERS = 24;
+  localparam int QUEUE_BOUND_LIMIT = 19;
+  localparam int HELD_WAIT = 6;
+  localparam int MAX_BEHIND = 8;
 
   // every case runs on pipeline 0, fed by slot 0 under the reset link map
   localparam int TARGET = 0;
@@ -68,6 +73,14 @@ module exa_pipe_cases_tb;
   bit live;
   bit measure_latency;
   int variants_run;
+  int expected_pipes;
+
+  // commands of a timed burst on slot 0, with their accept cycles and the latency of their command records
+  exchange_id_t timed_ids[$];
+  bit timed_command[$];
+  longint timed_accepts[$];
+  int timed_latency[$];
+  bit timing;
 
   // slot drivers
   entry_t slot_queue[SLOTS][$];
@@ -146,6 +159,9 @@ module exa_pipe_cases_tb;
             end
             seen_records.push_back(record);
             model.receive(record, cycle, ticks, int'(measure_latency));
+            if (timing) begin
+              note_timed_record(record);
+            end
           end
         end
       end
@@ -155,6 +171,9 @@ module exa_pipe_cases_tb;
       accepted[s] = live && desc_valid[s] === 1'b1 && desc_ready[s] === 1'b1;
       if (accepted[s]) begin
         model.accept(s, desc_data[DESC_BITS*s +: DESC_BITS], cycle, ticks, 1'b1);
+        if (timing && s == SLOT) begin
+          timed_accepts.push_back(cycle);
+        end
       end
     end
     if (recording) begin
@@ -356,6 +375,50 @@ module exa_pipe_cases_tb;
       end
     end
     return count;
+  endfunction
+
+  // the queue exception: with m commands into full command sets back to back up to and including this one,
+  // 11 + m cycles from three on, and never more than 19
+  function automatic int queue_bound(int takeovers, int position);
+    int late_commands;
+    late_commands = (position < takeovers) ? position + 1 : takeovers;
+    if (late_commands <= 2) begin
+      return LATENCY_BOUND;
+    end
+    return (11 + late_commands < QUEUE_BOUND_LIMIT) ? 11 + late_commands : QUEUE_BOUND_LIMIT;
+  endfunction
+
+  // the burst's commands are accepted from slot 0 in the order sent
+  task automatic send_timed(exchange_id_t id);
+    timed_ids.push_back(id);
+    timed_command.push_back(1);
+    timed_latency.push_back(-1);
+    send(traffic.command_of(id, 32'd65536));
+  endtask
+
+  task automatic send_untimed(exchange_id_t id, logic [DESC_BITS-1:0] descriptor);
+    timed_ids.push_back(id);
+    timed_command.push_back(0);
+    timed_latency.push_back(-1);
+    send(descriptor);
+  endtask
+
+  task automatic start_timing();
+    timed_ids.delete();
+    timed_command.delete();
+    timed_accepts.delete();
+    timed_latency.delete();
+    timing = 1;
+  endtask
+
+  function automatic void note_timed_record(logic [RECORD_BITS-1:0] record);
+    foreach (timed_ids[i]) begin
+      if (timed_command[i] && is_command_record_of(record, timed_ids[i]) && i < timed_accepts.size()
+          && timed_latency[i] < 0) begin
+        timed_latency[i] = int'(cycle - timed_accepts[i]);
+        return;
+      end
+    end
   endfunction
 
   task automatic start_recording();
@@ -714,34 +777,56 @@ module exa_pipe_cases_tb;
     end
   endtask
 
-  // two takeovers into full command sets, new commands and last an identifier reused in a set with a
-  // free way, back to back. No other record waits, and every record must meet the latency bound.
-  // Three takeovers (+takeovers=3) give 14 cycles on the design.
+  // takeovers into full command sets, 1 to 5 new commands and last an identifier reused in a set with a
+  // free way, back to back with no other record waiting. Each takeover decides late and holds a word of
+  // the command write queue until an idle command way drains it, so from three takeovers on the queue
+  // rule stalls the head and the later records take the exception's bound.
   task automatic case_queue_latency();
+    int counts[$];
     int takeovers;
-    takeovers = 2;
+    int phases;
+    counts = '{2, 3, 4};
     if ($value$plusargs("takeovers=%d", takeovers)) begin
+      counts = '{takeovers};
     end
+    phases = 4;
+    if ($value$plusargs("phases=%d", phases)) begin
+    end
+    foreach (counts[c]) begin
+      if (counts[c] < 1 || counts[c] > MAX_TAKEOVERS) begin
+        fail($sformatf("case %s: %0d takeovers, the case takes 1 to %0d", case_name, counts[c], MAX_TAKEOVERS));
+        return;
+      end
+      queue_latency_run(counts[c], phases);
+    end
+  endtask
+
+  task automatic queue_latency_run(int takeovers, int phases);
+    int worst[$];
+    for (int i = 0; i < takeovers + 1; i++) begin
+      worst.push_back(0);
+    end
+
     for (int plain = 1; plain <= 5; plain++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        exchange_id_t full_set[3][2];
-        exchange_id_t taking[3];
+      for (int phase = 0; phase < phases; phase++) begin
+        exchange_id_t full_set[MAX_TAKEOVERS][2];
+        exchange_id_t taking[MAX_TAKEOVERS];
         exchange_id_t new_ids[5];
         exchange_id_t single;
         exchange_id_t reusing;
 
         core_reset();
-        for (int j = 0; j < 3; j++) begin
+        for (int j = 0; j < takeovers; j++) begin
           full_set[j][0] = fresh(8'h20 + j, 8'h40 + j);
-          full_set[j][1] = fresh(8'h28 + j, 8'h40 + j);
-          taking[j] = traffic.reuse_command(full_set[j][0], 8'h30 + j);
+          full_set[j][1] = fresh(8'h90 + j, 8'h40 + j);
+          taking[j] = traffic.reuse_command(full_set[j][0], 8'hb0 + j);
         end
         for (int k = 0; k < 5; k++) begin
           new_ids[k] = fresh(8'h70 + k, 8'h70 + k);
         end
         single = fresh(8'h50, 8'h60);
         reusing = traffic.reuse_command(single, 8'h58);
-        for (int j = 0; j < 3; j++) begin
+        for (int j = 0; j < takeovers; j++) begin
           send(traffic.command_of(full_set[j][0], 32'd65536));
           send(traffic.command_of(full_set[j][1], 32'd65536));
         end
@@ -749,18 +834,48 @@ module exa_pipe_cases_tb;
         pause(30 + phase);
         wait_quiet(QUIET_LIMIT);
 
-        measure_latency = 1;
-        for (int j = 0; j < takeovers && j < 3; j++) begin
-          send(traffic.command_of(taking[j], 32'd65536));
+        // the model checks the plain bound of 13 itself only where no record takes the exception
+        start_timing();
+        measure_latency = queue_bound(takeovers, takeovers) <= LATENCY_BOUND;
+        for (int j = 0; j < takeovers; j++) begin
+          send_timed(taking[j]);
         end
         for (int k = 0; k < plain; k++) begin
-          send(traffic.command_of(new_ids[k], 32'd65536));
+          send_timed(new_ids[k]);
         end
-        send(traffic.command_of(reusing, 32'd65536));
+        send_timed(reusing);
         wait_quiet(QUIET_LIMIT);
         measure_latency = 0;
+        timing = 0;
 
-        for (int j = 0; j < 3; j++) begin
+        // records come from the takeovers and the last command; new commands send none
+        for (int i = 0; i < timed_ids.size(); i++) begin
+          int position;
+          int bound;
+          if (i >= takeovers && i < timed_ids.size() - 1) begin
+            if (timed_latency[i] >= 0) begin
+              fail($sformatf("case %s: new command %0d sent a record", case_name, i - takeovers));
+            end
+            continue;
+          end
+          position = (i < takeovers) ? i : takeovers;
+          bound = queue_bound(takeovers, position);
+          if (timed_latency[i] < 0) begin
+            fail($sformatf("case %s, %0d takeovers, %0d new, phase %0d: no record for command %0d", case_name,
+                           takeovers, plain, phase, i));
+          end else if (timed_latency[i] > bound) begin
+            fail($sformatf("case %s, %0d takeovers, %0d new, phase %0d: command %0d recorded after %0d cycles, bound %0d",
+                           case_name, takeovers, plain, phase, i, timed_latency[i], bound));
+          end
+          if (timed_latency[i] > worst[position]) begin
+            worst[position] = timed_latency[i];
+          end
+          if ($test$plusargs("show")) begin
+            $display("latency k=%0d plain=%0d phase=%0d command %0d: %0d", takeovers, plain, phase, i, timed_latency[i]);
+          end
+        end
+
+        for (int j = 0; j < takeovers; j++) begin
           send(traffic.response_of(full_set[j][0]));
           send(traffic.response_of(full_set[j][1]));
           send(traffic.response_of(taking[j]));
@@ -772,11 +887,126 @@ module exa_pipe_cases_tb;
         send(traffic.response_of(single));
         wait_quiet(QUIET_LIMIT);
         variants_run++;
+        for (int j = 0; j < takeovers; j++) begin
+          expect_command_record(taking[j], conflict_of(taking[j], 1'b0, 1'b1), "a takeover");
+        end
         expect_command_record(reusing, conflict_of(reusing, 1'b0, 1'b1), "the last command");
         read_counters(LINK);
       end
     end
-    $display("case %s: largest latency %0d cycles with %0d takeovers", case_name, model.max_latency, takeovers);
+    for (int position = 0; position <= takeovers; position++) begin
+      $display("case %s: %0d takeovers, %s: largest latency %0d cycles, bound %0d", case_name, takeovers,
+               (position < takeovers) ? $sformatf("takeover %0d", position + 1) : "last command", worst[position],
+               queue_bound(takeovers, position));
+    end
+  endtask
+
+  // a command into a full exchange set is held while an older command of that set may still free a way.
+  // Either the older command replaces an exchange of the set, or a close frees a way, the command right
+  // behind it takes that way at once and a second command of the set follows. The held command overflows,
+  // so its record times the hold. Commands of the set behind it (+behind=N, 1 by default) wait in the
+  // input buffers meanwhile, and from three behind they pass 19 cycles.
+  task automatic case_held_latency();
+    int bound;
+    int worst[2];
+    int phases;
+    int most_behind;
+    bound = LATENCY_BOUND + HELD_WAIT;
+    if ($value$plusargs("held_bound=%d", bound)) begin
+    end
+    phases = 4;
+    if ($value$plusargs("phases=%d", phases)) begin
+    end
+    most_behind = 1;
+    if ($value$plusargs("behind=%d", most_behind)) begin
+    end
+    if (most_behind < 0 || most_behind > MAX_BEHIND) begin
+      fail($sformatf("case %s: %0d commands behind, the case takes 0 to %0d", case_name, most_behind, MAX_BEHIND));
+      return;
+    end
+    worst = '{0, 0};
+    for (int closing = 0; closing < 2; closing++) begin
+      for (int trailing = 0; trailing <= most_behind; trailing++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          for (int phase = 0; phase < phases; phase++) begin
+            exchange_id_t stream;
+            exchange_id_t entries[2];
+            exchange_id_t replacing;
+            exchange_id_t taking;
+            exchange_id_t held;
+            exchange_id_t behind[MAX_BEHIND];
+
+            core_reset();
+            stream = fresh(8'h10, 8'h10);
+            entries[0] = fresh(8'h40, 8'h41);
+            entries[1] = fresh(8'h40, 8'h42);
+            replacing = traffic.reuse_exchange(entries[0], 8'h46);
+            taking = fresh(8'h40, 8'h43);
+            held = fresh(8'h40, 8'h44);
+            for (int b = 0; b < MAX_BEHIND; b++) begin
+              behind[b] = fresh(8'h40, 8'h48 + b);
+            end
+            send(traffic.command_of(stream, 32'd1048576));
+            send(traffic.command_of(entries[0], 32'd65536));
+            send(traffic.command_of(entries[1], 32'd65536));
+            pause(20 + phase);
+            wait_quiet(QUIET_LIMIT);
+
+            start_timing();
+            if (closing) begin
+              send_untimed(entries[0], traffic.response_of(entries[0]));
+              send_timed(taking);
+            end else begin
+              send_timed(replacing);
+            end
+            repeat (gap) send_untimed(stream, traffic.data_of(stream, 32'd2048, 1'b1));
+            send_timed(held);
+            for (int b = 0; b < trailing; b++) begin
+              send_timed(behind[b]);
+            end
+            wait_quiet(QUIET_LIMIT);
+            timing = 0;
+
+            for (int i = 0; i < timed_ids.size(); i++) begin
+              if (!timed_command[i] || timed_latency[i] < 0) begin
+                continue;
+              end
+              if (timed_latency[i] > bound) begin
+                fail($sformatf("case %s, %s, %0d behind, gap %0d, phase %0d: command %0d recorded after %0d cycles, bound %0d",
+                               case_name, closing ? "close ahead" : "replacement ahead", trailing, gap, phase, i,
+                               timed_latency[i], bound));
+              end
+              if (timed_latency[i] > worst[closing]) begin
+                worst[closing] = timed_latency[i];
+              end
+              if ($test$plusargs("show")) begin
+                $display("held closing=%0d trailing=%0d gap=%0d phase=%0d command %0d: %0d", closing, trailing, gap,
+                         phase, i, timed_latency[i]);
+              end
+            end
+
+            send(traffic.response_of(stream));
+            send(traffic.response_of(entries[1]));
+            send(traffic.response_of(closing ? taking : replacing));
+            send(traffic.response_of(held));
+            for (int b = 0; b < trailing; b++) begin
+              send(traffic.response_of(behind[b]));
+            end
+            wait_quiet(QUIET_LIMIT);
+            variants_run++;
+            read_counters(LINK);
+          end
+        end
+      end
+    end
+
+    // a run in which no record passes 13 cycles no longer reaches the hold
+    if (worst[1] <= LATENCY_BOUND) begin
+      fail($sformatf("case %s: no record behind a close took more than %0d cycles, so no command was held",
+                     case_name, LATENCY_BOUND));
+    end
+    $display("case %s: largest latency %0d cycles behind a replacement and %0d behind a close, bound %0d",
+             case_name, worst[0], worst[1], bound);
   endtask
 
   // every abort takes a record credit, and with ev_ready low no more records leave the pipeline than
@@ -881,6 +1111,9 @@ module exa_pipe_cases_tb;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    expected_pipes = 4;
+    if ($value$plusargs("pipes=%d", expected_pipes)) begin
+    end
     name = "";
     if ($value$plusargs("case=%s", name)) begin
     end
@@ -891,6 +1124,7 @@ module exa_pipe_cases_tb;
     pipes_known = 0;
     live = 0;
     measure_latency = 0;
+    timing = 0;
     recording = 0;
     variants_run = 0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -921,8 +1155,8 @@ module exa_pipe_cases_tb;
     wait_cycles(4);
     send(traffic.config_descriptor(CONFIG_READ, REG_BLOCK_INFO, 32'h0, PROBE_TAG));
     wait_quiet(200);
-    if (!pipes_known || model.num_pipes != 4) begin
-      fail($sformatf("the cases need four pipelines, BLOCK_INFO gives %0d", model.num_pipes));
+    if (!pipes_known || model.num_pipes != expected_pipes) begin
+      fail($sformatf("the cases need %0d pipelines, BLOCK_INFO gives %0d", expected_pipes, model.num_pipes));
       finish_run();
     end
 
@@ -935,6 +1169,7 @@ module exa_pipe_cases_tb;
       "freed_sets_pair": case_freed_sets_pair();
       "abort_credits": case_abort_credits();
       "queue_latency": case_queue_latency();
+      "held_latency": case_held_latency();
       "generation_alias": case_generation_alias();
       default: begin
         fail($sformatf("unknown case '%s'", name));
