@@ -47,6 +47,7 @@ quad-synth-top: $(QUAD_STAMP) $(KIT_BANNED)
 -include flow/quad_top.mk
 -include quad/bench.mk
 -include flow/quad_checks.mk
+-include flow/quad_handoff.mk
 
 # picture of the routed top: its cells coloured by unit and the four blocks by outline
 .PHONY: quad-top-image
