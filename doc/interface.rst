@@ -409,8 +409,21 @@ other record waits. A command held by the cleanup queue rule is the
 exception. It may take up to 20 cycles, and this happens only when four or
 more commands of its pipeline replaced or removed an exchange within the
 last 134 cycles. A command held because its table set is full and an older
-descriptor in flight may free it is the other exception. It waits until
+descriptor in flight may free it is the second exception. It waits until
 that descriptor retires, at most five cycles.
+
+A command whose command set is full when it reaches its pipeline, such as a
+takeover in place, decides late and holds a word of the command write queue
+until an idle command way takes the word. Commands that follow each other
+with no gap leave no way idle, so after two such commands back to back the
+command write queue rule stops the pipeline for up to three cycles at a
+time. This contention for the command table's one write port is the third
+exception, in release 1.1 and the derivative alike. Where m commands into
+full command sets come back to back, the command itself and those ahead of
+it in the same run counted, its record is transferred at most 11 + m cycles
+after its accept edge for m of 3 or more, and never later than 19 cycles,
+with ``ev_ready`` high and no other record waiting. For m of 2 or fewer the
+bound of 13 cycles stands.
 
 Clocks and resets
 -----------------
@@ -501,7 +514,13 @@ from the case after the list.
   only while an older command of its set in flight may free a way, or
   while another command that entered in this way is in flight or its key
   is not yet written. It waits at most six cycles, which is the second
-  latency exception of that section in the derivative.
+  latency exception of that section in the derivative: its record comes at
+  most 19 cycles after its accept edge. Commands of the same set right
+  behind it wait in the pipeline's input during the hold and are then held
+  one cycle each, so the n-th command of such a run, the held one counted
+  first, comes at most 19 cycles after its accept edge for n of 1 or 2 and
+  17 + n cycles for n of 3 or 4; once the pipeline stops accepting, no
+  later command of the run waits longer than 21 cycles.
 * A record credit is out for about 10 cycles, so a pipeline that sends a
   record for every descriptor runs at 8 in 10.
 * An aging check takes a record credit only while an AGE_THRESHOLD is not

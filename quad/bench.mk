@@ -67,6 +67,8 @@ quad-queue-latency: quad-source eco2-source
 	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/queue_latency.log)
 	$(call run_cases,$(QUAD_CASES_RTL),$(QUAD_SOURCE),$(QUEUE_LATENCY_DIR)/held_latency.log,+case=held_latency)
 	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/held_latency.log)
+	$(call run_cases,$(QUAD_CASES_RTL),$(QUAD_SOURCE),$(QUEUE_LATENCY_DIR)/held_run.log,+case=held_latency +behind=8 +held_bound=21)
+	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/held_run.log)
 	$(call run_cases,$(ECO2_CASES_RTL),$(ECO2_SOURCE),$(QUEUE_LATENCY_DIR)/queue_latency_release11.log,+case=queue_latency +pipes=2)
 	$(call cases_passed,$@,$(QUEUE_LATENCY_DIR)/queue_latency_release11.log)
 

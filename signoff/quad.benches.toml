@@ -44,4 +44,4 @@ inc = ["build/quad/source/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=threshold_bit", "+case=cleanup_kill", "+case=takeover_repeat", "+case=closing_neighbour",
             "+case=freed_set_again", "+case=freed_sets_pair", "+case=abort_credits", "+case=generation_alias",
-            "+case=queue_latency", "+case=held_latency"]
+            "+case=queue_latency", "+case=held_latency", "+case=held_latency +behind=8 +held_bound=21"]
