@@ -1287,8 +1287,9 @@ VSS pins. The M5 to M8 via stacks hold at most six cuts along a strap, so
 that their M6 pads stay under the deck's largest M6 width. The block has
 nothing on M9, and its abstract shows only the via stacks on M6 and M7.
 The top's band grid is the released one up to M9. Its M9 straps run on
-over the blocks, a VDD and a VSS strap in every third of a bump pitch,
-counted from the west block's origin, so that every copy has the same
+over the blocks, a VDD and a VSS strap in every sixth of a bump pitch,
+counted from the west block's origin, so that each 16 um pad lands on
+three straps of its net, so that every copy has the same
 straps and the same bump points above it, and they join each block's M8
 pins.
 
@@ -1296,26 +1297,35 @@ The bumps stand 32.4 um apart for each rail, below the specification's
 35 um, and each is entered as points on the M9 straps under its pad. The
 block's drop is judged from its own M8 pins and the top's from the bumps
 to the blocks' pins and the top's cells, so the two add up to the whole
-drop. The macros are taken at 4.0 mW per 256x64 and 6.5 mW per 256x128
-at both levels.
+drop. The block's sign-off takes the macros at 4.0 mW per 256x64 and
+6.5 mW per 256x128; the top gives no macro power of its own, because the
+SRAMs sit inside the blocks, and each copy counts with the power of the
+block's own run. The first split gave the block 2.0% and the top 1.0%.
+The block's first sign-off read 0.52%, so its share was tightened to
+1.0% and the top's raised to 2.0%, the sum staying the specification's
+3%.
+
+With one M9 strap of each net under a pad, the top's first measurement
+with the blocks' power read 2.09% on VDD at block 0's supply pins, over
+its share. The straps were made twice as dense, which puts three of each
+net under every pad, rather than lowering any power.
 
 .. table:: Static IR drop of the derivative at TT
 
    ========================= =========== ======================================
    level                     limit       measured
    ========================= =========== ======================================
-   ``exa_pipe``              2.0%        0.52% on VDD (3.64 mV), 0.47% on VSS,
+   ``exa_pipe``              1.0%        0.52% on VDD (3.64 mV), 0.47% on VSS,
                                          62.4 mW on the workload
-   top                       1.0%        not judged: the sign-off's power
-                                         and drop checks stop at the top
+   top                       2.0%        0.56% on VDD (3.93 mV), 0.68% on VSS
+                                         (4.79 mV), 266.0 mW with the blocks
+   sum per rail              3%          1.08% on VDD, 1.15% on VSS
    ========================= =========== ======================================
 
-The block's figures are estimates, because the macro power rests on the
-specification's figures and the macros' typical-only views. At the top,
-the locked limits give the macro power, but the macros sit inside the
-blocks, and the sign-off's power check stops on a macro power for a cell
-that the top's layout does not hold. The top's drop is therefore not yet
-measured, and it stands open.
+The top's row is sign-off's power and ir checks on the first-pass layout
+with the denser straps (``--only power,ir``); the whole runs of the final
+layouts give the README's figures. Both rest on the specification's macro
+figures and the macros' typical-only views, so they are estimates.
 
 Clock tree
 ~~~~~~~~~~
