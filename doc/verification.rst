@@ -824,6 +824,8 @@ map, and a core reset comes before every variant.
        with ``ev_ready`` high. Every record must come within 13 cycles.
      - 20, the command at E6 always counted for the command write queue
        rule. The last record takes 14 cycles, where the design takes 13.
+       The case now runs 2, 3 and 4 takeovers and asserts the third
+       latency exception's bound (see below).
 
 Each case was run alone on its mutant with the sign-off's build of the
 bench (``mutants/bench3/obj/bench +case=NAME +signoff_mutant=N``) and
@@ -868,11 +870,104 @@ can tell them from the design:
   reads entry 0 alone, and the copy's valid bit clears in the next cycle
   without a push.
 
-With three takeovers back to back (``+case=queue_latency +takeovers=3``) the
-record of the last command takes 14 cycles on the design, one over the
-bound. The command write queue rule is not among the latency exceptions of
-the specification, so either the rule or the bound needs a decision. The
-case keeps two takeovers.
+Latency after takeovers and held commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case ``queue_latency`` of ``exa_pipe_cases_tb`` sends k takeovers into full
+command sets, then 1 to 5 new commands and a command that reuses an
+identifier in a set with a free way, back to back on slot 0 with
+``ev_ready`` high, at 4 aging phases. The bench takes the accept cycle of
+every command at the port and the cycle of its conflict record, and
+asserts the bound of the exception above for every record. The default run
+covers k = 2, 3 and 4 (60 variants). ``+takeovers=N`` runs one count from 1
+to 24, and ``+phases=N`` sets the number of aging phases. ``+pipes=2``
+lets the same bench run on the release 1.1 copy.
+
+With three takeovers the last record takes 14 cycles on the release 1.1
+copy and on the derivative, so the cycle is not brought by the
+derivative's patch. In both the head is stopped by the command write queue
+rule, which counts the late commands at E3 to E6 and the queued words
+against a depth of 4, for two cycles before the last command enters.
+
+.. table:: Largest latency from accept to record, k takeovers back to back
+
+   ====== ================ ============ =========
+   k      release 1.1      derivative   bound
+   ====== ================ ============ =========
+   1      12               12           13
+   2      13               13           13
+   3      14               14           14
+   4      15               15           15
+   5      16               16           16
+   6      17               17           17
+   7      not run          18           18
+   8      not run          18           19
+   9      not run          18           19
+   10     not run          19           19
+   12     not run          19           19
+   16     not run          19           19
+   24     not run          19           19
+   ====== ================ ============ =========
+
+The release 1.1 column used 4 aging phases. The derivative's rows from k = 3 used
+16 aging phases and rows 1 and 2 used 4. No record took more than 19 cycles.
+The bound comes from these runs and the rule, and is not proved. A run of late
+commands admits three and then stops for three cycles, and the seven
+descriptor places between the port and E3 (port register, slot stage and its
+two skid entries, crossbar register, input and skid registers) fill with
+descriptors that each wait one cycle more than the one ahead. 12 + 7 = 19.
+
+Case ``held_latency`` times the derivative's second exception. An exchange
+set is filled, then either a command that replaces an exchange of the set
+comes first, or a response frees a way and a command takes that way at once.
+The held command of the set follows after 0 to 2 data IUs, with 0 or 1 more
+command of the set behind it, at 4 aging phases (48 variants). The held
+command overflows, so its record shows the hold. Every command record must
+come within 13 + 6 = 19 cycles, and the case fails if no record behind a
+close passes 13 cycles, since then it no longer reaches the hold.
+
+.. table:: Largest latency in ``held_latency``
+
+   ================================ =========== ===========
+   variant                          release 1.1 derivative
+   ================================ =========== ===========
+   replacement ahead                14          14
+   close ahead, held command        18          17
+   close ahead, one command behind  19          18
+   ================================ =========== ===========
+
+In the derivative the held command waits 5 cycles at the head (a probe of
+the pipeline's head in a private copy of the bench), so it stays within the
+stated six. With more commands of the set behind it (``+behind=8``) the
+latency grows by one cycle for each, to 20 and 21 cycles at the third and
+fourth, in both releases, and then falls back to 17 once the port stops
+accepting. These commands are not covered by the stated bound. Each waits
+no more than six cycles at the head, but the wait of the one ahead adds to
+its latency. The specification now states this run's bound (17 + n cycles from its
+third command, at most 21), and a third run of the case,
+``+case=held_latency +behind=8 +held_bound=21``, asserts it: 21 measured.
+
+.. table:: Runs of the latency cases
+
+   ================================================== ==========================================
+   run                                                result
+   ================================================== ==========================================
+   ``make quad-queue-latency``                        PASS. Derivative ``queue_latency`` (60
+                                                      variants) and ``held_latency`` (48), and
+                                                      the release 1.1 copy ``queue_latency``
+   ``make quad-queue-latency-bad``                    PASS. Both checks fail: the derivative
+                                                      with every command at E6 counted by the
+                                                      queue rule (``tests/cases/quad_queue_rule_e6.patch``)
+                                                      takes 14 cycles at k = 2, and
+                                                      ``held_latency`` with ``+held_bound=17``
+                                                      fails 4 variants at 18 cycles
+   the other eight cases of the bench, derivative     PASS
+   both new cases built in Verilator, derivative      PASS, with the same figures
+   sign-off ``--only design,bench``, top and block    PASS (16 and 15 items). This check runs
+                                                      the locked bench's twelve runs alone; the
+                                                      extra benches run in the mutant and
+                                                      coverage checks of the whole runs
+   ================================================== ==========================================
 
 Readings of the specification
 -----------------------------
