@@ -1,4 +1,4 @@
-include = ["signoff/exa_pipe.limits.toml", "signoff/quad.benches.toml"]
+include = ["signoff/exa_pipe.limits.toml"]
 design = "quad/exa_pipe.json"
 patience = 2
 
@@ -128,3 +128,9 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[goal]]
 figure = "die_width_um"
 max = 95.04
+
+# the block's own bench: its workload run at the top's rate per pipeline, over the measured windows
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
