@@ -61,7 +61,7 @@ QUAD_TOP_FLOORPLAN_INPUTS := flow/quad_top_config.mk $(QUAD_OUTLINE_MK) flow/qua
   $(QUAD_TOP_SDCS) $(KIT_BANNED)
 QUAD_TOP_PLACE_INPUTS := flow/quad_top_config.mk flow/quad_scan_stitch.tcl flow/scan_util.tcl flow/fastroute.tcl
 QUAD_TOP_CTS_INPUTS := flow/quad_top_config.mk flow/quad_cts_pre.tcl flow/quad_cts_post.tcl
-QUAD_TOP_ROUTE_INPUTS := flow/quad_top_config.mk flow/fastroute.tcl flow/quad_grt_pre.tcl flow/quad_route_post.tcl
+QUAD_TOP_ROUTE_INPUTS := flow/quad_top_config.mk flow/fastroute.tcl flow/quad_route_post.tcl
 QUAD_TOP_FINISH_INPUTS := flow/quad_top_config.mk flow/final_pre.tcl
 QUAD_BLOCK_VIEWS = $(QUAD_BLOCK_LEF) $(wildcard $(QUAD_VIEWS)/exa_pipe_*.lib)
 

@@ -48,7 +48,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR_PROJECT)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/quad_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/quad_route_post.tcl
 
 # clock tree: LVT buffers held to 25 ps of skew over the top's registers; the blocks' clock pins
