@@ -38,8 +38,9 @@ export BUMP_PITCH_UM = 32.4
 export BUMP_PAD_UM = 16
 export SCAN_CHAINS = 16
 
-# placement
-export PLACE_DENSITY = 0.65
+# placement: the band's cells fill 53% of its rows. A target of 0.65 left the first global route
+# 4,662 tracks over its adjusted capacity (6,310 with the placer's second seed), 0.58 left 3,378 (3,646).
+export PLACE_DENSITY = 0.58
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/quad_scan_stitch.tcl
 
