@@ -5,25 +5,36 @@ import re
 
 import pya
 
-# cell sizes from the kit's LEFs and the block's abstract
+# cell sizes, output pins and clocked cells from the kit's LEFs and the block's abstract
 platform = os.environ["PLATFORM_DIR"]
 lefs = glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef") + [os.environ["BLOCK_LEF"]]
 sizes = {}
+outputs = {}
+sequential = set()
 for lef in lefs:
     macro = None
+    pin = None
     for line in open(lef):
         words = line.split()
         if len(words) >= 2 and words[0] == "MACRO":
             macro = words[1]
         elif len(words) >= 4 and words[0] == "SIZE" and macro:
             sizes[macro] = (float(words[1]), float(words[3]))
+        elif len(words) >= 2 and words[0] == "PIN" and macro:
+            pin = words[1]
+            if pin == "CLK":
+                sequential.add(macro)
+        elif len(words) >= 2 and words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+            outputs.setdefault(macro, set()).add(pin)
 
-# placed components of the top's DEF
+# placed components and their nets from the top's DEF
 units = 1000
 die = None
 cells = {}
-inside = False
+nets = []
+section = None
 placed = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+connection = re.compile(r"\( (\S+) (\S+) \)")
 for line in open(os.environ["IMAGE_DEF"]):
     words = line.split()
     if not words:
@@ -32,14 +43,49 @@ for line in open(os.environ["IMAGE_DEF"]):
         units = int(words[3])
     elif words[0] == "DIEAREA":
         die = [int(words[index]) / units for index in (2, 3, 6, 7)]
-    elif words[0] == "COMPONENTS":
-        inside = True
-    elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-        inside = False
-    elif inside and words[0] == "-":
+    elif words[0] in ("COMPONENTS", "NETS"):
+        section = words[0]
+    elif words[0] == "END" and len(words) > 1:
+        section = None
+    elif section == "COMPONENTS" and words[0] == "-":
         position = placed.search(line)
         if position:
             cells[words[1].replace("\\", "")] = (words[2], int(position.group(1)) / units, int(position.group(2)) / units)
+    elif section == "NETS" and words[0] == "-":
+        nets.append([])
+        section = "NET"
+    if section == "NET":
+        head = line.split("+")[0]
+        nets[-1] += [(instance.replace("\\", ""), pin) for instance, pin in connection.findall(head)]
+        if "+" in line or ";" in line:
+            section = "NETS"
+
+# synthesis leaves the crossbar's request multiplexers unnamed, so they are found as the logic that
+# drives the blocks' request inputs, back to the registers and ports that feed it
+driver = {}
+inputs = {}
+for index, pins in enumerate(nets):
+    for instance, pin in pins:
+        if instance == "PIN" or instance not in cells:
+            continue
+        if pin in outputs.get(cells[instance][0], ()):
+            driver[index] = instance
+        else:
+            inputs.setdefault(instance, []).append(index)
+crossbar = set()
+pending = [index for index, pins in enumerate(nets)
+           if any(instance in cells and cells[instance][0] == "exa_pipe" and re.match(r"request(_valid)?(\[|$)", pin)
+                  for instance, pin in pins)]
+while pending:
+    instance = driver.get(pending.pop())
+    if instance is None or instance in crossbar:
+        continue
+    master = cells[instance][0]
+    if master in sequential or master == "exa_pipe":
+        continue
+    crossbar.add(instance)
+    pending += inputs.get(instance, [])
+print("crossbar: %d cells drive the blocks' requests" % len(crossbar))
 
 # units by instance name
 STYLES = [
@@ -61,6 +107,8 @@ def unit(instance):
         return "u_time"
     if instance.startswith(("clkbuf", "clknet", "clkload")):
         return "clock"
+    if instance in crossbar:
+        return "u_steer"
     return head if head in KNOWN else "other"
 
 
