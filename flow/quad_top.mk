@@ -1,4 +1,4 @@
-.PHONY: quad-outline quad-block-lef-bad quad-top-floorplan quad-top-place quad-top-place-timing quad-top-congestion quad-top-cts \
+.PHONY: quad-outline quad-block-lef-bad quad-top-floorplan quad-top-place quad-top-place-timing quad-top-congestion quad-top-congestion-image quad-top-cts \
   quad-top-route quad-top-finish quad-top-signoff-early quad-top-signoff
 
 # outline of the derivative from the netlists of both levels, written to flow/quad_outline.mk;
@@ -91,6 +91,12 @@ quad-top-congestion:
 	  $(QUAD_PNR_CMD) $(PROJECT_ROOT)/flow/congestion.tcl > $(QUAD_TOP_DIR)/congestion.log 2>&1 \
 	  || (tail $(QUAD_TOP_DIR)/congestion.log; false)
 	tail -n 1 $(QUAD_TOP_DIR)/congestion.log
+
+# picture of that map, each gcell by the fullest of its layers
+quad-top-congestion-image: quad-top-congestion
+	BLOCK_LEF=$(QUAD_BLOCK_LEF) IMAGE_DEF=$(firstword $(wildcard $(QUAD_TOP_RESULTS)/6_final.def) $(QUAD_TOP_RESULTS)/3_place.def) \
+	  CONGESTION_MAP=$(QUAD_TOP_DIR)/congestion.csv IMAGE_PNG=$(QUAD_TOP_DIR)/congestion.png IMAGE_WIDTH=1400 \
+	  klayout -zz -r $(PROJECT_ROOT)/scripts/quad_congestion_image.py
 
 quad-top-cts: quad-top-place
 	$(call restart,$(QUAD_TOP_CTS_INPUTS),$(QUAD_TOP_RESULTS)/4_1_cts.odb,quad top clock tree,$(QUAD_TOP_RESULTS)/4_* $(QUAD_TOP_RESULTS)/5_* $(QUAD_TOP_RESULTS)/6_*)
