@@ -71,6 +71,11 @@ package exa_pipe_stimulus;
     function new(pipe_model model);
       this.model = model;
       junk_fields = 1;
+      thresholds = '0;
+      presented = '0;
+      time_now = '0;
+      time_epoch = '0;
+      pipe_id = '0;
       clear_workload();
     endfunction
 

@@ -60,6 +60,7 @@ module exa_pipe_tb;
   longint    watchdog_cycles;
   int        cases_run;
   bit        seeded;
+  longint    last_accept;
   longint    trace_from;
   longint    trace_to;
 
@@ -238,6 +239,10 @@ module exa_pipe_tb;
       bench.fail($sformatf("watchdog: case %s still running at cycle %0d", bench.case_name, c));
       finish_run();
     end
+    if (bench.presenting && c - last_accept > 20000) begin
+      bench.fail($sformatf("watchdog: case %s, no descriptor taken since cycle %0d", bench.case_name, last_accept));
+      finish_run();
+    end
 
     if (c > 2 && !in_reset) begin
       if ($isunknown(request_ready) || $isunknown(record_valid) || $isunknown(statistic_valid)) begin
@@ -343,6 +348,9 @@ module exa_pipe_tb;
       bench.presented_history.push_back(bench.presenting);
       bench.accepted_history.push_back(accept_now);
     end
+    if (!bench.presenting || accept_now) begin
+      last_accept = c;
+    end
     if (accept_now) begin
       bench.accepts++;
       bench.presenting = 0;
@@ -398,12 +406,13 @@ module exa_pipe_tb;
     this_process.srandom(seed);
     test_list = "workload";
     void'($value$plusargs("test=%s", test_list));
-    watchdog_cycles = 2_000_000;
+    watchdog_cycles = 400_000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     value = seed % 4;
     void'($value$plusargs("pipe_id=%d", value));
     other_percent = 20;
     cases_run = 0;
+    last_accept = 0;
     seeded = 0;
     tick_phase = 0.0;
     ready_run = 0;
