@@ -236,14 +236,21 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RUNS := kasai_exa_fast:fast-signoff-scripts:fast_scripts kasai_exa:signoff-scripts:scripts \
   kasai_exa_eco:eco-signoff-scripts:eco_scripts kasai_exa_eco2:eco2-signoff-scripts:eco2_scripts
 QUAD_SIGNOFF_RUNS := exa_pipe:quad-pipe-signoff-scripts:pipe_scripts kasai_exa_quad:quad-signoff-scripts:quad_scripts
-SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS),$(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run))))
+SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS),$(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run)))) \
+  quad_handoff $(if $(QUAD_RELEASE),exa_pipe_release kasai_exa_quad_release)
 
-# $(1): config:scripts-target:log entries, each judged by the sign-off command, then by the scripts
+# cores of each lane's sign-off runs: a released build's whole run took up to about 36 GB with
+# every core, so the two lanes share the machine's cores
+SIGNOFF_JOBS_RELEASED ?= 8
+SIGNOFF_JOBS_QUAD ?= 6
+
+# $(1): config:scripts-target:log entries, each judged by the sign-off command with $(2) cores,
+# then by the scripts
 define signoff_judge
 	for run in $(1); do \
 	  config=$${run%%:*}; scripts=$${run#*:}; log=$${scripts#*:}; scripts=$${scripts%%:*}; \
 	  echo "$$(date +%H:%M:%S) sign-off of $$config"; \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+	  signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/$$config.status; tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
 	  echo "$$(date +%H:%M:%S) scripts $$scripts"; \
 	  $(MAKE) --no-print-directory $$scripts > $(SIGNOFF_DIR)/$$log.log 2>&1; \
@@ -257,14 +264,28 @@ signoff-released-lane:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco2-synth eco2
 	$(MAKE) --no-print-directory fast-finish
-	$(call signoff_judge,$(SIGNOFF_RUNS))
+	$(call signoff_judge,$(SIGNOFF_RUNS),$(SIGNOFF_JOBS_RELEASED))
+
+# QUAD_RELEASE=1 adds each level's release run once its recorded run has ended, since the
+# derivative's lane ends well before the released one
+QUAD_RELEASE ?=
+define quad_release
+	$(if $(QUAD_RELEASE),echo "$$(date +%H:%M:%S) release run of $(1)"; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_QUAD) --release --out $(SIGNOFF_DIR)/release/$(1) \
+	    > $(SIGNOFF_DIR)/$(1)_release.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1)_release.status; \
+	  tail -n 1 $(SIGNOFF_DIR)/$(1)_release.log)
+endef
 
 signoff-quad-lane:
 	$(MAKE) --no-print-directory quad-synth
 	$(MAKE) --no-print-directory quad-pipe-finish quad-pipe-views
-	$(call signoff_judge,$(firstword $(QUAD_SIGNOFF_RUNS)))
+	$(call signoff_judge,$(firstword $(QUAD_SIGNOFF_RUNS)),$(SIGNOFF_JOBS_QUAD))
 	$(MAKE) --no-print-directory quad-top-finish
-	$(call signoff_judge,$(lastword $(QUAD_SIGNOFF_RUNS)))
+	$(call signoff_judge,$(lastword $(QUAD_SIGNOFF_RUNS)),$(SIGNOFF_JOBS_QUAD))
+	$(MAKE) --no-print-directory quad-handoff > $(SIGNOFF_DIR)/quad_handoff.log 2>&1; echo $$? > $(SIGNOFF_DIR)/quad_handoff.status; \
+	  tail -n 1 $(SIGNOFF_DIR)/quad_handoff.log
+	$(call quad_release,exa_pipe)
+	$(call quad_release,kasai_exa_quad)
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
