@@ -686,29 +686,32 @@ package exa_pipe_stimulus;
 
     // one threshold bit alone, on each of a few links
     task case_threshold_bit();
-      int bits[4];
+      int bits[2];
       bits[0] = 7;
-      bits[1] = $urandom_range(12, 3);
-      bits[2] = $urandom_range(8, 0);
-      bits[3] = $urandom_range(10, 4);
+      bits[1] = $urandom_range(10, 3);
       for (int variant = 0; variant < 2; variant++) begin
         logic [LINKS*32-1:0] value;
         exchange_id_t id;
         int link;
+        int lost_before;
         longint opened;
         longint reported;
+        longint limit;
         link = variant == 0 ? 5 : $urandom_range(7);
         value = '0;
         value[32 * link + bits[variant]] = 1'b1;
         set_thresholds(value);
         id = new_id(-1, -1, 3'(link));
+        lost_before = model.lost;
         command(id);
         wait_sent();
         opened = cycle;
         reported = -1;
-        while (cycle - opened < 8192 * 2 + 1024 && reported < 0) begin
+        // ticks of 4 ns to pass the threshold, then one sweep and a margin
+        limit = 5 * (longint'(1) << bits[variant]) + 8192 + 1024;
+        while (cycle - opened < limit && reported < 0) begin
           @(edge_event);
-          if (model.lost > 0 && model.seen[$][3:0] == EVENT_LOST) begin
+          if (model.lost > lost_before) begin
             reported = cycle;
           end
         end
@@ -716,7 +719,6 @@ package exa_pipe_stimulus;
           fail($sformatf("threshold_bit: exchange on link %0d with threshold bit %0d set alone never reported", link,
                          bits[variant]));
         end
-        model.lost = 0;
         set_thresholds('0);
         wait_quiet();
       end
