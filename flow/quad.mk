@@ -46,6 +46,7 @@ quad-synth-top: $(QUAD_STAMP) $(KIT_BANNED)
 -include flow/quad_pipe.mk
 -include flow/quad_top.mk
 -include quad/bench.mk
+-include quad/pipe_bench.mk
 -include flow/quad_checks.mk
 -include flow/quad_handoff.mk
 
