@@ -870,6 +870,319 @@ can tell them from the design:
   reads entry 0 alone, and the copy's valid bit clears in the next cycle
   without a push.
 
+Testbench of the lookup pipeline block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hardened block ``exa_pipe`` is signed off with a testbench of its own,
+``exa_pipe_tb``, which drives the block alone at its ports. The block stands
+once, as instance ``dut``, with ``FIFO_DEPTH`` at its default. The bench
+writes no file, calls nothing outside SystemVerilog and reads no signal
+inside ``dut``. Its design file is ``quad/exa_pipe.json``, and the block's
+sign-off takes no other bench, so its bars are those of a release.
+
+.. table:: Files of the block bench
+
+   ================================ =========================================================
+   file                             contents
+   ================================ =========================================================
+   ``quad/tb/exa_pipe_model.sv``    reference model of the pipeline at its ports (package ``exa_pipe_model``)
+   ``quad/tb/exa_pipe_stimulus.sv`` crossbar queue, workload generator and cases (package ``exa_pipe_stimulus``)
+   ``quad/tb/exa_pipe_tb.sv``       clock, merger, capture writer, aging schedule, time base, checks
+   ================================ =========================================================
+
+All inputs are driven at the falling edge of ``clk`` and all outputs are
+sampled there, so a zero-delay netlist sees no race at the rising edge.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+The model applies the sequential rules of the interface specification,
+section Exchange tracking, to the descriptors in the order in which
+``request_ready`` and ``request_valid`` accept them, with the release 1.1
+rule for a replacing command's own old command entry. Table sets are bags of
+at most two entries, because the way that an entry takes is not visible at
+the ports. Every command gets a serial number, and an IU is paired only while
+the command entry named by its exchange still carries the serial of the
+command that opened it. The generation alias is not modelled.
+
+Records and statistics are formed from the request fields, as the slot stage
+delivers them. The record's source is ``pipe_id``, ``elapsed`` is the stamp
+of the closing descriptor less the stamp of the command, and ``restart`` is
+set when the epoch taken with the closing descriptor differs from the epoch
+taken with the command. Every record and statistic is compared in order, in
+all 128 bits, and none may leave fewer than six edges after its descriptor
+was accepted.
+
+A lost record is judged when it arrives. Its aging check entered E3 five
+edges before the record, so every descriptor accepted seven or more edges
+earlier is older than the check, except at most two that waited in the input
+and skid registers while the check passed them. The model takes the check
+back over those descriptors, places it at the latest position where an open
+exchange matches the record (link, initiator, OX_ID, byte count, a threshold
+that the age exceeds, and the time, run status and epoch of a cycle 3 to 10
+edges before the record), and applies the descriptors behind it again. A
+descriptor with an output that has not arrived is always younger than the
+check.
+
+Drivers
+^^^^^^^
+
+.. list-table:: Drivers of the block bench
+   :header-rows: 1
+   :widths: 22 78
+
+   * - port
+     - driver
+   * - ``request_valid``, ``request``
+     - the crossbar: the next descriptor of the case's queue is presented, whatever
+       ``request_ready`` shows, until it is taken; ``stamp`` is ``now`` of the cycle
+       in which it was first presented
+   * - ``credit_return``
+     - the merger of the top: transport register, a FIFO of 8 records, the pair
+       select over five sources and the holding stage of two pairs; the credit of
+       each popped record returns in the cycle of the pop; the other four sources
+       send in 20% of cycles within their own credits
+   * - ``age_window_start``, ``age_position``
+     - the aging schedule of the top: a phase counter from the end of the reset,
+       the pulse in the cycle of phase ``(4p + 15) mod 16`` for ``pipe_id`` p, the
+       position advanced in the cycle of phase 15
+   * - ``now``, ``time_running``, ``epoch``
+     - the time base: a tick every 4 ns of the clock, held while the time base is
+       stopped, and the next epoch in the first cycle in which it runs again
+   * - ``age_threshold``, ``reset``, ``pipe_id``
+     - set by the case; ``pipe_id`` changes only in reset
+
+The capture writer behind the merger takes every pair, takes pairs in random
+runs of 1 to 24 cycles, or holds ``ev_ready`` low.
+
+The workload presents a descriptor in every cycle. Each of the pipeline's two
+links carries 32 open commands, and each link direction sends whole
+sequences: a command of 4 KB to 128 KB, a XFER_RDY for a write, data frames
+of 2 KB with the remainder in the last, and the response. The four streams
+are interleaved at random cycle by cycle, and no two open exchanges share an
+exchange set or a command set. After 512 cycles of warm-up the run measures
+256 windows of 16 cycles and prints their start and end as
+``window_start_ns`` and ``window_end_ns``, which the sign-off's power check
+takes as its window.
+
+Checks
+^^^^^^
+
+Every run checks, besides the records and statistics:
+
+* no unknown bit on ``request_ready``, ``record_valid`` or
+  ``statistic_valid`` outside reset,
+* ``request_ready`` low from the first cycle after ``reset`` rises to the
+  last cycle in which it is high, and ``record_valid`` and
+  ``statistic_valid`` low from the second cycle after it rises to the first
+  cycle after it falls,
+* no record and statistic in one cycle,
+* never more than 8 records of the block in the merger's FIFO,
+* every output expected by the model within 20,000 cycles of the last
+  descriptor, and nothing unexpected,
+* a watchdog of 400,000 cycles, and 20,000 cycles without a descriptor taken.
+
+Where a descriptor was presented in every cycle, the window checks count the
+descriptors taken in every span of 16 cycles and ask for at least 15. They
+run in the workload, behind the close of a full set (``freed_set_again``) and
+in a stream of new commands behind a takeover (``command_stream``), where the
+pipeline chapter's admission rules give no stall beyond the aging slot. In
+the ``aging`` case every exchange past its threshold must be reported within
+8,192 + 600 cycles while the port takes every record.
+
+Cases and runs
+^^^^^^^^^^^^^^
+
+A run takes a list of cases, ``+test=A,B,...``, and ``+seed=N``. Every case
+but ``workload`` and ``pipe`` starts with a reset of 16 cycles. The
+``pipe`` case sets ``pipe_id`` to a random value from 0 to 7 in a reset,
+and ``pipe_id`` is otherwise the seed modulo 4.
+
+.. list-table:: Cases of the block bench
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - stimulus
+   * - ``workload``
+     - the workload above; the rate must be 15/16 in every span of 16 cycles
+   * - ``resets``
+     - the workload with random commands on few keys, a reset of 4 to 16 cycles at
+       8 positions with the crossbar presenting throughout, a command with data and
+       response right after each reset, and the workload again
+   * - ``backpressure``
+     - 2,000 random descriptors with random ``ev_ready``, 400 more with
+       ``ev_ready`` low for 2,000 cycles, then the workload with random
+       ``ev_ready``
+   * - ``abort_credits``
+     - twelve aborts while ``ev_ready`` is low for 200 cycles, with and without
+       six aborts of unknown exchanges ahead and a gap
+   * - ``aging``
+     - a threshold of 250 to 325 ticks on one link, 40 quiet exchanges on it and
+       8 on the other link, closing IUs spread over a sweep, the sweep bound checked
+   * - ``aging_dense``
+     - thresholds of 2 to 40 ticks on every link and 9,000 random descriptors over
+       64 keys, with the time base stopped for 300 cycles, so that lost records
+       meet IUs of their exchanges
+   * - ``threshold_bit``
+     - one threshold bit alone (link 5 bit 7, then a random link and bit), a quiet
+       exchange that must be reported
+   * - ``time``
+     - exchanges open across 6 stops of the time base of 4 to 200 cycles, times
+       near the wrap of 40 bits and anywhere in it
+   * - ``forwarding``
+     - two exchanges alternating at gaps 1 to 6 with data, a takeover with data
+       at distances 0 to 5, conflicts with data behind, closes each followed by a
+       new exchange in the set, lengths of 2^32 - 1
+   * - ``closing_neighbour``
+     - 0 to 13 exchanges, with and without one more that leaves the allocation
+       toggle, then K and C in one set, C closed, W in the set of L, L's response
+       right behind W and six data IUs of K
+   * - ``allocation``
+     - two commands into one set at distances 1 to 8, the sets empty, half full and
+       full, new, on the exchange key or on the command key, with IUs behind
+   * - ``freed_behind_close``
+     - a command right behind the response or ABTS that frees its full exchange or
+       command set, at distances 0 to 5
+   * - ``freed_set_again``
+     - a response right ahead frees the full set of a command, and 64 cycles later
+       again for a second command, with the crossbar presenting in every cycle
+   * - ``freed_sets_pair``
+     - two commands into two full sets freed by responses ahead of them, together
+       or each right behind its response with 0 to 4 descriptors between
+   * - ``takeover_repeat``
+     - a takeover of an entry of a full command set repeated 1 to 3 cycles behind,
+       either entry first, 8 lead-ins, data and response on the new exchange
+   * - ``takeovers``
+     - 2 to 4 takeovers back to back with 12 data IUs of the exchanges taken over
+   * - ``storm``
+     - 400 commands into full exchange sets, then bursts of 48, 17 and 33 exchanges
+       with three rounds of data
+   * - ``cleanup_kill``
+     - 0 to 7 old entries ahead, the old entry of command set 0xFF, both ways of a
+       set one index bit away right behind, the old identifier 60 cycles later,
+       4 lead-ins: 256 variants
+   * - ``generation_alias``
+     - a takeover in place 126 to 130 commands after the exchange whose entry it
+       takes, its exchange in the other way of that set, a data IU of the old
+       exchange right behind, 6 lead-ins
+   * - ``reuse_burst``
+     - 64 exchanges replaced three times back to back, then every replaced
+       identifier used again
+   * - ``command_stream``
+     - 40 to 47 new commands back to back, behind a takeover whose word waits in
+       the command write queue, or behind none
+   * - ``reuse_behind_write``
+     - a replacing command 1 to 5 descriptors behind a command, data IU or XFER_RDY
+       of the other way of its set, and its old identifier used again
+   * - ``random``, ``dense``, ``spread``
+     - 2,400 to 3,600 random descriptors over 12 keys in 3 sets, 6 keys in one
+       exchange set, or 48 keys in 24 sets: every IU class, commands on mixed keys,
+       random gaps
+   * - ``pipe``
+     - ``pipe_id`` set to a random value in reset
+
+The derivative's directed cases of ``exa_pipe_cases_tb`` are carried to the
+block's ports as ``threshold_bit``, ``cleanup_kill``, ``takeover_repeat``,
+``closing_neighbour``, ``freed_set_again``, ``freed_sets_pair``,
+``abort_credits`` and ``generation_alias``. The accept-to-record latency
+cases stay at the top.
+
+.. table:: Runs of the block bench (sign-off's build, ``+verilator+seed+1``)
+
+   ==== ================================================================== ======= =========== ======= ========== ========
+   run  cases                                                              cycles  descriptors records statistics time (s)
+   ==== ================================================================== ======= =========== ======= ========== ========
+   1    ``workload``                                                       4,645   4,321       95      0          0.03
+   2    ``resets,random,time``                                             9,910   6,116       1,513   1,951      0.06
+   3    ``backpressure,abort_credits,dense``                               17,398  8,970       2,565   2,969      0.10
+   4    ``aging,threshold_bit``                                            30,990  128         50      16         0.16
+   5    ``aging_dense,random``                                             31,489  12,600      5,447   5,289      0.21
+   6    ``forwarding,closing_neighbour,spread``                            6,841   3,965       1,284   1,101      0.03
+   7    ``allocation,freed_behind_close,freed_set_again,freed_sets_pair``  8,539   4,934       506     315        0.05
+   8    ``takeover_repeat,takeovers,storm``                                4,591   1,533       725     93         0.03
+   9    ``cleanup_kill,generation_alias,reuse_burst,command_stream,``      50,758  14,960      7,784   98         0.33
+        ``reuse_behind_write``
+   10   ``pipe,dense,random,resets``                                       15,967  9,713       2,982   3,553      0.11
+   11   ``pipe,spread,dense,backpressure``                                 20,026  11,214      3,358   4,117      0.13
+   12   ``pipe,random,aging_dense,time``                                   32,379  12,720      5,443   5,349      0.22
+   ==== ================================================================== ======= =========== ======= ========== ========
+
+The twelve runs take 1.4 s of simulation together, and the sign-off's bench
+check, with the build, 49 s. Runs 4, 5 and 12 report 35, 674 and 664 lost
+records.
+The workload run takes 3,840 descriptors in its 4,096 measured cycles,
+0.9375 a cycle, which is the top's rate per pipeline (3.75 over four),
+with 95 completion records.
+
+``make quad-pipe-bench`` runs the twelve runs in the simulator in four
+states, with the project's memory models, on the copy that ``make
+quad-source`` builds, and ``make quad-pipe-bench-bad`` runs the ``time``
+case on a copy patched with ``tests/cases/pipe_bench_restart.patch``, in
+which ``restart`` compares bit 0 of the epochs alone. The model rejects the
+first completion of an exchange that saw two restarts. Both targets passed
+(12 of 12 runs, and the patched copy failed as intended).
+
+Results
+^^^^^^^
+
+.. table:: Sign-off of the block with its own bench
+
+   ======================== ================================== ==================================
+   check                    first run                          with the added cases
+   ======================== ================================== ==================================
+   bench                    10 of 12 runs                      12 of 12 runs
+   mutants, all             23 of 30                           28 of 30 (bar 26)
+   mutants, control         18 of 20                           18 of 20 (bar 14)
+   lines                    not run                            99.75% (809 of 811)
+   branches                 not run                            99.32% (292 of 294)
+   power (workload window)  not run                            62.715 mW
+   ======================== ================================== ==================================
+
+The lines and the branch not reached are those of an aging slot whose
+entry's key is still pending, as with the top's bench. The power check ran
+on the block's routed layout with the workload's activity from 484 ns to
+4,208 ns, without glitch power and with the macros at the specification's
+figures, and reads 62.715 mW against 62.4 mW with the top's workload.
+The mutant figures are from the bench before its last change, which only
+lengthened the wait of ``threshold_bit``.
+
+The first run of the bench check failed the workload's window check and
+the overflow count of ``freed_set_again``. The workload then drew keys at
+random, so new exchanges could share sets and a few spans lost cycles to
+the context cache rule. It now keeps one open exchange per set, as the top's
+workload does. The overflow count read the whole run instead of the case.
+
+The first mutant run left seven survivors over all modules, and five of them
+were answered with the cases ``cleanup_kill`` (now after a reset and at
+four lead-ins, so that the old entry meets the mutated queue entry),
+``closing_neighbour`` (now after a reset, so that W's word is word 8 of
+the cache at either toggle parity), ``reuse_burst`` (identifiers used again),
+``command_stream`` and ``reuse_behind_write``. Two mutants of control
+logic end in a hang of the simulator (a loop without time) and count as
+caught. Four survive:
+
+* 0 inverts the victim enable of command set 8 in the command valid map. It
+  changes only the way that a command entry takes when both ways are free,
+  which no port shows.
+* 14 resets the dirty bit of cache word 1 to 1. Word 1 is first written only
+  when word 0 is valid, and from that write on the word is dirty in both, so
+  only the count of free or clean words differs, by one, while it is far above
+  the five descriptors that the cache rule compares it with.
+* 95 writes entry 3 of the command write queue at every push. Entry 3 holds a
+  queued word only while four are queued, and then every push goes there
+  anyway, and at other times the copy repeats the youngest word, which the
+  bypass already finds at its own position.
+* 108 inverts the way compare of the pairing check behind a command that
+  pushes into the command write queue. The ``generation_alias`` case aims at
+  it with a takeover in place 126 to 130 commands after the exchange, and
+  the top's case catches it, but at the block's ports no IU right behind
+  the takeover has been seen to count as paired. Why the block's case misses
+  it is open.
+
+Not run: gate-level runs of this bench (the sign-off's gatesim), IR drop
+with this workload's power, and a four-state run from a random start.
+
 Latency after takeovers and held commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
