@@ -130,6 +130,10 @@ changed again before they were committed.
    quad_signoff_1.rst        the first whole sign-off of both levels of the
                              derivative and their flat timing; excerpts in
                              ``quad_signoff_1/``
+   quad_top_congestion.rst   the top's global-route overflow by cause, three
+                             attempts, and the congestion maps
+                             ``quad_top_congestion_before.png`` and
+                             ``quad_top_congestion_after.png``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the

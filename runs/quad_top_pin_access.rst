@@ -54,7 +54,10 @@ block's routed DEF has no M5 wire below 0.5 um other than its pins' own.
 Fix. The top reads a run-time copy of the abstract without those shapes
 (``flow/quad_block_lef.tcl``), and sign-off names that copy as the block's
 LEF; the block's GDS is merged unchanged. The other two changes stay,
-since they cost nothing. The router then left no violation.
+since they seemed to cost nothing. The router then left no violation.
+(The global router's cut over the pin rows was later found to make the
+M7 overflow at the blocks' south edges and was taken out, with no router
+violation after it; see the congestion record.)
 
 The first copy took every gap out, on the word of the block's DEF that no
 net other than a pin's own had M5 there. Sign-off's LVS on the merged GDS
