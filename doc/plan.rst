@@ -1373,3 +1373,40 @@ of the instances of all levels together, the four block copies and the
 top, counted by ``make quad-vt-mix``. The kit update's banned cells are
 kept out of synthesis and of every flow stage at both levels, and
 ``make quad-banned-check`` checks both final netlists.
+
+Closure and release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL stays frozen for function and stage count. Two changes came after
+the freeze, each for a failing sign-off check: the block's assertions arm
+at the first reset that their module sees at a clock edge, never from a
+register that may start at either value (gate-level runs from a random
+start), and the top's RTL wires the block scan segments (the proofs at
+the top). Neither adds a register on a functional path.
+
+The 13th cycle and the credit loop are spent. Two takeovers back to back
+already take 13 cycles, and the record credits return at the pop because
+a longer round trip stalled bursts of closes, so no closure fix adds a
+stage on accept to record, request to ready or record to credit unless
+the block's FIFO and skid depths grow in the same patch. Congestion and
+timing are closed in the layout.
+
+After three takeovers back to back a record takes 14 cycles in release
+1.1 as in the derivative: the record waits for the command table's one
+write port, held by the earlier takeovers. The interface specification
+states that contention as the third latency exception, 11 + m cycles for
+m commands into full sets back to back from m = 3, never more than 19,
+and the held command's run in the derivative at 17 + n cycles from its
+third command, never more than 21. The directed bench asserts both.
+
+The block is judged with a bench of its own at its ports, with a model of
+the pipeline at its ports from the specification and the merger's and
+the aging scanner's rules for credits and windows, so that its mutants and
+coverage stand at a release without extra benches and its workload power
+(62.7 mW) matches that of a copy in the top (62.4 mW). The top's bench
+still tests all four copies where they stand.
+
+``make signoff`` builds the derivative's block and top in a lane beside
+the released builds' lane, each lane's sign-off runs on a share of the
+cores, and writes the derivative's hand-off views (``make quad-handoff``).
+Release 1.3 is the derivative.
