@@ -16,19 +16,20 @@ set_case_analysis 1 [get_ports {core_rst_n ts_rst_n}]
 
 source [file join [file dirname [info script]] kasai_exa_quad_common.sdc]
 
-# scan chains: chain 0 starts on the ts_clk flops, and every chain ends on a core_clk flop
+# scan chains: each enters a block on a core_clk flop, and chain 0 leaves on the ts_clk flops
+# behind its lockup latch
 set core_outside [at_mean_arrival core_clk]
 set ts_outside [at_mean_arrival ts_clk]
-set_input_delay {*}$ts_outside -max 4000 [get_ports {scan_in[0]}]
-set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[0]}]
-set core_scan_in {}
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$ts_outside -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[0]}]
+set core_scan_out {}
 for {set chain 1} {$chain < 16} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 # functional pins, which the tester holds during shift
 set_input_delay {*}$core_outside -max 4000 [get_ports {desc_valid[*] desc_data[*] ev_ready}]
@@ -38,5 +39,5 @@ set_output_delay {*}$core_outside -min 0 [get_ports {desc_ready[*] ev_valid[*] e
 
 # the ts_clk to core_clk crossings end on the first stage of their synchronizers, which capture
 # their scan input in shift, so the functional data there carries no hold check; the scan path
-# from the ts_clk flops through the lockup latch stays timed
+# through the lockup latch into the ts_clk flops stays timed
 set_false_path -hold -from [get_clocks ts_clk] -to [get_pins {u_time_sync.*first_stage*/D}]

@@ -1,6 +1,6 @@
-# scan chains stitched by location after global placement: top chain 4b + i runs from its scan_in
-# port through a segment of top registers into chain i of block b, and from that block's scan_out
-# to its own scan_out port
+# scan chains stitched by location after global placement: top chain 4b + i enters chain i of
+# block b from its scan_in port, as the RTL wires it, and runs from that block's scan_out through a
+# segment of top registers to its own scan_out port
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,35 +37,6 @@ proc add_cell {master name x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# a pin is taken off its net; a tie cell left without loads goes with it
-proc release {pin} {
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    return
-  }
-  $pin disconnect
-  foreach driver [$net getITerms] {
-    set inst [$driver getInst]
-    if {[$driver isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
-      set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
-      if {![llength $loads] && ![llength [$net getBTerms]]} {
-        $driver disconnect
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [$other isOutputSignal]} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $inst
-        }
-        odb::dbNet_destroy $net
-      }
-      return
-    }
-  }
 }
 
 # the blocks west to east, and the length of each of their chains
@@ -128,8 +99,27 @@ if {[llength $ts_flops] > [lindex $lengths 0]} {
   error "[llength $ts_flops] ts_clk flops do not fit the segment of chain 0"
 }
 
+# a synchronizer's first stage must drive its second stage alone, so neither the end of a chain, at
+# the port buffer, nor the flop ahead of the lockup latch is one
+proc settle_tail {members chain} {
+  upvar domain domain
+  for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+    if {![first_stage [lindex $members $last] $domain]} {
+      break
+    }
+  }
+  if {$last < 0 && [llength $members]} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  if {$last < 0} {
+    return $members
+  }
+  return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+}
+
 # segments in slices from west to east, so that the chains of block b take the registers nearest
-# it; each slice runs north in strips of four rows, alternately east and west, and ends under its block
+# it; each slice starts under its block and runs south in strips of four rows, alternately west and
+# east. Chain 0 ends on the ts_clk flops, west of its slice by the time base.
 set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set by_x [lsort -command {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}} $core_flops]
 set order {}
@@ -152,14 +142,43 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members {*}[expr {$east ? $run : [lreverse $run]}]
     set east [expr {!$east}]
   }
+  set members [settle_tail [lreverse $members] $chain]
   if {$chain == 0} {
-    set members [concat [lsort -command {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}} $ts_flops] $members]
+    lappend members {*}[lreverse [lsort -command {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}} $ts_flops]]
+    set members [settle_tail $members $chain]
   }
   lappend order $members
 }
 
+# the port that a block pin's net reaches through port buffers alone, backward from an input pin or
+# forward from an output pin
+proc port_through_buffers {net direction} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    if {$direction eq "back"} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match *BTerm* $driver]} {
+        return ""
+      }
+      set inst [$driver getInst]
+    } else {
+      set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+      if {[llength $loads] != 1} {
+        return ""
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm [expr {$direction eq "back" ? "A" : "Y"}]] getNet]
+  }
+  return ""
+}
+
 # stitch
-set ts_clock_net [expr {[llength $ts_flops] ? [[[lindex $ts_flops end] findITerm CLK] getNet] : "NULL"}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
   set pipe [dict get $pipes [lindex $pipe_order [expr {$chain / $block_chains}]]]
@@ -170,58 +189,75 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "[$pipe getName] has no scan chain $block_chain"
   }
 
-  # the scan input gets a port buffer and two hold cells beside the first flop, because the
-  # tester's input changes at the mean clock arrival and the flow repairs hold in function only
-  if {[llength $members]} {
-    lassign [center [lindex $members 0]] x y
-  } else {
-    lassign [$block_in getAvgXY] found x y
+  # the RTL drives the block's scan input from the chain's port, and the block has its own port
+  # buffer and hold cells beside its first flop, so the top adds no hold cells
+  set net [$block_in getNet]
+  if {[port_through_buffers $net back] ne "scan_in\[$chain\]"} {
+    error "[$pipe getName]/scan_in\[$block_chain\] is not driven by scan_in\[$chain\]"
   }
-  set net [port_net "scan_in\[$chain\]"]
-  set stage 0
-  foreach master {BUFx3_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L} {
-    set cell [add_cell $master "scan_in_delay_${chain}_$stage" $x $y]
-    [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "scan_in_net_${chain}_$stage"]
-    [$cell findITerm Y] connect $net
-    $cell setDoNotTouch 1
-    incr stage
-  }
-  foreach inst $members next [lrange $members 1 end] {
-    [$inst findITerm SI] connect $net
-    set net [output_net $inst QN]
 
-    # the lockup latch holds the last ts_clk bit through the high phase of ts_clk, where the
+  # the wire crosses the band to a block up to 370 um from the west edge, and the function mode
+  # bounds the static scan input to one core period up to the block's first flop, its hold cells
+  # included. The port buffer goes back to the port, which placement had pulled towards the block,
+  # and fixed buffers every 60 um along the band keep the wire from a chain of small repair buffers.
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set driver [driver_of $net]
+  if {![string match *BTerm* $driver]} {
+    [$driver getInst] setLocation $from_x $from_y
+  }
+  lassign [$block_in getAvgXY] found to_x to_y
+  set run [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [expr {$run / (60 * $dbu)}]
+  if {$stages > 0} {
+    $block_in disconnect
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set along [expr {$run * $stage / ($stages + 1)}]
+      set step [expr {min($along, abs($to_x - $from_x))}]
+      set x [expr {$from_x + ($to_x > $from_x ? $step : -$step)}]
+      set rise [expr {$along - $step}]
+      set y [expr {$from_y + ($to_y > $from_y ? $rise : -$rise)}]
+      set buffer [add_cell BUFx4_ASAP7_75t_L "scan_in_buffer_${chain}_$stage" $x $y]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_net_${chain}_$stage"]
+      [$buffer findITerm Y] connect $net
+      $buffer setDoNotTouch 1
+    }
+    $block_in connect $net
+  }
+
+  # the segment goes between the block's scan output and the net to the port
+  set port_side [$block_out getNet]
+  if {[port_through_buffers $port_side forward] ne "scan_out\[$chain\]"} {
+    error "[$pipe getName]/scan_out\[$block_chain\] does not reach scan_out\[$chain\]"
+  }
+  if {![llength $members]} {
+    puts "scan chain $chain: chain $block_chain of [$pipe getName] alone"
+    continue
+  }
+  $block_out disconnect
+  set net [odb::dbNet_create $block "scan_block_out_$chain"]
+  $block_out connect $net
+  foreach inst $members previous [concat [list ""] [lrange $members 0 end-1]] {
+    # the lockup latch holds the last core_clk bit through the high phase of core_clk, where the
     # chain's clock changes
-    if {$next ne "" && [dict get $domain $inst] eq "ts_clk" && [dict get $domain $next] eq "core_clk"} {
-      lassign [center $inst] x y
+    if {$previous ne "" && [dict get $domain $previous] eq "core_clk" && [dict get $domain $inst] eq "ts_clk"} {
+      lassign [center $previous] x y
       set latch [add_cell DLLx1_ASAP7_75t_L scan_lockup $x $y]
-      [$latch findITerm CLK] connect $ts_clock_net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $net
       set net [odb::dbNet_create $block scan_lockup_q]
       [$latch findITerm Q] connect $net
     }
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
   }
-
-  # through the block's chain
-  release $block_in
-  $block_in connect $net
-  release $block_out
-  set net [odb::dbNet_create $block "scan_block_out_$chain"]
-  $block_out connect $net
-
-  # the scan output replaces the port's tie
-  set port_net [port_net "scan_out\[$chain\]"]
-  foreach pin [$port_net getITerms] {
-    if {[$pin isOutputSignal]} {
-      release $pin
-    }
-  }
-  lassign [$block_out getAvgXY] found x y
-  set buffer [add_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$chain" $x [expr {$y - 2 * $dbu}]]
+  lassign [center [lindex $members end]] x y
+  set buffer [add_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$chain" $x $y]
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  puts "scan chain $chain: [llength $members] top flops, then chain $block_chain of [$pipe getName]"
+  [$buffer findITerm Y] connect $port_side
+  puts "scan chain $chain: chain $block_chain of [$pipe getName], then [llength $members] top flops"
 }
 
 # every scan and clock-gate enable leaves the buffers that placement put on scan_en
