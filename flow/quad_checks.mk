@@ -167,7 +167,7 @@ quad_equivalence = EQUIV_DIR=$(QUAD_CHECK_DIR)/equivalence_$(1) EQUIV_NETLIST=$(
   EQUIV_DESIGN=$(7) EQUIV_TOP=$(5) $(PROJECT_ROOT)/tools/equivalence/run.sh
 
 QUAD_EQUIV_PIPE = EQUIV_CLOCKS=clk $(call quad_equivalence,$(1),$(2),$(QUAD_PIPE_DATABASE),$(QUAD_PIPE_SYNTH_DIR),exa_pipe,$(QUAD_PIPE_RESULTS),$(QUAD_PIPE_DESIGN))
-QUAD_EQUIV_TOP = EQUIV_BLACKBOX=exa_pipe EQUIV_TIED_BOX_INPUTS=exa_pipe/scan_in=0 $(call quad_equivalence,$(1),$(2),$(QUAD_TOP_DATABASE),$(QUAD_TOP_SYNTH_DIR),kasai_exa,$(QUAD_TOP_RESULTS),$(QUAD_DESIGN))
+QUAD_EQUIV_TOP = EQUIV_BLACKBOX=exa_pipe $(call quad_equivalence,$(1),$(2),$(QUAD_TOP_DATABASE),$(QUAD_TOP_SYNTH_DIR),kasai_exa,$(QUAD_TOP_RESULTS),$(QUAD_DESIGN))
 
 quad-equivalence-pipe: $(QUAD_STAMP) $(QUAD_PIPE_GATES)
 	$(call QUAD_EQUIV_PIPE,pipe,$(QUAD_PIPE_GATES))

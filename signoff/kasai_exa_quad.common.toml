@@ -31,16 +31,23 @@ from = ["u_timebase.count_gray", "u_timebase.running"]
 reason = "time base Gray code and run status, each bit through a two-flop synchronizer"
 
 # scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_pipe[*].u_pipe.scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs in function, and in each block they reach only the scan input of a chain's first flop, which scan_en = 0 deselects"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "scan flops are swapped after the floorplan, and each chain's segment of top flops is stitched after global placement between its block's scan_out and the chain's scan_out port"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch between the ts_clk flops at the head of scan chain 0 and the core_clk flops behind them"
+reason = "lockup latch between the core_clk flops of scan chain 0 and the ts_clk flops at its tail"
 
 # descriptor bits that no function reads: F_CTL above the configuration tag,
 # RX_ID, the NVMe opcode, the NVMe status and the reserved bits, in each slot
