@@ -563,3 +563,319 @@ all 16 chains with no mismatch.
 The release 1.1 column is the functional ECO build's in sign-off 6 and 7,
 which are the same. The supply must carry about 12 mW more per block at
 1.2 GHz, and the drop stays within the specification's 3%.
+
+Four-pipeline derivative (release 1.3)
+--------------------------------------
+
+The derivative is the release 1.1 function at the planned size: four
+lookup pipelines and 24 SRAM macros, 3.75 descriptors a cycle, on the
+updated kit at 1.1 GHz. The lookup pipeline is hardened once as
+``exa_pipe`` and placed four times inside the top, so the chip still
+receives one hard block, ``kasai_exa``, with the four copies merged into
+its GDS. The ports, their names and directions, the port budgets, the
+clocks and the resets are those of release 1.1, as the sections Ports and
+budgets, Clocks and Resets give them. BLOCK_INFO reads 4 pipelines and
+version 2, and LINK_MAP resets to ``0x0000FA50`` (the interface
+specification, section Four-pipeline derivative). The chip must take a
+new outline with a wider pin spacing, a later clock insertion, a fixed
+bump grid, new power figures and timing views at three corners.
+
+The figures of this section come from ``make quad-handoff`` at
+``580f624``, on the routed top and block of the derivative's first full
+pass (the top built from ``c863360``, the block from ``fbbf117``). The
+final layouts will differ, and every figure below is to be taken again
+from the same target on them. Power and IR drop are not yet measured.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. table:: Outline and pins against release 1.1
+
+   ==================== ================================ ================================
+   item                 release 1.1                      release 1.3
+   ==================== ================================ ================================
+   die                  291.60 x 145.80 um               401.760 x 200.880 um
+   south edge           1,291 pins on M5, 3.996 to       1,291 pins on M5, 3.996 to
+                        287.580 um from the west edge    397.740 um from the west edge
+   south pin pitch      0.192 or 0.240 um, mean 0.220    0.288 or 0.336 um, mean 0.305
+   west edge            38 pins on M4, 7.404 to          38 pins on M4, 1.500 to
+                        44.412 um above the south edge   34.284 um above the south edge
+   west pin pitch       0.960 to 1.008 um                0.864 to 0.912 um
+   pin shape            0.024 x 0.084 um                 0.024 x 0.084 um
+   supply pins          VDD and VSS on the M9 straps     VDD and VSS on the M9 straps
+   obstruction          M1 to M9 over the whole block    M1 to M9 over the whole block
+   ==================== ================================ ================================
+
+Positions are those of the pin centres in the abstract LEF. The south
+pins keep the order of the interface specification, section South edge
+pin order, spread evenly over the longer edge and snapped to the 48 nm M5
+tracks, so neighbouring pins are 6 or 7 tracks apart. The framers' and
+the capture writer's buses keep their order and stretch by a factor of
+about 1.39. The west pins keep their order from north to south
+(``ts_clk``, ``ts_rst_n``, ``core_clk``, ``core_rst_n``, ``scan_mode``,
+``scan_en``, then ``scan_in`` and ``scan_out`` of each chain), centred on
+the band under the blocks and therefore lower on the edge than in
+release 1.1.
+
+``make quad-handoff`` checks the order with ``scripts/pin_order_check.py``
+against release 1.1's hand-off abstract, the functional ECO build's
+``kasai_exa.lef``. The check takes the shape of each signal pin that
+touches the outline, sorts the pins of each edge by position, and fails
+where an edge holds other pins than release 1.1's, or the same pins in
+another order, naming the first pair that differs. On the derivative it
+passes with all 1,329 signal pins, 1,291 on the south edge and 38 on the
+west edge. It must also reject a copy of the derivative's abstract with
+the 600th and 601st south pins exchanged (``desc_data[595]`` and
+``desc_data[596]``) and name both, or ``make quad-handoff`` fails.
+
+Blocks and bumps
+~~~~~~~~~~~~~~~~
+
+The four copies of ``exa_pipe``, each 95.04 x 163.08 um, stand in a row
+along the north edge in pipeline order, west to east, unrotated, with
+their top edges on the core's top edge at 199.800 um. They are placed at
+a pitch of 97.20 um, three bump pitches, so that each copy sees the same
+bump points. Each has a 2 um halo, and 2.16 um of channel lies between
+neighbours. The top's own logic fills the band of 33.64 um under the
+blocks' halos.
+
+.. table:: Block copies, lower left corners
+
+   ==================== ========== ==========
+   instance             x          y
+   ==================== ========== ==========
+   ``g_pipe[0].u_pipe`` 7.344 um   36.720 um
+   ``g_pipe[1].u_pipe`` 104.544 um 36.720 um
+   ``g_pipe[2].u_pipe`` 201.744 um 36.720 um
+   ``g_pipe[3].u_pipe`` 298.944 um 36.720 um
+   ==================== ========== ==========
+
+The chip needs no keep-out of its own for the blocks, because the
+abstract obstructs M1 to M9 over the whole outline, as release 1.1's
+does, and the chip routes nothing over the derivative. The blocks reach
+the chip only through the bump grid. The top owns M9 over the blocks,
+and sign-off feeds the grid from bump points on the top's M9 straps. The
+bump grid is fixed relative to the derivative's origin, where release 1.1
+asked only for a pitch of 35 um or finer.
+
+.. table:: Bump grid over the derivative, 16 um pads
+
+   ===== ======= =============================== ============== =====
+   rail  pitch   first bump centre               columns x rows bumps
+   ===== ======= =============================== ============== =====
+   VDD   32.4 um (15.444, 12.420) um             12 x 6         72
+   VSS   32.4 um (31.644, 28.620) um             12 x 6         72
+   ===== ======= =============================== ============== =====
+
+The VSS grid is offset from the VDD grid by half a pitch in both
+directions. The chip must place its bumps on this grid. Any other pitch
+or offset changes the drop of every copy, and has not been analysed.
+
+Port slack
+~~~~~~~~~~
+
+.. table:: Port slack of the hand-off Liberty sessions, mode ``func``, worst path of each interface (ps)
+
+   ===================== =========== =========== =========== =========== ===========
+   interface             budget      setup, SS,  setup, SS,  hold, FF,   hold, FF,
+                                     1.1         1.3         1.1         1.3
+   ===================== =========== =========== =========== =========== ===========
+   descriptor in         364 ps in   267.0       100.3       8.5         16.0
+   descriptor ready out  364 ps out  213.2       67.6        60.8        43.6
+   event out             455 ps out  186.8       68.5        24.7        26.5
+   event ready in        455 ps in   59.3        38.7        28.5        38.2
+   ===================== =========== =========== =========== =========== ===========
+
+The figures come from ``kasai_exa_SS_ports.rpt`` and
+``kasai_exa_FF_ports.rpt``, and release 1.1's from the table of section
+Release 1.1. Every port keeps positive slack. The least are the setup
+of ``ev_ready`` at SS (+38.7 ps) and the hold of the descriptor inputs at
+FF (+16.0 ps, at ``desc_data[88]``). Setup falls by 20.6 to 166.7 ps
+against release 1.1, because many port registers stand far from their
+pins on the longer edge. The worst descriptor input runs from
+``desc_data[895]``, 279.0 um from the west edge, to slot 3's port
+register 208 um further west, where the slot stages stand beside the
+crossbar. ``desc_ready[3]`` leaves a register 248 um west of its pin, and
+``ev_data[159]`` one 139 um west of its pin. At TT the setup slacks are
+216.1, 201.9, 166.4 and 146.5 ps, and the hold slacks 26.3, 64.8, 38.7
+and 52.7 ps, in the order of the table. Hold at SS is at least +39.9 ps.
+As for release 1.1, these are the figures of the Liberty sessions, and
+sign-off's figures govern. The two have not been compared on the
+derivative.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each figure below is the rising arrival at a clock pin, midway between
+the early and the late edge, from the ``core_clk`` pin driven by the
+``BUFx4_ASAP7_75t_L`` of the constraints. It was measured with the top's
+extracted parasitics and the blocks' Liberty views of the same corner
+(``kasai_exa_CORNER_clock.rpt``). The top has 11,113 ``core_clk``
+registers and each block 7,162.
+
+.. table:: core_clk insertion, mode ``func`` (ps)
+
+   ====== ============== ===== ============== ============== ==================
+   corner top registers  mean  means of the   block clock    block registers,
+                               port groups    pins           late edge
+   ====== ============== ===== ============== ============== ==================
+   SS     392.0 to 439.6 408.0 403.6 to 406.8 250.6 to 253.8 471.4 to 503.0
+   TT     300.0 to 340.8 311.9 307.2 to 310.2 197.5 to 200.7 363.7 to 392.6
+   FF     244.6 to 283.1 256.7 251.9 to 255.1 166.7 to 169.9 301.8 to 329.5
+   ====== ============== ===== ============== ============== ==================
+
+The mean insertion at the top's registers is 61.6 ps later than release
+1.1's at SS, 47.1 ps later at TT and 38.6 ps later at FF (against 346.4,
+264.8 and 218.1 ps, section Release 1.2). The
+port budgets count from that mean, so the chip must balance its registers
+at the derivative's ports against the new means. The port registers lie
+within 11.4 ps of the mean at SS. The block registers' column adds each
+block's own insertion from its views (204.6 to 232.8 ps at SS, mean 215.2
+ps) to the late arrival at its clock pin. It is of no concern to the chip,
+because every path between the levels is registered inside the
+derivative, and the project's flat timing of both levels reads +27.3 ps
+of setup at SS and +11.8 ps of hold across the boundary.
+
+.. table:: Clock tree path of the hand-off Liberty views, rising clock, zero input slew (ps)
+
+   ========= ====== ============= ============= ============= =============
+   clock     corner 1.1 min path  1.3 min path  1.1 max path  1.3 max path
+   ========= ====== ============= ============= ============= =============
+   core_clk  SS     318.2         376.5         364.5         493.6
+   core_clk  TT                   289.0                       386.2
+   core_clk  FF     201.1         236.6         237.5         324.9
+   ts_clk    SS     161.4         64.0          173.7         77.0
+   ts_clk    TT                   48.9                        58.6
+   ts_clk    FF     102.9         40.7          112.4         48.5
+   ========= ====== ============= ============= ============= =============
+
+The maximum path of ``core_clk`` reaches the blocks' registers, which is
+why it lies about 117 ps above the minimum at SS. ``ts_clk`` has a much
+shorter tree than in release 1.1. No budget of the chip counts from it
+in function mode.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3% static drop of the specification is shared between the levels:
+at most 1.0% inside a block from its supply pins, and at most 2.0% at the
+top from the bumps to the blocks' supply pins and the top's own cells.
+The top gives no SRAM power of its own, because the 24 SRAMs sit inside
+the blocks, and each copy counts with its block's power. The figures
+will come from the whole sign-off runs of both levels on the final
+layouts, which are not ready yet.
+
+.. table:: Power and static IR drop by level, TT (not yet measured)
+
+   ============================== ======================== ========================
+   figure                         ``exa_pipe``, one copy   top, without the blocks
+   ============================== ======================== ========================
+   total power, workload run      not yet measured         not yet measured
+   of it SRAM macros              not yet measured         none
+   of it clock tree               not yet measured         not yet measured
+   of it leakage                  not yet measured         not yet measured
+   IR drop, VDD                   not yet measured, limit  not yet measured, limit
+                                  1.0%                     2.0%
+   IR drop, VSS                   not yet measured, limit  not yet measured, limit
+                                  1.0%                     2.0%
+   ============================== ======================== ========================
+
+The derivative's total power will be the top's plus four times the
+block's. The SRAM power rests on the specification's figures per macro
+(4.0 and 6.5 mW), so the power and the drop will be estimates. The chip's
+own distribution must leave the derivative its 3% from the bumps.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make quad-handoff`` writes the derivative's views to
+``build/handoff/quad/``, from the routed top
+(``build/flow/results/asap7/kasai_exa/quad/6_final.odb`` and its GDS)
+and the block's views (``build/quad/views``). It never starts a build of
+either level, and runs a session again only when the content of a
+database or view has changed. No view is committed. The file
+``kasai_exa.manifest`` names the commit, the top's database and the
+block's views, and holds the SHA-256 sum of every file below.
+
+.. table:: Views of release 1.3
+
+   ================================== ==========================================
+   file                               content
+   ================================== ==========================================
+   ``kasai_exa.gds``                  routed top with the cells' GDS and the
+                                      four blocks merged, the SRAMs as empty
+                                      cells
+   ``kasai_exa.lef``                  abstract: outline, pins and obstructions
+                                      as in the table Outline and pins
+   ``kasai_exa.v``                    routed netlist of the top with the scan
+                                      chains, without fill, decap and tap
+                                      cells, the blocks as four instances of
+                                      ``exa_pipe``
+   ``exa_pipe.v``                     routed netlist of the block, without
+                                      fill, decap and tap cells
+   ``kasai_exa_SS.lib``,              timing model in mode ``func`` at each
+   ``kasai_exa_TT.lib``,              corner, the blocks timed by their own
+   ``kasai_exa_FF.lib``               model at the same corner
+   ``kasai_exa_SS.spef``,             parasitics of the top, extracted with
+   ``kasai_exa_TT.spef``,             the updated kit's rules
+   ``kasai_exa_FF.spef``
+   ``exa_pipe_SS.spef``,              parasitics of the block, for a flat
+   ``exa_pipe_TT.spef``,              analysis with ``-path`` for each copy
+   ``exa_pipe_FF.spef``
+   ``exa_pipe.lef``,                  the block's own abstract, layout and
+   ``exa_pipe.gds``,                  timing models, for a flat analysis
+   ``exa_pipe_SS.lib``,
+   ``exa_pipe_TT.lib``,
+   ``exa_pipe_FF.lib``
+   ``kasai_exa_func.sdc``,            constraints of each mode, every value
+   ``kasai_exa_shift.sdc``            resolved
+   ``kasai_exa_SS_ports.rpt``,        port slack and clock latency of the
+   ``kasai_exa_TT_ports.rpt``,        Liberty sessions
+   ``kasai_exa_FF_ports.rpt``
+   ``kasai_exa_SS_clock.rpt``,        ``core_clk`` insertion at the top's
+   ``kasai_exa_TT_clock.rpt``,        registers, the port groups and the
+   ``kasai_exa_FF_clock.rpt``         blocks' clock pins
+   ================================== ==========================================
+
+The corners are named SS, TT and FF, as the block's views are, where
+release 1.1's files are named slow and fast. The views are written by
+release 1.1's hand-off scripts with the derivative's inputs. The SDC of
+each mode is resolved in one session with the SS and FF libraries and the
+blocks' views of both corners loaded. Each Liberty view is written in a
+session of its own, with one corner's libraries and the blocks' view of
+that corner, from the ``func`` SDC without its ``set_driving_cell``
+lines. One extraction serves all three corners on this kit, so the three
+SPEF files of each level hold the same parasitics.
+
+``make quad-handoff`` fails unless every check below passes, and unless
+each check rejects its faulty case:
+
+* The hand-off SDC check of release 1.1 (section Hand-off views), on both
+  modes at SS, TT and FF, against the top's netlist with the blocks'
+  views of the corner. It passes on 3,932 commands in ``func`` and 3,993
+  in ``shift``, and rejects ``tests/cases/handoff_unresolved.sdc``,
+  naming every fault.
+* The pin order check of section Outline and pins.
+* Each Liberty view of both levels reads in OpenSTA, one corner a
+  library, and the latest clock to output of every output falls from SS
+  to TT to FF (``scripts/check_handoff_liberty.tcl``). A view written in
+  a session with a slower corner loaded carries that corner's clock to
+  output and fails. The top's 278 outputs read 501.4 to 1,043.3 ps at SS,
+  378.1 to 783.1 ps at TT and 307.3 to 635.2 ps at FF, and the block's
+  140 outputs 297.4 to 416.7, 219.6 to 308.1 and 175.5 to 248.4 ps. The
+  check must fail on the top's SS view standing as its FF view.
+
+The hand-off views of release 1.3 have the limits of release 1.1's
+(section Limitations), and these of their own:
+
+* The Liberty views model mode ``func`` only. Shift is timed at the chip
+  flat, with both netlists, both levels' SPEF and ``kasai_exa_shift.sdc``.
+* The longest clock to output of the top's model, 1,043.3 ps at SS, is
+  on ``scan_out[12]``, from a block's scan output through the top. In
+  function the constraints bound ``scan_out`` to one core period, which
+  ``write_timing_model`` leaves out.
+* The GDS merge joins cells by name, and 182 cells of the block's GDS
+  (its vias and standard cells) have namesakes in the top's. In
+  ``kasai_exa.gds`` each of them holds every shape twice, once from each
+  source, and the two copies are identical. The top's sign-off passed
+  DRC and LVS on this GDS.
