@@ -1134,16 +1134,25 @@ with the run that covers it.
        copy whose restart bit compares one epoch bit.
    * - Q8
      - Moving chain 0's ``ts_clk`` flops to its tail changes the shift
-       constraints: ``scan_in[0]`` then launches into a ``core_clk`` flop
+       constraints: ``scan_in[0]`` now launches into a ``core_clk`` flop
        and ``scan_out[0]`` leaves a ``ts_clk`` flop.
      - moderate
-     - The shift constraints follow the chain.
+     - The shift constraints follow the chain: every ``scan_in`` is timed
+       on ``core_clk``, ``scan_out[0]`` on ``ts_clk`` and the others on
+       ``core_clk``. The lockup latch moves to the clock of the last
+       ``core_clk`` flop. The new link from ``core_clk`` to ``ts_clk``,
+       which function mode timed at an arbitrary pair of edges
+       (-360.6 ps of setup at SS in the flow's final report of the first
+       layout), is bounded to one core period in both modes.
      - fixed
-     - The shift constraints take every ``scan_in`` on ``core_clk`` and
-       ``scan_out[0]`` on ``ts_clk``, and bound the new ``core_clk`` to
-       ``ts_clk`` lockup link to one core period. Sign-off slack on the
-       routed top: shift setup +852.1 ps, hold +9.1 ps at FF; ``make
-       quad-scan-shift`` shifts all 16 chains (2,492 to 2,494 flops).
+     - Sign-off slack on the routed top: shift setup +852.1 ps at SS
+       (the lockup link), shift hold +9.1 ps at FF, function setup
+       +31.0 ps at SS and hold +9.1 ps at FF. Flat timing of both
+       levels: +21.1 ps setup at SS, +8.5 ps hold at FF in both modes.
+       ``make quad-scan-shift``: 16 chains of 2,492 to 2,494 flops,
+       39,893 in all, chain 0 ending on ``u_timebase.count[37]``.
+       ``make quad-scan-shift-bad`` still fails (a loop of 100 flops,
+       1 fault).
    * - D1
      - The IR split: the block's first sign-off read 0.52%, so its share
        was tightened to 1.0% and the top's raised to 2.0%, the sum staying
@@ -1169,19 +1178,30 @@ with the run that covers it.
      - Sign-off power at the top counts each ``exa_pipe`` with the
        62.43 mW of its own run; 266.0 mW in all.
    * - D3
-     - The top's RTL tied the blocks' scan inputs to 0 while the layout
-       joined them to the chains, so the proofs found 16 block inputs
-       driven otherwise in the netlist.
-     - serious
-     - The top's RTL wires ``scan_in[4b+i]`` to block b's ``scan_in[i]``
-       and its ``scan_out[i]`` to ``scan_out[4b+i]``; only the top's own
-       flops are inserted, after the block's ``scan_out``.
+     - The blocks' ``scan_in`` pins are tied to 0 in the top's RTL and
+       joined to the chains in the layout. Sign-off's equivalence and
+       RTL checks flag the 16 pins (16 of 2,112 macro inputs differ), and
+       ``[[inserted]]`` can name only top ports. A difference anywhere
+       also lets the RTL check spend only its first proof effort (100
+       conflicts a node), which leaves 40 registers of the time
+       synchronizer (``u_time_sync.count[39:0]``) undecided.
+     - moderate
+     - The top's RTL wires ``scan_in[4b + i]`` to block ``b``'s
+       ``scan_in[i]`` and its ``scan_out[i]`` to ``scan_out[4b + i]``,
+       and only the top's own flops are stitched, after the block.
+       ``[[inserted]]`` names only ``scan_out``, and a static crossing
+       covers ``scan_in`` into the blocks in function. No exception and no
+       ``[[retimed]]`` entry is needed: the 40 registers are the
+       prefix XOR of 25 to 64 synchronized Gray bits, which the second
+       effort (3,000 conflicts) proves, as in the released builds.
      - fixed
-     - Sign-off equiv and rtl on the routed top pass: 11,245 of 11,245
-       registers and 2,112 of 2,112 block inputs. The 40 time
-       synchronizer registers had been left undecided only because the
-       16 differing block inputs held the proof to its first effort; no
-       exception or ``[[retimed]]`` entry was needed.
+     - Sign-off ``equiv`` and ``rtl`` on the routed top: 11,245 of
+       11,245 registers, 2,112 of 2,112 macro inputs and 262 of 262
+       outputs proved, both passed (71 s and 78 s, where each took
+       over 650 s before). Sign-off crossings pass with the static
+       entry. ``make quad-equivalence-top`` passes without
+       tying the block inputs, and ``make quad-equivalence-top-bad``
+       still fails.
    * - D4
      - The block's assertions were armed by its registered reset, which
        starts at either value in a gate-level run from a random start, and

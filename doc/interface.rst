@@ -492,14 +492,35 @@ the port names of the released pipeline and adds the ports below.
    port       dir   width function
    ========== ===== ===== ==============================================================
    pipe_id    in    3     pipeline number, tied at the top, the source field of its records
-   scan_in    in    4     scan chain inputs, not used in the RTL
-   scan_out   out   4     scan chain outputs, tied to 0 in the RTL
+   scan_in    in    4     scan chain inputs, driven by top ``scan_in[4b+3:4b]``, not read in the RTL
+   scan_out   out   4     scan chain outputs, tied to 0 in the RTL, drive top ``scan_out[4b+3:4b]``
    ========== ===== ===== ==============================================================
 
-The chains are stitched in the layout, and top chain ``4b + i`` runs
-through chain ``i`` of pipeline ``b``. Every input of the block except
-``clk`` and ``scan_en`` enters a register, every output but ``scan_out``
-leaves a register, and no path runs from an input to an output.
+In mode ``shift`` chain ``k = 4b + i`` of the top runs from ``scan_in[k]``
+through chain ``i`` of pipeline ``b`` and then through a segment of the
+top's flops to ``scan_out[k]``. Chain 0 ends on the ``ts_clk`` flops. In
+function the top's ``scan_out`` is undefined.
+
+.. table:: Scan chains of the derivative
+
+   ============ ================ ========== ============== ==========================
+   chains       block chain      in block   top segment    ``scan_out`` after n shifts
+   ============ ================ ========== ============== ==========================
+   0, 4, 8, 12  0 of block b     1,791      703            n = 2,494, as shifted in
+   1, 5, 9      1 of block b     1,791      703            n = 2,494, as shifted in
+   13           1 of block 3     1,791      702            n = 2,493, inverted
+   2, 6, 10     2 of block b     1,790      703            n = 2,493, inverted
+   3, 7, 11     3 of block b     1,790      703            n = 2,493, inverted
+   14           2 of block 3     1,790      702            n = 2,492, as shifted in
+   15           3 of block 3     1,790      702            n = 2,492, as shifted in
+   ============ ================ ========== ============== ==========================
+
+The lengths and polarities are those of the routed top that the
+scan-shift check ran on before release 1.3 (``make quad-scan-shift``). They follow the layout, and the hand-off lists
+them again for each build.
+
+Every input of the block except ``clk`` and ``scan_en`` enters a
+register, every output but ``scan_out`` leaves a register, and no path runs from an input to an output.
 ``age_window_start`` and ``age_position`` therefore come one cycle before
 the window that they start.
 

@@ -1358,12 +1358,45 @@ Scan
 Each block has four chains of 1,790 or 1,791 flops, each covering a
 vertical lane of the block so that it starts and ends near the south
 edge, from ``scan_in[i]`` to ``scan_out[i]``. The top has the released 16
-chains. Top chain 4b + i runs from its ``scan_in`` port through a segment
-of the top's registers into chain i of block b, and from that block's
-``scan_out`` back to the top. The top's segments make up the difference,
-so the chains hold 2,492 to 2,494 flops, 39,893 in all. The ``ts_clk``
-flops stand at the head of chain 0 with the released lockup latch behind
-them. Shift runs at 100 MHz at both levels.
+chains. The block segments are wired in the top's RTL: top ``scan_in[4b + i]``
+drives ``scan_in[i]`` of block ``b``, and the block's ``scan_out[i]`` drives
+top ``scan_out[4b + i]``. The RTL and the netlist therefore drive every block
+input alike, and the proofs compare the blocks' scan inputs like any other
+block input.
+
+Only the top's own flops are inserted in the layout. After the first global
+placement each chain's segment of top flops is stitched between the block's
+``scan_out[i]`` and the chain's port buffer. The segment of chain ``4b + i``
+takes the top flops of a slice nearest block ``b``, starts under the block
+and runs south in strips of four rows. The segments make up the difference
+between the chains, so the chains hold 2,492 to 2,494 flops, 39,893 in all,
+of which 702 or 703 in each segment. The block keeps its own port buffer and
+hold cells on each ``scan_in`` beside its first flop, so the top adds no
+hold cells. The top's part of each ``scan_in`` wire runs from the port
+along the band to its block, up to 370 um, and is driven by fixed
+``BUFx4`` buffers every 60 um (58 in all), with the port buffer kept at the
+port. In function the static scan inputs are bounded to one core period up
+to the block's first flop, which includes the block's hold cells, and the
+chain of small repair buffers that the wire had before read -45.2 ps there
+in flat timing.
+
+The 132 ``ts_clk`` flops (the time base and its reset synchronizer) stand
+at the tail of chain 0, behind a lockup latch (``scan_lockup``, a
+low-transparent latch) on the clock of the last ``core_clk`` flop. The latch holds that flop's bit through the high phase
+of ``core_clk``, so the skew between the two trees in shift cannot cause a
+hold race. No chain ends on, and no lockup latch follows, the first stage
+of a synchronizer, because that stage must drive only its second stage.
+
+Shift runs at 100 MHz at both levels. In mode ``shift`` every ``scan_in``
+is timed into a ``core_clk`` flop inside a block, ``scan_out[0]`` leaves a
+``ts_clk`` flop and ``scan_out[1]`` to ``scan_out[15]`` leave ``core_clk``
+flops, each with 4.0 ns of the 10 ns period outside and no minimum. The
+link from the lockup latch into the ``ts_clk`` flops is the only path from
+``core_clk`` to ``ts_clk``. In function the two clocks share no period, so
+that link is bounded to one core period (909 ps, latency ignored) in both
+modes. In function the scan inputs reach only the scan input of each block
+chain's first flop, which ``scan_en`` deselects, so sign-off's crossing
+check takes ``scan_in`` into the blocks as a static crossing.
 
 Cells
 ~~~~~
