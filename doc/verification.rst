@@ -1145,7 +1145,13 @@ on the block's routed layout with the workload's activity from 484 ns to
 4,208 ns, without glitch power and with the macros at the specification's
 figures, and reads 62.715 mW against 62.4 mW with the top's workload.
 The mutant figures are from the bench before its last change, which only
-lengthened the wait of ``threshold_bit``.
+lengthened the wait of ``threshold_bit``. The sign-off command refuses
+``--release`` together with ``--only`` (a release runs every check), so the
+early mutant runs were plain ``--only mutants`` runs; with no extra bench
+left in the block's configuration they apply the release's bars. The
+block's whole run with the final bench then read 28 of 30 and 18 of 20
+(survivors 0, 14 and 96 of that draw), coverage passing, gate-level runs
+24 of 24 and 62.7 mW.
 
 The first run of the bench check failed the workload's window check and
 the overflow count of ``freed_set_again``. The workload then drew keys at
