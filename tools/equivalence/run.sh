@@ -68,13 +68,6 @@ else
   cp "$EQUIV_NETLIST" "$work/in/net.v"
 fi
 
-# box inputs that the RTL ties and the layout joins to the scan chains, as MODULE/PIN=VALUE
-for tie in ${EQUIV_TIED_BOX_INPUTS:-}; do
-  box=${tie%%/*}
-  pin=${tie#*/}
-  python3 scripts/tie_box_inputs.py --module "$box" --pin "${pin%=*}" --value "${pin#*=}" "$work/in/net.v" "$work/in/tied.v"
-  mv "$work/in/tied.v" "$work/in/net.v"
-done
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # slow-corner libraries of every Vt flavour in the netlist, and the macros
