@@ -328,10 +328,27 @@ that reads it.
                               the block compared at its pins
    ``quad-xcheck``            an unknown control output after reset in      ``quad-xcheck-bad``:
                               the derivative's RTL                          ``tests/cases/xcheck_unreset.patch``
+   ``quad-pipe-bench``        a record or statistic of the block that its   ``quad-pipe-bench-bad``: the restart bit
+                              port model does not expect, a rate or         comparing one epoch bit
+                              window check, a watchdog                      (``tests/cases/pipe_bench_restart.patch``)
+   ``quad-queue-latency``     a record later than the latency bound         ``quad-queue-latency-bad``: the queue rule
+                              behind takeovers back to back or behind a     counting every command at E6
+                              held command, on the derivative and the       (``tests/cases/quad_queue_rule_e6.patch``),
+                              release 1.1 copy                              and a held bound of 17
+   ``quad-handoff``           a hand-off SDC that does not stand alone, a   ``quad-handoff-pin-order-bad``: two south
+                              pin order other than release 1.1's, a         pins swapped in a copy of the abstract;
+                              Liberty view whose clock to output does       ``quad-handoff-liberty-check-bad``: the SS
+                              not fall from SS to TT to FF                  view standing as the FF view;
+                                                                            ``quad-handoff-sdc-check-bad``
    ========================== ============================================= ============================================
 
-``make quad-signoff-scripts`` runs every check and failing case of the
-table, each even where another has failed, and names those that failed.
+``make quad-signoff-scripts`` runs the checks of both levels from
+``quad-flat-timing`` to ``quad-xcheck`` and their failing cases, each even
+where another has failed, and names those that failed; ``make
+quad-pipe-signoff-scripts`` runs the block's views check and proof once
+its views stand. ``make signoff`` runs both after the sign-off runs of
+their levels, and ``make quad-handoff`` with its failing cases after the
+top's.
 
 Flat timing
 ~~~~~~~~~~~
