@@ -104,13 +104,17 @@ $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner)
 	  HANDOFF_SPEF=$(QUAD_HANDOFF_WORK)/kasai_exa.spef HANDOFF_SDC=$(QUAD_HANDOFF_DIR)/kasai_exa_func.sdc \
 	  HANDOFF_BLOCK_CLOCK=$(QUAD_VIEWS)/exa_pipe_$*_clock.rpt HANDOFF_REPORT=$@,quad_handoff_clock.tcl,clock_$*)
 
-# the south and west pins in release 1.1's order, edge by edge
+# the south and west pins in release 1.1's order, edge by edge; release 1.1's abstract is written
+# from the functional ECO build's routed database where it is missing, as a clean build folder has it
 QUAD_PIN_ORDER = python3 $(PROJECT_ROOT)/scripts/pin_order_check.py $(QUAD_HANDOFF_RELEASED_LEF)
-quad-handoff-pin-order: $(QUAD_HANDOFF_DIR)/kasai_exa.lef
+.PHONY: quad-handoff-released-lef
+quad-handoff-released-lef:
+	test -f $(QUAD_HANDOFF_RELEASED_LEF) || $(MAKE) --no-print-directory HANDOFF_VARIANT=eco2 $(BUILD)/handoff/eco2/kasai_exa.lef
+quad-handoff-pin-order: $(QUAD_HANDOFF_DIR)/kasai_exa.lef quad-handoff-released-lef
 	$(QUAD_PIN_ORDER) $< > $(QUAD_HANDOFF_WORK)/pin_order.log; status=$$?; cat $(QUAD_HANDOFF_WORK)/pin_order.log; test $$status -eq 0
 
 # a copy with two neighbouring south pins swapped must fail, naming both
-quad-handoff-pin-order-bad: $(QUAD_HANDOFF_DIR)/kasai_exa.lef
+quad-handoff-pin-order-bad: $(QUAD_HANDOFF_DIR)/kasai_exa.lef quad-handoff-released-lef
 	pair=$$(python3 $(PROJECT_ROOT)/tests/cases/lef_swap_pins.py $< $(QUAD_HANDOFF_WORK)/pins_swapped.lef 600) || exit 1; \
 	  $(QUAD_PIN_ORDER) $(QUAD_HANDOFF_WORK)/pins_swapped.lef > $(QUAD_HANDOFF_WORK)/pin_order_bad.log; status=$$?; \
 	  echo "swapped $$pair"; grep '^FAIL' $(QUAD_HANDOFF_WORK)/pin_order_bad.log; \
