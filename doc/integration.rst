@@ -580,11 +580,10 @@ specification, section Four-pipeline derivative). The chip must take a
 new outline with a wider pin spacing, a later clock insertion, a fixed
 bump grid, new power figures and timing views at three corners.
 
-The figures of this section come from ``make quad-handoff`` at
-``580f624``, on the routed top and block of the derivative's first full
-pass (the top built from ``c863360``, the block from ``fbbf117``). The
-final layouts will differ, and every figure below is to be taken again
-from the same target on them. Power and IR drop are not yet measured.
+The figures of this section come from ``make quad-handoff`` in the
+build folder of sign-off 8, on the layouts that ``make signoff`` built
+there from commit ``0e024c1``, and power and IR drop from the whole
+sign-off runs of both levels in the same folder.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -680,26 +679,21 @@ Port slack
    interface             budget      setup, SS,  setup, SS,  hold, FF,   hold, FF,
                                      1.1         1.3         1.1         1.3
    ===================== =========== =========== =========== =========== ===========
-   descriptor in         364 ps in   267.0       100.3       8.5         16.0
-   descriptor ready out  364 ps out  213.2       67.6        60.8        43.6
-   event out             455 ps out  186.8       68.5        24.7        26.5
-   event ready in        455 ps in   59.3        38.7        28.5        38.2
+   descriptor in         364 ps in   267.0       20.2        8.5         23.4
+   descriptor ready out  364 ps out  213.2       68.1        60.8        34.8
+   event out             455 ps out  186.8       82.0        24.7        33.3
+   event ready in        455 ps in   59.3        59.2        28.5        34.9
    ===================== =========== =========== =========== =========== ===========
 
 The figures come from ``kasai_exa_SS_ports.rpt`` and
 ``kasai_exa_FF_ports.rpt``, and release 1.1's from the table of section
-Release 1.1. Every port keeps positive slack. The least are the setup
-of ``ev_ready`` at SS (+38.7 ps) and the hold of the descriptor inputs at
-FF (+16.0 ps, at ``desc_data[88]``). Setup falls by 20.6 to 166.7 ps
-against release 1.1, because many port registers stand far from their
-pins on the longer edge. The worst descriptor input runs from
-``desc_data[895]``, 279.0 um from the west edge, to slot 3's port
-register 208 um further west, where the slot stages stand beside the
-crossbar. ``desc_ready[3]`` leaves a register 248 um west of its pin, and
-``ev_data[159]`` one 139 um west of its pin. At TT the setup slacks are
-216.1, 201.9, 166.4 and 146.5 ps, and the hold slacks 26.3, 64.8, 38.7
-and 52.7 ps, in the order of the table. Hold at SS is at least +39.9 ps.
-As for release 1.1, these are the figures of the Liberty sessions, and
+Release 1.1. Every port keeps positive slack. The least are the setup of
+the descriptor inputs at SS (+20.2 ps, ``desc_valid[3]`` into slot 3's
+port register) and their hold at FF (+23.4 ps). Setup falls against
+release 1.1, by up to 247 ps on the descriptor inputs, because many port
+registers stand far from their pins on the longer edge, where the slot
+stages sit beside the crossbar. At FF every setup slack is above 215 ps,
+and at SS every hold slack above 38 ps. As for release 1.1, these are the figures of the Liberty sessions, and
 sign-off's figures govern. The two have not been compared on the
 derivative.
 
@@ -710,7 +704,7 @@ Each figure below is the rising arrival at a clock pin, midway between
 the early and the late edge, from the ``core_clk`` pin driven by the
 ``BUFx4_ASAP7_75t_L`` of the constraints. It was measured with the top's
 extracted parasitics and the blocks' Liberty views of the same corner
-(``kasai_exa_CORNER_clock.rpt``). The top has 11,113 ``core_clk``
+(``kasai_exa_CORNER_clock.rpt``). The top has 11,114 ``core_clk``
 registers and each block 7,162.
 
 .. table:: core_clk insertion, mode ``func`` (ps)
@@ -719,22 +713,24 @@ registers and each block 7,162.
    corner top registers  mean  means of the   block clock    block registers,
                                port groups    pins           late edge
    ====== ============== ===== ============== ============== ==================
-   SS     392.0 to 439.6 408.0 403.6 to 406.8 250.6 to 253.8 471.4 to 503.0
-   TT     300.0 to 340.8 311.9 307.2 to 310.2 197.5 to 200.7 363.7 to 392.6
-   FF     244.6 to 283.1 256.7 251.9 to 255.1 166.7 to 169.9 301.8 to 329.5
+   SS     366.2 to 430.5 404.0 394.3 to 406.8 242.2 to 246.8 462.6 to 495.6
+   TT     275.9 to 328.8 306.3 295.9 to 308.7 190.0 to 194.2 not written
+   FF     224.0 to 270.2 250.2 239.8 to 252.2 160.0 to 164.0 not written
    ====== ============== ===== ============== ============== ==================
 
-The mean insertion at the top's registers is 61.6 ps later than release
-1.1's at SS, 47.1 ps later at TT and 38.6 ps later at FF (against 346.4,
+The mean insertion at the top's registers is 57.6 ps later than release
+1.1's at SS, 41.5 ps later at TT and 32.1 ps later at FF (against 346.4,
 264.8 and 218.1 ps, section Release 1.2). The
 port budgets count from that mean, so the chip must balance its registers
 at the derivative's ports against the new means. The port registers lie
-within 11.4 ps of the mean at SS. The block registers' column adds each
+within 17.7 ps of their mean at SS in sign-off's figure. The block registers' column adds each
 block's own insertion from its views (204.6 to 232.8 ps at SS, mean 215.2
 ps) to the late arrival at its clock pin. It is of no concern to the chip,
 because every path between the levels is registered inside the
-derivative, and the project's flat timing of both levels reads +27.3 ps
-of setup at SS and +11.8 ps of hold across the boundary.
+derivative, and the project's flat timing of both levels reads +31.1 ps
+of setup at SS and +8.5 ps of hold at FF (sign-off 8). Sign-off's port
+register spread at the top is 17.7 ps at SS, against the 30 ps that the
+port budgets allow.
 
 .. table:: Clock tree path of the hand-off Liberty views, rising clock, zero input slew (ps)
 
@@ -761,29 +757,29 @@ The 3% static drop of the specification is shared between the levels:
 at most 1.0% inside a block from its supply pins, and at most 2.0% at the
 top from the bumps to the blocks' supply pins and the top's own cells.
 The top gives no SRAM power of its own, because the 24 SRAMs sit inside
-the blocks, and each copy counts with its block's power. The figures
-will come from the whole sign-off runs of both levels on the final
-layouts, which are not ready yet.
+the blocks, and each copy counts with its block's power.
 
-.. table:: Power and static IR drop by level, TT (not yet measured)
+.. table:: Power and static IR drop by level, TT, sign-off 8
 
    ============================== ======================== ========================
-   figure                         ``exa_pipe``, one copy   top, without the blocks
+   figure                         ``exa_pipe``, one copy   top
    ============================== ======================== ========================
-   total power, workload run      not yet measured         not yet measured
-   of it SRAM macros              not yet measured         none
-   of it clock tree               not yet measured         not yet measured
-   of it leakage                  not yet measured         not yet measured
-   IR drop, VDD                   not yet measured, limit  not yet measured, limit
-                                  1.0%                     2.0%
-   IR drop, VSS                   not yet measured, limit  not yet measured, limit
-                                  1.0%                     2.0%
+   total power, workload run      62.7 mW                  266.9 mW with the four
+                                                           copies, 16.0 mW of its own
+   of it SRAM macros              48.1 mW                  none of its own
+   of it clock tree               3.0 mW                   3.4 mW
+   of it leakage                  0.8 mW                   0.2 mW
+   IR drop, VDD                   0.52% (limit 1.0%)       0.56% (limit 2.0%)
+   IR drop, VSS                   0.47% (limit 1.0%)       0.69% (limit 2.0%)
    ============================== ======================== ========================
 
-The derivative's total power will be the top's plus four times the
-block's. The SRAM power rests on the specification's figures per macro
-(4.0 and 6.5 mW), so the power and the drop will be estimates. The chip's
-own distribution must leave the derivative its 3% from the bumps.
+Per rail the two levels add up to 1.08% on VDD and 1.16% on VSS, against
+the specification's 3%. The block's power comes from its own bench's
+workload at the top's rate per pipeline, and the top's from the top's
+workload with each copy at the block's figure. The SRAM power rests on
+the specification's figures per macro (4.0 and 6.5 mW), so the power and
+the drop are estimates. The chip's own distribution must leave the
+derivative its 3% from the bumps.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -852,7 +848,7 @@ each check rejects its faulty case:
 
 * The hand-off SDC check of release 1.1 (section Hand-off views), on both
   modes at SS, TT and FF, against the top's netlist with the blocks'
-  views of the corner. It passes on 3,932 commands in ``func`` and 3,993
+  views of the corner. It passes on 3,933 commands in ``func`` and 3,994
   in ``shift``, and rejects ``tests/cases/handoff_unresolved.sdc``,
   naming every fault.
 * The pin order check of section Outline and pins.
@@ -860,8 +856,8 @@ each check rejects its faulty case:
   library, and the latest clock to output of every output falls from SS
   to TT to FF (``scripts/check_handoff_liberty.tcl``). A view written in
   a session with a slower corner loaded carries that corner's clock to
-  output and fails. The top's 278 outputs read 501.4 to 1,043.3 ps at SS,
-  378.1 to 783.1 ps at TT and 307.3 to 635.2 ps at FF, and the block's
+  output and fails. The top's 278 outputs read 331.6 to 1,073.8 ps at SS,
+  234.7 to 770.3 ps at TT and 180.0 to 605.3 ps at FF, and the block's
   140 outputs 297.4 to 416.7, 219.6 to 308.1 and 175.5 to 248.4 ps. The
   check must fail on the top's SS view standing as its FF view.
 
@@ -870,8 +866,8 @@ The hand-off views of release 1.3 have the limits of release 1.1's
 
 * The Liberty views model mode ``func`` only. Shift is timed at the chip
   flat, with both netlists, both levels' SPEF and ``kasai_exa_shift.sdc``.
-* The longest clock to output of the top's model, 1,043.3 ps at SS, is
-  on ``scan_out[12]``, from a block's scan output through the top. In
+* The longest clock to output of the top's model, 1,073.8 ps at SS, is
+  on ``scan_out[14]``, from a block's scan output through the top. In
   function the constraints bound ``scan_out`` to one core period, which
   ``write_timing_model`` leaves out.
 * The GDS merge joins cells by name, and 182 cells of the block's GDS
