@@ -410,7 +410,13 @@ exception. It may take up to 20 cycles, and this happens only when four or
 more commands of its pipeline replaced or removed an exchange within the
 last 134 cycles. A command held because its table set is full and an older
 descriptor in flight may free it is the second exception. It waits until
-that descriptor retires, at most five cycles.
+that descriptor retires, at most five cycles, so its record comes at most
+19 cycles after its accept edge. Commands of the same set right behind it
+wait in the pipeline's input during the hold and are then held one cycle
+each: the n-th command of such a run, the held one counted first, comes
+at most 19 cycles after its accept edge for n of 1 or 2 and 17 + n cycles
+for n of 3 or 4, and no command of the run waits longer than 21 cycles.
+This holds in release 1.1 and the derivative alike.
 
 A command whose command set is full when it reaches its pipeline, such as a
 takeover in place, decides late and holds a word of the command write queue
@@ -535,13 +541,9 @@ from the case after the list.
   only while an older command of its set in flight may free a way, or
   while another command that entered in this way is in flight or its key
   is not yet written. It waits at most six cycles, which is the second
-  latency exception of that section in the derivative: its record comes at
-  most 19 cycles after its accept edge. Commands of the same set right
-  behind it wait in the pipeline's input during the hold and are then held
-  one cycle each, so the n-th command of such a run, the held one counted
-  first, comes at most 19 cycles after its accept edge for n of 1 or 2 and
-  17 + n cycles for n of 3 or 4; once the pipeline stops accepting, no
-  later command of the run waits longer than 21 cycles.
+  latency exception of that section in the derivative, with the same
+  bounds for the held command's run (19 cycles, 17 + n from its third
+  command, at most 21).
 * A record credit is out for about 10 cycles, so a pipeline that sends a
   record for every descriptor runs at 8 in 10.
 * An aging check takes a record credit only while an AGE_THRESHOLD is not
