@@ -1189,6 +1189,152 @@ caught. Four survive:
 Not run: gate-level runs of this bench (the sign-off's gatesim), IR drop
 with this workload's power, and a four-state run from a random start.
 
+Survivors of sign-off 8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check in sign-off 8 ran the locked testbench alone, because
+the top's configuration takes no extra bench. It left five survivors (6, 9
+and 26 over all modules, 91 and 110 in control logic), and the block's check
+with its own bench left 0 and 14 over all modules and 96 and 109 in control
+logic. Three of the top's survivors change records at the ports and are now
+caught by the two cases of ``quad/tb/exa_mutant_cases_tb.sv``. The others
+change nothing that the specification fixes at the ports.
+
+.. table:: Cases of ``exa_mutant_cases_tb``
+
+   ==================== ================================================================= ============
+   case                 sequence and check                                                mutants
+   ==================== ================================================================= ============
+   ``slot_crossing``    After a core reset, a command of link 2p or 2p+1 enters on one     9, 91
+                        slot and its data IU and response on another, for every pipeline
+                        and every ordered pair of slots (48 variants). Each exchange
+                        must complete with its bytes, and MISS_COUNT and STALE_COUNT
+                        must agree with the model.
+   ``command_refill``   Two commands fill command set 0x00, 0xE5 or 0xFF of each           6
+                        pipeline and then close, in either order. Two new commands of
+                        the set must both be tracked and complete (24 variants).
+   ==================== ================================================================= ============
+
+Both cases pass on the derivative's RTL in the simulator (``make
+quad-mutant-cases``) and in Verilator with seeds 1 to 5 and random initial
+values. ``make quad-mutant-cases-bad`` runs each case on a copy of the RTL
+with the fault that it aims at (``tests/cases/quad_steer_step.patch`` and
+``tests/cases/quad_command_valid_kept.patch``), and both fail. The mutant
+runs below used the sign-off's mutated netlist of the top, built in Verilator
+with this bench in place of the locked one and run with
+``+signoff_mutant=N``.
+
+.. table:: Runs on the mutated top
+
+   ======== ============================= ===============================
+   mutant   ``slot_crossing``             ``command_refill``
+   ======== ============================= ===============================
+   none     pass (145 records checked)    pass (145 records checked)
+   6        pass                          fail, 4 errors
+   9        fail, 72 errors               pass
+   26       pass                          pass
+   91       fail, 16 errors               pass
+   110      pass                          pass
+   ======== ============================= ===============================
+
+Mutant 6 (top, command valid map of pipeline 2). Bit 0 of set 0xE5 is
+taken as 1 where a write to the set keeps the ways that it does not clear.
+Any write to the set that does not clear way 0 then marks way 0 valid. When
+the entry in way 0 has closed and the entry in way 1 closes after it, the
+set is left with a valid way 0 that holds the closed entry's tag. The next
+command of the set takes way 1, and the one after it finds no free way and
+sends an overflow record with the command bit, where section Command
+requires both to be tracked. ``command_refill`` fails on this record
+(pipeline 2, set 0xE5, order 0), and its second new command sends no
+completion.
+
+Mutant 9 (top, slot stage 2). Bit 1 of the initiator ID is left out of the
+exchange set that slot 2 computes, so descriptors of an initiator with that
+bit set take another exchange set on slot 2 than on the other slots. The
+specification gives the exchange set as the fold of the key and routes by
+the link field, not by the slot, so a data IU or response on slot 2 must
+find the exchange that a command on another slot opened. The locked
+testbench sends each link on its own slot, where the wrong set is used
+consistently and no record changes. In ``slot_crossing`` every variant with
+slot 2 on one side of the pair misses the exchange, sends no completion and
+counts the IUs in MISS_COUNT.
+
+Mutant 26 (top, pipeline 0). The forced aging term is left out of
+``request_ready``, so in the last cycle of a window whose aging slot is
+still due the block raises ready. The descriptor taken in that cycle waits
+in the block's skid register while the aging slot enters, the skid then
+lowers ready for the next cycle, and every descriptor enters the lookup
+stages in the same cycle as in the design. The mutant moves the cycle that
+the pipeline refuses from the last cycle of one window to the first cycle of
+the next, and no record, counter or record cycle changes. At the top's ports
+only the cycle in which ``desc_ready`` falls moves by one, and the number of
+descriptors accepted in any 16 cycles with a descriptor waiting stays at 15
+or more. The specification states one refused cycle in 16 but gives no phase
+of the aging windows at the top's ports, so no check that follows from it
+can tell the mutant from the design. The ten cases of
+``exa_pipe_cases_tb`` and both new cases pass on it, and
+``queue_latency`` with 16 aging phases gives the design's latencies (12 and
+13 cycles at one and two takeovers). The block's own specification
+(lookup pipeline chapter) states that ``request_ready`` is low in the
+window's last cycle, so the block bench could catch the same change at the
+block's ports, but the block's draw does not hold it.
+
+Mutant 91 (top, crossbar of pipeline 0). The grant of the slot two places
+after the last granted slot is stuck at 0. When that slot is the only one
+presenting, the crossbar grants no slot while it still signals a request,
+the pipeline takes an empty descriptor and the last grant does not move, so
+the slot is never served. The reset link map sends links 0 and 1 only on
+slot 0, where the grant never needs this step. In ``slot_crossing`` the IUs
+of a command on slot a, sent on slot a + 2, are never taken by the
+pipeline, and the exchange sends no completion. A command on slot 1 right
+after the reset (the last grant resets to slot 3) waits until slot 0 is
+granted, so its data IU on slot 0 passes it and misses, and the exchange
+completes with 0 bytes.
+
+Mutant 110 (top, command valid map of pipeline 0). The set compare of the
+victim write is inverted for set 0x44, as in mutant 98 of the release
+sign-off. The victim bit of that set follows the writes of every other set,
+so only the way that a later command of the set takes into two free ways
+changes. Section Command states that this way is not visible at the ports,
+and section Command victim bit gives the argument, which holds unchanged
+for the derivative because the block's RTL has the same victim logic.
+
+Mutant 0 (block). The victim enable of command set 8 is inverted in the
+command valid map. As for mutant 110, it changes only the way that a
+command takes when both ways of the set are free, which no port shows (see
+Command victim bit).
+
+Mutant 14 (block). The reset value of the dirty bit of cache word 1 is 1.
+The cache writes a new context into its lowest free word, so word 1 is
+written first only once word 0 is valid, and from that write on the word is
+dirty in the design and in the mutant alike. Until then at most one word is
+valid, and the count of free or clean words reads 15 instead of 16. The
+cache rule compares that count with at most five descriptors in flight, so
+no admission decision and no port changes.
+
+Mutant 96 (block, command write queue). The compare ``tail == 3`` is stuck
+at 1 where entry 3's data register loads, so every push also writes its
+word into entry 3. Entry 3 is valid only while the queue holds four words,
+and then the push goes to entry 3 anyway (``tail`` is 3). A push at a lower
+position happens only while the count is 3 or less, and entry 3's valid bit
+is then clear and stays clear, since it is set only by a push at position 3,
+which writes the right word. The lookups and the shift read an entry's data
+only together with its valid bit, and the drain reads entry 0 only with its
+valid bit, so in every reachable state each valid entry holds the same word
+as in the design and no port can differ.
+
+Mutant 109 (block, control). ``s6_way`` is inverted in the way compare of
+the early pairing check behind a command one stage ahead. This survivor is
+the earlier mutant 108 in the present draw. The top's ``generation_alias``
+case catches it, but no IU behind the takeover has been seen to count as
+paired at the block's ports, and it is still open why the block's case of
+that name misses it. No block case was added for it.
+
+Not run: a new run of the sign-off's mutant check on either level with the
+new bench (the top's configuration would need it as an extra bench), and a
+proof for mutants 26 and 96. The arguments above are reasoning on the RTL,
+and for 26 the runs listed.
+
 Latency after takeovers and held commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -47,6 +47,7 @@ quad-synth-top: $(QUAD_STAMP) $(KIT_BANNED)
 -include flow/quad_top.mk
 -include quad/bench.mk
 -include quad/pipe_bench.mk
+-include quad/mutant_cases.mk
 -include flow/quad_checks.mk
 -include flow/quad_handoff.mk
 

@@ -12,7 +12,8 @@ source scripts/ci_step.sh
 # function at four pipelines: the design file's twelve runs and the two directed cases
 step quad_bench bash -c 'make quad-source && signoff run signoff/kasai_exa_quad.toml --only design,bench --out build/ci/quad_bench'
 step quad_pipe_bench make quad-pipe-bench quad-pipe-bench-bad
-step quad_directed make quad-last-way quad-last-way-bad quad-takeover-follow quad-queue-latency quad-queue-latency-bad
+step quad_directed make quad-last-way quad-last-way-bad quad-takeover-follow quad-queue-latency quad-queue-latency-bad \
+  quad-mutant-cases quad-mutant-cases-bad
 
 # synthesis of both levels, the block to GDS with its views and their checks, and its early sign-off
 step quad_synth make quad-synth

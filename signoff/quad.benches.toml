@@ -1,5 +1,7 @@
-# directed benches of the four-pipeline derivative, beside the locked testbench's twelve runs;
-# both levels take them for coverage and mutants
+# directed benches of the four-pipeline derivative, beside the locked testbench's twelve runs. No
+# configuration includes this file in release 1.3: the block is judged with a bench of its own, and a
+# release counts only the design's own bench. A review run of the top adds it to its include list;
+# make quad-last-way, quad-takeover-follow, quad-queue-latency and quad-mutant-cases run them in CI.
 
 # last free way, on pipeline 0 alone
 [[extra_bench]]
@@ -45,3 +47,19 @@ timescale = "1ns/1ps"
 plusargs = ["+case=threshold_bit", "+case=cleanup_kill", "+case=takeover_repeat", "+case=closing_neighbour",
             "+case=freed_set_again", "+case=freed_sets_pair", "+case=abort_credits", "+case=generation_alias",
             "+case=queue_latency", "+case=held_latency", "+case=held_latency +behind=8 +held_bound=21"]
+
+# cases added for the top's survivors of sign-off 8: a command and its IUs on different slots, and a
+# full command set closed and filled again
+[[extra_bench]]
+top = "exa_mutant_cases_tb"
+files = ["build/quad/source/rtl/exa_sync.sv", "build/quad/source/rtl/exa_reset_sync.sv",
+         "build/quad/source/rtl/exa_slot_in.sv", "build/quad/source/rtl/exa_steer.sv",
+         "build/quad/source/rtl/exa_aging.sv", "build/quad/source/rtl/exa_merge.sv",
+         "build/quad/source/rtl/exa_config.sv", "build/quad/source/rtl/exa_timebase.sv",
+         "build/quad/source/rtl/exa_time_sync.sv", "build/quad/source/rtl/kasai_exa.sv",
+         "build/quad/source/tb/exa_ref_model.sv", "build/quad/source/tb/exa_traffic.sv",
+         "quad/tb/exa_mutant_cases_tb.sv"]
+inc = ["build/quad/source/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+case=slot_crossing", "+case=command_refill"]
+
