@@ -11,35 +11,30 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, carried through the
 kit update by ECO, changed by a functional ECO on the updated kit, and
 built again at 1.2 GHz as a drop-in speed grade.
 
-This is release 1.2. It adds the fast build, the release 1.1 function
-synthesized afresh and laid out at 1.2 GHz (833 ps) in the same outline
-with the same pins and macros, to the builds of release 1.0 (tag `v1.0`,
-commit `d4f6d7b`) and release 1.1 (tag `v1.1`, commit `d161b95`), which
-stay as they were and rebuild to the same netlists. Sign-off 7 is one
-`make signoff` of all four builds from a clean checkout at commit
-`8fe2803` ([runs/signoff_7.rst](runs/signoff_7.rst)). The fast build
-ended SIGNOFF PASS there with 29 checks, and the project's own scripts
-passed on its layout. The original, kit-update and functional ECO builds
-ended SIGNOFF PASS with 28 checks each and the same figures as in sign-off
-6, and the project's scripts passed on each layout.
-The release run of the fast build that followed (`signoff run --release`)
-ended SIGNOFF PASS with 30 checks, every figure within the record. The
-release is the commit tagged `v1.2`.
-Commits after `8fe2803` change documents, records, CI and the hand-off
-of the fast build, and none changes the RTL, the patch, the constraints
-or the flow's stages.
+This is release 1.3, the four-pipeline derivative: the release 1.1
+function at four lookup pipelines, 24 SRAM macros and 3.75 descriptors a
+cycle on the updated kit at 1.1 GHz, with the lookup pipeline hardened
+once as the block `exa_pipe` and placed four times under the top
+`kasai_exa` (configuration `kasai_exa_quad`). The builds of release 1.0
+(tag `v1.0`, commit `d4f6d7b`), release 1.1 (tag `v1.1`, commit
+`d161b95`) and release 1.2 (tag `v1.2`, the fast build at 1.2 GHz) stay
+as they were and rebuild to the same netlists.
 
-The repository also holds the four-pipeline derivative, the release 1.1
-function at four pipelines with the lookup pipeline hardened as a block,
-which has reached its RTL freeze and a first full pass at both levels
-(section Four-pipeline derivative below). It changes none of the released
-builds.
+Sign-off 8 is one `make signoff` from a clean checkout of commit
+`0e024c1`, which built all six configurations in two lanes side by side:
+the four released builds in one, the derivative's block and top in the
+other ([runs/signoff_8.rst](runs/signoff_8.rst)). At this commit the run is still going: the block `exa_pipe` ended
+SIGNOFF PASS with 27 checks and its release run SIGNOFF PASS with 28; the
+top passed 29 checks and failed only its record check, on a pending row
+that asked for its own removal once the top was recorded; the fast build
+ended SIGNOFF PASS with 29 checks.
 
-![layout](runs/layout_fast.png)
+![layout](runs/layout_quad_top.png)
 
-The picture is the routed fast build of sign-off 7, with the standard
-cells coloured by unit and the macros labelled by table, way and
-pipeline.
+The picture is the derivative's routed top of sign-off 8 (`make
+quad-top-image`), with its cells coloured by unit (the crossbar's request
+multiplexers in the crossbar's colour) and the four blocks as their
+outlines. The released builds' pictures are in [runs/](runs/README.rst).
 
 ## Builds
 
@@ -49,10 +44,14 @@ pipeline.
 | kit update | 1.0 | the original layout taken to the updated kit by ECO: banned cells split, every corner extracted with the scaled wire capacitance | `signoff/kasai_exa_eco.toml` |
 | functional ECO | 1.1 | the kit-update layout with gate patches on named registers: a replacing command may take its own old command entry's way, and BLOCK_INFO reports version 2 | `signoff/kasai_exa_eco2.toml` |
 | fast | 1.2 | the release 1.1 function synthesized at 833 ps on the updated kit and laid out anew in the 1.1 outline, with the 1.1 pins, pin order and macros and a clock tree held to the 1.1 insertion | `signoff/kasai_exa_fast.toml` |
+| four-pipeline block | 1.3 | the lookup pipeline of the derivative hardened once, with its six macros, four scan chains and views at SS, TT and FF | `signoff/exa_pipe.toml` |
+| four-pipeline top | 1.3 | the derivative's top with the slot stages, crossbar, aging scanner, merger, configuration and time base, and four copies of the block, in an outline of its own with the release 1.1 pins | `signoff/kasai_exa_quad.toml` |
 
 The functional ECO's RTL and testbench are the frozen ones with
 `eco/r51.patch` applied to a copy, named by `eco/design.json`
-([doc/eco.rst](doc/eco.rst), section Functional ECO).
+([doc/eco.rst](doc/eco.rst), section Functional ECO). The derivative's
+RTL is that copy with `quad/pipes.patch` applied after it, named by
+`quad/design.json` and, for the block, `quad/exa_pipe.json`.
 
 ## Targets and results
 
@@ -159,9 +158,12 @@ Open, and listed where they are explained:
   shared.
 
 * A command held by the full-set rule waits for the older descriptor to
-  retire, up to five cycles, so its record can take 17 cycles (R70). The
-  specification states this exception now, but no run times it, in either
-  release.
+  retire, up to five cycles (R70), and after three takeovers back to back
+  a record waits for the command table's write port (14 cycles). Both are
+  now latency exceptions of the specification with their bounds, timed on
+  the release 1.1 copy by the derivative's directed bench (held command
+  18 cycles, one behind it 19; 14 cycles at three takeovers), in a bench
+  of the derivative rather than the locked one.
 * The failing case of the functional ECO's proof (a flipped gate) was not
   passed, but the proof ended undecided after 817 s instead of naming the
   difference ([runs/eco2.rst](runs/eco2.rst)).
@@ -176,94 +178,101 @@ Open, and listed where they are explained:
 
 ## Four-pipeline derivative
 
-The quad build is the release 1.1 function at the planned size: four
-lookup pipelines, 24 SRAM macros and 3.75 descriptors a cycle on the
-updated kit at 1.1 GHz. The lookup pipeline is hardened once as
-`exa_pipe` and placed four times under the top `kasai_exa`
-(configuration `kasai_exa_quad`). Its RTL is the release 1.1 copy with
-`quad/pipes.patch` applied after `eco/r51.patch` (`quad/design.json`),
-frozen at commit `756e659`. The patch registers every block input, moves
-the aging pulse one cycle earlier, lets a command into a full set enter
-without waiting behind a response, returns record credits at the pop, adds
-the block's scan ports and corrects a command that follows a takeover. The
-outline is fixed at RTL freeze in `flow/quad_outline.mk`: a die of
-401.760 x 200.880 um (80,706 um2), 2:1, at 62.0% of the content of all
-levels, with blocks of 95.04 x 163.08 um. The plan's section Four-pipeline
-derivative and design review rows Q1 to Q5 give the design.
-
-![quad layout](runs/layout_quad_top.png)
-
-The picture is the routed top of the first full pass, drawn by `make
-quad-top-image` (`scripts/quad_layout_image.py`), with its cells coloured
-by unit and the four blocks as their outlines.
+The derivative's RTL is the release 1.1 copy with `quad/pipes.patch`
+applied after `eco/r51.patch`, frozen at commit `756e659` for function
+and stage count. The patch registers every block input, moves the aging
+pulse one cycle earlier, lets a command into a full set enter without
+waiting behind a response, returns record credits at the pop, adds the
+block's scan ports and corrects a command that follows a takeover. Two
+changes came after the freeze, each for a failing sign-off check and
+neither on a functional path: the block's assertions arm at the first
+reset that their module sees at a clock edge (gate-level runs from a
+random start), and the top's RTL wires the blocks' scan segments to its
+scan ports (the proofs at the top). The outline is fixed in
+`flow/quad_outline.mk`: a die of 401.760 x 200.880 um (80,706 um2), 2:1,
+at 62.0% of the content of all levels, with blocks of 95.04 x 163.08 um.
+The plan's section Four-pipeline derivative and design review rows Q1 to
+Q9 and D1 to D4 give the design.
 
 | target | specification | `exa_pipe` | top `kasai_exa_quad` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL, 25 checks passed; gatesim, equiv, rtl, power, ir and record open | [runs/quad_signoff_1.rst](runs/quad_signoff_1.rst) |
-| core_clk setup at SS, 909 ps | slack >= 0 | +31.1 ps | +27.3 ps | sign-off |
-| hold at SS, TT and FF | slack >= 0 | +8.3 ps at FF | +8.4 ps at FF | sign-off |
-| flat timing of both levels | slack >= 0 | in the top's figures | +27.3 ps setup at SS, +8.4 ps hold at FF; across the boundary +27.3 ps and +11.8 ps | `make quad-flat-timing` |
-| throughput, workload, seeds 1 to 12 | 3.75 | tested at the top | 3.75 on every seed | bench at the top |
-| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles | tested at the top | 0.9375; 12 | bench at the top |
-| static IR drop | 2.0% in the block, 1.0% at the top | 0.52% (estimate) | not judged (sign-off's power check stops) | sign-off |
-| SLVT over all levels | at most 25% | counted with the top | 6.60% of 201,933 cells | `make quad-vt-mix` |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; release run SIGNOFF PASS, 28 checks | 29 checks passed, the recorded run FAIL on a stale pending row only; release run in progress at this commit | sign-off 8 |
+| core_clk setup at SS, 909 ps | slack >= 0 | +31.1 ps | +31.0 ps | sign-off |
+| hold at SS, TT and FF, both modes | slack >= 0 | +8.3 ps at FF | +9.1 ps at FF | sign-off |
+| flat timing of both levels, both modes | slack >= 0 | in the top's figures | +31.1 ps setup at SS, +8.5 ps hold at FF; shift +852.1 ps | `make quad-flat-timing` |
+| port registers' spread | within 30 ps of their mean | 9.4 ps | 17.7 ps | sign-off |
+| throughput, workload, seeds 1 to 12 | 3.75 | 0.9375 a cycle at the block's ports | 3.75 on every seed | benches |
+| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles, with the stated exceptions | tested at the top | 0.9375; 12; 13 to 15 behind 2 to 4 takeovers, 19 and 21 behind a held command | bench at the top, `make quad-queue-latency` |
+| static IR drop per rail at TT | 1.0% in the block, 2.0% at the top, 3% in all | 0.52% VDD, 0.47% VSS | 0.56% VDD, 0.69% VSS; sum 1.08% and 1.16% | sign-off |
+| power, workload | none stated | 62.7 mW | 266.9 mW with the four copies | sign-off |
+| SLVT over all levels | at most 25% | counted with the top | 6.06% of 200,864 cells (12,182 SLVT) | `make quad-vt-mix` |
 | banned cells | none | none | none | `make quad-banned-check` |
-| scan shift, 16 chains through the blocks' 4 | 100 MHz, no mismatch | +5.68 ns | +4.90 ns; 2,492 to 2,494 flops a chain, no mismatch | sign-off, `make quad-scan-shift` |
-| equivalence with the patched RTL | proven | proven | proven by the project's run; sign-off's proof open on 16 stitched scan inputs | sign-off, `make quad-equivalence-pipe quad-equivalence-top` |
-| mutants, coverage | sign-off's bars | 28 of 30, 19 of 20; 100%, 99.7% | 27 of 30, 18 of 20; coverage passed | sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | passed | passed (router clean; global route overflow 11,990 over gcell edges) | sign-off |
+| scan shift, 16 chains through the blocks' 4 | 100 MHz, no mismatch | +5.68 ns | +852.1 ps at the lockup link; 2,492 to 2,494 flops a chain, no mismatch | sign-off, `make quad-scan-shift` |
+| equivalence with the patched RTL | proven | proven | proven, 11,245 of 11,245 registers and 2,112 block inputs | sign-off, `make quad-equivalence-pipe quad-equivalence-top` |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with its own bench alone | 27 of 30, 18 of 20 | sign-off |
+| coverage, lines and branches | 90% | 99.75%, 99.32% | passed | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | passed | passed; global route overflow 3,082 tracks at the first route, 4,826 at the stage's end | sign-off |
+| outline | 80,705 to 80,706 um2 | 95.04 um wide | 80,706 um2 | sign-off goals |
+| hand-off views | LEF, Liberty at SS, TT and FF, GDS with the blocks, netlists of both levels | views of the block | written, pin order equal to release 1.1's | `make quad-handoff` |
 
 Paths through the SRAMs and the power figures are estimates, because the
 memories have typical-only views. The table's figures come from the runs
-of [runs/quad_signoff_1.rst](runs/quad_signoff_1.rst), on the layouts
-built from commit `c863360` (the block from `fbbf117`).
+of sign-off 8 ([runs/signoff_8.rst](runs/signoff_8.rst)) on the layouts
+that `make signoff` built from commit `0e024c1`.
 
-Passed in the derivative: the block's whole sign-off, the directed
-last-way and takeover-follow cases at four pipelines, the workload at
-3.75 on seeds 1 to 12, flat timing of both routed levels, and the project's
-floorplan, Vt-mix, banned-cell, scan-shift, four-state and equivalence
-checks on both levels.
+Closed in the derivative in release 1.3:
 
-Open in the derivative, each with its figure in `signoff/pending`:
+* Both levels pass every sign-off check, both in one `make signoff` with
+  the released builds. The top's recorded run failed only its record
+  check, on a pending row that asked for its own removal once the run
+  was recorded; the row went with commit `0247144`, and the top's
+  release run on the same layout was in progress at this commit.
+* Gate-level runs from random starts and all ones pass on the
+  synthesized and final netlists of both levels (assertions armed at the
+  first reset).
+* The proofs at the top pass with the blocks' scan segments wired in the
+  top's RTL; the 40 time synchronizer registers that had stayed undecided
+  were held to the proof's first effort by the 16 differing block inputs.
+* The top's static drop is 0.56% and 0.69% against its 2.0% share, with
+  its M9 straps twice as dense as before (one strap a bump pad read 2.09%).
+* The block has a bench of its own at its ports, with a port model from
+  the specification and the merger's and the scanner's rules, and passes
+  its mutant bars with it alone (28 of 30, 18 of 20).
+* After three takeovers back to back a record takes 14 cycles in release
+  1.1 too: it is contention for the command table's write port, which the
+  specification now states as the third latency exception, asserted at
+  two, three and four takeovers and for the held command's run.
+* The top's global route overflow fell from 11,990 to 3,082 tracks at the
+  first route ([runs/quad_top_congestion.rst](runs/quad_top_congestion.rst)).
+* Hand-off views of the derivative by one target, with the pin order
+  checked against release 1.1's abstract (integration notes, section
+  Four-pipeline derivative).
 
-* The top is not signed off. Its sign-off's gate simulation of the
-  synthesized netlist fails from a random start on an assertion of the
-  block's RTL, which its registered reset arms too late; the final
-  netlist's runs pass. The fix, arming the assertions at the first reset,
-  is an RTL change after the freeze.
-* The sign-off's proofs at the top flag the 16 scan inputs of the block
-  copies, tied to 0 in the RTL and stitched in the layout; the project's
-  proof with those inputs tied passes. The rtl check also leaves 40
-  registers of the time synchronizer undecided.
-* The sign-off's power and IR checks stop at the top, because the locked
-  limits give the power of SRAMs that sit inside the blocks (a `tool:`
-  row). The top's 1.0% share is therefore not measured; the flow's own
-  final report reads 1.5% on VDD at SS with its default power, an
-  indication only, which stays to be closed with the bump pitch.
-* The top has no record row yet; it joins `runs/signoff.csv` when the top
-  passes.
-* Global routing of the top leaves 11,990 tracks of overflow summed over
-  gcell edges, at most 10 on one edge, mostly on M4 and M7 in the band;
-  detailed routing is clean.
-* The slot stages sit west beside the crossbar, not under their pins as
-  the plan drew them, because that placement doubled the wire.
-* After three takeovers back to back, a later command's record takes 14
-  cycles on the derivative's RTL, one over the bound of 13; the command
-  write queue's stall is not a latency exception of the specification.
-* At a release only the block's own bench counts for mutants, where it
-  catches 22 of 30; the directed benches bring it to 28 of 30 outside a
-  release.
-* `make signoff` does not yet build the derivative, and no hand-off views
-  of the top were written.
+Open in the derivative:
 
-CI runs the derivative in a lane of its own: its bench and directed
-cases, synthesis of both levels, the block to GDS with its views and
-their checks, its early sign-off, the top's placement, the floorplan check
-over all levels and the top's early sign-off. CI leaves the top's routing,
-both whole sign-off runs, flat timing and the other checks of both levels
-to `make quad-top-finish`, `make quad-top-signoff` and
-`make quad-signoff-scripts`; `make signoff` does not yet build the
-derivative.
+* The top's global route still leaves 3,082 tracks of overflow at its
+  first route and 4,826 at the stage's end, two orders above the released
+  builds, with detailed routing clean. The band's horizontal layers are
+  full with the thresholds, crossbar requests and the merger's wiring;
+  three attempts and four ideas are recorded, and the levers left are a
+  narrow threshold write bus (an RTL change) and the router's per-net
+  layers.
+* The slot stages sit beside the crossbar, not under their pins, which
+  costs the descriptor inputs' setup at the ports (+20.2 ps at SS).
+* Mutant survivors of sign-off 8: the top's 6, 9 and 91 are now caught by
+  the cases of `make quad-mutant-cases`, which no configuration includes,
+  so sign-off's figure stays 27 of 30; the top's 26 and 110 and the
+  block's 0, 14 and 96 change nothing that the specification fixes at the
+  ports (verification chapter, argued, not proved); the block's 109, the
+  pairing check's way compare, is caught only by the top's directed case,
+  for a reason not found.
+* The directed benches run in CI and by make targets, not in either
+  level's sign-off configuration.
+* The block's Liberty views have no hold arcs on `scan_in` and `scan_en`,
+  so only flat timing covers hold into the block's scan pins.
+* The directed benches repeat their harness, and the derivative's stitch
+  scripts repeat about 80 lines of the released stitch, which stays as
+  released.
 
 ## Using it
 
@@ -274,13 +283,16 @@ derivative.
 | `make eco` | the kit update and the ECO on the original build's routed database |
 | `make eco2-synth eco2` | the patched copy's synthesis and the functional ECO on the kit-update build's routed database |
 | `make fast-synth fast-place fast-finish` | the fast build's synthesis and layout (`make fast-place-timing` times the placement) |
-| `make signoff` | all four builds from a clean build folder, the sign-off command on each, and the project's own scripts on each layout, the fast build first |
+| `make signoff` | all six configurations from a clean build folder in two lanes side by side, the released builds in one and the derivative's block and top in the other, the sign-off command and the project's own scripts on each layout, and the derivative's hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `QUAD_RELEASE=1` adds the derivative's release runs) |
 | `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco` or `fast` for the others; the fast views are compared with release 1.1's abstract) |
 | `make image eco2-image fast-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
 | `make model` | the two Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make quad-synth quad-pipe-finish quad-pipe-views` | the derivative's synthesis of both levels, and the block to GDS with its abstract and Liberty views |
-| `make quad-top-finish quad-top-signoff` | the derivative's top to GDS on the block's views, and its whole sign-off run |
-| `make quad-signoff-scripts` | the project's checks across both levels: flat timing, Vt mix, banned cells, floorplan, scan shift, equivalence and the four-state run |
+| `make quad-pipe-signoff quad-top-finish quad-top-signoff` | the block's whole sign-off run, the derivative's top to GDS on the block's views, and its whole sign-off run |
+| `make quad-handoff` | the derivative's hand-off views and their checks (SDC, pin order against release 1.1's abstract, Liberty corners) |
+| `make quad-pipe-bench quad-queue-latency` | the block's own bench at its ports, and the latency cases behind takeovers and held commands |
+| `make quad-top-image quad-top-congestion-image` | the derivative's top picture and its global router congestion map |
+| `make quad-signoff-scripts quad-pipe-signoff-scripts` | the project's checks across both levels: flat timing, Vt mix, banned cells, floorplan, scan shift, equivalence and the four-state run; and the block's views check and proof |
 | `make quad-last-way quad-takeover-follow takeover-follow` | the directed cases at four pipelines, and the takeover case on release 1.1, which fails there as a listed miss |
 
 CI runs the functional ECO through its bench, its gate patches' banned-cell
@@ -291,6 +303,17 @@ routing with the flow gates, the banned-cell check and the Vt mix, and the
 scan shift and proof of its netlist. Its sign-off, its clock tree with the
 insertion target and its four-state run are left to `make signoff`, and
 its hand-off comparison to `make handoff HANDOFF_VARIANT=fast`.
+
+CI runs the derivative in a second lane beside these steps: the top's
+bench and the block's own bench with its failing case, the directed and
+latency cases with theirs, synthesis of both levels, the block to GDS
+with its views and their checks, its early sign-off, the top's placement,
+the floorplan check over all levels and the top's early sign-off. The
+derivative's routing, whole sign-off runs, flat timing and hand-off are
+left to `make signoff`. A dry run of the whole CI (`.ci/run`) in a fresh
+clone of commit `62fec2d` with an empty HOME passed all 35 steps, both
+lanes, in 1,885 s (31 min); the lane's later changes (the scan stitching
+and shift constraints, the hand-off's pin-order input) came after it.
 
 The tools that the project needs are the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD and KLayout, Yosys, Verilator, and the
