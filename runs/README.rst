@@ -130,6 +130,10 @@ changed again before they were committed.
    quad_signoff_1.rst        the first whole sign-off of both levels of the
                              derivative and their flat timing; excerpts in
                              ``quad_signoff_1/``
+   signoff_8.rst             eighth whole sign-off: all six configurations by
+                             one ``make signoff`` from a clean checkout, in
+                             two lanes, with the derivative's release runs;
+                             excerpts in ``signoff_8/``
    quad_top_congestion.rst   the top's global-route overflow by cause, three
                              attempts, and the congestion maps
                              ``quad_top_congestion_before.png`` and
