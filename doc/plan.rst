@@ -1278,6 +1278,17 @@ signals on M2 to M5, so the top uses M6 east to west and M7 north to
 south over them. The band's M5 straps stop at the blocks' halo, which
 keeps every block pin's own track free down into the band.
 
+The top's first global route left 11,990 tracks of overflow with the
+band full on its horizontal layers. Two changes took it to 3,082 at the
+first route of release 1.3 (4,826 at the end of the stage), with detailed
+routing clean: the global router no longer cuts M6 and M7 over the
+blocks' pin rows, a cut that every wire from the band to M6 over a block
+had to cross and that had never cured the pin rows' shorts; and the
+placement density target fell from 0.65 to 0.58, which spreads the band's
+cells over its height. The rest is the band's horizontal capacity
+against the thresholds, the crossbar's requests and the merger's wiring
+(``runs/quad_top_congestion.rst``).
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
