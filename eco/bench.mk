@@ -11,7 +11,7 @@ TAKEOVER_SUMMARY := ^takeover-follow cases
 # $(1) target, $(2) RTL files, $(3) source copy that holds the release 1.1 bench, $(4) log
 define run_takeover_follow
 	mkdir -p $(dir $(4))
-	cd $(dir $(4)) && $(SIM_RUN) --top exa_takeover_follow_tb $(2) $(3)/tb/models/*.sv $(3)/tb/exa_ref_model.sv \
+	cd $(dir $(4)) && $(SIM_RUN) --top exa_takeover_follow_tb -I$(PROJECT_ROOT)/quad/tb $(2) $(3)/tb/models/*.sv $(3)/tb/exa_ref_model.sv \
 	  $(3)/tb/exa_traffic.sv $(TAKEOVER_BENCH) $(TAKEOVER_PLUSARGS) > $(4) 2>&1; \
 	  echo $$? > $(4).status; grep -E '^case ' $(4) | head -n 6; \
 	  grep -E '^(takeover-follow|command B sent|failed cases)' $(4)

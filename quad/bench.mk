@@ -9,7 +9,7 @@ LAST_WAY_SUMMARY := ^last-way cases
 # $(1) RTL files, $(2) source copy that holds the release 1.1 bench, $(3) log, $(4) plusargs
 define run_last_way
 	mkdir -p $(dir $(3))
-	cd $(dir $(3)) && $(SIM_RUN) --top exa_last_way_tb $(1) $(2)/tb/models/*.sv $(2)/tb/exa_ref_model.sv \
+	cd $(dir $(3)) && $(SIM_RUN) --top exa_last_way_tb -I$(PROJECT_ROOT)/quad/tb $(1) $(2)/tb/models/*.sv $(2)/tb/exa_ref_model.sv \
 	  $(2)/tb/exa_traffic.sv $(LAST_WAY_BENCH) $(4) > $(3) 2>&1; \
 	  echo $$? > $(3).status; grep '^case' $(3) | head -n 6; grep -E '^(last-way|pipeline|windows short)' $(3)
 	@grep -q '$(LAST_WAY_SUMMARY)' $(3) || tail -n 20 $(3)
@@ -48,7 +48,7 @@ QUEUE_LATENCY_SUMMARY := ^case .*largest latency
 # $(1) RTL files, $(2) source copy that holds the release 1.1 bench, $(3) log, $(4) plusargs
 define run_cases
 	mkdir -p $(dir $(3))
-	cd $(dir $(3)) && $(SIM_RUN) --top exa_pipe_cases_tb $(1) $(2)/tb/models/*.sv $(2)/tb/exa_ref_model.sv \
+	cd $(dir $(3)) && $(SIM_RUN) --top exa_pipe_cases_tb -I$(PROJECT_ROOT)/quad/tb $(1) $(2)/tb/models/*.sv $(2)/tb/exa_ref_model.sv \
 	  $(2)/tb/exa_traffic.sv $(CASES_BENCH) $(4) > $(3) 2>&1; \
 	  echo $$? > $(3).status; grep -E '$(QUEUE_LATENCY_SUMMARY)|BENCH FAIL' $(3) | head -n 20
 endef

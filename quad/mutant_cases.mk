@@ -7,7 +7,7 @@ MUTANT_CASES_BENCH := $(PROJECT_ROOT)/quad/tb/exa_mutant_cases_tb.sv
 # $(1) source copy with rtl/ and tb/, $(2) log, $(3) case
 define run_mutant_case
 	mkdir -p $(dir $(2))
-	cd $(dir $(2)) && $(SIM_RUN) --top exa_mutant_cases_tb $(addprefix $(1)/rtl/,$(notdir $(QUAD_RTL_FILES))) \
+	cd $(dir $(2)) && $(SIM_RUN) --top exa_mutant_cases_tb -I$(PROJECT_ROOT)/quad/tb $(addprefix $(1)/rtl/,$(notdir $(QUAD_RTL_FILES))) \
 	  $(1)/tb/models/*.sv $(1)/tb/exa_ref_model.sv $(1)/tb/exa_traffic.sv $(MUTANT_CASES_BENCH) +case=$(3) > $(2) 2>&1; \
 	  echo $$? > $(2).status; grep -E '^case |BENCH FAIL' $(2) | head -n 4
 endef

@@ -13,7 +13,7 @@ files = ["build/quad/source/rtl/exa_sync.sv", "build/quad/source/rtl/exa_reset_s
          "build/quad/source/rtl/exa_time_sync.sv", "build/quad/source/rtl/kasai_exa.sv",
          "build/quad/source/tb/exa_ref_model.sv", "build/quad/source/tb/exa_traffic.sv",
          "quad/tb/exa_last_way_tb.sv"]
-inc = ["build/quad/source/tb"]
+inc = ["build/quad/source/tb", "quad/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+pipe=0"]
 
@@ -28,7 +28,7 @@ files = ["build/quad/source/rtl/exa_sync.sv", "build/quad/source/rtl/exa_reset_s
          "build/quad/source/rtl/exa_time_sync.sv", "build/quad/source/rtl/kasai_exa.sv",
          "build/quad/source/tb/exa_ref_model.sv", "build/quad/source/tb/exa_traffic.sv",
          "eco/tb/exa_takeover_follow_tb.sv"]
-inc = ["build/quad/source/tb"]
+inc = ["build/quad/source/tb", "quad/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
@@ -42,7 +42,7 @@ files = ["build/quad/source/rtl/exa_sync.sv", "build/quad/source/rtl/exa_reset_s
          "build/quad/source/rtl/exa_time_sync.sv", "build/quad/source/rtl/kasai_exa.sv",
          "build/quad/source/tb/exa_ref_model.sv", "build/quad/source/tb/exa_traffic.sv",
          "quad/tb/exa_pipe_cases_tb.sv"]
-inc = ["build/quad/source/tb"]
+inc = ["build/quad/source/tb", "quad/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=threshold_bit", "+case=cleanup_kill", "+case=takeover_repeat", "+case=closing_neighbour",
             "+case=freed_set_again", "+case=freed_sets_pair", "+case=abort_credits", "+case=generation_alias",
@@ -59,7 +59,7 @@ files = ["build/quad/source/rtl/exa_sync.sv", "build/quad/source/rtl/exa_reset_s
          "build/quad/source/rtl/exa_time_sync.sv", "build/quad/source/rtl/kasai_exa.sv",
          "build/quad/source/tb/exa_ref_model.sv", "build/quad/source/tb/exa_traffic.sv",
          "quad/tb/exa_mutant_cases_tb.sv"]
-inc = ["build/quad/source/tb"]
+inc = ["build/quad/source/tb", "quad/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=slot_crossing", "+case=command_refill"]
 

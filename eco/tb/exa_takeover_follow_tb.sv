@@ -5,9 +5,8 @@ module exa_takeover_follow_tb;
   import exa_ref_model::*;
   import exa_traffic::*;
 
-  localparam real TS_PERIOD = 4.0;
-  localparam int ERROR_LIMIT = 20;
-  localparam logic [15:0] PROBE_TAG = 16'hb10c;
+  `include "exa_top_harness.svh"
+
   localparam int QUIET_LIMIT = 400;
 
   // variants
@@ -34,58 +33,6 @@ module exa_takeover_follow_tb;
   localparam int SET_NEW_EXCHANGE = 8'h32;
   localparam int SET_COMMAND = 8'h80;
 
-  logic core_clk;
-  logic ts_clk;
-  logic core_rst_n;
-  logic ts_rst_n;
-  logic scan_mode;
-  logic scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-  logic [SLOTS-1:0] desc_valid;
-  logic [SLOTS*DESC_BITS-1:0] desc_data;
-  logic [SLOTS-1:0] desc_ready;
-  logic [1:0] ev_valid;
-  logic [2*RECORD_BITS-1:0] ev_data;
-  logic ev_ready;
-
-  kasai_exa dut (
-    .core_clk(core_clk),
-    .ts_clk(ts_clk),
-    .core_rst_n(core_rst_n),
-    .ts_rst_n(ts_rst_n),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .desc_valid(desc_valid),
-    .desc_data(desc_data),
-    .desc_ready(desc_ready),
-    .ev_valid(ev_valid),
-    .ev_data(ev_data),
-    .ev_ready(ev_ready)
-  );
-
-  typedef struct {
-    logic [DESC_BITS-1:0] descriptor;
-    bit pause;
-  } entry_t;
-
-  reference_model model;
-  traffic_source traffic;
-
-  int seed;
-  real core_period;
-  longint cycle;
-  longint ticks;
-  int bench_errors;
-  bit pipes_known;
-  bit live;
-
-  // slot drivers
-  entry_t slot_queue[SLOTS][$];
-  bit from_queue[SLOTS];
-
   // the case under way
   int target;
   exchange_id_t takeover;
@@ -110,7 +57,6 @@ module exa_takeover_follow_tb;
   bit stale_seen;
 
   // results
-  string case_name;
   string case_problem;
   int cases_run;
   int cases_formed;
@@ -137,42 +83,6 @@ module exa_takeover_follow_tb;
   string way_names[WAYS] = '{"old entry placed first", "old entry placed second"};
   string gap_names[GAPS] = '{"idle gap", "filled gap"};
   string load_names[LOADS] = '{"slots quiet", "slots busy"};
-
-  // clocks
-  initial begin
-    real high;
-    core_clk = 1'b0;
-    core_period = 0.909;
-    if ($value$plusargs("period_ns=%f", core_period)) begin
-    end
-    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(core_period - high) core_clk = 1'b1;
-      #(high) core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    ts_clk = 1'b0;
-    #(0.37);
-    forever begin
-      #(TS_PERIOD / 2.0) ts_clk = 1'b1;
-      #(TS_PERIOD / 2.0) ts_clk = 1'b0;
-    end
-  end
-
-  always @(posedge ts_clk) begin
-    if (ts_rst_n === 1'b1) begin
-      ticks <= ticks + 1;
-    end
-  end
-
-  function automatic void fail(string message);
-    bench_errors++;
-    if (bench_errors <= ERROR_LIMIT) begin
-      $display("BENCH FAIL: %s", message);
-    end
-  endfunction
 
   function automatic string outcome(logic [RECORD_BITS-1:0] record);
     command_record_t seen;
@@ -234,18 +144,13 @@ module exa_takeover_follow_tb;
     cycle = cycle + 1;
 
     if (live) begin
-      if ($isunknown(desc_ready) || $isunknown(ev_valid)) begin
-        fail($sformatf("cycle %0d: unknown handshake output, desc_ready %b ev_valid %b", cycle, desc_ready, ev_valid));
-      end
+      check_handshake();
       if (ev_valid[0] === 1'b1 && ev_ready === 1'b1) begin
         for (int r = 0; r < 2; r++) begin
           if (ev_valid[r] === 1'b1) begin
             logic [RECORD_BITS-1:0] record;
             record = ev_data[RECORD_BITS*r +: RECORD_BITS];
-            if (!pipes_known && record[3:0] == EVENT_CONFIG && record[33:18] == PROBE_TAG) begin
-              pipes_known = 1;
-              model.learn_num_pipes(record[65:34]);
-            end
+            learn_pipes(record);
             capture(record);
             model.receive(record, cycle, ticks, 0);
           end
@@ -274,27 +179,8 @@ module exa_takeover_follow_tb;
       fail(model.errors.pop_front());
     end
 
-    for (int s = 0; s < SLOTS; s++) begin
-      if (accepted[s] && from_queue[s]) begin
-        void'(slot_queue[s].pop_front());
-      end
-      from_queue[s] = 0;
-      if (slot_queue[s].size() > 0 && slot_queue[s][0].pause) begin
-        void'(slot_queue[s].pop_front());
-        desc_valid[s] <= 1'b0;
-      end else if (slot_queue[s].size() > 0) begin
-        from_queue[s] = 1;
-        desc_valid[s] <= 1'b1;
-        desc_data[DESC_BITS*s +: DESC_BITS] <= slot_queue[s][0].descriptor;
-      end else begin
-        desc_valid[s] <= 1'b0;
-      end
-    end
+    drive_slots(accepted);
   end
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge core_clk);
-  endtask
 
   task automatic send(int slot, logic [DESC_BITS-1:0] descriptor);
     entry_t entry;
@@ -311,14 +197,7 @@ module exa_takeover_follow_tb;
   endtask
 
   task automatic finish_run();
-    if (bench_errors == 0 && model.error_count == 0) begin
-      $display("records checked %0d", model.records_checked);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors, seed %0d", bench_errors, seed);
-      $error("bench failed");
-    end
-    $finish;
+    close_run($sformatf("%0d errors, seed %0d", bench_errors, seed));
   endtask
 
   // records that never come are failed once and dropped, so the next case starts clean
@@ -349,16 +228,8 @@ module exa_takeover_follow_tb;
 
   // tables, registers and aging windows start afresh, so each phase offset meets the same state
   task automatic core_reset();
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    live = 0;
-    model.core_reset();
-    repeat (16) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    wait_cycles(4);
-    live = 1;
-    wait_cycles(4);
+    hold_core_reset();
+    release_core_reset(16);
   endtask
 
   // command A takes over the old entry of a full command set with a new exchange key X, and
@@ -636,25 +507,7 @@ module exa_takeover_follow_tb;
     model = new();
     traffic = new(model, seed);
 
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    desc_valid = '0;
-    desc_data = '0;
-    ev_ready = 1'b1;
-    core_rst_n = 1'b0;
-    ts_rst_n = 1'b0;
-
-    // power-up: both resets together
-    repeat (12) @(posedge ts_clk);
-    #(TS_PERIOD / 2.0);
-    ts_rst_n = 1'b1;
-    repeat (8) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    wait_cycles(4);
-    live = 1;
-    wait_cycles(4);
+    power_up();
     send(0, traffic.config_descriptor(CONFIG_READ, REG_BLOCK_INFO, 32'h0, PROBE_TAG));
     wait_quiet(200);
     if (!pipes_known) begin
