@@ -1,8 +1,12 @@
 import csv
 import os
-import re
+import sys
 
 import pya
+
+# klayout -r leaves the script's own folder off the module path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from top_image import PLACED, DefHeader, add_label, add_legend, def_lines, new_layout, save_image
 
 # block outline from its abstract, and the layers that its obstruction fills, which the router
 # counts as used over every block
@@ -25,26 +29,17 @@ for line in open(os.environ["BLOCK_LEF"]):
         inside = False
 filled = {name for name, area in obstructed.items() if area >= 0.9 * block_size[0] * block_size[1]}
 
-units = 1000
-die = None
+header = DefHeader()
 blocks = []
 inside = False
-placed = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
-for line in open(os.environ["IMAGE_DEF"]):
-    words = line.split()
-    if not words:
-        continue
-    if words[0] == "UNITS":
-        units = int(words[3])
-    elif words[0] == "DIEAREA":
-        die = [int(words[index]) / units for index in (2, 3, 6, 7)]
-    elif words[0] == "COMPONENTS":
+for line, words in def_lines(os.environ["IMAGE_DEF"], header):
+    if words[0] == "COMPONENTS":
         inside = True
     elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
         break
     elif inside and words[0] == "-" and words[2] == "exa_pipe":
-        position = placed.search(line)
-        x, y = int(position.group(1)) / units, int(position.group(2)) / units
+        position = PLACED.search(line)
+        x, y = int(position.group(1)) / header.units, int(position.group(2)) / header.units
         blocks.append(pya.DBox(x, y, x + block_size[0], y + block_size[1]))
 
 # each gcell is drawn by the fullest of its layers
@@ -68,9 +63,8 @@ BINS = [
     (1.000001, 0xD7191C, "over capacity"),
 ]
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("top")
+die = header.die
+layout, top = new_layout()
 bin_layers = [layout.layer(index + 1, 0) for index in range(len(BINS))]
 block_layer = layout.layer(50, 0)
 die_layer = layout.layer(51, 0)
@@ -91,43 +85,12 @@ for (x0, y0, x1, y1), share in fullest.items():
         counts[level] += 1
 
 # legend under the die
-legend_x = die[0]
-for index, (_, _, label) in enumerate(BINS):
-    top.shapes(bin_layers[index]).insert(pya.DBox(legend_x, die[1] - 9, legend_x + 4, die[1] - 5))
-    text = pya.DText(label, pya.DTrans(legend_x + 6, die[1] - 7))
-    text.valign = pya.VAlign.VAlignCenter
-    top.shapes(label_layer).insert(text)
-    legend_x += 14 + 4.0 * len(label)
-text = pya.DText("fullest layer of each gcell, its reserve counted as used", pya.DTrans(legend_x + 6, die[1] - 7))
-text.valign = pya.VAlign.VAlignCenter
-top.shapes(label_layer).insert(text)
+legend_x = add_legend(top, label_layer, [(bin_layers[index], label) for index, (_, _, label) in enumerate(BINS)],
+                      die, 14)
+add_label(top, label_layer, "fullest layer of each gcell, its reserve counted as used", legend_x + 6, die[1] - 7)
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.clear_layers()
-
-
-def add_layer(source, color, dither):
-    node = pya.LayerPropertiesNode()
-    node.source = source
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = dither
-    view.insert_layer(view.end_layers(), node)
-
-
-for index, (_, color, _) in enumerate(BINS):
-    add_layer("%d/0" % (index + 1), color, 0)
-add_layer("50/0", 0x606060, 1)
-add_layer("51/0", 0x000000, 1)
-add_layer("52/0", 0x000000, 0)
-
-view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 3, die[1] - 12, die[2] + 3, die[3] + 3))
-width_px = int(os.environ.get("IMAGE_WIDTH", "1400"))
-height_px = int(width_px * (die[3] - die[1] + 15) / (die[2] - die[0] + 6))
-view.save_image(os.environ["IMAGE_PNG"], width_px, height_px)
+layers = [("%d/0" % (index + 1), color, 0) for index, (_, color, _) in enumerate(BINS)]
+layers += [("50/0", 0x606060, 1), ("51/0", 0x000000, 1), ("52/0", 0x000000, 0)]
+save_image(layout, layers, die, os.environ["IMAGE_PNG"], int(os.environ.get("IMAGE_WIDTH", "1400")))
 print("wrote %s: gcells by fullest layer %s" % (os.environ["IMAGE_PNG"],
       ", ".join("%s %d" % (label, count) for (_, _, label), count in zip(BINS, counts))))

@@ -2,8 +2,13 @@ import csv
 import glob
 import os
 import re
+import sys
 
 import pya
+
+# klayout -r leaves the script's own folder off the module path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from top_image import PLACED, DefHeader, add_legend, def_lines, new_layout, save_image
 
 # cell sizes, output pins and clocked cells from the kit's LEFs and the block's abstract
 platform = os.environ["PLATFORM_DIR"]
@@ -28,29 +33,21 @@ for lef in lefs:
             outputs.setdefault(macro, set()).add(pin)
 
 # placed components and their nets from the top's DEF
-units = 1000
-die = None
+header = DefHeader()
 cells = {}
 nets = []
 section = None
-placed = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
 connection = re.compile(r"\( (\S+) (\S+) \)")
-for line in open(os.environ["IMAGE_DEF"]):
-    words = line.split()
-    if not words:
-        continue
-    if words[0] == "UNITS":
-        units = int(words[3])
-    elif words[0] == "DIEAREA":
-        die = [int(words[index]) / units for index in (2, 3, 6, 7)]
-    elif words[0] in ("COMPONENTS", "NETS"):
+for line, words in def_lines(os.environ["IMAGE_DEF"], header):
+    if words[0] in ("COMPONENTS", "NETS"):
         section = words[0]
     elif words[0] == "END" and len(words) > 1:
         section = None
     elif section == "COMPONENTS" and words[0] == "-":
-        position = placed.search(line)
+        position = PLACED.search(line)
         if position:
-            cells[words[1].replace("\\", "")] = (words[2], int(position.group(1)) / units, int(position.group(2)) / units)
+            cells[words[1].replace("\\", "")] = (words[2], int(position.group(1)) / header.units,
+                                                int(position.group(2)) / header.units)
     elif section == "NETS" and words[0] == "-":
         nets.append([])
         section = "NET"
@@ -112,9 +109,8 @@ def unit(instance):
     return head if head in KNOWN else "other"
 
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("top")
+die = header.die
+layout, top = new_layout()
 unit_layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(KNOWN)}
 block_layer = layout.layer(50, 0)
 die_layer = layout.layer(51, 0)
@@ -136,13 +132,7 @@ for instance, (master, x, y) in cells.items():
         top.shapes(unit_layers[unit(instance)]).insert(box)
 
 # legend under the die
-legend_x = die[0]
-for name, _, label in STYLES:
-    top.shapes(unit_layers[name]).insert(pya.DBox(legend_x, die[1] - 9, legend_x + 4, die[1] - 5))
-    text = pya.DText(label, pya.DTrans(legend_x + 6, die[1] - 7))
-    text.valign = pya.VAlign.VAlignCenter
-    top.shapes(label_layer).insert(text)
-    legend_x += 10 + 4.0 * len(label)
+add_legend(top, label_layer, [(unit_layers[name], label) for name, _, label in STYLES], die, 10)
 
 # gcells over capacity, where a congestion map is given
 congestion = os.environ.get("IMAGE_CONGESTION")
@@ -151,32 +141,7 @@ if congestion:
         if float(row["usage"]) > float(row["capacity"]):
             top.shapes(congestion_layer).insert(pya.DBox(float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"])))
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.clear_layers()
-
-
-def add_layer(source, color, dither):
-    node = pya.LayerPropertiesNode()
-    node.source = source
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = dither
-    view.insert_layer(view.end_layers(), node)
-
-
-for index, (name, color, _) in enumerate(STYLES):
-    add_layer("%d/0" % (index + 1), color, 0)
-add_layer("50/0", 0x606060, 5)
-add_layer("51/0", 0x000000, 1)
-add_layer("52/0", 0x000000, 0)
-add_layer("53/0", 0xFF0000, 0)
-
-view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 3, die[1] - 12, die[2] + 3, die[3] + 3))
-width_px = int(os.environ.get("IMAGE_WIDTH", "1000"))
-height_px = int(width_px * (die[3] - die[1] + 15) / (die[2] - die[0] + 6))
-view.save_image(os.environ["IMAGE_PNG"], width_px, height_px)
+layers = [("%d/0" % (index + 1), color, 0) for index, (_, color, _) in enumerate(STYLES)]
+layers += [("50/0", 0x606060, 5), ("51/0", 0x000000, 1), ("52/0", 0x000000, 0), ("53/0", 0xFF0000, 0)]
+save_image(layout, layers, die, os.environ["IMAGE_PNG"], int(os.environ.get("IMAGE_WIDTH", "1000")))
 print("wrote", os.environ["IMAGE_PNG"])
