@@ -270,9 +270,14 @@ Open in the derivative:
   level's sign-off configuration.
 * The block's Liberty views have no hold arcs on `scan_in` and `scan_en`,
   so only flat timing covers hold into the block's scan pins.
-* The directed benches repeat their harness, and the derivative's stitch
-  scripts repeat about 80 lines of the released stitch, which stays as
-  released.
+* The directed benches share one harness (`quad/tb/exa_top_harness.svh`),
+  but their clock-edge blocks and main sequences still run alike in
+  places, and the derivative's stitch scripts repeat about 80 lines of the
+  released stitch, which stays as released.
+* `make quad-last-way-bad` and `make takeover-follow` read the release 1.1
+  copy through the functional ECO's design file, which names
+  `build/eco2/source`, so they work only in the project's own build
+  folder, not with `BUILD` pointed elsewhere.
 
 ## Using it
 
