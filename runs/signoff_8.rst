@@ -40,7 +40,7 @@ Four-pipeline derivative
    ================================ ========================= =========================
    recorded run                     SIGNOFF PASS, 27 checks   29 passed, record failed
                                                               on the pending row
-   release run                      SIGNOFF PASS, 28 checks   RELEASE_TOP_ROW
+   release run                      SIGNOFF PASS, 28 checks   SIGNOFF PASS, 30 checks
    setup at SS, 909 ps              +31.1 ps                  +31.0 ps
    hold at SS, TT, FF               +24.5, +14.8, +8.3 ps     +31.3, +20.3, +9.1 ps
    shift setup at SS                +5.68 ns                  +852.1 ps (lockup link)

@@ -23,11 +23,15 @@ as they were and rebuild to the same netlists.
 Sign-off 8 is one `make signoff` from a clean checkout of commit
 `0e024c1`, which built all six configurations in two lanes side by side:
 the four released builds in one, the derivative's block and top in the
-other ([runs/signoff_8.rst](runs/signoff_8.rst)). At this commit the run is still going: the block `exa_pipe` ended
-SIGNOFF PASS with 27 checks and its release run SIGNOFF PASS with 28; the
-top passed 29 checks and failed only its record check, on a pending row
-that asked for its own removal once the top was recorded; the fast build
-ended SIGNOFF PASS with 29 checks.
+other ([runs/signoff_8.rst](runs/signoff_8.rst)). The block `exa_pipe` ended SIGNOFF PASS with 27 checks and its release
+run SIGNOFF PASS with 28. The top passed 29 checks in its recorded run
+and failed only its record check, on a pending row that asked for its own
+removal once the top was recorded; with the row gone, its release run on
+the same layout ended SIGNOFF PASS with 30 checks, every figure within the
+record. The released lane's fast and original builds ended SIGNOFF PASS
+with 29 and 28 checks and the same figures as in sign-off 7, and their
+netlists are the same files; the rest of that lane is reported in the
+sign-off record as it ends.
 
 ![layout](runs/layout_quad_top.png)
 
@@ -196,7 +200,7 @@ Q9 and D1 to D4 give the design.
 
 | target | specification | `exa_pipe` | top `kasai_exa_quad` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; release run SIGNOFF PASS, 28 checks | 29 checks passed, the recorded run FAIL on a stale pending row only; release run in progress at this commit | sign-off 8 |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; release run SIGNOFF PASS, 28 checks | 29 checks passed, the recorded run FAIL on a stale pending row only; release run SIGNOFF PASS, 30 checks | sign-off 8 |
 | core_clk setup at SS, 909 ps | slack >= 0 | +31.1 ps | +31.0 ps | sign-off |
 | hold at SS, TT and FF, both modes | slack >= 0 | +8.3 ps at FF | +9.1 ps at FF | sign-off |
 | flat timing of both levels, both modes | slack >= 0 | in the top's figures | +31.1 ps setup at SS, +8.5 ps hold at FF; shift +852.1 ps | `make quad-flat-timing` |
@@ -226,7 +230,7 @@ Closed in the derivative in release 1.3:
   the released builds. The top's recorded run failed only its record
   check, on a pending row that asked for its own removal once the run
   was recorded; the row went with commit `0247144`, and the top's
-  release run on the same layout was in progress at this commit.
+  release run on the same layout ended SIGNOFF PASS with 30 checks.
 * Gate-level runs from random starts and all ones pass on the
   synthesized and final netlists of both levels (assertions armed at the
   first reset).
