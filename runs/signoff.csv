@@ -1,10 +1,7 @@
 name,figure,value
-exa_pipe,bench_desc_per_cycle,3.75
-exa_pipe,bench_desc_per_cycle_after_reset,3.75
-exa_pipe,bench_event_latency_cycles,12
-exa_pipe,bench_interleaved_desc_per_cycle,0.9375
-exa_pipe,bench_reuse_burst_desc_per_cycle,0.551724
-exa_pipe,bench_storm_records_per_cycle,2
+exa_pipe,bench_cycles,4645
+exa_pipe,bench_window_end_ns,4208
+exa_pipe,bench_window_start_ns,484
 exa_pipe,cell_area_um2,5507.03
 exa_pipe,core_area_um2,6946.5
 exa_pipe,die_area_um2,15499.1
@@ -13,7 +10,7 @@ exa_pipe,exceptions,7
 exa_pipe,hold_slack_ns,0.008273
 exa_pipe,max_delays_ns,0.909
 exa_pipe,period_ns,0.909
-exa_pipe,power_mw,62.4349
+exa_pipe,power_mw,62.715
 exa_pipe,setup_slack_ns,0.031121
 exa_pipe,synth_cells,28938
 exa_pipe,timed_endpoints,30093
@@ -94,3 +91,22 @@ kasai_exa_fast,setup_slack_ns,0.0235
 kasai_exa_fast,synth_cells,80622
 kasai_exa_fast,timed_endpoints,92503
 kasai_exa_fast,wire_length_um,792923
+kasai_exa_quad,bench_desc_per_cycle,3.75
+kasai_exa_quad,bench_desc_per_cycle_after_reset,3.75
+kasai_exa_quad,bench_event_latency_cycles,12
+kasai_exa_quad,bench_interleaved_desc_per_cycle,0.9375
+kasai_exa_quad,bench_reuse_burst_desc_per_cycle,0.551724
+kasai_exa_quad,bench_storm_records_per_cycle,2
+kasai_exa_quad,cell_area_um2,8628.04
+kasai_exa_quad,core_area_um2,13378.6
+kasai_exa_quad,die_area_um2,80705.5
+kasai_exa_quad,excepted_endpoints,269
+kasai_exa_quad,exceptions,15
+kasai_exa_quad,hold_slack_ns,0.009112
+kasai_exa_quad,max_delays_ns,0.909
+kasai_exa_quad,period_ns,0.909
+kasai_exa_quad,power_mw,266.885
+kasai_exa_quad,setup_slack_ns,0.030988
+kasai_exa_quad,synth_cells,33855
+kasai_exa_quad,timed_endpoints,49711
+kasai_exa_quad,wire_length_um,714031
