@@ -78,7 +78,23 @@ end of the stage; detailed routing ended with no violation.
 Released builds
 ---------------
 
-RELEASED_TEXT
+The four released builds ended SIGNOFF PASS: the fast build with 29
+checks, the original, kit-update and functional ECO builds with 28 each
+(``signoff_8/kasai_exa_fast_summary.txt``, ``kasai_exa_summary.txt``,
+``kasai_exa_eco_summary.txt``, ``kasai_exa_eco2_summary.txt``). Their
+figures are those of sign-off 7 to the last digit that the reports give,
+apart from the simulators' own run times. The synthesized and final
+netlists of all four builds are the same files, byte for byte, as those
+of the project's working build folder, whose netlists sign-off 7 found to
+be its own. The project's scripts passed on each layout
+(``signoff_8/fast_scripts.txt``, ``scripts.txt``, ``eco_scripts.txt``,
+``eco2_scripts.txt``).
+
+Both lanes together took 220 minutes from the start of ``make
+signoff``, against 3 h 37 min for the four released builds alone in
+sign-off 7. The released lane ran its four whole sign-off runs one after
+the other, 38 to 45 minutes each; the derivative's lane ended with its
+release runs at 07:26, about an hour before the released lane.
 
 Excerpts
 --------

@@ -28,10 +28,14 @@ run SIGNOFF PASS with 28. The top passed 29 checks in its recorded run
 and failed only its record check, on a pending row that asked for its own
 removal once the top was recorded; with the row gone, its release run on
 the same layout ended SIGNOFF PASS with 30 checks, every figure within the
-record. The released lane's fast and original builds ended SIGNOFF PASS
-with 29 and 28 checks and the same figures as in sign-off 7, and their
-netlists are the same files; the rest of that lane is reported in the
-sign-off record as it ends.
+record. The four released builds ended SIGNOFF PASS (the fast build with
+29 checks, the other three with 28 each) with the same figures as in
+sign-off 7 and the same netlists, and the project's scripts passed on
+every layout. Both lanes took 220 minutes. The release is the commit
+tagged `v1.3`. Commits after `0e024c1` change documents, records, CI,
+the derivative's directed benches (new cases for mutant survivors and a
+shared harness), the pending list and the hand-off's pin-order input;
+none changes the RTL, the patch, the constraints or the flow's stages.
 
 ![layout](runs/layout_quad_top.png)
 
@@ -59,8 +63,10 @@ RTL is that copy with `quad/pipes.patch` applied after it, named by
 
 ## Targets and results
 
-Every figure is sign-off 7's, whose original, kit-update and functional
-ECO figures equal sign-off 6's. Figures come from the sign-off command unless the run
+Every figure of the released builds is sign-off 7's, which sign-off 8
+repeated to the last digit; the original, kit-update and functional ECO
+figures also equal sign-off 6's. The derivative's are in its own section
+below. Figures come from the sign-off command unless the run
 column names a project script. The three builds on the updated kit are
 judged with every corner extracted under the kit update's scaled wire
 capacitance.
