@@ -30,6 +30,10 @@ lanes ran (the clone's ``git log`` shows them as cherry-picks):
   build's routed database, and ``make quad-handoff`` was run again in the
   same folder on the same layouts: every check and failing case passed.
 
+``make signoff`` itself ended with status 2 after 13,207 s, on the top's
+recorded run above; every other status of the run is 0, apart from the
+first hand-off attempt.
+
 Four-pipeline derivative
 ------------------------
 
