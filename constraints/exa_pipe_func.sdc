@@ -22,7 +22,7 @@ set_output_delay {*}$core_outside -max 560 [get_ports request_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports request_ready]
 
 # aging schedule, time, thresholds, reset and pipeline number: a top register and its wire
-set schedule [get_ports {reset pipe_id[*] age_window_start age_position[*] now[*] time_running epoch[*] age_threshold[*]}]
+set schedule [get_ports {reset pipe_id[*] age_window_start age_position[*] now[*] time_running epoch[*] age_threshold_write age_threshold_link[*] age_threshold_value[*]}]
 set_input_delay {*}$core_outside -max 455 $schedule
 set_input_delay {*}$core_outside -min 0 $schedule
 

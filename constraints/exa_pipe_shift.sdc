@@ -21,7 +21,7 @@ set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # functional pins, which the tester holds during shift
-set held_inputs [get_ports {request_valid request[*] pipe_id[*] age_window_start age_position[*] now[*] time_running epoch[*] age_threshold[*] credit_return[*]}]
+set held_inputs [get_ports {request_valid request[*] pipe_id[*] age_window_start age_position[*] now[*] time_running epoch[*] age_threshold_write age_threshold_link[*] age_threshold_value[*] credit_return[*]}]
 set_input_delay {*}$core_outside -max 4000 $held_inputs
 set_input_delay {*}$core_outside -min 0 $held_inputs
 set held_outputs [get_ports {request_ready record_valid record[*] statistic_valid statistic[*]}]

@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 
-set crossbar {request_valid request request_ready pipe_id age_window_start age_position now time_running epoch age_threshold}
+set crossbar {request_valid request request_ready pipe_id age_window_start age_position now time_running epoch age_threshold_write age_threshold_link age_threshold_value}
 set global {scan_in scan_en clk reset scan_out}
 set merger {record_valid record credit_return statistic_valid statistic}
 

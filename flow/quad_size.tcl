@@ -119,7 +119,7 @@ for {set pipe 0} {$pipe < $pipes} {incr pipe} {
     incr records [bits $pipe {record_valid record[*] credit_return[*]}]
   }
 }
-set thresholds [bits 0 {age_threshold[*]}]
+set thresholds [bits 0 {age_threshold_write age_threshold_link[*] age_threshold_value[*]}]
 set time [bits 0 {now[*] time_running epoch[*]}]
 set cut [expr {$crossbar + $records + $thresholds + $time}]
 
