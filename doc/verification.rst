@@ -1434,6 +1434,117 @@ third command, at most 21), and a third run of the case,
                                                       coverage checks of the whole runs
    ================================================== ==========================================
 
+Threshold write bus against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 carries the eight age thresholds from the configuration unit to
+each block on a write bus (``age_threshold_write``, ``age_threshold_link``,
+``age_threshold_value``) into a copy in the block, where release 1.3
+carried all 256 bits and registered them at the block's input. The
+testbench ``quad/tb/exa_threshold_bus_tb.sv`` (module
+``exa_threshold_bus_tb``) drives both tops with the same port inputs and
+both clocks. The release 1.3 copy is built from ``rtl/``,
+``eco/r51.patch`` and ``quad/release13/pipes.patch``, which is generated
+from commit 0a33238, and ``quad/release13/prefix_names.py`` prefixes each
+of its modules and its package with ``r13_`` (``make
+quad-release13-source``), so that both tops compile into one simulation.
+The memory and clock gate models are shared.
+
+From the first release of ``core_rst_n`` on, the testbench compares at
+every falling edge of ``core_clk`` the ports ``desc_ready``, ``ev_valid``,
+both records of ``ev_data`` and ``scan_out``, and for every pipeline p the
+256 bits of ``g_pipe[p].u_pipe.age_threshold_q``. The compare is
+four-state, so an unknown bit must be unknown in both tops. Any difference
+fails the run. Slot drivers, descriptor builders and the reference model
+are those of the other directed benches of the derivative, and the model
+checks every record but the lost records. Those are judged by the equality
+of the two tops alone, because the model checks a lost record against the
+threshold at its arrival, which the writes of these cases change in the
+meantime.
+
+An aging compare is counted in the blocks of release 1.4 when the aging
+slot at E7 is live, meets a valid entry and reads a threshold other than 0.
+A write lands in the cycle in which release 1.3's ``age_threshold_q``
+first shows it, and its offset is counted from the last cycle in which the
+block's ``age_window_start_q`` was high (the top's ``age_window_start[p]``
+one cycle earlier). The testbench measures the latency from a send to the
+landing with one write, and then aims each write at an offset.
+
+Every case but ``reset`` starts with a core reset, sets every link to a
+long threshold, and opens one exchange of each of a pipeline's two links
+in both ways of all 256 exchange and command sets of every pipeline (2,048
+exchanges). After 400 more cycles every exchange is older than any short
+threshold. The written values alternate on each link between short
+thresholds (8 to 39 ticks) and long ones (0x40000000 and above), so the
+result of a compare shows which value it read.
+
+.. table:: Cases of ``exa_threshold_bus_tb``
+
+   ============= ==========================================================
+   case          writes
+   ============= ==========================================================
+   ``offsets``   one write of each link of every pipeline at each of the
+                 16 offsets of that pipeline's window, which must land
+                 there
+   ``same_link`` at every offset of every pipeline, three writes of one
+                 link, back to back on one slot and on slots 0 to 2 in one
+                 cycle
+   ``all_links`` at every offset of pipeline 0, the eight links back to
+                 back on one slot, and two links on each of the four slots
+                 in the same cycles
+   ``reset``     one write sent from 3 cycles after the fall of
+                 ``core_rst_n`` to 12 cycles before it (16 resets), four
+                 writes presented during the reset and taken at its
+                 release, and four sent 0 to 3 cycles after the release.
+                 After each reset sets 4 to 35 are filled again and checked
+                 against these values for 600 cycles
+   ============= ==========================================================
+
+Each case prints its compares, how many of them read a value written in
+the case, how many of those reported the exchange lost and how many kept
+it, and how many read a threshold in the cycle in which it landed. A case
+fails if it ran no compare, or if the values that it wrote decided no
+compare lost or none kept. The first three cases also fail unless a write
+landed at each of the 16 offsets of every pipeline.
+
+.. table:: ``make quad-threshold-bus`` at the commit of this testbench
+
+   ============= ====== ====== ======== ============= ===== ===== ==============
+   case          writes cycles compares read a written lost  kept  in the landing
+                                        value                      cycle
+   ============= ====== ====== ======== ============= ===== ===== ==============
+   ``offsets``   129    5,161  1,288    586           182   404   6
+   ``same_link`` 385    5,099  1,272    637           228   409   12
+   ``all_links`` 257    2,020  503      256           122   134   8
+   ``reset``     145    12,320 2,293    2,048         916   1,132 0
+   ============= ====== ====== ======== ============= ===== ===== ==============
+
+The two tops agreed in all 24,693 cycles compared, over 1,448 lost
+records. Around the reset, the blocks' copies cleared 5 cycles after the
+fall of ``core_rst_n``. Writes sent 2 to 12 cycles before the fall landed
+1 to 11 cycles before the clear. The write sent one cycle before the fall
+reached the configuration unit in a cycle of its reset, 3 cycles after the
+fall, and was dropped. Writes sent in the cycle of the fall and one
+cycle after it never reached the unit, and those sent 2 and 3 cycles
+after it were taken at the release. The same figures came with seeds 2
+and 3, which change only the keys.
+
+``make quad-threshold-bus-bad`` applies
+``tests/cases/threshold_bus_late.patch`` to a copy of release 1.4, which
+adds one register stage on the bus inside ``exa_pipe`` so that the copy
+loads one edge late, and passes only when the run fails with the threshold
+check. It failed at cycle 111, on the first threshold write of the run
+(``age_threshold_q of pipeline 0 differs on link 0``), and stopped after
+21 errors. In a private copy of the testbench without the threshold check,
+the late copy also failed at the ports, from cycle 1,235 of the
+``offsets`` case, with a lost record that release 1.3 does not send.
+
+The simulator takes about 1.5 s for the whole run, and each make target
+about 8 s with the copies in place. The run keeps ``ev_ready`` high, the
+reset link map and the harness's fixed ``ts_clk`` phase, and compares RTL
+only. It reaches inside both tops, so it is not a bench of either sign-off
+configuration, and neither CI nor ``make signoff`` runs it.
+
 Readings of the specification
 -----------------------------
 
