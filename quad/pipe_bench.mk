@@ -28,17 +28,24 @@ quad-pipe-bench: quad-source
 	if [ "$$failed" = 0 ]; then echo "quad-pipe-bench: PASS, $$runs runs"; \
 	else echo "quad-pipe-bench: FAIL, $$failed of $$runs runs"; false; fi
 
-# a copy whose records compare one bit of the epoch for the restart bit must fail the time base case
-PIPE_BENCH_BAD := $(PIPE_BENCH_DIR)/restart_bit
-PIPE_BENCH_BAD_RUN := +test=time +seed=2
+# two patched copies must each fail one case: records that compare one bit of the epoch for the restart bit,
+# and a threshold copy cleared by the unregistered reset, which keeps a write in the first cycle after reset
+PIPE_BENCH_BAD_DIR := $(PIPE_BENCH_DIR)/bad
+
+# $(1) name, $(2) patch, $(3) plusargs of the run, $(4) line that the failing run must print
+define run_pipe_bench_bad
+	rm -rf $(PIPE_BENCH_BAD_DIR)/$(1) && mkdir -p $(PIPE_BENCH_BAD_DIR)/$(1)/source/tb
+	cp -r $(QUAD_SOURCE)/rtl $(PIPE_BENCH_BAD_DIR)/$(1)/source/
+	cp -r $(QUAD_SOURCE)/tb/models $(PIPE_BENCH_BAD_DIR)/$(1)/source/tb/
+	patch -p1 -s --no-backup-if-mismatch -d $(PIPE_BENCH_BAD_DIR)/$(1)/source < $(2)
+	echo '$(3)' > $(PIPE_BENCH_BAD_DIR)/$(1)/runs.txt
+	$(call run_pipe_bench,$(PIPE_BENCH_BAD_DIR)/$(1)/source,$(PIPE_BENCH_BAD_DIR)/$(1)/runs,$(PIPE_BENCH_BAD_DIR)/$(1)/runs.txt)
+	@if [ "$$(cat $(PIPE_BENCH_BAD_DIR)/$(1)/runs/failed.count)" = 1 ] && grep -q '$(4)' $(PIPE_BENCH_BAD_DIR)/$(1)/runs/run1.log; then \
+	  echo "quad-pipe-bench-bad: $(1) fails as it must"; \
+	else echo "quad-pipe-bench-bad: FAIL, the bench passed the $(1) copy"; false; fi
+endef
 
 quad-pipe-bench-bad: quad-source
-	rm -rf $(PIPE_BENCH_BAD) && mkdir -p $(PIPE_BENCH_BAD)/source/tb
-	cp -r $(QUAD_SOURCE)/rtl $(PIPE_BENCH_BAD)/source/
-	cp -r $(QUAD_SOURCE)/tb/models $(PIPE_BENCH_BAD)/source/tb/
-	patch -p1 -s --no-backup-if-mismatch -d $(PIPE_BENCH_BAD)/source < tests/cases/pipe_bench_restart.patch
-	echo '$(PIPE_BENCH_BAD_RUN)' > $(PIPE_BENCH_BAD)/runs.txt
-	$(call run_pipe_bench,$(PIPE_BENCH_BAD)/source,$(PIPE_BENCH_BAD)/runs,$(PIPE_BENCH_BAD)/runs.txt)
-	@if [ "$$(cat $(PIPE_BENCH_BAD)/runs/failed.count)" = 1 ] && grep -q 'BENCH FAIL: time: cycle .* got record' $(PIPE_BENCH_BAD)/runs/run1.log; then \
-	  echo "quad-pipe-bench-bad: PASS, the model finds the restart bit of the patched copy wrong"; \
-	else echo "quad-pipe-bench-bad: FAIL, the bench passed the patched copy"; false; fi
+	$(call run_pipe_bench_bad,restart_bit,tests/cases/pipe_bench_restart.patch,+test=time +seed=2,BENCH FAIL: time: cycle .* got record)
+	$(call run_pipe_bench_bad,threshold_reset,tests/cases/pipe_bench_threshold_reset.patch,+test=threshold_writes +seed=4,BENCH FAIL: threshold_writes: )
+	@echo "quad-pipe-bench-bad: PASS, the model rejects both patched copies"

@@ -51,6 +51,12 @@ package exa_pipe_model;
     logic [1:0]            epoch;
   } time_sample_t;
 
+  // a link's threshold and the cycle from which the copy holds it
+  typedef struct {
+    longint      cycle;
+    logic [31:0] value;
+  } threshold_value_t;
+
   function automatic logic [55:0] command_key_of(request_t request);
     return {request.command_tag, request.command_index};
   endfunction
@@ -62,9 +68,9 @@ package exa_pipe_model;
     step_t           current;
     string           errors[$];
     logic [2:0]      pipe_id;
-    logic [31:0]     threshold[LINKS];
-    logic [31:0]     old_threshold[LINKS];
-    longint          threshold_cycle;
+    logic [31:0]      threshold[LINKS];
+    threshold_value_t threshold_log[LINKS][$];
+    bit               reset_seen;
     time_sample_t    history[64];
     int unsigned     serial;
     int unsigned     accepted;
@@ -84,10 +90,10 @@ package exa_pipe_model;
 
     function new();
       serial = 0;
-      threshold_cycle = -100;
+      reset_seen = 0;
       foreach (threshold[l]) begin
         threshold[l] = '0;
-        old_threshold[l] = '0;
+        threshold_log[l].push_back('{cycle: -100, value: '0});
       end
       clear();
     endfunction
@@ -102,12 +108,33 @@ package exa_pipe_model;
       steps.delete();
     endfunction
 
-    function void set_thresholds(logic [LINKS*32-1:0] value, longint cycle);
-      foreach (threshold[l]) begin
-        old_threshold[l] = threshold[l];
-        threshold[l] = value[32*l +: 32];
+    function void load_threshold(int link, logic [31:0] value, longint cycle);
+      if (value == threshold[link]) begin
+        return;
       end
-      threshold_cycle = cycle;
+      threshold[link] = value;
+      threshold_log[link].push_back('{cycle: cycle, value: value});
+      while (threshold_log[link].size() > 1 && threshold_log[link][1].cycle <= cycle - 64) begin
+        void'(threshold_log[link].pop_front());
+      end
+    endfunction
+
+    // the block's copy of the thresholds at the edge after these bus and reset levels: cleared while the
+    // registered reset is high, otherwise loaded by a write
+    function void threshold_edge(bit reset_now, bit write, logic [2:0] link, logic [31:0] value, longint cycle);
+      if (reset_seen) begin
+        foreach (threshold[l]) begin
+          load_threshold(l, '0, cycle);
+        end
+      end else if (write) begin
+        load_threshold(int'(link), value, cycle);
+      end
+      reset_seen = reset_now;
+    endfunction
+
+    // the last change of a link's threshold
+    function longint threshold_changed(int link);
+      return threshold_log[link][$].cycle;
     endfunction
 
     function void note_time(longint cycle, logic [STAMP_BITS-1:0] now, bit running, logic [1:0] epoch);
@@ -467,11 +494,15 @@ package exa_pipe_model;
           record.source != pipe_id || record.reserved != '0) begin
         return 0;
       end
-      limit = threshold[exchange.link];
-      armed = limit != 0 && record.elapsed > STAMP_BITS'(limit);
-      if (cycle - threshold_cycle < 12) begin
-        limit = old_threshold[exchange.link];
-        armed = armed || (limit != 0 && record.elapsed > STAMP_BITS'(limit));
+      // the check may have used any value that the link's copy held in the last 12 cycles
+      armed = 0;
+      for (int i = 0; i < threshold_log[exchange.link].size(); i++) begin
+        bit recent;
+        recent = i + 1 == threshold_log[exchange.link].size() || threshold_log[exchange.link][i + 1].cycle >= cycle - 12;
+        limit = threshold_log[exchange.link][i].value;
+        if (recent && limit != 0 && record.elapsed > STAMP_BITS'(limit)) begin
+          armed = 1;
+        end
       end
       if (!armed) begin
         return 0;
@@ -566,7 +597,7 @@ package exa_pipe_model;
           if (!running || threshold[exchange.link] == 0 ||
               STAMP_BITS'(now - exchange.start) <= STAMP_BITS'(threshold[exchange.link])) begin
             exchanges[s][w].over_since = -1;
-          end else if (exchange.over_since < 0) begin
+          end else if (exchange.over_since < 0 || threshold_changed(exchange.link) > exchange.over_since) begin
             exchanges[s][w].over_since = cycle;
           end else if (cycle - exchange.over_since > limit) begin
             errors.push_back($sformatf("cycle %0d: exchange OX_ID %h of link %0d past its threshold since cycle %0d, not reported",

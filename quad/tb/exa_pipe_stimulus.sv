@@ -17,6 +17,11 @@ package exa_pipe_stimulus;
   } entry_t;
 
   typedef struct {
+    logic [2:0]  link;
+    logic [31:0] value;
+  } threshold_write_t;
+
+  typedef struct {
     bit           active;
     exchange_id_t id;
     int           frames;
@@ -58,7 +63,7 @@ package exa_pipe_stimulus;
     bit                    time_stopped;
     bit                    time_restart;
     logic [1:0]            time_epoch;
-    logic [LINKS*32-1:0]   thresholds;
+    threshold_write_t      threshold_queue[$];
     int                    ready_mode;
     bit                    sweep_check;
 
@@ -71,7 +76,6 @@ package exa_pipe_stimulus;
     function new(pipe_model model);
       this.model = model;
       junk_fields = 1;
-      thresholds = '0;
       presented = '0;
       time_now = '0;
       time_epoch = '0;
@@ -137,9 +141,35 @@ package exa_pipe_stimulus;
       wait_cycles(1);
     endtask
 
+    // threshold writes go out one a cycle, in the order queued
+    function void write_threshold(int link, logic [31:0] value);
+      threshold_queue.push_back('{link: 3'(link), value: value});
+    endfunction
+
+    task wait_written();
+      while (threshold_queue.size() > 0) begin
+        @(edge_event);
+      end
+    endtask
+
+    // every link written back to back, in a random order
     task set_thresholds(logic [LINKS*32-1:0] value);
-      thresholds = value;
-      wait_cycles(1);
+      int links[$];
+      for (int l = 0; l < LINKS; l++) begin
+        links.push_back(l);
+      end
+      for (int i = LINKS - 1; i > 0; i--) begin
+        int j;
+        int held;
+        j = $urandom_range(i);
+        held = links[i];
+        links[i] = links[j];
+        links[j] = held;
+      end
+      foreach (links[i]) begin
+        write_threshold(links[i], value[32*links[i] +: 32]);
+      end
+      wait_written();
     endtask
 
     // a time base reset: time holds, then runs again with the next epoch
@@ -190,6 +220,12 @@ package exa_pipe_stimulus;
       result.sq_id = command.sq_id;
       result.command_id = command.command_id;
       return result;
+    endfunction
+
+    // the same identifiers with the OX_ID moved so that the exchange key falls into a set
+    function exchange_id_t in_exchange_set(exchange_id_t id, int exchange_set);
+      id.ox_id[7:0] = 8'(exchange_set) ^ fold_rest({id.initiator, id.target, id.ox_id});
+      return id;
     endfunction
 
     function int exchange_set_of(exchange_id_t id);
@@ -724,6 +760,126 @@ package exa_pipe_stimulus;
       end
     endtask
 
+    // threshold writes while traffic ages exchanges, then across the edges of a core reset
+    function logic [31:0] any_threshold_value();
+      case ($urandom_range(3))
+        0: return '0;
+        1: return 32'($urandom_range(40, 2));
+        2: return 32'($urandom_range(400, 200));
+        default: return 32'($urandom_range(12, 1));
+      endcase
+    endfunction
+
+    task case_threshold_writes();
+      logic [LINKS*32-1:0] value;
+
+      // churn: single writes, bursts back to back and a link written twice in a row
+      for (int round = 0; round < 2; round++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          value[32*l +: 32] = 32'($urandom_range(40, 2));
+        end
+        set_thresholds(value);
+        fill_pool(48, 48, 48);
+        random_traffic(1500, 40, 40);
+        while (queue.size() > 0) begin
+          int link;
+          wait_cycles($urandom_range(300, 20));
+          link = $urandom_range(LINKS - 1);
+          case ($urandom_range(2))
+            0: write_threshold(link, any_threshold_value());
+            1: begin
+              write_threshold(link, any_threshold_value());
+              write_threshold(link, any_threshold_value());
+            end
+            default: begin
+              repeat ($urandom_range(LINKS, 2)) begin
+                write_threshold($urandom_range(LINKS - 1), any_threshold_value());
+              end
+            end
+          endcase
+          wait_written();
+        end
+        wait_sent();
+
+        // settled values across a whole sweep: every open exchange past its own link's value is reported
+        for (int l = 0; l < LINKS; l++) begin
+          value[32*l +: 32] = $urandom_range(3) == 0 ? '0 : 32'($urandom_range(400, 2));
+        end
+        set_thresholds(value);
+        sweep_check = 1;
+        wait_cycles(8192 + 1400);
+        sweep_check = 0;
+        set_thresholds('0);
+        wait_quiet();
+      end
+
+      // around a reset: writes before and in it are cleared, and the first one kept is two cycles after it
+      for (int round = 0; round < 3; round++) begin
+        int rise;
+        int fall;
+        int links[LINKS];
+        int armed;
+        int lost_before;
+        exchange_id_t ids[$];
+        for (int l = 0; l < LINKS; l++) begin
+          value[32*l +: 32] = 32'($urandom_range(10, 3));
+          links[l] = l;
+        end
+        set_thresholds(value);
+        for (int i = LINKS - 1; i > 0; i--) begin
+          int j;
+          int held;
+          j = $urandom_range(i);
+          held = links[i];
+          links[i] = links[j];
+          links[j] = held;
+        end
+
+        rise = $urandom_range(LINKS - 1);
+        for (int k = 0; k < LINKS; k++) begin
+          if (k == rise) begin
+            reset_level = 1;
+          end
+          write_threshold(links[k], 32'($urandom_range(10, 3)));
+          wait_cycles(1);
+        end
+        wait_cycles($urandom_range(12, 4));
+        fall = round == 0 ? LINKS - 3 : $urandom_range(LINKS - 1);
+        for (int k = 0; k < LINKS; k++) begin
+          if (k == fall) begin
+            reset_level = 0;
+          end
+          write_threshold(links[k], 32'($urandom_range(10, 3)));
+          wait_cycles(1);
+        end
+
+        armed = 0;
+        for (int l = 0; l < LINKS; l++) begin
+          armed += int'(model.threshold[l] != 0);
+        end
+        lost_before = model.lost;
+        for (int l = 0; l < LINKS; l++) begin
+          exchange_id_t id;
+          id = new_id(-1, -1, 3'(l));
+          ids.push_back(id);
+          command(id);
+        end
+        wait_sent();
+        sweep_check = 1;
+        wait_cycles(8192 + 1400);
+        sweep_check = 0;
+        if (model.lost - lost_before != armed) begin
+          fail($sformatf("threshold_writes: %0d lost records after a reset with %0d links armed", model.lost - lost_before,
+                         armed));
+        end
+        foreach (ids[i]) begin
+          abort(ids[i]);
+        end
+        wait_quiet();
+      end
+      set_thresholds('0);
+    endtask
+
     // two exchanges alternating at gaps, takeovers with data behind at distances, data after conflicts
     task case_forwarding();
       for (int gap = 1; gap <= 6; gap++) begin
@@ -863,7 +1019,7 @@ package exa_pipe_stimulus;
             case (shape)
               0: second = new_id(exchange_set, command_set, own_link(0));
               1: second = with_command(first, command_set);
-              default: second = with_command_of(new_id(exchange_set, -1, own_link(0)), first);
+              default: second = in_exchange_set(with_command_of(new_id(-1, -1, own_link(0)), first), exchange_set);
             endcase
             command(first);
             repeat (distance - 1) data(filler, 32'd5);
@@ -1169,8 +1325,9 @@ package exa_pipe_stimulus;
         wait_quiet();
         stale_before = model.stales[own_link(0)];
 
-        // the takeover in place of the full command set, its exchange in the other way of the old one's set
-        taking = with_command_of(new_id(exchange_set_of(old), -1, own_link(0)), old);
+        // the takeover in place of the full command set, its exchange in the other way of the old one's set.
+        // Taking the old command's initiator changes the exchange key, so its set is set again after it.
+        taking = in_exchange_set(with_command_of(new_id(-1, -1, own_link(0)), old), exchange_set_of(old));
         command(taking);
         data(old, 32'd5);
         response(old);
@@ -1247,7 +1404,7 @@ package exa_pipe_stimulus;
           repeat (distance - 1) data(filler, 32'd1);
           command(with_command(old, -1));
           pause(40);
-          again = with_command_of(new_id((set + 2) % 256, -1, own_link(0)), old);
+          again = in_exchange_set(with_command_of(new_id(-1, -1, own_link(0)), old), (set + 2) % 256);
           command(again);
           data(again, 32'd3);
           response(again);
@@ -1388,6 +1545,7 @@ package exa_pipe_stimulus;
         "aging": case_aging();
         "aging_dense": case_aging_dense();
         "threshold_bit": case_threshold_bit();
+        "threshold_writes": case_threshold_writes();
         "forwarding": case_forwarding();
         "closing_neighbour": case_closing_neighbour();
         "allocation": case_allocation();

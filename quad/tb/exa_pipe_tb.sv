@@ -20,7 +20,9 @@ module exa_pipe_tb;
   logic [STAMP_BITS-1:0]   now;
   logic                    time_running;
   logic [1:0]              epoch;
-  logic [LINKS*32-1:0]     age_threshold;
+  logic                    age_threshold_write;
+  logic [2:0]              age_threshold_link;
+  logic [31:0]             age_threshold_value;
   logic                    record_valid;
   logic [RECORD_BITS-1:0]  record;
   logic [1:0]              credit_return;
@@ -43,7 +45,9 @@ module exa_pipe_tb;
     .now(now),
     .time_running(time_running),
     .epoch(epoch),
-    .age_threshold(age_threshold),
+    .age_threshold_write(age_threshold_write),
+    .age_threshold_link(age_threshold_link),
+    .age_threshold_value(age_threshold_value),
     .record_valid(record_valid),
     .record(record),
     .credit_return(credit_return),
@@ -283,7 +287,7 @@ module exa_pipe_tb;
     end
     reset_before = reset;
 
-    // reset, pipeline number and thresholds
+    // reset and pipeline number
     if (bench.reset_level && !in_reset) begin
       in_reset = 1;
       reset_start = c;
@@ -299,9 +303,22 @@ module exa_pipe_tb;
       model.pipe_id = bench.pipe_id;
       own_source = int'(bench.pipe_id) % 4;
     end
-    if (bench.thresholds !== age_threshold) begin
-      age_threshold <= bench.thresholds;
-      model.set_thresholds(bench.thresholds, c);
+
+    // threshold bus: one write a cycle, with link and value lines left random between writes
+    if (bench.threshold_queue.size() > 0) begin
+      threshold_write_t write;
+      write = bench.threshold_queue.pop_front();
+      age_threshold_write <= 1'b1;
+      age_threshold_link <= write.link;
+      age_threshold_value <= write.value;
+      model.threshold_edge(bench.reset_level, 1'b1, write.link, write.value, c);
+    end else begin
+      age_threshold_write <= 1'b0;
+      if (bench.junk_fields) begin
+        age_threshold_link <= 3'($urandom);
+        age_threshold_value <= $urandom;
+      end
+      model.threshold_edge(bench.reset_level, 1'b0, '0, '0, c);
     end
 
     // time base: ticks of 4 ns, held while stopped, and the next epoch when it runs again
@@ -451,7 +468,9 @@ module exa_pipe_tb;
     credit_return = '0;
     age_window_start = 1'b0;
     age_position = '0;
-    age_threshold = '0;
+    age_threshold_write = 1'b0;
+    age_threshold_link = '0;
+    age_threshold_value = '0;
     now = bench.time_now;
     epoch = bench.time_epoch;
     time_running = 1'b1;
