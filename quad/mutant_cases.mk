@@ -1,7 +1,7 @@
 .PHONY: quad-mutant-cases quad-mutant-cases-bad
 
-# directed cases of the derivative's top: IUs on another slot than their command, and a command set refilled
-# after both of its entries closed
+# directed cases of the derivative's top: IUs on another slot than their command, a command set refilled
+# after both of its entries closed, and the refused cycle of each slot against the staggered aging windows
 MUTANT_CASES_DIR := $(QUAD_DIR)/mutant_cases
 MUTANT_CASES_BENCH := $(PROJECT_ROOT)/quad/tb/exa_mutant_cases_tb.sv
 # $(1) source copy with rtl/ and tb/, $(2) log, $(3) case
@@ -15,13 +15,15 @@ endef
 quad-mutant-cases: quad-source
 	$(call run_mutant_case,$(QUAD_SOURCE),$(MUTANT_CASES_DIR)/slot_crossing.log,slot_crossing)
 	$(call run_mutant_case,$(QUAD_SOURCE),$(MUTANT_CASES_DIR)/command_refill.log,command_refill)
+	$(call run_mutant_case,$(QUAD_SOURCE),$(MUTANT_CASES_DIR)/ready_phase.log,ready_phase)
 	$(call cases_passed,$@,$(MUTANT_CASES_DIR)/slot_crossing.log)
 	$(call cases_passed,$@,$(MUTANT_CASES_DIR)/command_refill.log)
+	$(call cases_passed,$@,$(MUTANT_CASES_DIR)/ready_phase.log)
 
 # each case must fail on a copy with the fault that it is written for: the crossbar of pipeline 0 never
-# granting the slot two places after its last grant, and way 0 of command set 0xE5 kept by a write that
-# does not clear it
-MUTANT_CASES_BAD := slot_crossing:quad_steer_step command_refill:quad_command_valid_kept
+# granting the slot two places after its last grant, way 0 of command set 0xE5 kept by a write that
+# does not clear it, and pipeline 0 keeping request_ready high in its forced aging cycle
+MUTANT_CASES_BAD := slot_crossing:quad_steer_step command_refill:quad_command_valid_kept ready_phase:quad_ready_forced_aging
 
 quad-mutant-cases-bad: quad-source
 	@for pair in $(MUTANT_CASES_BAD); do \
@@ -31,9 +33,12 @@ quad-mutant-cases-bad: quad-source
 	done
 	$(call run_mutant_case,$(MUTANT_CASES_DIR)/quad_steer_step,$(MUTANT_CASES_DIR)/quad_steer_step.log,slot_crossing)
 	$(call run_mutant_case,$(MUTANT_CASES_DIR)/quad_command_valid_kept,$(MUTANT_CASES_DIR)/quad_command_valid_kept.log,command_refill)
+	$(call run_mutant_case,$(MUTANT_CASES_DIR)/quad_ready_forced_aging,$(MUTANT_CASES_DIR)/quad_ready_forced_aging.log,ready_phase)
 	@if test "$$(cat $(MUTANT_CASES_DIR)/quad_steer_step.log.status)" != 0 \
 	  && grep -q 'IUs on slot [0-9] sent no completion' $(MUTANT_CASES_DIR)/quad_steer_step.log \
 	  && test "$$(cat $(MUTANT_CASES_DIR)/quad_command_valid_kept.log.status)" != 0 \
-	  && grep -q 'where the model expects' $(MUTANT_CASES_DIR)/quad_command_valid_kept.log; then \
-	  echo "$@: PASS, both cases failed on their faulty copies"; \
+	  && grep -q 'where the model expects' $(MUTANT_CASES_DIR)/quad_command_valid_kept.log \
+	  && test "$$(cat $(MUTANT_CASES_DIR)/quad_ready_forced_aging.log.status)" != 0 \
+	  && grep -q 'slot 1 is refused 3 cycles after slot 0' $(MUTANT_CASES_DIR)/quad_ready_forced_aging.log; then \
+	  echo "$@: PASS, every case failed on its faulty copy"; \
 	else echo "$@: FAIL, a case passed a faulty copy"; false; fi

@@ -17,6 +17,10 @@ module exa_mutant_cases_tb;
   // records of the variant as the port shows them
   logic [RECORD_BITS-1:0] seen_records[$];
 
+  // cycles in which a slot presented a descriptor and desc_ready was low
+  bit     watch_refusals;
+  longint refusals[SLOTS][$];
+
   // one clock edge: records, then accepts lowest slot first, then the next descriptors
   always @(posedge core_clk) begin
     bit accepted[SLOTS];
@@ -46,6 +50,9 @@ module exa_mutant_cases_tb;
     end
 
     for (int s = 0; s < SLOTS; s++) begin
+      if (watch_refusals && desc_valid[s] === 1'b1 && desc_ready[s] !== 1'b1) begin
+        refusals[s].push_back(cycle);
+      end
       accepted[s] = live && desc_valid[s] === 1'b1 && desc_ready[s] === 1'b1;
       if (accepted[s]) begin
         model.accept(s, desc_data[DESC_BITS*s +: DESC_BITS], cycle, ticks, 1'b1);
@@ -212,6 +219,55 @@ module exa_mutant_cases_tb;
     end
   endtask
 
+  // With a descriptor waiting on every slot in every cycle, each pipeline refuses one cycle in 16, the last
+  // cycle of its aging window. The window of pipeline p starts at phase 4p and the reset link map sends slot s
+  // to pipeline s, so each slot is refused once every 16 cycles and slot s exactly 4s cycles after slot 0.
+  task automatic case_ready_phase();
+    int phase[SLOTS];
+    for (int round = 0; round < 4; round++) begin
+      core_reset();
+      wait_cycles(round);
+      for (int s = 0; s < SLOTS; s++) begin
+        refusals[s].delete();
+        repeat (400) begin
+          send(s, traffic.data_of(traffic.new_exchange(3'(2 * s + round % 2), -1, -1), 32'd64, 1'b0));
+        end
+      end
+      wait_cycles(48);
+      watch_refusals = 1;
+      wait_cycles(320);
+      watch_refusals = 0;
+      wait_quiet(QUIET_LIMIT);
+
+      variants_run++;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (refusals[s].size() != 20) begin
+          fail($sformatf("case %s, round %0d: slot %0d refused %0d cycles in 320, the aging windows allow 20", case_name,
+                         round, s, refusals[s].size()));
+          phase[s] = -1;
+          continue;
+        end
+        phase[s] = int'(refusals[s][0] % 16);
+        foreach (refusals[s][i]) begin
+          if (i > 0 && refusals[s][i] - refusals[s][i-1] != 16) begin
+            fail($sformatf("case %s, round %0d: slot %0d refused cycles %0d and %0d, not one aging window apart",
+                           case_name, round, s, refusals[s][i-1], refusals[s][i]));
+            break;
+          end
+        end
+      end
+      for (int s = 1; s < SLOTS; s++) begin
+        if (phase[0] >= 0 && phase[s] >= 0 && (phase[s] - phase[0] + 16) % 16 != 4 * s) begin
+          fail($sformatf("case %s, round %0d: slot %0d is refused %0d cycles after slot 0, its pipeline's window starts %0d after pipeline 0's",
+                         case_name, round, s, (phase[s] - phase[0] + 16) % 16, 4 * s));
+        end
+      end
+      for (int link = 0; link < 8; link++) begin
+        read_counters(3'(link));
+      end
+    end
+  endtask
+
   initial begin
     string name;
     seed = 1;
@@ -228,6 +284,7 @@ module exa_mutant_cases_tb;
     pipes_known = 0;
     live = 0;
     variants_run = 0;
+    watch_refusals = 0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_queue[s].delete();
       from_queue[s] = 0;
@@ -246,6 +303,7 @@ module exa_mutant_cases_tb;
     case (name)
       "slot_crossing": case_slot_crossing();
       "command_refill": case_command_refill();
+      "ready_phase": case_ready_phase();
       default: begin
         fail($sformatf("unknown case '%s'", name));
         finish_run();
