@@ -11,7 +11,10 @@ read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name exa_pipe_$corner $::env(VIEW_LIB)
 
-# clock insertion at the register and macro clock pins, for the top's tree
+# clock insertion at the register and macro clock pins, for the top's tree, once a corner
+if {![info exists ::env(VIEW_REPORT)]} {
+  exit
+}
 set registers {}
 set macros {}
 foreach pin [all_registers -clock_pins] {

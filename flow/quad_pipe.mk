@@ -136,25 +136,47 @@ $(QUAD_VIEWS_WORK)/exa_pipe.spef: $(QUAD_PIPE_VIEW_INPUTS) flow/pipe_parasitics.
 $(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).spef): $(QUAD_VIEWS_WORK)/exa_pipe.spef
 	cp $< $@
 
-# function constraints resolved once, then without the ports' driving cell for the timing models
-$(QUAD_VIEWS_WORK)/func_model.sdc: $(QUAD_PIPE_VIEW_INPUTS) $(QUAD_VIEWS)/exa_pipe_SS.spef $(QUAD_PIPE_SDC_FILES) flow/pipe_model_sdc.tcl
+# constraints of each mode resolved once, then without the ports' driving cell for the timing models
+QUAD_PIPE_MODE_SDC_func := $(QUAD_PIPE_SDC)
+QUAD_PIPE_MODE_SDC_shift := $(QUAD_PIPE_SHIFT_SDC)
+$(QUAD_VIEWS_WORK)/func_model.sdc $(QUAD_VIEWS_WORK)/shift_model.sdc: $(QUAD_VIEWS_WORK)/%_model.sdc: \
+  $(QUAD_PIPE_VIEW_INPUTS) $(QUAD_VIEWS)/exa_pipe_SS.spef $(QUAD_PIPE_SDC_FILES) flow/pipe_model_sdc.tcl
 	$(call quad_pipe_session,VIEW_DATABASE=$(QUAD_PIPE_FINAL) VIEW_LIBERTY="$(call quad_pipe_liberty,SS)" VIEW_SPEF=$(QUAD_VIEWS)/exa_pipe_SS.spef \
-	  VIEW_SOURCE_SDC=$(QUAD_PIPE_SDC) VIEW_SDC=$@.written,pipe_model_sdc.tcl,model_sdc)
+	  VIEW_SOURCE_SDC=$(QUAD_PIPE_MODE_SDC_$*) VIEW_SDC=$@.written,pipe_model_sdc.tcl,model_sdc_$*)
 	grep -v '^set_driving_cell' $@.written > $@
 	rm $@.written
 
-# one session a corner, since a session with several corners loaded gives every view the slow
-# clock to output
-$(QUAD_VIEWS)/exa_pipe_%.lib: $(QUAD_VIEWS)/exa_pipe_%.spef $(QUAD_VIEWS_WORK)/func_model.sdc flow/pipe_views.tcl
-	$(call quad_pipe_session,VIEW_DATABASE=$(QUAD_PIPE_FINAL) VIEW_CORNER=$* \
-	  VIEW_LIBERTY="$(call quad_pipe_liberty,$*)" VIEW_SPEF=$< VIEW_SDC=$(QUAD_VIEWS_WORK)/func_model.sdc \
-	  VIEW_LIB=$@ VIEW_REPORT=$(QUAD_VIEWS)/exa_pipe_$*_clock.rpt,pipe_views.tcl,liberty_$*)
+# one session a mode and corner, since a session with several corners loaded gives every view the
+# slow clock to output; $(1) mode, $(2) corner, $(3) more settings
+quad_pipe_view = $(call quad_pipe_session,VIEW_DATABASE=$(QUAD_PIPE_FINAL) VIEW_CORNER=$(2) \
+  VIEW_LIBERTY="$(call quad_pipe_liberty,$(2))" VIEW_SPEF=$(QUAD_VIEWS)/exa_pipe_$(2).spef VIEW_SDC=$(QUAD_VIEWS_WORK)/$(1)_model.sdc \
+  VIEW_LIB=$(QUAD_VIEWS_WORK)/exa_pipe_$(1)_$(2).lib $(3),pipe_views.tcl,liberty_$(1)_$(2))
+$(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS_WORK)/exa_pipe_func_$(corner).lib): $(QUAD_VIEWS_WORK)/exa_pipe_func_%.lib: \
+  $(QUAD_VIEWS)/exa_pipe_%.spef $(QUAD_VIEWS_WORK)/func_model.sdc flow/pipe_views.tcl
+	$(call quad_pipe_view,func,$*,VIEW_REPORT=$(QUAD_VIEWS)/exa_pipe_$*_clock.rpt)
+$(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS_WORK)/exa_pipe_shift_$(corner).lib): $(QUAD_VIEWS_WORK)/exa_pipe_shift_%.lib: \
+  $(QUAD_VIEWS)/exa_pipe_%.spef $(QUAD_VIEWS_WORK)/shift_model.sdc flow/pipe_views.tcl
+	$(call quad_pipe_view,shift,$*)
 
-# the timing models carry no arc from an input to an output, and the abstract leaves M6 and M7 open
-# and every pin reachable from M6
+# the top reads one view a corner, which times both modes: the function view, with the scan pins'
+# setup and hold from the shift view, and their clock to output where the function view has none
+QUAD_SCAN_PINS := 'scan_en' 'scan_in[*]' 'scan_out[*]'
+QUAD_LIBERTY_MERGE = python3 $(PROJECT_ROOT)/scripts/liberty_merge.py
+$(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).lib): $(QUAD_VIEWS)/exa_pipe_%.lib: \
+  $(QUAD_VIEWS_WORK)/exa_pipe_func_%.lib $(QUAD_VIEWS_WORK)/exa_pipe_shift_%.lib scripts/liberty_merge.py scripts/liberty_arcs.py
+	$(QUAD_LIBERTY_MERGE) $(wordlist 1,2,$^) $@ $(QUAD_SCAN_PINS)
+
+# the timing models carry no arc from an input to an output, a setup and a hold arc on every
+# synchronous input, and the abstract leaves M6 and M7 open and every pin reachable from M6
+QUAD_LIBERTY_ARCS = python3 $(PROJECT_ROOT)/scripts/liberty_arcs.py $(PROJECT_ROOT)/flow/quad_async_inputs.txt
 quad-pipe-view-checks: $(QUAD_PIPE_VIEWS)
 	for corner in $(QUAD_PIPE_CORNERS); do tclsh $(PROJECT_ROOT)/flow/pipe_liberty_check.tcl $(QUAD_VIEWS)/exa_pipe_$$corner.lib || exit 1; done
+	$(QUAD_LIBERTY_ARCS) $(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).lib)
 	tclsh $(PROJECT_ROOT)/flow/pipe_lef_check.tcl $(QUAD_VIEWS)/exa_pipe.lef
+
+.PHONY: quad-pipe-liberty-arcs quad-liberty-arcs-bad
+quad-pipe-liberty-arcs: $(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).lib)
+	$(QUAD_LIBERTY_ARCS) $^
 
 # each check must fail on a view with the fault it looks for
 quad-pipe-view-checks-bad:
@@ -168,6 +190,26 @@ quad-pipe-view-checks-bad:
 	tclsh $(PROJECT_ROOT)/flow/pipe_lef_check.tcl $(PROJECT_ROOT)/tests/cases/exa_pipe_short_pins.lef \
 	  > $(QUAD_VIEWS_WORK)/lef_short.log; status=$$?; grep '^FAIL' $(QUAD_VIEWS_WORK)/lef_short.log; \
 	  test $$status -ne 0 && test "$$(grep '^FAIL' $(QUAD_VIEWS_WORK)/lef_short.log | cut -d: -f1)" = "FAIL pin_access"
+	$(MAKE) --no-print-directory quad-liberty-arcs-bad
+
+# a view whose scan_en lost its hold arc fails the arc check, and as a shift view it stops the merge;
+# so do a view with an unreadable statement and a missing one
+QUAD_ARCS_CASE := $(PROJECT_ROOT)/tests/cases/exa_pipe_scan_en_no_hold.lib
+QUAD_ARCS_BAD := $(QUAD_VIEWS_WORK)/arcs_bad
+quad-liberty-arcs-bad:
+	mkdir -p $(QUAD_ARCS_BAD)
+	rm -f $(QUAD_ARCS_BAD)/merged.lib*
+	$(QUAD_LIBERTY_ARCS) $(QUAD_ARCS_CASE) > $(QUAD_ARCS_BAD)/no_hold.log; status=$$?; cat $(QUAD_ARCS_BAD)/no_hold.log; \
+	  test $$status -ne 0 && grep -q '^  scan_en has no hold arc$$' $(QUAD_ARCS_BAD)/no_hold.log \
+	  && test "$$(grep -c '^  ' $(QUAD_ARCS_BAD)/no_hold.log)" = 1
+	$(QUAD_LIBERTY_MERGE) $(QUAD_ARCS_CASE) $(QUAD_ARCS_CASE) $(QUAD_ARCS_BAD)/merged.lib $(QUAD_SCAN_PINS) \
+	  > $(QUAD_ARCS_BAD)/merge.log 2>&1; status=$$?; cat $(QUAD_ARCS_BAD)/merge.log; \
+	  test $$status -ne 0 && grep -q 'scan_en has no hold arc' $(QUAD_ARCS_BAD)/merge.log && test ! -e $(QUAD_ARCS_BAD)/merged.lib
+	sed 's/^\( *capacitance : 5.1499\);$$/\1/' $(QUAD_ARCS_CASE) > $(QUAD_ARCS_BAD)/unreadable.lib
+	$(QUAD_LIBERTY_ARCS) $(QUAD_ARCS_BAD)/unreadable.lib > $(QUAD_ARCS_BAD)/unreadable.log; status=$$?; \
+	  cat $(QUAD_ARCS_BAD)/unreadable.log; test $$status -ne 0 && grep -q '^FAIL input_arcs: .*unreadable.lib:[0-9]*: ' $(QUAD_ARCS_BAD)/unreadable.log
+	$(QUAD_LIBERTY_ARCS) $(QUAD_ARCS_BAD)/missing.lib > $(QUAD_ARCS_BAD)/missing.log; status=$$?; \
+	  cat $(QUAD_ARCS_BAD)/missing.log; test $$status -ne 0 && grep -q '^FAIL input_arcs: .*missing.lib: No such file' $(QUAD_ARCS_BAD)/missing.log
 
 # picture of the routed block with its global-route usage, since the unit colours of the
 # picture script name the top's units
