@@ -122,3 +122,34 @@ quad-top-signoff-early:
 # have passed first for the levels check
 quad-top-signoff:
 	flock /var/cache/kasai_exa/signoff.lock signoff run signoff/kasai_exa_quad.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/kasai_exa_quad
+
+# a trial of a layout idea up to global route, in a flow variant of its own from the same netlist
+# and block views: make quad-top-trial TRIAL=name [QUAD_TRIAL_ENV="VAR=value ..."]; the first route
+# and the stage's end are summed from its log
+TRIAL ?= trial
+QUAD_TRIAL_VARIANT = quad_$(TRIAL)
+QUAD_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/kasai_exa/$(QUAD_TRIAL_VARIANT)
+QUAD_TRIAL_LOGS = $(FLOW_WORK)/logs/asap7/kasai_exa/$(QUAD_TRIAL_VARIANT)
+QUAD_TRIAL_ENV ?=
+quad-top-trial: $(QUAD_TOP_NETLIST) $(KIT_BANNED) $(QUAD_BLOCK_LEF)
+	rm -rf $(QUAD_TRIAL_RESULTS) $(QUAD_TRIAL_LOGS) $(FLOW_WORK)/reports/asap7/kasai_exa/$(QUAD_TRIAL_VARIANT)
+	mkdir -p $(QUAD_TRIAL_RESULTS)
+	cp $(QUAD_TOP_NETLIST) $(QUAD_TRIAL_RESULTS)/1_2_yosys.v
+	echo "source $(QUAD_TOP_SDC)" > $(QUAD_TRIAL_RESULTS)/1_2_yosys.sdc
+	env $(QUAD_TRIAL_ENV) $(QUAD_TOP_ORFS) FLOW_VARIANT=$(QUAD_TRIAL_VARIANT) \
+	  -o $(QUAD_TRIAL_RESULTS)/1_2_yosys.v -o $(QUAD_TRIAL_RESULTS)/1_2_yosys.sdc grt > $(QUAD_DIR)/trial_$(TRIAL).log 2>&1 \
+	  || { tail -n 20 $(QUAD_DIR)/trial_$(TRIAL).log; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(QUAD_TRIAL_LOGS)/5_1_grt.log | tee $(QUAD_DIR)/trial_$(TRIAL).overflow
+
+# the nets through the overflowing gcells of the top's global route, traced to their sources and sinks
+quad-top-congestion-nets:
+	CONGESTION_DATABASE=$(QUAD_TOP_RESULTS)/5_1_grt.odb CONGESTION_NETS=$(QUAD_TOP_DIR)/congestion_nets.tsv \
+	  $(QUAD_PNR_CMD) $(PROJECT_ROOT)/flow/congestion_nets.tcl > $(QUAD_TOP_DIR)/congestion_nets.log 2>&1 \
+	  || (tail $(QUAD_TOP_DIR)/congestion_nets.log; false)
+	wc -l < $(QUAD_TOP_DIR)/congestion_nets.tsv
+
+# the overflow summary must refuse a log without a first route's report or a stage's end
+quad-grt-overflow-bad:
+	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/grt_no_end.log
+	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/grt_no_report.log
+	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/missing.log
