@@ -216,3 +216,18 @@ quad-liberty-arcs-bad:
 quad-pipe-image:
 	$(QUAD_PIPE_ORFS) congestion-map
 	cp $(QUAD_PIPE_REPORTS)/congestion_map.png $(QUAD_DIR)/layout_pipe.png
+
+# a trial of a layout idea up to global route, in a flow variant of its own from the same netlist:
+# make quad-pipe-trial TRIAL=name [QUAD_TRIAL_ENV="VAR=value ..."]
+QUAD_PIPE_TRIAL_VARIANT = quad_$(TRIAL)
+QUAD_PIPE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/exa_pipe/$(QUAD_PIPE_TRIAL_VARIANT)
+QUAD_PIPE_TRIAL_LOGS = $(FLOW_WORK)/logs/asap7/exa_pipe/$(QUAD_PIPE_TRIAL_VARIANT)
+quad-pipe-trial: $(QUAD_PIPE_NETLIST) $(KIT_BANNED)
+	rm -rf $(QUAD_PIPE_TRIAL_RESULTS) $(QUAD_PIPE_TRIAL_LOGS) $(FLOW_WORK)/reports/asap7/exa_pipe/$(QUAD_PIPE_TRIAL_VARIANT)
+	mkdir -p $(QUAD_PIPE_TRIAL_RESULTS)
+	cp $(QUAD_PIPE_NETLIST) $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.v
+	echo "source $(QUAD_PIPE_SDC)" > $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.sdc
+	env $(QUAD_TRIAL_ENV) $(QUAD_PIPE_ORFS) FLOW_VARIANT=$(QUAD_PIPE_TRIAL_VARIANT) \
+	  -o $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.v -o $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.sdc grt > $(QUAD_DIR)/pipe_trial_$(TRIAL).log 2>&1 \
+	  || { tail -n 20 $(QUAD_DIR)/pipe_trial_$(TRIAL).log; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(QUAD_PIPE_TRIAL_LOGS)/5_1_grt.log | tee $(QUAD_DIR)/pipe_trial_$(TRIAL).overflow
