@@ -24,3 +24,7 @@ export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT PNR_TIMING_TCL
 synth_gates = set -f; $(SYNTH_TOOL) --top $(1) $(foreach lib,$(ECO2_GATE_LIBS),--lib $(lib)) --threads 4 \
   $$(for cell in $(ECO2_GATE_DONT_USE); do printf -- '--dont-use %s ' "$$cell"; done) --same-polarity \
   --sdc $(PROJECT_ROOT)/eco/gates.sdc -o $(3) $(2) > $(3).log 2>&1 || (tail $(3).log; false)
+
+# per-net routing layers for a hook of the flow
+PNR_NET_LAYERS_TCL := $(PROJECT_ROOT)/tools/net_layers.tcl
+export PNR_NET_LAYERS_TCL
