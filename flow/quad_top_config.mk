@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROW_UM = 14
 export BUMP_PITCH_UM = 32.4
 export BUMP_PAD_UM = 16
+export QUAD_M6_STRAP_PITCH ?= 4.32
 export SCAN_CHAINS = 16
 
 # placement: the band's cells fill 53% of its rows. A target of 0.65 left the first global route
