@@ -153,3 +153,14 @@ quad-grt-overflow-bad:
 	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/grt_no_end.log
 	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/grt_no_report.log
 	! python3 $(PROJECT_ROOT)/scripts/grt_overflow.py $(PROJECT_ROOT)/tests/cases/missing.log
+
+# nets across vertical lines through the band, by cause
+QUAD_CUT_X ?= 120 200 280
+quad-top-congestion-cut:
+	CONGESTION_DATABASE=$(QUAD_TOP_RESULTS)/5_1_grt.odb CUT_OUT=$(QUAD_TOP_DIR)/congestion_cut.tsv CUT_X="$(QUAD_CUT_X)" \
+	  CUT_BAND_TOP_UM=36 $(QUAD_PNR_CMD) $(PROJECT_ROOT)/flow/congestion_cut.tcl > $(QUAD_TOP_DIR)/congestion_cut.log 2>&1 \
+	  || (tail $(QUAD_TOP_DIR)/congestion_cut.log; false)
+	python3 $(PROJECT_ROOT)/scripts/congestion_cut.py $(QUAD_TOP_DIR)/congestion_cut.tsv | tee $(QUAD_TOP_DIR)/congestion_cut.txt
+quad-top-congestion-cut-bad:
+	! python3 $(PROJECT_ROOT)/scripts/congestion_cut.py $(PROJECT_ROOT)/tests/cases/congestion_cut_short.tsv
+	! python3 $(PROJECT_ROOT)/scripts/congestion_cut.py /dev/null
