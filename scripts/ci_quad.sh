@@ -13,7 +13,7 @@ source scripts/ci_step.sh
 step quad_bench bash -c 'make quad-source && signoff run signoff/kasai_exa_quad.toml --only design,bench --out build/ci/quad_bench'
 step quad_pipe_bench make quad-pipe-bench quad-pipe-bench-bad
 step quad_directed make quad-last-way quad-last-way-bad quad-takeover-follow quad-queue-latency quad-queue-latency-bad \
-  quad-mutant-cases quad-mutant-cases-bad
+  quad-mutant-cases quad-mutant-cases-bad quad-threshold-bus quad-threshold-bus-bad
 
 # synthesis of both levels, the block to GDS with its views and their checks, and its early sign-off
 step quad_synth make quad-synth
@@ -26,6 +26,7 @@ step quad_pipe_early make quad-pipe-signoff-early
 step quad_top_place make quad-top-place
 step quad_floorplan_check make quad-check-place quad-check-floorplan-bad
 step quad_top_early make quad-top-signoff-early
+step quad_congestion_script_rejects make quad-grt-overflow-bad quad-top-congestion-cut-bad
 
 echo "quad lane: $passed passed, $failed failed${failures:+ failed:$failures}"
 test "$failed" -eq 0
