@@ -1,5 +1,5 @@
 .PHONY: quad-handoff quad-handoff-clock quad-handoff-pin-order quad-handoff-pin-order-bad quad-handoff-sdc-check \
-  quad-handoff-sdc-check-bad quad-handoff-liberty-check quad-handoff-liberty-check-bad
+  quad-handoff-sdc-check-bad quad-handoff-liberty-check quad-handoff-liberty-check-bad quad-handoff-liberty-arcs
 
 # hand-off views of the four-pipeline derivative: the routed top with the four blocks merged, its
 # models at three corners, and the block's own views copied beside them
@@ -24,7 +24,7 @@ QUAD_HANDOFF_CHECKS := $(foreach mode,func shift,$(foreach corner,$(QUAD_HANDOFF
 
 quad-handoff: $(QUAD_HANDOFF_TOP) $(QUAD_HANDOFF_BLOCK) $(QUAD_HANDOFF_REPORTS) $(QUAD_HANDOFF_CHECKS)
 	failed=""; for target in quad-handoff-sdc-check-bad quad-handoff-pin-order quad-handoff-pin-order-bad \
-	  quad-handoff-liberty-check quad-handoff-liberty-check-bad; do \
+	  quad-handoff-liberty-check quad-handoff-liberty-check-bad quad-handoff-liberty-arcs quad-liberty-arcs-bad; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; echo "hand-off checks failed:$${failed:- none}"; test -z "$$failed"
 	cd $(QUAD_HANDOFF_DIR) && { \
@@ -80,19 +80,34 @@ $(QUAD_HANDOFF_DIR)/kasai_exa_func.sdc $(QUAD_HANDOFF_DIR)/kasai_exa_shift.sdc: 
 	  HANDOFF_SOURCE_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_quad_$*.sdc HANDOFF_SDC=$@ \
 	  HANDOFF_LIBERTY_slow="$(call quad_handoff_liberty,SS)" HANDOFF_LIBERTY_fast="$(call quad_handoff_liberty,FF)",handoff_sdc.tcl,sdc_$*)
 
-# timing models in function mode, one session a corner, from constraints without the ports' driving cell
+# timing models of each mode, one session a mode and corner, from constraints without the ports'
+# driving cell; the function view's session also writes the port report
 $(QUAD_HANDOFF_WORK)/func_model.sdc $(QUAD_HANDOFF_WORK)/func_drivers.sdc &: $(QUAD_HANDOFF_DIR)/kasai_exa_func.sdc
 	grep -v '^set_driving_cell' $< > $(QUAD_HANDOFF_WORK)/func_model.sdc
 	grep '^set_driving_cell' $< > $(QUAD_HANDOFF_WORK)/func_drivers.sdc
+$(QUAD_HANDOFF_WORK)/shift_model.sdc: $(QUAD_HANDOFF_DIR)/kasai_exa_shift.sdc
+	grep -v '^set_driving_cell' $< > $@
 
-$(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_DIR)/kasai_exa_%.lib: \
+$(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_WORK)/func/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_WORK)/func/kasai_exa_%.lib: \
   $(QUAD_HANDOFF_WORK)/kasai_exa.spef $(QUAD_HANDOFF_WORK)/func_model.sdc $(QUAD_HANDOFF_WORK)/func_drivers.sdc $(QUAD_HANDOFF_BLOCK_INPUTS) flow/handoff.tcl
-	$(call quad_handoff_session,HANDOFF_CORNER=$* HANDOFF_LIBERTY_$*="$(call quad_handoff_liberty,$*)" \
+	mkdir -p $(@D)
+	$(call quad_handoff_session,HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* HANDOFF_LIBERTY_$*="$(call quad_handoff_liberty,$*)" \
 	  HANDOFF_SPEF=$(QUAD_HANDOFF_WORK)/kasai_exa.spef HANDOFF_MODEL_SDC=$(QUAD_HANDOFF_WORK)/func_model.sdc \
-	  HANDOFF_DRIVER_SDC=$(QUAD_HANDOFF_WORK)/func_drivers.sdc HANDOFF_REPORT=$(QUAD_HANDOFF_DIR)/kasai_exa_$*_ports.rpt,handoff.tcl,liberty_$*)
+	  HANDOFF_DRIVER_SDC=$(QUAD_HANDOFF_WORK)/func_drivers.sdc HANDOFF_REPORT=$(QUAD_HANDOFF_DIR)/kasai_exa_$*_ports.rpt,handoff.tcl,liberty_func_$*)
 $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner)_ports.rpt): $(QUAD_HANDOFF_DIR)/kasai_exa_%_ports.rpt: \
-  $(QUAD_HANDOFF_DIR)/kasai_exa_%.lib
+  $(QUAD_HANDOFF_WORK)/func/kasai_exa_%.lib
 	test -s $@
+
+$(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_WORK)/shift/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_WORK)/shift/kasai_exa_%.lib: \
+  $(QUAD_HANDOFF_WORK)/kasai_exa.spef $(QUAD_HANDOFF_WORK)/shift_model.sdc $(QUAD_HANDOFF_BLOCK_INPUTS) flow/quad_handoff_shift.tcl
+	mkdir -p $(@D)
+	$(call quad_handoff_session,HANDOFF_CORNER=$* HANDOFF_LIBERTY_$*="$(call quad_handoff_liberty,$*)" \
+	  HANDOFF_SPEF=$(QUAD_HANDOFF_WORK)/kasai_exa.spef HANDOFF_MODEL_SDC=$(QUAD_HANDOFF_WORK)/shift_model.sdc HANDOFF_LIB=$@,quad_handoff_shift.tcl,liberty_shift_$*)
+
+# each corner's model is the function view with the scan pins' arcs of the shift view, as for the block
+$(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_DIR)/kasai_exa_%.lib: \
+  $(QUAD_HANDOFF_WORK)/func/kasai_exa_%.lib $(QUAD_HANDOFF_WORK)/shift/kasai_exa_%.lib scripts/liberty_merge.py scripts/liberty_arcs.py
+	$(QUAD_LIBERTY_MERGE) $(wordlist 1,2,$^) $@ $(QUAD_SCAN_PINS)
 
 # core_clk insertion at the top's port registers and at the blocks' clock pins, each corner with the
 # ports' drivers as the top is signed off
@@ -150,6 +165,10 @@ endef
 quad-handoff-liberty-check: $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner).lib $(QUAD_HANDOFF_DIR)/exa_pipe_$(corner).lib)
 	$(call quad_liberty_check,kasai_exa,core_clk,$(call quad_liberty_views,kasai_exa),liberty_kasai_exa); test $$status -eq 0
 	$(call quad_liberty_check,exa_pipe,clk,$(call quad_liberty_views,exa_pipe),liberty_exa_pipe); test $$status -eq 0
+
+# a setup and a hold arc on every synchronous input of either level, scan pins included
+quad-handoff-liberty-arcs: $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner).lib $(QUAD_HANDOFF_DIR)/exa_pipe_$(corner).lib)
+	$(QUAD_LIBERTY_ARCS) $^
 
 # the slow view of the top standing as its fast one must fail
 quad-handoff-liberty-check-bad: $(QUAD_HANDOFF_DIR)/kasai_exa_SS.lib $(QUAD_HANDOFF_DIR)/kasai_exa_TT.lib
