@@ -5,18 +5,16 @@ create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # the tester holds the block out of reset through shift
 set_case_analysis 0 [get_ports reset]
 
 source [file join [file dirname [info script]] exa_pipe_common.sdc]
 
-# scan chains, 40% of the shift period each way
+# scan chains and their enable, 40% of the shift period each way; scan_en is timed rather than
+# held, so that the block's views carry its setup and hold
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -11,8 +11,3 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-
-# chain 0 passes from core_clk to ts_clk through its lockup latch, the only path in that direction.
-# In function the two clocks share no period and the timer would pair arbitrary edges, so the link
-# is bounded to one core period in both modes.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ts_clk]

@@ -36,6 +36,11 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
+# chain 0 passes from core_clk to ts_clk through its lockup latch, the only path in that direction.
+# The two clocks share no period here and the timer would pair arbitrary edges, so the link is
+# bounded to one core period. In shift both run in phase and the link is timed as usual.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ts_clk]
+
 # the only paths from ts_clk to core_clk are the Gray-coded time base and its run status,
 # each bit into a two-flop synchronizer; one core period bounds their wire and bit skew
 set_max_delay 909 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks core_clk]

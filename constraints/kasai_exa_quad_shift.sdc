@@ -1,14 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# clocks, both from the tester and in phase
+# clocks, both from the tester and in phase, so paths between them are timed as within one clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ts_clk -period 10000 [get_ports ts_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift: every scan flop takes its scan input and every clock gate is open
+# shift: scan_mode selects the reset pins over the synchronizers; scan_en is timed below
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # the tester holds both resets inactive through shift, which also keeps the reset bypass
 # of the synchronizers from reaching every register
@@ -30,6 +29,11 @@ for {set chain 1} {$chain < 16} {incr chain} {
 }
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+# scan enable, timed rather than held so that every scan flop and each block's scan_en pin has
+# its setup and hold; the time base's ts_clk flops take it in the same cycle
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # functional pins, which the tester holds during shift
 set_input_delay {*}$core_outside -max 4000 [get_ports {desc_valid[*] desc_data[*] ev_ready}]
