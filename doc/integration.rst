@@ -781,6 +781,48 @@ the specification's figures per macro (4.0 and 6.5 mW), so the power and
 the drop are estimates. The chip's own distribution must leave the
 derivative its 3% from the bumps.
 
+Timing arcs
+~~~~~~~~~~~
+
+The Liberty views of both levels carry a setup and a hold arc for every
+synchronous input, the scan pins included, and a clock-to-output arc for
+every output. ``scan_en`` is held low by case analysis in function and
+timed in shift like ``scan_in``, at 4 ns from the mean clock arrival.
+Each corner's view is written twice, each time in a session of its own
+from the mode's constraints without ``set_driving_cell``, once in
+``func`` and once in ``shift``. The delivered view is the function view
+in which the setup and hold arcs of ``scan_en`` and ``scan_in`` come from
+the shift view (``scripts/liberty_merge.py``), so the one view of a corner
+times the scan pins in both modes. The top's sign-off reads the block's
+merged views in this way. At the top ``scan_en`` also reaches the
+``ts_clk`` flops of the time base, so its arcs stand against both clocks,
+which the tester runs in phase. The inputs below have no setup or hold
+arc.
+
+.. table:: Inputs without setup and hold arcs
+
+   ============================ ============= ==========================================
+   input                        kind          timing
+   ============================ ============= ==========================================
+   ``core_rst_n``               asynchronous  bounded to one core period (909 ps) from
+                                              the pin to its synchronizer, without a
+                                              hold check, and held inactive in shift
+   ``ts_rst_n``                 asynchronous  as ``core_rst_n``
+   ``scan_mode``                static        held by case analysis, low in function
+                                              and high in shift
+   424 bits of ``desc_data``    unread        not read, being fields that the interface
+                                              specification lists as unused
+   ============================ ============= ==========================================
+
+The block ``exa_pipe`` has no such input: its ``reset`` enters a register
+and is timed like the other inputs in function, and is held inactive in
+shift. ``scripts/liberty_arcs.py`` reads each view with this list
+(``flow/quad_async_inputs.txt``) and fails on an input without both arcs.
+``make quad-pipe-view-checks`` runs it on the block's views and
+``make quad-handoff`` on the views of both levels. It must also reject a
+block view whose ``scan_en`` has lost its hold arc
+(``make quad-liberty-arcs-bad``), or ``make quad-handoff`` fails.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -809,9 +851,10 @@ block's views, and holds the SHA-256 sum of every file below.
                                       ``exa_pipe``
    ``exa_pipe.v``                     routed netlist of the block, without
                                       fill, decap and tap cells
-   ``kasai_exa_SS.lib``,              timing model in mode ``func`` at each
-   ``kasai_exa_TT.lib``,              corner, the blocks timed by their own
-   ``kasai_exa_FF.lib``               model at the same corner
+   ``kasai_exa_SS.lib``,              timing model at each corner, with the
+   ``kasai_exa_TT.lib``,              scan pins' arcs of mode ``shift`` (section
+   ``kasai_exa_FF.lib``               Timing arcs), the blocks timed by their
+                                      own model at the same corner
    ``kasai_exa_SS.spef``,             parasitics of the top, extracted with
    ``kasai_exa_TT.spef``,             the updated kit's rules
    ``kasai_exa_FF.spef``
@@ -840,7 +883,8 @@ each mode is resolved in one session with the SS and FF libraries and the
 blocks' views of both corners loaded. Each Liberty view is written in a
 session of its own, with one corner's libraries and the blocks' view of
 that corner, from the ``func`` SDC without its ``set_driving_cell``
-lines. One extraction serves all three corners on this kit, so the three
+lines, and once more from the ``shift`` SDC for the scan pins' arcs. One
+extraction serves all three corners on this kit, so the three
 SPEF files of each level hold the same parasitics.
 
 ``make quad-handoff`` fails unless every check below passes, and unless
@@ -864,8 +908,10 @@ each check rejects its faulty case:
 The hand-off views of release 1.3 have the limits of release 1.1's
 (section Limitations), and these of their own:
 
-* The Liberty views model mode ``func`` only. Shift is timed at the chip
-  flat, with both netlists, both levels' SPEF and ``kasai_exa_shift.sdc``.
+* The Liberty views model mode ``func``, with the setup and hold of the
+  scan pins from ``shift``. The other pins' timing in shift is not in
+  them, and shift is timed at the chip flat, with both netlists, both
+  levels' SPEF and ``kasai_exa_shift.sdc``.
 * The longest clock to output of the top's model, 1,073.8 ps at SS, is
   on ``scan_out[14]``, from a block's scan output through the top. In
   function the constraints bound ``scan_out`` to one core period, which

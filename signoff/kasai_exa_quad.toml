@@ -20,7 +20,8 @@ committed = "signoff/kasai_exa_quad.power.toml"
 built = "$quad/power_sources.toml"
 
 # the lookup pipeline, hardened once and placed four times, with the run-time copy of its abstract
-# that the layout was made with; its own sign-off report must pass first
+# that the layout was made with; its own sign-off report must pass first. Each corner's view is the
+# function view with the scan pins' setup and hold of the shift view, so both modes time them.
 [[macro]]
 name = "exa_pipe"
 lef = "$top/exa_pipe.lef"
