@@ -28,7 +28,7 @@ quad-handoff: $(QUAD_HANDOFF_TOP) $(QUAD_HANDOFF_BLOCK) $(QUAD_HANDOFF_REPORTS) 
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; echo "hand-off checks failed:$${failed:- none}"; test -z "$$failed"
 	cd $(QUAD_HANDOFF_DIR) && { \
-	  echo "# kasai_exa four-pipeline derivative (release 1.3) hand-off views at $$(git -C $(PROJECT_ROOT) rev-parse --short HEAD)"; \
+	  echo "# kasai_exa four-pipeline derivative (release 1.4) hand-off views at $$(git -C $(PROJECT_ROOT) rev-parse --short HEAD)"; \
 	  echo "# top from $(QUAD_HANDOFF_DATABASE)"; \
 	  echo "# block from $(QUAD_VIEWS)"; \
 	  sha256sum $(notdir $(QUAD_HANDOFF_TOP) $(QUAD_HANDOFF_BLOCK) $(QUAD_HANDOFF_REPORTS)); } > kasai_exa.manifest
