@@ -10,7 +10,9 @@ QUAD_PIPE_REPORTS := $(FLOW_WORK)/reports/asap7/exa_pipe/$(QUAD_PIPE_VARIANT)
 QUAD_PIPE_NETLIST := $(QUAD_PIPE_SYNTH_DIR)/exa_pipe.v
 QUAD_PIPE_CONFIG := flow/quad_pipe_config.mk
 QUAD_PIPE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/exa_pipe_shift.sdc
-QUAD_PIPE_SDC_FILES := $(QUAD_PIPE_SDC) $(QUAD_PIPE_SHIFT_SDC) $(PROJECT_ROOT)/constraints/exa_pipe_common.sdc
+# the layout reads the function constraints with scan_en timed, so that its hold repair covers shift too
+QUAD_PIPE_FLOW_SDC := $(PROJECT_ROOT)/constraints/exa_pipe_flow.sdc
+QUAD_PIPE_SDC_FILES := $(QUAD_PIPE_SDC) $(QUAD_PIPE_SHIFT_SDC) $(PROJECT_ROOT)/constraints/exa_pipe_common.sdc $(QUAD_PIPE_FLOW_SDC)
 QUAD_PIPE_THREADS := 4
 
 # the banned cells one a word, since a list with its line breaks reaches the flow's stages as one name
@@ -38,7 +40,6 @@ quad-pipe-outline: $(QUAD_PIPE_NETLIST) flow/pipe_size.tcl
 $(QUAD_PIPE_RESULTS)/1_2_yosys.v: $(QUAD_PIPE_NETLIST)
 	mkdir -p $(QUAD_PIPE_RESULTS)
 	cp $< $@
-	echo "source $(QUAD_PIPE_SDC)" > $(QUAD_PIPE_RESULTS)/1_2_yosys.sdc
 
 # a stage whose hooks, settings or constraints changed is run again, with every stage after it
 QUAD_PIPE_FLOORPLAN_INPUTS := $(QUAD_PIPE_CONFIG) flow/pipe_dont_use.tcl flow/pipe_pins.tcl flow/pipe_macros.tcl flow/pipe_pdn.tcl \
@@ -52,6 +53,7 @@ QUAD_PIPE_WRITE_DEF = DEF_DATABASE=$(QUAD_PIPE_RESULTS)/$(1).odb DEF_OUTPUT=$(QU
 
 quad-pipe-floorplan: quad-synth-pipe
 	$(MAKE) --no-print-directory $(QUAD_PIPE_RESULTS)/1_2_yosys.v
+	echo "source $(QUAD_PIPE_FLOW_SDC)" > $(QUAD_PIPE_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(QUAD_PIPE_FLOORPLAN_INPUTS) $(QUAD_PIPE_RESULTS)/1_2_yosys.v,$(QUAD_PIPE_RESULTS)/2_1_floorplan.odb,pipe floorplan,$(QUAD_PIPE_RESULTS)/1_synth.* $(QUAD_PIPE_RESULTS)/2_* $(QUAD_PIPE_RESULTS)/3_*)
 	$(QUAD_PIPE_ORFS) floorplan
 	$(call QUAD_PIPE_WRITE_DEF,2_floorplan)
@@ -226,7 +228,7 @@ quad-pipe-trial: $(QUAD_PIPE_NETLIST) $(KIT_BANNED)
 	rm -rf $(QUAD_PIPE_TRIAL_RESULTS) $(QUAD_PIPE_TRIAL_LOGS) $(FLOW_WORK)/reports/asap7/exa_pipe/$(QUAD_PIPE_TRIAL_VARIANT)
 	mkdir -p $(QUAD_PIPE_TRIAL_RESULTS)
 	cp $(QUAD_PIPE_NETLIST) $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.v
-	echo "source $(QUAD_PIPE_SDC)" > $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.sdc
+	echo "source $(QUAD_PIPE_FLOW_SDC)" > $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.sdc
 	env $(QUAD_TRIAL_ENV) $(QUAD_PIPE_ORFS) FLOW_VARIANT=$(QUAD_PIPE_TRIAL_VARIANT) \
 	  -o $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.v -o $(QUAD_PIPE_TRIAL_RESULTS)/1_2_yosys.sdc grt > $(QUAD_DIR)/pipe_trial_$(TRIAL).log 2>&1 \
 	  || { tail -n 20 $(QUAD_DIR)/pipe_trial_$(TRIAL).log; exit 1; }

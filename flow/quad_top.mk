@@ -26,7 +26,9 @@ QUAD_TOP_RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/$(QUAD_TOP_VARIANT)
 QUAD_TOP_REPORTS := $(FLOW_WORK)/reports/asap7/kasai_exa/$(QUAD_TOP_VARIANT)
 QUAD_TOP_DIR := $(QUAD_DIR)/top
 QUAD_TOP_SHIFT_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_quad_shift.sdc
-QUAD_TOP_SDCS := $(QUAD_TOP_SDC) $(QUAD_TOP_SHIFT_SDC) $(PROJECT_ROOT)/constraints/kasai_exa_quad_common.sdc
+# the layout reads the function constraints with scan_en timed, so that its hold repair covers shift too
+QUAD_TOP_FLOW_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_quad_flow.sdc
+QUAD_TOP_SDCS := $(QUAD_TOP_SDC) $(QUAD_TOP_SHIFT_SDC) $(PROJECT_ROOT)/constraints/kasai_exa_quad_common.sdc $(QUAD_TOP_FLOW_SDC)
 QUAD_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/quad_top_config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(QUAD_TOP_VARIANT) \
   PLATFORM_DIR=$(KIT_PLATFORM) NUM_CORES=$(QUAD_TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) QUAD_VIEWS=$(QUAD_VIEWS) \
@@ -53,7 +55,6 @@ quad-block-lef-bad:
 $(QUAD_TOP_RESULTS)/1_2_yosys.v: $(QUAD_TOP_NETLIST)
 	mkdir -p $(QUAD_TOP_RESULTS)
 	cp $< $@
-	echo "source $(QUAD_TOP_SDC)" > $(QUAD_TOP_RESULTS)/1_2_yosys.sdc
 
 # a stage whose hooks, settings or block views changed is run again, with every stage after it
 QUAD_TOP_FLOORPLAN_INPUTS := flow/quad_top_config.mk $(QUAD_OUTLINE_MK) flow/quad_dont_use.tcl flow/quad_pins.tcl flow/pin_order.tcl \
@@ -67,6 +68,7 @@ QUAD_BLOCK_VIEWS = $(QUAD_BLOCK_LEF) $(wildcard $(QUAD_VIEWS)/exa_pipe_*.lib)
 
 quad-top-floorplan: $(QUAD_TOP_NETLIST) $(KIT_BANNED) $(QUAD_BLOCK_LEF)
 	$(MAKE) --no-print-directory $(QUAD_TOP_RESULTS)/1_2_yosys.v
+	echo "source $(QUAD_TOP_FLOW_SDC)" > $(QUAD_TOP_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(QUAD_TOP_FLOORPLAN_INPUTS) $(QUAD_BLOCK_VIEWS) $(QUAD_TOP_RESULTS)/1_2_yosys.v,$(QUAD_TOP_RESULTS)/2_1_floorplan.odb,quad top floorplan,$(QUAD_TOP_RESULTS)/1_synth.* $(QUAD_TOP_RESULTS)/2_* $(QUAD_TOP_RESULTS)/3_*)
 	$(QUAD_TOP_ORFS) floorplan
 	$(call QUAD_TOP_DEF,2_floorplan)
@@ -135,7 +137,7 @@ quad-top-trial: $(QUAD_TOP_NETLIST) $(KIT_BANNED) $(QUAD_BLOCK_LEF)
 	rm -rf $(QUAD_TRIAL_RESULTS) $(QUAD_TRIAL_LOGS) $(FLOW_WORK)/reports/asap7/kasai_exa/$(QUAD_TRIAL_VARIANT)
 	mkdir -p $(QUAD_TRIAL_RESULTS)
 	cp $(QUAD_TOP_NETLIST) $(QUAD_TRIAL_RESULTS)/1_2_yosys.v
-	echo "source $(QUAD_TOP_SDC)" > $(QUAD_TRIAL_RESULTS)/1_2_yosys.sdc
+	echo "source $(QUAD_TOP_FLOW_SDC)" > $(QUAD_TRIAL_RESULTS)/1_2_yosys.sdc
 	env $(QUAD_TRIAL_ENV) $(QUAD_TOP_ORFS) FLOW_VARIANT=$(QUAD_TRIAL_VARIANT) \
 	  -o $(QUAD_TRIAL_RESULTS)/1_2_yosys.v -o $(QUAD_TRIAL_RESULTS)/1_2_yosys.sdc grt > $(QUAD_DIR)/trial_$(TRIAL).log 2>&1 \
 	  || { tail -n 20 $(QUAD_DIR)/trial_$(TRIAL).log; exit 1; }

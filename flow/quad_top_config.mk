@@ -61,7 +61,7 @@ export PRE_CTS_TCL = $(FLOW_DIR_PROJECT)/quad_cts_pre.tcl
 export QUAD_REGISTER_DELAY_CELLS = 2
 export QUAD_BLOCK_DELAY_CELLS = 1
 export POST_CTS_TCL = $(FLOW_DIR_PROJECT)/quad_cts_post.tcl
-export BLOCK_SDC := $(SDC_FILE)
+export BLOCK_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_quad_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -no_inverters -max_skew 25 \
