@@ -206,26 +206,34 @@ the last incremental route of the stage after the flow's repairs. The
 band cut count is ``make quad-top-congestion-cut`` on the stage's
 guides.
 
+Two sets of block views were used. The attempts ran on the first
+routed block of release 1.4 (views of 09:46). The final layouts followed
+two later changes: the block's views gained the scan pins' arcs, and both
+levels' flows repair the hold of ``scan_en`` from constraints that time
+it, which moved the block's placement and with it the top's. The final
+top is the flow's default seed on the final views; sign-off 9 built the
+same layout from a clean checkout.
+
 Before and after
 ----------------
 
 Release 1.3 is the final layout of sign-off 8 (commit ``0e024c1``),
-release 1.4 the final layout of the flow's default seed.
+release 1.4 the final layout of sign-off 9.
 
 .. table:: The top's global route, release 1.3 and release 1.4
 
    ============================== ====================== ======================
    item                           release 1.3            release 1.4
    ============================== ====================== ======================
-   overflow at the first route    3,082                  401
-   by layer M2 / M4 / M6 / M7     555 / 2,217 / 216 / 94 61 / 291 / 46 / 3
-   max per edge, H / V            6 / 2                  6 / 1
-   overflow at the stage's end    4,826                  359
-   wire at the first route, mm    833.1                  692.5
-   band cut at x = 120 um, nets   1,408                  1,211
-   band cut at x = 200 um, nets   1,279                  1,038
-   band cut at x = 280 um, nets   1,052                  915
-   thresholds in those cuts       163 / 213 / 160        26 / 30 / 13
+   overflow at the first route    3,082                  1,899
+   by layer M2 / M4 / M6 / M7     555 / 2,217 / 216 / 94 441 / 1,011 / 436 / 8
+   max per edge, H / V            6 / 2                  7 / 4
+   overflow at the stage's end    4,826                  1,405
+   wire at the first route, mm    833.1                  708.1
+   band cut at x = 120 um, nets   1,408                  1,258
+   band cut at x = 200 um, nets   1,279                  1,002
+   band cut at x = 280 um, nets   1,052                  912
+   thresholds in those cuts       163 / 213 / 160        42 / 31 / 17
    detailed routing               clean at first call    clean at first call
    ============================== ====================== ======================
 
@@ -233,18 +241,18 @@ Placed timing at SS by group (``make quad-top-place-timing``, ideal
 clocks, before the flow's repairs), slack in ps::
 
    group            release 1.3   release 1.4
-   descriptor_in          195.6         301.8
-   ready_out              169.1         183.3
-   event_out              241.7         170.2
-   event_ready            103.8          93.1
-   into_pipes             -64.1          12.3
-   out_of_pipes            85.3         115.7
-   core_clk                59.1          64.1
-   ts_clk                2090.5        2037.8
+   descriptor_in          195.6         247.0
+   ready_out              169.1         188.0
+   event_out              241.7         153.5
+   event_ready            103.8         120.7
+   into_pipes             -64.1         -53.8
+   out_of_pipes            85.3         132.0
+   core_clk                59.1          63.7
+   ts_clk                2090.5        2024.5
 
-Release 1.3's three failing ends into the pipes are placed estimates from
-``scan_in[12]``, which the flow's repairs closed. Pictures:
-``quad_top_congestion_release13.png`` and
+The failing ends into the pipes are placed estimates from
+``scan_in[12]`` in both releases, which the flow's repairs close.
+Pictures: ``quad_top_congestion_release13.png`` and
 ``quad_top_congestion_release14.png`` draw each gcell by its fullest
 layer at the end of the global route stage.
 
@@ -256,7 +264,8 @@ Attempts
    =============================================== ============= ============= ============= =============
    attempt                                         seed 1        seed 2        seed 3        seed 4
    =============================================== ============= ============= ============= =============
-   1: threshold write bus (the release)            401 / 359     1,110 / 742   1,437 / 1,082 1,282 / 838
+   1: threshold write bus, first block views       401 / 359     1,110 / 742   1,437 / 1,082 1,282 / 838
+   1: the same, final block views (the release)    1,899 / 1,405 1,222 / 1,198 1,555 / 1,087
    2a: nets to and from block pins of 30 um or     1,082 / 498   1,371 / 716
    more on M6 and M7 (2,188 nets)
    2b: broadcasts into the blocks (time, epoch,    1,082 / 498   1,371 / 716
@@ -267,30 +276,30 @@ Attempts
    3: the band's M6 straps at 8.64 um, not 4.32    917 / 691     1,017 / 702   1,963 / 1,247
    =============================================== ============= ============= ============= =============
 
-Attempt 2 gives nets their layers by the router's per-net layers
-(``flow/quad_grt_pre.tcl``, the procedure in ``tools/``). 2a and 2b gave
-the same figures to the track: on one placement, a route in a session of
-its own read 1,037 tracks with no per-net layer set and 348 with one net
-or 160 nets given M6 and M7, so at this fill the route moves with any
-change of the router's state and the layers themselves moved little.
-Attempt 3 frees about a tenth of the band's M6; its spread over three
-seeds lies within the release's own.
+Attempts 2 and 3 ran on the first block views. Attempt 2 gives nets
+their layers by the router's per-net layers (``flow/quad_grt_pre.tcl``,
+the procedure in ``tools/``). 2a and 2b gave the same figures to the
+track: on one placement, a route in a session of its own read 1,037
+tracks with no per-net layer set and 348 with one net or 160 nets given
+M6 and M7, so at this fill the route moves with any change of the
+router's state and the layers themselves moved little. Attempt 3 frees
+about a tenth of the band's M6; its spread over three seeds lies within
+the release's own. Neither was kept.
 
 Ideas not run, from the map and the cut count:
 
 - The merger's entries grouped by source. At x = 280 um each source's
   record crosses once a bit (transport registers to entries 157 nets,
-  records to transport registers 79). With a source's entries together,
-  both records that a FIFO offers to the pair selection (2 x 128 bits a
-  source) cross to the output registers by the ``ev_data`` pins, which
-  doubles those nets in the cut.
+  records to transport registers 79, on the first views). With a
+  source's entries together, both records that a FIFO offers to the pair
+  selection (2 x 128 bits a source) cross to the output registers by the
+  ``ev_data`` pins, which doubles those nets in the cut.
 - The crossbar's outputs placed by their pipeline. The requests to
-  pipeline 3 cross x = 280 um once (124 nets); an output multiplexer by
-  its pipeline's pins takes all four slots' requests (4 x 206 bits)
-  across the same cut.
+  pipeline 3 cross x = 280 um once (117 to 124 nets); an output
+  multiplexer by its pipeline's pins takes all four slots' requests
+  (4 x 206 bits) across the same cut.
 - A taller band from shorter blocks. The block's rows are 75% full at
-  placement (5,191 of 6,947 um2 outside the macros) and its own first
-  route reads 317 to 398 tracks at three seeds; 7.56 um less height,
+  placement (5,191 of 6,947 um2 outside the macros); 7.56 um less height,
   about 470 more tracks in the band, would take it past 83%.
 
 Result
@@ -298,17 +307,22 @@ Result
 
 The target of at most 100 tracks at the first route and at the stage's
 end, with none over 2 on an edge, is not met after three attempts. The
-best figure is the release's own at the flow's default seed, 401 tracks
-at the first route and 359 at the stage's end (at most 6 on an edge),
-against 3,082 and 4,826 in release 1.3; over four seeds it reads 401 to
-1,437 and 359 to 1,082. Detailed routing is clean at its first call. The
+thresholds left the band's cuts (160 to 213 nets down to 17 to 42), the
+cuts lost 130 to 280 nets and the wire 125 mm, and the release's top
+reads 1,899 tracks at the first route and 1,405 at the stage's end
+(at most 7 on an edge), against 3,082 and 4,826 in release 1.3, with
+detailed routing clean at its first call. Over the seven seeds and view
+sets of the release's netlist it reads 401 to 1,899 and 359 to 1,405:
+the figure moves more with the placer's seed than with any attempt. The
 cause is the band's M4 and M2 between x = 240 and 320 um, where the
 merger's FIFOs laid out by bit, its pair selection towards the
 ``ev_data`` pins, the crossbar's requests to pipelines 2 and 3 and the
 records of pipelines 0 to 2 meet.
 
 The block's own first route and stage end read 276 and 251 tracks in
-release 1.3 (sign-off 8, seed 1) and 348 and 365 in release 1.4 (seed
-1; 317 / 476 at seed 2 and 398 / 526 at seed 3). Its overflow lies at the
-lower edge of the macro row and in the mouths of the macro channels,
-where the SRAM pins are, not at the threshold copy by the block's pins.
+release 1.3 (sign-off 8) and 243 and 500 in release 1.4 (sign-off 9); on
+the first views of 1.4 they read 348 / 365, 317 / 476 and 398 / 526 at
+seeds 1 to 3. The first route is no worse than release 1.3's, the stage
+end is. Its overflow lies at the lower edge of the macro row and in the
+mouths of the macro channels, where the SRAM pins are, not at the
+threshold copy by the block's pins.
