@@ -48,6 +48,7 @@ quad-synth-top: $(QUAD_STAMP) $(KIT_BANNED)
 -include quad/bench.mk
 -include quad/pipe_bench.mk
 -include quad/mutant_cases.mk
+-include quad/survivors.mk
 -include quad/threshold_bus.mk
 -include flow/quad_checks.mk
 -include flow/quad_handoff.mk
