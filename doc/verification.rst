@@ -924,6 +924,16 @@ edges before the record), and applies the descriptors behind it again. A
 descriptor with an output that has not arrived is always younger than the
 check.
 
+The model keeps its own copy of the eight thresholds and writes it as the
+block's ports are specified. A write on the threshold bus holds from the
+edge that takes the bus, and the copy is cleared at every edge at which
+the block's registered reset is high, which is from the second edge of a
+reset to the first edge after it ends. A write in the first cycle after
+``reset`` falls is therefore lost, and the first write kept is one in the
+second cycle. A lost record is judged against every value that its link's
+threshold held in the 12 cycles before it arrived, because the check read
+the threshold at E7.
+
 Drivers
 ^^^^^^^
 
@@ -949,7 +959,10 @@ Drivers
    * - ``now``, ``time_running``, ``epoch``
      - the time base: a tick every 4 ns of the clock, held while the time base is
        stopped, and the next epoch in the first cycle in which it runs again
-   * - ``age_threshold``, ``reset``, ``pipe_id``
+   * - ``age_threshold_write``, ``age_threshold_link``, ``age_threshold_value``
+     - the case's writes, one a cycle in the order queued; between writes the link
+       and value lines carry random values
+   * - ``reset``, ``pipe_id``
      - set by the case; ``pipe_id`` changes only in reset
 
 The capture writer behind the merger takes every pair, takes pairs in random
@@ -987,8 +1000,9 @@ descriptors taken in every span of 16 cycles and ask for at least 15. They
 run in the workload, behind the close of a full set (``freed_set_again``) and
 in a stream of new commands behind a takeover (``command_stream``), where the
 pipeline chapter's admission rules give no stall beyond the aging slot. In
-the ``aging`` case every exchange past its threshold must be reported within
-8,192 + 600 cycles while the port takes every record.
+the ``aging`` and ``threshold_writes`` cases every exchange past its
+threshold must be reported within 8,192 + 600 cycles while the port takes
+every record.
 
 Cases and runs
 ^^^^^^^^^^^^^^
@@ -997,6 +1011,8 @@ A run takes a list of cases, ``+test=A,B,...``, and ``+seed=N``. Every case
 but ``workload`` and ``pipe`` starts with a reset of 16 cycles. The
 ``pipe`` case sets ``pipe_id`` to a random value from 0 to 7 in a reset,
 and ``pipe_id`` is otherwise the seed modulo 4.
+A case that sets thresholds writes all eight links back to back, in a
+random order, and the reset at the start of a case clears them.
 
 .. list-table:: Cases of the block bench
    :header-rows: 1
@@ -1027,6 +1043,14 @@ and ``pipe_id`` is otherwise the seed modulo 4.
    * - ``threshold_bit``
      - one threshold bit alone (link 5 bit 7, then a random link and bit), a quiet
        exchange that must be reported
+   * - ``threshold_writes``
+     - two rounds of 1,500 random descriptors over 48 keys while links are written
+       every 20 to 300 cycles (one write, one link twice back to back, or 2 to 8
+       writes back to back, each value 0, 1 to 12, 2 to 40 or 200 to 400 ticks),
+       then settled values for a sweep with the sweep bound checked; then three
+       resets, with a write in each of the eight cycles around the rise and the
+       eight around the end, one quiet exchange per link after it, and as many
+       lost records as links whose last write was kept
    * - ``time``
      - exchanges open across 6 stops of the time base of 4 to 200 cycles, times
        near the wrap of 40 bits and anywhere in it
@@ -1065,7 +1089,8 @@ and ``pipe_id`` is otherwise the seed modulo 4.
    * - ``generation_alias``
      - a takeover in place 126 to 130 commands after the exchange whose entry it
        takes, its exchange in the other way of that set, a data IU of the old
-       exchange right behind, 6 lead-ins
+       exchange right behind, 6 lead-ins; the takeover's OX_ID is chosen after it
+       takes the old command's initiator, so that its key stays in the set
    * - ``reuse_burst``
      - 64 exchanges replaced three times back to back, then every replaced
        identifier used again
@@ -1093,51 +1118,58 @@ cases stay at the top.
    ==== ================================================================== ======= =========== ======= ========== ========
    run  cases                                                              cycles  descriptors records statistics time (s)
    ==== ================================================================== ======= =========== ======= ========== ========
-   1    ``workload``                                                       4,645   4,321       95      0          0.03
-   2    ``resets,random,time``                                             9,910   6,116       1,513   1,951      0.06
-   3    ``backpressure,abort_credits,dense``                               17,398  8,970       2,565   2,969      0.10
-   4    ``aging,threshold_bit``                                            30,990  128         50      16         0.16
-   5    ``aging_dense,random``                                             31,489  12,600      5,447   5,289      0.21
-   6    ``forwarding,closing_neighbour,spread``                            6,841   3,965       1,284   1,101      0.03
-   7    ``allocation,freed_behind_close,freed_set_again,freed_sets_pair``  8,539   4,934       506     315        0.05
-   8    ``takeover_repeat,takeovers,storm``                                4,591   1,533       725     93         0.03
-   9    ``cleanup_kill,generation_alias,reuse_burst,command_stream,``      50,758  14,960      7,784   98         0.33
+   1    ``workload``                                                       4,645   4,321       97      0          0.03
+   2    ``resets,random,time``                                             9,822   6,094       1,576   1,856      0.05
+   3    ``backpressure,abort_credits,dense``                               17,222  8,958       2,494   3,187      0.06
+   4    ``aging,threshold_bit,threshold_writes``                           81,038  3,176       1,481   1,152      0.29
+   5    ``aging_dense,random``                                             31,271  12,600      5,452   5,421      0.11
+   6    ``forwarding,closing_neighbour,spread``                            6,926   3,965       1,289   1,079      0.03
+   7    ``allocation,freed_behind_close,freed_set_again,freed_sets_pair``  8,551   4,934       506     311        0.03
+   8    ``takeover_repeat,takeovers,storm``                                4,580   1,533       725     98         0.02
+   9    ``cleanup_kill,generation_alias,reuse_burst,command_stream,``      50,743  14,960      7,786   105        0.18
         ``reuse_behind_write``
-   10   ``pipe,dense,random,resets``                                       15,967  9,713       2,982   3,553      0.11
-   11   ``pipe,spread,dense,backpressure``                                 20,026  11,214      3,358   4,117      0.13
-   12   ``pipe,random,aging_dense,time``                                   32,379  12,720      5,443   5,349      0.22
+   10   ``pipe,dense,random,resets,threshold_writes``                      71,971  13,142      4,278   4,714      0.29
+   11   ``pipe,spread,dense,backpressure``                                 19,718  11,214      3,382   4,051      0.11
+   12   ``pipe,random,aging_dense,time``                                   32,419  12,720      5,458   5,329      0.15
    ==== ================================================================== ======= =========== ======= ========== ========
 
-The twelve runs take 1.4 s of simulation together, and the sign-off's bench
-check, with the build, 49 s. Runs 4, 5 and 12 report 35, 674 and 664 lost
-records.
+The twelve runs take 1.35 s of simulation together, and the sign-off's
+bench check, with the build, 36 s. Runs 4, 5, 10 and 12 report 312, 676,
+240 and 670 lost records. The figures are those of the bench on the
+threshold write bus, whose random draws for the idle bus lines also moved
+the other runs' traffic.
 The workload run takes 3,840 descriptors in its 4,096 measured cycles,
 0.9375 a cycle, which is the top's rate per pipeline (3.75 over four),
-with 95 completion records.
+with 97 completion records.
 
 ``make quad-pipe-bench`` runs the twelve runs in the simulator in four
 states, with the project's memory models, on the copy that ``make
 quad-source`` builds, and ``make quad-pipe-bench-bad`` runs the ``time``
 case on a copy patched with ``tests/cases/pipe_bench_restart.patch``, in
-which ``restart`` compares bit 0 of the epochs alone. The model rejects the
-first completion of an exchange that saw two restarts. Both targets passed
-(12 of 12 runs, and the patched copy failed as intended).
+which ``restart`` compares bit 0 of the epochs alone, and the
+``threshold_writes`` case on a copy patched with
+``tests/cases/pipe_bench_threshold_reset.patch``, whose threshold copy is
+cleared by ``reset`` instead of its register, so that it keeps a write in
+the first cycle after a reset. The model rejects the first completion of an
+exchange that saw two restarts, and the lost records of the link that the
+kept write armed. Both targets passed (12 of 12 runs, and both patched
+copies failed as intended).
 
 Results
 ^^^^^^^
 
 .. table:: Sign-off of the block with its own bench
 
-   ======================== ================================== ==================================
-   check                    first run                          with the added cases
-   ======================== ================================== ==================================
-   bench                    10 of 12 runs                      12 of 12 runs
-   mutants, all             23 of 30                           28 of 30 (bar 26)
-   mutants, control         18 of 20                           18 of 20 (bar 14)
-   lines                    not run                            99.75% (809 of 811)
-   branches                 not run                            99.32% (292 of 294)
-   power (workload window)  not run                            62.715 mW
-   ======================== ================================== ==================================
+   ======================== ==================== ==================== ================================
+   check                    first run            with the added cases threshold write bus (release 1.4)
+   ======================== ==================== ==================== ================================
+   bench                    10 of 12 runs        12 of 12 runs        12 of 12 runs
+   mutants, all             23 of 30             28 of 30 (bar 26)    28 of 30 (bar 26)
+   mutants, control         18 of 20             18 of 20 (bar 14)    19 of 20 (bar 14)
+   lines                    not run              99.75% (809 of 811)  99.75% (813 of 815)
+   branches                 not run              99.32% (292 of 294)  99.66% (296 of 297)
+   power (workload window)  not run              62.715 mW            not run
+   ======================== ==================== ==================== ================================
 
 The lines and the branch not reached are those of an aging slot whose
 entry's key is still pending, as with the top's bench. The power check ran
@@ -1152,6 +1184,17 @@ left in the block's configuration they apply the release's bars. The
 block's whole run with the final bench then read 28 of 30 and 18 of 20
 (survivors 0, 14 and 96 of that draw), coverage passing, gate-level runs
 24 of 24 and 62.7 mW.
+
+The release 1.4 column is ``signoff run signoff/exa_pipe.toml --only
+design,bench,mutants,coverage -j 4`` on the derivative's RTL with the
+threshold write bus and the bench above (SIGNOFF PARTIAL, every check run
+passing). Its draw holds the release 1.3 survivors at the same places, as
+0, 14, 95 and 108. With the corrected ``generation_alias``, run 9 catches
+108, and 0, 14 and 95 survive (see Survivors in release 1.4). The same
+run with the bench before that correction read 28 of 30 and 18 of 20. The
+draw holds two mutants of the threshold copy (15 and 28), and run 9 catches
+both. Gate-level runs, power and the rest of the block's checks were not
+run with this bench.
 
 The first run of the bench check failed the workload's window check and
 the overflow count of ``freed_set_again``. The workload then drew keys at
@@ -1213,6 +1256,9 @@ change nothing that the specification fixes at the ports.
    ``command_refill``   Two commands fill command set 0x00, 0xE5 or 0xFF of each           6
                         pipeline and then close, in either order. Two new commands of
                         the set must both be tracked and complete (24 variants).
+   ``ready_phase``      After a core reset, every slot presents a data IU in every         26
+                        cycle. Each slot must be refused once in 16 cycles, slot s
+                        4s cycles after slot 0 (4 rounds, 320 cycles each).
    ==================== ================================================================= ============
 
 Both cases pass on the derivative's RTL in the simulator (``make
@@ -1334,6 +1380,94 @@ Not run: a new run of the sign-off's mutant check on either level with the
 new bench (the top's configuration would need it as an extra bench), and a
 proof for mutants 26 and 96. The arguments above are reasoning on the RTL,
 and for 26 the runs listed.
+
+Survivors in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes ``exa_pipe.sv`` at the threshold inputs alone, so the
+survivors of sign-off 8 were found again in the new RTL by their text. The
+block's draw holds them at the same places under the numbers below. The
+top's mutant check was not run again, so its numbers are those of sign-off
+8.
+
+.. table:: Survivors of sign-off 8 in release 1.4
+
+   =================== ================================================ ============================================ ====================================
+   mutant              site                                             how settled                                  run
+   =================== ================================================ ============================================ ====================================
+   block 108 (was 109) ``exa_pipe.sv`` line 1068, ``s6_way`` inverted   killed by ``generation_alias`` of the        block sign-off, run 9 (19 of 20 in
+                       in the way compare of ``paired_early``           block bench, corrected                       control)
+   top 26              ``exa_pipe.sv`` line 250 (was 236), the forced   killed by ``ready_phase`` of                 ``make quad-mutant-cases``,
+                       aging term of ``ready_next`` stuck at 1 in       ``exa_mutant_cases_tb``                      ``quad-mutant-cases-bad``
+                       pipeline 0
+   block 14            ``exa_ctx_cache.sv`` line 138, the dirty bit of  proved equal at the cache's ports, with       ``make quad-survivor-proofs``, 23 s
+                       cache word 1 reset to 1                          ``replaceable`` as the block reads it
+   block 95 (was 96)   ``exa_pipe_queue.sv`` line 82, entry 3's word    proved equal at the queue's ports for every  ``make quad-survivor-proofs``, 18 s
+                       written at every push                            push that finds room, with the drain as the  and 70 s
+                                                                        block reads it, and the block proved to
+                                                                        push only then
+   block 0             ``exa_valid_map.sv`` line 55, the victim enable  open                                         block-level sequential equivalence,
+                       inverted for command set 0x32                                                                 undecided after 25 minutes
+   top 110             ``exa_valid_map.sv`` line 55, the set compare    open                                         not run
+                       of the victim write inverted for set 0x44 in
+                       pipeline 0
+   =================== ================================================ ============================================ ====================================
+
+Block 108. The case ``generation_alias`` was written for this mutant but
+never formed it. Its takeover took a new exchange identifier in the old
+exchange's set and then the old command's initiator, which is part of the
+exchange key, so the takeover's exchange fell into another set. The
+pairing check then compared different exchange indexes, and the inverted
+way compare changed nothing. The case now chooses the OX_ID after the
+initiator, and at 128 commands, where the generations alias, the data IU
+behind the takeover counts as paired on the mutant and the model expects
+it stale. The cases ``allocation`` and ``reuse_behind_write`` built keys
+in the same way and now keep theirs in the intended set too.
+
+Top 26. In the design each pipeline refuses the last cycle of a window
+whose aging slot is still due, and with the mutant pipeline 0 refuses the
+first cycle of the next window instead. The specification places the
+window of pipeline p at phase 4p of a frame, and the reset link map sends
+slot s to pipeline s, so with every slot presenting in every cycle slot s
+must be refused once in 16 cycles, 4s cycles after slot 0. The mutant
+moves slot 0's refusal by one cycle, and ``ready_phase`` fails with slot 1
+refused 3 cycles after slot 0. The case's failing copy,
+``tests/cases/quad_ready_forced_aging.patch``, leaves out the term in the
+copy whose ``pipe_id`` is 0, as the mutant does in ``g_pipe[0]``. At the
+block's own ports ``request_ready`` differs, so no proof of equivalence
+exists there.
+
+Proofs. ``make quad-survivor-proofs`` applies each mutation as a patch
+from ``tests/cases`` to a copy of the derivative's RTL and proves it
+against an unpatched copy, from a start of zeros and under any inputs. The
+cache's word registers load at ``clk`` under their clock gate's enable,
+which is what the gate passes at each edge, and the kit memories give read
+data that is free in every cycle. The context cache is proved with
+sequential equivalence with induction between the two AIGER netlists, and
+the command write queue and the block's room rule with property-directed
+reachability, each to a decided end within 900 s. Two facts of
+``exa_pipe.sv`` limit what the proofs compare. ``replaceable`` is read only
+against the count of descriptors in flight that need a word, which is a sum
+of five bits, so counts of 6 and more are compared as 6. The drain's way,
+index and word reach a command way's enable, address and write data only
+with ``drain_valid``, so they are compared only then. The queue proof also
+assumes that no push comes while the queue has no room (``tail`` equal to
+the depth with no pop), and the block proof shows that the block never
+makes such a push. ``make quad-survivor-proofs-bad`` runs each proof on an
+observable change and requires a counterexample: cache word 1 valid from
+reset (found by simulation), entry 2 written at every push (frame 6), and
+a queue pushed in every cycle and never drained (frame 4).
+
+Blocks 0 and top 110. Both change only which way of a command set the
+victim bit names when both ways are free, and the ports show no way.
+Equality holds only under a relation that swaps the two ways of that set
+in the tables, the cache and the queue, which neither signal
+correspondence nor these inductions find. The block-level run of
+sequential equivalence on mutant 0 (AIGER netlists of the whole block
+with the memories as pins) reduced the miter from 14,296 to 12,073
+registers and was stopped undecided after 25 minutes, as was the same run
+on mutant 14 before its proof at the cache's ports. Both stay listed,
+with the argument of section Command victim bit.
 
 Latency after takeovers and held commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
