@@ -1643,15 +1643,15 @@ landed at each of the 16 offsets of every pipeline.
 
 .. table:: ``make quad-threshold-bus`` at the commit of this testbench
 
-   ============= ====== ====== ======== ============= ===== ===== ==============
+   ============= ====== ====== ======== ============== ===== ===== ==============
    case          writes cycles compares read a written lost  kept  in the landing
-                                        value                      cycle
-   ============= ====== ====== ======== ============= ===== ===== ==============
-   ``offsets``   129    5,161  1,288    586           182   404   6
-   ``same_link`` 385    5,099  1,272    637           228   409   12
-   ``all_links`` 257    2,020  503      256           122   134   8
-   ``reset``     145    12,320 2,293    2,048         916   1,132 0
-   ============= ====== ====== ======== ============= ===== ===== ==============
+                                        value                       cycle
+   ============= ====== ====== ======== ============== ===== ===== ==============
+   ``offsets``   129    5,161  1,288    586            182   404   6
+   ``same_link`` 385    5,099  1,272    637            228   409   12
+   ``all_links`` 257    2,020  503      256            122   134   8
+   ``reset``     145    12,320 2,293    2,048          916   1,132 0
+   ============= ====== ====== ======== ============== ===== ===== ==============
 
 The two tops agreed in all 24,693 cycles compared, over 1,448 lost
 records. Around the reset, the blocks' copies cleared 5 cycles after the
