@@ -14,6 +14,7 @@ step quad_bench bash -c 'make quad-source && signoff run signoff/kasai_exa_quad.
 step quad_pipe_bench make quad-pipe-bench quad-pipe-bench-bad
 step quad_directed make quad-last-way quad-last-way-bad quad-takeover-follow quad-queue-latency quad-queue-latency-bad \
   quad-mutant-cases quad-mutant-cases-bad quad-threshold-bus quad-threshold-bus-bad
+step quad_survivor_proofs make quad-survivor-proofs quad-survivor-proofs-bad
 
 # synthesis of both levels, the block to GDS with its views and their checks, and its early sign-off
 step quad_synth make quad-synth
