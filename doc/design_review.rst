@@ -1232,3 +1232,99 @@ with the run that covers it.
        ``make quad-queue-latency-bad`` fails on a queue rule that counts
        every command at E6 and on a held bound of 17.
 
+
+Release 1.4: the derivative respun for routability
+--------------------------------------------------
+
+A review of the release 1.4 plan, first drawn with spare cells for
+metal-only ECOs, read it against the requirements, the locked limits,
+the congestion record and the derivative's constraints and views. It
+found that the threshold write bus can keep release 1.3's cycle exactly,
+and the faults below, which the plan took in before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - finding
+     - severity
+     - decision
+     - status
+     - covered by, result
+   * - T1
+     - Spare flops with their clock pins tied low are unclocked register
+       pins, which sign-off's ``constrained`` check rejects in both modes
+       at both levels, and off the chains they break the scan check's
+       flop count.
+     - serious
+     - Moot once T3 removed the spares. Were spares ever added, their
+       flops hang on ``core_clk`` leaves and join the chains like any
+       scan flop.
+     - moot
+     - None while the design has no spare cells.
+   * - T2
+     - A script that fails on any input without setup and hold arcs can
+       never pass: ``scan_en`` and the top's ``scan_mode`` were held by
+       case analysis in both modes, so no view carried their arcs, and
+       the resets are asynchronous with a hold false path.
+     - serious
+     - Arcs for every synchronous input in the mode that times it:
+       ``scan_en`` is timed in the derivative's shift mode at the scan
+       clock with the tester's 4 ns, like ``scan_in``, and ``scan_mode``
+       alone stays a case; the resets are listed as asynchronous inputs
+       with their bound of one core period (``flow/quad_async_inputs.txt``),
+       which the script reads. Both levels' layouts repair the hold of
+       ``scan_en`` from function constraints that time it
+       (``constraints/*_flow.sdc``), since repair on the function mode
+       alone left shift hold on ``scan_en`` 2.5 ps short in the block and
+       12.8 ps at the top.
+     - fixed
+     - ``scripts/liberty_arcs.py`` passes on the views of both levels at
+       SS, TT and FF (``make quad-pipe-view-checks``,
+       ``make quad-handoff``) and fails on a view without ``scan_en``'s
+       hold arc, an unreadable view and a missing one
+       (``make quad-liberty-arcs-bad``). Sign-off of both levels in both
+       modes: sign-off 9.
+   * - T3
+     - Spare cells conflict with the requirement that every cell serves
+       the function: about 2,000 cells across all levels would serve none
+       until an ECO.
+     - serious
+     - No spare cells. The integration notes state that the block has
+       none, so a change to it is an ECO with base layers.
+     - fixed
+     - Integration notes, section Release 1.4; neither level's netlist
+       holds a spare cell (none is added by any step of the flow).
+   * - T4
+     - The planned metal-only ECO check (same cells and places, GDS layers
+       below M1) was a copy of sign-off's ``frozen`` check with
+       ``base_layers``, which the project may not write.
+     - serious
+     - Dropped with the spares. A later metal-only ECO gets a
+       configuration of its own whose ``[frozen]`` keeps ``base_layers``,
+       pins, pin order and outline, and leaves M1 wiring free, since the
+       kit's pins are on M1.
+     - dropped
+     - None in this release.
+   * - T5
+     - The top's sign-off takes one view of the block per corner, not per
+       mode, so a shift view alone leaves the top's shift timing without
+       the block's scan pin checks, or times function with a shift view.
+     - moderate
+     - Each corner's block view is the function view with the setup and
+       hold of ``scan_en`` and ``scan_in`` from the shift view, each
+       written in a session of its own (``scripts/liberty_merge.py``);
+       the top's own hand-off views follow the same rule.
+     - fixed
+     - The arc check on the merged views of both levels; the top's
+       sign-off in both modes and ``make quad-flat-timing`` on the final
+       layouts: sign-off 9.
+   * - T6
+     - Tags do not travel with the repository, so "buildable from its
+       tag" and "tag v1.4" cannot be delivered as written.
+     - moderate
+     - The README names each release's commit, and release 1.3 builds
+       from its commit.
+     - fixed
+     - README, section Releases.

@@ -921,3 +921,80 @@ The hand-off views of release 1.3 have the limits of release 1.1's
   ``kasai_exa.gds`` each of them holds every shape twice, once from each
   source, and the two copies are identical. The top's sign-off passed
   DRC and LVS on this GDS.
+
+Release 1.4
+-----------
+
+Release 1.4 is the derivative respun for routability. For the chip it is
+release 1.3 with the same function at the ports, outline, pins, pin
+order, bump grid, clocks, resets and configuration, and with timing views
+that carry setup and hold on every synchronous input. Inside, the eight
+age thresholds reach each block as a write bus into a copy of its own
+(the interface specification's registers and their read answers are
+unchanged). The figures of this section come from sign-off 9: one
+``make signoff`` from a clean checkout, whose ``make quad-handoff`` wrote
+the views and reports named below in its build folder.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pins and order: unchanged. ``make quad-handoff`` checks the abstract's
+  order against release 1.1's, as for release 1.3, and passed with all
+  1,329 signal pins.
+- Timing arcs: the Liberty views of both levels now carry setup and hold
+  on ``scan_en`` and ``scan_in`` (section Timing arcs). A chip that times
+  its scan enable against the derivative gets real checks at the pins
+  instead of none. The asynchronous and static inputs are listed there.
+- No spare cells: the block and the top carry none, because every cell
+  serves the function. A change to either level after hand-off is an ECO
+  with base layers, not a metal-only one.
+- Clock insertion and port slack move by a few picoseconds (tables
+  below); power and IR drop are as in release 1.3.
+
+.. table:: Port slack of the hand-off Liberty sessions, mode ``func``, worst path of each interface (ps)
+
+   ===================== =========== =========== =========== =========== ===========
+   interface             budget      setup, SS,  setup, SS,  hold, FF,   hold, FF,
+                                     1.3         1.4         1.3         1.4
+   ===================== =========== =========== =========== =========== ===========
+   descriptor in         364 ps in   20.2        91.5        23.4        19.8
+   descriptor ready out  364 ps out  68.1        75.3        34.8        75.2
+   event out             455 ps out  82.0        66.1        33.3        19.5
+   event ready in        455 ps in   59.2        55.4        34.9        26.4
+   ===================== =========== =========== =========== =========== ===========
+
+The figures come from ``kasai_exa_SS_ports.rpt`` and
+``kasai_exa_FF_ports.rpt``. Every port keeps positive slack. The
+descriptor inputs gain 71 ps of setup at SS on the new layout; the least
+hold is that of the event outputs at FF (+19.5 ps, ``ev_data[232]``).
+
+.. table:: core_clk insertion, mode ``func``, rising arrival at the clock pins (ps)
+
+   ====== ====================== ===================== ===================== =====================
+   corner top registers, mean    port groups' means    block clock pins      block clock pins,
+          (release 1.3)                                                      release 1.3
+   ====== ====================== ===================== ===================== =====================
+   SS     403.5 (404.0)          400.1 to 401.6        243.1 to 244.2        242.2 to 246.8
+   TT     308.4 (306.3)          305.2 to 306.5        190.9 to 192.0        190.0 to 194.2
+   FF     253.4 (250.2)          250.4 to 251.5        161.4 to 162.5        160.0 to 164.0
+   ====== ====================== ===================== ===================== =====================
+
+The figures come from ``kasai_exa_CORNER_clock.rpt`` (11,150 top
+registers). The mean arrival at the top's registers lies within 3.2 ps
+of release 1.3's at every corner; the port budgets count from the mean
+at the port registers, as before.
+
+.. table:: Power and static IR drop by level, TT, sign-off 9
+
+   ============================== ======================== ========================
+   figure                         ``exa_pipe``, one copy   top
+   ============================== ======================== ========================
+   total power, workload run      62.7 mW                  266.7 mW with the four
+                                                           copies
+   IR drop, VDD                   0.52% (limit 1.0%)       0.56% (limit 2.0%)
+   IR drop, VSS                   0.47% (limit 1.0%)       0.69% (limit 2.0%)
+   ============================== ======================== ========================
+
+Per rail the levels add up to 1.08% on VDD and 1.16% on VSS, against the
+specification's 3%, as in release 1.3. The SRAM power rests on the
+specification's figures per macro, so power and drop are estimates.
