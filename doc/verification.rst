@@ -1413,6 +1413,23 @@ top's mutant check was not run again, so its numbers are those of sign-off
                        pipeline 0
    =================== ================================================ ============================================ ====================================
 
+Sign-off 9 then ran both levels' mutant checks on the release's RTL, the
+block's with this bench. The block's survivors were 0 and 14 over all
+modules and 96 in control logic, where 96 is the queue entry site of the
+table (95 in the draw above); the pairing check's way compare was killed.
+The top's survivors were 6, 9 and 26 over all modules and 91 in control
+logic. 6 and 9 are the sites that ``slot_crossing`` and
+``command_refill`` caught in release 1.3, and 26 the site of
+``ready_phase``; none of those benches is in the top's configuration. 91
+is new in release 1.4: bit 0 of the link constant inverted in the compare
+``age_threshold_link == 3'(l)`` of pipeline 3's threshold copy, so that
+link l's copy takes the writes to link l xor 1; the locked testbench,
+the top's only bench in sign-off, does not tell it apart. A copy of the RTL with that change in every block
+(``age_threshold_link == 3'(l ^ 1)``) made ``make quad-threshold-bus``
+fail at cycle 113 (``age_threshold_q of pipeline 0 differs on link 2``),
+run by hand with the patch in place of the late copy's; it was not run
+on sign-off 9's mutated netlist, which changes pipeline 3 alone.
+
 Block 108. The case ``generation_alias`` was written for this mutant but
 never formed it. Its takeover took a new exchange identifier in the old
 exchange's set and then the old command's initiator, which is part of the
