@@ -1427,7 +1427,8 @@ link l's copy takes the writes to link l xor 1; the locked testbench,
 the top's only bench in sign-off, does not tell it apart. A copy of the RTL with that change in every block
 (``age_threshold_link == 3'(l ^ 1)``) made ``make quad-threshold-bus``
 fail at cycle 113 (``age_threshold_q of pipeline 0 differs on link 2``),
-run by hand with the patch in place of the late copy's; it was not run
+run by hand with ``tests/cases/threshold_bus_link_decode.patch`` in place
+of the late copy's; it was not run
 on sign-off 9's mutated netlist, which changes pipeline 3 alone.
 
 Block 108. The case ``generation_alias`` was written for this mutant but
