@@ -1242,6 +1242,15 @@ the congestion record and the derivative's constraints and views. It
 found that the threshold write bus can keep release 1.3's cycle exactly,
 and the faults below, which the plan took in before the work began.
 
+The release's one RTL change is that bus: the congestion record of
+release 1.3 gave the eight 32-bit thresholds 256 wires across every cut
+of the top's band (54 mm of its long wire), so the configuration unit
+sends each write as link, value and strobe (36 wires) to a copy in each
+block, loaded one edge after the unit's register, which is when the
+block's input register took the thresholds before. The bench of both
+releases' tops side by side (``make quad-threshold-bus``) covers it; the
+block's ports, bench, port model, proofs and views follow it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 24 8 25
