@@ -137,7 +137,17 @@ changed again before they were committed.
    quad_top_congestion.rst   the top's global-route overflow by cause, three
                              attempts, and the congestion maps
                              ``quad_top_congestion_before.png`` and
-                             ``quad_top_congestion_after.png``
+                             ``quad_top_congestion_after.png``; for release
+                             1.4 the threshold write bus, three more
+                             attempts over several seeds, the band's cut
+                             count, and the maps
+                             ``quad_top_congestion_release13.png`` and
+                             ``quad_top_congestion_release14.png``
+   signoff_9.rst             ninth whole sign-off: release 1.4, all six
+                             configurations by one ``make signoff`` from a
+                             clean checkout of ``acc2d9d``, with the
+                             derivative's release runs; excerpts in
+                             ``signoff_9/``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the

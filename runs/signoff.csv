@@ -2,19 +2,19 @@ name,figure,value
 exa_pipe,bench_cycles,4645
 exa_pipe,bench_window_end_ns,4208
 exa_pipe,bench_window_start_ns,484
-exa_pipe,cell_area_um2,5507.03
+exa_pipe,cell_area_um2,5507.39
 exa_pipe,core_area_um2,6946.5
 exa_pipe,die_area_um2,15499.1
 exa_pipe,excepted_endpoints,16
-exa_pipe,exceptions,7
-exa_pipe,hold_slack_ns,0.008273
+exa_pipe,exceptions,6
+exa_pipe,hold_slack_ns,0.001714
 exa_pipe,max_delays_ns,0.909
 exa_pipe,period_ns,0.909
-exa_pipe,power_mw,62.715
-exa_pipe,setup_slack_ns,0.031121
-exa_pipe,synth_cells,28938
-exa_pipe,timed_endpoints,30093
-exa_pipe,wire_length_um,284230
+exa_pipe,power_mw,62.6649
+exa_pipe,setup_slack_ns,0.033873
+exa_pipe,synth_cells,30076
+exa_pipe,timed_endpoints,37271
+exa_pipe,wire_length_um,294600
 kasai_exa,bench_desc_per_cycle,1.875
 kasai_exa,bench_desc_per_cycle_after_reset,1.875
 kasai_exa,bench_event_latency_cycles,12
@@ -97,16 +97,16 @@ kasai_exa_quad,bench_event_latency_cycles,12
 kasai_exa_quad,bench_interleaved_desc_per_cycle,0.9375
 kasai_exa_quad,bench_reuse_burst_desc_per_cycle,0.551724
 kasai_exa_quad,bench_storm_records_per_cycle,2
-kasai_exa_quad,cell_area_um2,8628.04
+kasai_exa_quad,cell_area_um2,8527.71
 kasai_exa_quad,core_area_um2,13378.6
 kasai_exa_quad,die_area_um2,80705.5
-kasai_exa_quad,excepted_endpoints,269
-kasai_exa_quad,exceptions,15
-kasai_exa_quad,hold_slack_ns,0.009112
+kasai_exa_quad,excepted_endpoints,268
+kasai_exa_quad,exceptions,14
+kasai_exa_quad,hold_slack_ns,0.008593
 kasai_exa_quad,max_delays_ns,0.909
 kasai_exa_quad,period_ns,0.909
-kasai_exa_quad,power_mw,266.885
-kasai_exa_quad,setup_slack_ns,0.030988
-kasai_exa_quad,synth_cells,33855
-kasai_exa_quad,timed_endpoints,49711
-kasai_exa_quad,wire_length_um,714031
+kasai_exa_quad,power_mw,266.702
+kasai_exa_quad,setup_slack_ns,0.057457
+kasai_exa_quad,synth_cells,33329
+kasai_exa_quad,timed_endpoints,59449
+kasai_exa_quad,wire_length_um,592533

@@ -11,38 +11,61 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, carried through the
 kit update by ECO, changed by a functional ECO on the updated kit, and
 built again at 1.2 GHz as a drop-in speed grade.
 
-This is release 1.3, the four-pipeline derivative: the release 1.1
-function at four lookup pipelines, 24 SRAM macros and 3.75 descriptors a
-cycle on the updated kit at 1.1 GHz, with the lookup pipeline hardened
-once as the block `exa_pipe` and placed four times under the top
-`kasai_exa` (configuration `kasai_exa_quad`). The builds of release 1.0
-(tag `v1.0`, commit `d4f6d7b`), release 1.1 (tag `v1.1`, commit
-`d161b95`) and release 1.2 (tag `v1.2`, the fast build at 1.2 GHz) stay
-as they were and rebuild to the same netlists.
+This is release 1.4, the four-pipeline derivative respun for
+routability: the release 1.1 function at four lookup pipelines, 24 SRAM
+macros and 3.75 descriptors a cycle on the updated kit at 1.1 GHz, with
+the lookup pipeline hardened once as the block `exa_pipe` and placed four
+times under the top `kasai_exa` (configuration `kasai_exa_quad`), in
+release 1.3's outline, pins and pin order. Against release 1.3 the eight
+age thresholds reach each block as a write bus into a copy of its own
+(the only RTL change), and the timing views of both levels carry setup
+and hold for every synchronous input, the scan pins included.
 
-Sign-off 8 is one `make signoff` from a clean checkout of commit
-`0e024c1`, which built all six configurations in two lanes side by side:
-the four released builds in one, the derivative's block and top in the
-other ([runs/signoff_8.rst](runs/signoff_8.rst)). The block `exa_pipe` ended SIGNOFF PASS with 27 checks and its release
-run SIGNOFF PASS with 28. The top passed 29 checks in its recorded run
-and failed only its record check, on a pending row that asked for its own
-removal once the top was recorded; with the row gone, its release run on
-the same layout ended SIGNOFF PASS with 30 checks, every figure within the
-record. The four released builds ended SIGNOFF PASS (the fast build with
-29 checks, the other three with 28 each) with the same figures as in
-sign-off 7 and the same netlists, and the project's scripts passed on
-every layout. Both lanes took 220 minutes. The release is the commit
-tagged `v1.3`. Commits after `0e024c1` change documents, records, CI,
-the derivative's directed benches (new cases for mutant survivors and a
-shared harness), the pending list and the hand-off's pin-order input;
-none changes the RTL, the patch, the constraints or the flow's stages.
+Sign-off 9 is one `make signoff SIGNOFF_ARGS=--record QUAD_RELEASE=1`
+from a clean checkout of commit `acc2d9d`, which built all six
+configurations in two lanes side by side
+([runs/signoff_9.rst](runs/signoff_9.rst)). The block `exa_pipe` ended
+SIGNOFF PASS with 27 checks and its release run SIGNOFF PASS with 28; the
+top ended SIGNOFF PASS with 29 checks and its release run SIGNOFF PASS
+with 30 checks, every figure within the record.
+The four released builds ended SIGNOFF PASS (the fast build with 29
+checks, the other three with 28 each), with sign-off 8's
+figures and byte-identical netlists, and the project's scripts and the
+hand-off checks passed on every layout. `make signoff` ended with
+status 0 after 220 minutes. Release 1.4 is
+commit `acc2d9d`; the commits after it change documents, records, CI and
+verification collateral (the survivor proofs), none the RTL, the
+constraints or the layout steps. The top's global route is still above
+its target (section Four-pipeline derivative).
+
+## Releases
+
+Each release is named by its commit; tags, where they exist, do not
+travel with every copy of the repository.
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | `d4f6d7b` | the original and kit-update builds |
+| 1.1 | `d161b95` | the functional ECO build |
+| 1.2 | `b442fdb` | the fast build at 1.2 GHz |
+| 1.3 | `0a33238` (built and signed off at `0e024c1`) | the four-pipeline derivative |
+| 1.4 | `acc2d9d` | the derivative respun for routability, with timing views that time every synchronous input |
+
+An earlier release builds from its commit in a checkout of its own, for
+release 1.3 `git worktree add ../kasai-exa-1.3 0a33238`, then
+`make signoff` there. Sign-off 8 built it from `0e024c1`; the commits up
+to `0a33238` changed documents, records, CI, directed benches and the
+hand-off's handling of a clean build folder, none of its RTL,
+constraints or layout steps. The head builds release 1.4 in the same six configurations,
+and `make signoff` still builds the four released builds, whose netlists
+and figures stay those of sign-off 8.
 
 ![layout](runs/layout_quad_top.png)
 
-The picture is the derivative's routed top of sign-off 8 (`make
-quad-top-image`), with its cells coloured by unit (the crossbar's request
-multiplexers in the crossbar's colour) and the four blocks as their
-outlines. The released builds' pictures are in [runs/](runs/README.rst).
+The picture is the derivative's routed top (`make quad-top-image`), with
+its cells coloured by unit (the crossbar's request multiplexers in the
+crossbar's colour) and the four blocks as their outlines. The released
+builds' pictures are in [runs/](runs/README.rst).
 
 ## Builds
 
@@ -52,8 +75,8 @@ outlines. The released builds' pictures are in [runs/](runs/README.rst).
 | kit update | 1.0 | the original layout taken to the updated kit by ECO: banned cells split, every corner extracted with the scaled wire capacitance | `signoff/kasai_exa_eco.toml` |
 | functional ECO | 1.1 | the kit-update layout with gate patches on named registers: a replacing command may take its own old command entry's way, and BLOCK_INFO reports version 2 | `signoff/kasai_exa_eco2.toml` |
 | fast | 1.2 | the release 1.1 function synthesized at 833 ps on the updated kit and laid out anew in the 1.1 outline, with the 1.1 pins, pin order and macros and a clock tree held to the 1.1 insertion | `signoff/kasai_exa_fast.toml` |
-| four-pipeline block | 1.3 | the lookup pipeline of the derivative hardened once, with its six macros, four scan chains and views at SS, TT and FF | `signoff/exa_pipe.toml` |
-| four-pipeline top | 1.3 | the derivative's top with the slot stages, crossbar, aging scanner, merger, configuration and time base, and four copies of the block, in an outline of its own with the release 1.1 pins | `signoff/kasai_exa_quad.toml` |
+| four-pipeline block | 1.4 (1.3 before) | the lookup pipeline of the derivative hardened once, with its six macros, four scan chains and views at SS, TT and FF | `signoff/exa_pipe.toml` |
+| four-pipeline top | 1.4 (1.3 before) | the derivative's top with the slot stages, crossbar, aging scanner, merger, configuration and time base, and four copies of the block, in an outline of its own with the release 1.1 pins | `signoff/kasai_exa_quad.toml` |
 
 The functional ECO's RTL and testbench are the frozen ones with
 `eco/r51.patch` applied to a copy, named by `eco/design.json`
@@ -63,8 +86,8 @@ RTL is that copy with `quad/pipes.patch` applied after it, named by
 
 ## Targets and results
 
-Every figure of the released builds is sign-off 7's, which sign-off 8
-repeated to the last digit; the original, kit-update and functional ECO
+Every figure of the released builds is sign-off 7's, which sign-offs 8
+and 9 repeated to the last digit; the original, kit-update and functional ECO
 figures also equal sign-off 6's. The derivative's are in its own section
 below. Figures come from the sign-off command unless the run
 column names a project script. The three builds on the updated kit are
@@ -189,105 +212,115 @@ Open, and listed where they are explained:
 ## Four-pipeline derivative
 
 The derivative's RTL is the release 1.1 copy with `quad/pipes.patch`
-applied after `eco/r51.patch`, frozen at commit `756e659` for function
-and stage count. The patch registers every block input, moves the aging
-pulse one cycle earlier, lets a command into a full set enter without
-waiting behind a response, returns record credits at the pop, adds the
-block's scan ports and corrects a command that follows a takeover. Two
-changes came after the freeze, each for a failing sign-off check and
-neither on a functional path: the block's assertions arm at the first
-reset that their module sees at a clock edge (gate-level runs from a
-random start), and the top's RTL wires the blocks' scan segments to its
-scan ports (the proofs at the top). The outline is fixed in
-`flow/quad_outline.mk`: a die of 401.760 x 200.880 um (80,706 um2), 2:1,
-at 62.0% of the content of all levels, with blocks of 95.04 x 163.08 um.
-The plan's section Four-pipeline derivative and design review rows Q1 to
-Q9 and D1 to D4 give the design.
+applied after `eco/r51.patch`. The patch registers every block input,
+moves the aging pulse one cycle earlier, lets a command into a full set
+enter without waiting behind a response, returns record credits at the
+pop, adds the block's scan ports, corrects a command that follows a
+takeover, arms each module's assertions at its first reset and wires the
+blocks' scan segments at the top. Release 1.4 changes one thing in it:
+the eight 32-bit age thresholds reach each block as a write bus (link,
+value and strobe, 36 wires) into a copy of its own, loaded one edge after
+the configuration unit's register, where the block's input register took
+them in release 1.3; the unit keeps the readable registers. No stage is
+added on accept to record, request to ready or record to credit. The
+outline is fixed in `flow/quad_outline.mk`: a die of 401.760 x 200.880 um
+(80,706 um2) with blocks of 95.04 x 163.08 um. The plan's sections
+Four-pipeline derivative and Release 1.4 and design review rows Q1 to
+Q9, D1 to D4 and T1 to T6 give the design.
 
 | target | specification | `exa_pipe` | top `kasai_exa_quad` | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; release run SIGNOFF PASS, 28 checks | 29 checks passed, the recorded run FAIL on a stale pending row only; release run SIGNOFF PASS, 30 checks | sign-off 8 |
-| core_clk setup at SS, 909 ps | slack >= 0 | +31.1 ps | +31.0 ps | sign-off |
-| hold at SS, TT and FF, both modes | slack >= 0 | +8.3 ps at FF | +9.1 ps at FF | sign-off |
-| flat timing of both levels, both modes | slack >= 0 | in the top's figures | +31.1 ps setup at SS, +8.5 ps hold at FF; shift +852.1 ps | `make quad-flat-timing` |
-| port registers' spread | within 30 ps of their mean | 9.4 ps | 17.7 ps | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; release run SIGNOFF PASS, 28 checks | PASS, 29 checks; release run SIGNOFF PASS, 30 checks | sign-off 9 |
+| core_clk setup at SS, 909 ps | slack >= 0 | +33.9 ps | +57.5 ps | sign-off |
+| hold at SS, TT and FF, both modes | slack >= 0 | +7.9 ps at FF in function, +1.7 ps at FF in shift | +8.6 ps at FF, both modes | sign-off |
+| flat timing of both levels, both modes | slack >= 0 | in the top's figures | +39.4 ps setup at SS, +8.4 ps hold at FF; shift +3,145.8 ps setup, +8.4 ps hold | `make quad-flat-timing` |
+| port registers' spread | within 30 ps of their mean | 20.2 ps | 18.5 ps | sign-off |
+| descriptor inputs' port slack | >= 0 | n/a | +91.5 ps setup at SS (release 1.3: +20.2 ps), +19.8 ps hold at FF (23.4 ps) | hand-off Liberty sessions |
 | throughput, workload, seeds 1 to 12 | 3.75 | 0.9375 a cycle at the block's ports | 3.75 on every seed | benches |
-| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles, with the stated exceptions | tested at the top | 0.9375; 12; 13 to 15 behind 2 to 4 takeovers, 19 and 21 behind a held command | bench at the top, `make quad-queue-latency` |
-| static IR drop per rail at TT | 1.0% in the block, 2.0% at the top, 3% in all | 0.52% VDD, 0.47% VSS | 0.56% VDD, 0.69% VSS; sum 1.08% and 1.16% | sign-off |
-| power, workload | none stated | 62.7 mW | 266.9 mW with the four copies | sign-off |
-| SLVT over all levels | at most 25% | counted with the top | 6.06% of 200,864 cells (12,182 SLVT) | `make quad-vt-mix` |
+| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles, with the stated exceptions | tested at the top | 0.9375; 12; the takeover and held-command exceptions asserted | locked bench at the top, `make quad-queue-latency` |
+| threshold write bus | each compare uses release 1.3's threshold | n/a | equal to release 1.3 in all 24,693 cycles compared | `make quad-threshold-bus` |
+| static IR drop per rail at TT | 1.0% in the block, 2.0% at the top, 3% in all | 0.52% VDD, 0.47% VSS | 0.56% VDD, 0.69% VSS; sums 1.08% and 1.16% | sign-off |
+| power, workload | none stated | 62.7 mW | 266.7 mW with the four copies | sign-off |
+| SLVT over all levels | at most 25% | counted with the top | 4.68% of 198,110 cells | `make quad-vt-mix` |
 | banned cells | none | none | none | `make quad-banned-check` |
-| scan shift, 16 chains through the blocks' 4 | 100 MHz, no mismatch | +5.68 ns | +852.1 ps at the lockup link; 2,492 to 2,494 flops a chain, no mismatch | sign-off, `make quad-scan-shift` |
-| equivalence with the patched RTL | proven | proven | proven, 11,245 of 11,245 registers and 2,112 block inputs | sign-off, `make quad-equivalence-pipe quad-equivalence-top` |
-| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with its own bench alone | 27 of 30, 18 of 20 | sign-off |
-| coverage, lines and branches | 90% | 99.75%, 99.32% | passed | sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | passed | passed; global route overflow 3,082 tracks at the first route, 4,826 at the stage's end | sign-off |
-| outline | 80,705 to 80,706 um2 | 95.04 um wide | 80,706 um2 | sign-off goals |
-| hand-off views | LEF, Liberty at SS, TT and FF, GDS with the blocks, netlists of both levels | views of the block | written, pin order equal to release 1.1's | `make quad-handoff` |
+| scan shift, 16 chains through the blocks' 4 | 100 MHz, no mismatch | +5.36 ns setup | +3.14 ns setup; 39,929 flops, no fault | sign-off, `make quad-scan-shift` |
+| timing views | setup and hold on every synchronous input | SS, TT, FF; scan pins merged from the shift views | the same | `make quad-pipe-view-checks`, `make quad-handoff` |
+| equivalence with the patched RTL | proven | proven | proven | sign-off, `make quad-equivalence-pipe quad-equivalence-top` |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 with its own bench alone | 27 of 30, 17 of 20 | sign-off |
+| coverage, lines and branches | 90% | 99.75%, 99.66% | 99.83%, 99.30% | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | passed; global route 243 tracks at the first route, 500 at the stage's end (release 1.3: 276 and 251) | passed; 1,899 tracks at the first route, 1,405 at the stage's end (release 1.3: 3,082 and 4,826); target 100 | sign-off, `runs/quad_top_congestion.rst` |
+| outline | 80,705 to 80,706 um2 | 95.04 x 163.08 um | 80,706 um2 | sign-off goals |
+| hand-off views | LEF, Liberty at SS, TT and FF, GDS with the blocks, netlists of both levels | views of the block | written, pin order equal to release 1.1's, every arc present | `make quad-handoff` |
 
 Paths through the SRAMs and the power figures are estimates, because the
-memories have typical-only views. The table's figures come from the runs
-of sign-off 8 ([runs/signoff_8.rst](runs/signoff_8.rst)) on the layouts
-that `make signoff` built from commit `0e024c1`.
+memories have typical-only views. The figures come from sign-off 9
+([runs/signoff_9.rst](runs/signoff_9.rst)): one `make signoff
+SIGNOFF_ARGS=--record QUAD_RELEASE=1` from a clean checkout of commit
+`acc2d9d`, and the hand-off sessions and scripts in the same folder;
+the threshold bus bench and the congestion trials are named in their
+records.
 
-Closed in the derivative in release 1.3:
+Closed in the derivative in release 1.4:
 
-* Both levels pass every sign-off check, both in one `make signoff` with
-  the released builds. The top's recorded run failed only its record
-  check, on a pending row that asked for its own removal once the run
-  was recorded; the row went with commit `0247144`, and the top's
-  release run on the same layout ended SIGNOFF PASS with 30 checks.
-* Gate-level runs from random starts and all ones pass on the
-  synthesized and final netlists of both levels (assertions armed at the
-  first reset).
-* The proofs at the top pass with the blocks' scan segments wired in the
-  top's RTL; the 40 time synchronizer registers that had stayed undecided
-  were held to the proof's first effort by the 16 differing block inputs.
-* The top's static drop is 0.56% and 0.69% against its 2.0% share, with
-  its M9 straps twice as dense as before (one strap a bump pad read 2.09%).
-* The block has a bench of its own at its ports, with a port model from
-  the specification and the merger's and the scanner's rules, and passes
-  its mutant bars with it alone (28 of 30, 18 of 20).
-* After three takeovers back to back a record takes 14 cycles in release
-  1.1 too: it is contention for the command table's write port, which the
-  specification now states as the third latency exception, asserted at
-  two, three and four takeovers and for the held command's run.
-* The top's global route overflow fell from 11,990 to 3,082 tracks at the
-  first route ([runs/quad_top_congestion.rst](runs/quad_top_congestion.rst)).
-* Hand-off views of the derivative by one target, with the pin order
-  checked against release 1.1's abstract (integration notes, section
-  Four-pipeline derivative).
+* The thresholds travel as a write bus; a bench of the release 1.3 and
+  1.4 tops side by side on one stimulus finds every record and every
+  block's thresholds equal in every cycle, for writes at each of the 16
+  offsets to every pipeline's aging window, back to back, to different
+  links and across a core reset, and fails on a copy that loads one edge
+  late. The locked testbench passes unchanged (3.75 on seeds 1 to 12,
+  0.9375 interleaved, latency 12).
+* The timing views of both levels carry setup and hold on every
+  synchronous input: `scan_en` is timed in shift at the scan clock, each
+  corner's view takes the scan pins' arcs from a shift view written in a
+  session of its own, and the top's sign-off times the block's scan pins
+  in both modes. A script fails on any synchronous input without both
+  arcs; the resets are listed as asynchronous inputs with their bound.
+  Both levels' layouts repair the hold of `scan_en` from constraints that
+  time it.
+* Both levels pass every sign-off check in one clean `make signoff`
+  with the four released builds.
+* Mutant survivors of sign-off 8: the block's 109 (the pairing check's
+  way compare) is killed by the block's own bench, whose takeover case
+  now keeps the old exchange's set; the top's 26 by a new top case;
+  the block's 14 and 96 (95 in another numbering) proved equal to the
+  design at their units' ports (`make quad-survivor-proofs`).
+* The releases are named by commit (section Releases).
 
 Open in the derivative:
 
-* The top's global route still leaves 3,082 tracks of overflow at its
-  first route and 4,826 at the stage's end, two orders above the released
-  builds, with detailed routing clean. The band's horizontal layers are
-  full with the thresholds, crossbar requests and the merger's wiring;
-  three attempts and four ideas are recorded, and the levers left are a
-  narrow threshold write bus (an RTL change) and the router's per-net
-  layers.
-* The slot stages sit beside the crossbar, not under their pins, which
-  costs the descriptor inputs' setup at the ports (+20.2 ps at SS).
-* Mutant survivors of sign-off 8: the top's 6, 9 and 91 are now caught by
-  the cases of `make quad-mutant-cases`, which no configuration includes,
-  so sign-off's figure stays 27 of 30; the top's 26 and 110 and the
-  block's 0, 14 and 96 change nothing that the specification fixes at the
-  ports (verification chapter, argued, not proved); the block's 109, the
-  pairing check's way compare, is caught only by the top's directed case,
-  for a reason not found.
-* The directed benches run in CI and by make targets, not in either
-  level's sign-off configuration.
-* The block's Liberty views have no hold arcs on `scan_in` and `scan_en`,
-  so only flat timing covers hold into the block's scan pins.
-* The directed benches share one harness (`quad/tb/exa_top_harness.svh`),
-  but their clock-edge blocks and main sequences still run alike in
-  places, and the derivative's stitch scripts repeat about 80 lines of the
-  released stitch, which stays as released.
-* `make quad-last-way-bad` and `make takeover-follow` read the release 1.1
-  copy through the functional ECO's design file, which names
+* The top's global route leaves 1,899 tracks of overflow at its first
+  route and 1,405 at the stage's end, against the target of 100 (release
+  1.3: 3,082 and 4,826); detailed routing is clean at its first call. The
+  thresholds left the band, but the figure moves from 401 to 1,899 with
+  the placer's seed and the block's views alone; three attempts are
+  recorded and the cause is the band's M4 and M2 between x = 240 and
+  320 um, where the merger, its pair selection to the `ev_data` pins, the
+  crossbar's requests to pipelines 2 and 3 and the records of pipelines 0
+  to 2 meet ([runs/quad_top_congestion.rst](runs/quad_top_congestion.rst)).
+  The block's stage-end figure (500) is above release 1.3's (251); its
+  first route is below (243 against 276).
+* Mutant survivors in sign-off 9: the top's 6 and 9 are the mutations
+  at the sites that the cases of `make quad-mutant-cases` caught in
+  release 1.3, and its 26 is the one that the new case `ready_phase`
+  fails on as a patch (`make quad-mutant-cases-bad`); its 91 (a
+  threshold copy's link compare in pipeline 3) made `make
+  quad-threshold-bus` fail at cycle 113 on a copy with that change in
+  every block (run by hand, not a make target). These runs were not
+  repeated on sign-off 9's mutated netlist, and neither bench is in a
+  sign-off configuration, so sign-off's figure stays 27 of 30. The
+  block's 0 and the top's 110 (which way a command takes when both ways
+  are free) have neither a proof nor a killing case. The survivor proofs
+  cover units at their ports, with facts about the block read from its
+  RTL, not proved.
+* The survivor proofs, the fix of one verification table and their CI
+  step came after the commit that sign-off 9 built; they change no RTL,
+  constraint or layout step.
+* The block carries no spare cells, so a change to it is an ECO with base
+  layers (integration notes, section Release 1.4).
+* `make quad-last-way-bad` and `make takeover-follow` read the release
+  1.1 copy through the functional ECO's design file, which names
   `build/eco2/source`, so they work only in the project's own build
-  folder, not with `BUILD` pointed elsewhere.
+  folder.
 
 ## Using it
 
@@ -309,6 +342,10 @@ Open in the derivative:
 | `make quad-top-image quad-top-congestion-image` | the derivative's top picture and its global router congestion map |
 | `make quad-signoff-scripts quad-pipe-signoff-scripts` | the project's checks across both levels: flat timing, Vt mix, banned cells, floorplan, scan shift, equivalence and the four-state run; and the block's views check and proof |
 | `make quad-last-way quad-takeover-follow takeover-follow` | the directed cases at four pipelines, and the takeover case on release 1.1, which fails there as a listed miss |
+| `make quad-threshold-bus` | the release 1.3 and 1.4 tops side by side on one stimulus, records and every block's thresholds compared each cycle (`-bad`: a copy that loads one edge late) |
+| `make quad-survivor-proofs` | the proofs of the block's mutant survivors 14 and 96 at their units' ports (`-bad`: observable changes end with a counterexample) |
+| `make quad-top-trial TRIAL=name QUAD_TRIAL_ENV="..."` and `quad-pipe-trial` | a layout idea to global route in a flow variant of its own, with its overflow summed from the log |
+| `make quad-top-congestion-nets quad-top-congestion-cut` | the nets through the top's overflowing gcells, and the band's cut count by cause |
 
 CI runs the functional ECO through its bench, its gate patches' banned-cell
 check and the ECO stage with the banned-cell check on its netlist. Its
@@ -328,7 +365,12 @@ derivative's routing, whole sign-off runs, flat timing and hand-off are
 left to `make signoff`. A dry run of the whole CI (`.ci/run`) in a fresh
 clone of commit `62fec2d` with an empty HOME passed all 35 steps, both
 lanes, in 1,885 s (31 min); the lane's later changes (the scan stitching
-and shift constraints, the hand-off's pin-order input) came after it.
+and shift constraints, the hand-off's pin-order input) came after it. Release 1.4 adds to the derivative's lane the threshold bus bench and
+its failing copy, the survivor proofs and their failing cases, and the
+congestion scripts' failing cases. A dry run of the whole CI (`.ci/run`) in a fresh clone of commit
+`0015c1b` with an empty HOME passed all 37 steps, both lanes, in
+2,490 s (41.5 min), beside sign-off 9's released lane on the same
+machine; the commits after it change documents, records and a test patch.
 
 The tools that the project needs are the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD and KLayout, Yosys, Verilator, and the
