@@ -17,12 +17,15 @@ release 1.1, which counts that entry as a free way, and false for release
 1.0, which counts it as occupied. The pipeline model also has the constant
 ``OWN_AHEAD`` for release 1.1's path of an old entry that the stage directly
 ahead has just written (lookup pipeline chapter, section Own old command
-entry in release 1.1). Both constants are true in the models.
+entry in release 1.1), and ``AHEAD_FREE`` for the mask of that entry's way
+when the stage ahead took it over in place (same chapter, section Command
+behind a takeover). The derivative has that mask, and release 1.5 takes it
+into the two-pipeline builds. Every constant is true in the models.
 
 ``make model`` generates each checker with rumur (Debian package
 ``rumur``), compiles it with ``-O2 -mcx16`` and runs it on two threads in
 ``build/model``. It is not part of CI. A run fails when the checker reports
-an error, runs past 300 s, or cannot be built. The target also runs four
+an error, runs past 300 s, or cannot be built. The target also runs five
 variants, each a copy of a model with one or two constants set false by an
 edit in ``model/model.mk``. A variant passes only when its checker stops on
 an error with the expected message. Its copy is made again whenever the
@@ -30,36 +33,38 @@ model or ``model/model.mk`` changes.
 
 .. table:: Variants that must end in a counterexample
 
-   =========================== =========================== =========================================================================== ====
-   variant                     constants set false         expected error                                                              see
-   =========================== =========================== =========================================================================== ====
-   ``exchange_overflow_match`` ``OVERFLOW_REMOVES_MATCH``, ``IU of an exchange that is not tracked updated a paired entry``            1
+   =========================== =========================== ===================================================================================== ====
+   variant                     constants set false         expected error                                                                        see
+   =========================== =========================== ===================================================================================== ====
+   ``exchange_overflow_match`` ``OVERFLOW_REMOVES_MATCH``, ``IU of an exchange that is not tracked updated a paired entry``                      1
                                ``OWN_ENTRY_FREE``
-   ``exchange_stale_command``  ``REMOVE_REPLACED_COMMAND`` ``invariant "no stale command entry" failed``                               2
-   ``pipeline_own_entry``      ``OWN_ENTRY_FREE``          ``command overflowed on the old command entry of the exchange it replaces`` 3, 4
-   ``pipeline_own_ahead``      ``OWN_AHEAD``               ``command overflowed on the old command entry of the exchange it replaces`` 4
-   =========================== =========================== =========================================================================== ====
+   ``exchange_stale_command``  ``REMOVE_REPLACED_COMMAND`` ``invariant "no stale command entry" failed``                                         2
+   ``pipeline_own_entry``      ``OWN_ENTRY_FREE``          ``command overflowed on the old command entry of the exchange it replaces``           3, 4
+   ``pipeline_own_ahead``      ``OWN_AHEAD``               ``command overflowed on the old command entry of the exchange it replaces``           4
+   ``pipeline_ahead_free``     ``AHEAD_FREE``              ``command one place behind a takeover in place, on its new exchange key, overflowed`` 5
+   =========================== =========================== ===================================================================================== ====
 
 .. table:: Runs of ``make model``
 
    =========================== ============== ============ ===========================================
    run                         states         time         result
    =========================== ============== ============ ===========================================
-   exchange                    514,027        27 s         no error
-   pipeline                    2,384,156      197 s        no error, drains from every state
+   exchange                    514,027        24 s         no error
+   pipeline                    2,413,286      192 s        no error, drains from every state
    exchange_overflow_match     137            0 s          counterexample 1
    exchange_stale_command      9              0 s          counterexample 2
-   pipeline_own_entry          219,146        4 s          sequence of counterexample 4, release 1.0
-   pipeline_own_ahead          208,414        3 s          counterexample 4
+   pipeline_own_entry          238,340        3 s          sequence of counterexample 4, release 1.0
+   pipeline_own_ahead          245,929        4 s          counterexample 4
+   pipeline_ahead_free         317,138        5 s          counterexample 5
    =========================== ============== ============ ===========================================
 
-Times are for the checker alone on two threads. The state count of a run
-that ends in a counterexample depends on the order in which the two
-threads find it. The whole target, with generation and compilation of the
-six checkers, took 5 min 58 s. The pipeline model finishes its exploration
-after about 56 s and spends the rest on the drain check. In three runs of
-the target it took 197 s to 223 s, which is two thirds to three quarters of
-the time limit.
+Times are for the checker alone on two threads, on a machine shared with
+other runs. The state count of a run that ends in a counterexample depends
+on the order in which the two threads find it. The whole target, with
+generation and compilation of the seven checkers, took 6 min 32 s. The
+pipeline model finishes its exploration after about 53 s and spends the
+rest on the drain check. Two separate runs of ``make model-pipeline``
+took 181 s and 186 s, so the model runs at 60% to 64% of the time limit.
 
 Exchange model
 --------------
@@ -160,7 +165,9 @@ block, and a command of the model can still replace Z through a command
 conflict. Without Z a full command set always goes with a full exchange
 set, so the exchange hold keeps a second command of one exchange out of the
 stage right behind the first, and release 1.1's stage-ahead case can't
-occur.
+occur. A third start state holds two such entries (P and Q) with different
+keys, one in each command way, and leaves three descriptors (see Command
+behind a takeover in place).
 
 The model applies the sequential rules to each descriptor as it passes E7
 and compares its outcome (overflow, new, conflict, updated, completed,
@@ -384,7 +391,71 @@ C1 carries Z's command key, removes Z through a command conflict and takes
 the other way. C2 right behind skips the correction that clears Z's bit,
 finds C1's way free and takes it, with the outcome of the sequential rules
 (a conflict with the exchange-table bit alone, since Z's way is free
-anyway).
+anyway). These runs were made before the start state with P and Q was
+added.
+
+Command behind a takeover in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ahead may also have taken its way over in place, through a
+command conflict, its own old entry or a hidden way. The way's bit is then
+already set in the registered valid bits, and skipping the correction
+leaves it set. A command on the new exchange key one place behind, whose
+set holds one more entry without its key, finds the set full and
+overflows, where the interface specification (section Command) gives a
+conflict with the exchange-table bit alone. With ``AHEAD_FREE`` true, a
+command on the stage-ahead path also clears the way of the entry that the
+update register wrote, as ``ahead_free`` does in the block. The model
+passes that way to the visibility test in place of the own old entry,
+which ``own_entry`` never gives for a way that the update register
+changes. For a way that the stage ahead allocated, the bit is clear anyway
+and the mask changes nothing.
+
+The check of the sequential rules at E7 names this case with a message of
+its own when an overflowing command is on the stage-ahead path and its old
+entry's way is valid in the registered bits, so ``pipeline_ahead_free``
+stops on counterexample 5. With ``OWN_ENTRY_FREE`` or ``OWN_AHEAD`` false
+no command takes that path, and sequence 5 ends with the message of
+counterexample 4.
+
+The case needs P and Q. A command in E3 counts for the exchange hold, so a
+command right behind it enters only when an exchange way is neither valid
+nor claimed beside the claim of the command ahead. The command ahead (A)
+must therefore open a new exchange while the set's other exchange way is
+free. At the E7 of the command behind (B), the command set must hold A's
+entry and a second valid entry without B's key. In the sequential state
+every entry of the modelled exchange set is paired with a valid exchange,
+which would have filled the other exchange way when B arrived, so with one
+start entry the second entry is Z. The way that A took over in place then
+held a valid entry of the modelled set at A's E3. If A took it through a
+command conflict, that entry's exchange stays valid. If it was A's own old
+entry, A reused an exchange. If it was hidden, its cleanup entry was queued
+when B arrived or pushed by a command then in E4 to E6, and with a cleanup
+queue of 2 the room rule holds B. The model therefore passed with
+``AHEAD_FREE`` false until P and Q were added. P and Q took two descriptors
+and two generations, so these runs feed up to three, which the case needs.
+Counterexample 5 is the case of the bench behind a takeover (Verification,
+section Command behind a takeover) at one cycle.
+
+.. table:: Runs by hand for the command behind a takeover in place
+
+   ====================================================== ======= ========= ====== ================
+   run                                                    threads states    time   result
+   ====================================================== ======= ========= ====== ================
+   cover: stage-ahead path on a way taken over in place,  2       687,198   12 s   reached
+   without P and Q
+   ``AHEAD_FREE`` false, without P and Q                  2       2,384,156 51 s   no error
+   cover: tracked one place behind a takeover in place    2       315,940   5 s    reached
+   ``pipeline_ahead_free``                                1       624,139   29 s   counterexample 5
+   ``pipeline_own_entry`` and ``pipeline_own_ahead``      1       554,049   22 s   counterexample 4
+   ====================================================== ======= ========= ====== ================
+
+The first three runs leave out the drain check. In the first cover, a
+response closes the exchange of an earlier command and clears its command
+way as A enters E3. A decides late and takes over Z's way in place, and B
+finds the cleared way free. In the second cover, B is tracked in the
+sequence of counterexample 5 with a conflict record that has the
+exchange-table bit alone.
 
 Decisions and omissions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,8 +478,9 @@ Decisions and omissions
   lookup, its pairing is checked against the E5 read, and the pairing terms
   of the history sources (no command change by a later stage) are left to
   the testbench.
-* Z is always a retired command. A command of Z's exchange set in flight,
-  and Z's context still dirty in the context cache, are not modelled.
+* Z, P and Q are always retired commands. A command of their exchange
+  sets in flight, and their contexts still dirty in the context cache, are
+  not modelled.
 * The conflict record's exchange-table bit is checked only through the
   cleanup push, not as a bit of the record.
 * A direct write at E5 removes the queued words of its way, as the
@@ -453,9 +525,9 @@ Counterexamples
 
 Each counterexample is a case for the testbench. Keys of the exchange model
 (1 and 2) are written as (initiator, OX_ID, command identifier), and keys of
-the pipeline model (3 and 4) as (exchange key, command key). All keys fall
-in one exchange set and one command set. Only the exchange of Z lies in
-another exchange set.
+the pipeline model (3 to 5) as (exchange key, command key). All keys fall
+in one exchange set and one command set. Only the exchanges of Z, P and Q
+lie in other exchange sets.
 
 .. table:: Counterexamples
 
@@ -510,6 +582,23 @@ another exchange set.
                                                          bit alone and replaces X1, and its own
                                                          write kills its cleanup entry for C1's
                                                          entry.
+   5   start with P (K0) in command way 0 and Q (K1) in  A finds no free command way at E3 and
+       way 1; command A (X1, K0); command B (X1, K2) in  decides late. At E7 it opens X1 in
+       the next cycle                                    exchange way 0 and takes over P's way in
+                                                         place through a command conflict. B
+                                                         decides late as well and matches X1
+                                                         through A's claim. When B reaches E7, A
+                                                         in the update register has written X1
+                                                         with its entry in way 0, which is X1's
+                                                         old entry for B and does not hold K2. B
+                                                         skips the correction, but way 0 is still
+                                                         valid from P. Without the mask, A's
+                                                         entry and Q fill the set and B
+                                                         overflows, removing X1 and A's entry.
+                                                         With it, B takes way 0 through the
+                                                         command write queue, sends a conflict
+                                                         record with the exchange-table bit
+                                                         alone and replaces X1.
    === ================================================ ==========================================
 
 The first counterexample led to a change of the sequential rules in the
@@ -519,8 +608,11 @@ second counterexample led to the removal of the replaced or removed
 exchange's command entry in the same step. The third is release 1.0's
 limitation (interface specification, section Limitations, and design review,
 row R51), and the fourth is the back-to-back case of design review row R64.
+The fifth is the miss behind a takeover in place of releases 1.1 and 1.2,
+which the mask corrects.
 
 Counterexample 3 was found on one thread from the reset state, before the
 start states with Z were added. ``pipeline_own_entry`` now stops first on
 the shorter sequence of counterexample 4. ``pipeline_own_ahead`` finds
-counterexample 4 on one thread and on two.
+counterexample 4 on one thread and on two, and ``pipeline_ahead_free``
+finds counterexample 5 on both.

@@ -12,6 +12,7 @@ MODEL_OVERFLOW_MATCH := s/^  OVERFLOW_REMOVES_MATCH: true;/  OVERFLOW_REMOVES_MA
 MODEL_STALE_COMMAND := s/^  REMOVE_REPLACED_COMMAND: true;/  REMOVE_REPLACED_COMMAND: false;/
 MODEL_OWN_ENTRY := s/^  OWN_ENTRY_FREE: true;/  OWN_ENTRY_FREE: false;/
 MODEL_OWN_AHEAD := s/^  OWN_AHEAD: true;/  OWN_AHEAD: false;/
+MODEL_AHEAD_FREE := s/^  AHEAD_FREE: true;/  AHEAD_FREE: false;/
 
 .PHONY: model model-exchange model-pipeline model-counterexamples
 
@@ -46,6 +47,11 @@ $(MODEL_BUILD)/pipeline_own_ahead.m: $(MODEL_DIR)/pipeline.m $(MODEL_DIR)/model.
 	sed '$(MODEL_OWN_AHEAD)' $< > $@
 	grep -q 'OWN_AHEAD: false;' $@
 
+$(MODEL_BUILD)/pipeline_ahead_free.m: $(MODEL_DIR)/pipeline.m $(MODEL_DIR)/model.mk
+	@mkdir -p $(@D)
+	sed '$(MODEL_AHEAD_FREE)' $< > $@
+	grep -q 'AHEAD_FREE: false;' $@
+
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
@@ -68,12 +74,14 @@ model-exchange model-pipeline: model-%: $(MODEL_BUILD)/%.checker
 
 # each known counterexample must still be found, with its own message
 model-counterexamples: $(MODEL_BUILD)/exchange_overflow_match.checker $(MODEL_BUILD)/exchange_stale_command.checker \
-                       $(MODEL_BUILD)/pipeline_own_entry.checker $(MODEL_BUILD)/pipeline_own_ahead.checker
+                       $(MODEL_BUILD)/pipeline_own_entry.checker $(MODEL_BUILD)/pipeline_own_ahead.checker \
+                       $(MODEL_BUILD)/pipeline_ahead_free.checker
 	@set -e; \
 	for run in "exchange_overflow_match:IU of an exchange that is not tracked updated a paired entry" \
 	           "exchange_stale_command:invariant \"no stale command entry\" failed" \
 	           "pipeline_own_entry:command overflowed on the old command entry of the exchange it replaces" \
-	           "pipeline_own_ahead:command overflowed on the old command entry of the exchange it replaces"; do \
+	           "pipeline_own_ahead:command overflowed on the old command entry of the exchange it replaces" \
+	           "pipeline_ahead_free:command one place behind a takeover in place, on its new exchange key, overflowed"; do \
 	  name=$${run%%:*}; message=$${run#*:}; \
 	  start=$$(date +%s); status=0; \
 	  timeout $(MODEL_TIME_LIMIT) $(abspath $(MODEL_BUILD))/$$name.checker > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \

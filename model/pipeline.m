@@ -1,8 +1,8 @@
 -- Lookup pipeline of one exchange set and one command set, cycle by cycle,
 -- from the input register (E2) to retire (E8), checked against the
--- sequential rules applied in acceptance order. A run may start with one
--- command entry whose exchange lies in another exchange set and is never
--- looked up again.
+-- sequential rules applied in acceptance order. A run may start with one or
+-- two command entries whose exchanges lie in other exchange sets and are
+-- never looked up again.
 
 const
   DESCRIPTORS: 5;
@@ -17,6 +17,9 @@ const
   -- when the stage ahead has just written that entry, the command skips the
   -- stage-ahead correction of its command valid bits and of the push compare
   OWN_AHEAD: true;
+  -- and also clears that entry's way from the registered valid bits, which
+  -- still hold it when the stage ahead took the way over in place (release 1.5)
+  AHEAD_FREE: true;
 
 type
   ExchangeKey: scalarset(3);
@@ -585,6 +588,9 @@ begin
     own := false;
     if paired then
       own := OWN_ENTRY_FREE & cm != old;
+      if !cfree & cm = 2 & s.outcome = OVERFLOW & own_ahead(s, xm) & command_valid[old] then
+        error "command one place behind a takeover in place, on its new exchange key, overflowed";
+      end;
       if !cfree & cm = 2 & s.outcome = OVERFLOW then
         error "command overflowed on the old command entry of the exchange it replaces";
       end;
@@ -839,6 +845,10 @@ begin
     if exchange_match then
       own := own_entry(s, w);
       ahead := own_ahead(s, w);
+      -- the way written by the stage ahead is masked like the own entry
+      if ahead & AHEAD_FREE then
+        own := stage[7].new_context.command_way;
+      end;
       base := context_base(s, w);
       if base.junk then
         error "command took the old context from a word that was never written";
@@ -1360,18 +1370,35 @@ end;
 
 -- a command of another exchange set has retired and its context has been
 -- written back; it took one descriptor and one generation
+procedure other_set_entry(c: Way; k: CommandKey);
+begin
+  command_valid[c] := true;
+  command_ram[c].junk := false;
+  command_ram[c].key := k;
+  command_ram[c].other_set := true;
+  reference.command_valid[c] := true;
+  reference.command[c] := command_ram[c];
+  next_generation := (next_generation + 1) % GENERATIONS;
+  budget := budget - 1;
+end;
+
 ruleset c: Way; k: CommandKey do
   startstate "entry of another exchange set"
   begin
     reset();
-    command_valid[c] := true;
-    command_ram[c].junk := false;
-    command_ram[c].key := k;
-    command_ram[c].other_set := true;
-    reference.command_valid[c] := true;
-    reference.command[c] := command_ram[c];
-    next_generation := 1 % GENERATIONS;
-    budget := DESCRIPTORS - 1;
+    other_set_entry(c, k);
+  end;
+end;
+
+-- equal keys give the reset state again
+ruleset k: CommandKey; j: CommandKey do
+  startstate "entries of another exchange set in both ways"
+  begin
+    reset();
+    if k != j then
+      other_set_entry(0, k);
+      other_set_entry(1, j);
+    end;
   end;
 end;
 
