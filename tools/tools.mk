@@ -20,10 +20,10 @@ EQUIV_TOOL := eqcheck
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_VT PNR_TIMING_TCL
 
 # gate patch of an ECO: one small module mapped to the updated kit's cells, slow corner, SLVT;
-# $(1) top, $(2) sources, $(3) netlist
+# $(1) top, $(2) sources, $(3) netlist, $(4) constraints if not eco/gates.sdc
 synth_gates = set -f; $(SYNTH_TOOL) --top $(1) $(foreach lib,$(ECO2_GATE_LIBS),--lib $(lib)) --threads 4 \
   $$(for cell in $(ECO2_GATE_DONT_USE); do printf -- '--dont-use %s ' "$$cell"; done) --same-polarity \
-  --sdc $(PROJECT_ROOT)/eco/gates.sdc -o $(3) $(2) > $(3).log 2>&1 || (tail $(3).log; false)
+  --sdc $(or $(4),$(PROJECT_ROOT)/eco/gates.sdc) -o $(3) $(2) > $(3).log 2>&1 || (tail $(3).log; false)
 
 # per-net routing layers for a hook of the flow
 PNR_NET_LAYERS_TCL := $(PROJECT_ROOT)/tools/net_layers.tcl

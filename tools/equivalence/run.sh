@@ -58,12 +58,33 @@ for box in ${EQUIV_BLACKBOX:-}; do
   options+=(--blackbox "$box")
 done
 libs=$PLATFORM_DIR/lib/NLDM
-gatesyn ref --top "$top" "${options[@]}" \
-  --lib "$(ls "$libs"/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)" --lib "$libs/fakeram_256x64.lib" --lib "$libs/fakeram_256x128.lib" \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1 \
-  || { tail "$work/ref.log"; exit 1; }
-if [ -n "$removed" ]; then
-  python3 scripts/remove_output.py --top "$top" $(printf -- '--port %s ' $removed) "$EQUIV_NETLIST" "$work/in/net.v"
+golden_netlists=""
+if [ "${EQUIV_REGISTERS:-free}" = paired ]; then
+  # register by register: the reference is the RTL's own synthesis, whose flops carry the names
+  # that the layout's keep, and which synthesis proved against the RTL as it wrote it
+  reference=${EQUIV_REFERENCE:?EQUIV_REFERENCE names the synthesized netlist of the RTL}
+  [ -s "$reference" ] || { echo "equivalence: $reference is missing"; exit 1; }
+  grep -q 'PROOF-001\] self-check: proved' "$(dirname "$reference")/synth.log" \
+    || { echo "equivalence: $(dirname "$reference")/synth.log has no proof of the synthesis against the RTL"; exit 1; }
+  if [ -n "$removed" ]; then
+    python3 scripts/remove_output.py --top "$top" $(printf -- '--port %s ' $removed) "$reference" "$work/in/ref.v"
+  else
+    cp "$reference" "$work/in/ref.v"
+  fi
+  : > "$work/in/ref.v.boxes"
+  golden_netlists=$reference
+else
+  gatesyn ref --top "$top" "${options[@]}" \
+    --lib "$(ls "$libs"/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)" --lib "$libs/fakeram_256x64.lib" --lib "$libs/fakeram_256x128.lib" \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1 \
+    || { tail "$work/ref.log"; exit 1; }
+fi
+dropped=""
+for latch in ${EQUIV_LOCKUP_LATCHES:-}; do
+  dropped="$dropped --latch $latch"
+done
+if [ -n "$removed$dropped" ]; then
+  python3 scripts/remove_output.py --top "$top" $(printf -- '--port %s ' $removed) $dropped "$EQUIV_NETLIST" "$work/in/net.v"
 else
   cp "$EQUIV_NETLIST" "$work/in/net.v"
 fi
@@ -72,7 +93,7 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # slow-corner libraries of every Vt flavour in the netlist, and the macros
 liberty=""
-for flavour in $(grep -o '_ASAP7_75t_[A-Z]*\b' "$EQUIV_NETLIST" | sort -u | sed 's/_ASAP7_75t_//'); do
+for flavour in $(cat "$EQUIV_NETLIST" $golden_netlists | grep -o '_ASAP7_75t_[A-Z]*\b' | sort -u | sed 's/_ASAP7_75t_//'); do
   for group in AO INVBUF OA SIMPLE SEQ; do
     for file in "$libs"/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*; do
       [ -e "$file" ] || { echo "equivalence: no $group library of flavour $flavour"; exit 1; }
@@ -82,8 +103,14 @@ for flavour in $(grep -o '_ASAP7_75t_[A-Z]*\b' "$EQUIV_NETLIST" | sort -u | sed 
 done
 liberty="$liberty'$libs/fakeram_256x64.lib', '$libs/fakeram_256x128.lib'"
 clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-core_clk ts_clk})
+# EQUIV_REGISTERS=paired compares register by register, for a netlist whose registers all come
+# from the reference's synthesis, in place of the one-way comparison from any power-up
+register_rule="mode: replace"
+if [ "${EQUIV_REGISTERS:-free}" = paired ]; then
+  register_rule="registers: paired"
+fi
 sed -e "s|@LIBERTY_FILES@|$liberty|" -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@TOP@|$top|" -e "s|@CLOCKS@|${clocks%, }|" \
-  tools/equivalence/kasai_exa.yaml > "$work/job.yaml"
+  -e "s|^mode: replace\$|$register_rule|" tools/equivalence/kasai_exa.yaml > "$work/job.yaml"
 
 # only exit 0 is a proof; 1 is a difference, 2 no answer
 cd "$work"
@@ -91,5 +118,7 @@ started=$SECONDS
 status=0
 timeout 2100 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E 'Verdict|Found difference|diagnosis' run.log | head -n 12 || true
-echo "equivalence: $(basename "$EQUIV_NETLIST") against the RTL of $design, exit $status after $((SECONDS - started)) s"
+method=""
+[ -n "$golden_netlists" ] && method=" through its synthesis, register by register"
+echo "equivalence: $(basename "$EQUIV_NETLIST") against the RTL of $design$method, exit $status after $((SECONDS - started)) s"
 exit $status
