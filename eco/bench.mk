@@ -26,3 +26,56 @@ takeover-follow: eco2-source
 
 quad-takeover-follow: quad-source
 	$(call run_takeover_follow,$@,$(QUAD_RTL_FILES),$(QUAD_SOURCE),$(TAKEOVER_DIR_QUAD)/takeover_follow.log)
+
+# release 1.5: the case on the corrected copy, and the new builds' sign-off runs on the simulator
+.PHONY: eco3-takeover-follow eco3-bench eco3-takeover-bench-bad
+ECO3_BENCH_DIR := $(ECO3_DIR)/bench
+
+# copy under test, by default the patched one
+ECO3_BENCH_SOURCE ?= $(ECO3_SOURCE)
+ECO3_BENCH_RTL = $(patsubst $(ECO3_SOURCE)/%,$(ECO3_BENCH_SOURCE)/%,$(ECO3_RTL_FILES))
+ECO3_BENCH_TB = $(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_DESIGN)"))["bench"]["files"]))'))
+
+eco3-takeover-follow: eco3-source
+	$(call run_takeover_follow,$@,$(ECO3_BENCH_RTL),$(ECO3_BENCH_SOURCE),$(ECO3_BENCH_DIR)/takeover_follow/takeover_follow.log)
+
+# every run of the design file, each judged by its exit status and its last line
+ECO3_BENCH_RUNS := $(ECO3_BENCH_DIR)/runs
+eco3-bench: eco3-source
+	mkdir -p $(ECO3_BENCH_RUNS)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO3_DESIGN)"))["bench"]["plusargs"]))' > $(ECO3_BENCH_RUNS)/runs.txt
+	@cd $(ECO3_BENCH_RUNS) && runs=$$(grep -c . runs.txt); passed=0; failed=0; while read -r args; do \
+	  log=run_$$(echo "$$args" | tr -d '+' | tr ' =' '_.').log; \
+	  $(SIM_RUN) --top kasai_exa_tb $(ECO3_BENCH_RTL) $(ECO3_BENCH_SOURCE)/tb/models/*.sv \
+	    $(addprefix $(ECO3_BENCH_SOURCE)/tb/,$(ECO3_BENCH_TB)) $$args +period_ns=0.909 > $$log 2>&1; status=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$args"; passed=$$((passed + 1)); \
+	  else reason=$$(grep '^BENCH FAIL' $$log | tail -n 1); echo "FAIL $$args: $${reason:-$$last}"; failed=$$((failed + 1)); fi; \
+	  grep -E '^(FIGURE|takeover-follow cases)' $$log; \
+	done < runs.txt; echo "$@: $$passed passed, $$failed failed"; test $$runs -gt 0 && test $$passed -eq $$runs
+
+# failing case: the takeover run on the release 1.1 RTL, with the model's BLOCK_INFO answer put back
+# to that copy's version 2. It must fail on its takeover count (the 138 cases that takeover-follow
+# fails there), not at the first register read.
+TAKEOVER_BAD_DIR := $(ECO3_BENCH_DIR)/takeover_bad
+TAKEOVER_BAD_RTL ?= $(ECO2_RTL_FILES)
+TAKEOVER_BAD_VERSION ?= 02
+TAKEOVER_BAD_FAILED := 138
+TAKEOVER_BAD_LOG := $(TAKEOVER_BAD_DIR)/run.log
+eco3-takeover-bench-bad: eco2-source eco3-source
+	rm -rf $(TAKEOVER_BAD_DIR) && mkdir -p $(TAKEOVER_BAD_DIR)
+	cp -r $(ECO3_SOURCE)/tb $(TAKEOVER_BAD_DIR)/tb
+	sed -i "s/8'h03, 4'h0, 4'(num_pipes)/8'h$(TAKEOVER_BAD_VERSION), 4'h0, 4'(num_pipes)/" $(TAKEOVER_BAD_DIR)/tb/exa_ref_model.sv
+	grep -q "8'h$(TAKEOVER_BAD_VERSION), 4'h0, 4'(num_pipes)" $(TAKEOVER_BAD_DIR)/tb/exa_ref_model.sv
+	cd $(TAKEOVER_BAD_DIR) && \
+	  args=$$(python3 -c 'import json; print(next(a for a in json.load(open("$(PROJECT_ROOT)/$(ECO3_DESIGN)"))["bench"]["plusargs"] if "takeover" in a))') && \
+	  $(SIM_RUN) --top kasai_exa_tb $(TAKEOVER_BAD_RTL) tb/models/*.sv $(addprefix tb/,$(ECO3_BENCH_TB)) $$args +period_ns=0.909 \
+	  > $(TAKEOVER_BAD_LOG) 2>&1; echo $$? > $(TAKEOVER_BAD_LOG).status; \
+	  grep -E '^(BENCH FAIL|takeover case)' $(TAKEOVER_BAD_LOG) | head -n 6; \
+	  grep -E '^(takeover-follow|command B sent|failed cases, B accepted)' $(TAKEOVER_BAD_LOG); tail -n 1 $(TAKEOVER_BAD_LOG)
+	@summary=$$(grep -m 1 '$(TAKEOVER_SUMMARY)' $(TAKEOVER_BAD_LOG)); \
+	first_read=$$(grep -E -m 1 '^BENCH FAIL: .*(BLOCK_INFO|address 00 tag)' $(TAKEOVER_BAD_LOG)); \
+	if test "$$(cat $(TAKEOVER_BAD_LOG).status)" != 0 && test -z "$$first_read" \
+	  && echo "$$summary" | grep -q ', failed $(TAKEOVER_BAD_FAILED),'; then \
+	  echo "$@: PASS (the run fails on its takeover count: $$summary)"; \
+	else echo "$@: FAIL (exit status $$(cat $(TAKEOVER_BAD_LOG).status), $${summary:-no takeover count}$${first_read:+, BLOCK_INFO read failed: $$first_read})"; false; fi
