@@ -23,7 +23,7 @@ $(ECO2_COPIED): $(ECO2_DIR)/source.sha256
 	find $(ECO2_SOURCE) -type f -exec touch -r $(ECO2_PATCH) {} +
 	touch $@
 $(ECO2_STAMP): $(ECO2_COPIED)
-	@cat $(ECO2_RTL_FILES) | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(ECO2_RTL_FILES) | sha256sum > $@.new$$$$; if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 # synthesis of the patched copy: the reference netlist of the sign-off's proofs
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
@@ -92,13 +92,14 @@ ECO2_SETUP_MARGIN := 10
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DATABASE) $(ECO2_START_PARASITICS)/SS.spef $(ECO2_PATCHES) flow/eco2.tcl flow/eco_util.tcl \
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DATABASE) $(ECO2_START_PARASITICS)/SS.spef $(ECO2_PATCHES) flow/gate_eco.tcl flow/eco_util.tcl \
   flow/eco_signoff_timing.tcl $(ECO_FASTROUTE) $(SDC_FILES)
 	mkdir -p $(ECO2_RESULTS)
-	$(ECO_ENV) ECO2_DATABASE=$(ECO2_DATABASE) ECO2_RESULTS=$(ECO2_RESULTS) ECO2_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
-	  ECO2_FASTROUTE=$(ECO_FASTROUTE) ECO2_PATCHES="$(ECO2_PATCHES)" ECO2_START_PARASITICS=$(ECO2_START_PARASITICS) \
-	  ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/eco2.tcl \
+	$(ECO_ENV) GATE_ECO_NAME=eco2 GATE_ECO_DATABASE=$(ECO2_DATABASE) GATE_ECO_RESULTS=$(ECO2_RESULTS) GATE_ECO_PLACED_REPAIR=1 GATE_ECO_ROUNDS=2 \
+	  GATE_ECO_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
+	  GATE_ECO_PATCHES="$(ECO2_PATCHES)" GATE_ECO_START_PARASITICS=$(ECO2_START_PARASITICS) \
+	  GATE_ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) GATE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/gate_eco.tcl \
 	  > $(ECO2_RESULTS)/eco2.log 2>&1 || (tail -n 30 $(ECO2_RESULTS)/eco2.log; rm -f $@; false)
 	grep -E '^TIMING' $(ECO2_RESULTS)/eco2_timing.rpt
 

@@ -1,24 +1,25 @@
 set platform $::env(KIT_PLATFORM)
-set results $::env(ECO2_RESULTS)
+set results $::env(GATE_ECO_RESULTS)
+set stage_name $::env(GATE_ECO_NAME)
 file mkdir $results
 source $::env(PROJECT_ROOT)/flow/eco_util.tcl
 source $::env(PROJECT_ROOT)/flow/eco_signoff_timing.tcl
-set timing_report [open $results/eco2_timing.rpt w]
+set timing_report [open $results/${stage_name}_timing.rpt w]
 set corners {slow fast}
 
 # timing as sign-off reads it: its own parasitics of the start layout, the router's extraction of
 # the changed nets over them once they are routed
-read_signoff_design $platform $corners $::env(ECO2_DATABASE)
+read_signoff_design $platform $corners $::env(GATE_ECO_DATABASE)
 set block [ord::get_db_block]
-set start_parasitics $::env(ECO2_START_PARASITICS)
+set start_parasitics $::env(GATE_ECO_START_PARASITICS)
 read_signoff_parasitics $start_parasitics $corners
-read_signoff_constraints $::env(ECO2_SDC)
+read_signoff_constraints $::env(GATE_ECO_SDC)
 set_wire_rc -clock -layer M5
-source $::env(ECO2_FASTROUTE)
+source $::env(GATE_ECO_FASTROUTE)
 
 proc report_timing_line {stage} {
-  global timing_report results
-  report_stage $stage $timing_report $results/eco2_paths_$stage.rpt
+  global timing_report results stage_name
+  report_stage $stage $timing_report $results/${stage_name}_paths_$stage.rpt
 }
 
 set channel [open $platform/banned_cells.txt]
@@ -78,6 +79,80 @@ proc flop_net {name pin} {
     error "ECO: $name/$pin is not connected"
   }
   return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the flag that an XOR of the start layout puts on a register: the XOR drives the named net, and its
+# other input is the one that does not lead back to the register's output through buffers
+proc flag_net {net_name register} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $net_name"
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match XOR2* [[[$driver getInst] getMaster] getName]]} {
+    error "ECO: $net_name is not driven by an XOR"
+  }
+  set xor [$driver getInst]
+  set register_net [flop_net $register QN]
+  set flags {}
+  foreach iterm [$xor getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set traced [$iterm getNet]
+    set path {}
+    while {$traced ne $register_net} {
+      set source [net_driver $traced]
+      if {$source eq "NULL" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+        break
+      }
+      lappend path [[$source getInst] getName]
+      set traced [[[$source getInst] findITerm A] getNet]
+    }
+    if {$traced eq $register_net} {
+      puts "ECO: [$xor getName] reads $register through [llength $path] buffers"
+    } else {
+      lappend flags [$iterm getNet]
+    }
+  }
+  if {[llength $flags] != 1} {
+    error "ECO: [llength $flags] inputs of [$xor getName] don't come from $register"
+  }
+  set flag [lindex $flags 0]
+  puts "ECO: flag [$flag getName] found at [$xor getName] ([[$xor getMaster] getName]), which drives $net_name"
+  return $flag
+}
+
+# the pins that named registers reached in the layout before the last ECO, from GATE_ECO_LOADS
+set ::start_loads {}
+if {[info exists ::env(GATE_ECO_LOADS)]} {
+  set channel [open $::env(GATE_ECO_LOADS)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line register name pin
+    dict lappend ::start_loads $register [list $name $pin]
+  }
+  close $channel
+}
+
+proc start_load {register} {
+  if {![dict exists $::start_loads $register] || [llength [dict get $::start_loads $register]] != 1} {
+    error "ECO: $register has no single load in GATE_ECO_LOADS"
+  }
+  lassign [lindex [dict get $::start_loads $register] 0] name pin
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "ECO: $register's load $name/$pin is not in the layout"
+  }
+  return [$inst findITerm $pin]
 }
 
 remove_fillers
@@ -146,7 +221,7 @@ proc place_patch {cells added} {
 # gate patches: cells on the registers' inverted outputs, each placed where its pins are
 global_route -start_incremental
 set added {}
-foreach patch $::env(ECO2_PATCHES) {
+foreach patch $::env(GATE_ECO_PATCHES) {
   source $patch
   set first [llength $added]
   foreach cell $patch_cells {
@@ -156,7 +231,7 @@ foreach patch $::env(ECO2_PATCHES) {
       error "ECO: can't make $name of $master"
     }
     foreach {pin reference} $pins {
-      lassign $reference kind target
+      lassign $reference kind target flipped
       switch $kind {
         new {
           set net [$block findNet $target]
@@ -169,6 +244,15 @@ foreach patch $::env(ECO2_PATCHES) {
         }
         d {
           set net [flop_net $target D]
+        }
+        flag {
+          set net [flag_net $target $flipped]
+        }
+        load {
+          set load [start_load $target]
+          set net [$load getNet]
+          puts "ECO: $target reached [[$load getInst] getName]/[[$load getMTerm] getName] before the last ECO,\
+            which reads [$net getName] now"
         }
       }
       [$inst findITerm $pin] connect $net
@@ -185,6 +269,13 @@ foreach patch $::env(ECO2_PATCHES) {
       set iterm [$flop findITerm D]
       $iterm disconnect
       $iterm connect $net
+      continue
+    }
+    if {$action eq "load"} {
+      set iterm [start_load $register]
+      $iterm disconnect
+      $iterm connect $net
+      puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] now reads $net_name"
       continue
     }
     set moved 0
@@ -210,15 +301,20 @@ puts "ECO: [llength $added] gate patch cells"
 detailed_placement
 check_placement
 
-# only the new cells are free, so the repair sizes and buffers the patch alone
-estimate_parasitics -placement
-report_timing_line placed
-repair_design
-repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin $::env(ECO2_SETUP_MARGIN)
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_timing_line repaired
+# a repair from placement estimates, which read every net of the design, not only the patch's, and
+# so buffer nets of the start layout that sign-off's parasitics time as met; with
+# GATE_ECO_PLACED_REPAIR=0 the patch goes to the router as placed, and the rounds below repair it
+# under sign-off's parasitics
+if {$::env(GATE_ECO_PLACED_REPAIR)} {
+  estimate_parasitics -placement
+  report_timing_line placed
+  repair_design
+  repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin $::env(GATE_ECO_SETUP_MARGIN)
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_timing_line repaired
+}
 
 proc reroute {nets_before} {
   set changed 0
@@ -234,7 +330,7 @@ proc reroute {nets_before} {
   }
   puts "ECO: $changed nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO2_RESULTS)/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(GATE_ECO_RESULTS)/$::env(GATE_ECO_NAME)_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # nets whose pins changed since the start, which sign-off's extraction does not hold
@@ -249,8 +345,8 @@ proc changed_nets {nets_before} {
 }
 
 proc routed_timing {stage nets_start} {
-  global platform start_parasitics corners results
-  read_routed_parasitics $platform/rcx_patterns.rules $start_parasitics $corners [changed_nets $nets_start] $results/eco2_$stage.spef
+  global platform start_parasitics corners results stage_name
+  read_routed_parasitics $platform/rcx_patterns.rules $start_parasitics $corners [changed_nets $nets_start] $results/${stage_name}_$stage.spef
   report_timing_line $stage
 }
 
@@ -271,7 +367,7 @@ proc repairs_needed {} {
   return $needed
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $::env(GATE_ECO_ROUNDS)} {incr round} {
   set needed [repairs_needed]
   if {![llength $needed]} {
     break
@@ -281,7 +377,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set nets_before [net_pins]
   global_route -start_incremental
   if {"setup" in $needed} {
-    repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin $::env(ECO2_SETUP_MARGIN)
+    repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin $::env(GATE_ECO_SETUP_MARGIN)
 
     # the gates of the start layout on paths that still miss may change size where they stand;
     # the lists record each one
@@ -300,7 +396,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "ECO: [dict size $sized] gates of the start layout free to change size"
     if {[dict size $sized]} {
-      repair_timing -setup -skip_last_gasp -skip_placing_again -sequence "size,vt_swap" -setup_margin $::env(ECO2_SETUP_MARGIN)
+      repair_timing -setup -skip_last_gasp -skip_placing_again -sequence "size,vt_swap" -setup_margin $::env(GATE_ECO_SETUP_MARGIN)
     }
 
     # those that kept their size are locked again, so that only the resized ones may move
@@ -311,7 +407,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   if {"hold" in $needed} {
-    repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(GATE_ECO_HOLD_MARGIN)
   }
   detailed_placement
   check_placement
@@ -333,7 +429,7 @@ filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DE
 global_connect
 set final [instances]
 foreach kind {added removed resized moved} {
-  set lists_$kind [open $results/eco2_$kind.txt w]
+  set lists_$kind [open $results/${stage_name}_$kind.txt w]
 }
 set counts {}
 set moved 0
@@ -364,7 +460,7 @@ dict for {name entry} $start {
 foreach kind {added removed resized moved} {
   close [set lists_$kind]
 }
-set channel [open $results/eco2_counts.txt w]
+set channel [open $results/${stage_name}_counts.txt w]
 foreach key [lsort [dict keys $counts]] {
   puts $channel "$key [dict get $counts $key]"
 }
@@ -374,9 +470,9 @@ write_db $results/6_1_fill.odb
 write_sdc $results/6_1_fill.sdc
 close $timing_report
 if {$moved} {
-  error "ECO: $moved cells that were not changed have moved, listed in $results/eco2_moved.txt"
+  error "ECO: $moved cells that were not changed have moved, listed in $results/${stage_name}_moved.txt"
 }
 set needed [repairs_needed]
 if {[llength $needed]} {
-  error "ECO: [join $needed {, }] still fail after two rounds of repair"
+  error "ECO: [join $needed {, }] still fail after $::env(GATE_ECO_ROUNDS) rounds of repair"
 }

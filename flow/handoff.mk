@@ -1,5 +1,5 @@
 # hand-off views of the newest build whose routed database exists: the functional ECO (release 1.1),
-# else the kit-update ECO, else the original build; HANDOFF_VARIANT=base, eco, eco2 or fast chooses one
+# else the kit-update ECO, else the original build; HANDOFF_VARIANT=base, eco, eco2, fast, eco3 or fast_eco chooses one
 HANDOFF_VARIANT ?= $(firstword $(foreach variant,eco2 eco,$(if $(wildcard $(FLOW_WORK)/results/asap7/kasai_exa/$(variant)/6_final.odb),$(variant))) base)
 HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/kasai_exa/$(HANDOFF_VARIANT)
 HANDOFF_DATABASE := $(HANDOFF_RESULTS)/6_final.odb
@@ -8,11 +8,11 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 # layer RC and extraction rules of the build: the run-time copy of the kit for the builds on the
 # updated kit, or the installed platform
-HANDOFF_KIT ?= $(if $(filter eco eco2 fast,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
+HANDOFF_KIT ?= $(if $(filter eco eco2 eco3 fast fast_eco,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
 HANDOFF_RULES = $(HANDOFF_KIT)/rcx_patterns.rules
 
-# source constraints of each mode; the fast build has a function mode of its own
-HANDOFF_SOURCE_SDC_func = $(PROJECT_ROOT)/constraints/$(if $(filter fast,$(HANDOFF_VARIANT)),kasai_exa_fast_func.sdc,kasai_exa_func.sdc)
+# source constraints of each mode; the fast builds have a function mode of their own
+HANDOFF_SOURCE_SDC_func = $(PROJECT_ROOT)/constraints/$(if $(filter fast fast_eco,$(HANDOFF_VARIANT)),kasai_exa_fast_func.sdc,kasai_exa_func.sdc)
 HANDOFF_SOURCE_SDC_shift = $(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc
 
 # cell and memory timing, unchanged by the kit update
@@ -33,15 +33,16 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-sdc-check-bad
 	  echo "# from $(HANDOFF_DATABASE)"; \
 	  sha256sum $(notdir $(HANDOFF_VIEWS)); } > kasai_exa.manifest
 	ls -l $(HANDOFF_DIR)
-	$(if $(filter fast,$(HANDOFF_VARIANT)),$(MAKE) --no-print-directory fast-lef-compare fast-lef-compare-bad)
+	$(if $(filter fast fast_eco eco3,$(HANDOFF_VARIANT)),$(MAKE) --no-print-directory FAST_HANDOFF_LEF=$(HANDOFF_DIR)/kasai_exa.lef \
+	  fast-lef-compare fast-lef-compare-bad)
 
 # the views follow the routed database by its content, and never start a build of it
 HANDOFF_INPUTS := $(HANDOFF_WORK)/database.sha256
 $(HANDOFF_INPUTS): always
 	@test -f $(HANDOFF_DATABASE) && test -f $(HANDOFF_RESULTS)/6_final.gds || \
 	  { echo "the $(HANDOFF_VARIANT) build has no routed database and GDS in $(HANDOFF_RESULTS)"; exit 1; }
-	@mkdir -p $(@D); sha256sum $(HANDOFF_DATABASE) $(HANDOFF_RESULTS)/6_final.gds > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); sha256sum $(HANDOFF_DATABASE) $(HANDOFF_RESULTS)/6_final.gds > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 # one session of the layout tool, its log in the work folder
 define handoff_session

@@ -22,7 +22,7 @@ $(QUAD_COPIED): $(QUAD_DIR)/source.sha256
 	find $(QUAD_SOURCE) -type f -exec touch -r $(QUAD_PATCH) {} +
 	touch $@
 $(QUAD_STAMP): $(QUAD_COPIED)
-	@cat $(QUAD_RTL_FILES) | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(QUAD_RTL_FILES) | sha256sum > $@.new$$$$; if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 # synthesis of each level on the updated kit: the lookup pipeline alone, and the top with the
 # pipeline as a black box

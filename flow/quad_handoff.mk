@@ -39,7 +39,7 @@ QUAD_HANDOFF_TOP_INPUTS := $(QUAD_HANDOFF_WORK)/top.sha256
 QUAD_HANDOFF_BLOCK_INPUTS := $(QUAD_HANDOFF_WORK)/block.sha256
 define quad_handoff_inputs
 	@for file in $(1); do test -f $$file || { echo "no $$file: $(2)"; exit 1; }; done
-	@mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); sha256sum $(1) > $@.new$$$$; if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 $(QUAD_HANDOFF_TOP_INPUTS): always
 	$(call quad_handoff_inputs,$(QUAD_HANDOFF_DATABASE) $(QUAD_TOP_RESULTS)/6_final.gds,the derivative's top is not routed)

@@ -120,8 +120,8 @@ QUAD_PIPE_VIEW_INPUTS := $(QUAD_VIEWS_WORK)/database.sha256
 $(QUAD_PIPE_VIEW_INPUTS): always
 	@test -f $(QUAD_PIPE_FINAL) && test -f $(QUAD_PIPE_RESULTS)/6_final.gds || \
 	  { echo "the block has no routed database and GDS in $(QUAD_PIPE_RESULTS)"; exit 1; }
-	@mkdir -p $(@D); sha256sum $(QUAD_PIPE_FINAL) $(QUAD_PIPE_RESULTS)/6_final.gds $(QUAD_PIPE_RESULTS)/6_final.def > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); sha256sum $(QUAD_PIPE_FINAL) $(QUAD_PIPE_RESULTS)/6_final.gds $(QUAD_PIPE_RESULTS)/6_final.def > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 $(QUAD_VIEWS)/exa_pipe.lef: $(QUAD_PIPE_VIEW_INPUTS) flow/pipe_abstract.tcl
 	$(call quad_pipe_session,VIEW_DATABASE=$(QUAD_PIPE_FINAL) VIEW_STAGE=final VIEW_LEF=$@,pipe_abstract.tcl,abstract)
