@@ -28,8 +28,9 @@ export PROJECT_ROOT PLATFORM_DIR NUM_PIPES RTL_FILES DONT_USE_CELLS SYNTH_DIR SY
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
-# stages follow the content of their inputs, not their dates
-CONTENT_STAMP = mkdir -p $(@D); cat $^ | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# stages follow the content of their inputs, not their dates; the new stamp's name carries the
+# shell's process number, since lanes that run side by side can renew one stamp at once
+CONTENT_STAMP = mkdir -p $(@D); cat $(filter-out always,$^) | sha256sum > $@.new$$$$; if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 .PHONY: always
 always:
 
@@ -225,24 +226,30 @@ eco-signoff-scripts:
 	  echo "=== $$target"; $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	done; echo "ECO sign-off scripts failed:$${failed:- none}"; test -z "$$failed"
 
-# all six configurations from a clean build folder, in two lanes side by side after the kit update:
-# the released builds (the original to GDS, the kit-update ECO on its routed database, the
-# functional ECO on the kit-update build's, the fast build from its own synthesis), and the
-# four-pipeline derivative (its block to GDS and views, then its top). In each lane the sign-off
-# command and the project's scripts judge each layout once it stands, and the run fails if any of
-# the twelve fails. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# all eight configurations from a clean build folder, in three lanes side by side after the kit
+# update. The released lane builds the original, the kit-update ECO, the functional ECO and the fast
+# build, then starts the takeover lane and judges its four layouts. The takeover lane makes the two
+# release 1.5 ECO stages on the functional ECO and fast layouts and judges them. The derivative's
+# lane builds and judges the block, then the top. The release runs of the two takeover builds are
+# taken by whichever of the derivative's and the takeover lanes frees first. In each lane the
+# sign-off command and the project's scripts judge each layout once it stands, and the run fails
+# if any status is not 0. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS := kasai_exa_fast:fast-signoff-scripts:fast_scripts kasai_exa:signoff-scripts:scripts \
   kasai_exa_eco:eco-signoff-scripts:eco_scripts kasai_exa_eco2:eco2-signoff-scripts:eco2_scripts
 QUAD_SIGNOFF_RUNS := exa_pipe:quad-pipe-signoff-scripts:pipe_scripts kasai_exa_quad:quad-signoff-scripts:quad_scripts
-SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS),$(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run)))) \
-  quad_handoff $(if $(QUAD_RELEASE),exa_pipe_release kasai_exa_quad_release)
+TAKEOVER_SIGNOFF_RUNS := kasai_exa_eco3:eco3-signoff-scripts:eco3_scripts kasai_exa_fast_eco:fast-eco-signoff-scripts:fast_eco_scripts
+TAKEOVER_RELEASE_RUNS := kasai_exa_eco3 kasai_exa_fast_eco
+SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS) $(TAKEOVER_SIGNOFF_RUNS), \
+  $(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run)))) quad_handoff takeover_stages \
+  $(if $(QUAD_RELEASE),exa_pipe_release kasai_exa_quad_release) $(addsuffix _release,$(TAKEOVER_RELEASE_RUNS))
 
-# cores of each lane's sign-off runs: a released build's whole run took up to about 36 GB with
-# every core, so the two lanes share the machine's cores
-SIGNOFF_JOBS_RELEASED ?= 8
-SIGNOFF_JOBS_QUAD ?= 6
+# cores of each lane's sign-off runs; a released build's whole run took 38 to 49 minutes in sign-off
+# 9, and the three lanes share the machine's cores
+SIGNOFF_JOBS_RELEASED ?= 5
+SIGNOFF_JOBS_QUAD ?= 5
+SIGNOFF_JOBS_TAKEOVER ?= 5
 
 # $(1): config:scripts-target:log entries, each judged by the sign-off command with $(2) cores,
 # then by the scripts
@@ -258,23 +265,47 @@ define signoff_judge
 	done
 endef
 
-.PHONY: signoff-released-lane signoff-quad-lane
-signoff-released-lane:
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco2-synth eco2
-	$(MAKE) --no-print-directory fast-finish
-	$(call signoff_judge,$(SIGNOFF_RUNS),$(SIGNOFF_JOBS_RELEASED))
-
-# QUAD_RELEASE=1 adds each level's release run once its recorded run has ended, since the
-# derivative's lane ends well before the released one
-QUAD_RELEASE ?=
-define quad_release
-	$(if $(QUAD_RELEASE),echo "$$(date +%H:%M:%S) release run of $(1)"; \
-	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_QUAD) --release --out $(SIGNOFF_DIR)/release/$(1) \
+# $(1): configuration, $(2) cores; a release run against the committed record
+define release_run
+	echo "$$(date +%H:%M:%S) release run of $(1)"; \
+	  signoff run signoff/$(1).toml -j $(2) --release --out $(SIGNOFF_DIR)/release/$(1) \
 	    > $(SIGNOFF_DIR)/$(1)_release.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1)_release.status; \
-	  tail -n 1 $(SIGNOFF_DIR)/$(1)_release.log)
+	  tail -n 1 $(SIGNOFF_DIR)/$(1)_release.log
 endef
+
+# the takeover builds' release runs, each taken by the first lane that claims it; a lane waits
+# until the takeover layouts stand, and takes none if their stages failed
+define takeover_releases
+	mkdir -p $(SIGNOFF_DIR)/claims; \
+	until test -f $(SIGNOFF_DIR)/takeover_stages.status; do sleep 30; done; \
+	test "$$(cat $(SIGNOFF_DIR)/takeover_stages.status)" -eq 0 || exit 0; \
+	for config in $(TAKEOVER_RELEASE_RUNS); do \
+	  mkdir $(SIGNOFF_DIR)/claims/$$config 2> /dev/null || continue; \
+	  echo "$$(date +%H:%M:%S) release run of $$config"; \
+	  signoff run signoff/$$config.toml -j $(1) --release --out $(SIGNOFF_DIR)/release/$$config \
+	    > $(SIGNOFF_DIR)/$${config}_release.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$${config}_release.status; \
+	  tail -n 1 $(SIGNOFF_DIR)/$${config}_release.log; \
+	done
+endef
+
+.PHONY: signoff-released-lane signoff-quad-lane signoff-takeover-lane
+signoff-released-lane:
+	$(MAKE) --no-print-directory finish && $(MAKE) --no-print-directory eco && \
+	  $(MAKE) --no-print-directory eco2-synth eco2 && $(MAKE) --no-print-directory fast-finish \
+	  || { echo 1 > $(SIGNOFF_DIR)/takeover_stages.status; exit 1; }
+	$(MAKE) --no-print-directory signoff-takeover-lane > $(SIGNOFF_DIR)/takeover_lane.log 2>&1 & takeover=$$!; \
+	  $(call signoff_judge,$(SIGNOFF_RUNS),$(SIGNOFF_JOBS_RELEASED)); \
+	  wait $$takeover
+
+signoff-takeover-lane:
+	$(MAKE) --no-print-directory eco3-synth eco3 fast-eco-synth fast-eco > $(SIGNOFF_DIR)/takeover_stages.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/takeover_stages.status; tail -n 1 $(SIGNOFF_DIR)/takeover_stages.log
+	test "$$(cat $(SIGNOFF_DIR)/takeover_stages.status)" -eq 0
+	$(call signoff_judge,$(TAKEOVER_SIGNOFF_RUNS),$(SIGNOFF_JOBS_TAKEOVER))
+	$(call takeover_releases,$(SIGNOFF_JOBS_TAKEOVER))
+
+# QUAD_RELEASE=1 adds each level's release run once its recorded run has ended
+QUAD_RELEASE ?=
 
 signoff-quad-lane:
 	$(MAKE) --no-print-directory quad-synth
@@ -284,20 +315,23 @@ signoff-quad-lane:
 	$(call signoff_judge,$(lastword $(QUAD_SIGNOFF_RUNS)),$(SIGNOFF_JOBS_QUAD))
 	$(MAKE) --no-print-directory quad-handoff > $(SIGNOFF_DIR)/quad_handoff.log 2>&1; echo $$? > $(SIGNOFF_DIR)/quad_handoff.status; \
 	  tail -n 1 $(SIGNOFF_DIR)/quad_handoff.log
-	$(call quad_release,exa_pipe)
-	$(call quad_release,kasai_exa_quad)
+	$(if $(QUAD_RELEASE),$(call release_run,exa_pipe,$(SIGNOFF_JOBS_QUAD)))
+	$(if $(QUAD_RELEASE),$(call release_run,kasai_exa_quad,$(SIGNOFF_JOBS_QUAD)))
+	$(call takeover_releases,$(SIGNOFF_JOBS_QUAD))
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
-	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_fast $(CHECK_DIR) $(ECO_CHECK_DIR) \
-	  $(ECO2_CHECK_DIR) $(FAST_CHECK_DIR) $(QUAD_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR) $(FAST_DIR) $(QUAD_DIR) $(SIGNOFF_DIR)
+	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_eco3 $(FLOW_WORK)/clock_fast \
+	  $(FLOW_WORK)/clock_fast_eco $(CHECK_DIR) $(ECO_CHECK_DIR) $(ECO2_CHECK_DIR) $(ECO3_CHECK_DIR) $(FAST_CHECK_DIR) \
+	  $(FAST_ECO_CHECK_DIR) $(QUAD_CHECK_DIR) $(KIT_DIR) $(ECO2_DIR) $(ECO3_DIR) $(FAST_DIR) $(FAST_ECO_DIR) $(QUAD_DIR) $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory kit-update
 	mkdir -p $(SIGNOFF_DIR)
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-released-lane > $(SIGNOFF_DIR)/released_lane.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-quad-lane > $(SIGNOFF_DIR)/quad_lane.log 2>&1 & \
-	wait; echo "both lanes ended after $$(( ($$(date +%s) - start) / 60 )) min"
-	grep -h -E '^(SIGNOFF|[0-9:]+ |.*scripts failed)' $(SIGNOFF_DIR)/released_lane.log $(SIGNOFF_DIR)/quad_lane.log
+	wait; echo "the lanes ended after $$(( ($$(date +%s) - start) / 60 )) min"
+	grep -h -E '^(SIGNOFF|[0-9:]+ |.*scripts failed)' $(SIGNOFF_DIR)/released_lane.log $(SIGNOFF_DIR)/takeover_lane.log \
+	  $(SIGNOFF_DIR)/quad_lane.log
 	for run in $(SIGNOFF_STATUSES); do \
 	  test -f $(SIGNOFF_DIR)/$$run.status || { echo "$$run: no status"; exit 1; }; \
 	  test "$$(cat $(SIGNOFF_DIR)/$$run.status)" -eq 0 || { echo "$$run: failed"; exit 1; }; done
@@ -314,8 +348,10 @@ include model/model.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/fast.mk
 include flow/fast_checks.mk
+include flow/fast_eco.mk
 include flow/quad.mk
 include scripts/ci.mk
 

@@ -1,0 +1,1 @@
+version_d_new 0 d record[42]
