@@ -53,6 +53,13 @@ step eco2_bench bash -c 'make eco2-source && signoff run signoff/kasai_exa_eco2.
 step eco2_gates make eco2-gates-banned-check
 step eco2 make eco2 eco2-banned-check
 
+# release 1.5 in a lane of its own once the functional ECO's layout stands: the corrected copy's
+# bench with the takeover run under the sign-off command and its failing run on the release 1.1
+# copy, the takeover case, the gate patches free of banned cells, and the ECO stage on the
+# functional ECO layout with the banned-cell check; the fast build's stage follows in this lane
+scripts/ci_takeover.sh > "$log_dir/takeover_lane.out" 2>&1 &
+takeover_lane=$!
+
 # the 1.2 GHz speed grade: its synthesis and placement, the placed design against the floorplan and
 # scan targets, its constraints and taps, then its routed layout with the flow gates, banned cells
 # and Vt mix, and the proof of its netlist; its sign-off and clock tree run in make signoff
@@ -62,19 +69,28 @@ step fast_signoff_early make fast-signoff-early
 step fast_flow make fast-finish fast-flow-gates fast-banned-check fast-vt-mix
 step fast_netlist make fast-netlist-checks
 
-# the derivative's lane
-wait "$quad_lane"
-cat "$log_dir/quad_lane.out"
-lane=$(tail -n 1 "$log_dir/quad_lane.out")
-if [[ "$lane" =~ ^quad\ lane:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed(.*)$ ]]; then
-  passed=$((passed + BASH_REMATCH[1]))
-  failed=$((failed + BASH_REMATCH[2]))
-  [ "${BASH_REMATCH[2]}" -eq 0 ] || failures="$failures quad:${BASH_REMATCH[3]# failed:}"
-else
-  failed=$((failed + 1))
-  failures="$failures quad_lane"
-  echo "the derivative's lane ended without its summary line"
-fi
+# the release 1.5 ECO on the fast build's layout
+step fast_eco make fast-eco fast-eco-banned-check
+
+# the other lanes
+count_lane() {
+  local name=$1 pid=$2 output=$3
+  wait "$pid"
+  cat "$output"
+  local lane
+  lane=$(tail -n 1 "$output")
+  if [[ "$lane" =~ ^$name\ lane:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed(.*)$ ]]; then
+    passed=$((passed + BASH_REMATCH[1]))
+    failed=$((failed + BASH_REMATCH[2]))
+    [ "${BASH_REMATCH[2]}" -eq 0 ] || failures="$failures $name:${BASH_REMATCH[3]# failed:}"
+  else
+    failed=$((failed + 1))
+    failures="$failures ${name}_lane"
+    echo "the $name lane ended without its summary line"
+  fi
+}
+count_lane takeover "$takeover_lane" "$log_dir/takeover_lane.out"
+count_lane quad "$quad_lane" "$log_dir/quad_lane.out"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
