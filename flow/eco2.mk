@@ -42,7 +42,8 @@ ECO2_PACKAGE = $(filter %/exa_pkg.sv,$(ECO2_RTL_FILES))
 
 eco2-gates: $(ECO2_PATCHES)
 
-$(ECO2_GATES)/own_entry.v: $(ECO2_STAMP) eco/exa_own_entry_eco.sv eco/gates.sdc $(KIT_BANNED)
+$(ECO2_GATES)/own_entry.v: $(ECO2_STAMP) eco/exa_own_entry_eco.sv eco/own_entry_ports.svh eco/own_entry_instance.svh eco/gates.sdc \
+  $(KIT_BANNED)
 	mkdir -p $(ECO2_GATES)
 	$(call synth_gates,exa_own_entry_eco,$(ECO2_PACKAGE) $(ECO2_SOURCE)/rtl/exa_own_entry.sv $(PROJECT_ROOT)/eco/exa_own_entry_eco.sv,$@)
 $(ECO2_GATES)/version.v: $(ECO2_STAMP) eco/exa_version_eco.sv eco/gates.sdc $(KIT_BANNED)

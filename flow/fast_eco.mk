@@ -33,7 +33,8 @@ FAST_ECO_ELABORATE = read_slang $(filter-out %/kasai_exa.sv,$(ECO3_RTL_FILES)) $
 .PHONY: fast-eco-gates fast-eco fast-eco-gates-banned-check
 fast-eco-gates: $(FAST_ECO_PATCHES)
 
-$(FAST_ECO_GATES)/takeover.v: $(ECO3_STAMP) eco/exa_takeover_fast_eco.sv eco/gates_fast.sdc $(KIT_BANNED)
+$(FAST_ECO_GATES)/takeover.v: $(ECO3_STAMP) eco/exa_takeover_fast_eco.sv eco/own_entry_ports.svh eco/own_entry_instance.svh \
+  eco/gates_fast.sdc $(KIT_BANNED)
 	mkdir -p $(FAST_ECO_GATES)
 	$(call synth_gates,exa_takeover_fast_eco,$(FAST_ECO_PACKAGE) $(ECO3_SOURCE)/rtl/exa_own_entry.sv \
 	  $(PROJECT_ROOT)/eco/exa_takeover_fast_eco.sv,$@,$(PROJECT_ROOT)/eco/gates_fast.sdc)
