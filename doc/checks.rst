@@ -112,7 +112,7 @@ netlist against the patched RTL of ``eco/design.json``, guided by the
 stages of the patched copy's own synthesis, and only its layout must be
 newer than that RTL. Its failing case, ``make eco2-equivalence-bad``,
 turns the gate that drives version bit 9 of a copy of that netlist from an
-OR into an AND (``tests/cases/flip_version_gate.py``), and passes only if
+OR into an AND (``tests/cases/flip_gate.py``), and passes only if
 the proof runs to its end without proving the copy equal. It takes up to
 the proof's budget, so ``make signoff`` leaves it out.
 

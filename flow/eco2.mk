@@ -132,7 +132,8 @@ eco2-netlist-checks: $(ECO2_STAMP) eco2-synth
 ECO2_FLIPPED := $(ECO2_CHECK_DIR)/flipped/6_final.v
 eco2-equivalence-bad: eco2-netlist-checks
 	mkdir -p $(dir $(ECO2_FLIPPED))
-	python3 $(PROJECT_ROOT)/tests/cases/flip_version_gate.py $(ECO2_CHECK_DIR)/6_final.v $(ECO2_FLIPPED)
+	python3 $(PROJECT_ROOT)/tests/cases/flip_gate.py $(ECO2_CHECK_DIR)/6_final.v $(ECO2_FLIPPED) \
+	  eco2_version_version_d_new_1
 	$(MAKE) --no-print-directory LAST_DATABASE=$(ECO2_RESULTS)/6_final.odb CHECK_DIR=$(dir $(ECO2_FLIPPED)) \
 	  LAST_NETLIST=$(ECO2_FLIPPED) EQUIV_DESIGN=$(ECO2_DESIGN) EQUIV_HINTS=$(ECO2_SYNTH_DIR)/stages equivalence \
 	  > $(ECO2_CHECK_DIR)/flipped.log 2>&1; status=$$?; grep -E '^equivalence' $(ECO2_CHECK_DIR)/flipped.log; \

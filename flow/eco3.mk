@@ -127,7 +127,7 @@ eco3-netlist-checks: $(ECO3_STAMP) eco3-synth
 ECO3_FLIPPED := $(ECO3_CHECK_DIR)/flipped/6_final.v
 eco3-equivalence-bad: eco3-netlist-checks
 	mkdir -p $(dir $(ECO3_FLIPPED))
-	python3 $(PROJECT_ROOT)/tests/cases/flip_takeover_gate.py $(ECO3_CHECK_DIR)/6_final.v $(ECO3_FLIPPED) \
+	python3 $(PROJECT_ROOT)/tests/cases/flip_gate.py $(ECO3_CHECK_DIR)/6_final.v $(ECO3_FLIPPED) \
 	  eco3_takeover0_command_valid_masked_n_1
 	$(MAKE) --no-print-directory LAST_DATABASE=$(ECO3_RESULTS)/6_final.odb CHECK_DIR=$(dir $(ECO3_FLIPPED)) \
 	  LAST_NETLIST=$(ECO3_FLIPPED) EQUIV_DESIGN=$(ECO3_DESIGN) EQUIV_HINTS=$(ECO3_SYNTH_DIR)/stages EQUIV_REGISTERS=paired EQUIV_REFERENCE=$(ECO3_SYNTH_NETLIST) EQUIV_LOCKUP_LATCHES=scan_lockup equivalence \

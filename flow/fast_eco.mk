@@ -107,7 +107,7 @@ fast-eco-netlist-checks: $(ECO3_STAMP) fast-eco-synth
 FAST_ECO_FLIPPED := $(FAST_ECO_CHECK_DIR)/flipped/6_final.v
 fast-eco-equivalence-bad: fast-eco-netlist-checks
 	mkdir -p $(dir $(FAST_ECO_FLIPPED))
-	python3 $(PROJECT_ROOT)/tests/cases/flip_takeover_gate.py $(FAST_ECO_CHECK_DIR)/6_final.v $(FAST_ECO_FLIPPED) \
+	python3 $(PROJECT_ROOT)/tests/cases/flip_gate.py $(FAST_ECO_CHECK_DIR)/6_final.v $(FAST_ECO_FLIPPED) \
 	  fast_eco_takeover0_command_valid_masked_n_1
 	$(MAKE) --no-print-directory RESULTS=$(FAST_RESULTS) SYNTH_DIR=$(FAST_SYNTH_DIR) SYNTH_NETLIST=$(FAST_SYNTH_NETLIST) \
 	  LAST_DATABASE=$(FAST_ECO_RESULTS)/6_final.odb CHECK_DIR=$(dir $(FAST_ECO_FLIPPED)) LAST_NETLIST=$(FAST_ECO_FLIPPED) \

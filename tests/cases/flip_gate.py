@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a netlist with the gate that drives one output of the takeover patch given a dual function
-(an AO21 made an OA21, say), which the proof against the corrected RTL must reject."""
+"""Copy a netlist with the gate that drives one named net of an ECO patch given its dual function
+(an OR2 made an AND2, an AO21 an OA21), which the proof of the ECO netlist must reject."""
 import re
 import sys
 
