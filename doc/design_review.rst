@@ -1337,3 +1337,108 @@ block's ports, bench, port model, proofs and views follow it.
        from its commit.
      - fixed
      - README, section Releases.
+
+
+Release 1.5: the takeover correction in the two-pipeline builds
+---------------------------------------------------------------
+
+A review of the release 1.5 plan read it against the requirements, the
+locked limits of the two new builds, the release 1.1 ECO's patch, stage
+and record, the fast build's record and the derivative's correction. It
+looked for places where the plan left the correction wrong or unproved, a
+build unbuildable, or a released build changed, and the plan took in the
+faults below before the work began.
+
+The release's RTL change is the derivative's mask of the way that the
+command directly ahead has just taken over in place, on two signals that
+the update stage of the release 1.1 copy already has, and version 3 in
+BLOCK_INFO. ``make eco3-takeover-follow`` passes all 896 cases with that
+change alone, so the second patch takes nothing else of the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - finding
+     - severity
+     - decision
+     - status
+     - covered by, result
+   * - U1
+     - Every run of the testbench reads BLOCK_INFO first, so a version
+       change fails all twelve runs of the locked bench, and a model
+       changed to version 3 makes the failing case on the release 1.1
+       copy fail at that first read, even with every takeover case
+       broken.
+     - serious
+     - The second patch changes the model's BLOCK_INFO answer to version 3
+       and adds the 896 takeover cases to one run
+       (``+test=allocation,takeover``), leaving the other runs' tests as
+       they are. The failing case keeps the model at the 1.1 copy's
+       version 2 and must fail on its takeover count.
+     - fixed
+     - ``signoff run --only bench`` of ``kasai_exa_eco3``: 12 runs pass,
+       0 of 896 cases fail, 6.5 s in all. ``make eco3-takeover-bench-bad``:
+       the run on the release 1.1 copy fails with 138 of 896 and no
+       BLOCK_INFO failure; with the model at version 3 the target fails.
+   * - U2
+     - ``own_ahead`` is neither a register nor a named net in the
+       functional ECO layout, and the ECO scripts joined patch inputs
+       only to register pins, so an ECO "as release 1.1 was" cannot be
+       built.
+     - serious
+     - Each stage rebuilds the flag from named objects and says which.
+       The functional ECO stage takes the other input of the XOR that
+       drives the release 1.1 patch's named address output, beside the
+       register that it flips, and puts the mask behind the release 1.1
+       mask on the pins that the command valid registers reached before.
+       The fast stage synthesizes the flag's cone alone from the
+       registers that ``exa_own_entry`` reads.
+     - fixed
+     - The stages' logs and records (``runs/takeover_eco.rst``): setup
+       at SS +6.0 ps and +10.0 ps in the stages, hold unchanged. Sign-off
+       timing of both builds: development runs of release 1.5.
+   * - U3
+     - The equivalence failing case would end undecided: the proof leaves
+       registers unpaired from an arbitrary start, the release 1.1
+       failing case ended undecided after 817 s, and a flipped mask gate
+       shows only after a reset, a full set, a takeover and a command one
+       cycle behind.
+     - serious
+     - The ECO adds no register, so both proofs compare register by
+       register with the corrected copy's synthesis, whose own proof
+       against the RTL the script requires; an undecided result fails
+       the proof and its failing case alike.
+     - fixed
+     - ``make eco3-netlist-checks fast-eco-netlist-checks``: equivalent
+       in 14 s and 16 s. ``make eco3-equivalence-bad
+       fast-eco-equivalence-bad``: a mask gate given its dual function
+       ends with a difference (exit 1) in 11 s and 12 s.
+   * - U4
+     - Eight configurations cannot end within 4.5 hours: sign-off 9 took
+       220 minutes with the four released whole runs of 38 to 49 minutes
+       in series, each up to about 36 GB, and a recorded and a release
+       run of each new build add four runs.
+     - serious
+     - Three lanes: the released lane starts the takeover lane once its
+       layouts stand, and the two takeover release runs go to whichever
+       of the derivative's and the takeover lanes frees first (a claim
+       by ``mkdir``); each lane's runs take five cores. The release runs
+       compare against rows committed beforehand from development runs.
+       The bound is 5 hours from the opening of a session.
+     - open
+     - The make signoff record of release 1.5 (sign-off 10), which has
+       not run.
+   * - U5
+     - A version alone cannot tell software whether the correction is
+       present: the derivative reads version 2 with it, releases 1.1 and
+       1.2 read version 2 without it.
+     - minor
+     - Two-pipeline builds with the correction read version 3, and the
+       build table gives NUM_PIPES, the version and both command rules
+       for every build.
+     - fixed
+     - Interface specification, sections Builds and Limitations; the
+       bench's BLOCK_INFO read at version 3 in every run, and the ECO
+       netlists' proofs (bit 8 of the answer register).

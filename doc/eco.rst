@@ -332,8 +332,12 @@ was, since a load on an ``SI`` pin is never moved.
 Stage
 ~~~~~
 
-``make eco2`` runs ``flow/eco2.tcl`` on ``eco/6_final.odb`` of the
-kit-update build and writes the flow variant ``eco2``. Before it, the
+``make eco2`` runs ``flow/gate_eco.tcl`` on ``eco/6_final.odb`` of the
+kit-update build and writes the flow variant ``eco2``. The script serves
+every gate ECO of the project; its environment names the stage, the start
+database, the patches and the settings below, and the release 1.1 stage
+runs it with its settings of that release (``GATE_ECO_PLACED_REPAIR=1``,
+two rounds), which rebuild its database byte for byte. Before it, the
 sign-off command extracts the start layout (``--only parasitics``, into
 ``build/eco2/start_signoff``), so that the stage's timing reads as
 sign-off's does. The steps are:
@@ -419,4 +423,139 @@ resized, the ECO netlist proved equal to the patched copy's synthesis and
 to the patched RTL, and the bench passed on the synthesized and the final
 netlists. The project's scripts passed on its layout (run record
 ``runs/signoff_6.rst``).
+
+Release 1.5: takeover correction
+--------------------------------
+
+Release 1.5 takes the correction of the command behind a takeover into
+both two-pipeline builds (interface specification, Builds and
+Limitations). The update stage masks the valid bit of the way that the
+command directly ahead has just taken over in place, as it masks the
+command's own old entry. Both builds are ECOs on their routed databases
+under the updated kit, and the derivative and the four released builds
+are not touched.
+
+Source
+~~~~~~
+
+``eco/takeover.patch`` applies after ``eco/r51.patch``, and ``make
+eco3-source`` applies both to a copy in ``build/eco3/source``, whose files
+take the second patch's date. ``eco/design3.json`` names that copy for both
+configurations. The RTL part is the derivative's form of the correction
+and nothing more:
+
+.. code-block:: none
+
+   ahead_free = {s7_written_command_way, !s7_written_command_way} & {2{own_ahead}}
+   command_valid_now = s6_command_valid & ~own_free & ~ahead_free & ~hidden_now
+
+Both inputs already exist in the release 1.1 copy, so the patch adds no
+register and no stage, and it needs nothing else of the derivative's patch:
+``make eco3-takeover-follow`` passes all 896 cases with it alone.
+``exa_config`` reports version 3. The bench part sets the model's
+BLOCK_INFO answer to version 3 and adds the takeover cases to one run of
+the sign-off bench (Verification, section Takeover cases in the sign-off
+bench). ``make eco3-synth`` synthesizes the copy at 909 ps as ``make
+eco2-synth`` does, and ``make fast-eco-synth`` as ``make fast-synth`` does,
+at 833 ps with LVT and SLVT. Each netlist is the reference of its build's
+proofs.
+
+Flag of the stage ahead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``own_ahead`` is no register and no named net in either layout. In the
+functional ECO layout it lives inside the release 1.1 gate patch, which
+the repair partly rebuilt, and the fast build was synthesized afresh with
+the flag merged into the address compare. Each stage therefore rebuilds it
+from named objects, in the way that suits its layout:
+
+.. list-table:: Where each stage takes the flag from
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - build
+     - flag
+     - mask joined to
+   * - functional ECO (``eco3``)
+     - the other input of the XOR that drives the release 1.1 patch's output
+       ``eco2_own<p>_command_address_masked_n_0`` beside ``s6_command_address[0]``,
+       whose output reaches the XOR through one buffer
+     - the pins that ``s6_command_valid[1:0]`` reached in the kit-update layout
+       (one inverter each)
+   * - fast (``fast_eco``)
+     - a cone of ``exa_own_entry`` synthesized alone from the registers that it
+       reads, behind one tap buffer for each register that several of its cells read
+     - the loads of ``s6_command_valid[1:0]``
+
+In the functional ECO layout the query follows the named output's driver,
+checks that it is an XOR, traces each input back through buffers and takes
+the one input that does not come from the register (``flag:`` inputs of
+``scripts/eco_gates.py``). The stage's log names the XOR and the flag net
+(``eco2_own0_419`` and ``eco2_own0_208`` in pipeline 0). The mask then sits
+behind the release 1.1 mask, on the input pin of the inverter that the
+register drove before release 1.1 (``load:`` inputs and outputs, the pins
+found by ``scripts/register_loads.py`` in the kit-update netlist). Placed
+ahead of the release 1.1 mask instead, on the register's own loads, the
+mask put the flag three gates earlier in the decision and the routed
+layout missed setup by 92.8 ps on 618 endpoints.
+
+The fast build has no such net, so its patch carries the flag's cone. The
+cone is mapped for speed (``eco/gates_fast.sdc``, 173 ps of the period),
+because the mask reaches the command valid loads about 200 ps after the
+registers switch. Without tap buffers, the cone's pins loaded registers
+such as ``s7_written_command_way`` (12 loads, 14.7 fF, 134 ps to its
+output) and the routed layout missed by 36.6 ps after two repair rounds.
+
+Both stages also carry a version patch, ``eco/exa_version3_eco.sv``: bit
+8 of the BLOCK_INFO answer ORed onto the D pin of ``record[42]`` from the
+held address and opcode. Bit 9 is set already in both layouts.
+
+Stages
+~~~~~~
+
+``make eco3`` and ``make fast-eco`` run ``flow/gate_eco.tcl`` on the
+routed databases of the functional ECO and fast builds, with sign-off's
+own extraction of each start layout, and write the flow variants ``eco3``
+and ``fast_eco``. They differ from the release 1.1 stage in two settings.
+The repair from placement estimates is left out
+(``GATE_ECO_PLACED_REPAIR=0``): it reads every net of the design, and on
+the fast layout it buffered 930 nets of the start layout that sign-off's
+parasitics time as met. The patch goes to the router as placed, and up to
+four repair rounds (``GATE_ECO_ROUNDS``) follow under sign-off's
+parasitics. Start cells stay locked except where a round frees one on a
+failing path to change size in place.
+
+.. table:: The release 1.5 stages, timing of the stage at SS and FF, ps
+
+   ============================ ================= =================
+   figure                       ``eco3``          ``fast_eco``
+   ============================ ================= =================
+   period                       909 ps            833 ps
+   start: setup SS, hold FF     +12.4, +4.6       +23.5, +1.9
+   routed as placed: setup SS   -3.9, 5 failing   -103.7, 444 failing
+   after the rounds: setup SS   +6.0 (one round)  +10.0 (two rounds)
+   after the rounds: hold FF    +4.6              +1.9
+   patch cells                  12                178 (36 taps)
+   cells added in all           121               437
+   cells resized in place       0                 73
+   cells removed or moved       0                 0
+   ============================ ================= =================
+
+The hold figures are those of the start layout: no path of the patch is
+the shortest into any register. The start's worst setup path of the fast
+build runs through the link counters of the configuration unit, not
+through the own-entry decision; after the stage its worst path runs from
+``s6_match`` to the update register ``s7_effect``.
+
+Proofs
+~~~~~~
+
+The stages add no register, so ``make eco3-netlist-checks`` and ``make
+fast-eco-netlist-checks`` prove each ECO netlist equal to its build's
+synthesis of the corrected copy register by register
+(``EQUIV_REGISTERS=paired``; tools/README). The synthesis log must hold
+its own proof against the RTL. ``make eco3-equivalence-bad`` and ``make
+fast-eco-equivalence-bad`` give one mask gate of pipeline 0 its dual
+function in a copy (``tests/cases/flip_gate.py``) and pass only
+when the proof ends with a difference (exit 1); no answer fails them.
 

@@ -12,18 +12,26 @@ The sizing parameter ``NUM_PIPES`` is 2 in this implementation (2 to 4
 are accepted, and BLOCK_INFO reports it). The statements below hold with
 pipelines ``0`` to ``NUM_PIPES-1``.
 
-Three builds of the block exist. They differ in one rule of the command
-table and in the version that BLOCK_INFO reports.
+The builds of the block differ in the number of lookup pipelines, in two
+rules of the command table and in the version that BLOCK_INFO reports.
+Software reads NUM_PIPES and the version together to know which rules
+hold.
 
 .. table:: Builds
 
-   ============ ================================== ======= =====================================
-   release      build                              version command whose old entry fills its set
-   ============ ================================== ======= =====================================
-   1.0          original                           1       overflows (see Limitations)
-   1.0          kit update (same function)         1       overflows (see Limitations)
-   1.1          functional ECO of the kit update   2       is tracked
-   ============ ================================== ======= =====================================
+   ======= ================================== ========= ======= ============================= ===============================
+   release build                              NUM_PIPES version command whose old entry fills command one place behind a
+                                                                its set                       takeover in place, on its key
+   ======= ================================== ========= ======= ============================= ===============================
+   1.0     original                           2         1       overflows (see Limitations)   overflows (see Limitations)
+   1.0     kit update (same function)         2         1       overflows (see Limitations)   overflows (see Limitations)
+   1.1     functional ECO of the kit update   2         2       is tracked                    overflows (see Limitations)
+   1.2     fast build at 1.2 GHz              2         2       is tracked                    overflows (see Limitations)
+   1.3     four-pipeline derivative           4         2       is tracked                    is tracked, as specified
+   1.4     four-pipeline derivative, respun   4         2       is tracked                    is tracked, as specified
+   1.5     takeover ECO of release 1.1        2         3       is tracked                    is tracked, as specified
+   1.5     takeover ECO of the fast build     2         3       is tracked                    is tracked, as specified
+   ======= ================================== ========= ======= ============================= ===============================
 
 Ports
 -----
@@ -147,7 +155,7 @@ All registers are 32 bits and are reset by ``core_rst_n``.
    ========= ============== ===== ==================================================
    address   name           type  function
    ========= ============== ===== ==================================================
-   0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version (1 or 2), others 0
+   0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version (1 to 3), others 0
    0x01      LINK_MAP       RW    [2l+1:2l] pipeline of link ``l``
    0x10-0x17 AGE_THRESHOLD  RW    age in time base ticks beyond which link ``l`` reports lost; 0 disables
    0x20-0x27 MISS_COUNT     RC    IUs of link ``l`` that matched no exchange
@@ -350,6 +358,14 @@ command's later IUs count as misses. The rule is kept because the command
 decides from its lookups alone, and taking the removal into account would
 place the command's outcome on the update path that must close in one
 cycle. Release 1.1 removes this limitation.
+
+In releases 1.1 and 1.2 the same outcome remains for one case. A command
+on the exchange key of a command that has just taken over an entry of its
+full command set in place, one or two cycles behind it in the same
+pipeline, overflows with the command bit where the rules above track it
+and send a conflict record with the exchange bit. The derivative (releases
+1.3 and 1.4) and the release 1.5 builds follow the rules, and BLOCK_INFO
+tells the builds apart (see Builds).
 
 The generation that pairs an exchange with its command entry has seven
 bits. A pairing broken by a command reuse is taken as intact if, after

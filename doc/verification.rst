@@ -719,6 +719,53 @@ pipeline. No case with a descriptor between A and B fails, and none at
 three cycles or more. On the frozen release 1.0 RTL all 896 cases fail
 with the same overflow. The runs take about 2.5 s and 5.5 s.
 
+Takeover cases in the sign-off bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builds of release 1.5 carry the cases of the command behind a takeover
+in their own sign-off bench. The takeover patch adds
+``tb/exa_takeover_cases.sv`` to the top-level testbench, and its test
+``takeover`` runs after the allocation test in the run
+``+test=allocation,takeover +seed=4``, so the bench keeps twelve runs. The
+allocation test runs first and is unchanged. The 896 cases then follow with
+the variants and lead-in lengths of ``exa_takeover_follow_tb``, each after a
+core reset. The records of A and B, the completion on X and the two counters
+are judged against the rule as well as by the reference model. The run
+prints ``takeover-follow cases 896 on 2 pipelines, failed N`` with the
+failures by pipeline, way, distance and spacing. It ends with BENCH FAIL
+when a case fails or when a variant meets its distance in no lead-in
+length. The patch also sets the model's BLOCK_INFO answer to version 3, and
+the other eleven runs print the same lines as before.
+
+``make eco3-takeover-bench-bad`` is the failing case. It runs the same run
+on the release 1.1 copy, with the model's BLOCK_INFO answer set back to
+version 2 in a copy of the testbench. The target passes only when the run
+fails, its count reads 138 failed cases and no BLOCK_INFO failure is
+printed. With the model left at version 3, the run also fails at the
+power-up read in cycle 78, and the target then fails although the count
+still reads 138. Without the mask of the correction, the other eleven runs
+still pass, so the takeover run is the only sign-off run that covers it.
+
+.. table:: Takeover cases in the sign-off bench
+
+   =================================================== ========= =======================================
+   run                                                 simulator result
+   =================================================== ========= =======================================
+   ``signoff run --only bench``, ``kasai_exa_eco3``    Verilator 12 of 12 runs pass, 0 of 896 cases fail;
+                                                                 6.5 s for all runs, 2.1 s for this one
+   ``make eco3-bench``                                 project   12 runs pass
+   ``make eco3-takeover-follow``                       project   0 of 896 cases fail
+   ``make takeover-follow`` (release 1.1)              project   138 of 896 cases fail (listed miss)
+   ``make eco3-takeover-bench-bad``                    project   the run fails with 138 of 896, and the
+                                                                 target passes
+   corrected copy without the mask                     both      11 runs pass, the takeover run fails
+                                                                 with 138 of 896
+   =================================================== ========= =======================================
+
+As in the standalone testbench, the failing cases of release 1.1 are 120
+of 124 with B one cycle behind A and 18 of 128 at two cycles, both with B
+the next descriptor of the pipeline.
+
 Mutants of the lookup pipeline block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
