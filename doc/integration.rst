@@ -564,6 +564,73 @@ The release 1.1 column is the functional ECO build's in sign-off 6 and 7,
 which are the same. The supply must carry about 12 mW more per block at
 1.2 GHz, and the drop stays within the specification's 3%.
 
+Release 1.5
+-----------
+
+Release 1.5 takes the correction of the command behind a takeover into
+both two-pipeline builds by ECO: the functional ECO build at 909 ps
+(``kasai_exa_eco3``) and the fast build at 833 ps
+(``kasai_exa_fast_eco``). For the chip each is a drop-in for the build it
+starts from. The figures of this section come from the development runs
+of both builds and from ``make handoff HANDOFF_VARIANT=eco3`` and
+``HANDOFF_VARIANT=fast_eco`` in the project's build folder; the clean
+``make signoff`` of release 1.5 has not run.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- BLOCK_INFO reads version 3 in bits 15:8, with NUM_PIPES 2. Software
+  that reads version 3 (or NUM_PIPES 4 with version 2) may rely on the
+  rule for a command one place behind a takeover in place; with NUM_PIPES
+  2 and version 2 it must expect the listed overflow of releases 1.1 and
+  1.2 (interface specification, sections Builds and Limitations).
+- Pins, pin order, outline, macros, power grid and clock tree are those
+  of the start builds: the sign-off ``frozen`` check holds pins, order,
+  outline and tree, the floorplan check holds the macros, the stages add
+  cells and route signal nets alone, and the hand-off abstracts of both
+  builds are the same as release 1.1's
+  (``scripts/lef_compare``: 1,331 pins, 1,396 port shapes and 13
+  obstruction shapes).
+- The chip takes the new netlist, Liberty and SPEF of each build. Port
+  slack, power and drop move by less than the figures below show.
+
+.. table:: Port slack of the hand-off Liberty sessions, mode ``func``, worst path of each interface (ps)
+
+   ===================== ======= ========== ========== ========== ========== ========== ========== ========== ==========
+   interface             check   1.1, slow  1.5, slow  1.2, slow  1.5 fast,  1.1, fast  1.5, fast  1.2, fast  1.5 fast,
+                                                                  slow                                        fast
+   ===================== ======= ========== ========== ========== ========== ========== ========== ========== ==========
+   descriptor in         setup   267.0      267.0      183.1      183.0      385.3      385.3      308.0      308.1
+   descriptor ready out  setup   213.2      213.1      135.0      130.8      363.6      363.5      280.8      278.5
+   event out             setup   186.8      186.8      130.6      130.7      305.8      305.8      240.6      240.7
+   event ready in        setup   59.3       59.3       37.2       37.2       224.5      224.5      172.7      172.8
+   descriptor in         hold    33.5       33.5       49.8       49.9       8.5        8.5        14.0       14.2
+   descriptor ready out  hold    125.3      125.4      107.9      98.3       60.8       60.8       51.4       45.6
+   event out             hold    60.6       60.6       58.9       58.8       24.7       24.7       23.1       23.3
+   event ready in        hold    66.7       66.7       37.7       37.8       28.5       28.5       16.6       16.8
+   ===================== ======= ========== ========== ========== ========== ========== ========== ========== ==========
+
+The columns "1.5" are ``kasai_exa_eco3`` beside the functional ECO build
+(1.1), and "1.5 fast" is ``kasai_exa_fast_eco`` beside the fast build
+(1.2), all four written by ``make handoff`` from the same build folder.
+The functional ECO's takeover stage leaves every port within 0.1 ps. In
+the fast build the repair resized start cells on the paths to
+``desc_ready``, which cost 4.2 ps of setup and 9.6 ps of hold at the
+slow corner; every port keeps positive slack.
+
+.. table:: Power and static IR drop, development runs (estimates, from the specification's macro figures)
+
+   ============================== ========= ========= ========= ===========
+   figure                         1.1       1.5       1.2       1.5 fast
+   ============================== ========= ========= ========= ===========
+   workload period                909 ps    909 ps    833 ps    833 ps
+   total power                    139.6 mW  139.7 mW  151.8 mW  151.9 mW
+   IR drop, VDD                   2.32%     2.32%     2.54%     2.54%
+   ============================== ========= ========= ========= ===========
+
+The release 1.1 and 1.2 columns are sign-off 7's. The supply and the drop
+stay as they were, within the specification's 3%.
+
 Four-pipeline derivative (release 1.3)
 --------------------------------------
 

@@ -11,7 +11,17 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, carried through the
 kit update by ECO, changed by a functional ECO on the updated kit, and
 built again at 1.2 GHz as a drop-in speed grade.
 
-This is release 1.4, the four-pipeline derivative respun for
+Release 1.5 is in work: the takeover correction taken into both
+two-pipeline builds by ECO on their routed databases, as the builds
+`kasai_exa_eco3` (on the functional ECO build, 1.1 GHz) and
+`kasai_exa_fast_eco` (on the fast build, 1.2 GHz), with BLOCK_INFO
+version 3 (section Release 1.5). Both passed whole development runs,
+SIGNOFF PASS with 29 and 30 checks, whose figures are the committed
+record that their release runs compare against. The clean `make signoff`
+of all eight configurations (sign-off 10) has not run, so release 1.4 is
+the last one signed off, and the head builds it unchanged.
+
+The last signed-off release is 1.4, the four-pipeline derivative respun for
 routability: the release 1.1 function at four lookup pipelines, 24 SRAM
 macros and 3.75 descriptors a cycle on the updated kit at 1.1 GHz, with
 the lookup pipeline hardened once as the block `exa_pipe` and placed four
@@ -50,6 +60,7 @@ travel with every copy of the repository.
 | 1.2 | `b442fdb` | the fast build at 1.2 GHz |
 | 1.3 | `0a33238` (built and signed off at `0e024c1`) | the four-pipeline derivative |
 | 1.4 | `acc2d9d` | the derivative respun for routability, with timing views that time every synchronous input |
+| 1.5 | not yet: its clean `make signoff` (sign-off 10) has not run | the takeover correction in both two-pipeline builds by ECO |
 
 An earlier release builds from its commit in a checkout of its own, for
 release 1.3 `git worktree add ../kasai-exa-1.3 0a33238`, then
@@ -75,6 +86,8 @@ builds' pictures are in [runs/](runs/README.rst).
 | kit update | 1.0 | the original layout taken to the updated kit by ECO: banned cells split, every corner extracted with the scaled wire capacitance | `signoff/kasai_exa_eco.toml` |
 | functional ECO | 1.1 | the kit-update layout with gate patches on named registers: a replacing command may take its own old command entry's way, and BLOCK_INFO reports version 2 | `signoff/kasai_exa_eco2.toml` |
 | fast | 1.2 | the release 1.1 function synthesized at 833 ps on the updated kit and laid out anew in the 1.1 outline, with the 1.1 pins, pin order and macros and a clock tree held to the 1.1 insertion | `signoff/kasai_exa_fast.toml` |
+| takeover ECO | 1.5 | the functional ECO layout with the takeover correction as gates (the flag taken at the release 1.1 patch's address XOR, the mask behind its valid mask), and BLOCK_INFO version 3 | `signoff/kasai_exa_eco3.toml` |
+| fast takeover ECO | 1.5 | the fast layout with the same correction as gates (the flag's cone synthesized alone behind tap buffers), and BLOCK_INFO version 3 | `signoff/kasai_exa_fast_eco.toml` |
 | four-pipeline block | 1.4 (1.3 before) | the lookup pipeline of the derivative hardened once, with its six macros, four scan chains and views at SS, TT and FF | `signoff/exa_pipe.toml` |
 | four-pipeline top | 1.4 (1.3 before) | the derivative's top with the slot stages, crossbar, aging scanner, merger, configuration and time base, and four copies of the block, in an outline of its own with the release 1.1 pins | `signoff/kasai_exa_quad.toml` |
 
@@ -119,6 +132,25 @@ Paths through the SRAMs are estimates, because the memories have
 typical-only timing views.
 
 ## Closed and open
+
+Closed in release 1.5, by development runs (the clean `make signoff`
+has not run):
+
+* A command one place behind a takeover in place, on the new exchange
+  key, is tracked with a conflict on the exchange table in both
+  two-pipeline builds of release 1.5: the sign-off bench of the corrected
+  copy carries all 896 cases in one of its twelve runs and passes, and
+  its failing run on the release 1.1 copy fails on 138 of them (design
+  review U1). The pipeline model takes the correction and ends in
+  counterexample 5 without it.
+* Both builds are ECOs on the routed databases of releases 1.1 and 1.2,
+  each with the flag of the stage ahead rebuilt from named objects (U2),
+  proved register by register against the corrected copy's synthesis,
+  with a flipped mask gate ending in a difference (U3). BLOCK_INFO reads
+  version 3, and the interface specification's build table gives every
+  build's NUM_PIPES, version and rules (U5).
+* Stamps that two make lanes renew at once no longer race, and `make
+  quad-source` no longer prints "cat: always".
 
 Closed in release 1.2:
 
@@ -166,11 +198,22 @@ Closed in release 1.1:
 
 Open, and listed where they are explained:
 
+* Release 1.5 is not signed off: its clean `make signoff` of all eight
+  configurations in three lanes (sign-off 10, design review U4) must start
+  at the opening of a session and end within 5 hours, and has not run.
+  The lanes' memory with three whole runs side by side is not measured;
+  two development runs side by side with five cores each, with a layout
+  stage and proofs beside them, took up to 38.3 GB of the machine's
+  47 GB.
 * A command that follows a takeover in place, on the new exchange key and
-  one or two cycles behind, overflows in release 1.1 and 1.2 where the
-  specification asks for a conflict on the exchange table.
-  `make takeover-follow` fails 138 of its 896 cases on the release 1.1
-  copy, which is frozen; the four-pipeline derivative corrects it.
+  one or two cycles behind, overflows in releases 1.1 and 1.2 as released
+  where the specification asks for a conflict on the exchange table.
+  `make takeover-follow` still fails 138 of its 896 cases on the release
+  1.1 copy, which is frozen; the derivative and the release 1.5 builds
+  correct it.
+* The failing case of the release 1.1 proof (`make eco2-equivalence-bad`)
+  still counts an undecided proof as the difference it asks for, as
+  released; the release 1.5 failing cases require a difference.
 * The stall that kept four pipelines short of 3.75 (a command into a full
   set held behind a response or ABTS of that set in flight, and bursts of
   records that use up a pipeline's credits) exists in the released
@@ -208,6 +251,45 @@ Open, and listed where they are explained:
   changes), because the 1.0 scripts stay byte for byte as released.
 * Memory timing, macro power and IR drop are estimates, because the
   memories have typical-only views.
+
+## Release 1.5
+
+Release 1.5 takes the derivative's correction of the command behind a
+takeover into both two-pipeline builds. The corrected RTL is the release
+1.1 copy with `eco/takeover.patch` applied after `eco/r51.patch`, named
+by `eco/design3.json`: the update stage masks the valid bit of the way
+that the command directly ahead has just taken over in place, and
+BLOCK_INFO reads version 3. Each build is an ECO on its own routed
+database under the updated kit, with pins, pin order, outline, macros,
+power grid and clock tree frozen. The flag of the stage ahead is no
+named net in either layout, so the functional ECO stage takes it at the
+XOR that drives the release 1.1 patch's named address output, and the
+fast stage synthesizes its cone alone behind tap buffers
+([doc/eco.rst](doc/eco.rst), section Release 1.5;
+[runs/takeover_eco.rst](runs/takeover_eco.rst)).
+
+| target | specification | `kasai_exa_eco3` (1.1 GHz) | `kasai_exa_fast_eco` (1.2 GHz) | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | development runs |
+| core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.0 ps (release 1.1: +12.5) | +11.4 ps (release 1.2: +23.5) | sign-off |
+| hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF | +1.7 ps at FF (release 1.2: +1.9) | sign-off |
+| command one place behind a takeover in place | tracked, conflict on the exchange table | 896 of 896 cases pass | the same RTL | bench run `test=allocation,takeover`, `make eco3-takeover-follow` |
+| throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875, 0.9375, 12 | the same | bench |
+| BLOCK_INFO | version 3 with NUM_PIPES 2 | 0x00000302 | the same | bench, proofs |
+| equivalence | the ECO netlist equal to the corrected RTL | proved register by register with its synthesis in 14 s; a flipped mask gate gives a difference | 16 s; the same | sign-off, `make eco3-netlist-checks fast-eco-netlist-checks` and their `-bad` cases |
+| ECO cells | recorded | 121 added (12 of the patch), none resized or removed | 437 added (178 of the patch), 73 resized in place, none removed | sign-off goals |
+| frozen | pins, pin order, outline, clock tree | unchanged | unchanged | sign-off |
+| hand-off abstract | release 1.1's | the same | the same | `make handoff HANDOFF_VARIANT=eco3`, `fast_eco` |
+| static IR drop, power | at most 3% | 2.32% at 139.7 mW | 2.54% at 151.9 mW | sign-off (estimates) |
+| SLVT share | at most 25% | 2.78% | 3.54% | `make eco3-vt-mix fast-eco-vt-mix` |
+| mutants, all and control; coverage | sign-off's bars | 30 of 30, 17 of 20; 100%, 99.74% | the same | sign-off |
+
+The figures come from whole development runs with `--record` on the
+layouts that commit `7e6e949` builds (rebuilt byte for byte at
+`a75d34a`; [runs/release15_dev/](runs/release15_dev)), which wrote the
+rows of `runs/signoff.csv` that the release runs compare against. The
+release runs and the clean `make signoff` of all eight configurations
+(sign-off 10, design review U4) have not run.
 
 ## Four-pipeline derivative
 
@@ -331,9 +413,12 @@ Open in the derivative:
 | `make eco` | the kit update and the ECO on the original build's routed database |
 | `make eco2-synth eco2` | the patched copy's synthesis and the functional ECO on the kit-update build's routed database |
 | `make fast-synth fast-place fast-finish` | the fast build's synthesis and layout (`make fast-place-timing` times the placement) |
-| `make signoff` | all six configurations from a clean build folder in two lanes side by side, the released builds in one and the derivative's block and top in the other, the sign-off command and the project's own scripts on each layout, and the derivative's hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `QUAD_RELEASE=1` adds the derivative's release runs) |
-| `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco` or `fast` for the others; the fast views are compared with release 1.1's abstract) |
-| `make image eco2-image fast-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
+| `make eco3-synth eco3 fast-eco-synth fast-eco` | release 1.5: the corrected copy's synthesis at 909 and 833 ps and the takeover ECO on the functional ECO and fast layouts |
+| `make eco3-signoff-scripts fast-eco-signoff-scripts` | the project's checks on both release 1.5 layouts, with the register-by-register proofs and their failing cases |
+| `make eco3-bench eco3-takeover-follow eco3-takeover-bench-bad` | the twelve sign-off runs of the corrected copy on the simulator, the takeover case on it, and the takeover run on the release 1.1 copy, which must fail on 138 of 896 |
+| `make signoff` | all eight configurations from a clean build folder in three lanes side by side (the released builds, then the release 1.5 builds, and the derivative's block and top), the sign-off command and the project's own scripts on each layout, the derivative's hand-off views, and the release runs of both release 1.5 builds in the lane that frees first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `QUAD_RELEASE=1` adds the derivative's release runs) |
+| `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco`, `fast`, `eco3` or `fast_eco` for the others; the fast and release 1.5 views are compared with release 1.1's abstract) |
+| `make image eco2-image fast-image eco3-image fast-eco-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
 | `make model` | the two Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make quad-synth quad-pipe-finish quad-pipe-views` | the derivative's synthesis of both levels, and the block to GDS with its abstract and Liberty views |
 | `make quad-pipe-signoff quad-top-finish quad-top-signoff` | the block's whole sign-off run, the derivative's top to GDS on the block's views, and its whole sign-off run |
@@ -355,6 +440,16 @@ routing with the flow gates, the banned-cell check and the Vt mix, and the
 scan shift and proof of its netlist. Its sign-off, its clock tree with the
 insertion target and its four-state run are left to `make signoff`, and
 its hand-off comparison to `make handoff HANDOFF_VARIANT=fast`.
+
+CI runs release 1.5 in a lane of its own once the functional ECO's layout
+stands: the corrected copy's twelve runs under the sign-off command, the
+takeover case on it and the takeover run on the release 1.1 copy (which
+must fail on 138 of 896), both builds' gate patches through the
+banned-cell check, and the takeover stage on the functional ECO layout
+with the banned-cell check on its netlist. The fast build's takeover
+stage follows its layout in the released steps. Their proofs, project
+scripts, sign-off and hand-off are left to `make signoff` and `make
+handoff`.
 
 CI runs the derivative in a second lane beside these steps: the top's
 bench and the block's own bench with its failing case, the directed and
