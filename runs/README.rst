@@ -66,6 +66,13 @@ changed again before they were committed.
    quad top, regions     global route   n/a        n/a       n/a     54,847     n/a   n/a           ade40d3 + trial
    quad top, no regions  global route   +27.4 (GR) n/a       n/a     8,105      n/a   n/a           ade40d3 + trial
    quad sign-off 1, top  sign-off       +27.3      0         +8.4    11,990     0     70,828 um2    c863360
+   eco3, mask ahead      routed ECO     -92.8      n/a       +4.6    n/a        n/a   not kept      7e6e949 + trial
+   eco3, mask behind     GDS            +6.0       0         +4.6    n/a        0     16,263 um2    7e6e949
+   eco3, development     sign-off       +7.0       0         +4.6    n/a        0     16,263 um2    7e6e949
+   fast_eco, first cone  GDS            +10.1      0         +1.9    n/a        0     not kept      7e6e949 + trial
+   fast_eco, rounds only routed ECO     -36.6      n/a       +1.9    n/a        n/a   not kept      7e6e949 + trial
+   fast_eco, taps        GDS            +10.0      0         +1.9    n/a        0     16,186 um2    7e6e949
+   fast_eco, development sign-off       +11.4      0         +1.7    n/a        0     16,186 um2    7e6e949
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -148,6 +155,13 @@ changed again before they were committed.
                              clean checkout of ``acc2d9d``, with the
                              derivative's release runs; excerpts in
                              ``signoff_9/``
+   takeover_eco.rst          release 1.5: the takeover correction by ECO on
+                             the functional ECO and fast layouts, what each
+                             query found, the forms that were routed, the
+                             cells added and resized, with excerpts in
+                             ``takeover_eco/`` and the development runs'
+                             in ``release15_dev/``; the pictures
+                             ``layout_eco3.png`` and ``layout_fast_eco.png``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the
