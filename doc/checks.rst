@@ -204,6 +204,21 @@ fast-finish fast-flow-gates fast-banned-check fast-vt-mix``), and the
 scan shift and the proof of its netlist (``make fast-netlist-checks``).
 The fast build's sign-off and clock tree run in ``make signoff``.
 
+The two builds of release 1.5 have the same scripts, which ``make
+eco3-signoff-scripts`` and ``make fast-eco-signoff-scripts`` run: the
+floorplan and scan check, the banned-cell check, the Vt mix, the clock
+tree (with the insertion target on the fast build's), the four-state run
+of the corrected RTL (``eco3-xcheck``), the scan shift, and the proof of
+each netlist. The proof compares register by register with the corrected
+copy's synthesis at the build's period (``EQUIV_REGISTERS=paired``), after
+the scan lockup latch is made a buffer in the netlist's copy, and the
+script requires synthesis's own proof of that netlist against the RTL in
+its log. Its failing cases, ``make eco3-equivalence-bad`` and ``make
+fast-eco-equivalence-bad``, give the gate that drives one mask output of
+pipeline 0 its dual function and pass only on a difference (exit 1); an
+undecided proof fails them. Both take seconds, so ``make signoff`` runs
+them with the other scripts.
+
 Results
 -------
 
