@@ -766,6 +766,14 @@ As in the standalone testbench, the failing cases of release 1.1 are 120
 of 124 with B one cycle behind A and 18 of 128 at two cycles, both with B
 the next descriptor of the pipeline.
 
+In the development runs of both release 1.5 builds, gate simulation
+passed all twelve runs on the synthesized and final netlists from every
+start (about 200 s of simulator time for each start of the takeover run
+on the final netlist, against 560 s for the ``ev_ready`` run). Mutants
+(30 of 30, 17 of 20 in control) and coverage (lines 100%, branches
+99.74%) equal release 1.1's, with the same three control survivors,
+which sections Results and Command victim bit work through.
+
 Mutants of the lookup pipeline block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
