@@ -878,6 +878,11 @@ inputs are ``own_ahead`` and a copy of the update register, and
 compare, so the mask lies beside a deeper path and the update loop keeps
 its length (see Synthesis of the block). ``exa_own_entry`` is unchanged.
 
+Release 1.5 takes the same mask into the two-pipeline builds. Its inputs
+are signals that the update stage of the release 1.1 copy already has, so
+it needs no other part of the derivative's patch, and the takeover cases
+pass with it alone (chapter Kit update and ECO, section Release 1.5).
+
 Synthesis of the block
 ~~~~~~~~~~~~~~~~~~~~~~
 

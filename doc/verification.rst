@@ -758,6 +758,8 @@ still pass, so the takeover run is the only sign-off run that covers it.
    ``make takeover-follow`` (release 1.1)              project   138 of 896 cases fail (listed miss)
    ``make eco3-takeover-bench-bad``                    project   the run fails with 138 of 896, and the
                                                                  target passes
+   ``make eco3-workload-seeds``                        project   the workload gives 1.875 on seeds 1 to
+                                                                 12 (with 1.9 asked, all 12 fail)
    corrected copy without the mask                     both      11 runs pass, the takeover run fails
                                                                  with 138 of 896
    =================================================== ========= =======================================

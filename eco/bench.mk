@@ -79,3 +79,18 @@ eco3-takeover-bench-bad: eco2-source eco3-source
 	  && echo "$$summary" | grep -q ', failed $(TAKEOVER_BAD_FAILED),'; then \
 	  echo "$@: PASS (the run fails on its takeover count: $$summary)"; \
 	else echo "$@: FAIL (exit status $$(cat $(TAKEOVER_BAD_LOG).status), $${summary:-no takeover count}$${first_read:+, BLOCK_INFO read failed: $$first_read})"; false; fi
+
+# the sustained workload on seeds 1 to 12 of the corrected copy, each at two pipelines' 1.875
+ECO3_SEEDS_DIR := $(ECO3_BENCH_DIR)/seeds
+ECO3_WORKLOAD := 1.875000
+.PHONY: eco3-workload-seeds
+eco3-workload-seeds: eco3-source
+	mkdir -p $(ECO3_SEEDS_DIR)
+	@cd $(ECO3_SEEDS_DIR) && short=""; for seed in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  $(SIM_RUN) --top kasai_exa_tb $(ECO3_BENCH_RTL) $(ECO3_BENCH_SOURCE)/tb/models/*.sv \
+	    $(addprefix $(ECO3_BENCH_SOURCE)/tb/,$(ECO3_BENCH_TB)) +test=workload +seed=$$seed +period_ns=0.909 > seed$$seed.log 2>&1; \
+	  status=$$?; figure=$$(grep -m 1 '^FIGURE desc_per_cycle ' seed$$seed.log | cut -d' ' -f3); \
+	  echo "seed $$seed: $${figure:-no figure}, exit $$status, $$(tail -n 1 seed$$seed.log)"; \
+	  if [ $$status -ne 0 ] || [ "$$figure" != "$(ECO3_WORKLOAD)" ] || [ "$$(tail -n 1 seed$$seed.log)" != "BENCH PASS" ]; then \
+	    short="$$short $$seed"; fi; \
+	done; echo "$@: seeds short of $(ECO3_WORKLOAD) or failing:$${short:- none}"; test -z "$$short"
