@@ -274,7 +274,7 @@ fast stage synthesizes its cone alone behind tap buffers
 | core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.0 ps (release 1.1: +12.5) | +11.4 ps (release 1.2: +23.5) | sign-off |
 | hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF | +1.7 ps at FF (release 1.2: +1.9) | sign-off |
 | command one place behind a takeover in place | tracked, conflict on the exchange table | 896 of 896 cases pass | the same RTL | bench run `test=allocation,takeover`, `make eco3-takeover-follow` |
-| throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875, 0.9375, 12 | the same | bench |
+| throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875 on seeds 1 to 12, 0.9375, 12 | the same RTL | bench, `make eco3-workload-seeds` |
 | BLOCK_INFO | version 3 with NUM_PIPES 2 | 0x00000302 | the same | bench, proofs |
 | equivalence | the ECO netlist equal to the corrected RTL | proved register by register with its synthesis in 14 s; a flipped mask gate gives a difference | 16 s; the same | sign-off, `make eco3-netlist-checks fast-eco-netlist-checks` and their `-bad` cases |
 | ECO cells | recorded | 121 added (12 of the patch), none resized or removed | 437 added (178 of the patch), 73 resized in place, none removed | sign-off goals |
@@ -415,7 +415,7 @@ Open in the derivative:
 | `make fast-synth fast-place fast-finish` | the fast build's synthesis and layout (`make fast-place-timing` times the placement) |
 | `make eco3-synth eco3 fast-eco-synth fast-eco` | release 1.5: the corrected copy's synthesis at 909 and 833 ps and the takeover ECO on the functional ECO and fast layouts |
 | `make eco3-signoff-scripts fast-eco-signoff-scripts` | the project's checks on both release 1.5 layouts, with the register-by-register proofs and their failing cases |
-| `make eco3-bench eco3-takeover-follow eco3-takeover-bench-bad` | the twelve sign-off runs of the corrected copy on the simulator, the takeover case on it, and the takeover run on the release 1.1 copy, which must fail on 138 of 896 |
+| `make eco3-bench eco3-takeover-follow eco3-takeover-bench-bad eco3-workload-seeds` | the twelve sign-off runs of the corrected copy on the simulator, the takeover case on it, the takeover run on the release 1.1 copy, which must fail on 138 of 896, and the workload on seeds 1 to 12 |
 | `make signoff` | all eight configurations from a clean build folder in three lanes side by side (the released builds, then the release 1.5 builds, and the derivative's block and top), the sign-off command and the project's own scripts on each layout, the derivative's hand-off views, and the release runs of both release 1.5 builds in the lane that frees first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `QUAD_RELEASE=1` adds the derivative's release runs) |
 | `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco`, `fast`, `eco3` or `fast_eco` for the others; the fast and release 1.5 views are compared with release 1.1's abstract) |
 | `make image eco2-image fast-image eco3-image fast-eco-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
