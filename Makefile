@@ -319,7 +319,18 @@ signoff-quad-lane:
 	$(if $(QUAD_RELEASE),$(call release_run,kasai_exa_quad,$(SIGNOFF_JOBS_QUAD)))
 	$(call takeover_releases,$(SIGNOFF_JOBS_QUAD))
 
-signoff:
+# in the development runs of release 1.5 each whole run's own process held about 10 GB all along,
+# and two runs side by side took up to 38 GB with a layout stage beside them, so for three lanes
+# memory and swap together must reach this
+SIGNOFF_MEMORY_GB ?= 60
+.PHONY: signoff-memory
+signoff-memory:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { print int(kb / 1048576) }' /proc/meminfo); \
+	  if [ "$$total" -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	    echo "signoff: $$total GB of memory and swap, under the $(SIGNOFF_MEMORY_GB) GB that three lanes need; add swap"; exit 1; fi; \
+	  echo "signoff: $$total GB of memory and swap"
+
+signoff: signoff-memory
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(OUTLINE_DERIVED) \
 	  $(CLOCK_DIR) $(FLOW_WORK)/clock_eco $(FLOW_WORK)/clock_eco2 $(FLOW_WORK)/clock_eco3 $(FLOW_WORK)/clock_fast \
 	  $(FLOW_WORK)/clock_fast_eco $(CHECK_DIR) $(ECO_CHECK_DIR) $(ECO2_CHECK_DIR) $(ECO3_CHECK_DIR) $(FAST_CHECK_DIR) \
