@@ -245,11 +245,15 @@ SIGNOFF_STATUSES = $(foreach run,$(SIGNOFF_RUNS) $(QUAD_SIGNOFF_RUNS) $(TAKEOVER
   $(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run)))) quad_handoff takeover_stages \
   $(if $(QUAD_RELEASE),exa_pipe_release kasai_exa_quad_release) $(addsuffix _release,$(TAKEOVER_RELEASE_RUNS))
 
-# cores of each lane's sign-off runs; a released build's whole run took 38 to 49 minutes in sign-off
-# 9, and the three lanes share the machine's cores
-SIGNOFF_JOBS_RELEASED ?= 5
-SIGNOFF_JOBS_QUAD ?= 5
-SIGNOFF_JOBS_TAKEOVER ?= 5
+# whole runs at once over all lanes, each waiting for a free slot, and the cores of each run; a
+# released build's whole run took 38 to 49 minutes in sign-off 9 with eight cores, most of it in
+# single-threaded timing audits
+SIGNOFF_SLOTS ?= 3
+SIGNOFF_JOBS ?= $(if $(filter 2,$(SIGNOFF_SLOTS)),7,5)
+SIGNOFF_JOBS_RELEASED ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_QUAD ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_TAKEOVER ?= $(SIGNOFF_JOBS)
+SIGNOFF_SLOT = $(PROJECT_ROOT)/scripts/signoff_slot.sh $(SIGNOFF_DIR)/slots $(SIGNOFF_SLOTS)
 
 # $(1): config:scripts-target:log entries, each judged by the sign-off command with $(2) cores,
 # then by the scripts
@@ -257,7 +261,7 @@ define signoff_judge
 	for run in $(1); do \
 	  config=$${run%%:*}; scripts=$${run#*:}; log=$${scripts#*:}; scripts=$${scripts%%:*}; \
 	  echo "$$(date +%H:%M:%S) sign-off of $$config"; \
-	  signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+	  $(SIGNOFF_SLOT) signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$config.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/$$config.status; tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
 	  echo "$$(date +%H:%M:%S) scripts $$scripts"; \
 	  $(MAKE) --no-print-directory $$scripts > $(SIGNOFF_DIR)/$$log.log 2>&1; \
@@ -268,7 +272,7 @@ endef
 # $(1): configuration, $(2) cores; a release run against the committed record
 define release_run
 	echo "$$(date +%H:%M:%S) release run of $(1)"; \
-	  signoff run signoff/$(1).toml -j $(2) --release --out $(SIGNOFF_DIR)/release/$(1) \
+	  $(SIGNOFF_SLOT) signoff run signoff/$(1).toml -j $(2) --release --out $(SIGNOFF_DIR)/release/$(1) \
 	    > $(SIGNOFF_DIR)/$(1)_release.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1)_release.status; \
 	  tail -n 1 $(SIGNOFF_DIR)/$(1)_release.log
 endef
@@ -282,7 +286,7 @@ define takeover_releases
 	for config in $(TAKEOVER_RELEASE_RUNS); do \
 	  mkdir $(SIGNOFF_DIR)/claims/$$config 2> /dev/null || continue; \
 	  echo "$$(date +%H:%M:%S) release run of $$config"; \
-	  signoff run signoff/$$config.toml -j $(1) --release --out $(SIGNOFF_DIR)/release/$$config \
+	  $(SIGNOFF_SLOT) signoff run signoff/$$config.toml -j $(1) --release --out $(SIGNOFF_DIR)/release/$$config \
 	    > $(SIGNOFF_DIR)/$${config}_release.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$${config}_release.status; \
 	  tail -n 1 $(SIGNOFF_DIR)/$${config}_release.log; \
 	done
@@ -320,14 +324,15 @@ signoff-quad-lane:
 	$(call takeover_releases,$(SIGNOFF_JOBS_QUAD))
 
 # in the development runs of release 1.5 each whole run's own process held about 10 GB all along,
-# and two runs side by side took up to 38 GB with a layout stage beside them, so for three lanes
-# memory and swap together must reach this
-SIGNOFF_MEMORY_GB ?= 60
+# and two runs side by side took up to 38 GB with a layout stage beside them, so memory and swap
+# together must reach 20 GB for each slot
+SIGNOFF_MEMORY_GB ?= $(shell expr 20 \* $(SIGNOFF_SLOTS))
 .PHONY: signoff-memory
 signoff-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { print int(kb / 1048576) }' /proc/meminfo); \
 	  if [ "$$total" -lt $(SIGNOFF_MEMORY_GB) ]; then \
-	    echo "signoff: $$total GB of memory and swap, under the $(SIGNOFF_MEMORY_GB) GB that three lanes need; add swap"; exit 1; fi; \
+	    echo "signoff: $$total GB of memory and swap, under the $(SIGNOFF_MEMORY_GB) GB that $(SIGNOFF_SLOTS) whole runs at once need;" \
+	      "add swap or set SIGNOFF_SLOTS=2"; exit 1; fi; \
 	  echo "signoff: $$total GB of memory and swap"
 
 signoff: signoff-memory

@@ -1424,9 +1424,12 @@ change alone, so the second patch takes nothing else of the derivative's.
      - Three lanes: the released lane starts the takeover lane once its
        layouts stand, and the two takeover release runs go to whichever
        of the derivative's and the takeover lanes frees first (a claim
-       by ``mkdir``); each lane's runs take five cores. The release runs
-       compare against rows committed beforehand from development runs.
-       The bound is 5 hours from the opening of a session.
+       by ``mkdir``). Whole runs take a slot each
+       (``scripts/signoff_slot.sh``): three at once with five cores each
+       where memory and swap reach 60 GB, which ``make signoff`` checks
+       first, else ``SIGNOFF_SLOTS=2`` with seven cores each. The release
+       runs compare against rows committed beforehand from development
+       runs. The bound is 5 hours from the opening of a session.
      - open
      - The make signoff record of release 1.5 (sign-off 10), which has
        not run.

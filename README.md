@@ -204,8 +204,10 @@ Open, and listed where they are explained:
   The lanes' memory with three whole runs side by side is not measured;
   two development runs side by side with five cores each, with a layout
   stage and proofs beside them, took up to 38.3 GB of the machine's
-  47 GB, so `make signoff` first checks that memory and swap reach 60 GB
-  (`SIGNOFF_MEMORY_GB`), and the machine needs a swap file for it.
+  47 GB, so `make signoff` first checks that memory and swap reach 20 GB
+  for each whole run at once (`SIGNOFF_SLOTS`, 3 by default): the machine
+  needs a swap file for three, or runs two at a time with seven cores
+  each (`SIGNOFF_SLOTS=2`).
 * A command that follows a takeover in place, on the new exchange key and
   one or two cycles behind, overflows in releases 1.1 and 1.2 as released
   where the specification asks for a conflict on the exchange table.
