@@ -453,6 +453,15 @@ with the banned-cell check on its netlist. The fast build's takeover
 stage follows its layout in the released steps. Their proofs, project
 scripts, sign-off and hand-off are left to `make signoff` and `make
 handoff`.
+A dry run of the whole CI (`.ci/run`) in a fresh clone of commit
+`bbe53a5` with an empty HOME passed all 42 steps, in all three lanes, in
+3,069 s (51 min). It ran beside two release runs of the new builds and
+ran the machine out of memory for some minutes, which killed one of those
+release runs and slowed the CI. Its netlists of the kit-update,
+functional ECO, fast and both release 1.5 builds are byte-identical to
+those that the development runs judged. The commits after it add the
+workload seeds target to the takeover lane's directed step, the slots and
+memory check of `make signoff`, records and documents.
 
 CI runs the derivative in a second lane beside these steps: the top's
 bench and the block's own bench with its failing case, the directed and
