@@ -1398,7 +1398,8 @@ change alone, so the second patch takes nothing else of the derivative's.
      - fixed
      - The stages' logs and records (``runs/takeover_eco.rst``): setup
        at SS +6.0 ps and +10.0 ps in the stages, hold unchanged. Sign-off
-       timing of both builds: development runs of release 1.5.
+       timing of both builds in the development and release runs: setup
+       +7.0 and +11.4 ps, hold +4.6 and +1.7 ps.
    * - U3
      - The equivalence failing case would end undecided: the proof leaves
        registers unpaired from an arbitrary start, the release 1.1
@@ -1432,7 +1433,9 @@ change alone, so the second patch takes nothing else of the derivative's.
        runs. The bound is 5 hours from the opening of a session.
      - open
      - The make signoff record of release 1.5 (sign-off 10), which has
-       not run.
+       not run. Its parts: the claim and slot scripts ran with a stub of
+       the sign-off command, and the release runs of both builds passed
+       against the committed rows.
    * - U5
      - A version alone cannot tell software whether the correction is
        present: the derivative reads version 2 with it, releases 1.1 and

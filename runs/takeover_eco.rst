@@ -112,5 +112,19 @@ the verification chapter works through; lines 100% and branches 99.74%.
 The twelve runs took 7.0 s and 6.8 s in the simulator of the sign-off
 command.
 
-Not run here: the release runs and the clean ``make signoff`` of all
-eight configurations.
+The release runs (``--release``) on the same layouts, after the rows were
+committed, passed with every figure equal to the development runs' but
+the simulator's run time:
+
+.. code-block:: none
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kasai_exa_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kasai_exa_fast_eco: 31 passed; not applicable: antenna, levels, faults
+
+A first pair of release runs ran beside a dry run of the CI and ran the
+machine out of memory (47.5 GB used): the fast build's run was killed
+(exit 137) and the other stopped by hand. Each was run again with four
+cores, the two side by side, up to 39.5 GB.
+
+Not run here: the clean ``make signoff`` of all eight configurations.

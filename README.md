@@ -17,8 +17,9 @@ two-pipeline builds by ECO on their routed databases, as the builds
 `kasai_exa_fast_eco` (on the fast build, 1.2 GHz), with BLOCK_INFO
 version 3 (section Release 1.5). Both passed whole development runs,
 SIGNOFF PASS with 29 and 30 checks, whose figures are the committed
-record that their release runs compare against. The clean `make signoff`
-of all eight configurations (sign-off 10) has not run, so release 1.4 is
+record, and then `--release` runs on the same layouts against that
+record, SIGNOFF PASS with 30 and 31 checks. The clean `make signoff` of
+all eight configurations (sign-off 10) has not run, so release 1.4 is
 the last one signed off, and the head builds it unchanged.
 
 The last signed-off release is 1.4, the four-pipeline derivative respun for
@@ -273,7 +274,7 @@ fast stage synthesizes its cone alone behind tap buffers
 
 | target | specification | `kasai_exa_eco3` (1.1 GHz) | `kasai_exa_fast_eco` (1.2 GHz) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | development runs |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS, 30 checks; release run PASS, 31 checks | development and release runs |
 | core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.0 ps (release 1.1: +12.5) | +11.4 ps (release 1.2: +23.5) | sign-off |
 | hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF | +1.7 ps at FF (release 1.2: +1.9) | sign-off |
 | command one place behind a takeover in place | tracked, conflict on the exchange table | 896 of 896 cases pass | the same RTL | bench run `test=allocation,takeover`, `make eco3-takeover-follow` |
@@ -291,8 +292,9 @@ The figures come from whole development runs with `--record` on the
 layouts that commit `7e6e949` builds (rebuilt byte for byte at
 `a75d34a`; [runs/release15_dev/](runs/release15_dev)), which wrote the
 rows of `runs/signoff.csv` that the release runs compare against. The
-release runs and the clean `make signoff` of all eight configurations
-(sign-off 10, design review U4) have not run.
+release runs on the same layouts then passed with every figure equal to
+the record, the simulator's run time aside. The clean `make signoff` of
+all eight configurations (sign-off 10, design review U4) has not run.
 
 ## Four-pipeline derivative
 
