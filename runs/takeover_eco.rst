@@ -124,7 +124,7 @@ the simulator's run time:
 
 A first pair of release runs ran beside a dry run of the CI and ran the
 machine out of memory (47.5 GB used): the fast build's run was killed
-(exit 137) and the other stopped by hand. Each was run again with four
+(exit 137), and the other was stopped to free memory. Each was run again with four
 cores, the two side by side, up to 39.5 GB.
 
 Not run here: the clean ``make signoff`` of all eight configurations.
