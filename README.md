@@ -456,14 +456,14 @@ stage follows its layout in the released steps. Their proofs, project
 scripts, sign-off and hand-off are left to `make signoff` and `make
 handoff`.
 A dry run of the whole CI (`.ci/run`) in a fresh clone of commit
-`bbe53a5` with an empty HOME passed all 42 steps, in all three lanes, in
-3,069 s (51 min). It ran beside two release runs of the new builds and
-ran the machine out of memory for some minutes, which killed one of those
-release runs and slowed the CI. Its netlists of the kit-update,
-functional ECO, fast and both release 1.5 builds are byte-identical to
-those that the development runs judged. The commits after it add the
-workload seeds target to the takeover lane's directed step, the slots and
-memory check of `make signoff`, records and documents.
+`8d7c8b8` with an empty HOME passed all 42 steps, in all three lanes, in
+2,245 s (37 min), beside one release run. Its release 1.5 netlists, and
+those of a first dry run of `bbe53a5` for the kit-update, functional ECO
+and fast builds, are byte-identical to those that the development runs
+judged. The first dry run (42 of 42 steps, 3,069 s) ran beside two
+release runs and ran the machine out of memory for some minutes, which
+killed one of those release runs. The commits after `8d7c8b8` change
+records and documents only.
 
 CI runs the derivative in a second lane beside these steps: the top's
 bench and the block's own bench with its failing case, the directed and
