@@ -11,9 +11,10 @@ include tools/tools.mk
 NUM_PIPES ?= 2
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 # the constraints of the builds at 1.1 GHz; the fast build's own function mode is in flow/fast.mk,
-# and the four-pipeline derivative's in flow/quad.mk and its includes
-SDC_FILES := $(filter-out %_fast_func.sdc $(PROJECT_ROOT)/constraints/kasai_exa_quad_% $(PROJECT_ROOT)/constraints/exa_pipe_%, \
-  $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
+# the release 1.5 stages' in flow/eco3.mk, and the four-pipeline derivative's in flow/quad.mk and
+# its includes
+SDC_FILES := $(filter-out %_fast_func.sdc $(PROJECT_ROOT)/constraints/kasai_exa_quad_% $(PROJECT_ROOT)/constraints/exa_pipe_% \
+  $(PROJECT_ROOT)/constraints/kasai_exa_takeover_%, $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
 SYNTH_SDC ?= $(PROJECT_ROOT)/constraints/kasai_exa_func.sdc
 
 # the platform's barred cells, and DFFHQx4, which has no scan twin
@@ -157,21 +158,35 @@ finish: route
 	$(ORFS) finish
 	test -s $(RESULTS)/6_final.def && test -s $(RESULTS)/6_final.gds
 
+# figures of a layout for the flow gates, in function mode and then in shift mode: $(1) database,
+# $(2) function and $(3) shift constraints, $(4) the router's violation report, $(5) the report,
+# $(6) the kit
+define flow_report
+	GATE_DATABASE=$(1) GATE_DRC_REPORT=$(4) GATE_REPORT=$(5) PLATFORM_DIR=$(6) GATE_MODE=func GATE_SDC=$(2) \
+	  $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(5:.rpt=_func.log) 2>&1 \
+	  || (tail -n 20 $(5:.rpt=_func.log); rm -f $(5); false)
+	GATE_DATABASE=$(1) GATE_REPORT=$(5) PLATFORM_DIR=$(6) GATE_MODE=shift GATE_SDC=$(3) \
+	  $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(5:.rpt=_shift.log) 2>&1 \
+	  || (tail -n 20 $(5:.rpt=_shift.log); rm -f $(5); false)
+endef
+
 # figures of the last flow stage, and the gates that CI holds them to
 LAST_FLOW_DATABASE = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 GATE_REPORT := $(FLOW_WORK)/gates.rpt
 flow-report:
 	test -n "$(LAST_FLOW_DATABASE)"
-	GATE_DATABASE=$(LAST_FLOW_DATABASE) GATE_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc \
-	  GATE_DRC_REPORT=$(FLOW_WORK)/reports/asap7/kasai_exa/base/5_route_drc.rpt GATE_REPORT=$(GATE_REPORT) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(FLOW_WORK)/gates.log 2>&1 \
-	  || (tail -n 20 $(FLOW_WORK)/gates.log; rm -f $(GATE_REPORT); false)
+	$(call flow_report,$(LAST_FLOW_DATABASE),$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc,$(FLOW_WORK)/reports/asap7/kasai_exa/base/5_route_drc.rpt,$(GATE_REPORT),$(PLATFORM_DIR))
 flow-gates: flow-report
 	$(PROJECT_ROOT)/scripts/flow_gates $(GATE_REPORT) $(PROJECT_ROOT)/signoff/pending
 
-# the gates must fail on a report with a fault of every kind
+# the gates must fail on a report with a fault of every kind, and on one whose only fault is a
+# shift-mode hold miss
 flow-gates-bad:
 	! $(PROJECT_ROOT)/scripts/flow_gates $(PROJECT_ROOT)/tests/cases/flow_gates_bad.rpt $(PROJECT_ROOT)/signoff/pending
+	$(PROJECT_ROOT)/scripts/flow_gates $(PROJECT_ROOT)/tests/cases/flow_gates_shift_bad.rpt $(PROJECT_ROOT)/signoff/pending \
+	  > $(FLOW_WORK)/gates_shift_bad.log; status=$$?; grep '^FAIL' $(FLOW_WORK)/gates_shift_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL hold/shift/fast: worst slack -3.2 ps' $(FLOW_WORK)/gates_shift_bad.log \
+	  && grep -q '^flow gates: 1 failed' $(FLOW_WORK)/gates_shift_bad.log
 
 # the flow at full size from a clean build folder, through detailed routing
 ci-flow:

@@ -142,7 +142,10 @@ them check nothing and feed the run records.
                            hand-off abstract and the functional ECO     moved by 0.144 um along its edge
                            build's in a macro statement, a pin's        (``tests/cases/lef_pin_moved.py``)
                            direction, use or shapes, or an obstruction
-   ``flow-gates``          a flow figure outside its gate               ``flow-gates-bad``: a fault of every kind
+   ``flow-gates``          a flow figure outside its gate, in function  ``flow-gates-bad``: a fault of every kind,
+                           and shift mode; also ``eco-``, ``eco2-``,    and a shift-mode hold miss alone
+                           ``eco3-``, ``fast-``, ``fast-eco-`` and
+                           ``quad-pipe-flow-gates``
    ``banned-check``        an instance of a banned cell in the ECO's    ``banned-check-bad``: one ``AO33x2`` in
                            netlist, or an empty list or netlist         ``tests/cases/banned_one.v``
    ``eco2-banned-check``   the same on the functional ECO's netlist,    as above

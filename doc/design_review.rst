@@ -1282,7 +1282,7 @@ block's ports, bench, port model, proofs and views follow it.
        ``scan_en`` is timed in the derivative's shift mode at the scan
        clock with the tester's 4 ns, like ``scan_in``, and ``scan_mode``
        alone stays a case; the resets are listed as asynchronous inputs
-       with their bound of one core period (``flow/quad_async_inputs.txt``),
+       with their bound of one core period (``flow/async_inputs.txt``),
        which the script reads. Both levels' layouts repair the hold of
        ``scan_en`` from function constraints that time it
        (``constraints/*_flow.sdc``), since repair on the function mode

@@ -426,8 +426,19 @@ Flow gates
 
 ``make flow-gates`` reads the last database of the flow
 (``flow/gate_report.tcl``) and holds its figures to the gates in
-``scripts/flow_gates``. The timing is that of the function mode at the slow
-and fast corners, on extracted wires once the design is routed.
+``scripts/flow_gates``. The timing is that of the function mode and of the
+shift mode, each at the slow and fast corners, on extracted wires once the
+design is routed. Each mode is timed in a session of its own, since one
+session holds the constraints of one mode, and both add to one report. A
+build's shift mode is the one that its sign-off times, so the release 1.5
+builds are judged with ``scan_en`` timed.
+
+Every build that CI routes passes the gates: the original build
+(``flow-gates``), the kit-update, functional ECO and release 1.5 stages
+(``eco-flow-gates``, ``eco2-flow-gates``, ``eco3-flow-gates``,
+``fast-eco-flow-gates``), the fast build (``fast-flow-gates``) and the
+derivative's block (``quad-pipe-flow-gates``). The derivative's top is
+only placed in CI.
 
 .. table:: Flow gates
 
@@ -441,13 +452,18 @@ and fast corners, on extracted wires once the design is routed.
    supplies                a supply pin on no net, or a grid in pieces
    unrouted nets           a signal net of two or more pins without wire
    router violations       any marker in the router's report
-   setup, hold             negative slack at either corner, unless
-                           ``signoff/pending`` lists the item
-                           (``kasai_exa:slack:setup/func/slow`` and so on)
+   setup, hold             negative slack in either mode at either corner,
+                           unless ``signoff/pending`` lists the item
+                           (``kasai_exa:slack:setup/func/slow``,
+                           ``kasai_exa_eco3:slack:hold/shift/fast`` and so on),
+                           or a mode's figures missing from the report
    ======================= ====================================================
 
 ``make flow-gates-bad`` runs the gates on ``tests/cases/flow_gates_bad.rpt``,
-which has a fault of every kind, and succeeds only if they fail.
+which has a fault of every kind and no shift-mode figures, and on
+``tests/cases/flow_gates_shift_bad.rpt``, whose only fault is a shift-mode
+hold miss at the fast corner, and succeeds only if both fail, the second
+on that miss alone.
 ``make ci-flow`` runs the flow from a clean build folder through detailed
 routing.
 

@@ -884,7 +884,7 @@ arc.
 The block ``exa_pipe`` has no such input: its ``reset`` enters a register
 and is timed like the other inputs in function, and is held inactive in
 shift. ``scripts/liberty_arcs.py`` reads each view with this list
-(``flow/quad_async_inputs.txt``) and fails on an input without both arcs.
+(``flow/async_inputs.txt``) and fails on an input without both arcs.
 ``make quad-pipe-view-checks`` runs it on the block's views and
 ``make quad-handoff`` on the views of both levels. It must also reject a
 block view whose ``scan_en`` has lost its hold arc

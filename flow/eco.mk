@@ -66,6 +66,12 @@ banned-check: $(KIT_BANNED)
 banned-check-bad: $(KIT_BANNED)
 	! $(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(PROJECT_ROOT)/tests/cases/banned_one.v
 
+# the ECO's routed layout against the flow gates, in both modes
+.PHONY: eco-flow-gates
+eco-flow-gates:
+	$(call flow_report,$(ECO_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc,$(ECO_RESULTS)/eco_route_drc.rpt,$(ECO_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(PROJECT_ROOT)/scripts/flow_gates $(ECO_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_eco
+
 # the floorplan, macro and scan check on the ECO's layout
 eco-check-place:
 	CHECK_STAGE=place CHECK_DEF=$(ECO_RESULTS)/6_final.def $(CHECK)

@@ -83,15 +83,18 @@ ECO3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_DIR=$(KIT_PLATFORM) FLOORPLAN_SIZE_MK=$(FLOORPLAN_SIZE_MK) NUM_CORES=$(ECO_THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(DONT_USE_CELLS) $$(cat $(KIT_BANNED))" SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
 ECO3_SETUP_MARGIN := 10
+
+# function mode with scan_en's hold, so that the stage's hold repair also covers the scan enables
+ECO3_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_takeover_flow.sdc
 ECO3_PLACED_REPAIR ?= 0
 
 eco3: $(ECO3_RESULTS)/6_final.gds
 
 $(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.gds $(ECO3_START_PARASITICS)/SS.spef $(ECO3_PATCHES) $(ECO3_LOADS) flow/gate_eco.tcl \
-  flow/eco_util.tcl flow/eco_signoff_timing.tcl $(ECO_FASTROUTE) $(SDC_FILES)
+  flow/eco_util.tcl flow/eco_signoff_timing.tcl $(ECO_FASTROUTE) $(SDC_FILES) $(ECO3_SDC)
 	mkdir -p $(ECO3_RESULTS)
 	$(ECO_ENV) GATE_ECO_NAME=eco3 GATE_ECO_DATABASE=$(ECO2_RESULTS)/6_final.odb GATE_ECO_RESULTS=$(ECO3_RESULTS) GATE_ECO_PLACED_REPAIR=$(ECO3_PLACED_REPAIR) GATE_ECO_ROUNDS=4 \
-	  GATE_ECO_SDC=$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
+	  GATE_ECO_SDC=$(ECO3_SDC) GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
 	  GATE_ECO_PATCHES="$(ECO3_PATCHES)" GATE_ECO_LOADS=$(ECO3_LOADS) GATE_ECO_START_PARASITICS=$(ECO3_START_PARASITICS) \
 	  GATE_ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) GATE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/gate_eco.tcl \
@@ -112,6 +115,10 @@ eco3-check-place:
 	CHECK_STAGE=place CHECK_DEF=$(ECO3_RESULTS)/6_final.def $(CHECK)
 eco3-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(ECO3_RESULTS)/6_final.v
+.PHONY: eco3-flow-gates
+eco3-flow-gates:
+	$(call flow_report,$(ECO3_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(ECO3_RESULTS)/eco3_route_drc.rpt,$(ECO3_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(PROJECT_ROOT)/scripts/flow_gates $(ECO3_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_eco3
 eco3-vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(ECO3_RESULTS)/6_final.def
 eco3-clock-tree:

@@ -101,10 +101,7 @@ fast-signoff-early:
 	signoff run signoff/kasai_exa_fast.toml --early $(FAST_RESULTS)/3_place.def
 FAST_GATE_REPORT := $(FAST_DIR)/gates.rpt
 fast-flow-gates:
-	GATE_DATABASE=$(FAST_RESULTS)/6_final.odb GATE_SDC=$(FAST_SDC) \
-	  GATE_DRC_REPORT=$(FLOW_WORK)/reports/asap7/kasai_exa/$(FAST_VARIANT)/5_route_drc.rpt GATE_REPORT=$(FAST_GATE_REPORT) \
-	  PLATFORM_DIR=$(KIT_PLATFORM) $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(FAST_DIR)/gates.log 2>&1 \
-	  || (tail -n 20 $(FAST_DIR)/gates.log; rm -f $(FAST_GATE_REPORT); false)
+	$(call flow_report,$(FAST_RESULTS)/6_final.odb,$(FAST_SDC),$(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc,$(FLOW_WORK)/reports/asap7/kasai_exa/$(FAST_VARIANT)/5_route_drc.rpt,$(FAST_GATE_REPORT),$(KIT_PLATFORM))
 	$(PROJECT_ROOT)/scripts/flow_gates $(FAST_GATE_REPORT) $(PROJECT_ROOT)/signoff/pending kasai_exa_fast
 
 # picture of the routed fast layout

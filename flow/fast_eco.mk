@@ -66,15 +66,18 @@ FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_DIR=$(KIT_PLATFORM) FLOORPLAN_SIZE_MK=$(FLOORPLAN_SIZE_MK) NUM_CORES=$(ECO_THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(FAST_DONT_USE)" SYNTH_NETLIST_FILES=$(FAST_SYNTH_NETLIST)
 FAST_ECO_SETUP_MARGIN := 10
+
+# the fast function mode with scan_en's hold, as in the takeover stage at 1.1 GHz
+FAST_ECO_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_takeover_fast_flow.sdc
 FAST_ECO_PLACED_REPAIR ?= 0
 
 fast-eco: $(FAST_ECO_RESULTS)/6_final.gds
 
 $(FAST_ECO_RESULTS)/6_1_fill.odb: $(FAST_RESULTS)/6_final.gds $(FAST_ECO_START_PARASITICS)/SS.spef $(FAST_ECO_PATCHES) flow/gate_eco.tcl \
-  flow/eco_util.tcl flow/eco_signoff_timing.tcl $(ECO_FASTROUTE) $(FAST_SDC)
+  flow/eco_util.tcl flow/eco_signoff_timing.tcl $(ECO_FASTROUTE) $(FAST_SDC) $(FAST_ECO_SDC)
 	mkdir -p $(FAST_ECO_RESULTS)
 	$(ECO_ENV) GATE_ECO_NAME=fast_eco GATE_ECO_DATABASE=$(FAST_RESULTS)/6_final.odb GATE_ECO_RESULTS=$(FAST_ECO_RESULTS) GATE_ECO_PLACED_REPAIR=$(FAST_ECO_PLACED_REPAIR) GATE_ECO_ROUNDS=4 \
-	  GATE_ECO_SDC=$(FAST_SDC) GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
+	  GATE_ECO_SDC=$(FAST_ECO_SDC) GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
 	  GATE_ECO_PATCHES="$(FAST_ECO_PATCHES)" GATE_ECO_START_PARASITICS=$(FAST_ECO_START_PARASITICS) \
 	  GATE_ECO_SETUP_MARGIN=$(FAST_ECO_SETUP_MARGIN) GATE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/gate_eco.tcl \
@@ -95,6 +98,10 @@ fast-eco-check-place:
 	CHECK_STAGE=place CHECK_DEF=$(FAST_ECO_RESULTS)/6_final.def $(CHECK)
 fast-eco-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(FAST_ECO_RESULTS)/6_final.v
+.PHONY: fast-eco-flow-gates
+fast-eco-flow-gates:
+	$(call flow_report,$(FAST_ECO_RESULTS)/6_final.odb,$(FAST_SDC),$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(FAST_ECO_RESULTS)/fast_eco_route_drc.rpt,$(FAST_ECO_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(PROJECT_ROOT)/scripts/flow_gates $(FAST_ECO_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_fast_eco
 fast-eco-vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(FAST_ECO_RESULTS)/6_final.def
 fast-eco-clock-tree:

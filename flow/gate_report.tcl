@@ -1,7 +1,13 @@
 # figures of the last flow stage for the flow gates, one "FIGURE name value" line each,
-# with the failing endpoints and the faults behind every count
+# with the failing endpoints and the faults behind every count. GATE_MODE=func judges the layout
+# and its function-mode timing; GATE_MODE=shift adds the shift mode's constraints and timing to
+# the same report, since one session holds the constraints of one mode
 set platform $::env(PLATFORM_DIR)
-set report [open $::env(GATE_REPORT) w]
+set mode $::env(GATE_MODE)
+if {$mode ni {func shift}} {
+  error "GATE_MODE must be func or shift, not $mode"
+}
+set report [open $::env(GATE_REPORT) [expr {$mode eq "func" ? "w" : "a"}]]
 proc figure {name value} {
   upvar #0 report report
   puts $report "FIGURE $name $value"
@@ -44,9 +50,9 @@ foreach command $queries {
   rename $command ""
   rename gate_$command $command
 }
-figure unmatched_constraints [llength $::unmatched]
+figure unmatched_constraints_$mode [llength $::unmatched]
 foreach query $::unmatched {
-  detail UNMATCHED $query
+  detail UNMATCHED "$mode $query"
 }
 
 # parasitics of the routed wires, or of the global routes before detailed routing
@@ -54,10 +60,38 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[design_is_routed]} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  figure parasitics extracted
+  figure parasitics_$mode extracted
 } else {
   estimate_parasitics -placement
-  figure parasitics placement
+  figure parasitics_$mode placement
+}
+
+# setup and hold at each corner, with every failing endpoint
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set worst 0.0
+    set total 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      detail ENDPOINT "$check/$mode/$corner [get_full_name [$path pin]] [format %.1f $slack]"
+    }
+    if {![llength $paths]} {
+      set worst 1e30
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    figure ${check}_wns_${mode}_$corner [format %.1f $worst]
+    figure ${check}_tns_${mode}_$corner [format %.1f $total]
+    figure ${check}_failing_${mode}_$corner [llength $paths]
+  }
+}
+if {$mode eq "shift"} {
+  close $report
+  exit
 }
 
 # endpoints without a check: output ports and inputs of registers and macros; a path that ends
@@ -74,30 +108,6 @@ foreach path [find_timing_paths -unconstrained -path_delay max -group_path_count
   }
 }
 figure unconstrained_endpoints $unconstrained
-
-# setup and hold at each corner, with every failing endpoint
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set worst 0.0
-    set total 0.0
-    foreach path $paths {
-      set slack [get_property $path slack]
-      set worst [expr {min($worst, $slack)}]
-      set total [expr {$total + $slack}]
-      detail ENDPOINT "$check/$corner [get_full_name [$path pin]] [format %.1f $slack]"
-    }
-    if {![llength $paths]} {
-      set worst 1e30
-      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-      }
-    }
-    figure ${check}_wns_$corner [format %.1f $worst]
-    figure ${check}_tns_$corner [format %.1f $total]
-    figure ${check}_failing_$corner [llength $paths]
-  }
-}
 
 # macros: fixed, inside the core and clear of each other
 set macros {}

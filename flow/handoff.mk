@@ -11,9 +11,11 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_KIT ?= $(if $(filter eco eco2 eco3 fast fast_eco,$(HANDOFF_VARIANT)),$(KIT_PLATFORM),$(PLATFORM_DIR))
 HANDOFF_RULES = $(HANDOFF_KIT)/rcx_patterns.rules
 
-# source constraints of each mode; the fast builds have a function mode of their own
+# source constraints of each mode; the fast builds have a function mode of their own, and the
+# release 1.5 builds a shift mode that times scan_en, whose views carry the scan pins' arcs
+HANDOFF_SCAN_ARCS := $(filter eco3 fast_eco,$(HANDOFF_VARIANT))
 HANDOFF_SOURCE_SDC_func = $(PROJECT_ROOT)/constraints/$(if $(filter fast fast_eco,$(HANDOFF_VARIANT)),kasai_exa_fast_func.sdc,kasai_exa_func.sdc)
-HANDOFF_SOURCE_SDC_shift = $(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc
+HANDOFF_SOURCE_SDC_shift = $(PROJECT_ROOT)/constraints/$(if $(HANDOFF_SCAN_ARCS),kasai_exa_takeover_shift.sdc,kasai_exa_shift.sdc)
 
 # cell and memory timing, unchanged by the kit update
 handoff_liberty = $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
@@ -27,7 +29,7 @@ HANDOFF_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-check-bad
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-sdc-check-bad
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-sdc-check-bad $(if $(HANDOFF_SCAN_ARCS),handoff-liberty-arcs handoff-liberty-arcs-bad)
 	cd $(HANDOFF_DIR) && { \
 	  echo "# kasai_exa hand-off views of the $(HANDOFF_VARIANT) build at $$(git -C $(PROJECT_ROOT) rev-parse --short HEAD)"; \
 	  echo "# from $(HANDOFF_DATABASE)"; \
@@ -58,7 +60,8 @@ $(HANDOFF_DIR)/kasai_exa_%.spef: $(HANDOFF_INPUTS) flow/handoff_parasitics.tcl
 	$(call handoff_session,HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@,handoff_parasitics.tcl,parasitics_$*)
 
 # constraints of each mode, resolved on the routed database with both corners loaded
-$(HANDOFF_DIR)/kasai_exa_%.sdc: $(HANDOFF_DIR)/kasai_exa_slow.spef $(HANDOFF_DIR)/kasai_exa_fast.spef $(SDC_FILES) $(HANDOFF_SOURCE_SDC_func) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/kasai_exa_%.sdc: $(HANDOFF_DIR)/kasai_exa_slow.spef $(HANDOFF_DIR)/kasai_exa_fast.spef $(SDC_FILES) $(HANDOFF_SOURCE_SDC_func) $(HANDOFF_SOURCE_SDC_shift) \
+  flow/handoff_sdc.tcl
 	$(call handoff_session,HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_SDC_$*) HANDOFF_SDC=$@,handoff_sdc.tcl,sdc_$*)
 
 # timing views in function mode, one session for each corner, since a session with several
@@ -67,10 +70,36 @@ $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/func_drivers.sdc &: $(HANDOFF_DIR
 	grep -v '^set_driving_cell' $< > $(HANDOFF_WORK)/func_model.sdc
 	grep '^set_driving_cell' $< > $(HANDOFF_WORK)/func_drivers.sdc
 
+ifeq ($(HANDOFF_SCAN_ARCS),)
 $(HANDOFF_DIR)/kasai_exa_%.lib: $(HANDOFF_DIR)/kasai_exa_%.spef $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/func_drivers.sdc flow/handoff.tcl
 	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_DRIVER_SDC=$(HANDOFF_WORK)/func_drivers.sdc \
 	  HANDOFF_REPORT=$(HANDOFF_DIR)/kasai_exa_$*_ports.rpt,handoff.tcl,liberty_$*)
+else
+# each corner's model is the function view with the scan pins' arcs of the shift view, each view
+# written in a session of its own, as for the derivative
+$(HANDOFF_WORK)/func/kasai_exa_%.lib: $(HANDOFF_DIR)/kasai_exa_%.spef $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/func_drivers.sdc flow/handoff.tcl
+	mkdir -p $(@D)
+	$(call handoff_session,HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_DRIVER_SDC=$(HANDOFF_WORK)/func_drivers.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_DIR)/kasai_exa_$*_ports.rpt,handoff.tcl,liberty_$*)
+$(HANDOFF_WORK)/shift_model.sdc: $(HANDOFF_DIR)/kasai_exa_shift.sdc
+	grep -v '^set_driving_cell' $< > $@
+$(HANDOFF_WORK)/shift/kasai_exa_%.lib: $(HANDOFF_DIR)/kasai_exa_%.spef $(HANDOFF_WORK)/shift_model.sdc flow/handoff_shift.tcl
+	mkdir -p $(@D)
+	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/shift_model.sdc HANDOFF_LIB=$@,handoff_shift.tcl,liberty_shift_$*)
+$(HANDOFF_DIR)/kasai_exa_%.lib: $(HANDOFF_WORK)/func/kasai_exa_%.lib $(HANDOFF_WORK)/shift/kasai_exa_%.lib scripts/liberty_merge.py scripts/liberty_arcs.py
+	$(QUAD_LIBERTY_MERGE) $(wordlist 1,2,$^) $@ $(QUAD_SCAN_PINS)
+endif
+
+# a setup and a hold arc on every synchronous input, the scan pins included; the function view alone
+# must fail on scan_en
+.PHONY: handoff-liberty-arcs handoff-liberty-arcs-bad
+handoff-liberty-arcs: $(HANDOFF_DIR)/kasai_exa_slow.lib $(HANDOFF_DIR)/kasai_exa_fast.lib
+	$(QUAD_LIBERTY_ARCS) $^
+handoff-liberty-arcs-bad: $(HANDOFF_WORK)/func/kasai_exa_slow.lib
+	$(QUAD_LIBERTY_ARCS) $< > $(HANDOFF_WORK)/arcs_bad.log; status=$$?; grep -E '^(FAIL|  scan_en)' $(HANDOFF_WORK)/arcs_bad.log; \
+	  test $$status -ne 0 && grep -q '^  scan_en has no hold arc$$' $(HANDOFF_WORK)/arcs_bad.log
 
 $(HANDOFF_DIR)/kasai_exa.lef $(HANDOFF_DIR)/kasai_exa.v &: $(HANDOFF_INPUTS) flow/handoff_abstract.tcl
 	$(call handoff_session,,handoff_abstract.tcl,abstract)

@@ -99,10 +99,10 @@ $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner)
 	test -s $@
 
 $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_WORK)/shift/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_WORK)/shift/kasai_exa_%.lib: \
-  $(QUAD_HANDOFF_WORK)/kasai_exa.spef $(QUAD_HANDOFF_WORK)/shift_model.sdc $(QUAD_HANDOFF_BLOCK_INPUTS) flow/quad_handoff_shift.tcl
+  $(QUAD_HANDOFF_WORK)/kasai_exa.spef $(QUAD_HANDOFF_WORK)/shift_model.sdc $(QUAD_HANDOFF_BLOCK_INPUTS) flow/handoff_shift.tcl
 	mkdir -p $(@D)
 	$(call quad_handoff_session,HANDOFF_CORNER=$* HANDOFF_LIBERTY_$*="$(call quad_handoff_liberty,$*)" \
-	  HANDOFF_SPEF=$(QUAD_HANDOFF_WORK)/kasai_exa.spef HANDOFF_MODEL_SDC=$(QUAD_HANDOFF_WORK)/shift_model.sdc HANDOFF_LIB=$@,quad_handoff_shift.tcl,liberty_shift_$*)
+	  HANDOFF_SPEF=$(QUAD_HANDOFF_WORK)/kasai_exa.spef HANDOFF_MODEL_SDC=$(QUAD_HANDOFF_WORK)/shift_model.sdc HANDOFF_LIB=$@,handoff_shift.tcl,liberty_shift_$*)
 
 # each corner's model is the function view with the scan pins' arcs of the shift view, as for the block
 $(foreach corner,$(QUAD_HANDOFF_CORNERS),$(QUAD_HANDOFF_DIR)/kasai_exa_$(corner).lib): $(QUAD_HANDOFF_DIR)/kasai_exa_%.lib: \

@@ -83,6 +83,12 @@ quad-pipe-finish: quad-pipe-route
 	$(QUAD_PIPE_ORFS) finish
 	test -s $(QUAD_PIPE_RESULTS)/6_final.def && test -s $(QUAD_PIPE_RESULTS)/6_final.gds
 
+# the routed block against the flow gates, in both modes
+.PHONY: quad-pipe-flow-gates
+quad-pipe-flow-gates:
+	$(call flow_report,$(QUAD_PIPE_RESULTS)/6_final.odb,$(QUAD_PIPE_SDC),$(QUAD_PIPE_SHIFT_SDC),$(QUAD_PIPE_REPORTS)/5_route_drc.rpt,$(QUAD_DIR)/pipe_gates.rpt,$(KIT_PLATFORM))
+	$(PROJECT_ROOT)/scripts/flow_gates $(QUAD_DIR)/pipe_gates.rpt $(PROJECT_ROOT)/signoff/pending exa_pipe
+
 # constraints and taps of the placed block
 quad-pipe-signoff-early:
 	signoff run signoff/exa_pipe.toml --early $(QUAD_PIPE_RESULTS)/3_place.def --out $(QUAD_DIR)/signoff_pipe_early
@@ -170,7 +176,7 @@ $(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).lib): $(Q
 
 # the timing models carry no arc from an input to an output, a setup and a hold arc on every
 # synchronous input, and the abstract leaves M6 and M7 open and every pin reachable from M6
-QUAD_LIBERTY_ARCS = python3 $(PROJECT_ROOT)/scripts/liberty_arcs.py $(PROJECT_ROOT)/flow/quad_async_inputs.txt
+QUAD_LIBERTY_ARCS = python3 $(PROJECT_ROOT)/scripts/liberty_arcs.py $(PROJECT_ROOT)/flow/async_inputs.txt
 quad-pipe-view-checks: $(QUAD_PIPE_VIEWS)
 	for corner in $(QUAD_PIPE_CORNERS); do tclsh $(PROJECT_ROOT)/flow/pipe_liberty_check.tcl $(QUAD_VIEWS)/exa_pipe_$$corner.lib || exit 1; done
 	$(QUAD_LIBERTY_ARCS) $(foreach corner,$(QUAD_PIPE_CORNERS),$(QUAD_VIEWS)/exa_pipe_$(corner).lib)

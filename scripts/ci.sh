@@ -22,7 +22,7 @@ step vt_mix_rejects make vt-mix-bad
 # constraints and taps on the placed design
 step signoff_early make signoff-early
 
-# slack and router figures against the pending list
+# slack in both modes at both corners, and router figures, against the pending list
 step flow_gates make flow-gates
 
 # the project's own checks of the last netlist: four-state reset, scan shift, equivalence with the RTL
@@ -45,6 +45,7 @@ scripts/ci_quad.sh > "$log_dir/quad_lane.out" 2>&1 &
 quad_lane=$!
 step banned_cells_rejects make banned-check-bad
 step eco make eco banned-check
+step eco_flow_gates make eco-flow-gates
 
 # functional ECO (release 1.1): the patched copy's bench under the sign-off command, its gate
 # patches free of banned cells, and the stage with the banned-cell check on its netlist; its
@@ -52,6 +53,7 @@ step eco make eco banned-check
 step eco2_bench bash -c 'make eco2-source && signoff run signoff/kasai_exa_eco2.toml --only bench --out build/ci/eco2_bench'
 step eco2_gates make eco2-gates-banned-check
 step eco2 make eco2 eco2-banned-check
+step eco2_flow_gates make eco2-flow-gates
 
 # release 1.5 in a lane of its own once the functional ECO's layout stands: the corrected copy's
 # bench with the takeover run under the sign-off command and its failing run on the release 1.1
@@ -71,6 +73,7 @@ step fast_netlist make fast-netlist-checks
 
 # the release 1.5 ECO on the fast build's layout
 step fast_eco make fast-eco fast-eco-banned-check
+step fast_eco_flow_gates make fast-eco-flow-gates
 
 # the other lanes
 count_lane() {

@@ -19,6 +19,7 @@ step quad_survivor_proofs make quad-survivor-proofs quad-survivor-proofs-bad
 # synthesis of both levels, the block to GDS with its views and their checks, and its early sign-off
 step quad_synth make quad-synth
 step quad_pipe_flow make quad-pipe-finish quad-pipe-views
+step quad_pipe_flow_gates make quad-pipe-flow-gates
 step quad_pipe_view_rejects make quad-pipe-view-checks-bad
 step quad_pipe_early make quad-pipe-signoff-early
 

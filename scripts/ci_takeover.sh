@@ -13,6 +13,7 @@ step eco3_bench bash -c 'make eco3-source && signoff run signoff/kasai_exa_eco3.
 step eco3_directed make eco3-takeover-follow eco3-takeover-bench-bad eco3-workload-seeds
 step eco3_gates make eco3-gates-banned-check fast-eco-gates-banned-check
 step eco3 make eco3 eco3-banned-check
+step eco3_flow_gates make eco3-flow-gates
 
 echo "takeover lane: $passed passed, $failed failed${failures:+ failed:$failures}"
 test "$failed" -eq 0

@@ -1,4 +1,4 @@
-include = ["signoff/kasai_exa_eco3.limits.toml", "signoff/kasai_exa.common.toml", "signoff/kasai_exa.modes.toml", "signoff/kasai_exa.power.toml"]
+include = ["signoff/kasai_exa_eco3.limits.toml", "signoff/kasai_exa.common.toml", "signoff/kasai_exa.power.toml"]
 design = "eco/design3.json"
 patience = 3
 
@@ -13,6 +13,15 @@ kit = "build/kit/asap7"
 synth = "build/eco3/synth/kasai_exa.v"
 def = "$eco3/6_final.def"
 gds = "$eco3/6_final.gds"
+
+# modes at 1.1 GHz; shift times scan_en from its pin
+[[mode]]
+name = "func"
+sdc = ["constraints/kasai_exa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kasai_exa_takeover_shift.sdc"]
 
 # every corner extracts with the kit update's scaled rules
 [[corner]]

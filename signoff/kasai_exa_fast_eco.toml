@@ -18,14 +18,14 @@ gds = "$fast_eco/6_final.gds"
 committed = "signoff/kasai_exa.power.toml"
 built = "$fast_eco/power_sources.toml"
 
-# modes at 1.2 GHz; scan shift is the same as at 1.1 GHz
+# modes at 1.2 GHz; scan shift is the same as at 1.1 GHz, with scan_en timed from its pin
 [[mode]]
 name = "func"
 sdc = ["constraints/kasai_exa_fast_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kasai_exa_shift.sdc"]
+sdc = ["constraints/kasai_exa_takeover_shift.sdc"]
 
 # every corner extracts with the kit update's scaled rules
 [[corner]]
