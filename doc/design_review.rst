@@ -1223,7 +1223,8 @@ with the run that covers it.
        the derivative's patch. The specification states it as the third
        latency exception, 11 + m cycles for m commands into full sets back
        to back from m = 3, at most 19, and the held command's run in the
-       derivative at 17 + n cycles from its third command, at most 21.
+       derivative, where none is held longer than one cycle, at 17 + n
+       cycles from its third command, at most 21.
      - fixed
      - ``make quad-queue-latency``: 2, 3 and 4 takeovers assert 13, 14
        and 15 cycles (60 variants), the held command 19 (48 variants, 18

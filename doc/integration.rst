@@ -51,12 +51,12 @@ registers. The minimum delay of every input and output is 0.
    ============ ======================================= ======= ===== ==========================
 
 Every port is registered next to its pin except ``ev_ready``, which
-enables the event output registers directly, and no path runs from an
-input to an output. The south pins follow the interface specification,
-section South edge pin order, so that the framers' and the capture
-writer's buses reach them without crossing. The block's constraints take
-a ``BUFx4_ASAP7_75t_L`` as the driver of every input and 3 fF as the load
-of every output.
+enables the event output registers directly while they hold a pair, and no
+path runs from an input to an output. The south pins follow the interface
+specification, section South edge pin order, so that the framers' and the
+capture writer's buses reach them without crossing. The block's
+constraints take a ``BUFx4_ASAP7_75t_L`` as the driver of every input and
+3 fF as the load of every output.
 
 Clocks
 ------
@@ -380,21 +380,26 @@ Limitations
 -----------
 
 The limitations of the function are listed in the interface
-specification, section Limitations. A replaced or removed exchange's
-command entry stays valid until its key is reused or the core domain is
-reset, and a broken pairing can look intact again after exactly a multiple
-of 128 further commands.
+specification, section Limitations. A broken pairing can look intact again
+after exactly a multiple of 128 further commands.
 
 With two pipelines the block takes at most 1.875 descriptors a cycle, half
 of the 3.75 that four pipelines would take. The workload run measures
 1.875000, which meets the goal at two pipelines.
 
 A pipeline that makes a record for every descriptor (a storm of commands
-into full table sets) is held to about 0.73 descriptors a cycle even while
-``ev_ready`` stays high, because a record credit returns 11 cycles after
-it is taken. The storm run measures 1.40 records a cycle for the two
-pipelines together. The sustained workload makes far fewer records and is
-not affected.
+into full table sets) runs at no more than 8 records in 11 cycles, about
+0.73 a cycle, even while ``ev_ready`` stays high, because a record credit
+returns 11 cycles after it is taken. The storm run feeds each pipeline
+from one slot (links 0 and 2 on slots 0 and 1, then links 4 and 6 on slots
+2 and 3, with the reset link map) and measures 1.40 records a cycle for
+the two pipelines together, the lower of its two parts. With the reset
+link map two slots share each pipeline, and when every slot storms, the
+crossbar interleaves their commands. More commands into one full exchange
+set then follow each other directly and wait a cycle under the hold rule,
+so each pipeline runs below its rate in the storm run. No run measures
+this wiring. The sustained workload makes far fewer records and is not
+affected.
 
 Frame-interleaved traffic over many more open exchanges than the context
 cache holds keeps 15/16 per pipeline when the exchanges are served in turn

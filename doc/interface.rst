@@ -75,8 +75,9 @@ Event bus
 
 The two records of the bus are transferred together at a rising edge where
 ``ev_ready`` and ``ev_valid[0]`` are high. ``ev_valid[1]`` is high only
-with ``ev_valid[0]``. While ``ev_ready`` is low the outputs hold their
-values. Each record is sent exactly once.
+with ``ev_valid[0]``. While ``ev_ready`` is low, a valid pair holds its
+values, and outputs without a pair (``ev_valid[0]`` low) may take one. Each
+record is sent exactly once.
 
 Descriptor layout
 -----------------
@@ -156,25 +157,31 @@ All registers are 32 bits and are reset by ``core_rst_n``.
    address   name           type  function
    ========= ============== ===== ==================================================
    0x00      BLOCK_INFO     RO    [3:0] NUM_PIPES, [15:8] version (1 to 3), others 0
-   0x01      LINK_MAP       RW    [2l+1:2l] pipeline of link ``l``
+   0x01      LINK_MAP       RW    [2l+1:2l] pipeline of link ``l``, [31:16] read 0, and writes to them are ignored
    0x10-0x17 AGE_THRESHOLD  RW    age in time base ticks beyond which link ``l`` reports lost; 0 disables
    0x20-0x27 MISS_COUNT     RC    IUs of link ``l`` that matched no exchange
    0x28-0x2F STALE_COUNT    RC    IUs of link ``l`` whose exchange failed the pairing check
    ========= ============== ===== ==================================================
 
+RC: a read does not change it, and a write clears it whatever the data.
+
 The reset value of LINK_MAP sends link ``l`` to pipeline ``(l/2) mod
 NUM_PIPES``, which is ``0x00005050`` with two pipelines and ``0x0000FA50``
-with four; the other
-registers reset to 0. With fewer than four pipelines, a field written with
-a value of ``NUM_PIPES`` or more is stored as that value less
-``NUM_PIPES``. A counter (RC) wraps at 2^32, and a write clears it whatever
-the data. A read of an unused address, or an unknown opcode, answers with
-the error bit set and data 0, and changes nothing. A write answers with the
-register's value after the write. A write to BLOCK_INFO changes nothing
-and answers its value without the error bit. Increments that reach a
-counter in the cycle of its clear are kept, so the answer to the clear
-reads 0 and the next read may already be higher. Whether an IU still in a
-pipeline counts before or after a read or clear of its counter is free.
+with four; the other registers reset to 0. With fewer than four pipelines,
+a field written with a value of ``NUM_PIPES`` or more is stored as that
+value less ``NUM_PIPES``. A counter wraps at 2^32. A read or write of an
+unused address, or an unknown opcode, answers with the error bit set and
+data 0, and changes nothing. A write answers with the register's value
+after the write. A write to BLOCK_INFO changes nothing and answers its
+value without the error bit. Increments that reach a counter in the cycle
+of its clear are kept, so the answer to the clear reads 0 and the next read
+may already be higher. Whether an IU still in a pipeline counts before or
+after a read or clear of its counter is free.
+
+A write of LINK_MAP or AGE_THRESHOLD takes effect at one point between the
+packet's accept edge and the transfer of its answer. Descriptors accepted
+and aging checks made before the packet use the old value, those after the
+answer use the new one, and those in between may use either.
 
 The per-link counters count only frames of classes XFER_RDY, data,
 response and ABTS. The link of a count is the link field of the frame.
@@ -259,9 +266,12 @@ Exchange tracking
 -----------------
 
 Each pipeline keeps an exchange table and a command table, each of 256
-sets of two ways, and processes its descriptors in the order in which
-they were accepted. The outcome of every descriptor is that of the
-sequential rules below applied in that order, one pipeline at a time.
+sets of two ways. Each pipeline processes its descriptors in the order in
+which the crossbar passes them: the descriptors of each slot in their
+accept order, and those of the slots that share the pipeline interleaved
+round-robin in an order that is free. The outcome of every descriptor is
+that of the sequential rules below applied in that order, one pipeline at
+a time.
 Descriptors of different pipelines have no effect on each other.
 
 A descriptor's set in the exchange table is the XOR of the eight bytes of
@@ -376,21 +386,22 @@ reference model does not model this alias.
 Ordering and throughput
 -----------------------
 
-Records of one source leave in the order of their causes. Records of
-different sources are interleaved in a round-robin order that is free.
-Within one transfer, record 0 is older than record 1 when both come from
-one source.
+Records of one source leave in the order in which their causes were
+processed. Records of different sources are interleaved in a round-robin
+order that is free. Within one transfer, record 0 is older than record 1
+when both come from one source.
 
 A pipeline accepts one descriptor per cycle except in one cycle of every
 16, which it uses for aging: the first cycle of its window in which no
 descriptor waits for it, or the window's last cycle. A slot that carries
 links of several pipelines, or several slots that share a pipeline, are
-served round-robin. Descriptors of one exchange back to back are accepted
+served round-robin. The IUs of an open exchange back to back are accepted
 without a stall. A pipeline also stops accepting:
 
 * while its record FIFO could not take every record that its descriptors
   in flight may send (eight credits, each out for about 11 cycles, so a
-  pipeline that sends a record for every descriptor runs at 8 in 11),
+  pipeline that sends a record for every descriptor runs at no more than
+  8 in 11),
 * while its context cache has fewer free or clean words than the
   descriptors in flight that may need one,
 * while its command write queue has no room for a takeover by every
@@ -398,8 +409,13 @@ without a stall. A pipeline also stops accepting:
 * while its cleanup queue of eight entries has no room for the old command
   entry of every command in flight, which needs at least four old entries
   waiting at once,
-* while it holds a command whose table set is full but may be freed by an
-  older descriptor in flight.
+* while it holds a command whose exchange set is full but may be freed by
+  an older descriptor or aging check in flight.
+
+A set counts as full for the last rule when its valid entries and the ways
+taken by older commands in flight leave no free way, so a command can also
+be held behind an older command of its set that replaces an entry,
+including one on its own exchange key.
 
 The old command entry of a command that replaces or removes an exchange is
 freed in a cycle in which the pipeline takes neither a descriptor nor its
@@ -420,32 +436,53 @@ time is not visible at the ports, since no record or counter depends on
 it, and the bound serves checks inside the block.
 
 Latency from the accept edge of a descriptor to the edge at which its
-record is transferred is at most 13 cycles when ``ev_ready`` is high and no
-other record waits. A command held by the cleanup queue rule is the
-exception. It may take up to 20 cycles, and this happens only when four or
-more commands of its pipeline replaced or removed an exchange within the
-last 134 cycles. A command held because its table set is full and an older
-descriptor in flight may free it is the second exception. It waits until
-that descriptor retires, at most five cycles, so its record comes at most
-19 cycles after its accept edge. Commands of the same set right behind it
-wait in the pipeline's input during the hold and are then held one cycle
-each: the n-th command of such a run, the held one counted first, comes
-at most 19 cycles after its accept edge for n of 1 or 2 and 17 + n cycles
-for n of 3 or 4, and no command of the run waits longer than 21 cycles.
-This holds in release 1.1 and the derivative alike.
+record is transferred is at most 13 cycles when ``ev_ready`` is high, no
+other record waits, no descriptor of another slot waits for the same
+pipeline, no earlier descriptor of its slot waits for another pipeline, and
+the pipeline has a record credit free. Three exceptions take longer, and
+their bounds below hold under the same conditions. A command held by the
+cleanup queue rule is the first. It may take up to 20 cycles, and this
+happens only when four or more commands of its pipeline replaced or removed
+an exchange within the last 134 cycles.
+
+A command held by the hold rule is the second exception. It waits until the
+older descriptors and aging checks that may free a way of its set retire,
+at most five cycles, so its record comes at most 19 cycles after its accept
+edge. An aging check of the set that the pipeline takes during a hold
+extends it in the same way and adds up to six cycles to every bound of this
+paragraph. Commands of the same set right behind the held one wait in the
+pipeline's input during the hold. Each is then held behind the command
+ahead of it for one cycle at most, or until that command retires where it
+may replace an entry of the set, goes into a full command set without
+overflowing on the exchange table, or, in the derivative, entered a full
+set at once. Where none is held longer than one cycle, the n-th command of
+such a run, the held one counted first, comes at most 19 cycles after its
+accept edge for n of 1 or 2 and 17 + n cycles for n of 3 or 4, and no
+command of the run waits longer than 21 cycles. Each command that holds the
+next one until it retires adds up to four cycles to the bound of every
+command behind it. Each aging or cleanup slot beyond the first that the
+pipeline takes during the run adds one cycle to these bounds. No command of
+such a run takes longer than 37 cycles, plus one for each aging or cleanup
+slot that its pipeline takes meanwhile. Any other descriptor that waits
+behind held commands is delayed with them, and its record comes at most two
+cycles after the bound of the last of them. This holds in release 1.1 and
+the derivative alike.
 
 A command whose command set is full when it reaches its pipeline, such as a
 takeover in place, decides late and holds a word of the command write queue
 until an idle command way takes the word. Commands that follow each other
-with no gap leave no way idle, so after two such commands back to back the
-command write queue rule stops the pipeline for up to three cycles at a
-time. This contention for the command table's one write port is the third
-exception, in release 1.1 and the derivative alike. Where m commands into
-full command sets come back to back, the command itself and those ahead of
-it in the same run counted, its record is transferred at most 11 + m cycles
-after its accept edge for m of 3 or more, and never later than 19 cycles,
-with ``ev_ready`` high and no other record waiting. For m of 2 or fewer the
-bound of 13 cycles stands.
+with no gap leave no way idle, so the command write queue rule can stop
+the pipeline for up to three cycles at a time. This contention for the
+command table's one write port is the third exception, in release 1.1 and
+the derivative alike. It covers every command that reaches its pipeline
+while an earlier command into a full command set is in flight or a word of
+one still waits in the command write queue, however long ago that command
+was accepted. Such a command's record is transferred at most 19 cycles
+after its accept edge. Where m commands into full command sets come back
+to back with the queue empty before them, the command itself and those
+ahead of it in the run counted, the bound is 11 + m cycles for m of 3 or
+more and 13 cycles for m of 2 or fewer. With no such command in flight and
+no such word waiting, the bound of 13 cycles stands.
 
 Clocks and resets
 -----------------
@@ -558,8 +595,7 @@ from the case after the list.
   while another command that entered in this way is in flight or its key
   is not yet written. It waits at most six cycles, which is the second
   latency exception of that section in the derivative, with the same
-  bounds for the held command's run (19 cycles, 17 + n from its third
-  command, at most 21).
+  bounds for the held command and its run.
 * A record credit is out for about 10 cycles, so a pipeline that sends a
   record for every descriptor runs at 8 in 10.
 * An aging check takes a record credit only while an AGE_THRESHOLD is not

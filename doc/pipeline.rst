@@ -3,12 +3,12 @@ Lookup pipeline
 
 Each lookup pipeline (``exa_pipe``) applies the sequential rules of the
 interface specification, section Exchange tracking, to its descriptors in
-acceptance order, one descriptor per cycle. It holds an exchange table and a
-command table in six single-port macros, keeps the valid bits of both tables
-in flops, and keeps every context change in a write-back cache. Every
-descriptor takes the same path through the stages. A younger descriptor gets
-an older one's result by forwarding, and the only stalls are at the pipeline
-input.
+the order in which the crossbar passes them, one descriptor per cycle. It
+holds an exchange table and a command table in six single-port macros, keeps
+the valid bits of both tables in flops, and keeps every context change in a
+write-back cache. Every descriptor takes the same path through the stages. A
+younger descriptor gets an older one's result by forwarding, and the only
+stalls are at the pipeline input.
 
 Tables
 ------
@@ -164,19 +164,60 @@ already covers it, because such a command decides its command side late.
 Hold rule
 ~~~~~~~~~
 
-A command whose set has no free way is held in the input register while a
-descriptor in E3 to E7 of the same set may still free a way holding another
-key:
+A command whose exchange set has no free way is held in the input register
+while a descriptor or aging slot in E3 to E7 of the same set may still free
+a way. The set has no free way when its valid bits and the ways reserved by
+the commands in E3 to E7 cover both ways, so it need not hold two exchanges
+in acceptance order. These may free a way:
 
-* a command in E3 or E4, or a command without a free way,
-* a command with a free way whose other way matched its key (a possible
-  reuse), or whose command side decides late,
-* a response, ABTS or live aging slot of another key, or an aging slot in
-  E3, whose key is not yet read.
+* any command in E3,
+* a command in E4 to E7 that may reuse (it has a free way, and its other
+  way matched its key at E3) or whose command side decides late,
+* a response or ABTS of another key,
+* a live aging slot, in E3 because its key is not yet read, and from E4 on
+  when its key is another.
 
-A command right behind the close of its own key is not held. Held cycles are
-counted in the unit bench. They occur only when two exchanges already fill
-the set.
+A close of the command's own key does not hold it, because the way that the
+close frees already holds that key. No command is exempt in this way, so a
+command behind an older command of its set that replaces an entry is held
+until that command retires, even where both carry the same exchange key.
+The held command enters E3 six edges after the last descriptor or aging
+slot that holds it. Held cycles are counted in the unit bench.
+
+Latency behind a hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The bounds of the interface specification's second latency exception
+follow from the hold rule and the slot's buffers. A held command enters E3
+at most five cycles later than it could have. A command of the set right
+behind a command that holds it only while that command is in E3 enters
+two edges after it. One behind a command that holds it until it retires
+(a possible reuse, a command side that decides late, or in the derivative
+a command that entered a full set at once) enters six edges after it, so
+each such command moves every command behind it by up to four cycles.
+
+The port accepts a descriptor only while at most four descriptors of its
+slot wait ahead of it for the pipeline (the input and skid registers and
+two entries of the slot stage), and when four wait, the descriptor that
+entered E3 last did so at least two edges before the accept edge. Each of
+the five enters E3 at most six edges after the one ahead of it, so a
+command of a held run enters E3 at most 6 x 5 - 2 = 28 edges after its
+accept edge. Its record is transferred nine edges later, 37 cycles after
+the accept edge. An aging or cleanup slot that takes the cycle in which a
+command would enter moves it and the commands behind it by one cycle. A
+live aging slot of the set holds the next command as a descriptor of the
+set does, which adds up to six cycles. In the derivative a command that
+entered a full set at once also holds the next command until its key is
+written, which takes no extra cycle unless a live aging slot reads that key
+way in the cycle set aside for the write.
+
+A descriptor that waits behind held commands and is not held itself enters
+E3 one edge after the descriptor ahead of it, so its latency exceeds that
+descriptor's only by the aging and cleanup slots that enter in between. In
+the few cycles in which the slot's buffers drain after a hold, at most two
+such slots enter (the slots of two aging windows, or an aging slot and the
+cleanup slot of the ninth cycle), so its record comes at most two cycles
+after the bound of the last held command ahead of it.
 
 Context cache
 -------------
@@ -779,13 +820,12 @@ leave registers, and ``scan_out`` is tied to 0.
 Commands into a full set
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 a command whose exchange set holds two valid entries is held
-at the input while a descriptor in E3 to E7 of its set may free a way (see
-Hold rule). At four pipelines each slot feeds one pipeline, so a command
-that the framer sends right behind the response of another exchange of its
-set loses up to five cycles, and the workload falls short of 3.75
-descriptors per cycle. The derivative splits the descriptors that may free
-a way in two.
+In release 1.1 a command whose exchange set has no free way is held at the
+input while a descriptor in E3 to E7 of its set may free a way (see Hold
+rule). At four pipelines each slot feeds one pipeline, so a command that the
+framer sends right behind the response of another exchange of its set loses
+up to five cycles, and the workload falls short of 3.75 descriptors per
+cycle. The derivative splits the descriptors that may free a way in two.
 
 .. table:: Descriptors that may free a way of the head's full set
 

@@ -243,9 +243,11 @@ drains use a port that is idle at its edge.
    ===== ================================ ====================================================
 
 Accept to record is 12 cycles against the specification's bound of 13.
-The latency run measures 12 cycles (sign-off 5). A command held by the
-cleanup queue rule is the one exception, with a bound of 20 cycles (section
-Cleanup queue). The spare cycle was kept for a second
+The latency run measures 12 cycles (sign-off 5). The exceptions are those
+of the interface specification, section Ordering and throughput: a command
+held by the cleanup queue rule (section Cleanup queue), commands held by
+the hold rule and the descriptors behind them, and commands that contend
+for the command table's write port. The spare cycle was kept for a second
 transport register between the pipelines and the merger, which the routed
 layout has not needed. A descriptor that arrives while its pipeline takes
 the aging slot is not delayed, because the slot takes the first idle input
@@ -386,7 +388,8 @@ held.
    forced cleanup slot          an old entry that no slot carries waited in   1 cycle in 16 while entries wait
                                 the window's eighth cycle
    hold rule                    a command's set has no free way and a         until those descriptors leave E7, at most
-                                descriptor in E3 to E7 may still free one     five cycles
+                                descriptor or aging slot in E3 to E7 may      five cycles
+                                still free one
    event backpressure           ``ev_ready`` low                              the FIFOs fill, then the credit stall
    ============================ ============================================= =============================================
 
@@ -403,11 +406,13 @@ counts at E12. The next descriptor that can use it is admitted at E13, so
 a credit serves one record in 11 cycles. With ``ev_ready`` high a single
 source can therefore send 8 records in 11 cycles, about 0.73 a cycle, and
 a pipeline whose every descriptor makes a record (a command storm into
-full sets) runs at that rate even when the merger is otherwise idle. Data
+full sets) runs at no more than that rate even when the merger is
+otherwise idle. Data
 and XFER_RDY IUs make no record and need no credit.
 
 The storm run measures 1.401042 records a cycle (sign-off 5) with both
-pipelines storming at once, against 2 x 8/11 = 1.45 from the credits alone.
+pipelines storming at once, each fed by one slot, against 2 x 8/11 = 1.45
+from the credits alone.
 The sustained workload makes about one record for every 35 descriptors (a
 completion per exchange of 4 KB to 128 KB in 2 KB frames), far below either
 bound.
@@ -464,13 +469,16 @@ E6. A direct write to the same index and way removes the queued word. A
 command is admitted only while the queued words, the commands in E3 and
 E4, and the late-deciding commands in E5 and E6 stay below 4.
 
-A command whose exchange set or command set has no free way is held at the
-input while an older descriptor in E3 to E7 of the same set may still free
-a way that holds another key: a command that may reuse or decide late, a
-response, an ABTS or a live aging slot. Without the hold, the command would
-be reported as overflow although the set is not full in acceptance order.
-The hold lasts a few cycles, and only when two exchanges already fill the
-set.
+A command whose exchange set has no free way, counting the ways reserved
+by older commands in flight, is held at the input while an older
+descriptor or aging slot in E3 to E7 of the same set may still free a way:
+any command at E3, a command that may reuse or decide late, a response or
+ABTS of another key, or a live aging slot. Without the hold, the command
+would be reported as overflow although the set is not full in acceptance
+order. The hold lasts until those leave E7, at most five cycles. Because
+the reservations count, a command is also held behind an older command of
+its set that replaces an entry, even one on its own exchange key, in a set
+that does not hold two exchanges in acceptance order.
 
 Cleanup queue
 ~~~~~~~~~~~~~
@@ -1440,8 +1448,9 @@ After three takeovers back to back a record takes 14 cycles in release
 write port, held by the earlier takeovers. The interface specification
 states that contention as the third latency exception, 11 + m cycles for
 m commands into full sets back to back from m = 3, never more than 19,
-and the held command's run in the derivative at 17 + n cycles from its
-third command, never more than 21. The directed bench asserts both.
+and the held command's run in the derivative, where none is held longer
+than one cycle, at 17 + n cycles from its third command, never more than
+21. The directed bench asserts both.
 
 The block is judged with a bench of its own at its ports, with a model of
 the pipeline at its ports from the specification and the merger's and

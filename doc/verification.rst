@@ -41,10 +41,22 @@ accepted at it (lowest slot first), and hands both to the model.
 The reference model applies the sequential rules of the section
 "Exchange tracking" one descriptor at a time, in acceptance order, one
 pipeline at a time. The pipeline of a descriptor is the model's LINK_MAP
-at its accept edge. Table sets are kept as bags of at most two entries,
-because the way an entry takes is not visible. Every command gets a serial
-number, and an IU is paired only while the command entry named by its
-exchange still carries the serial of the command that opened it.
+at its accept edge. The design interleaves slots that share a pipeline
+round-robin, so it can process a descriptor ahead of one that another slot
+accepted earlier. Every link has keys of its own, so the order changes an
+outcome only where a descriptor of one slot frees or takes the last way of
+a set that a command of the other slot meets at about the same time. The
+directed runs that feed one pipeline from several slots give each slot
+sets of its own or place a few exchanges in random sets. The workload
+generator keeps at most two open exchanges in a set of a pipeline, counted
+from the command's generation to the response's, so only a command
+generated for a set just after another slot's response in that set can
+meet such a case. A run that met one would fail on a record mismatch, and
+no run recorded in this chapter failed in this way. Table sets are kept as
+bags of at most two entries, because the way an entry takes is not
+visible. Every command gets a serial number, and an IU is paired only
+while the command entry named by its exchange still carries the serial of
+the command that opened it.
 Configuration packets are answered from the model's registers at their
 accept edge.
 
@@ -1615,11 +1627,13 @@ the pipeline's head in a private copy of the bench), so it stays within the
 stated six. With more commands of the set behind it (``+behind=8``) the
 latency grows by one cycle for each, to 20 and 21 cycles at the third and
 fourth, in both releases, and then falls back to 17 once the port stops
-accepting. These commands are not covered by the stated bound. Each waits
-no more than six cycles at the head, but the wait of the one ahead adds to
-its latency. The specification now states this run's bound (17 + n cycles from its
-third command, at most 21), and a third run of the case,
-``+case=held_latency +behind=8 +held_bound=21``, asserts it: 21 measured.
+accepting. Each waits no more than six cycles at the head, but the wait of
+the one ahead adds to its latency. The specification bounds such a run,
+where no command is held longer than one cycle, at 17 + n cycles from its
+third command and at most 21. The commands behind overflow on the exchange
+table into command sets of their own, so none is held longer, and a third
+run of the case, ``+case=held_latency +behind=8 +held_bound=21``, asserts
+the bound: 21 measured.
 
 .. table:: Runs of the latency cases
 
@@ -1767,20 +1781,23 @@ stricter reading:
 * The storm bound is not stated as a number. The testbench asks for two
   records a cycle less one in 16, or eight credits of about 11 cycles per
   pipeline taken as 12, whichever is lower.
-* Descriptors of several slots accepted in one cycle for one pipeline are
-  applied lowest slot first. Records of one source may swap only when their
-  causes came through different slots within 32 cycles, because the
-  crossbar serves such slots round-robin.
-* The hold rule covers a command whose exchange set or command set is full
-  in acceptance order while an older descriptor that may free a way of it
-  (a response, an ABTS, a command on a valid exchange key, or a command of
-  the same set) is in flight. A command whose set such a descriptor frees
-  finds a free way by the sequential rules, so a stall there is not taken
-  as listed. The last-way testbench takes the looser reading, in which the
-  set counts as full until the freeing descriptor retires, with the
-  plusarg ``+hold_freed_set``.
-* LINK_MAP bits 31:16 are written as 0 only, since their behaviour is not
-  stated.
+* Records of one source may swap only when their causes came through
+  different slots within 32 cycles, because the crossbar serves such slots
+  round-robin.
+* The last-way testbench lists a hold only for a command whose exchange set
+  or command set is full in acceptance order while an older response, ABTS,
+  command on a valid exchange key or command of the same set is in flight.
+  With the plusarg ``+hold_freed_set`` it also lists one for a set that such
+  a descriptor frees, which the specification's hold rule counts as full
+  until that descriptor retires. On the command set, where the
+  specification lists no hold, both readings are looser than the
+  specification, and for a full command set the listing adds nothing to
+  the command write queue row of its table. Neither reading lists every
+  hold behind an older command that replaces an entry, or any behind an
+  aging check, and no case makes one, since every command opens a new key
+  and every threshold stays 0.
+* LINK_MAP is written with bits 31:16 at 0 only, so no run checks that
+  writes to them are ignored.
 * Links are moved in LINK_MAP only while they carry no traffic, so the
   order of descriptors in flight on a moved link is never judged.
 * Counters are read and cleared only when no IU is in flight.
@@ -1904,9 +1921,11 @@ Older results that were not taken again at 0cdb408:
   short with seeds 1, 2, 4, 9, 11 and 12 (3.7488 to 3.7498 descriptors a
   cycle). Each shortfall follows a command that takes the last free way
   of its exchange set or command set, after which its slot loses 2 to 5
-  cycles in one window. The specification lists no stall for a command
-  into a set with a free way. With keys that never place two live
-  exchanges in one set, eight seeds gave 3.750000 at four pipelines.
+  cycles in one window. On the release 1.1 copy such shortfalls come from
+  the hold rule while the response that frees the way is in flight, and
+  from the record credits, both listed stalls (section Last free way at
+  four pipelines). With keys that never place two live exchanges in one
+  set, eight seeds gave 3.750000 at four pipelines.
 * The measured ``elapsed`` lay within 1 tick of the testbench's count in
   every exchange without a ts reset, against the 3 ticks allowed.
 

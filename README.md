@@ -115,7 +115,7 @@ capacitance.
 | scan shift, 16 chains | 100 MHz | +4.84 ns; no mismatch | +4.83 ns; no mismatch | +4.83 ns; no mismatch | +4.90 ns; no mismatch | sign-off, `make scan-shift` |
 | throughput, sustained workload | 2 x 15/16 = 1.875 | 1.875 | same RTL | 1.875 | 1.875 | bench `test=workload` |
 | throughput, frame-interleaved, lowest pipeline | 15/16 = 0.9375 | 0.9375 | same RTL | 0.9375 | 0.9375 | bench `test=interleaved` |
-| latency, accept to record | at most 13 cycles | 12 | same RTL | 12 | 12 | bench `test=latency` |
+| latency, accept to record | at most 13 cycles while `ev_ready` is high, no other record or other slot's descriptor for the pipeline waits, no earlier descriptor of the slot waits for another pipeline and the pipeline has a record credit free | 12 | same RTL | 12 | 12 | bench `test=latency` |
 | replacing command whose old entry fills its set | tracked (release 1.1 on) | overflows (a stated limitation) | same RTL | tracked | tracked | bench `test=cleanup` |
 | SLVT share of instances | at most 25% | 1.51% | 1.51% | 2.67% | 3.06% | `make vt-mix` and its build variants |
 | static IR drop per rail | at most 3%, with 4.0 and 6.5 mW per macro (4.4 and 7.1 mW in the fast build) | 2.32% at 138.4 mW | 2.32% at 139.0 mW | 2.32% at 139.6 mW | 2.54% at 151.8 mW | sign-off (estimate: macro power from the specification's figures) |
