@@ -160,15 +160,23 @@ finish: route
 
 # figures of a layout for the flow gates, in function mode and then in shift mode: $(1) database,
 # $(2) function and $(3) shift constraints, $(4) the router's violation report, $(5) the report,
-# $(6) the kit
+# $(6) the kit, and for a gate ECO $(7) sign-off's parasitics of its start layout and $(8) the
+# stage's extraction of the nets it changed, in its last round
 define flow_report
+	$(if $(7),test -s $(7)/SS.spef && test -s $(7)/FF.spef && test -s $(8))
 	GATE_DATABASE=$(1) GATE_DRC_REPORT=$(4) GATE_REPORT=$(5) PLATFORM_DIR=$(6) GATE_MODE=func GATE_SDC=$(2) \
+	  $(if $(7),GATE_START_PARASITICS=$(7) GATE_CHANGED_PARASITICS=$(8)) \
 	  $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(5:.rpt=_func.log) 2>&1 \
 	  || (tail -n 20 $(5:.rpt=_func.log); rm -f $(5); false)
 	GATE_DATABASE=$(1) GATE_REPORT=$(5) PLATFORM_DIR=$(6) GATE_MODE=shift GATE_SDC=$(3) \
+	  $(if $(7),GATE_START_PARASITICS=$(7) GATE_CHANGED_PARASITICS=$(8)) \
 	  $(PNR_CMD) $(PROJECT_ROOT)/flow/gate_report.tcl > $(5:.rpt=_shift.log) 2>&1 \
 	  || (tail -n 20 $(5:.rpt=_shift.log); rm -f $(5); false)
 endef
+
+# the extraction of the nets that a gate ECO changed, from the stage's last timed round: $(1)
+# results, $(2) stage name
+gate_eco_changed_spef = $(1)/$(2)_$(shell awk '/^TIMING/ { stage = $$2 } END { print stage }' $(1)/$(2)_timing.rpt 2> /dev/null).spef
 
 # figures of the last flow stage, and the gates that CI holds them to
 LAST_FLOW_DATABASE = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))

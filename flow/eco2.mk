@@ -114,7 +114,7 @@ eco2-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(ECO2_RESULTS)/6_final.v
 .PHONY: eco2-flow-gates
 eco2-flow-gates:
-	$(call flow_report,$(ECO2_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc,$(ECO2_RESULTS)/eco2_route_drc.rpt,$(ECO2_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(call flow_report,$(ECO2_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_shift.sdc,$(ECO2_RESULTS)/eco2_route_drc.rpt,$(ECO2_RESULTS)/gates.rpt,$(KIT_PLATFORM),$(ECO2_START_PARASITICS),$(call gate_eco_changed_spef,$(ECO2_RESULTS),eco2))
 	$(PROJECT_ROOT)/scripts/flow_gates $(ECO2_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_eco2
 .PHONY: eco2-gates-banned-check
 eco2-gates-banned-check: $(ECO2_PATCHES)

@@ -117,7 +117,7 @@ eco3-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(ECO3_RESULTS)/6_final.v
 .PHONY: eco3-flow-gates
 eco3-flow-gates:
-	$(call flow_report,$(ECO3_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(ECO3_RESULTS)/eco3_route_drc.rpt,$(ECO3_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(call flow_report,$(ECO3_RESULTS)/6_final.odb,$(PROJECT_ROOT)/constraints/kasai_exa_func.sdc,$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(ECO3_RESULTS)/eco3_route_drc.rpt,$(ECO3_RESULTS)/gates.rpt,$(KIT_PLATFORM),$(ECO3_START_PARASITICS),$(call gate_eco_changed_spef,$(ECO3_RESULTS),eco3))
 	$(PROJECT_ROOT)/scripts/flow_gates $(ECO3_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_eco3
 eco3-vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(ECO3_RESULTS)/6_final.def

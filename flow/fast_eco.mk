@@ -100,7 +100,7 @@ fast-eco-banned-check: $(KIT_BANNED)
 	$(PROJECT_ROOT)/scripts/banned_cells $(KIT_BANNED) $(FAST_ECO_RESULTS)/6_final.v
 .PHONY: fast-eco-flow-gates
 fast-eco-flow-gates:
-	$(call flow_report,$(FAST_ECO_RESULTS)/6_final.odb,$(FAST_SDC),$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(FAST_ECO_RESULTS)/fast_eco_route_drc.rpt,$(FAST_ECO_RESULTS)/gates.rpt,$(KIT_PLATFORM))
+	$(call flow_report,$(FAST_ECO_RESULTS)/6_final.odb,$(FAST_SDC),$(PROJECT_ROOT)/constraints/kasai_exa_takeover_shift.sdc,$(FAST_ECO_RESULTS)/fast_eco_route_drc.rpt,$(FAST_ECO_RESULTS)/gates.rpt,$(KIT_PLATFORM),$(FAST_ECO_START_PARASITICS),$(call gate_eco_changed_spef,$(FAST_ECO_RESULTS),fast_eco))
 	$(PROJECT_ROOT)/scripts/flow_gates $(FAST_ECO_RESULTS)/gates.rpt $(PROJECT_ROOT)/signoff/pending kasai_exa_fast_eco
 fast-eco-vt-mix:
 	$(PROJECT_ROOT)/scripts/vt_mix $(FAST_ECO_RESULTS)/6_final.def

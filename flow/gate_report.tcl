@@ -55,10 +55,19 @@ foreach query $::unmatched {
   detail UNMATCHED "$mode $query"
 }
 
-# parasitics of the routed wires, or of the global routes before detailed routing
+# parasitics of the routed wires, or of the global routes before detailed routing. A gate ECO's
+# layout is timed as its stage timed it: sign-off's extraction of the start layout, the router's
+# of the nets that the stage changed, and the timer set as sign-off's
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[design_is_routed]} {
+if {[info exists ::env(GATE_START_PARASITICS)]} {
+  foreach {corner tag} {slow SS fast FF} {
+    read_spef -corner $corner $::env(GATE_START_PARASITICS)/$tag.spef
+    read_spef -corner $corner $::env(GATE_CHANGED_PARASITICS)
+  }
+  source $::env(PNR_TIMING_TCL)
+  figure parasitics_$mode signoff_start_and_changed_nets
+} elseif {[design_is_routed]} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   figure parasitics_$mode extracted
 } else {
