@@ -94,3 +94,67 @@ eco3-workload-seeds: eco3-source
 	  if [ $$status -ne 0 ] || [ "$$figure" != "$(ECO3_WORKLOAD)" ] || [ "$$(tail -n 1 seed$$seed.log)" != "BENCH PASS" ]; then \
 	    short="$$short $$seed"; fi; \
 	done; echo "$@: seeds short of $(ECO3_WORKLOAD) or failing:$${short:- none}"; test -z "$$short"
+
+# directed case of frame-interleaved throughput: turn orders that group the exchanges of one context way
+# (input A, input B on three key seeds, runs of 1 to 128 exchanges of one way) and the latency of responses
+# among the data, against 15/16 a pipeline and 13 cycles
+.PHONY: interleaved-ways eco2-interleaved-ways eco3-interleaved-ways eco3-interleaved-ways-control eco3-interleaved-ways-attempt \
+  eco3-interleaved-ways-miss
+WAYS_BENCH := $(PROJECT_ROOT)/eco/tb/exa_interleaved_ways_tb.sv
+WAYS_PLUSARGS ?=
+WAYS_SUMMARY := ^interleaved-ways cases
+WAYS_DIR := $(BUILD)/interleaved_ways
+
+# $(1) target, $(2) RTL files, $(3) source copy that holds the bench's model and memories, $(4) log, $(5) plusargs
+define run_interleaved_ways
+	mkdir -p $(dir $(4))
+	cd $(dir $(4)) && $(SIM_RUN) --top exa_interleaved_ways_tb -I$(PROJECT_ROOT)/quad/tb $(2) $(3)/tb/models/*.sv \
+	  $(3)/tb/exa_ref_model.sv $(3)/tb/exa_traffic.sv $(WAYS_BENCH) $(5) $(WAYS_PLUSARGS) > $(4) 2>&1; \
+	  echo $$? > $(4).status; grep -E '^(case |grouped runs|FIGURE)' $(4) | cut -c 1-240
+	@summary=$$(grep -m 1 '$(WAYS_SUMMARY)' $(4)); \
+	if test "$$(cat $(4).status)" = 0 && grep -qx 'BENCH PASS' $(4); then \
+	  echo "$(1): PASS ($$summary)"; \
+	else test -n "$$summary" || tail -n 20 $(4); echo "$(1): FAIL ($${summary:-no summary, see $(4)})"; false; fi
+endef
+
+interleaved-ways:
+	$(call run_interleaved_ways,$@,$(RTL_FILES),$(PROJECT_ROOT),$(WAYS_DIR)/release10/run.log,)
+
+eco2-interleaved-ways: eco2-source
+	$(call run_interleaved_ways,$@,$(ECO2_RTL_FILES),$(ECO2_SOURCE),$(WAYS_DIR)/release11/run.log,)
+
+eco3-interleaved-ways: eco3-source
+	$(call run_interleaved_ways,$@,$(ECO3_BENCH_RTL),$(ECO3_BENCH_SOURCE),$(WAYS_DIR)/release15/run.log,)
+
+# the same bench where the turn order alternates the ways: input A served in opening order must pass at
+# 15/16 with its responses within 13 cycles
+WAYS_CONTROL_LOG := $(WAYS_DIR)/release15_control/run.log
+eco3-interleaved-ways-control: eco3-source
+	$(call run_interleaved_ways,$@,$(ECO3_BENCH_RTL),$(ECO3_BENCH_SOURCE),$(WAYS_CONTROL_LOG),+cases=opening)
+	grep -q '^FIGURE interleaved_ways_opening_order 0.937500$$' $(WAYS_CONTROL_LOG)
+
+# a change to the release 1.5 copy, as a patch: the bench, every run of the design file and the workload on
+# seeds 1 to 12, on a copy of its own; only the last two judge the target, since the bench may still fail
+WAYS_ATTEMPT ?= runs/interleaved_ways/attempt1.patch
+WAYS_ATTEMPT_DIR = $(WAYS_DIR)/$(basename $(notdir $(WAYS_ATTEMPT)))
+eco3-interleaved-ways-attempt: eco3-source
+	test -f $(WAYS_ATTEMPT)
+	rm -rf $(WAYS_ATTEMPT_DIR) && mkdir -p $(WAYS_ATTEMPT_DIR)
+	cp -r $(ECO3_SOURCE)/rtl $(ECO3_SOURCE)/tb $(WAYS_ATTEMPT_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(WAYS_ATTEMPT_DIR) < $(WAYS_ATTEMPT)
+	@$(MAKE) --no-print-directory eco3-interleaved-ways ECO3_BENCH_SOURCE=$(WAYS_ATTEMPT_DIR) WAYS_DIR=$(WAYS_ATTEMPT_DIR); \
+	$(MAKE) --no-print-directory eco3-bench ECO3_BENCH_SOURCE=$(WAYS_ATTEMPT_DIR) ECO3_BENCH_DIR=$(WAYS_ATTEMPT_DIR)/bench; \
+	bench=$$?; \
+	$(MAKE) --no-print-directory eco3-workload-seeds ECO3_BENCH_SOURCE=$(WAYS_ATTEMPT_DIR) ECO3_BENCH_DIR=$(WAYS_ATTEMPT_DIR)/bench; \
+	seeds=$$?; \
+	echo "$@: $(WAYS_ATTEMPT), design file runs exit $$bench, workload seeds exit $$seeds"; test $$bench = 0 && test $$seeds = 0
+
+# the listed miss: input A on the release 1.5 copy must still fail with the figures that the README
+# gives, so that a change to them is seen
+WAYS_MISS_LOG := $(WAYS_DIR)/release15_miss/run.log
+eco3-interleaved-ways-miss: eco3-source
+	-$(call run_interleaved_ways,$@,$(ECO3_BENCH_RTL),$(ECO3_BENCH_SOURCE),$(WAYS_MISS_LOG),+cases=input_a)
+	test "$$(cat $(WAYS_MISS_LOG).status)" != 0
+	grep -q '^FIGURE interleaved_ways_input_a 0.647750$$' $(WAYS_MISS_LOG)
+	grep -q '^FIGURE interleaved_ways_input_a_latency_cycles 16$$' $(WAYS_MISS_LOG)
+	@echo "$@: PASS, input A fails as listed (0.647750 descriptors a cycle, latency 16 cycles)"

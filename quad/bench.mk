@@ -89,3 +89,9 @@ quad-queue-latency-bad: quad-source
 	  && grep -q 'recorded after 18 cycles, bound 17' $(QUEUE_LATENCY_DIR)/held_tight.log; then \
 	  echo "$@: PASS, both latency checks failed on their bad inputs"; \
 	else echo "$@: FAIL, a latency check passed a bad input"; false; fi
+
+.PHONY: quad-interleaved-ways
+
+# the frame-interleaved case with the context ways grouped, on the derivative's top
+quad-interleaved-ways: quad-source
+	$(call run_interleaved_ways,$@,$(QUAD_RTL_FILES),$(QUAD_SOURCE),$(WAYS_DIR)/quad/run.log,)

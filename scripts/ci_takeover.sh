@@ -11,6 +11,7 @@ source scripts/ci_step.sh
 
 step eco3_bench bash -c 'make eco3-source && signoff run signoff/kasai_exa_eco3.toml --only design,bench --out build/ci/eco3_bench'
 step eco3_directed make eco3-takeover-follow eco3-takeover-bench-bad eco3-workload-seeds
+step eco3_interleaved_ways make eco3-interleaved-ways-control eco3-interleaved-ways-miss
 step eco3_gates make eco3-gates-banned-check fast-eco-gates-banned-check
 step eco3 make eco3 eco3-banned-check
 step eco3_flow_gates make eco3-flow-gates
