@@ -227,10 +227,21 @@ Pipeline changes
      - 64 exchanges with data frames round-robin miss the cache on every IU.
        Each miss needs a read and a write-back on single-port ways.
      - moderate
-     - New exchanges alternate between the two ways when both are free.
-     - fixed
-     - interleaved run, 0.9375 a pipeline. With exchanges picked at random,
-       the pipeline unit bench stalls about 0.2% of cycles.
+     - New exchanges alternate between the two ways when both are free,
+       which keeps 15/16 when the exchanges are served in opening order. A
+       turn order that groups the exchanges of one way still stalls,
+       because a run of n misses on one way takes at least 2n - 16 cycles.
+       15/16 for every order needs a two-port context macro per way or
+       about 239 cache words a pipeline, which no build has.
+     - open
+     - interleaved run (opening order), 0.9375 a pipeline. Directed bench
+       of the context ways at commit 2e80fc3 (``make interleaved-ways``
+       and its ``eco2-``, ``eco3-`` and ``quad-`` targets). 64 exchanges
+       served even openings first and then odd give 0.647750 a cycle and
+       16 cycles of latency. Random keys give 0.822867 to 0.926333, and
+       runs of one way fall below 15/16 from 12 (0.937256) to 0.645996 at
+       32. CI runs ``make eco3-interleaved-ways-control
+       eco3-interleaved-ways-miss``.
    * - R21
      - A command just behind a response that closes an entry of its full set
        is reported as overflow.

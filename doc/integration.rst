@@ -401,10 +401,18 @@ so each pipeline runs below its rate in the storm run. No run measures
 this wiring. The sustained workload makes far fewer records and is not
 affected.
 
-Frame-interleaved traffic over many more open exchanges than the context
-cache holds keeps 15/16 per pipeline when the exchanges are served in turn
-(0.9375 in the interleaved run). Long runs of misses on one context way
-stall the pipeline for a fraction of a percent of cycles.
+Frame-interleaved traffic over more open exchanges than the context cache
+holds keeps 15/16 per pipeline only while its turn order spreads the cache
+misses over both context ways, as serving the exchanges in opening order
+does (0.9375 in the interleaved run). A turn order that groups the
+exchanges of one context way misses the specification's rate and latency
+in every build, because a way that is read in every cycle cannot take the
+write-backs of its dirty words and the context cache rule stops the
+pipeline. With 64 exchanges served even openings first and then odd, the
+directed bench at commit 2e80fc3 measures 0.647750 descriptors a cycle and
+completions 16 cycles after their accept. Runs of one way's exchanges fall
+below 15/16 from runs of 12, and to 0.522949 at runs of 128. The
+verification chapter, section Misses, gives every figure.
 
 While ``ev_ready`` holds records back for a whole aging window, the
 window's aging slot is skipped, and a lost exchange can be reported one or

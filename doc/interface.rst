@@ -377,6 +377,20 @@ and send a conflict record with the exchange bit. The derivative (releases
 1.3 and 1.4) and the release 1.5 builds follow the rules, and BLOCK_INFO
 tells the builds apart (see Builds).
 
+In every build, a pipeline does not keep one descriptor per cycle less one
+in 16, nor the latency bound of 13 cycles, under frame-interleaved traffic
+whose turn order groups the exchanges of one context way. A new exchange
+whose set has both ways free takes the way opposite to the one that the
+previous such exchange of its pipeline took, so serving every second
+exchange in opening order, such as the even openings and then the odd,
+reads one way in every cycle. Each context way is a single-port memory, so
+the dirty context words of a way read in every cycle cannot be written
+back, and the context cache stops the pipeline. A run of n IUs that miss
+the context cache on one way is taken at no more than n/(2n - 16)
+descriptors a cycle, which tends to 1/2 for long runs. This is a miss
+against the requirement. Served in opening order, the exchanges keep the
+rate and the bound.
+
 The generation that pairs an exchange with its command entry has seven
 bits. A pairing broken by a command reuse is taken as intact if, after
 exactly a multiple of 128 further commands of the same pipeline, a
@@ -403,7 +417,9 @@ without a stall. A pipeline also stops accepting:
   pipeline that sends a record for every descriptor runs at no more than
   8 in 11),
 * while its context cache has fewer free or clean words than the
-  descriptors in flight that may need one,
+  descriptors in flight that may need one, which frame-interleaved traffic
+  brings about where it groups the exchanges of one context way (see
+  Limitations),
 * while its command write queue has no room for a takeover by every
   command in flight,
 * while its cleanup queue of eight entries has no room for the old command
@@ -483,6 +499,12 @@ to back with the queue empty before them, the command itself and those
 ahead of it in the run counted, the bound is 11 + m cycles for m of 3 or
 more and 13 cycles for m of 2 or fewer. With no such command in flight and
 no such word waiting, the bound of 13 cycles stands.
+
+A wait for the context cache has no bound. A descriptor accepted while its
+pipeline waits for the context cache is delayed by that wait, beyond the
+bounds above. The wait occurs where frame-interleaved traffic groups the
+exchanges of one context way, and it is a miss against the requirement
+(see Limitations).
 
 Clocks and resets
 -----------------

@@ -52,7 +52,7 @@ between two descriptors is fixed once both have left the input register.
                                 every other descriptor reads both ways
    E4    context ways           key compare, table way, cache lookup; the context of the table way
                                 is read unless it is cached, also for a command whose key matched;
-                                write-backs in idle ways
+                                one write-back into an idle way
    E5    command ways           early context from the cache word or the read data; command set
                                 looked up one cycle before, free command way; a command writes its
                                 entry into the free way and reads the other, or reads both; an IU
@@ -232,10 +232,14 @@ is dropped without write-back only in the retire cycle that clears its
 exchange's valid bit (response, ABTS, aging, reuse). The data of each word is
 clocked through its own clock gate, enabled only when the word is written.
 
-At E4 a dirty word is written back into a context way that the descriptor
-entering E4 does not read. One candidate is chosen per way and the late way
-select only picks between them, so a write-back happens in every cycle with
-an idle way and a dirty word of that way.
+At E4 one dirty word a cycle is written back into a context way that the
+descriptor entering E4 does not read. The lowest-numbered dirty word of
+each way is that way's candidate, and the late way select takes way 0's
+where way 0 is idle and has one, else way 1's where way 1 is idle. A cycle
+in which neither way is read therefore drains one word, way 0 first. While
+the descriptors read one way in every cycle, the dirty words of that way
+cannot drain, and the admission rule stops the pipeline (plan, section
+Context cache).
 
 The admission rule keeps a free or clean word for every descriptor in
 flight that may retire with a context, so a write never finds the cache
@@ -603,8 +607,10 @@ of the streamed runs come from a command into a set that two exchanges
 already fill while a response of one of them is in flight. With 64 exchanges
 picked at random for every
 frame, runs of reads on one context way leave the dirty words of that way no
-idle slot, and the cache rule stalls for about 0.2% of cycles (0.9357 and
-0.9364 in two seeds).
+idle slot, and the cache rule stalled for about 0.2% of cycles (0.9357 and
+0.9364 in two seeds). That figure is of this traffic alone. A turn order
+that groups the exchanges of one context way falls to 0.647750 descriptors
+a cycle (verification chapter, section Misses).
 
 Every run of the table passed, and so did three dense runs of 1,000,000
 cycles. Each random and dense run of 200,000 cycles removed between 105 and

@@ -379,8 +379,8 @@ held.
    aging slot                   one cycle a window                            1 cycle in 16
    record credits               a command, response, ABTS or aging slot       one source sends at most 8 records in any
                                 finds no uncommitted credit                   11 cycles while ``ev_ready`` is high
-   context cache admission      free or clean words not more than the         no stall while at most ten words are dirty
-                                commands, XFER_RDY and data IUs in E3 to E7
+   context cache admission      free or clean words not more than the         no stall while at most ten words are dirty,
+                                commands, XFER_RDY and data IUs in E3 to E7   unbounded while one way is read every cycle
    command write queue          queued words, commands in E3 and E4 and       no stall while no command in flight meets a
                                 late-deciding commands in E5 and E6 reach 4   full command set
    cleanup queue                queued old entries and commands in E3 to E6   only while four or more entries wait, and the
@@ -430,30 +430,44 @@ Context cache
 
 Every context change is written into the context cache at E8. The cache
 holds 16 words and is fully associative on index and way. An E4 read is
-skipped when the word is cached, and a dirty word is written back at an E4
-edge where its way is idle. A descriptor is admitted only while the free
-and clean words outnumber the commands, XFER_RDY and data IUs in E3 to E7,
-of which there are at most five, so the cache holds up to ten dirty words
-without a stall.
+skipped when the word is cached, and one dirty word a cycle is written back
+at an E4 edge where its way is idle, way 0 first. A descriptor is admitted
+only while the free and clean words outnumber the commands, XFER_RDY and
+data IUs in E3 to E7, of which there are at most five, so the cache holds
+up to ten dirty words without a stall.
 
 Traffic of whole sequences keeps a few exchanges a pipeline active at a
 time and hits in the cache. Frame-interleaved traffic over more exchanges
 than words misses on every data IU. Each miss reads its own way at E4 and
-leaves the other way idle, and each aging slot leaves both ways idle. With
-misses spread evenly over both ways, a way gets a write-back edge on about
-0.5 + 1/16 of the cycles against 15/32 dirty words a cycle to retire, a
-load of about 0.83. New exchanges therefore alternate between the two ways.
-A command into an exchange set with both ways free takes the pipeline's
-allocation toggle as its way, whatever the set held before. A way chosen
-from a victim bit of the set as well put every new exchange into way 1
-after 64 exchanges had opened in turn in 64 sets and closed, and the
-interleaved run with its history phase fell to 0.601562 and 0.596354
-descriptors a cycle. With the toggle alone the same run reaches 0.9375 on
-both pipelines (design review, case R58). The interleaved run measures
-0.9375 descriptors a cycle on its lowest pipeline with 64 exchanges served
-round-robin (sign-off 5). With the 64 exchanges picked at random for every
-frame, runs of reads on one way stall the pipeline unit bench for about
-0.2% of cycles.
+leaves the other way idle, so the cache can write back one word in almost
+every cycle against 15/16 dirty words a cycle to retire, but only while
+the misses alternate between the ways. New exchanges therefore alternate
+between the two ways. A command into an exchange set with both ways free
+takes the pipeline's allocation toggle as its way, whatever the set held
+before. A way chosen from a victim bit of the set as well put every new
+exchange into way 1 after 64 exchanges had opened in turn in 64 sets and
+closed, and the interleaved run with its history phase fell to 0.601562
+and 0.596354 descriptors a cycle. With the toggle alone the same run
+reaches 0.9375 on both pipelines (design review, case R58). The
+interleaved run measures 0.9375 descriptors a cycle on its lowest pipeline
+with 64 exchanges served round-robin in opening order (sign-off 5).
+
+The toggle spreads the misses where the exchanges are served in opening
+order, but the turn order is the traffic's. A turn order that groups the
+exchanges of one way reads that way in every cycle, and its dirty words
+find no edge. Take a run of n misses on one way with W = 16 cache words.
+Each miss leaves a dirty word of that way, at most W of them can still be
+cached when the run ends, and the single-port way takes one read or one
+write an edge, so the run lasts at least 2n - W cycles whatever the
+write-back policy. The rate is then at most min(15/16, n/(2n - W)), which
+falls below 15/16 beyond 17 exchanges and towards 1/2 for long runs. A
+turn order can group every open exchange of a way, 256 a pipeline, so
+15/16 for any order needs a two-port context macro for each way or a cache
+of about 14/15 of a way (239 words a pipeline). The design keeps
+single-port ways and 16 words, and the shortfall is a miss against the
+specification's rate and latency (verification chapter, section Misses).
+With the 64 exchanges picked at random for every frame, the pipeline unit
+bench stalled for about 0.2% of cycles, a figure of that traffic alone.
 
 Command write queue and hold rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

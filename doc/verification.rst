@@ -259,12 +259,12 @@ Runs
      - Two phases, each measured over 48 windows of 16 cycles. On fresh
        sets, per pipeline two links with 32 open reads each in sets that
        have held no exchange, data frames round-robin over the 64
-       exchanges, all slots valid in every cycle. Then, after a core reset,
-       on sets with a history: on one slot per pipeline 64 exchanges are
-       opened in 64 sets in turn and closed, 64 new exchanges are opened in
-       the same sets in the same order, and their data frames are served
-       round-robin. In each phase the rate of every pipeline must reach
-       15/16. The figure is the lowest pipeline of both phases.
+       exchanges in opening order, all slots valid in every cycle. Then,
+       after a core reset, on sets with a history: on one slot per
+       pipeline 64 exchanges are opened in 64 sets in turn and closed, 64
+       new exchanges are opened in the same sets in the same order, and
+       their data frames are served round-robin. In each phase the rate of
+       every pipeline must reach 15/16. The figure is the lowest pipeline of both phases.
      - R20, R58
      - ``interleaved_desc_per_cycle``
    * - ``cleanup``
@@ -1891,7 +1891,11 @@ history left the victim bits opposite to the toggle's order, so every new
 exchange took way 1, every cache miss read way 1, and the dirty words of
 way 1 were written back only in the cycles without such a read. The
 alternation between the context ways that the cache needs therefore held
-only in sets that had held no exchange.
+only in sets that had held no exchange. With the toggle alone, consecutive
+new exchanges alternate between the ways in every set, so the reads
+alternate where the exchanges are served in opening order, as in this run.
+A turn order that groups the exchanges of one way still stalls (section
+Misses).
 
 The reference model applies rule 1 of the section "Exchange tracking" as
 now written, so an overflowing command removes the exchange entry that
@@ -2058,6 +2062,56 @@ Misses
 None of the twelve runs fails at commit 0cdb408. The history phase of the
 ``interleaved`` run, a listed miss while it ran only with ``+history``,
 now runs by default and passes.
+
+Frame-interleaved traffic whose turn order groups the exchanges of one
+context way misses the specification's rate of 15/16 a pipeline and its
+latency bound of 13 cycles, in every build. The cause and the bound on a
+run of misses are given in the plan, section Context cache. The directed
+bench ``eco/tb/exa_interleaved_ways_tb.sv`` runs on the top with this
+testbench's reference model and traffic, checks that its own stimulus
+forms, and holds every rate to 15/16 over whole aging windows with no
+tolerance. At commit 2e80fc3 it gave the figures below on the lowest
+pipeline. Releases 1.0, 1.1 and 1.5 gave the same figures in every case.
+
+.. table:: Directed bench of the context ways, descriptors a cycle and latency in cycles
+
+   ============== =============================================== =================== ============
+   case           traffic                                         releases 1.0 to 1.5 derivative
+   ============== =============================================== =================== ============
+   opening order  link 0, 64 exchanges, data IUs in every cycle   0.937500, 13        0.937500, 13
+                  served in opening order
+   input A        the same exchanges served 0, 2, ..., 62, then   0.647750, 16        0.647750, 16
+                  1, 3, ..., 63
+   input B        48 exchanges a link on random keys, data IUs on 0.822867 to         0.860933 to
+                  every slot, key seeds 1 to 3                    0.926333            0.936167
+   runs of 1 to 8 64 exchanges served in runs of that many        0.937500            0.937500
+                  exchanges of one way
+   runs of 12     as above                                        0.937256            0.937256
+   runs of 16     as above                                        0.886230            0.886230
+   runs of 32     as above                                        0.645996            0.645996
+   runs of 128    as above, 256 exchanges                         0.522949            0.522949
+   ============== =============================================== =================== ============
+
+The latency is that of responses sent one at a time among the data, with
+``ev_ready`` high and no other record waiting. Runs of 20, 24, 48, 64 and
+96 fall between these figures.
+
+.. table:: Targets of the directed bench
+
+   ====================================== ========================== ====================================================
+   target                                 copy                       result
+   ====================================== ========================== ====================================================
+   ``make interleaved-ways``              release 1.0                fails on the cases above
+   ``make eco2-interleaved-ways``         release 1.1                fails on the cases above
+   ``make eco3-interleaved-ways``         release 1.5                fails on the cases above
+   ``make quad-interleaved-ways``         derivative                 fails on the cases above
+   ``make eco3-interleaved-ways-control`` release 1.5, opening order passes at 0.937500 and 13 (CI)
+   ``make eco3-interleaved-ways-miss``    release 1.5, input A       passes while input A fails with 0.647750 and 16 (CI)
+   ====================================== ========================== ====================================================
+
+The bench ran in the four-state simulator only. It was not run at gate
+level, in Verilator or on the fast build's copy, and it reaches into the
+design, so it stands outside the sign-off benches.
 
 Not covered
 -----------

@@ -114,7 +114,8 @@ capacitance.
 | hold at SS, TT and FF, both modes, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF | +4.6 ps at FF | +4.6 ps at FF | +1.9 ps at FF | sign-off |
 | scan shift, 16 chains | 100 MHz | +4.84 ns; no mismatch | +4.83 ns; no mismatch | +4.83 ns; no mismatch | +4.90 ns; no mismatch | sign-off, `make scan-shift` |
 | throughput, sustained workload | 2 x 15/16 = 1.875 | 1.875 | same RTL | 1.875 | 1.875 | bench `test=workload` |
-| throughput, frame-interleaved, lowest pipeline | 15/16 = 0.9375 | 0.9375 | same RTL | 0.9375 | 0.9375 | bench `test=interleaved` |
+| throughput, frame-interleaved, lowest pipeline, exchanges served in opening order | 15/16 = 0.9375 | 0.9375 | same RTL | 0.9375 | 0.9375 | bench `test=interleaved` |
+| throughput, frame-interleaved, ways grouped | 15/16 = 0.9375, latency at most 13 cycles | missed: 0.648, 16 cycles (input A) | same RTL | missed: 0.648, 16 cycles (input A) | missed: 0.648, 16 cycles (input A) on the release 1.1 RTL, not run on its own copy | `make interleaved-ways eco2-interleaved-ways` |
 | latency, accept to record | at most 13 cycles while `ev_ready` is high, no other record or other slot's descriptor for the pipeline waits, no earlier descriptor of the slot waits for another pipeline and the pipeline has a record credit free | 12 | same RTL | 12 | 12 | bench `test=latency` |
 | replacing command whose old entry fills its set | tracked (release 1.1 on) | overflows (a stated limitation) | same RTL | tracked | tracked | bench `test=cleanup` |
 | SLVT share of instances | at most 25% | 1.51% | 1.51% | 2.67% | 3.06% | `make vt-mix` and its build variants |
@@ -218,6 +219,27 @@ Open, and listed where they are explained:
 * The failing case of the release 1.1 proof (`make eco2-equivalence-bad`)
   still counts an undecided proof as the difference it asks for, as
   released; the release 1.5 failing cases require a difference.
+* Frame-interleaved traffic misses 15/16 a pipeline and the 13-cycle
+  latency in every build, released and in work, when its turn order groups
+  the exchanges of one context way. Each context way is a single-port
+  macro behind the 16-word write-back cache. A way that is read in every
+  cycle cannot take the write-backs of its dirty words, and the cache
+  admission rule then stops the pipeline. In the directed bench at commit
+  `2e80fc3`, 64 exchanges served even openings first and then odd (input
+  A) give 0.647750 descriptors a cycle and completions 16 cycles after
+  their accept, and random keys (input B, three seeds) give 0.822867 to
+  0.926333 (the derivative 0.860933 on seed 1). Runs of one way's
+  exchanges fall below 15/16 from runs of 12 (0.937256), to 0.886230 at
+  16, 0.645996 at 32 and 0.522949 at 128. Served in opening order, the
+  same exchanges give 0.9375 and 13 cycles. A run of n misses on one way
+  is bound to min(15/16, n/(2n - W)) with W = 16 cache words, whatever
+  the write-back policy, so 15/16 for every turn order needs a two-port
+  context macro for each way or a cache of about 239 words a pipeline.
+  Three attempts on the release 1.5 copy (a write-back in each idle way,
+  the way from a key parity, and caches of 32 and 64 words) did not reach
+  15/16 for every turn order (run record Frame-interleaved throughput with
+  the context ways grouped). CI keeps the control and the listed miss
+  (`make eco3-interleaved-ways-control eco3-interleaved-ways-miss`).
 * The stall that kept four pipelines short of 3.75 (a command into a full
   set held behind a response or ABTS of that set in flight, and bursts of
   records that use up a pipeline's credits) exists in the released
@@ -278,7 +300,7 @@ fast stage synthesizes its cone alone behind tap buffers
 | core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.0 ps (release 1.1: +12.5) | +11.4 ps (release 1.2: +23.5) | sign-off |
 | hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF | +1.7 ps at FF (release 1.2: +1.9) | sign-off |
 | command one place behind a takeover in place | tracked, conflict on the exchange table | 896 of 896 cases pass | the same RTL | bench run `test=allocation,takeover`, `make eco3-takeover-follow` |
-| throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875 on seeds 1 to 12, 0.9375, 12 | the same RTL | bench, `make eco3-workload-seeds` |
+| throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875 on seeds 1 to 12, 0.9375 and 12 in opening order; missed with the ways grouped: 0.648 and 16 (input A) | the same RTL | bench, `make eco3-workload-seeds eco3-interleaved-ways` |
 | BLOCK_INFO | version 3 with NUM_PIPES 2 | 0x00000302 | the same | bench, proofs |
 | equivalence | the ECO netlist equal to the corrected RTL | proved register by register with its synthesis in 14 s; a flipped mask gate gives a difference | 16 s; the same | sign-off, `make eco3-netlist-checks fast-eco-netlist-checks` and their `-bad` cases |
 | ECO cells | recorded | 121 added (12 of the patch), none resized or removed | 437 added (178 of the patch), 73 resized in place, none removed | sign-off goals |
@@ -324,7 +346,7 @@ Q9, D1 to D4 and T1 to T6 give the design.
 | port registers' spread | within 30 ps of their mean | 20.2 ps | 18.5 ps | sign-off |
 | descriptor inputs' port slack | >= 0 | n/a | +91.5 ps setup at SS (release 1.3: +20.2 ps), +19.8 ps hold at FF (23.4 ps) | hand-off Liberty sessions |
 | throughput, workload, seeds 1 to 12 | 3.75 | 0.9375 a cycle at the block's ports | 3.75 on every seed | benches |
-| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles, with the stated exceptions | tested at the top | 0.9375; 12; the takeover and held-command exceptions asserted | locked bench at the top, `make quad-queue-latency` |
+| interleaved, lowest pipeline; latency | 0.9375; at most 13 cycles, with the stated exceptions | tested at the top | 0.9375 in opening order; 12; the takeover and held-command exceptions asserted; missed with the ways grouped: 0.648 and 16 cycles (input A) | locked bench at the top, `make quad-queue-latency quad-interleaved-ways` |
 | threshold write bus | each compare uses release 1.3's threshold | n/a | equal to release 1.3 in all 24,693 cycles compared | `make quad-threshold-bus` |
 | static IR drop per rail at TT | 1.0% in the block, 2.0% at the top, 3% in all | 0.52% VDD, 0.47% VSS | 0.56% VDD, 0.69% VSS; sums 1.08% and 1.16% | sign-off |
 | power, workload | none stated | 62.7 mW | 266.7 mW with the four copies | sign-off |
@@ -355,7 +377,7 @@ Closed in the derivative in release 1.4:
   offsets to every pipeline's aging window, back to back, to different
   links and across a core reset, and fails on a copy that loads one edge
   late. The locked testbench passes unchanged (3.75 on seeds 1 to 12,
-  0.9375 interleaved, latency 12).
+  0.9375 interleaved in opening order, latency 12).
 * The timing views of both levels carry setup and hold on every
   synchronous input: `scan_en` is timed in shift at the scan clock, each
   corner's view takes the scan pins' arcs from a shift view written in a
