@@ -10,6 +10,10 @@ PNR_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # timer settings of the layout tool's own that ECO timing needs to agree with sign-off
 PNR_TIMING_TCL := $(PROJECT_ROOT)/tools/pnr_timing.tcl
+# hold repair of an ECO stage that mends missed ends only: the layout tool otherwise pads every end
+# that meets hold narrowly, which took 1,213 hold buffers for 17 missed ends in the release 1.5
+# stage at 1.1 GHz, most on scan chain links
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
 
 # simulation: poppy
 SIM_TOOL := poppy
