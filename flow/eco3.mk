@@ -84,8 +84,12 @@ ECO3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS) $$(cat $(KIT_BANNED))" SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
 ECO3_SETUP_MARGIN := 10
 
-# function mode with scan_en's hold, so that the stage's hold repair also covers the scan enables
+# function mode with scan_en's hold, so that the stage's hold repair also covers the scan enables.
+# The hold margin is in scan_en's input delay there, and the repair mends missed ends only: a stage
+# margin of 3 ps took the scan chains' links, which no earlier stage timed, to it with 2,272 hold
+# buffers
 ECO3_SDC := $(PROJECT_ROOT)/constraints/kasai_exa_takeover_flow.sdc
+ECO3_HOLD_MARGIN := 0
 ECO3_PLACED_REPAIR ?= 0
 
 eco3: $(ECO3_RESULTS)/6_final.gds
@@ -96,7 +100,7 @@ $(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.gds $(ECO3_START_PARASITIC
 	$(ECO_ENV) GATE_ECO_NAME=eco3 GATE_ECO_DATABASE=$(ECO2_RESULTS)/6_final.odb GATE_ECO_RESULTS=$(ECO3_RESULTS) GATE_ECO_PLACED_REPAIR=$(ECO3_PLACED_REPAIR) GATE_ECO_ROUNDS=4 \
 	  GATE_ECO_SDC=$(ECO3_SDC) GATE_ECO_FASTROUTE=$(ECO_FASTROUTE) \
 	  GATE_ECO_PATCHES="$(ECO3_PATCHES)" GATE_ECO_LOADS=$(ECO3_LOADS) GATE_ECO_START_PARASITICS=$(ECO3_START_PARASITICS) \
-	  GATE_ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) GATE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  GATE_ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) GATE_ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) GATE_ECO_HOLD_ARGS="$(PNR_HOLD_MISSED_ONLY)" \
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) $(PROJECT_ROOT)/flow/gate_eco.tcl \
 	  > $(ECO3_RESULTS)/eco3.log 2>&1 || (tail -n 30 $(ECO3_RESULTS)/eco3.log; rm -f $@; false)
 	grep -E '^TIMING' $(ECO3_RESULTS)/eco3_timing.rpt

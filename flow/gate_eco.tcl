@@ -407,7 +407,7 @@ for {set round 1} {$round <= $::env(GATE_ECO_ROUNDS)} {incr round} {
     }
   }
   if {"hold" in $needed} {
-    repair_timing -hold -hold_margin $::env(GATE_ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(GATE_ECO_HOLD_MARGIN) {*}[expr {[info exists ::env(GATE_ECO_HOLD_ARGS)] ? $::env(GATE_ECO_HOLD_ARGS) : ""}]
   }
   detailed_placement
   check_placement
