@@ -90,6 +90,7 @@ $(HANDOFF_WORK)/shift/kasai_exa_%.lib: $(HANDOFF_DIR)/kasai_exa_%.spef $(HANDOFF
 	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/shift_model.sdc HANDOFF_LIB=$@,handoff_shift.tcl,liberty_shift_$*)
 $(HANDOFF_DIR)/kasai_exa_%.lib: $(HANDOFF_WORK)/func/kasai_exa_%.lib $(HANDOFF_WORK)/shift/kasai_exa_%.lib scripts/liberty_merge.py scripts/liberty_arcs.py
 	$(QUAD_LIBERTY_MERGE) $(wordlist 1,2,$^) $@ $(QUAD_SCAN_PINS)
+.SECONDARY: $(foreach corner,slow fast,$(HANDOFF_WORK)/func/kasai_exa_$(corner).lib $(HANDOFF_WORK)/shift/kasai_exa_$(corner).lib)
 endif
 
 # a setup and a hold arc on every synchronous input, the scan pins included; the function view alone
@@ -99,7 +100,7 @@ handoff-liberty-arcs: $(HANDOFF_DIR)/kasai_exa_slow.lib $(HANDOFF_DIR)/kasai_exa
 	$(QUAD_LIBERTY_ARCS) $^
 handoff-liberty-arcs-bad: $(HANDOFF_WORK)/func/kasai_exa_slow.lib
 	$(QUAD_LIBERTY_ARCS) $< > $(HANDOFF_WORK)/arcs_bad.log; status=$$?; grep -E '^(FAIL|  scan_en)' $(HANDOFF_WORK)/arcs_bad.log; \
-	  test $$status -ne 0 && grep -q '^  scan_en has no hold arc$$' $(HANDOFF_WORK)/arcs_bad.log
+	  test $$status -ne 0 && grep -q '^  scan_en has no setup and no hold arc$$' $(HANDOFF_WORK)/arcs_bad.log
 
 $(HANDOFF_DIR)/kasai_exa.lef $(HANDOFF_DIR)/kasai_exa.v &: $(HANDOFF_INPUTS) flow/handoff_abstract.tcl
 	$(call handoff_session,,handoff_abstract.tcl,abstract)
