@@ -1460,3 +1460,79 @@ change alone, so the second patch takes nothing else of the derivative's.
      - Interface specification, sections Builds and Limitations; the
        bench's BLOCK_INFO read at version 3 in every run, and the ECO
        netlists' proofs (bit 8 of the answer register).
+
+Release 1.5: scan enable timing, shift mode in CI, grouped interleaved traffic
+------------------------------------------------------------------------------
+
+Three items of the release 1.5 builds were weaker than the requirements or
+than the documents claimed. Each change they need went into both release
+1.5 layouts at once, and the derivative and the released builds keep
+theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 8 25
+
+   * - id
+     - finding
+     - severity
+     - decision
+     - status
+     - covered by, result
+   * - V1
+     - Frame-interleaved traffic whose turn order groups the exchanges
+       of one context way stalls on the context cache: 0.647750
+       descriptors a cycle on input A (64 exchanges served even openings
+       first), 16 cycles of latency, and below 15/16 from runs of 12. The
+       testbench's interleaved run serves its exchanges in opening order,
+       which alternates the ways, so it never meets the stall.
+     - serious
+     - With single-port context ways a run of n misses on one way needs
+       2n - 16 cycles, so no write-back policy reaches 15/16 for every
+       turn order. Three attempts on the release 1.5 copy (a write-back in
+       each idle way, the way from a key parity, caches of 32 and 64
+       words) fell short of every order, and a cache change cannot go in
+       by ECO. The RTL stays, and the miss is stated in the README, the
+       interface specification's Limitations and the integration notes.
+     - open, a listed miss
+     - ``make interleaved-ways eco2-interleaved-ways eco3-interleaved-ways
+       quad-interleaved-ways`` fail (14 of 20 cases);
+       ``eco3-interleaved-ways-control`` passes at 0.9375 and 13 cycles;
+       ``eco3-interleaved-ways-miss`` holds input A at its listed
+       figures, in CI. Run record Frame-interleaved throughput with the
+       context ways grouped.
+   * - V2
+     - The two-pipeline builds' shift constraints hold ``scan_en`` at 1,
+       so nothing times it into the SE pins of the 22,395 scan flops or
+       the clock gates' test enables, and the hand-off Liberty has no arc
+       on it. Timed from its pin, it misses hold by up to 15.1 ps at SS
+       in releases 1.0 and 1.1 and 1.0 ps at FF in release 1.2.
+     - serious
+     - The release 1.5 builds' shift mode times ``scan_en`` with the scan
+       pins' budget. Their ECO stages repair against function
+       constraints with ``scan_en``'s hold added, 5 ps early as the
+       stage's margin, on missed ends only. Their hand-off views merge the
+       scan pins' arcs of a shift view into each corner's view. The
+       integration notes tell the tester when to move ``scan_en`` with
+       releases 1.0 to 1.2, which keep their constraints.
+     - fixed in release 1.5
+     - One hold buffer on a ``scan_en`` branch in each stage (17 and 96
+       missed ends); the flow gates' shift hold at FF +4.6 and +1.9 ps.
+       Development runs of the layouts of ``9f10bfd``: SIGNOFF PASS with
+       29 and 30 checks, shift hold +4.6 and +1.9 ps at FF, function
+       setup +7.1 and +11.5 ps at SS. ``make handoff``: 622 synchronous
+       inputs with setup and hold in both builds' views, and the function
+       view alone rejected on ``scan_en`` (run record Scan enable timing
+       in the release 1.5 builds).
+   * - V3
+     - CI judged slack in function mode only: the flow gates timed the
+       function constraints, and the ECO lanes' stage scripts likewise.
+     - moderate
+     - The flow gates time both modes at both corners, each mode in a
+       session of its own, and CI holds every build it routes to them.
+       The gate ECO builds are timed as their stages time them, with
+       sign-off's parasitics of the start layout.
+     - fixed
+     - ``make flow-gates-bad``: a report whose only fault is a shift-mode
+       hold miss fails on it. Gates of all seven routed builds in the
+       project's build folder pass both modes.

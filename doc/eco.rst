@@ -516,14 +516,21 @@ Stages
 ``make eco3`` and ``make fast-eco`` run ``flow/gate_eco.tcl`` on the
 routed databases of the functional ECO and fast builds, with sign-off's
 own extraction of each start layout, and write the flow variants ``eco3``
-and ``fast_eco``. They differ from the release 1.1 stage in two settings.
+and ``fast_eco``. They differ from the release 1.1 stage in the settings below.
 The repair from placement estimates is left out
 (``GATE_ECO_PLACED_REPAIR=0``): it reads every net of the design, and on
 the fast layout it buffered 930 nets of the start layout that sign-off's
 parasitics time as met. The patch goes to the router as placed, and up to
 four repair rounds (``GATE_ECO_ROUNDS``) follow under sign-off's
 parasitics. Start cells stay locked except where a round frees one on a
-failing path to change size in place.
+failing path to change size in place. The stages' constraints
+(``constraints/kasai_exa_takeover_flow.sdc`` and its fast twin) are the
+function mode with the hold of ``scan_en`` timed from its pin at both
+clocks, as the builds' shift mode times it, and 5 ps early as the stage's
+margin against sign-off's extraction. The stages repair hold to zero on
+missed ends alone, so the scan chains' links and the function paths that
+meet hold narrowly, which no earlier stage timed in this way, stay as they
+are (run record Scan enable timing in the release 1.5 builds).
 
 .. table:: The release 1.5 stages, timing of the stage at SS and FF, ps
 
@@ -531,18 +538,21 @@ failing path to change size in place.
    figure                       ``eco3``          ``fast_eco``
    ============================ ================= =================
    period                       909 ps            833 ps
-   start: setup SS, hold FF     +12.4, +4.6       +23.5, +1.9
+   start: setup SS              +12.4             +23.5
+   start: hold FF, ``scan_en``  -17.1, 17 failing -7.7, 96 failing
+   5 ps early
    routed as placed: setup SS   -3.9, 5 failing   -103.7, 444 failing
-   after the rounds: setup SS   +6.0 (one round)  +10.0 (two rounds)
-   after the rounds: hold FF    +4.6              +1.9
+   after the rounds: setup SS   +6.0 (one round)  +9.8 (two rounds)
+   after the rounds: hold FF    +1.6              +1.9
+   hold buffers                 1                 1
    patch cells                  12                178 (36 taps)
-   cells added in all           121               437
+   cells added in all           122               329
    cells resized in place       0                 73
    cells removed or moved       0                 0
    ============================ ================= =================
 
-The hold figures are those of the start layout: no path of the patch is
-the shortest into any register. The start's worst setup path of the fast
+Apart from the ``scan_en`` branch, the hold figures are those of the
+start layout: no path of the patch is the shortest into any register. The start's worst setup path of the fast
 build runs through the link counters of the configuration unit, not
 through the own-entry decision; after the stage its worst path runs from
 ``s6_match`` to the update register ``s7_effect``.

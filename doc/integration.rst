@@ -136,6 +136,19 @@ a hold cell before its first flop, because the tester's data changes at
 the mean clock arrival. The scan shift simulation of the routed netlist
 passes through all 16 chains (``make scan-shift``).
 
+In releases 1.0 to 1.2 the shift constraints hold ``scan_en`` high by case
+analysis, so no check times it into the scan flops' SE pins or the clock
+gates' test enables in either mode, and the Liberty views have no arc on
+it. Timed from its pin with the scan pins' budget, ``scan_en`` misses hold
+at ten cleanup queue flops of pipeline 0 by up to 15.1 ps at SS in the
+kit-update and functional ECO builds and 1.0 ps at FF in the fast build,
+while its setup keeps at least 4.6 ns beyond that budget (run record Scan
+enable timing in the release 1.5 builds). With these builds the tester must therefore
+change ``scan_en`` no sooner than 1 ns after a rising edge of the shift
+clocks at the pins, and within the same 4 ns as the other scan pins. The
+release 1.5 builds time ``scan_en`` in shift and carry its arcs (section
+Release 1.5).
+
 Power
 -----
 
@@ -585,9 +598,10 @@ both two-pipeline builds by ECO: the functional ECO build at 909 ps
 (``kasai_exa_eco3``) and the fast build at 833 ps
 (``kasai_exa_fast_eco``). For the chip each is a drop-in for the build it
 starts from. The figures of this section come from the development runs
-of both builds and from ``make handoff HANDOFF_VARIANT=eco3`` and
-``HANDOFF_VARIANT=fast_eco`` in the project's build folder; the clean
-``make signoff`` of release 1.5 has not run.
+of both builds on the layouts of commit ``9f10bfd`` and from ``make
+handoff HANDOFF_VARIANT=eco3`` and ``HANDOFF_VARIANT=fast_eco`` in the
+project's build folder; the clean ``make signoff`` of release 1.5 has not
+run.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,6 +618,13 @@ What changes for the chip
   builds are the same as release 1.1's
   (``scripts/lef_compare``: 1,331 pins, 1,396 port shapes and 13
   obstruction shapes).
+- ``scan_en`` is timed in shift from its pin with the scan pins' budget
+  (0 to 4 ns from the mean clock arrival), and each stage repairs its
+  hold, so the tester may move it at the clock edge as it moves
+  ``scan_in``. Each corner's Liberty view carries setup and hold on
+  ``scan_en`` and on every ``scan_in``, taken from a shift view written in
+  a session of its own, and the arc check of ``make handoff`` passes on
+  622 synchronous inputs at both corners.
 - The chip takes the new netlist, Liberty and SPEF of each build. Port
   slack, power and drop move by less than the figures below show.
 
@@ -616,7 +637,7 @@ What changes for the chip
    descriptor in         setup   267.0      267.0      183.1      183.0      385.3      385.3      308.0      308.1
    descriptor ready out  setup   213.2      213.1      135.0      130.8      363.6      363.5      280.8      278.5
    event out             setup   186.8      186.8      130.6      130.7      305.8      305.8      240.6      240.7
-   event ready in        setup   59.3       59.3       37.2       37.2       224.5      224.5      172.7      172.8
+   event ready in        setup   59.3       59.3       37.2       37.1       224.5      224.5      172.7      172.8
    descriptor in         hold    33.5       33.5       49.8       49.9       8.5        8.5        14.0       14.2
    descriptor ready out  hold    125.3      125.4      107.9      98.3       60.8       60.8       51.4       45.6
    event out             hold    60.6       60.6       58.9       58.8       24.7       24.7       23.1       23.3

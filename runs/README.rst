@@ -73,6 +73,14 @@ changed again before they were committed.
    fast_eco, rounds only routed ECO     -36.6      n/a       +1.9    n/a        n/a   not kept      7e6e949 + trial
    fast_eco, taps        GDS            +10.0      0         +1.9    n/a        0     16,186 um2    7e6e949
    fast_eco, development sign-off       +11.4      0         +1.7    n/a        0     16,186 um2    7e6e949
+   eco3, scan_en, 3 ps   GDS            +5.3       0         +7.2    n/a        0     not kept      fad0add
+   eco3, scan_en, padded GDS            +5.3       0         +7.2    n/a        0     not kept      fad0add + trial
+   eco3, scan_en, missed GDS            +6.0       0         +1.6    n/a        0     16,263 um2    9f10bfd
+   eco3, dev. run 2      sign-off       +7.1       0         +4.6    n/a        0     16,263 um2    9f10bfd
+   fast_eco, scan_en 3ps GDS            +8.9       0         +4.8    n/a        0     not kept      fad0add
+   fast_eco, padded      GDS            +6.4       0         +4.6    n/a        0     not kept      fad0add + trial
+   fast_eco, missed      GDS            +9.8       0         +1.9    n/a        0     16,176 um2    9f10bfd
+   fast_eco, dev. run 2  sign-off       +11.5      0         +1.9    n/a        0     16,176 um2    9f10bfd
    ===================== ============== ========== ========= ======= ========== ===== ============= ===========
 
 .. table:: Records
@@ -160,8 +168,19 @@ changed again before they were committed.
                              query found, the forms that were routed, the
                              cells added and resized, with excerpts in
                              ``takeover_eco/`` and the development runs'
-                             in ``release15_dev/``; the pictures
+                             in ``release15_dev/``
+   scan_enable.rst           release 1.5: ``scan_en`` timed in shift, what it
+                             missed on the released layouts, the three
+                             forms of the stages' hold repair, the
+                             development runs of the kept layouts, with
+                             excerpts in ``scan_enable/``; the pictures
                              ``layout_eco3.png`` and ``layout_fast_eco.png``
+                             are of these layouts, the ECO's cells in black
+   interleaved_ways.rst      frame-interleaved throughput with the context
+                             ways grouped: the bound of single-port ways,
+                             the directed case on every RTL copy and three
+                             attempts at a mend, as patches in
+                             ``interleaved_ways/``
    ========================= =================================================
 
 The RTL was frozen at ``d44321b``, and changed after that only for the

@@ -78,7 +78,7 @@ kasai_exa_eco3,bench_event_latency_cycles,12
 kasai_exa_eco3,bench_interleaved_desc_per_cycle,0.9375
 kasai_exa_eco3,bench_reuse_burst_desc_per_cycle,0.551724
 kasai_exa_eco3,bench_storm_records_per_cycle,1.40104
-kasai_exa_eco3,cell_area_um2,16263
+kasai_exa_eco3,cell_area_um2,16263.1
 kasai_exa_eco3,core_area_um2,41575.2
 kasai_exa_eco3,die_area_um2,42515.3
 kasai_exa_eco3,excepted_endpoints,269
@@ -87,10 +87,10 @@ kasai_exa_eco3,hold_slack_ns,0.004567
 kasai_exa_eco3,max_delays_ns,0.909
 kasai_exa_eco3,period_ns,0.909
 kasai_exa_eco3,power_mw,139.679
-kasai_exa_eco3,setup_slack_ns,0.007044
+kasai_exa_eco3,setup_slack_ns,0.007087
 kasai_exa_eco3,synth_cells,81586
-kasai_exa_eco3,timed_endpoints,92503
-kasai_exa_eco3,wire_length_um,812879
+kasai_exa_eco3,timed_endpoints,115010
+kasai_exa_eco3,wire_length_um,812888
 kasai_exa_fast,bench_desc_per_cycle,1.875
 kasai_exa_fast,bench_desc_per_cycle_after_reset,1.875
 kasai_exa_fast,bench_event_latency_cycles,12
@@ -116,19 +116,19 @@ kasai_exa_fast_eco,bench_event_latency_cycles,12
 kasai_exa_fast_eco,bench_interleaved_desc_per_cycle,0.9375
 kasai_exa_fast_eco,bench_reuse_burst_desc_per_cycle,0.551724
 kasai_exa_fast_eco,bench_storm_records_per_cycle,1.40104
-kasai_exa_fast_eco,cell_area_um2,16186
+kasai_exa_fast_eco,cell_area_um2,16176.1
 kasai_exa_fast_eco,core_area_um2,41575.2
 kasai_exa_fast_eco,die_area_um2,42515.3
 kasai_exa_fast_eco,excepted_endpoints,269
 kasai_exa_fast_eco,exceptions,14
-kasai_exa_fast_eco,hold_slack_ns,0.001747
+kasai_exa_fast_eco,hold_slack_ns,0.001876
 kasai_exa_fast_eco,max_delays_ns,0.833
 kasai_exa_fast_eco,period_ns,0.833
-kasai_exa_fast_eco,power_mw,151.949
-kasai_exa_fast_eco,setup_slack_ns,0.011415
+kasai_exa_fast_eco,power_mw,151.945
+kasai_exa_fast_eco,setup_slack_ns,0.011451
 kasai_exa_fast_eco,synth_cells,80840
-kasai_exa_fast_eco,timed_endpoints,92503
-kasai_exa_fast_eco,wire_length_um,795811
+kasai_exa_fast_eco,timed_endpoints,115010
+kasai_exa_fast_eco,wire_length_um,795665
 kasai_exa_quad,bench_desc_per_cycle,3.75
 kasai_exa_quad,bench_desc_per_cycle_after_reset,3.75
 kasai_exa_quad,bench_event_latency_cycles,12

@@ -15,12 +15,14 @@ Release 1.5 is in work: the takeover correction taken into both
 two-pipeline builds by ECO on their routed databases, as the builds
 `kasai_exa_eco3` (on the functional ECO build, 1.1 GHz) and
 `kasai_exa_fast_eco` (on the fast build, 1.2 GHz), with BLOCK_INFO
-version 3 (section Release 1.5). Both passed whole development runs,
-SIGNOFF PASS with 29 and 30 checks, whose figures are the committed
-record, and then `--release` runs on the same layouts against that
-record, SIGNOFF PASS with 30 and 31 checks. The clean `make signoff` of
-all eight configurations (sign-off 10) has not run, so release 1.4 is
-the last one signed off, and the head builds it unchanged.
+version 3 and `scan_en` timed in shift (section Release 1.5). The layouts
+of commit `9f10bfd` passed whole development runs, SIGNOFF PASS with 29 and 30 checks,
+whose figures are the committed record. Their release runs against that
+record and the clean `make signoff` of all eight configurations
+(sign-off 10) have not run, so release 1.4 is the last one signed off,
+and the head builds it unchanged. Frame-interleaved traffic whose turn
+order groups the exchanges of one context way misses 15/16 and the
+latency bound in every build, a listed miss (section Closed and open).
 
 The last signed-off release is 1.4, the four-pipeline derivative respun for
 routability: the release 1.1 function at four lookup pipelines, 24 SRAM
@@ -87,8 +89,8 @@ builds' pictures are in [runs/](runs/README.rst).
 | kit update | 1.0 | the original layout taken to the updated kit by ECO: banned cells split, every corner extracted with the scaled wire capacitance | `signoff/kasai_exa_eco.toml` |
 | functional ECO | 1.1 | the kit-update layout with gate patches on named registers: a replacing command may take its own old command entry's way, and BLOCK_INFO reports version 2 | `signoff/kasai_exa_eco2.toml` |
 | fast | 1.2 | the release 1.1 function synthesized at 833 ps on the updated kit and laid out anew in the 1.1 outline, with the 1.1 pins, pin order and macros and a clock tree held to the 1.1 insertion | `signoff/kasai_exa_fast.toml` |
-| takeover ECO | 1.5 | the functional ECO layout with the takeover correction as gates (the flag taken at the release 1.1 patch's address XOR, the mask behind its valid mask), and BLOCK_INFO version 3 | `signoff/kasai_exa_eco3.toml` |
-| fast takeover ECO | 1.5 | the fast layout with the same correction as gates (the flag's cone synthesized alone behind tap buffers), and BLOCK_INFO version 3 | `signoff/kasai_exa_fast_eco.toml` |
+| takeover ECO | 1.5 | the functional ECO layout with the takeover correction as gates (the flag taken at the release 1.1 patch's address XOR, the mask behind its valid mask), BLOCK_INFO version 3, and `scan_en` timed in shift with its hold repaired | `signoff/kasai_exa_eco3.toml` |
+| fast takeover ECO | 1.5 | the fast layout with the same correction as gates (the flag's cone synthesized alone behind tap buffers), BLOCK_INFO version 3, and `scan_en` timed in shift with its hold repaired | `signoff/kasai_exa_fast_eco.toml` |
 | four-pipeline block | 1.4 (1.3 before) | the lookup pipeline of the derivative hardened once, with its six macros, four scan chains and views at SS, TT and FF | `signoff/exa_pipe.toml` |
 | four-pipeline top | 1.4 (1.3 before) | the derivative's top with the slot stages, crossbar, aging scanner, merger, configuration and time base, and four copies of the block, in an outline of its own with the release 1.1 pins | `signoff/kasai_exa_quad.toml` |
 
@@ -151,6 +153,20 @@ has not run):
   with a flipped mask gate ending in a difference (U3). BLOCK_INFO reads
   version 3, and the interface specification's build table gives every
   build's NUM_PIPES, version and rules (U5).
+* `scan_en` is timed in shift in both release 1.5 builds, from its pin
+  with the scan pins' 4 ns budget, into every SE pin and clock gate test
+  enable (design review V2). Each stage repairs its hold with one buffer
+  on a `scan_en` branch, from constraints that give it 5 ps of margin,
+  and the hand-off views carry its setup and hold, with an arc check that
+  fails on the function view alone. Both builds' development runs pass
+  with shift hold +4.6 and +1.9 ps at FF
+  ([runs/scan_enable.rst](runs/scan_enable.rst)).
+* The flow gates time the shift mode as well as the function mode, at
+  both corners, and CI holds every build it routes to them: the original,
+  kit-update, functional ECO, fast and both release 1.5 layouts and the
+  derivative's block. The gate ECO builds are timed as their stages time
+  them, on sign-off's parasitics of the start layout. A report whose only
+  fault is a shift-mode hold miss fails (`make flow-gates-bad`, V3).
 * Stamps that two make lanes renew at once no longer race, and `make
   quad-source` no longer prints "cat: always".
 
@@ -209,13 +225,36 @@ Open, and listed where they are explained:
   47 GB, so `make signoff` first checks that memory and swap reach 20 GB
   for each whole run at once (`SIGNOFF_SLOTS`, 3 by default): the machine
   needs a swap file for three, or runs two at a time with seven cores
-  each (`SIGNOFF_SLOTS=2`).
+  each (`SIGNOFF_SLOTS=2`). With `scan_en` timed, each release 1.5 whole
+  run took about 120 minutes with seven cores beside the other and a CI
+  dry run, against about 60 before, most of it in the single-threaded
+  audits of both modes at SS; the 5-hour bound of `make signoff` with
+  these runs is not measured.
 * A command that follows a takeover in place, on the new exchange key and
   one or two cycles behind, overflows in releases 1.1 and 1.2 as released
   where the specification asks for a conflict on the exchange table.
   `make takeover-follow` still fails 138 of its 896 cases on the release
   1.1 copy, which is frozen; the derivative and the release 1.5 builds
   correct it.
+* `scan_en` stays untimed in releases 1.0 to 1.2 as released: their
+  shift constraints hold it by case analysis and their Liberty has no arc
+  on it. Timed from its pin it misses hold by up to 15.1 ps at SS in the
+  kit-update and functional ECO builds and 1.0 ps at FF in the fast
+  build, so with these builds the tester must move it no sooner than
+  1 ns after a rising edge of the shift clocks (integration notes,
+  section Scan access).
+* The interface specification's latency bounds behind held commands (up
+  to 37 cycles in a held run, two cycles more for a descriptor behind it,
+  six more behind a live aging check of the set) are derived from the
+  RTL; no bench runs those cases, and that a run's 19 and 21 cycles
+  absorb one aging or cleanup slot is counted for its first four commands
+  only.
+* The workload traffic of the testbench frees a set's count when it
+  generates a response, not when the pipeline processes it, so with two
+  slots on one pipeline another slot's command can overtake that response
+  at the crossbar and overflow in the design but not in the model. No
+  recorded run has met it; a failure of that shape is a limit of the
+  bench (verification chapter, section Testbench).
 * The failing case of the release 1.1 proof (`make eco2-equivalence-bad`)
   still counts an undecided proof as the difference it asks for, as
   released; the release 1.5 failing cases require a difference.
@@ -294,29 +333,37 @@ fast stage synthesizes its cone alone behind tap buffers
 ([doc/eco.rst](doc/eco.rst), section Release 1.5;
 [runs/takeover_eco.rst](runs/takeover_eco.rst)).
 
+Both builds also time `scan_en` in shift, from its pin with the scan
+pins' budget, into every SE pin and clock gate test enable. Each stage
+repairs its hold from constraints that give it 5 ps of margin, on missed
+ends only, which took one buffer on a `scan_en` branch in each build, and
+the hand-off views carry its setup and hold
+([runs/scan_enable.rst](runs/scan_enable.rst)).
+
 | target | specification | `kasai_exa_eco3` (1.1 GHz) | `kasai_exa_fast_eco` (1.2 GHz) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS, 30 checks; release run PASS, 31 checks | development and release runs |
-| core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.0 ps (release 1.1: +12.5) | +11.4 ps (release 1.2: +23.5) | sign-off |
-| hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF | +1.7 ps at FF (release 1.2: +1.9) | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | development runs |
+| core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.1 ps (release 1.1: +12.5) | +11.5 ps (release 1.2: +23.5) | sign-off |
+| hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF in both modes | +1.9 ps at FF in both modes (release 1.2: +1.9) | sign-off |
+| `scan_en` in shift | setup and hold timed | timed; worst shift hold +12.6, +6.9 and +4.6 ps at SS, TT and FF, worst shift setup +4,675 ps | timed; worst shift hold +17.7, +10.2 and +1.9 ps, worst shift setup +4,903 ps | sign-off, `make eco3-flow-gates fast-eco-flow-gates` |
 | command one place behind a takeover in place | tracked, conflict on the exchange table | 896 of 896 cases pass | the same RTL | bench run `test=allocation,takeover`, `make eco3-takeover-follow` |
 | throughput, interleaved, latency | 1.875, 0.9375, at most 13 | 1.875 on seeds 1 to 12, 0.9375 and 12 in opening order; missed with the ways grouped: 0.648 and 16 (input A) | the same RTL | bench, `make eco3-workload-seeds eco3-interleaved-ways` |
 | BLOCK_INFO | version 3 with NUM_PIPES 2 | 0x00000302 | the same | bench, proofs |
-| equivalence | the ECO netlist equal to the corrected RTL | proved register by register with its synthesis in 14 s; a flipped mask gate gives a difference | 16 s; the same | sign-off, `make eco3-netlist-checks fast-eco-netlist-checks` and their `-bad` cases |
-| ECO cells | recorded | 121 added (12 of the patch), none resized or removed | 437 added (178 of the patch), 73 resized in place, none removed | sign-off goals |
+| equivalence | the ECO netlist equal to the corrected RTL | proved register by register with its synthesis; a flipped mask gate gives a difference | the same | sign-off, `make eco3-netlist-checks fast-eco-netlist-checks` and their `-bad` cases |
+| ECO cells | recorded | 122 added (12 of the patch, 1 hold buffer), none resized or removed | 329 added (178 of the patch, 1 hold buffer), 73 resized in place, none removed | sign-off goals |
 | frozen | pins, pin order, outline, clock tree | unchanged | unchanged | sign-off |
-| hand-off abstract | release 1.1's | the same | the same | `make handoff HANDOFF_VARIANT=eco3`, `fast_eco` |
+| hand-off views | release 1.1's abstract; arcs on every synchronous input | the same abstract; 622 inputs with setup and hold at both corners | the same | `make handoff HANDOFF_VARIANT=eco3`, `fast_eco` |
 | static IR drop, power | at most 3% | 2.32% at 139.7 mW | 2.54% at 151.9 mW | sign-off (estimates) |
-| SLVT share | at most 25% | 2.78% | 3.54% | `make eco3-vt-mix fast-eco-vt-mix` |
+| SLVT share | at most 25% | 2.78% | 3.23% | `make eco3-vt-mix fast-eco-vt-mix` |
 | mutants, all and control; coverage | sign-off's bars | 30 of 30, 17 of 20; 100%, 99.74% | the same | sign-off |
 
 The figures come from whole development runs with `--record` on the
-layouts that commit `7e6e949` builds (rebuilt byte for byte at
-`a75d34a`; [runs/release15_dev/](runs/release15_dev)), which wrote the
-rows of `runs/signoff.csv` that the release runs compare against. The
-release runs on the same layouts then passed with every figure equal to
-the record, the simulator's run time aside. The clean `make signoff` of
-all eight configurations (sign-off 10, design review U4) has not run.
+layouts that commit `9f10bfd` builds ([runs/scan_enable/](runs/scan_enable)),
+which wrote the rows of `runs/signoff.csv` that release runs compare
+against; the netlists of a CI dry run in a fresh clone of that commit are
+byte-identical to those the runs judged. The release runs and the clean
+`make signoff` of all eight configurations (sign-off 10, design review
+U4) have not run.
 
 ## Four-pipeline derivative
 
@@ -443,6 +490,8 @@ Open in the derivative:
 | `make eco3-synth eco3 fast-eco-synth fast-eco` | release 1.5: the corrected copy's synthesis at 909 and 833 ps and the takeover ECO on the functional ECO and fast layouts |
 | `make eco3-signoff-scripts fast-eco-signoff-scripts` | the project's checks on both release 1.5 layouts, with the register-by-register proofs and their failing cases |
 | `make eco3-bench eco3-takeover-follow eco3-takeover-bench-bad eco3-workload-seeds` | the twelve sign-off runs of the corrected copy on the simulator, the takeover case on it, the takeover run on the release 1.1 copy, which must fail on 138 of 896, and the workload on seeds 1 to 12 |
+| `make flow-gates eco-flow-gates eco2-flow-gates eco3-flow-gates fast-flow-gates fast-eco-flow-gates quad-pipe-flow-gates` | each routed layout's figures in function and shift mode at both corners against the flow gates and the pending list (`flow-gates-bad`: a fault of every kind, and a shift-mode hold miss alone) |
+| `make interleaved-ways eco2-interleaved-ways eco3-interleaved-ways quad-interleaved-ways` | frame-interleaved traffic with the context ways grouped on each RTL copy, a listed miss that fails today; `eco3-interleaved-ways-control` (opening order) passes, `eco3-interleaved-ways-miss` holds input A at its listed figures, and `eco3-interleaved-ways-attempt WAYS_ATTEMPT=patch` runs an attempt at a mend |
 | `make signoff` | all eight configurations from a clean build folder in three lanes side by side (the released builds, then the release 1.5 builds, and the derivative's block and top), the sign-off command and the project's own scripts on each layout, the derivative's hand-off views, and the release runs of both release 1.5 builds in the lane that frees first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `QUAD_RELEASE=1` adds the derivative's release runs) |
 | `make handoff` | the hand-off views of the functional ECO build (`HANDOFF_VARIANT=base`, `eco`, `fast`, `eco3` or `fast_eco` for the others; the fast and release 1.5 views are compared with release 1.1's abstract) |
 | `make image eco2-image fast-image eco3-image fast-eco-image worst-paths congestion-map` | the layout pictures, the worst paths and the congestion map |
@@ -471,12 +520,15 @@ its hand-off comparison to `make handoff HANDOFF_VARIANT=fast`.
 CI runs release 1.5 in a lane of its own once the functional ECO's layout
 stands: the corrected copy's twelve runs under the sign-off command, the
 takeover case on it and the takeover run on the release 1.1 copy (which
-must fail on 138 of 896), both builds' gate patches through the
-banned-cell check, and the takeover stage on the functional ECO layout
-with the banned-cell check on its netlist. The fast build's takeover
-stage follows its layout in the released steps. Their proofs, project
-scripts, sign-off and hand-off are left to `make signoff` and `make
-handoff`.
+must fail on 138 of 896), the frame-interleaved control and listed miss,
+both builds' gate patches through the banned-cell check, and the takeover
+stage on the functional ECO layout with the banned-cell check on its
+netlist and the flow gates. The fast build's takeover stage follows its
+layout in the released steps. Their proofs, project scripts, sign-off and
+hand-off are left to `make signoff` and `make handoff`. The flow gates
+time the function and shift modes at both corners on every layout that
+CI routes: the original build, the kit-update, functional ECO and both
+takeover stages, the fast build and the derivative's block.
 A dry run of the whole CI (`.ci/run`) in a fresh clone of commit
 `8d7c8b8` with an empty HOME passed all 42 steps, in all three lanes, in
 2,245 s (37 min), beside one release run. Its release 1.5 netlists, and
