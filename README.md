@@ -314,6 +314,10 @@ Open, and listed where they are explained:
   Detailed routing ends clean (runs/congestion.rst).
 * The ECO stage repeats about 30 lines of the 1.0 stage (lists of
   changes), because the 1.0 scripts stay byte for byte as released.
+* The frame-interleaved bench repeats the directed benches' edge monitor,
+  slot queue and wait helpers instead of sharing them through the top
+  harness, and the shift view's hand-off session repeats the first ten
+  lines of the function view's.
 * Memory timing, macro power and IR drop are estimates, because the
   memories have typical-only views.
 
