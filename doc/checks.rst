@@ -164,6 +164,14 @@ them check nothing and feed the run records.
                            gcell and layer after global routing
    ======================= ============================================ ==========================================
 
+The release 1.5 hand-off adds ``handoff-liberty-arcs``, which fails on a
+synchronous input without setup and hold arcs in either corner's view;
+its failing case ``handoff-liberty-arcs-bad`` requires the function view
+alone to fail on ``scan_en``. ``eco3-interleaved-ways-miss`` holds the
+grouped interleaved case's input A at its listed figures (0.647750
+descriptors a cycle, 16 cycles) and passes only while that run fails, so
+a change to the miss is seen.
+
 The kit and banned-cell checks are described in the chapter Kit update and
 ECO, the hand-off SDC check in the integration notes (section Hand-off
 views), and the others in the physical design chapter. The hand-off SDC
