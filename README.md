@@ -534,14 +534,13 @@ time the function and shift modes at both corners on every layout that
 CI routes: the original build, the kit-update, functional ECO and both
 takeover stages, the fast build and the derivative's block.
 A dry run of the whole CI (`.ci/run`) in a fresh clone of commit
-`8d7c8b8` with an empty HOME passed all 42 steps, in all three lanes, in
-2,245 s (37 min), beside one release run. Its release 1.5 netlists, and
-those of a first dry run of `bbe53a5` for the kit-update, functional ECO
-and fast builds, are byte-identical to those that the development runs
-judged. The first dry run (42 of 42 steps, 3,069 s) ran beside two
-release runs and ran the machine out of memory for some minutes, which
-killed one of those release runs. The commits after `8d7c8b8` change
-records and documents only.
+`9f10bfd` with an empty HOME passed all 48 steps, in all three lanes, in
+5,612 s (94 min) beside the two development runs of release 1.5. Its
+original, kit-update, functional ECO, fast and release 1.5 netlists are
+byte-identical to those in the project's build folder that those runs and
+the project's scripts judged. The commits after `9f10bfd` change the
+hand-off rules, which CI does not run (`make handoff` ran for both release
+1.5 builds), records and documents.
 
 CI runs the derivative in a second lane beside these steps: the top's
 bench and the block's own bench with its failing case, the directed and
