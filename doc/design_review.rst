@@ -1520,7 +1520,8 @@ theirs.
        missed ends); the flow gates' shift hold at FF +4.6 and +1.9 ps.
        Development runs of the layouts of ``9f10bfd``: SIGNOFF PASS with
        29 and 30 checks, shift hold +4.6 and +1.9 ps at FF, function
-       setup +7.1 and +11.5 ps at SS. ``make handoff``: 622 synchronous
+       setup +7.1 and +11.5 ps at SS; their release runs SIGNOFF PASS
+       with 30 and 31 checks against the new record. ``make handoff``: 622 synchronous
        inputs with setup and hold in both builds' views, and the function
        view alone rejected on ``scan_en`` (run record Scan enable timing
        in the release 1.5 builds).

@@ -120,5 +120,10 @@ failing case (exit 1 after 23 and 20 s). ``make handoff`` wrote both
 builds' views with 622 synchronous inputs timed by setup and hold at both
 corners and the abstract equal to release 1.1's.
 
-Not run: the release runs against the new rows, and the clean ``make
-signoff`` of all eight configurations.
+Release runs (``--release``) on the same layouts against the new rows,
+side by side with seven cores each and nothing else beside them, ended
+SIGNOFF PASS with 30 checks (``kasai_exa_eco3``, 6,580 s) and 31 checks
+(``kasai_exa_fast_eco``, 6,029 s), record 21 of 21 each, every figure equal to the
+development runs' but the simulator's run time.
+
+Not run: the clean ``make signoff`` of all eight configurations.

@@ -16,11 +16,12 @@ two-pipeline builds by ECO on their routed databases, as the builds
 `kasai_exa_eco3` (on the functional ECO build, 1.1 GHz) and
 `kasai_exa_fast_eco` (on the fast build, 1.2 GHz), with BLOCK_INFO
 version 3 and `scan_en` timed in shift (section Release 1.5). The layouts
-of commit `9f10bfd` passed whole development runs, SIGNOFF PASS with 29 and 30 checks,
-whose figures are the committed record. Their release runs against that
-record and the clean `make signoff` of all eight configurations
-(sign-off 10) have not run, so release 1.4 is the last one signed off,
-and the head builds it unchanged. Frame-interleaved traffic whose turn
+of commit `9f10bfd` passed whole development runs, SIGNOFF PASS with 29
+and 30 checks, whose figures are the committed record, and then
+`--release` runs on the same layouts against that record, SIGNOFF PASS
+with 30 and 31 checks. The clean `make signoff` of all eight
+configurations (sign-off 10) has not run, so release 1.4 is the last one
+signed off, and the head builds it unchanged. Frame-interleaved traffic whose turn
 order groups the exchanges of one context way misses 15/16 and the
 latency bound in every build, a listed miss (section Closed and open).
 
@@ -158,8 +159,8 @@ has not run):
   enable (design review V2). Each stage repairs its hold with one buffer
   on a `scan_en` branch, from constraints that give it 5 ps of margin,
   and the hand-off views carry its setup and hold, with an arc check that
-  fails on the function view alone. Both builds' development runs pass
-  with shift hold +4.6 and +1.9 ps at FF
+  fails on the function view alone. Both builds' development and release
+  runs pass, with shift hold +4.6 and +1.9 ps at FF
   ([runs/scan_enable.rst](runs/scan_enable.rst)).
 * The flow gates time the shift mode as well as the function mode, at
   both corners, and CI holds every build it routes to them: the original,
@@ -227,9 +228,10 @@ Open, and listed where they are explained:
   needs a swap file for three, or runs two at a time with seven cores
   each (`SIGNOFF_SLOTS=2`). With `scan_en` timed, each release 1.5 whole
   run took about 120 minutes with seven cores beside the other and a CI
-  dry run, against about 60 before, most of it in the single-threaded
-  audits of both modes at SS; the 5-hour bound of `make signoff` with
-  these runs is not measured.
+  dry run, against about 60 before, and their release runs 100 and 110
+  minutes side by side alone, most of it in the single-threaded audits of
+  both modes at SS; the 5-hour bound of `make signoff` with these runs is
+  not measured.
 * A command that follows a takeover in place, on the new exchange key and
   one or two cycles behind, overflows in releases 1.1 and 1.2 as released
   where the specification asks for a conflict on the exchange table.
@@ -346,7 +348,7 @@ the hand-off views carry its setup and hold
 
 | target | specification | `kasai_exa_eco3` (1.1 GHz) | `kasai_exa_fast_eco` (1.2 GHz) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | development runs |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS, 30 checks; release run PASS, 31 checks | development and release runs |
 | core_clk setup at SS | slack >= 0 at 0.909 and 0.833 ns | +7.1 ps (release 1.1: +12.5) | +11.5 ps (release 1.2: +23.5) | sign-off |
 | hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps at FF in both modes | +1.9 ps at FF in both modes (release 1.2: +1.9) | sign-off |
 | `scan_en` in shift | setup and hold timed | timed; worst shift hold +12.6, +6.9 and +4.6 ps at SS, TT and FF, worst shift setup +4,675 ps | timed; worst shift hold +17.7, +10.2 and +1.9 ps, worst shift setup +4,903 ps | sign-off, `make eco3-flow-gates fast-eco-flow-gates` |
@@ -363,11 +365,12 @@ the hand-off views carry its setup and hold
 
 The figures come from whole development runs with `--record` on the
 layouts that commit `9f10bfd` builds ([runs/scan_enable/](runs/scan_enable)),
-which wrote the rows of `runs/signoff.csv` that release runs compare
+which wrote the rows of `runs/signoff.csv` that the release runs compare
 against; the netlists of a CI dry run in a fresh clone of that commit are
-byte-identical to those the runs judged. The release runs and the clean
-`make signoff` of all eight configurations (sign-off 10, design review
-U4) have not run.
+byte-identical to those the runs judged. The release runs on the same
+layouts then passed with every figure equal to the record, the
+simulator's run time aside. The clean `make signoff` of all eight
+configurations (sign-off 10, design review U4) has not run.
 
 ## Four-pipeline derivative
 
